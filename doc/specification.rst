@@ -1,0 +1,340 @@
+Batiste-FST specification
+=========================
+
+Batiste-FST is the split-sector fragment stitcher of a disk-drive controller.
+Servo wedges break a sector into fragments of sample words. The front end
+writes the fragments into a buffer on its read clock (rclk). The timing loop
+reports a split state for each fragment: its sampling phase and gain. On the
+detector clock (dclk) the block releases the fragments in sector order,
+shifts each one by its phase difference to the sector's first fragment,
+interpolates the fractional part, corrects the gain and sends one continuous
+stream of samples to the detector, eight samples a cycle.
+
+The ports and registers are in ``interface.rst``. This page gives the
+function, the number formats, the order rules, the resets, the latency and
+throughput, the clocking, the floorplan and the internal structure.
+
+Data flow
+---------
+
+=================  ========  ================================================================
+Unit               Clock     Function
+=================  ========  ================================================================
+capture            rclk      Registers ``fe_*`` and ``ts_*``, assigns word addresses, writes the buffer, keeps the bank fill pointers and pushes fragment records and split states into two asynchronous FIFOs.
+fragment buffer    both      Four banks of two ``sky130_sram_2kbyte_1rw1r_32x512_8``, 2,048 words of 64 bits. Port 0 writes on rclk, port 1 reads on dclk.
+descriptor table   dclk      16 split states in flops. Releases the one that matches the expected key.
+reader             dclk      Pairs fragment records with released split states and reads up to four words a cycle into the joiner's queue.
+joiner             dclk      Alignment, ``TAPS``-tap interpolation, gain correction and saturation in eight lanes, and the packing of fragments into output words.
+output             dclk      ``det_*`` register stage and the credit counter.
+register slave     cfgclk    AXI4-Lite, controls, status, interrupt and the coefficient table.
+=================  ========  ================================================================
+
+Number formats
+--------------
+
+The joiner's arithmetic is defined exactly here, and the reference model in
+``model/`` computes the same bits. Every width is set by worst-case
+fixed-point scaling: a stage is as wide as the sum of the absolute values of
+its coefficients times its largest input, so that no intermediate result
+can overflow and only the final stage saturates (Azpiroz, *Sistema auxiliar
+para el procesamiento digital de señales en tiempo real*, section on the
+scaling of the FFT butterflies, worst-case method).
+
+============================  =========================  ==============================
+Quantity                      Format                     Range
+============================  =========================  ==============================
+input sample x                signed 8 bits              -128 .. 127
+phase p                       unsigned 10 bits, 1/32     0 .. 1023
+gain g                        unsigned 10 bits, 512 = 1  256 .. 1023 after clamping
+coefficient C                 signed 10 bits, 256 = 1    -512 .. 511
+interpolator sum acc          signed 20 bits             |acc| <= TAPS * 2^16 <= 393,216
+rounded sum v                 signed 12 bits             |v| <= TAPS * 256 <= 1,536
+reciprocal R                  unsigned 11 bits           256 .. 1024
+gain factor K                 unsigned 12 bits, 1024 = 1 64 .. 4,092
+product w = v * K             signed 24 bits             |w| <= 6,285,312
+output sample y               signed 8 bits              -128 .. 127
+============================  =========================  ==============================
+
+The bounds hold for every ``TAPS`` from 3 to 6: the largest product of a
+coefficient and a sample is 512 x 128 = 2^16, so the sum needs
+log2(6 x 2^16) + 1 = 20 bits with its sign.
+
+Function
+--------
+
+Take a sector S with fragments f = 0, 1, 2 and so on, in fragment order.
+Fragment f holds N_f = 8 x (words) input samples x_f[0] .. x_f[N_f - 1] and
+has the split state (p_f, g_f). Fragment 0 is the reference.
+
+1. Phase difference: d = (p_f - p_0) mod 1024, read as a signed 10-bit
+   number (-512 .. 511). The integer shift is s = d >> 5 (arithmetic, -16 to
+   +15) and the fraction is u = d & 31. Fragment 0 has s = 0 and u = 0.
+2. Output length: M_f = max(N_f - s, 1). A positive shift drops s samples
+   at the head of the fragment, and a negative one repeats the first sample
+   -s times. A shift that reaches past the end of a fragment leaves one
+   output sample.
+3. Taps: LEAD = TAPS / 2 - 1 (integer division), so that the taps sit at
+   offsets -LEAD .. TAPS - 1 - LEAD around the sample. With TAPS = 4 these
+   are -1, 0, +1 and +2.
+4. For output sample k (0 .. M_f - 1) and tap t (0 .. TAPS - 1) the input
+   index is i = clamp(k + s + t - LEAD, 0, N_f - 1). Taps before the start
+   repeat the first sample, and taps beyond the end repeat the last.
+5. acc = sum over t of C[u][t] * x_f[i]. v = (acc + 128) >> 8, arithmetic.
+6. Reciprocal table: with g' = max(g, 256), R(g) = floor((2^18 + floor(g'/2)) / g').
+   The table holds the 1,024 values for every 10-bit gain. This follows the
+   look-up approach to division of Achard, *Architectures haute performance
+   pour transformations géométriques à trois dimensions*, section 3.5 and
+   appendix A, without the Newton-Raphson step, since 10 bits of input fit
+   one table.
+7. Gain factor, once a fragment: K = (max(g_0, 256) * R(g_f) + 128) >> 8.
+8. w = v * K, y = saturate((w + 512) >> 10) to -128 .. 127.
+
+The output stream is the concatenation of y_f[0 .. M_f - 1] over the
+fragments in release order, across sectors.
+
+Output words
+------------
+
+The joiner fills each output word from lane 0 upwards, across fragment and
+sector boundaries, and marks the first sample of each fragment and of each
+sector (``det_frag_start``, ``det_sector_start``). A word can hold samples of
+two fragments at most. It leaves with fewer than eight samples
+(``det_count``) only in these cases:
+
+- The fragment that ends in the word is followed by a fragment whose
+  release or first words are not yet in the joiner in that cycle. This
+  keeps the last samples before a gap, a missing split state or an idle
+  front end from waiting.
+- The next fragment would end in the same word, so that the word would
+  hold three fragments.
+
+The samples themselves never depend on how they are packed. A testbench
+compares the stream of valid lanes with the model.
+
+Throughput
+----------
+
+With data buffered and credits available the joiner emits a full word
+every dclk cycle, across every fragment and sector boundary, provided that
+each fragment yields at least eight output samples. That holds for every
+fragment of two words or more with a shift under 9, and every one-word
+fragment with a shift of 0 or less. A shorter fragment ends its word early
+(see Output words). For such fragments the reader's four words a cycle
+would bound the rate in any case, since a one-word fragment that drops
+seven samples yields one output sample from eight input samples.
+
+dclk runs 5% faster than the fastest zone, so the stream can only show
+eight samples a cycle over a backlog. The testbench's workload withholds
+split states across several wedges, releases them, grants a credit every
+cycle and counts output samples per dclk cycle over the window in which
+the backlog drains.
+
+Fragment order
+--------------
+
+The expected key (sector, fragment) starts at (START_SECTOR, 0). A split
+state enters the lowest free entry of the descriptor table, unless its key
+is already held, is behind the expected key, or the table is full. In those
+cases it is dropped and SPLIT_DROPPED is set. "Behind" compares sectors
+modulo 2^16 as a signed difference, then fragment indexes. An entry that
+falls behind the expected key after the key has moved is discarded the same
+way.
+
+In each dclk cycle the table compares every valid entry with the expected
+key and releases the match, in one cycle. The reader pairs the release
+with the next fragment record. When the fragment's end record is seen the
+expected key becomes (S, F + 1) if the record's ``fe_wedge`` flag is set, or
+(S + 1, 0) otherwise.
+
+While the reader holds a fragment record with no released split state it
+is WAITING. After TIMEOUT cycles of waiting it sets TIMEOUT and stays
+stopped. Capture keeps writing until the buffer is full. Software then
+flushes and writes START_SECTOR.
+
+Buffer and fill pointers
+------------------------
+
+Word address a (11 bits) lives in bank a mod 4, row a / 4. Capture writes
+the words of accepted fragments at consecutive addresses, wrapping at
+2,048. Each bank has a 10-bit fill count (row and wrap bit), Gray coded and
+published on the rclk edge that writes the word. The reader's 10-bit read
+count of each bank returns to rclk the same way. A word that finds its bank
+full is dropped, and every later word of the fragment is dropped too. Its
+end record then carries the abort flag, OVERFLOW is set and the output
+word that ends the fragment carries ``det_abort``.
+
+Capture pushes a start record (first word address) with the first word of
+a fragment and an end record (last word address, ``fe_wedge``, abort) with
+the last, from the input register, one rclk before the write. The record
+FIFO's write pointer crosses to dclk through two flops, and the fill
+counts through three. A record is therefore visible on dclk at least one
+dclk cycle before any word that follows it. The reader relies on this:
+when it reads a word of a fragment whose end record it has not seen, that
+word is not the last. The testbench checks this with an assertion on the
+ports: no output ever holds samples past a fragment's end.
+
+The SRAM writes on the falling edge after the rclk edge that registers its
+address. The fill count is published on that rising edge, and the reader
+sees it after at least two dclk edges (25.4 ns), later than the falling
+edge in every zone (at most 13.3 ns), so a read never overtakes its write.
+
+The longest stall that the detector may make while words arrive is the
+time to fill the buffer: 2,048 rclk cycles, 27.3 us at 75 MHz. TIMEOUT's
+reset value, 1,024 dclk cycles (13 us), fires well inside it.
+
+Flush and arming
+----------------
+
+A flush empties the block and leaves the register slave as it is. It is
+started by a write to CTRL.FLUSH or to START_SECTOR. The dclk side raises a
+flush request, which reaches rclk through a two-flop synchronizer. Capture
+stops, clears its fill counts, record and split FIFO write pointers, and
+acknowledges. When the acknowledge reaches dclk, the reader, the descriptor
+table, the FIFOs' read sides and the joiner are cleared, the expected key is
+set to (START_SECTOR, 0), and the request falls. Capture resumes when it
+sees the request fall. Each side clears its published pointers while the
+other ignores them, so no side ever samples a pointer that is being
+cleared.
+
+Capture takes a fragment only while it is armed, and only from its first
+word. It is disarmed by a reset of rclk or dclk and by CTRL.FLUSH. A
+START_SECTOR write arms it at the end of its flush. A split state is taken
+whenever no flush is running, armed or not, since it may come before its
+words.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released on two flops
+of its own clock. In ``test_mode`` the reset comes straight from the pin,
+through a mux after the synchronizer.
+
+=======  ===================================================================  ==================================
+Reset    What it clears                                                       Minimum length
+=======  ===================================================================  ==================================
+rrst_n   Capture, both FIFOs, the buffer pointers, and through a second        4 cycles of the slower of rclk and
+         synchronizer on dclk the reader, the descriptor table and the         dclk (107 ns at 37.5 MHz)
+         joiner. Disarms capture. The register slave and the credit counter
+         are kept.
+drst_n   The whole dclk domain, credits included, and through a second         the same
+         synchronizer on rclk capture, the FIFOs and the buffer pointers.
+         Disarms capture.
+crst_n   The register slave: registers, coefficients, interrupt status and     4 cfgclk cycles (102 ns)
+         enables return to their reset values. The stream is not stopped.
+=======  ===================================================================  ==================================
+
+A reset of rclk or dclk thus flushes both sides of the buffer at once, as
+an asynchronous stop on each side, released on each side's own clock. The
+pointers that cross between the domains are cleared while both sides are
+stopped, so neither samples a pointer that is being cleared. The register
+slave's flops, which dclk logic reads, and the dclk flops that the slave
+reads, are reset synchronously, since their timed paths do not cover an
+asynchronous reset edge.
+
+While a domain is in reset its ports accept nothing: ``det_valid`` is 0,
+``det_credit`` is ignored, ``fe_valid`` and ``ts_valid`` are ignored, and the
+AXI ready signals are 0. The first AXI access after ``crst_n`` is released
+completes normally.
+
+Latency
+-------
+
+With the buffer empty, the split state present and credits available, an
+output word leaves at most 20 dclk cycles after the rclk edge that
+registers the input word holding its lane 0 sample. The joiner needs up to
+two more input words for the taps and the shift (a shift of 7 with
+TAPS = 4 reads into the third word), so three rclk cycles are in the path.
+
+======================================================  =============
+Step                                                    Cycles
+======================================================  =============
+input register to write, fill count published           1 rclk
+two more input words for the window                     2 rclk
+fill count synchronized (three flops and phase)         4 dclk at most
+read address register, SRAM read, read register         2 dclk
+transport into the joiner's queue                       1 dclk
+window, lane select and interpolation, gain, saturate   5 dclk
+output register                                         1 dclk
+total at 75 MHz                                         3.2 + 13 = 16.2 dclk
+total at 37.5 MHz                                       6.3 + 13 = 19.3 dclk
+======================================================  =============
+
+The slowest zone sets the bound, and closure may add no dclk stage to this
+path. The testbench measures the latency in both zones at all eight
+alignment offsets.
+
+Clocks and modes
+----------------
+
+=======  ==========  ==================  ===========================================
+Clock    Period      Setup uncertainty   Relation
+=======  ==========  ==================  ===========================================
+rclk     13.333 ns   0.400 ns            asynchronous to the others
+dclk     12.698 ns   0.381 ns            main clock
+cfgclk   25.396 ns   0.762 ns            dclk / 2, timed against dclk
+tclk     50.0 ns     1.5 ns              scan shift only
+=======  ==========  ==================  ===========================================
+
+Hold uncertainty is 0.05 ns. In function, ``test_mode`` and ``scan_en`` are
+0. In scan shift both are 1, a clock mux at the root of each tree selects
+``tclk``, and every flop shifts on ``tclk`` through its own tree. Chains never
+cross a clock domain. Paths between rclk and the other clocks are crossings,
+each bounded to one dclk period by ``set_max_delay -ignore_clock_latency``
+with its hold check removed. Paths between cfgclk and dclk are timed.
+
+The rclk and dclk trees span the whole length of the block, each as a trunk
+along its band with a tap for each macro. The cfgclk tree covers the west
+end. Insertion delay must stay within 3.5 ns and skew within 0.6 ns in every
+domain.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle. The front end lies on the south long edge,
+the detector on the north one, and the register bus and test pins on the
+west edge. The eight macros stand in one row across the core, bank 0 at the
+west, write ports facing south and read ports facing north. In each bank the
+low-half macro is R0 and the high-half macro is MY, so the two face each
+other across a 30 um read channel that holds only dclk pins. The 30 um
+channel between two banks holds only rclk write pins, and 30 um gaps
+separate the end macros from the core edge. The row is
+8 x 683.1 + 9 x 30 = 5,735 um wide, which sets the core width.
+
+The core area is (cell area + tap area + 2,276,308 um2 of macros) / 0.45.
+The spare height goes to the bands north and south of the row: capture and
+the write bus in the south band, the read registers, the descriptor table,
+the reader, the joiner and the output in the north band, and the register
+slave at the west end.
+
+The power grid has met1 rails, met4 vertical straps and met5 horizontal
+straps, with a met5 grid over the macro row. Supply pins are the strap ends
+on the north and south edges, and they are the feed points of the static IR
+analysis, with 5 mW for each macro. Signals route on met1 to met5.
+
+Internal structure
+------------------
+
+One module a file under ``rtl/``. SRAMs, clock gates, clock muxes and
+synchronizers stand behind wrappers.
+
+==========================  ====================================================
+Module                      Function
+==========================  ====================================================
+batiste_fst                 top: wrappers for clocks and resets, the units
+fst_clock_mux               test clock mux at a tree root
+fst_clock_gate              clock gate with test enable
+fst_reset_sync              reset synchronizer with test bypass
+fst_sync                    N-flop synchronizer for one bit or a Gray bus
+fst_sram                    one 512 x 32 macro
+fst_capture                 capture, fill and read pointers on rclk, FIFO write sides
+fst_async_fifo              Gray-pointer FIFO with flop storage
+fst_buffer                  four banks, eight ``fst_sram``, read registers
+fst_descriptor_table        16 entries, insert, purge and one-cycle release
+fst_reader                  fragment sequencing, read addresses, transport
+fst_fragment_setup          phase difference, reciprocal table, gain factor, coefficient row
+fst_recip_rom               the 1,024-entry reciprocal table
+fst_joiner                  queue, two contexts, window and lane select, packing
+fst_lane                    one lane: interpolation, gain, rounding, saturation
+fst_output                  ``det_*`` register stage and credit counter
+fst_regs                    AXI4-Lite slave, registers, coefficient table, interrupt
+==========================  ====================================================
