@@ -161,7 +161,11 @@ published on the rclk edge that writes the word. The reader's 10-bit read
 count of each bank returns to rclk the same way. A word that finds its bank
 full is dropped, and every later word of the fragment is dropped too. Its
 end record then carries the abort flag, OVERFLOW is set and the output
-word that ends the fragment carries ``det_abort``.
+word that ends the fragment carries ``det_abort``. A fragment whose first
+word already finds its bank full still sends its start and end records,
+with the abort flag and no words. The reader then releases its split
+state, advances the expected key and skips it, so it leaves no sample and
+only OVERFLOW shows it.
 
 Capture pushes a start record (first word address) with the first word of
 a fragment and an end record (last word address, ``fe_wedge``, abort) with

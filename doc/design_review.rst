@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later on
+the same plan. Each row below gives a failing case that was shown on the
+plan, its severity, the fix that the specification now carries (or the
+reason for none), and the test or run that covers it. Test names refer to
+the testbench runs (``+test=NAME``) and runs to the records in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The detector withholds credits at 75 MHz. After 2,048 words the writer overwrites word 0, after 4,096 the pointers are equal again and the reader emits wrong samples with no error.
+     - serious
+     - Read counts return to rclk as Gray codes. A word that finds its bank full is dropped with the rest of its fragment, the end record carries the abort flag, OVERFLOW raises ``irq`` and the output carries ``det_abort``. 27.3 us is the longest allowed stall.
+     - ``credits``
+   * - R2
+     - ``rrst_n`` alone clears a published Gray pointer while dclk samples it, so the reader sees 728 words in a 512-word bank and the split FIFO shows phantom entries.
+     - serious
+     - A reset of rclk or dclk stops both sides at once through a second synchronizer, so no side acts on a pointer while it is cleared. A flush clears each side's pointers while the other side waits, and each side resumes only when it sees the other's pointers at 0.
+     - ``resets`` (each reset alone in mid-traffic, swept over the phases of a transfer)
+   * - R3
+     - A duplicate split state stays in the table, a retry then matches two entries and joins the retry with the old phase and gain. Stale entries fill the table.
+     - serious
+     - A key already held or behind the expected key is dropped with SPLIT_DROPPED, entries that fall behind are purged, and flushes, resets and START_SECTOR writes clear the table.
+     - ``order``, ``vectors`` (order.hex), release-order protocol model
+   * - R4
+     - In shift a 0 shifted into a reset synchronizer's second stage resets the whole dclk domain.
+     - serious
+     - With ``test_mode`` at 1 each reset comes from its pin through a mux after the synchronizer, and the reset pins are held inactive in shift.
+     - scan shift simulation through every chain, crossings check in both modes
+   * - R5
+     - ``drst_n`` pulses with five words outstanding and two credits returned, so the counter restarts wrong.
+     - serious
+     - The counter resets to zero, and the integration notes require ``drst_n`` to reset the detector's credit side, which then returns its whole pool.
+     - ``resets`` (dclk reset with words outstanding), interface integration notes
+   * - R6
+     - ``crst_n`` asserts during traffic, and the coefficient and control flops that dclk reads change with no timed path.
+     - minor
+     - Flops read across cfgclk and dclk have synchronous resets.
+     - ``resets`` (``crst_n`` alone during traffic)
+   * - R7
+     - The last word of a fragment waits for the next fragment's record, through the next wedge.
+     - serious
+     - An end record (last address, wedge flag, abort) is pushed with the last word, ahead of the fill count. Taps beyond the end repeat the last sample.
+     - ``partial``, ``workload`` latency, ordering assertion in the testbench
+   * - R8
+     - A fragment's last output word needs lanes from the next fragment, with another coefficient row and reciprocal.
+     - serious
+     - The joiner holds two contexts and selects per lane. ``det_frag_start`` marks the start lane of each fragment in a word.
+     - ``shifts``, ``vectors`` (shifts.hex)
+   * - R9
+     - A negative shift needs samples from the previous, current and next word, so a two-word window gives wrong lanes.
+     - serious
+     - A three-word window of 24 samples, enough for TAPS up to 10.
+     - ``shifts``, ``vectors`` (every shift and fraction)
+   * - R10
+     - The latency table converted rclk steps at 75 MHz only and left out the look-ahead word.
+     - serious
+     - The zone range is 37.5 to 75 MHz, and the budget counts three rclk cycles and 13 dclk cycles (see the second review, case 4).
+     - ``workload`` (figure ``latency_cycles``, both zones)
+   * - R11
+     - With steady input at 75 MHz the output cannot exceed 7.62 samples a cycle.
+     - minor
+     - ``samples_per_cycle`` is measured while a backlog drains, with credits every cycle.
+     - ``workload`` (figure ``samples_per_cycle``)
+   * - R12
+     - In shift, tclk reaches muxes at the tree roots from the west edge with 1.4 to 2.9 ns of spread between trees, and cross-tree paths lose hold.
+     - serious
+     - tclk reaches the three muxes over its own buffered route with a matched delay ahead of the cfgclk mux, and cross-tree paths are timed and repaired for hold in shift.
+     - skew and insertion script in shift mode, sign-off timing in shift
+   * - R13
+     - With 30 um channels the row leaves 12.6 um end gaps, and rows under 14 um get no tap.
+     - minor
+     - End gaps are 30 um too, and the core is 5,735 um wide.
+     - floorplan check in CI, sign-off placement
+   * - R14
+     - Taps are counted by the utilization figure, so an outline sized without them starts at 46%.
+     - minor
+     - Core area = (cells + taps + macros) / 0.45.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The last fragment of a read leaves 5 samples for its last output word, and the plan only fills words from the next fragment, so the samples stay inside.
+     - serious
+     - A word leaves with fewer than eight samples (``det_count``) when the next fragment is not ready in that cycle.
+     - ``partial``
+   * - S2
+     - After a flush that ends in mid-sector, a late split state of the flushed sector matches the expected key and is applied to the next sector's samples, and every later fragment is one off.
+     - serious
+     - A START_SECTOR write flushes everything. Capture stays disarmed after a flush or a reset until START_SECTOR is written, and then starts at the next fragment start, which must be (START_SECTOR, 0). A late split state of an older sector is behind the key and is dropped.
+     - ``order`` (retry after START_SECTOR), ``resets``
+   * - S3
+     - A sector that ends exactly at a wedge carries the wedge flag, so the next key becomes (S, F + 1) and the stream stops.
+     - serious
+     - ``fe_wedge`` means that the sector continues after the wedge, and the front end holds it at 0 on a sector's last word.
+     - ``order``, ``vectors`` (order.hex)
+   * - S4
+     - A shift of 7 with TAPS = 4 reads into the third input word, so at 37.5 MHz the path takes 3 x 2.1 + 14 = 20.3 dclk cycles.
+     - serious
+     - The budget counts three rclk cycles and at most 13 dclk cycles, with five joiner stages and no spare stage. Latency is measured at all eight alignment offsets in both zones.
+     - ``workload`` (figure ``latency_cycles``)
+   * - S5
+     - A one-word fragment puts three fragments into one output word while the joiner holds two contexts, and a shift beyond a fragment's length is undefined.
+     - serious
+     - A word never holds more than two fragments: a third ends it early. ``det_frag_start`` has one flag per lane. A shift that reaches past a fragment's end leaves one sample. Throughput of eight samples a cycle is stated for fragments that yield at least eight samples.
+     - ``partial``, ``vectors`` (shifts.hex)
