@@ -1,0 +1,27 @@
+# Batiste-FST layout constraints, function and shift together
+
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] functional.sdc]
+
+# Test clock
+create_clock -name tclk -period 50.0 [get_ports tclk]
+set_clock_uncertainty -setup 1.5 [get_clocks tclk]
+set_clock_uncertainty -hold 0.05 [get_clocks tclk]
+
+# Each clock mux passes either tclk or its functional clock, never both, so
+# the two never meet on one tree. scan_en and test_mode stay free here, so
+# that repair sees the shift paths and the functional paths in one run.
+set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks rclk]
+# tclk and dclk share the dclk tree behind its mux
+set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks dclk]
+# tclk and cfgclk share the cfgclk tree behind its mux
+set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks cfgclk]
+
+# Test pins (tclk)
+set tclk_arrival [at_mean_arrival tclk]
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$tclk_arrival -max 10.0 $test_inputs
+set_input_delay {*}$tclk_arrival -min 0.0 $test_inputs
+
+set_output_delay {*}$tclk_arrival -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$tclk_arrival -min 0.0 [get_ports scan_out*]

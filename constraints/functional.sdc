@@ -1,0 +1,60 @@
+# Batiste-FST functional clocks and interfaces
+
+# Clocks
+create_clock -name rclk -period 13.333 [get_ports rclk]
+create_clock -name dclk -period 12.698 [get_ports dclk]
+create_clock -name cfgclk -period 25.396 -waveform {0 12.698} [get_ports cfgclk]
+
+set_clock_uncertainty -setup 0.400 [get_clocks rclk]
+set_clock_uncertainty -setup 0.381 [get_clocks dclk]
+set_clock_uncertainty -setup 0.762 [get_clocks cfgclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {rclk dclk cfgclk}]
+
+source /opt/signoff/sdc.tcl
+
+# Front end and timing loop (rclk)
+set front_end [get_ports {fe_* ts_*}]
+set rclk_arrival [at_mean_arrival rclk]
+set_input_delay {*}$rclk_arrival -max 6.0 $front_end
+set_input_delay {*}$rclk_arrival -min 0.0 $front_end
+
+# Detector (dclk)
+set dclk_arrival [at_mean_arrival dclk]
+set_input_delay {*}$dclk_arrival -max 6.3 [get_ports det_credit]
+set_input_delay {*}$dclk_arrival -min 0.0 [get_ports det_credit]
+
+set detector_outputs [get_ports det_* -filter "direction == output"]
+set_output_delay {*}$dclk_arrival -max 5.7 $detector_outputs
+set_output_delay {*}$dclk_arrival -min 0.0 $detector_outputs
+
+# Register slave (cfgclk)
+set cfgclk_arrival [at_mean_arrival cfgclk]
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set_input_delay {*}$cfgclk_arrival -max 10.2 $axi_inputs
+set_input_delay {*}$cfgclk_arrival -min 0.0 $axi_inputs
+
+set axi_outputs [get_ports {axi_* irq} -filter "direction == output"]
+set_output_delay {*}$cfgclk_arrival -max 10.2 $axi_outputs
+set_output_delay {*}$cfgclk_arrival -min 0.0 $axi_outputs
+
+# Crossings between rclk and the dclk side
+# rclk is asynchronous to dclk and cfgclk, and every such path ends in a
+# synchronizer or in FIFO storage that a synchronized pointer qualifies.
+# Bound each one to a dclk period, which the record and fill-count ordering
+# relies on, and drop its hold check, which has no meaning between them.
+set_max_delay 12.698 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks {dclk cfgclk}]
+# Bound the return crossings the same way
+set_max_delay 12.698 -ignore_clock_latency -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
+# Remove hold between the asynchronous clocks, forwards
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks {dclk cfgclk}]
+# Remove hold between the asynchronous clocks, backwards
+set_false_path -hold -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
+
+# Resets
+# rrst_n, drst_n and crst_n assert asynchronously and reach only reset
+# synchronizers, so they have no clock. Bound them to a dclk period so that a
+# release reaches every first stage together, and drop the removal check.
+set resets [get_ports {rrst_n drst_n crst_n}]
+set_max_delay 12.698 -ignore_clock_latency -from $resets
+# Reset release is asynchronous, so it has no hold requirement
+set_false_path -hold -from $resets

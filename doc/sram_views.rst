@@ -1,0 +1,122 @@
+SRAM timing views
+=================
+
+The fragment buffer uses eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The PDK ships only a typical Liberty view of this macro
+(``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``), but setup is signed
+off at ss_100C_1v60 and hold at ff_n40C_1v95. The slow and fast views in
+``views/sram/`` are therefore scaled from the typical view by
+``scripts/make_sram_views.py``. They are generated files, so edit the script
+and run it again rather than the views:
+
+.. code-block:: sh
+
+   python3 scripts/make_sram_views.py                    # views/sram/*.lib
+   python3 scripts/make_sram_views.py --flow build/sram  # also the layout's run-time copies
+
+Every timing figure that rests on a path into or out of a macro is an
+estimate, since no view of the macro was characterized at the slow or fast
+corner.
+
+Derivation
+----------
+
+The macro's decoders, word-line drivers and control registers are built from
+the same kinds of gates as the standard cells, so the speed of the kit's
+cells across corners gives the scale. The script reads the delay and output
+transition tables of these sky130_fd_sc_hd cells at tt_025C_1v80,
+ss_100C_1v60 and ff_n40C_1v95:
+
+- inv_1, inv_2, inv_4, buf_1, buf_2, buf_4
+- nand2_1, nand2_2, nand3_1, nor2_1, nor2_2, nor3_1
+- dfxtp_1, dfxtp_2, dfxtp_4 (clock to output)
+
+Each arc is sampled at the points of its typical table with the first three
+input slews (0.01, 0.023 and 0.053 ns) and every load. The slow and fast
+tables use other index values, so they are interpolated linearly at those
+points. The slews cover the macro's own slew range of up to 0.04 ns. At
+slower slews the delay follows the input edge more than the cell, and
+near-zero delays give meaningless ratios, so points with a typical value
+under 5 ps are left out.
+
+The ratio of the corner's value to the typical value is taken at every
+point. The slow view uses the largest ratio and the fast view the smallest,
+each rounded outwards to two decimals, so that the slow view is never faster
+and the fast view never slower than any sampled cell.
+
+=============  ==========  ======  =======  ======  ======
+View           Tables      Points  Minimum  Median  Maximum
+=============  ==========  ======  =======  ======  ======
+ss_100C_1v60   delay       966     1.311    1.743   2.430
+ss_100C_1v60   transition  964     1.153    1.730   2.492
+ff_n40C_1v95   delay       966     0.420    0.695   0.819
+ff_n40C_1v95   transition  964     0.542    0.719   0.944
+=============  ==========  ======  =======  ======  ======
+
+This gives a factor k of 2.50 for the slow view and 0.41 for the fast view.
+
+Scaling
+-------
+
+Delay and transition tables are multiplied by k. The timing checks (setup,
+hold, minimum pulse width and minimum period) are made more demanding in
+both views, because a check that shrinks with the delays would help one
+side of the analysis. Each check value is moved upwards by s = max(k, 1/k):
+a positive value is multiplied by s and a negative value is divided by s.
+Setup and hold requirements thus grow at both corners, at the cost of some
+pessimism on the side that the corner does not sign off.
+
+Each view also gets its own library name
+(``sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60`` and ``..._ff_n40C_1v95``),
+operating conditions, nominal voltage and temperature, and supply voltage
+(1.60 V and 1.95 V). Pin capacitances, power and leakage are kept from the
+typical view.
+
+==========================================  ============  ============  ============
+Figure (ns)                                  TT (kit)      SS (scaled)   FF (scaled)
+==========================================  ============  ============  ============
+clock to read data, 1.7 fF to 27.6 fF load  0.383-0.529   0.958-1.323   0.157-0.217
+read data transition                        0.002-0.016   0.005-0.040   0.001-0.007
+setup of inputs                             0.103         0.258         0.251
+hold of inputs                              -0.056        -0.022        -0.023
+minimum pulse width                         0.978         2.445         2.385
+minimum period                              1.956         4.890         4.771
+==========================================  ============  ============  ============
+
+The constraints add a 10% derate, early and late, on the macro's cell
+delays, on top of the 5% that every cell gets. At the slow corner the read
+data then arrives 1.45 ns after the falling edge of ``clk1``, which leaves
+about 4.9 ns of the half dclk period (6.35 ns) for the wire and setup of the
+read register beside the macro. The minimum pulse width of 2.4 ns is within
+the 6.3 ns high and low phases of the fastest clock.
+
+Run-time copies
+---------------
+
+With ``--flow DIR`` the script also writes files that only the layout flow
+uses. They are copies of kit files, so they stay under ``build/`` and are
+never committed.
+
+==============================================================  ==================================================
+File                                                            Change from its source
+==============================================================  ==================================================
+``sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib``          the slow view without the address and mask slew limit
+``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``           the kit's view without that limit
+``sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib``          the fast view without that limit
+``sky130_sram_2kbyte_1rw1r_32x512_8.lef``                       ``ANTENNAGATEAREA 0.06 ;`` on each of the 59 input pins
+==============================================================  ==================================================
+
+The macro asks for a slew of 0.04 ns on ``addr0``, ``addr1`` and ``wmask0``,
+which no cell of the kit can drive, and repair stops on it at the slow
+corner. The flow therefore reads the copies without that limit, the
+constraints hold every pin to a ``set_max_transition`` of 1.5 ns, and the
+sign-off configuration lists those pins as macro pins that follow the
+constraints' limit. The macro's setup and hold tables are flat over their
+range, so slower address edges are timed with the same check values. This
+is part of the estimate.
+
+The kit's LEF gives no antenna area on the macro's pins, so nets into the
+macro could break the antenna rule in the GDS while the router's own check
+passes. The gate area in the LEF copy lets the router see and repair them.
+Sign-off reads the same LEF copy, so you must run the script with
+``--flow build/sram`` before the layout and before sign-off.

@@ -1,0 +1,84 @@
+# Batiste-FST sign-off limits
+
+kind = "block"
+kit = "sky130hd"
+
+# ceiling: twice the planned 37,000 cells
+cells = 74000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met5"
+top_supply_layer = "met5"
+
+# IR analysis assumes 5 mW for each SRAM
+[power]
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0 }
+
+# functional clocks, setup uncertainty 3% of the period
+[[timing.clock]]
+name = "rclk"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.400]
+
+[[timing.clock]]
+name = "dclk"
+modes = ["func"]
+period_ns = 12.698
+uncertainty_ns = [0.05, 0.381]
+
+[[timing.clock]]
+name = "cfgclk"
+modes = ["func"]
+period_ns = 25.396
+uncertainty_ns = [0.05, 0.762]
+
+# scan shift
+[[timing.clock]]
+name = "tclk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# front end and timing loop, against rclk
+[[timing.port]]
+name = ["fe_*", "ts_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+# detector credit, against dclk
+[[timing.port]]
+name = "det_credit"
+modes = ["func"]
+input_ns = [0.0, 6.3]
+
+# detector stream, against dclk
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+output_ns = [0.0, 5.7]
+
+# AXI4-Lite and interrupt, against cfgclk
+[[timing.port]]
+name = ["axi_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 10.2]
+output_ns = [0.0, 10.2]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+
+# eight samples per detector cycle, sustained
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 8.0
+
+# pass-through latency in detector cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20

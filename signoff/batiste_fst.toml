@@ -1,0 +1,93 @@
+# Batiste-FST sign-off configuration
+
+include = "signoff/batiste_fst.limits.toml"
+design = "design.json"
+
+# dclk and cfgclk come from one divider with aligned edges, and their paths are timed
+related_clocks = [["dclk", "cfgclk"]]
+
+[files]
+synth = "build/synth/batiste_fst.v"
+def = "build/flow/final/batiste_fst.def"
+gds = "build/flow/final/batiste_fst.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Tester pins in shift, a fifth of the tclk period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Buffer macro
+# The slow and fast views are scaled from the typical one by scripts/make_sram_views.py.
+# The LEF is the run-time copy with antenna gate areas that the layout is built with
+# (python3 scripts/make_sram_views.py --flow build/sram).
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the macro's Liberty asks for a 0.04 ns slew on its address and mask pins, which no cell of the kit can drive; they are held to the 1.5 ns set_max_transition of the constraints"
+
+# Crossings in function
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_record_fifo*write_gray", "*u_record_fifo*read_gray", "*u_split_fifo*write_gray", "*u_split_fifo*read_gray"]
+reason = "Gray-coded FIFO pointers, two flops on the far clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_capture*fill_gray"]
+stages = 3
+reason = "Gray-coded fill counts, three flops on dclk so that records arrive ahead of their words"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ingress*read_count_gray"]
+reason = "Gray-coded read counts, two flops on rclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_capture*flush_ack", "*u_capture*overflow_toggle"]
+reason = "flush acknowledge level and overflow toggle, two flops on dclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*d_flush_req", "*d_arm"]
+reason = "flush request and arm levels, two flops on rclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_record_fifo*g_entry*", "*u_split_fifo*g_entry*"]
+reason = "FIFO entries are written on rclk and read on dclk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n", "drst_n", "crst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer on every clock it clears"
+
+# Crossings in shift
+[[crossing]]
+scheme = "static"
+from = ["rrst_n", "drst_n", "crst_n"]
+modes = ["shift"]
+reason = "the tester holds every reset pin high during shift, and the reset wrappers bypass their synchronizers"
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow; the RTL ties the scan outputs low"
