@@ -1,0 +1,194 @@
+# Batiste-FST build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP = batiste_fst
+RTL = $(sort $(wildcard rtl/*.sv))
+FLOW_SDC = constraints/flow.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Open tools
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+# Build folders
+# An experiment runs in its own folder: make place VARIANT=name FLOW_SETTINGS='NAME=value ..'
+SRAM_DIR = build/sram
+SYNTH_DIR = build/synth
+VARIANT ?=
+FLOW_SETTINGS ?=
+FLOW_WORK = build/flow$(if $(VARIANT),-$(VARIANT))
+RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+REPORTS = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
+LOGS = $(FLOW_WORK)/logs/sky130hd/$(TOP)/base
+KEYS = $(FLOW_WORK)/keys
+SYNTH_KEYS = $(SYNTH_DIR)/keys
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
+
+.PHONY: all synth floorplan place check cts route final views picture clean-flow FORCE
+all: final check
+
+# Content keys
+# A stage's key is a hash of its inputs and of the key before it. The key file is rewritten only
+# when the hash changes, so make redoes a stage when its inputs change in content, not in date.
+# Words: key file, input files, settings text.
+define write_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key: $(notdir $(1)) changed"; fi
+endef
+
+# SRAM views
+$(SRAM_DIR)/views.key: FORCE
+	$(call write_key,$@,scripts/make_sram_views.py,$(PDK_ROOT))
+
+$(SRAM_DIR)/$(SRAM).lef: $(SRAM_DIR)/views.key
+	python3 scripts/make_sram_views.py --views $(SRAM_DIR)/views --flow $(SRAM_DIR)
+	touch $@
+
+SRAM_FILES = $(SRAM_DIR)/$(SRAM).lef
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_KEYS)/synth.key: $(SRAM_FILES) FORCE
+	$(call write_key,$@,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_DIR)/views.key,synth)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_KEYS)/synth.key
+	@echo "synth: full RTL, $(words $(RTL)) files"
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(SRAM_DIR)/$(SRAM)_ss_100C_1v60.lib $(SRAM_DIR)/$(SRAM).lef \
+	  $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@$(SYNTH_LOG_FILTER) $(SYNTH_DIR)/synth.log || true
+	mkdir -p $(SYNTH_DIR)/reference
+	$(EQUIV_REF) --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --lib $(SRAM_DIR)/$(SRAM)_ss_100C_1v60.lib -o $(SYNTH_DIR)/reference/$(TOP).v $(RTL) \
+	  2>&1 | tee $(SYNTH_DIR)/reference.log
+	touch $@
+
+# Layout stages
+# Each stage runs one step of the stock flow and leaves its database in $(RESULTS), so a run
+# goes on from the first stage whose key changed.
+FLOW_KEY_FILES = flow/config.mk tools/tools.mk
+
+$(KEYS)/1_synth.key: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call write_key,$@,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(SRAM_DIR)/views.key $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
+
+$(KEYS)/1_synth.done: $(KEYS)/1_synth.key
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $< $@
+
+# Words: stage, stage before, hook files, further ORFS targets, result file if not the stage's .odb.
+define stage
+$(KEYS)/$(1).key: $(KEYS)/$(2).done FORCE
+	$$(call write_key,$$@,$(KEYS)/$(2).key $(3) $(FLOW_KEY_FILES),$$(FLOW_SETTINGS))
+
+$(KEYS)/$(1).done: $(KEYS)/$(1).key $(if $(wildcard $(if $(5),$(5),$(RESULTS)/$(1).odb)),,FORCE)
+	$$(ORFS) do-$(1) $(4)
+	cp $$< $$@
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,flow/floorplan_size.tcl flow/scan_swap.tcl))
+$(eval $(call stage,2_2_floorplan_macro,2_1_floorplan,flow/macros.tcl))
+$(eval $(call stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
+$(eval $(call stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl flow/scan_domains.tcl))
+$(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
+$(eval $(call stage,3_3_place_gp,3_2_place_iop,))
+$(eval $(call stage,3_4_place_resized,3_3_place_gp,))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/tie_padding.tcl,do-3_place do-3_place.sdc))
+$(eval $(call stage,4_1_cts,3_5_place_dp,flow/clock_trunks.tcl flow/clock_cells.tcl flow/cts_repair.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,4_1_cts,flow/route_layers.tcl flow/antennas.tcl))
+$(eval $(call stage,5_2_route,5_1_grt,))
+$(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call stage,6_report,6_1_fill,,,$(LOGS)/6_report.log))
+
+floorplan: $(KEYS)/2_4_floorplan_pdn.done
+
+# Placed design
+# The layout tool's database is read only by the layout tool, so the placed design is passed on
+# as DEF, with the timing report at the slow corner.
+place: $(FLOW_WORK)/$(TOP).placed.def
+
+$(FLOW_WORK)/$(TOP).placed.def: $(KEYS)/3_5_place_dp.done flow/report_placed.tcl
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) PROJECT_DIR=$(CURDIR) \
+	  SRAM_DIR=$(CURDIR)/$(SRAM_DIR) OUTPUT_DEF=$(CURDIR)/$@ \
+	  $(PNR_RUN) flow/report_placed.tcl 2>&1 | tee $(LOGS)/placed_report.log
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) PROJECT_DIR=$(CURDIR) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) OUTPUT_DEF=$(CURDIR)/$(FLOW_WORK)/$(TOP).floorplan.def \
+	  $(PNR_RUN) flow/write_floorplan_def.tcl 2>&1 | tee $(LOGS)/floorplan_def.log
+
+# Clock trees and routing
+cts: $(KEYS)/4_1_cts.done
+route: $(KEYS)/5_3_fillcell.done
+
+# Final layout
+# The GDS is streamed from the final DEF with fill mapped to the kit's fill layers, and the
+# port shapes are then copied from the pin datatype to the drawing datatype.
+FINAL = build/flow/final
+PLATFORM_COPY = build/platform
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+
+$(PLATFORM_COPY)/sky130hd.lyt: scripts/make_klayout_tech.py
+	python3 scripts/make_klayout_tech.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+$(RESULTS)/6_final.gds: $(KEYS)/6_report.done $(PLATFORM_COPY)/sky130hd.lyt
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(CURDIR)/$(PLATFORM_COPY)/sky130hd.lyt
+
+$(FINAL)/$(TOP).def: $(KEYS)/6_report.done
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds scripts/gds_pins.py
+	mkdir -p $(FINAL)
+	$(PYTHON_EXE) scripts/gds_pins.py $< $@
+
+# Hand-off views
+# Each corner's timing view and parasitics are written in a session with only that corner loaded.
+HANDOFF = build/handoff
+CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(addprefix $(HANDOFF)/$(TOP)_,$(addsuffix .lib,$(CORNER_NAMES))) $(HANDOFF)/$(TOP).lef
+
+$(HANDOFF)/$(TOP).views.sdc: $(KEYS)/6_report.done
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).views.sdc $(FINAL)/$(TOP).gds flow/write_views.tcl
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF) \
+	  VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$< \
+	  $(PNR_RUN) flow/write_views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_ss_100C_1v60.lib
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(HANDOFF)/
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/$(TOP).flow.sdc
+	cp $(SDC_FILES) $(HANDOFF)/
+	@test -s $@ || { echo "views: no LEF written"; exit 1; }
+
+# Floorplan check
+check: $(FLOW_WORK)/$(TOP).placed.def
+	python3 scripts/check_floorplan.py --settings flow/config.mk --sram-lef $(SRAM_DIR)/$(SRAM).lef \
+	  --floorplan $(FLOW_WORK)/$(TOP).floorplan.def --placed $<
+
+# Layout picture
+picture: $(FLOW_WORK)/placed.png $(FINAL)/layout.png
+
+$(FLOW_WORK)/placed.png: $(FLOW_WORK)/$(TOP).placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(CURDIR) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) \
+	  PLACED_DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
+	  $(OPENROAD_EXE) -no_init -gui -exit flow/picture.tcl
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+$(FINAL)/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$< -rd image=$@ -rd small=$(FINAL)/layout_small.png

@@ -1,0 +1,95 @@
+# Batiste-FST layout settings
+
+# Design
+export DESIGN_NAME = batiste_fst
+export DESIGN_NICKNAME = batiste_fst
+export PLATFORM = sky130hd
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HOOK_DIR = $(PROJECT_DIR)/flow
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/batiste_fst.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/batiste_fst.sdc
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# Libraries and corners
+# The SRAM views come from the project's derating script, in copies without the 0.04 ns pin
+# limit and with antenna gate areas on the LEF's inputs.
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(PROJECT_DIR)/build/sram
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)/$(SRAM)_ss_100C_1v60.lib
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_VIEWS)/$(SRAM)_ff_n40C_1v95.lib
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Floorplan
+# The die and core are worked out from the synthesized cell area by the pre-floorplan hook.
+export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan_size.tcl
+export FLOORPLAN_UTILIZATION = 0.45
+export FLOORPLAN_ASPECT = 5.0
+export MACRO_ROW_CHANNEL = 30
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl
+export SKIP_REPAIR_TIE_FANOUT = 0
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 15 5
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_ABOVE_GRID = 1.2
+export SOUTH_BAND_CELLS = u_ingress/u_capture/* u_ingress/u_record_fifo/* u_ingress/u_split_fifo/*
+
+# Taps and power grid
+export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
+export PDN_TCL = $(HOOK_DIR)/pdn.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/regions.tcl
+export REGISTER_SLAVE_CELLS = u_regs/* u_reset_sync_c/*
+export REGISTER_SLAVE_WIDTH = 300
+export REGISTER_SLAVE_MARGIN = 5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_LIMIT = 700
+export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pins.tcl
+export PIN_CENTRE_SPAN = 800
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/tie_padding.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met5
+
+# Clock trees
+# The trunks and taps are built by the pre-tree hook, and the tree builder makes only the local
+# trees below the taps. Repair follows in the post-tree hook, once the constraints are read again.
+export PRE_CTS_TCL = $(HOOK_DIR)/clock_trunks.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_SPACING = 720
+export CLOCK_TRUNK_BAND_GAP = 13
+export CLOCK_GATE_REACH = 700
+export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW = 0.3
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 60
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/antennas.tcl
+
+# Fill and extraction
+export USE_FILL = 1
+export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A

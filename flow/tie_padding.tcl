@@ -1,0 +1,4 @@
+# Tie cell padding
+
+# Pad tie cells by a site on each side, since conb_1 against some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
