@@ -150,19 +150,20 @@ Offset   Name          Access  Fields
 Concurrent requests
 -------------------
 
-=========================================================  ================================================================
-Requests that meet                                         Outcome
-=========================================================  ================================================================
-AXI read and AXI write of one register in the same cycle   The read returns the value before the write.
-IRQ_STATUS write of 1 and a hardware event on the same bit The bit stays set.
-Write to COEF and a fragment release                       A fragment copies its coefficient row at its release, one tap at a time in no fixed order with respect to the write. Rewrite a row only while no fragment of that phase is released, or accept a row that mixes old and new taps.
-Write to START_SECTOR or CTRL.FLUSH while a flush runs     The flush runs to its end, then once more. The arming of the last write wins.
-Flush and traffic                                          Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.
-Split state and release of the same key in one cycle       The split state is stored first and released in a later cycle.
-Two split states with the same key                          The second is dropped (SPLIT_DROPPED), whether the first is still held or was released.
-Words and split state of one fragment                       Their order is free; the fragment leaves after both are present.
-``det_credit`` and ``det_valid`` in the same cycle          Both count; the held credits change by the difference.
-=========================================================  ================================================================
+============================================================  ================================================================
+Requests that meet                                            Outcome
+============================================================  ================================================================
+AXI read and AXI write of one register in the same cycle      The read returns the value before the write.
+IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set.
+Write to COEF and a fragment release                          A fragment copies its coefficient row at its release, one tap at a time in no fixed order with respect to the write. Rewrite a row only while no fragment of that phase is released, or accept a row that mixes old and new taps.
+Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end, then once more. The arming of the last write wins.
+Flush and traffic                                             Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.
+Split state and release of the same key in one cycle          The split state is stored first and released in a later cycle.
+Two split states with the same key                            The second is dropped (SPLIT_DROPPED), whether the first is still held or was released.
+A split state of the expected key after its release           Dropped (SPLIT_DROPPED), since the key is released only once.
+Words and split state of one fragment                         Their order is free; the fragment leaves after both are present.
+``det_credit`` and ``det_valid`` in the same cycle            Both count; the held credits change by the difference.
+============================================================  ================================================================
 
 Integration notes
 -----------------
@@ -170,8 +171,10 @@ Integration notes
 - Reset the detector's credit side with ``drst_n`` and let it return its
   whole pool after the release.
 - Write START_SECTOR with the sector whose first fragment will start next
-  on ``fe_*``, before that fragment's first word. Capture starts at the next
-  ``fe_first`` after the flush, and that fragment must be (START_SECTOR, 0).
+  on ``fe_*``, and wait until STATUS.FLUSHING reads 0 before that fragment's
+  first word and before its split state, since both are discarded during a
+  flush. Capture starts at the next ``fe_first`` after the flush, and that
+  fragment must be (START_SECTOR, 0).
 - Capture is disarmed after ``rrst_n`` or ``drst_n``, and after a CTRL.FLUSH
   write. Software must write START_SECTOR to resume.
 - The detector may withhold credits for at most 2,048 rclk cycles (27.3 us at

@@ -40,20 +40,20 @@ can overflow and only the final stage saturates (Azpiroz, *Sistema auxiliar
 para el procesamiento digital de señales en tiempo real*, section on the
 scaling of the FFT butterflies, worst-case method).
 
-============================  =========================  ==============================
-Quantity                      Format                     Range
-============================  =========================  ==============================
-input sample x                signed 8 bits              -128 .. 127
-phase p                       unsigned 10 bits, 1/32     0 .. 1023
-gain g                        unsigned 10 bits, 512 = 1  256 .. 1023 after clamping
-coefficient C                 signed 10 bits, 256 = 1    -512 .. 511
-interpolator sum acc          signed 20 bits             |acc| <= TAPS * 2^16 <= 393,216
-rounded sum v                 signed 12 bits             |v| <= TAPS * 256 <= 1,536
-reciprocal R                  unsigned 11 bits           256 .. 1024
-gain factor K                 unsigned 12 bits, 1024 = 1 64 .. 4,092
-product w = v * K             signed 24 bits             |w| <= 6,285,312
-output sample y               signed 8 bits              -128 .. 127
-============================  =========================  ==============================
+==========================  ===========================  ==================================
+Quantity                    Format                       Range
+==========================  ===========================  ==================================
+input sample x              signed 8 bits                -128 .. 127
+phase p                     unsigned 10 bits, 1/32       0 .. 1023
+gain g                      unsigned 10 bits, 512 = 1    256 .. 1023 after clamping
+coefficient C               signed 10 bits, 256 = 1      -512 .. 511
+interpolator sum acc        signed 20 bits               abs(acc) <= TAPS * 2^16 <= 393,216
+rounded sum v               signed 12 bits               abs(v) <= TAPS * 256 <= 1,536
+reciprocal R                unsigned 11 bits             256 .. 1024
+gain factor K               unsigned 12 bits, 1024 = 1   64 .. 4,092
+product w = v * K           signed 24 bits               abs(w) <= 6,285,312
+output sample y             signed 8 bits                -128 .. 127
+==========================  ===========================  ==================================
 
 The bounds hold for every ``TAPS`` from 3 to 6: the largest product of a
 coefficient and a sample is 512 x 128 = 2^16, so the sum needs
@@ -138,7 +138,9 @@ is already held, is behind the expected key, or the table is full. In those
 cases it is dropped and SPLIT_DROPPED is set. "Behind" compares sectors
 modulo 2^16 as a signed difference, then fragment indexes. An entry that
 falls behind the expected key after the key has moved is discarded the same
-way.
+way. Once the expected key's split state has been released, a later split
+state with the same key is dropped too, until the key moves, so that no
+key is released twice.
 
 In each dclk cycle the table compares every valid entry with the expected
 key and releases the match, in one cycle. The reader pairs the release
@@ -150,6 +152,13 @@ While the reader holds a fragment record with no released split state it
 is WAITING. After TIMEOUT cycles of waiting it sets TIMEOUT and stays
 stopped. Capture keeps writing until the buffer is full. Software then
 flushes and writes START_SECTOR.
+
+The record FIFO holds 16 entries, and a one-word fragment takes one entry
+with both flags. Capture takes a fragment only if both of its records fit.
+If they do not (the reader has stopped while short fragments keep coming),
+capture drops the fragment, sets OVERFLOW and takes no further fragment
+until a flush, because a fragment without records would pair every later
+fragment with the wrong split state.
 
 Buffer and fill pointers
 ------------------------
@@ -195,14 +204,20 @@ flush request, which reaches rclk through a two-flop synchronizer. Capture
 stops, clears its fill counts, record and split FIFO write pointers, and
 acknowledges. When the acknowledge reaches dclk, the reader, the descriptor
 table, the FIFOs' read sides and the joiner are cleared, the expected key is
-set to (START_SECTOR, 0), and the request falls. Capture resumes when it
-sees the request fall. Each side clears its published pointers while the
+set to (START_SECTOR, 0), and the request falls. Capture lowers its
+acknowledge when it sees the request fall, and the flush ends when dclk sees
+the acknowledge low. This four-phase handshake keeps a second flush from
+ending on the first one's acknowledge. Each side clears its published pointers while the
 other ignores them, so no side ever samples a pointer that is being
 cleared.
 
 Capture takes a fragment only while it is armed, and only from its first
-word. It is disarmed by a reset of rclk or dclk and by CTRL.FLUSH. A
-START_SECTOR write arms it at the end of its flush. A split state is taken
+word. It is disarmed by a reset of rclk or dclk and by every flush, and it
+samples the arm level only when it sees the flush request fall. A
+START_SECTOR write thus arms it at the end of its own flush, and only the
+last of several back-to-back flush commands decides the arming. A reset
+never looks like a flush command: while either side of the command path is
+in reset, the dclk copy of the command toggle follows the toggle. A split state is taken
 whenever no flush is running, armed or not, since it may come before its
 words.
 

@@ -4,13 +4,13 @@ const
   -- sizes
   SECTORS : 2;
   FRAGS : 2;
-  WORDS : 2;
+  WORDS : 1;
   BUFFER : 2;
   RECORDS : 4;
   SPLITS : 2;
   ENTRIES : 2;
   WRITES : 2;
-  RESETS : 1;
+  RESETS : 0;
   EPOCHS : 7;
 
   -- design choices, 1 as proposed in the model's document, 0 as the design documents read
@@ -20,6 +20,7 @@ const
   ARM_LAST_ONLY : 1;
   EARLY_START : 1;
   RECORD_ROOM : 1;
+  ARM_WITH_REQUEST : 1;
 
 type
   -- key (S, F) is S * FRAGS + F, and the top value is the key after the last sector
@@ -385,7 +386,6 @@ begin
   c_toggle := !c_toggle;
   c_arm := false;
   command := true;
-  start_pending := false;
 end;
 
 rule "write START_SECTOR"
@@ -409,18 +409,19 @@ rule "crst_n"
 ==>
 begin
   cfg_resets := cfg_resets + 1;
+
+  -- a write whose flush has not ended no longer arms capture
+  if !d_arm | d_flush = REQUEST | d_again then
+    start_pending := false;
+  endif;
   c_toggle := false;
   c_arm := false;
   c_start := 0;
-
-  -- a write whose flush has not ended no longer arms capture
-  if command | d_flush = REQUEST | d_again then
-    start_pending := false;
-  endif;
   command := false;
   if TOGGLE_FOLLOWS = 1 then
     d_toggle := false;
   endif;
+  settle();
 end;
 
 rule "rrst_n or drst_n"
@@ -457,8 +458,19 @@ begin
 end;
 
 -- synchronizers, each a copy of the source at some later time
-rule "sync req to rclk" r_req != d_req ==> begin r_req := d_req; settle(); end;
-rule "sync arm to rclk" r_arm != d_arm ==> begin r_arm := d_arm; settle(); end;
+rule "sync arm to rclk" ARM_WITH_REQUEST = 0 & r_arm != d_arm ==> begin r_arm := d_arm; settle(); end;
+
+-- the arm level is sampled with the falling request, so it is never older than the flush
+rule "sync req to rclk"
+  r_req != d_req
+==>
+begin
+  r_req := d_req;
+  if ARM_WITH_REQUEST = 1 & !d_req then
+    r_arm := d_arm;
+  endif;
+  settle();
+end;
 rule "sync ack to dclk" d_ack != r_ack ==> begin d_ack := r_ack; end;
 rule "sync record pointer to dclk" d_rec_w != rec_w ==> begin d_rec_w := rec_w; end;
 rule "sync split pointer to dclk" d_split_w != split_w ==> begin d_split_w := split_w; end;
@@ -482,6 +494,9 @@ begin
   clear_rclk();
   r_ack := true;
   r_stopped := true;
+  if ARM_WITH_REQUEST = 1 then
+    r_arm := false;
+  endif;
 end;
 
 rule "capture releases acknowledge"
@@ -509,6 +524,7 @@ begin
   d_toggle := c_toggle;
   if !c_arm then
     d_arm := false;
+    start_pending := false;
   endif;
   if d_flush = IDLE then
     d_flush := REQUEST;

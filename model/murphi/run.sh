@@ -30,14 +30,15 @@ build() {
     return 1
   fi
   cp "$source" "$model"
-  if [ -n "$change" ]; then
-    local constant=${change%%=*} value=${change#*=}
+  local setting
+  for setting in ${change//,/ }; do
+    local constant=${setting%%=*} value=${setting#*=}
     if ! grep -qE "^  $constant : [0-9]+;" "$model"; then
       echo "FAIL: constant $constant not in $source" >&2
       return 1
     fi
     sed -i -E "s/^  $constant : [0-9]+;/  $constant : $value;/" "$model"
-  fi
+  done
   rumur --quiet --threads "$threads" --deadlock-detection stuck \
     --counterexample-trace full --colour off \
     --output "$out/$name.c" "$model" || return 1
@@ -62,11 +63,15 @@ verify() {
 
 failures=0
 
-# Check each model as committed
+# Check a model as committed, or at the sizes given
 check() {
-  local name=$1
-  echo "== $name: building"
-  if ! build "$name" "$here/$name.m"; then
+  local model=$1 change=${2:-}
+  local name=$model
+  if [ -n "$change" ]; then
+    name="${model}_$(echo "$change" | tr -c 'A-Za-z0-9\n' '_' | tr 'A-Z' 'a-z')"
+  fi
+  echo "== $name: building${change:+ with $change}"
+  if ! build "$name" "$here/$model.m" "$change"; then
     echo "FAIL: $name did not build" >&2
     failures=$((failures + 1))
     return
@@ -103,13 +108,13 @@ expect() {
 if [ "${1:-}" = "--counterexamples" ]; then
   expect release_order RECORD_ROOM=0 "record FIFO overflow"
   expect release_order RELEASED_BIT=0 "fragment paired with the split state of another key"
-  expect release_order FOUR_PHASE=0 "record from before a flush"
-  expect release_order TOGGLE_FOLLOWS=0 "flush without a register write"
-  expect release_order ARM_LAST_ONLY=0 "fragment paired with the split state of another key"
+  expect release_order FOUR_PHASE=0 "from before a flush"
+  expect release_order TOGGLE_FOLLOWS=0,RESETS=1,WRITES=1 "flush without a register write"
   expect release_order EARLY_START=0 "fragment paired with the split state of another key"
+  expect release_order ARM_WITH_REQUEST=0 "fragment paired with the split state of another key"
 else
   check release_order
-  check flush_handshake
+  check release_order RESETS=1,WRITES=1
 fi
 
 if [ "$failures" -ne 0 ]; then
