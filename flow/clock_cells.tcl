@@ -1,4 +1,4 @@
-# Clock cell helpers
+# Clock cell procedures
 
 set ::clock_buffer_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
@@ -39,7 +39,7 @@ proc ::clock_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::clock_buffer_master $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   ::clock_place $inst $x $y

@@ -45,10 +45,6 @@ export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl
 
 # Placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/regions.tcl
-export REGISTER_SLAVE_CELLS = u_regs/* u_reset_sync_c/*
-export REGISTER_SLAVE_WIDTH = 300
-export REGISTER_SLAVE_MARGIN = 5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 700

@@ -69,7 +69,7 @@ proc ::clock_gate_sinks {gate} {
   foreach net [::clock_leaf_nets [[$gate findITerm GCLK] getNet]] {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend pins [$iterm getInst]/[[$iterm getMTerm] getName]
+        lappend pins [get_full_name [sta::db_to_sta_pin $iterm]]
       }
     }
   }
