@@ -23,3 +23,5 @@ OPENROAD_EXE ?= $(shell command -v openroad)
 
 # Simulation
 SIM_TOOL ?= poppy
+# Words: source list, top module
+SIM_RUN = $(SIM_TOOL) sim --threads 4 -f $(1) --top $(2)
