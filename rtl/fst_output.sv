@@ -1,0 +1,64 @@
+// Detector output stage
+
+module fst_output (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ow_valid,
+  output logic        ow_ready,
+  input  logic [63:0] ow_data,
+  input  logic [3:0]  ow_count,
+  input  logic [7:0]  ow_frag_start,
+  input  logic [7:0]  ow_sector_start,
+  input  logic [15:0] ow_sector,
+  input  logic        ow_abort,
+  input  logic        det_credit,
+  output logic        det_valid,
+  output logic [63:0] det_data,
+  output logic [3:0]  det_count,
+  output logic [7:0]  det_frag_start,
+  output logic [7:0]  det_sector_start,
+  output logic [15:0] det_sector,
+  output logic        det_abort,
+  output logic [4:0]  credits
+);
+
+  logic take;
+
+  // Take a word only if a credit is left after the word now on det_*.
+  // det_credit is kept out of this path so that the input has a whole cycle.
+  assign ow_ready = credits > {4'd0, det_valid};
+  assign take = ow_valid && ow_ready;
+
+  // Count credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= '0;
+    end else begin
+      credits <= credits - {4'd0, det_valid} + {4'd0, det_credit};
+    end
+  end
+
+  // Register the word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_valid        <= 1'b0;
+      det_data         <= '0;
+      det_count        <= '0;
+      det_frag_start   <= '0;
+      det_sector_start <= '0;
+      det_sector       <= '0;
+      det_abort        <= 1'b0;
+    end else begin
+      det_valid <= take;
+      if (take) begin
+        det_data         <= ow_data;
+        det_count        <= ow_count;
+        det_frag_start   <= ow_frag_start;
+        det_sector_start <= ow_sector_start;
+        det_sector       <= ow_sector;
+        det_abort        <= ow_abort;
+      end
+    end
+  end
+
+endmodule
