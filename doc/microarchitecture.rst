@@ -119,6 +119,7 @@ c_flush_toggle      1          cfgclk register, toggles on each write to CTRL.FL
 c_flush_arm         1          cfgclk register, 1 if the last such write was to START_SECTOR.
 c_start_sector      16         START_SECTOR register.
 c_timeout           16         TIMEOUT register.
+c_live              1          ``c_rst_n`` as a register, so that the dclk side ignores ``c_flush_toggle`` while the slave is in reset.
 c_coef              TAPS*320   Coefficient table, row u, tap t at bits (u*TAPS+t)*10 + 9 : (u*TAPS+t)*10.
 d_status            n          FLUSHING, ARMED, WAITING, credits, entries in use, expected key: dclk registers.
 d_event             3          OVERFLOW, TIMEOUT, SPLIT_DROPPED pulses, each stretched to two dclk cycles so that one cfgclk edge sees it.

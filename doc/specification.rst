@@ -172,9 +172,10 @@ full is dropped, and every later word of the fragment is dropped too. Its
 end record then carries the abort flag, OVERFLOW is set and the output
 word that ends the fragment carries ``det_abort``. A fragment whose first
 word already finds its bank full still sends its start and end records,
-with the abort flag and no words. The reader then releases its split
-state, advances the expected key and skips it, so it leaves no sample and
-only OVERFLOW shows it.
+with the abort flag and no words. The reader pairs it with its split
+state and advances the expected key as usual, and the joiner takes it as a
+one-word fragment whose samples are undefined. The output word that ends
+it carries ``det_abort``, so the detector can discard them.
 
 Capture pushes a start record (first word address) with the first word of
 a fragment and an end record (last word address, ``fe_wedge``, abort) with

@@ -99,14 +99,35 @@ module fst_reader (
     assign room[k] = !space_left[5] && space_left[4:0] > 5'(k);
   end
 
+  // Distrust an end record that waited behind a start record
+  // A record is visible one cycle before any word after it only from the
+  // cycle in which it enters the FIFO. An end record that reaches the head
+  // while records were already queued may have been there for long, and
+  // the words past its end may be written, so the fragment that it closes
+  // issues nothing until the record has been taken.
+  logic record_seen;
+  logic end_stale;
+
+  assign end_stale = d_rec_valid && d_rec_end && record_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_seen <= 1'b0;
+    end else if (clear) begin
+      record_seen <= 1'b0;
+    end else begin
+      record_seen <= d_rec_valid;
+    end
+  end
+
   // Contexts already with the joiner
   // The only context in jc_* belongs to the newest fragment, and its words
   // may go in the cycle in which the joiner takes it.
   logic a_ready;
   logic b_ready;
 
-  assign a_ready = a_busy && !(jc_valid && !jc_ready && !b_busy);
-  assign b_ready = b_busy && !(jc_valid && !jc_ready);
+  assign a_ready = a_busy && !(jc_valid && !jc_ready && !b_busy) && !(end_stale && !b_busy);
+  assign b_ready = b_busy && !(jc_valid && !jc_ready) && !end_stale;
 
   // Place fragment ends in the group
   logic [10:0] a_offset;
@@ -186,8 +207,6 @@ module fst_reader (
   assign b_started = |(issue & past_a);
 
   // Take records
-  // An end record is taken the cycle it shows, so a fragment whose end is
-  // not yet known cannot have its last word written.
   logic start_pop;
   logic end_pop;
 
