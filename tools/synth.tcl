@@ -25,7 +25,7 @@ set_dont_use {
 }
 
 # Read design
-read_rtl -top batiste_fst -parameter TAPS=4 $rtl_files
+read_rtl -top batiste_fst -parameter TAPS=5 $rtl_files
 
 # Keep registers as written
 # Constant and equal registers stay so that sign-off's RTL check can pair every register by name.

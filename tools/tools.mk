@@ -9,7 +9,7 @@ SYNTH_LOG_FILTER = grep -E 'FLOW-04[0-9]|PROOF-001|ERROR'
 # The reference is written from the RTL with the SRAM as a black box, and the job file guides
 # the checker with the synthesis stages.
 EQUIV_TOOL ?= eqcheck
-EQUIV_REF = $(SYNTH_TOOL) ref --top batiste_fst --hierarchical -G TAPS=4
+EQUIV_REF = $(SYNTH_TOOL) ref --top batiste_fst --hierarchical -G TAPS=5
 EQUIV_CLOCKS = rclk dclk cfgclk tclk
 
 # Layout
