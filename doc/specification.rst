@@ -74,8 +74,9 @@ has the split state (p_f, g_f). Fragment 0 is the reference.
    -s times. A shift that reaches past the end of a fragment leaves one
    output sample.
 3. Taps: LEAD = TAPS / 2 - 1 (integer division), so that the taps sit at
-   offsets -LEAD .. TAPS - 1 - LEAD around the sample. With TAPS = 4 these
-   are -1, 0, +1 and +2.
+   offsets -LEAD .. TAPS - 1 - LEAD around the sample. The block is built
+   with TAPS = 5 (see the trial synthesis in ``runs/taps_trial.rst``), so
+   the taps sit at -1, 0, +1, +2 and +3.
 4. For output sample k (0 .. M_f - 1) and tap t (0 .. TAPS - 1) the input
    index is i = clamp(k + s + t - LEAD, 0, N_f - 1). Taps before the start
    repeat the first sample, and taps beyond the end repeat the last.
@@ -263,7 +264,8 @@ With the buffer empty, the split state present and credits available, an
 output word leaves at most 20 dclk cycles after the rclk edge that
 registers the input word holding its lane 0 sample. The joiner needs up to
 two more input words for the taps and the shift (a shift of 7 with
-TAPS = 4 reads into the third word), so three rclk cycles are in the path.
+TAPS = 4 or 5 reads into the third word), so three rclk cycles are in the
+path.
 
 ======================================================  =============
 Step                                                    Cycles

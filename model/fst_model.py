@@ -651,7 +651,7 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Batiste-FST reference model")
     parser.add_argument("vectors", nargs="?", help="vector file to run")
-    parser.add_argument("--taps", type=int, default=4, help="taps per lane (3 to 6)")
+    parser.add_argument("--taps", type=int, default=5, help="taps per lane (3 to 6)")
     parser.add_argument("--self-test", action="store_true", help="run the self-test")
     args = parser.parse_args()
     if args.self_test:

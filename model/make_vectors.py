@@ -328,7 +328,7 @@ def write_cases(folder, taps):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the directed test vectors")
-    parser.add_argument("--taps", type=int, default=4, help="taps per lane (3 to 6)")
+    parser.add_argument("--taps", type=int, default=5, help="taps per lane (3 to 6)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases",
                         help="output folder")
     parser.add_argument("--check", action="store_true",

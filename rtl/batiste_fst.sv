@@ -1,7 +1,7 @@
 // Batiste-FST fragment stitcher
 
 module batiste_fst #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic         rclk,
   input  logic         rrst_n,
