@@ -72,11 +72,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=shifts +seed=2",
-      "+test=vectors +seed=3",
+      "+test=vectors",
       "+test=credits +seed=4",
       "+test=order +seed=5",
       "+test=regs +seed=6",
