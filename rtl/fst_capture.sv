@@ -73,8 +73,9 @@ module fst_capture (
   );
 
   // Run the flush handshake
-  // Capture stays stopped after the request falls until every read-side
-  // pointer it sees is 0, so that no stale read count enters the full test.
+  // Capture stays stopped after the request falls until it has taken the arm
+  // level and every read-side pointer it sees is 0, so that no stale read
+  // count enters the full test.
   logic flushing;
   logic stop;
   logic read_side_zero;
