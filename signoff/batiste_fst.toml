@@ -35,6 +35,7 @@ output_ns = [0.0, 10.0]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { slow = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]

@@ -2,6 +2,14 @@
 
 `timescale 1ns / 1ps
 
+interface fst_bench_pins;
+  logic        rrst_n = 0, drst_n = 0, crst_n = 0;
+  logic        axi_awvalid = 0, axi_wvalid = 0, axi_bready = 0, axi_arvalid = 0, axi_rready = 0;
+  logic [11:0] axi_awaddr = '0, axi_araddr = '0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+endinterface
+
 module batiste_fst_tb;
 
   import fst_model_pkg::*;
@@ -51,13 +59,35 @@ module batiste_fst_tb;
   logic        test_mode = 0, scan_en = 0;
   logic [15:0] scan_in = '0, scan_out;
 
+  // Resets and register requests on the pins
+  // The sequences run in class methods, and the simulator does not re-evaluate the logic behind
+  // a module variable that a class method writes. So a sequence writes the variables above and
+  // triggers drive_pins, and this module process copies them to the pins.
+  fst_bench_pins pins ();
+  event          drive_pins;
+
+  always @(drive_pins) begin
+    pins.rrst_n = rrst_n;
+    pins.drst_n = drst_n;
+    pins.crst_n = crst_n;
+    pins.axi_awvalid = axi_awvalid;
+    pins.axi_awaddr = axi_awaddr;
+    pins.axi_wvalid = axi_wvalid;
+    pins.axi_wdata = axi_wdata;
+    pins.axi_wstrb = axi_wstrb;
+    pins.axi_bready = axi_bready;
+    pins.axi_arvalid = axi_arvalid;
+    pins.axi_araddr = axi_araddr;
+    pins.axi_rready = axi_rready;
+  end
+
   batiste_fst dut (
     .rclk            (rclk),
-    .rrst_n          (rrst_n),
+    .rrst_n          (pins.rrst_n),
     .dclk            (dclk),
-    .drst_n          (drst_n),
+    .drst_n          (pins.drst_n),
     .cfgclk          (cfgclk),
-    .crst_n          (crst_n),
+    .crst_n          (pins.crst_n),
     .tclk            (tclk),
     .fe_valid        (fe_valid),
     .fe_data         (fe_data),
@@ -77,21 +107,21 @@ module batiste_fst_tb;
     .det_sector      (det_sector),
     .det_abort       (det_abort),
     .det_credit      (det_credit),
-    .axi_awvalid     (axi_awvalid),
+    .axi_awvalid     (pins.axi_awvalid),
     .axi_awready     (axi_awready),
-    .axi_awaddr      (axi_awaddr),
-    .axi_wvalid      (axi_wvalid),
+    .axi_awaddr      (pins.axi_awaddr),
+    .axi_wvalid      (pins.axi_wvalid),
     .axi_wready      (axi_wready),
-    .axi_wdata       (axi_wdata),
-    .axi_wstrb       (axi_wstrb),
+    .axi_wdata       (pins.axi_wdata),
+    .axi_wstrb       (pins.axi_wstrb),
     .axi_bvalid      (axi_bvalid),
-    .axi_bready      (axi_bready),
+    .axi_bready      (pins.axi_bready),
     .axi_bresp       (axi_bresp),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (pins.axi_arvalid),
     .axi_arready     (axi_arready),
-    .axi_araddr      (axi_araddr),
+    .axi_araddr      (pins.axi_araddr),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
+    .axi_rready      (pins.axi_rready),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .irq             (irq),
@@ -194,175 +224,195 @@ module batiste_fst_tb;
   int axi_reset_count = 0;
   bit axi_aborted = 0;
 
-  always @(negedge crst_n)
+  always @(negedge pins.crst_n)
     axi_reset_count++;
 
-  // A reset of the slave ends the transfer on the master side too
-  task automatic axi_abort();
-    axi_aborted = 1;
-    axi_awvalid = 0;
-    axi_wvalid = 0;
-    axi_arvalid = 0;
-    axi_bready = 0;
-    axi_rready = 0;
-  endtask
+  class register_master;
 
-  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data,
-                                input logic [3:0] strobe, input int order,
-                                output longint accept_cycle);
-    bit address_done;
-    bit data_done;
-    int guard;
-    int lag;
-    int resets;
-    @(negedge cfgclk);
-    resets = axi_reset_count;
-    axi_aborted = 0;
-    address_done = 0;
-    data_done = 0;
-    guard = 0;
-    lag = random_range(1, 3);
-    if (order != 2) begin
-      axi_awvalid = 1;
-      axi_awaddr = address;
-    end
-    if (order != 1) begin
-      axi_wvalid = 1;
-      axi_wdata = data;
-      axi_wstrb = strobe;
-    end
-    while (!(address_done && data_done)) begin
-      @(cfg_sample);
-      if (axi_awvalid && axi_awready)
-        address_done = 1;
-      if (axi_wvalid && axi_wready)
-        data_done = 1;
-      accept_cycle = cfg_cycle + 1;
+    // A reset of the slave ends the transfer on the master side too
+    task abort();
+      axi_aborted = 1;
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 0;
+      axi_rready = 0;
+      -> drive_pins;
+    endtask
+
+    task write_full(input logic [11:0] address, input logic [31:0] data,
+                    input logic [3:0] strobe, input int order,
+                    output longint accept_cycle);
+      bit address_done;
+      bit data_done;
+      int guard;
+      int lag;
+      int resets;
       @(negedge cfgclk);
-      if (resets != axi_reset_count) begin
-        axi_abort();
-        return;
+      resets = axi_reset_count;
+      axi_aborted = 0;
+      address_done = 0;
+      data_done = 0;
+      guard = 0;
+      lag = random_range(1, 3);
+      if (order != 2) begin
+        axi_awvalid = 1;
+        axi_awaddr = address;
+        -> drive_pins;
       end
-      if (axi_awvalid && address_done) begin
-        axi_awvalid = 0;
-        axi_awaddr = 12'(next_random());
-      end
-      if (axi_wvalid && data_done) begin
-        axi_wvalid = 0;
-        axi_wdata = next_random();
-        axi_wstrb = 4'(next_random());
-      end
-      if (lag > 0)
-        lag--;
-      if (order == 1 && address_done && !data_done && !axi_wvalid && lag == 0) begin
+      if (order != 1) begin
         axi_wvalid = 1;
         axi_wdata = data;
         axi_wstrb = strobe;
+        -> drive_pins;
       end
-      if (order == 2 && data_done && !address_done && !axi_awvalid && lag == 0) begin
-        axi_awvalid = 1;
-        axi_awaddr = address;
+      while (!(address_done && data_done)) begin
+        @(cfg_sample);
+        if (axi_awvalid && axi_awready)
+          address_done = 1;
+        if (axi_wvalid && axi_wready)
+          data_done = 1;
+        accept_cycle = cfg_cycle + 1;
+        @(negedge cfgclk);
+        if (resets != axi_reset_count) begin
+          abort();
+          return;
+        end
+        if (axi_awvalid && address_done) begin
+          axi_awvalid = 0;
+          axi_awaddr = 12'(next_random());
+          -> drive_pins;
+        end
+        if (axi_wvalid && data_done) begin
+          axi_wvalid = 0;
+          axi_wdata = next_random();
+          axi_wstrb = 4'(next_random());
+          -> drive_pins;
+        end
+        if (lag > 0)
+          lag--;
+        if (order == 1 && address_done && !data_done && !axi_wvalid && lag == 0) begin
+          axi_wvalid = 1;
+          axi_wdata = data;
+          axi_wstrb = strobe;
+          -> drive_pins;
+        end
+        if (order == 2 && data_done && !address_done && !axi_awvalid && lag == 0) begin
+          axi_awvalid = 1;
+          axi_awaddr = address;
+          -> drive_pins;
+        end
+        guard++;
+        if (guard > 2000) begin
+          fail($sformatf("write to 0x%03h not accepted", address));
+          axi_awvalid = 0;
+          axi_wvalid = 0;
+          -> drive_pins;
+          return;
+        end
       end
-      guard++;
-      if (guard > 2000) begin
-        fail($sformatf("write to 0x%03h not accepted", address));
-        axi_awvalid = 0;
-        axi_wvalid = 0;
+
+      // Take the response, sometimes late
+      repeat (random_range(0, 2)) @(negedge cfgclk);
+      axi_bready = 1;
+      -> drive_pins;
+      guard = 0;
+      do begin
+        @(cfg_sample);
+        guard++;
+      end while (!axi_bvalid && guard < 2000 && resets == axi_reset_count);
+      if (resets != axi_reset_count) begin
+        abort();
         return;
       end
-    end
+      if (!axi_bvalid)
+        fail($sformatf("no write response for 0x%03h", address));
+      else if (axi_bresp !== 2'b00)
+        fail($sformatf("write response %0d for 0x%03h", axi_bresp, address));
+      @(negedge cfgclk);
+      axi_bready = 0;
+      -> drive_pins;
+    endtask
 
-    // Take the response, sometimes late
-    repeat (random_range(0, 2)) @(negedge cfgclk);
-    axi_bready = 1;
-    guard = 0;
-    do begin
-      @(cfg_sample);
-      guard++;
-    end while (!axi_bvalid && guard < 2000 && resets == axi_reset_count);
-    if (resets != axi_reset_count) begin
-      axi_abort();
-      return;
-    end
-    if (!axi_bvalid)
-      fail($sformatf("no write response for 0x%03h", address));
-    else if (axi_bresp !== 2'b00)
-      fail($sformatf("write response %0d for 0x%03h", axi_bresp, address));
-    @(negedge cfgclk);
-    axi_bready = 0;
-  endtask
+    task write(input logic [11:0] address, input logic [31:0] data);
+      longint unused;
+      write_full(address, data, 4'hf, random_range(0, 2), unused);
+    endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
-    longint unused;
-    axi_write_full(address, data, 4'hf, random_range(0, 2), unused);
-  endtask
-
-  task automatic axi_read_full(input logic [11:0] address, output logic [31:0] data,
-                               output longint accept_cycle);
-    int guard;
-    int resets;
-    @(negedge cfgclk);
-    resets = axi_reset_count;
-    axi_aborted = 0;
-    data = '0;
-    axi_arvalid = 1;
-    axi_araddr = address;
-    guard = 0;
-    do begin
-      @(cfg_sample);
-      accept_cycle = cfg_cycle + 1;
-      guard++;
-    end while (!axi_arready && guard < 2000 && resets == axi_reset_count);
-    @(negedge cfgclk);
-    if (resets != axi_reset_count) begin
-      axi_abort();
-      return;
-    end
-    axi_arvalid = 0;
-    axi_araddr = 12'(next_random());
-    if (guard >= 2000) begin
-      fail($sformatf("read of 0x%03h not accepted", address));
+    task read_full(input logic [11:0] address, output logic [31:0] data,
+                   output longint accept_cycle);
+      int guard;
+      int resets;
+      @(negedge cfgclk);
+      resets = axi_reset_count;
+      axi_aborted = 0;
       data = '0;
-      return;
-    end
-    repeat (random_range(0, 2)) @(negedge cfgclk);
-    axi_rready = 1;
-    guard = 0;
-    do begin
-      @(cfg_sample);
-      guard++;
-    end while (!axi_rvalid && guard < 2000 && resets == axi_reset_count);
-    if (resets != axi_reset_count) begin
-      axi_abort();
-      return;
-    end
-    data = axi_rdata;
-    if (!axi_rvalid)
-      fail($sformatf("no read data for 0x%03h", address));
-    else if (axi_rresp !== 2'b00)
-      fail($sformatf("read response %0d for 0x%03h", axi_rresp, address));
-    @(negedge cfgclk);
-    axi_rready = 0;
-  endtask
+      axi_arvalid = 1;
+      axi_araddr = address;
+      -> drive_pins;
+      guard = 0;
+      do begin
+        @(cfg_sample);
+        accept_cycle = cfg_cycle + 1;
+        guard++;
+      end while (!axi_arready && guard < 2000 && resets == axi_reset_count);
+      @(negedge cfgclk);
+      if (resets != axi_reset_count) begin
+        abort();
+        return;
+      end
+      axi_arvalid = 0;
+      axi_araddr = 12'(next_random());
+      -> drive_pins;
+      if (guard >= 2000) begin
+        fail($sformatf("read of 0x%03h not accepted", address));
+        data = '0;
+        return;
+      end
+      repeat (random_range(0, 2)) @(negedge cfgclk);
+      axi_rready = 1;
+      -> drive_pins;
+      guard = 0;
+      do begin
+        @(cfg_sample);
+        guard++;
+      end while (!axi_rvalid && guard < 2000 && resets == axi_reset_count);
+      if (resets != axi_reset_count) begin
+        abort();
+        return;
+      end
+      data = axi_rdata;
+      if (!axi_rvalid)
+        fail($sformatf("no read data for 0x%03h", address));
+      else if (axi_rresp !== 2'b00)
+        fail($sformatf("read response %0d for 0x%03h", axi_rresp, address));
+      @(negedge cfgclk);
+      axi_rready = 0;
+      -> drive_pins;
+    endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
-    longint unused;
-    axi_read_full(address, data, unused);
-  endtask
+    task read(input logic [11:0] address, output logic [31:0] data);
+      longint unused;
+      read_full(address, data, unused);
+    endtask
 
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
-                                 input logic [31:0] mask = 32'hffff_ffff);
-    logic [31:0] value;
-    axi_read(address, value);
-    if ((value & mask) !== (expected & mask))
-      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
-                     address, value, expected, mask));
-  endtask
+    task expect_register(input logic [11:0] address, input logic [31:0] expected,
+                         input logic [31:0] mask = 32'hffff_ffff);
+      logic [31:0] value;
+      read(address, value);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                       address, value, expected, mask));
+    endtask
+
+  endclass
+
+  register_master axi = new();
 
   // Ready and valid stay low while the slave is in reset
   always @(cfg_sample)
-    if (!crst_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
-      fail("register slave handshakes while crst_n is asserted");
+    if (!pins.crst_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+      fail("register slave handshakes while pins.crst_n is asserted");
 
   // ---------------------------------------------------------------------------
   // Front end and timing loop
@@ -387,12 +437,6 @@ module batiste_fst_tb;
   realtime     word_time[$];
   int          stamp_word = -1;
   bit          input_noise = 1;
-
-  function automatic cycle_t empty_cycle();
-    cycle_t item;
-    item = '0;
-    return item;
-  endfunction
 
   // Drive at the falling edge, registered at the next rising edge
   always @(negedge rclk) begin
@@ -439,111 +483,71 @@ module batiste_fst_tb;
     stamp_word = -1;
   end
 
-  function automatic int new_word(input logic [63:0] data);
-    word_store.push_back(data);
-    word_time.push_back(0);
-    return word_store.size() - 1;
-  endfunction
+  class front_end_driver;
 
-  function automatic void push_word(input int word_id, input bit first, input bit last,
-                                    input bit wedge, input int idle);
-    cycle_t item;
-    item = empty_cycle();
-    item.word_valid = 1;
-    item.data = word_store[word_id];
-    item.first = first;
-    item.last = last;
-    item.wedge = wedge;
-    item.word_id = word_id;
-    item.idle_before = 16'(idle);
-    input_queue.push_back(item);
-  endfunction
+    function cycle_t empty_cycle();
+      cycle_t item;
+      item = '0;
+      return item;
+    endfunction
 
-  function automatic void push_split(input int phase, input int gain, input logic [15:0] sector,
-                                     input int fragment, input int idle);
-    cycle_t item;
-    item = empty_cycle();
-    item.split_valid = 1;
-    item.phase = 10'(phase);
-    item.gain = 10'(gain);
-    item.sector = sector;
-    item.fragment = 3'(fragment);
-    item.idle_before = 16'(idle);
-    input_queue.push_back(item);
-  endfunction
+    function int new_word(input logic [63:0] data);
+      word_store.push_back(data);
+      word_time.push_back(0);
+      return word_store.size() - 1;
+    endfunction
 
-  function automatic void push_idle(input int idle);
-    cycle_t item;
-    item = empty_cycle();
-    item.idle_before = 16'(idle);
-    input_queue.push_back(item);
-  endfunction
+    function void push_word(input int word_id, input bit first, input bit last,
+                            input bit wedge, input int idle);
+      cycle_t item;
+      item = empty_cycle();
+      item.word_valid = 1;
+      item.data = word_store[word_id];
+      item.first = first;
+      item.last = last;
+      item.wedge = wedge;
+      item.word_id = word_id;
+      item.idle_before = 16'(idle);
+      input_queue.push_back(item);
+    endfunction
 
-  task automatic wait_inputs_sent();
-    while (input_queue.size() > 0)
+    function void push_split(input int phase, input int gain, input logic [15:0] sector,
+                             input int fragment, input int idle);
+      cycle_t item;
+      item = empty_cycle();
+      item.split_valid = 1;
+      item.phase = 10'(phase);
+      item.gain = 10'(gain);
+      item.sector = sector;
+      item.fragment = 3'(fragment);
+      item.idle_before = 16'(idle);
+      input_queue.push_back(item);
+    endfunction
+
+    function void push_idle(input int idle);
+      cycle_t item;
+      item = empty_cycle();
+      item.idle_before = 16'(idle);
+      input_queue.push_back(item);
+    endfunction
+
+    task wait_inputs_sent();
+      while (input_queue.size() > 0)
+        @(posedge rclk);
       @(posedge rclk);
-    @(posedge rclk);
-  endtask
+    endtask
+
+  endclass
+
+  front_end_driver front = new();
 
   // ---------------------------------------------------------------------------
   // Reference model
 
   int coef_table[32][8];
 
-  function automatic void default_coefficients();
-    for (int u = 0; u < 32; u++)
-      for (int t = 0; t < 8; t++)
-        coef_table[u][t] = (t == lead) ? 256 : 0;
-  endfunction
-
-  function automatic int input_sample(input int first_word, input int index);
-    logic [63:0] word;
-    logic [7:0] sample;
-    word = word_store[first_word + index / 8];
-    sample = word[8 * (index % 8) +: 8];
-    return int'($signed(sample));
-  endfunction
-
   expected_t expected_queue[$];
   bit        expect_enable = 1;
-
-  // Expected samples of one fragment, appended to the stream
-  function automatic void expect_fragment(input int first_word, input int words,
-                                          input int phase, input int gain,
-                                          input int reference_phase, input int reference_gain,
-                                          input logic [15:0] sector, input int fragment,
-                                          input bit aborted);
-    int difference;
-    int shift;
-    int row;
-    int samples;
-    int length;
-    int factor;
-    int coef[8];
-    int window[8];
-    expected_t entry;
-    difference = phase_difference(phase, reference_phase);
-    shift = integer_shift(difference);
-    row = fraction(difference);
-    samples = 8 * words;
-    length = output_length(samples, shift);
-    factor = gain_factor(reference_gain, gain);
-    for (int t = 0; t < 8; t++) begin
-      coef[t] = coef_table[row][t];
-      window[t] = 0;
-    end
-    for (int k = 0; k < length; k++) begin
-      for (int t = 0; t < taps; t++)
-        window[t] = input_sample(first_word, clamp(k + shift + t - lead, 0, samples - 1));
-      entry.sample = lane_output(taps, coef, window, factor);
-      entry.frag_start = (k == 0);
-      entry.sector_start = (k == 0) && (fragment == 0);
-      entry.sector = sector;
-      entry.abort = aborted && (k == length - 1);
-      entry.source_word = 32'(first_word + clamp(k + shift, 0, samples - 1) / 8);
-      expected_queue.push_back(entry);
-    end
-  endfunction
 
   // Sector plan, filled by each test before queue_sector
   int          plan_words[8];
@@ -562,151 +566,219 @@ module batiste_fst_tb;
   logic [15:0] withheld_sector[$];
   int          withheld_fragment[$];
 
-  function automatic logic [63:0] random_word();
-    logic [63:0] word;
-    int style;
-    style = random_range(0, 9);
-    word = {next_random(), next_random()};
-    if (style == 0)
-      for (int lane = 0; lane < 8; lane++)
-        word[8 * lane +: 8] = chance(50) ? 8'h7f : 8'h80;
-    else if (style == 1)
-      for (int lane = 0; lane < 8; lane++)
-        word[8 * lane +: 8] = 8'(random_range(-6, 6));
-    return word;
-  endfunction
+  class reference_model;
 
-  function automatic int random_gain();
-    int style;
-    style = random_range(0, 9);
-    if (style == 0)
-      return random_range(0, 255);
-    if (style == 1)
-      return chance(50) ? 256 : 1023;
-    return random_range(256, 1023);
-  endfunction
+    function void default_coefficients();
+      for (int u = 0; u < 32; u++)
+        for (int t = 0; t < 8; t++)
+          coef_table[u][t] = (t == lead) ? 256 : 0;
+    endfunction
 
-  // Split state and words of one sector onto the rclk queue
-  function automatic void queue_sector(input logic [15:0] sector, input int fragments,
-                                       input int split_mode, input int word_gap,
-                                       input int wedge_gap);
-    int position;
-    int split_at[8];
-    int swap;
-    int temp;
-    for (int f = 0; f < fragments; f++) begin
-      plan_first_word[f] = -1;
-      for (int w = 0; w < plan_words[f]; w++) begin
-        int id;
-        id = new_word(random_word());
-        if (w == 0)
-          plan_first_word[f] = id;
+    function int input_sample(input int first_word, input int index);
+      logic [63:0] word;
+      logic [7:0] sample;
+      word = word_store[first_word + index / 8];
+      sample = word[8 * (index % 8) +: 8];
+      return int'($signed(sample));
+    endfunction
+
+    // Expected samples of one fragment, appended to the stream
+    function void expect_fragment(input int first_word, input int words,
+                                  input int phase, input int gain,
+                                  input int reference_phase, input int reference_gain,
+                                  input logic [15:0] sector, input int fragment,
+                                  input bit aborted);
+      int difference;
+      int shift;
+      int row;
+      int samples;
+      int length;
+      int factor;
+      int coef[8];
+      int window[8];
+      expected_t entry;
+      difference = phase_difference(phase, reference_phase);
+      shift = integer_shift(difference);
+      row = fraction(difference);
+      samples = 8 * words;
+      length = output_length(samples, shift);
+      factor = gain_factor(reference_gain, gain);
+      for (int t = 0; t < 8; t++) begin
+        coef[t] = coef_table[row][t];
+        window[t] = 0;
       end
-      if (expect_enable)
-        expect_fragment(plan_first_word[f], plan_words[f], plan_phase[f], plan_gain[f],
-                        plan_phase[0], plan_gain[0], sector, f, 0);
-      split_order[f] = f;
-    end
-
-    if (split_mode == SPLIT_SHUFFLED || split_mode == SPLIT_AFTER)
-      for (int f = fragments - 1; f > 0; f--) begin
-        swap = random_range(0, f);
-        temp = split_order[f];
-        split_order[f] = split_order[swap];
-        split_order[swap] = temp;
+      for (int k = 0; k < length; k++) begin
+        for (int t = 0; t < taps; t++)
+          window[t] = input_sample(first_word, clamp(k + shift + t - lead, 0, samples - 1));
+        entry.sample = lane_output(taps, coef, window, factor);
+        entry.frag_start = (k == 0);
+        entry.sector_start = (k == 0) && (fragment == 0);
+        entry.sector = sector;
+        entry.abort = aborted && (k == length - 1);
+        entry.source_word = 32'(first_word + clamp(k + shift, 0, samples - 1) / 8);
+        expected_queue.push_back(entry);
       end
+    endfunction
 
-    // Split states ahead of the words
-    if (split_mode == SPLIT_BEFORE)
-      for (int f = 0; f < fragments; f++)
-        push_split(plan_phase[f], plan_gain[f], sector, f, 0);
-    if (split_mode == SPLIT_WITHHELD)
+  endclass
+
+  reference_model model = new();
+
+  class sector_planner;
+
+    function logic [63:0] random_word();
+      logic [63:0] word;
+      int style;
+      style = random_range(0, 9);
+      word = {next_random(), next_random()};
+      if (style == 0)
+        for (int lane = 0; lane < 8; lane++)
+          word[8 * lane +: 8] = chance(50) ? 8'h7f : 8'h80;
+      else if (style == 1)
+        for (int lane = 0; lane < 8; lane++)
+          word[8 * lane +: 8] = 8'(random_range(-6, 6));
+      return word;
+    endfunction
+
+    function int random_gain();
+      int style;
+      style = random_range(0, 9);
+      if (style == 0)
+        return random_range(0, 255);
+      if (style == 1)
+        return chance(50) ? 256 : 1023;
+      return random_range(256, 1023);
+    endfunction
+
+    // Split state and words of one sector onto the rclk queue
+    function void queue_sector(input logic [15:0] sector, input int fragments,
+                               input int split_mode, input int word_gap,
+                               input int wedge_gap);
+      int position;
+      int split_at[8];
+      int swap;
+      int temp;
       for (int f = 0; f < fragments; f++) begin
-        withheld_phase.push_back(plan_phase[f]);
-        withheld_gain.push_back(plan_gain[f]);
-        withheld_sector.push_back(sector);
-        withheld_fragment.push_back(f);
+        plan_first_word[f] = -1;
+        for (int w = 0; w < plan_words[f]; w++) begin
+          int id;
+          id = front.new_word(random_word());
+          if (w == 0)
+            plan_first_word[f] = id;
+        end
+        if (expect_enable)
+          model.expect_fragment(plan_first_word[f], plan_words[f], plan_phase[f], plan_gain[f],
+                                plan_phase[0], plan_gain[0], sector, f, 0);
+        split_order[f] = f;
       end
 
-    // Shuffled split states land on random words of the sector
-    for (int f = 0; f < fragments; f++)
-      split_at[f] = -1;
-    if (split_mode == SPLIT_SHUFFLED) begin
-      int total;
-      total = 0;
-      for (int f = 0; f < fragments; f++)
-        total += plan_words[f];
-      for (int f = 0; f < fragments; f++)
-        split_at[f] = random_range(0, total - 1);
-    end
+      if (split_mode == SPLIT_SHUFFLED || split_mode == SPLIT_AFTER)
+        for (int f = fragments - 1; f > 0; f--) begin
+          swap = random_range(0, f);
+          temp = split_order[f];
+          split_order[f] = split_order[swap];
+          split_order[swap] = temp;
+        end
 
-    position = 0;
-    for (int f = 0; f < fragments; f++)
-      for (int w = 0; w < plan_words[f]; w++) begin
-        int idle;
-        idle = (w == 0) ? ((f == 0) ? 0 : wedge_gap) : ((word_gap > 0) ? random_range(0, word_gap) : 0);
-        push_word(plan_first_word[f] + w, w == 0, w == plan_words[f] - 1,
-                  (w == plan_words[f] - 1) ? (f != fragments - 1) : bit'(next_random()), idle);
-        for (int g = 0; g < fragments; g++)
-          if (split_at[g] == position) begin
-            int h;
-            h = split_order[g];
-            if (chance(50) && !input_queue[input_queue.size() - 1].split_valid) begin
-              input_queue[input_queue.size() - 1].split_valid = 1;
-              input_queue[input_queue.size() - 1].phase = 10'(plan_phase[h]);
-              input_queue[input_queue.size() - 1].gain = 10'(plan_gain[h]);
-              input_queue[input_queue.size() - 1].sector = sector;
-              input_queue[input_queue.size() - 1].fragment = 3'(h);
-            end else
-              push_split(plan_phase[h], plan_gain[h], sector, h, 0);
-          end
-        position++;
+      // Split states ahead of the words
+      if (split_mode == SPLIT_BEFORE)
+        for (int f = 0; f < fragments; f++)
+          front.push_split(plan_phase[f], plan_gain[f], sector, f, 0);
+      if (split_mode == SPLIT_WITHHELD)
+        for (int f = 0; f < fragments; f++) begin
+          withheld_phase.push_back(plan_phase[f]);
+          withheld_gain.push_back(plan_gain[f]);
+          withheld_sector.push_back(sector);
+          withheld_fragment.push_back(f);
+        end
+
+      // Shuffled split states land on random words of the sector
+      for (int f = 0; f < fragments; f++)
+        split_at[f] = -1;
+      if (split_mode == SPLIT_SHUFFLED) begin
+        int total;
+        total = 0;
+        for (int f = 0; f < fragments; f++)
+          total += plan_words[f];
+        for (int f = 0; f < fragments; f++)
+          split_at[f] = random_range(0, total - 1);
       end
 
-    if (split_mode == SPLIT_AFTER)
+      position = 0;
       for (int f = 0; f < fragments; f++)
-        push_split(plan_phase[split_order[f]], plan_gain[split_order[f]], sector, split_order[f],
-                   random_range(0, 4));
-  endfunction
+        for (int w = 0; w < plan_words[f]; w++) begin
+          int idle;
+          idle = (w == 0) ? ((f == 0) ? 0 : wedge_gap) : ((word_gap > 0) ? random_range(0, word_gap) : 0);
+          front.push_word(plan_first_word[f] + w, w == 0, w == plan_words[f] - 1,
+                          (w == plan_words[f] - 1) ? (f != fragments - 1) : bit'(next_random()), idle);
+          for (int g = 0; g < fragments; g++)
+            if (split_at[g] == position) begin
+              int h;
+              h = split_order[g];
+              if (chance(50) && !input_queue[input_queue.size() - 1].split_valid) begin
+                input_queue[input_queue.size() - 1].split_valid = 1;
+                input_queue[input_queue.size() - 1].phase = 10'(plan_phase[h]);
+                input_queue[input_queue.size() - 1].gain = 10'(plan_gain[h]);
+                input_queue[input_queue.size() - 1].sector = sector;
+                input_queue[input_queue.size() - 1].fragment = 3'(h);
+              end else
+                front.push_split(plan_phase[h], plan_gain[h], sector, h, 0);
+            end
+          position++;
+        end
 
-  // With first_last the oldest key comes last, so that every other entry waits in the table
-  function automatic void release_withheld(input bit first_last = 0);
-    int count;
-    int order[$];
-    int swap;
-    int temp;
-    count = withheld_phase.size();
-    for (int i = first_last ? 1 : 0; i < count; i++)
-      order.push_back(i);
-    for (int i = order.size() - 1; i > 0; i--) begin
-      swap = random_range(0, i);
-      temp = order[i];
-      order[i] = order[swap];
-      order[swap] = temp;
-    end
-    if (first_last && count > 0)
-      order.push_back(0);
-    for (int i = 0; i < count; i++)
-      push_split(withheld_phase[order[i]], withheld_gain[order[i]], withheld_sector[order[i]],
-                 withheld_fragment[order[i]], 0);
-    withheld_phase.delete();
-    withheld_gain.delete();
-    withheld_sector.delete();
-    withheld_fragment.delete();
-  endfunction
+      if (split_mode == SPLIT_AFTER)
+        for (int f = 0; f < fragments; f++)
+          front.push_split(plan_phase[split_order[f]], plan_gain[split_order[f]], sector, split_order[f],
+                           random_range(0, 4));
+    endfunction
 
-  // Random plan of a sector: fragments of a few words, shifts within +-16 samples
-  function automatic void random_plan(input int fragments, input int min_words, input int max_words,
-                                      input int max_shift);
-    plan_phase[0] = random_range(0, 1023);
-    plan_gain[0] = random_gain();
-    plan_words[0] = random_range(min_words, max_words);
-    for (int f = 1; f < fragments; f++) begin
-      plan_words[f] = random_range(min_words, max_words);
-      plan_phase[f] = (plan_phase[0] + random_range(-512, 32 * max_shift + 31)) & 1023;
-      plan_gain[f] = random_gain();
-    end
-  endfunction
+    // With first_last the oldest key comes last, so that every other entry waits in the table
+    function void release_withheld(input bit first_last = 0);
+      int count;
+      int order[$];
+      int swap;
+      int temp;
+      count = withheld_phase.size();
+      for (int i = first_last ? 1 : 0; i < count; i++)
+        order.push_back(i);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        swap = random_range(0, i);
+        temp = order[i];
+        order[i] = order[swap];
+        order[swap] = temp;
+      end
+      if (first_last && count > 0)
+        order.push_back(0);
+      for (int i = 0; i < count; i++)
+        front.push_split(withheld_phase[order[i]], withheld_gain[order[i]], withheld_sector[order[i]],
+                         withheld_fragment[order[i]], 0);
+      discard_withheld();
+    endfunction
+
+    // Random plan of a sector: fragments of a few words, shifts within +-16 samples
+    function void random_plan(input int fragments, input int min_words, input int max_words,
+                              input int max_shift);
+      plan_phase[0] = random_range(0, 1023);
+      plan_gain[0] = random_gain();
+      plan_words[0] = random_range(min_words, max_words);
+      for (int f = 1; f < fragments; f++) begin
+        plan_words[f] = random_range(min_words, max_words);
+        plan_phase[f] = (plan_phase[0] + random_range(-512, 32 * max_shift + 31)) & 1023;
+        plan_gain[f] = random_gain();
+      end
+    endfunction
+
+    function void discard_withheld();
+      withheld_phase.delete();
+      withheld_gain.delete();
+      withheld_sector.delete();
+      withheld_fragment.delete();
+    endfunction
+
+  endclass
+
+  sector_planner planner = new();
 
   // ---------------------------------------------------------------------------
   // Detector: credits, output check, figures
@@ -740,15 +812,15 @@ module batiste_fst_tb;
   int edges_in_reset = 0;
 
   always @(posedge dclk)
-    edges_in_reset <= drst_n ? 0 : edges_in_reset + 1;
+    edges_in_reset <= pins.drst_n ? 0 : edges_in_reset + 1;
 
-  always @(posedge dclk or negedge drst_n)
-    if (!drst_n)
+  always @(posedge dclk or negedge pins.drst_n)
+    if (!pins.drst_n)
       edges_since_release <= 0;
     else if (edges_since_release < 1000)
       edges_since_release <= edges_since_release + 1;
 
-  always @(negedge drst_n) begin
+  always @(negedge pins.drst_n) begin
     block_credits = 0;
     detector_credits = credit_pool;
   end
@@ -757,7 +829,7 @@ module batiste_fst_tb;
   always @(negedge dclk) begin
     bit counted;
     bit give;
-    counted = drst_n && edges_since_release >= 2;
+    counted = pins.drst_n && edges_since_release >= 2;
     give = 0;
     if (counted && detector_credits > 0)
       case (credit_mode)
@@ -773,1220 +845,1223 @@ module batiste_fst_tb;
       det_credit = credit_noise ? bit'(next_random()) : 1'b0;
   end
 
-  task automatic check_word();
-    int count;
-    int fragments_in_word;
-    bit abort_expected;
-    bit later_sector;
-    expected_t seen;
-    expected_t want;
-    count = int'(det_count);
-    words_seen++;
-    if (trace)
-      $display("[%0t] output count %0d start %b/%b sector %h abort %b data %h", $time, det_count,
-               det_frag_start, det_sector_start, det_sector, det_abort, det_data);
-    last_output_cycle = dclk_cycle;
-    if (count < 1 || count > 8) begin
-      fail($sformatf("det_count %0d", count));
-      return;
-    end
-    for (int j = count; j < 8; j++)
-      if (det_data[8 * j +: 8] !== 8'h00)
-        fail($sformatf("lane %0d above det_count %0d reads 0x%02h", j, count, det_data[8 * j +: 8]));
-    fragments_in_word = det_frag_start[0] ? 0 : 1;
-    for (int j = 0; j < count; j++) begin
-      fragments_in_word += det_frag_start[j];
-      if (det_sector_start[j] && !det_frag_start[j])
-        fail($sformatf("lane %0d starts a sector but not a fragment", j));
-    end
-    if (fragments_in_word > 2)
-      fail($sformatf("output word holds %0d fragments", fragments_in_word));
+  class output_checker;
 
-    abort_expected = 0;
-    later_sector = 0;
-    for (int j = 0; j < count; j++) begin
-      if (j > 0 && det_sector_start[j])
-        later_sector = 1;
-      seen.sample = det_data[8 * j +: 8];
-      seen.frag_start = det_frag_start[j];
-      seen.sector_start = det_sector_start[j];
-      seen.sector = det_sector + 16'(later_sector);
-      seen.abort = det_abort;
-      seen.source_word = '0;
-      samples_seen++;
-      if (measure_throughput) begin
-        throughput_samples++;
-        if (throughput_first < 0)
-          throughput_first = dclk_cycle;
-        throughput_last = dclk_cycle;
+    task check_word();
+      int count;
+      int fragments_in_word;
+      bit abort_expected;
+      bit later_sector;
+      expected_t seen;
+      expected_t want;
+      count = int'(det_count);
+      words_seen++;
+      if (trace)
+        $display("[%0t] output count %0d start %b/%b sector %h abort %b data %h", $time, det_count,
+                 det_frag_start, det_sector_start, det_sector, det_abort, det_data);
+      last_output_cycle = dclk_cycle;
+      if (count < 1 || count > 8) begin
+        fail($sformatf("det_count %0d", count));
+        return;
       end
-      if (capture_output) begin
-        observed_queue.push_back(seen);
-        observed_abort.push_back(det_abort);
-        continue;
+      for (int j = count; j < 8; j++)
+        if (det_data[8 * j +: 8] !== 8'h00)
+          fail($sformatf("lane %0d above det_count %0d reads 0x%02h", j, count, det_data[8 * j +: 8]));
+      fragments_in_word = det_frag_start[0] ? 0 : 1;
+      for (int j = 0; j < count; j++) begin
+        fragments_in_word += det_frag_start[j];
+        if (det_sector_start[j] && !det_frag_start[j])
+          fail($sformatf("lane %0d starts a sector but not a fragment", j));
       end
-      if (expected_queue.size() == 0) begin
-        fail($sformatf("unexpected sample 0x%02h in lane %0d, sector 0x%04h", seen.sample, j, seen.sector));
-        continue;
-      end
-      want = expected_queue.pop_front();
+      if (fragments_in_word > 2)
+        fail($sformatf("output word holds %0d fragments", fragments_in_word));
 
-      // A lane that continues a fragment the model has already ended lies past that fragment's end
-      sample_within_fragment: assert (!(want.frag_start && !seen.frag_start))
-      else begin
-        errors++;
-        $error("sample past the end of a fragment in lane %0d, sector 0x%04h", j, want.sector);
-      end
+      abort_expected = 0;
+      later_sector = 0;
+      for (int j = 0; j < count; j++) begin
+        if (j > 0 && det_sector_start[j])
+          later_sector = 1;
+        seen.sample = det_data[8 * j +: 8];
+        seen.frag_start = det_frag_start[j];
+        seen.sector_start = det_sector_start[j];
+        seen.sector = det_sector + 16'(later_sector);
+        seen.abort = det_abort;
+        seen.source_word = '0;
+        samples_seen++;
+        if (measure_throughput) begin
+          throughput_samples++;
+          if (throughput_first < 0)
+            throughput_first = dclk_cycle;
+          throughput_last = dclk_cycle;
+        end
+        if (capture_output) begin
+          observed_queue.push_back(seen);
+          observed_abort.push_back(det_abort);
+          continue;
+        end
+        if (expected_queue.size() == 0) begin
+          fail($sformatf("unexpected sample 0x%02h in lane %0d, sector 0x%04h", seen.sample, j, seen.sector));
+          continue;
+        end
+        want = expected_queue.pop_front();
 
-      if (seen.sample !== want.sample || seen.frag_start !== want.frag_start ||
-          seen.sector_start !== want.sector_start || seen.sector !== want.sector)
-        fail($sformatf("lane %0d of output word %0d: sample 0x%02h start %b/%b sector 0x%04h, expected 0x%02h start %b/%b sector 0x%04h",
-                       j, words_seen, seen.sample, seen.frag_start, seen.sector_start, seen.sector,
-                       want.sample, want.frag_start, want.sector_start, want.sector));
-      abort_expected |= want.abort;
-      if (j == 0 && measure_latency && int'(want.source_word) < word_time.size()) begin
-        realtime delay;
-        int cycles;
-        delay = last_dclk_rise - word_time[want.source_word];
-        cycles = $rtoi((delay + dclk_period - 0.001) / dclk_period);
-        if (cycles > worst_latency)
-          worst_latency = cycles;
+        // A lane that continues a fragment the model has already ended lies past that fragment's end
+        sample_within_fragment: assert (!(want.frag_start && !seen.frag_start))
+        else begin
+          errors++;
+          $error("sample past the end of a fragment in lane %0d, sector 0x%04h", j, want.sector);
+        end
+
+        if (seen.sample !== want.sample || seen.frag_start !== want.frag_start ||
+            seen.sector_start !== want.sector_start || seen.sector !== want.sector)
+          fail($sformatf("lane %0d of output word %0d: sample 0x%02h start %b/%b sector 0x%04h, expected 0x%02h start %b/%b sector 0x%04h",
+                         j, words_seen, seen.sample, seen.frag_start, seen.sector_start, seen.sector,
+                         want.sample, want.frag_start, want.sector_start, want.sector));
+        abort_expected |= want.abort;
+        if (j == 0 && measure_latency && int'(want.source_word) < word_time.size()) begin
+          realtime delay;
+          int cycles;
+          delay = last_dclk_rise - word_time[want.source_word];
+          cycles = $rtoi((delay + dclk_period - 0.001) / dclk_period);
+          if (cycles > worst_latency)
+            worst_latency = cycles;
+        end
       end
-    end
-    if (!capture_output && det_abort !== abort_expected)
-      fail($sformatf("det_abort %b on output word %0d, expected %b", det_abort, words_seen, abort_expected));
-  endtask
+      if (!capture_output && det_abort !== abort_expected)
+        fail($sformatf("det_abort %b on output word %0d, expected %b", det_abort, words_seen, abort_expected));
+    endtask
+
+  endclass
+
+  output_checker scoreboard = new();
 
   always @(dclk_sample) begin
-    if (monitor_enable && drst_n && det_valid === 1'b1) begin
+    if (monitor_enable && pins.drst_n && det_valid === 1'b1) begin
       if (block_credits < 1)
         fail("det_valid while the block holds no credit");
-      check_word();
+      scoreboard.check_word();
     end
-    if (monitor_enable && !drst_n && edges_in_reset >= 1 && det_valid === 1'b1)
-      fail("det_valid while drst_n is asserted");
-    if (drst_n && edges_since_release >= 2) begin
+    if (monitor_enable && !pins.drst_n && edges_in_reset >= 1 && det_valid === 1'b1)
+      fail("det_valid while pins.drst_n is asserted");
+    if (pins.drst_n && edges_since_release >= 2) begin
       block_credits += int'(det_credit) - int'(det_valid === 1'b1);
       if (det_valid === 1'b1)
         detector_credits++;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Common sequences
-
-  task automatic wait_dclk(input int cycles);
-    repeat (cycles) @(posedge dclk);
-  endtask
-
-  function automatic realtime reset_length();
-    return 4.0 * ((rclk_period > dclk_period) ? rclk_period : dclk_period) + 1.0;
-  endfunction
-
-  task automatic read_taps();
-    logic [31:0] value;
-    axi_read(ID_ADDR, value);
-    if (value[31:8] !== 24'h465354)
-      fail($sformatf("ID reads 0x%08h", value));
-    taps = int'(value[7:0]);
-    if (taps < 3 || taps > 6) begin
-      fail($sformatf("ID gives %0d taps", taps));
-      taps = 4;
-    end
-    lead = taps / 2 - 1;
-  endtask
-
-  task automatic poll_armed(input int limit, output bit armed);
-    logic [31:0] status;
-    int guard;
-    guard = 0;
-    armed = 0;
-    do begin
-      axi_read(STATUS_ADDR, status);
-      armed = !axi_aborted && status[0] === 1'b0 && status[1] === 1'b1;
-      guard++;
-    end while (!armed && guard < limit);
-  endtask
-
-  task automatic wait_armed();
-    bit armed;
-    poll_armed(200, armed);
-    if (!armed)
-      fail("flush does not end or capture stays disarmed");
-  endtask
-
-  task automatic start_sector(input logic [15:0] sector);
-    axi_write(START_SECTOR_ADDR, {16'h0, sector});
-    wait_armed();
-  endtask
-
-  task automatic all_resets();
-    rrst_n = 0;
-    drst_n = 0;
-    crst_n = 0;
-    #(reset_length() + 2.0 * dclk_period);
-    @(negedge dclk);
-    crst_n = 1;
-    drst_n = 1;
-    rrst_n = 1;
-  endtask
-
-  task automatic bring_up(input logic [15:0] sector, input bit arm = 1);
-    input_noise = 1;
-    all_resets();
-    monitor_enable = 1;
-    wait_dclk(4);
-    read_taps();
-    default_coefficients();
-    wait_dclk(30);
-    if (arm)
-      start_sector(sector);
-  endtask
-
-  // Wait until every expected sample has left, then watch for stray output
-  task automatic drain(input int limit = 3000);
-    int waited;
-    wait_inputs_sent();
-    waited = 0;
-    while (expected_queue.size() > 0 && waited < limit) begin
-      @(posedge dclk);
-      waited++;
-    end
-    if (expected_queue.size() > 0)
-      fail($sformatf("%0d expected samples never left (next sector 0x%04h)",
-                     expected_queue.size(), expected_queue[0].sector));
-    expected_queue.delete();
-    wait_dclk(40);
-  endtask
-
-  task automatic check_irq_status(input logic [2:0] expected, input logic [2:0] enable);
-    logic [31:0] value;
-    axi_read(IRQ_STATUS_ADDR, value);
-    if (value[2:0] !== expected)
-      fail($sformatf("IRQ_STATUS 0x%0h, expected 0x%0h", value[2:0], expected));
-    @(cfg_sample);
-    if (irq !== |(expected & enable))
-      fail($sformatf("irq %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq, expected, enable));
-  endtask
-
-  task automatic check_credits_held();
-    logic [31:0] status;
-    wait_dclk(8);
-    axi_read(STATUS_ADDR, status);
-    if (int'(status[8:4]) != block_credits)
-      fail($sformatf("STATUS shows %0d credits held, expected %0d", status[8:4], block_credits));
-  endtask
-
-  task automatic write_coefficients(input int style);
-    for (int u = 0; u < 32; u++)
-      for (int t = 0; t < taps; t++) begin
-        int value;
-        if (style == 0)
-          value = random_range(-512, 511);
-        else
-          value = (t == lead) ? random_range(128, 320) : random_range(-96, 96);
-        coef_table[u][t] = value;
-        axi_write(COEF_ADDR + 12'(32 * u + 4 * t), 32'(value) & 32'h3ff);
-      end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // workload: sustained traffic, backlog, latency
-
-  task automatic measure_zone_latency(input realtime period, inout logic [15:0] sector);
-    int zone_worst;
-    zone_worst = 0;
-    rclk_period = period;
-    wait_dclk(20);
-    for (int offset = 0; offset < 8; offset++) begin
-      plan_words[0] = 4;
-      plan_words[1] = 4;
-      plan_words[2] = 3;
-      plan_phase[0] = random_range(0, 1023);
-      plan_phase[1] = (plan_phase[0] + 32 * offset + random_range(0, 31)) & 1023;
-      plan_phase[2] = (plan_phase[0] + random_range(0, 31)) & 1023;
-      for (int f = 0; f < 3; f++)
-        plan_gain[f] = random_range(256, 1023);
-
-      // Split states first, then the words back to back
-      for (int f = 0; f < 3; f++)
-        push_split(plan_phase[f], plan_gain[f], sector, f, 0);
-      wait_inputs_sent();
-      wait_dclk(12);
-      worst_latency = 0;
-      measure_latency = 1;
-      queue_sector(sector, 3, SPLIT_WITHHELD, 0, 0);
-      withheld_phase.delete();
-      withheld_gain.delete();
-      withheld_sector.delete();
-      withheld_fragment.delete();
-      drain();
-      measure_latency = 0;
-      $display("[%0t] latency at rclk %.3f ns, offset %0d: %0d dclk cycles", $time, period, offset,
-               worst_latency);
-      if (worst_latency > zone_worst)
-        zone_worst = worst_latency;
-      sector++;
-    end
-    worst_latency = zone_worst;
-  endtask
-
-  task automatic test_workload();
-    logic [15:0] sector;
-    int latency_slow;
-    int latency_fast;
-    int latency;
-    longint window;
-    real rate;
-    sector = 16'(random_range(0, 65535));
-    bring_up(sector);
-    write_coefficients(1);
-
-    // Sustained traffic
-    $display("[%0t] sustained traffic", $time);
-    for (int n = 0; n < 24; n++) begin
-      int fragments;
-      fragments = random_range(1, 6);
-      random_plan(fragments, 2, 4, 8);
-      queue_sector(sector, fragments, chance(70) ? SPLIT_SHUFFLED : SPLIT_BEFORE, chance(30) ? 2 : 0,
-                   chance(50) ? 0 : random_range(1, 12));
-      sector++;
-      if (n % 4 == 3)
-        wait_inputs_sent();
-    end
-    drain();
-    $display("[%0t] sustained traffic done, %0d samples checked", $time, samples_seen);
-
-    // Backlog of withheld split states
-    axi_write(TIMEOUT_ADDR, 32'd8000);
-    for (int n = 0; n < 5; n++) begin
-      random_plan(3, 2, 8, 8);
-      for (int f = 1; f < 3; f++)
-        plan_phase[f] = (plan_phase[0] + random_range(-512, 8 * 32 + 31)) & 1023;
-      queue_sector(sector, 3, SPLIT_WITHHELD, 0, random_range(0, 3));
-      sector++;
-    end
-    wait_inputs_sent();
-    wait_dclk(60);
-    $display("[%0t] backlog of %0d samples buffered, releasing split states", $time, expected_queue.size());
-    throughput_samples = 0;
-    throughput_first = -1;
-    throughput_last = -1;
-    measure_throughput = 1;
-    release_withheld(1);
-    drain();
-    measure_throughput = 0;
-    window = throughput_last - throughput_first + 1;
-    rate = real'(throughput_samples) / real'(window);
-    $display("[%0t] backlog drained: %0d samples in %0d dclk cycles", $time, throughput_samples, window);
-    $display("FIGURE samples_per_cycle %.3f", rate);
-    if (window > (throughput_samples + 7) / 8)
-      fail($sformatf("backlog took %0d cycles for %0d samples, expected %0d", window, throughput_samples,
-                     (throughput_samples + 7) / 8));
-    axi_write(TIMEOUT_ADDR, 32'd1024);
-
-    // Latency in the slowest and the fastest zone
-    measure_zone_latency(26.667, sector);
-    latency_slow = worst_latency;
-    measure_zone_latency(13.333, sector);
-    latency_fast = worst_latency;
-    latency = (latency_slow > latency_fast) ? latency_slow : latency_fast;
-    $display("[%0t] worst latency %0d dclk cycles at 37.5 MHz, %0d at 75 MHz", $time, latency_slow, latency_fast);
-    $display("FIGURE latency_cycles %0d", latency);
-    if (latency > 20)
-      fail($sformatf("latency %0d dclk cycles exceeds 20", latency));
-    check_irq_status(3'b000, 3'b000);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // shifts: every integer shift and fraction, every remainder
-
-  task automatic test_shifts();
-    logic [15:0] sector;
-    int fragment_count;
-    sector = 16'hfffd;
-    bring_up(sector);
-    write_coefficients(0);
-    fragment_count = 0;
-    for (int pass = 0; pass < 2; pass++) begin
-      $display("[%0t] shift pass %0d", $time, pass);
-      if (pass == 1) begin
-        drain();
-        write_coefficients(1);
-      end
-      for (int n = 0; n < 5; n++) begin
-        random_plan(8, 1, 4, 15);
-        for (int f = 1; f < 8; f++) begin
-          int slot;
-          int shift;
-          int row;
-          slot = 7 * n + f - 1;
-          shift = slot % 32 - 16;
-          row = (pass == 0) ? slot % 32 : (slot * 7 + 3) % 32;
-          plan_phase[f] = (plan_phase[0] + 32 * shift + row) & 1023;
-          plan_words[f] = 1 + (fragment_count % 4);
-          fragment_count++;
-        end
-        queue_sector(sector, 8, chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, chance(50) ? 1 : 0,
-                     random_range(0, 3));
-        sector++;
-      end
-      drain();
-    end
-
-    // Shifts 0 and -16 and fraction 0 again with long fragments
-    $display("[%0t] long fragments", $time);
-    for (int n = 0; n < 3; n++) begin
-      random_plan(4, 9, 12, 15);
-      plan_phase[1] = plan_phase[0];
-      plan_phase[2] = (plan_phase[0] + 512) & 1023;
-      plan_phase[3] = (plan_phase[0] + 511) & 1023;
-      queue_sector(sector, 4, SPLIT_BEFORE, 0, 0);
-      sector++;
-    end
-    drain();
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // vectors: reference model files
-
   logic [127:0] vectors[VECTOR_DEPTH];
 
-  // Apply one file of the reference model, from a fresh reset
-  task automatic run_vector_file(input string file);
-    int starts;
-    int expects;
-    int last;
-    logic [127:0] record;
-    expected_t entry;
-    for (int i = 0; i < VECTOR_DEPTH; i++)
-      vectors[i] = '0;
-    $display("[%0t] reading %s", $time, file);
-    $readmemh(file, vectors);
+  class bench_tests;
 
-    starts = 0;
-    expects = 0;
-    last = VECTOR_DEPTH;
-    for (int i = 0; i < VECTOR_DEPTH; i++) begin
-      if (vectors[i][127:120] == 8'h00) begin
-        last = i;
-        break;
+    // ---------------------------------------------------------------------------
+    // Common sequences
+
+    task wait_dclk(input int cycles);
+      repeat (cycles) @(posedge dclk);
+    endtask
+
+    function realtime reset_length();
+      return 4.0 * ((rclk_period > dclk_period) ? rclk_period : dclk_period) + 1.0;
+    endfunction
+
+    task read_taps();
+      logic [31:0] value;
+      axi.read(ID_ADDR, value);
+      if (value[31:8] !== 24'h465354)
+        fail($sformatf("ID reads 0x%08h", value));
+      taps = int'(value[7:0]);
+      if (taps < 3 || taps > 6) begin
+        fail($sformatf("ID gives %0d taps", taps));
+        taps = 4;
       end
-      if (vectors[i][127:120] == 8'h02)
-        starts++;
-      if (vectors[i][127:120] == 8'h06)
-        expects++;
-    end
-    $display("[%0t] %0d records, %0d START, %0d EXPECT", $time, last, starts, expects);
-    if (starts == 0 || expects == 0 || last == VECTOR_DEPTH) begin
-      $display("BENCH FAIL no usable vectors in %s", file);
-      $finish;
-    end
+      lead = taps / 2 - 1;
+    endtask
 
-    bring_up(16'h0000, 0);
-    expect_enable = 0;
-    for (int i = 0; i < last; i++) begin
-      record = vectors[i];
-      case (record[127:120])
-        8'h01: begin
-          int row;
-          int tap;
-          row = int'(record[20:16]);
-          tap = int'(record[26:24]);
-          coef_table[row][tap] = int'($signed(record[9:0]));
-          axi_write(COEF_ADDR + 12'(32 * row + 4 * tap), {22'h0, record[9:0]});
-        end
-        8'h02: begin
-          int waited;
-          wait_inputs_sent();
-          waited = 0;
-          while (expected_queue.size() > 0 && waited < 4000) begin
-            @(posedge dclk);
-            waited++;
-          end
-          $display("[%0t] START sector 0x%04h", $time, record[15:0]);
-          start_sector(record[15:0]);
-        end
-        8'h03: begin
-          int id;
-          id = new_word(record[63:0]);
-          push_word(id, record[64], record[65], record[66], 0);
-        end
-        8'h04:
-          push_split(int'(record[9:0]), int'(record[19:10]), record[35:20], int'(record[38:36]), 0);
-        8'h05:
-          push_idle(int'(record[15:0]));
-        8'h06: begin
-          entry.sample = record[7:0];
-          entry.frag_start = record[8];
-          entry.sector_start = record[9];
-          entry.sector = record[25:10];
-          entry.abort = record[26];
-          entry.source_word = 32'hffff_ffff;
-          expected_queue.push_back(entry);
-        end
-        default:
-          fail($sformatf("record %0d of %s has type 0x%02h", i, file, record[127:120]));
-      endcase
-    end
-    drain(20000);
-    expect_enable = 1;
-    $display("[%0t] %s done, %0d samples checked so far", $time, file, samples_seen);
-  endtask
+    task poll_armed(input int limit, output bit armed);
+      logic [31:0] status;
+      int guard;
+      guard = 0;
+      armed = 0;
+      do begin
+        axi.read(STATUS_ADDR, status);
+        armed = !axi_aborted && status[0] === 1'b0 && status[1] === 1'b1;
+        guard++;
+      end while (!armed && guard < limit);
+    endtask
 
-  // Files are separated by commas
-  task automatic test_vectors();
-    string files;
-    int start;
-    files = "tests/cases/order.hex,tests/cases/random.hex,tests/cases/shifts.hex";
-    void'($value$plusargs("vectors=%s", files));
-    start = 0;
-    for (int i = 0; i <= files.len(); i++)
-      if (i == files.len() || files[i] == ",") begin
-        if (i > start)
-          run_vector_file(files.substr(start, i - 1));
-        start = i + 1;
+    task wait_armed();
+      bit armed;
+      poll_armed(200, armed);
+      if (!armed)
+        fail("flush does not end or capture stays disarmed");
+    endtask
+
+    task start_sector(input logic [15:0] sector);
+      axi.write(START_SECTOR_ADDR, {16'h0, sector});
+      wait_armed();
+    endtask
+
+    task all_resets();
+      rrst_n = 0;
+      drst_n = 0;
+      crst_n = 0;
+      -> drive_pins;
+      #(reset_length() + 2.0 * dclk_period);
+      @(negedge dclk);
+      crst_n = 1;
+      drst_n = 1;
+      rrst_n = 1;
+      -> drive_pins;
+    endtask
+
+    task bring_up(input logic [15:0] sector, input bit arm = 1);
+      input_noise = 1;
+      all_resets();
+      monitor_enable = 1;
+      wait_dclk(4);
+      read_taps();
+      model.default_coefficients();
+      wait_dclk(30);
+      if (arm)
+        start_sector(sector);
+    endtask
+
+    // Wait until every expected sample has left, then watch for stray output
+    task drain(input int limit = 3000);
+      int waited;
+      front.wait_inputs_sent();
+      waited = 0;
+      while (expected_queue.size() > 0 && waited < limit) begin
+        @(posedge dclk);
+        waited++;
       end
-  endtask
+      if (expected_queue.size() > 0)
+        fail($sformatf("%0d expected samples never left (next sector 0x%04h)",
+                       expected_queue.size(), expected_queue[0].sector));
+      expected_queue.delete();
+      wait_dclk(40);
+    endtask
 
-  // ---------------------------------------------------------------------------
-  // credits: stalls and overflow
+    task check_irq_status(input logic [2:0] expected, input logic [2:0] enable);
+      logic [31:0] value;
+      axi.read(IRQ_STATUS_ADDR, value);
+      if (value[2:0] !== expected)
+        fail($sformatf("IRQ_STATUS 0x%0h, expected 0x%0h", value[2:0], expected));
+      @(cfg_sample);
+      if (irq !== |(expected & enable))
+        fail($sformatf("irq %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq, expected, enable));
+    endtask
 
-  task automatic test_credits();
-    logic [15:0] sector;
-    int observed_length;
-    int matched_words;
-    int first_word;
-    logic [31:0] status;
-    sector = 16'(random_range(0, 65535));
-    bring_up(sector);
-    write_coefficients(1);
+    task check_credits_held();
+      logic [31:0] status;
+      wait_dclk(8);
+      axi.read(STATUS_ADDR, status);
+      if (int'(status[8:4]) != block_credits)
+        fail($sformatf("STATUS shows %0d credits held, expected %0d", status[8:4], block_credits));
+    endtask
 
-    // Random stalls
-    $display("[%0t] random credit stalls", $time);
-    for (int round = 0; round < 2; round++) begin
-      credit_mode = CREDIT_RANDOM;
-      credit_percent = (round == 0) ? 30 : 10;
-      for (int n = 0; n < 4; n++) begin
-        int fragments;
-        fragments = random_range(1, 4);
-        random_plan(fragments, 2, 6, 12);
-        queue_sector(sector, fragments, SPLIT_SHUFFLED, 0, random_range(0, 4));
+    task write_coefficients(input int style);
+      for (int u = 0; u < 32; u++)
+        for (int t = 0; t < taps; t++) begin
+          int value;
+          if (style == 0)
+            value = random_range(-512, 511);
+          else
+            value = (t == lead) ? random_range(128, 320) : random_range(-96, 96);
+          coef_table[u][t] = value;
+          axi.write(COEF_ADDR + 12'(32 * u + 4 * t), 32'(value) & 32'h3ff);
+        end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // workload: sustained traffic, backlog, latency
+
+    task measure_zone_latency(input realtime period, inout logic [15:0] sector);
+      int zone_worst;
+      zone_worst = 0;
+      rclk_period = period;
+      wait_dclk(20);
+      for (int offset = 0; offset < 8; offset++) begin
+        plan_words[0] = 4;
+        plan_words[1] = 4;
+        plan_words[2] = 3;
+        plan_phase[0] = random_range(0, 1023);
+        plan_phase[1] = (plan_phase[0] + 32 * offset + random_range(0, 31)) & 1023;
+        plan_phase[2] = (plan_phase[0] + random_range(0, 31)) & 1023;
+        for (int f = 0; f < 3; f++)
+          plan_gain[f] = random_range(256, 1023);
+
+        // Split states first, then the words back to back
+        for (int f = 0; f < 3; f++)
+          front.push_split(plan_phase[f], plan_gain[f], sector, f, 0);
+        front.wait_inputs_sent();
+        wait_dclk(12);
+        worst_latency = 0;
+        measure_latency = 1;
+        planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, 0);
+        planner.discard_withheld();
+        drain();
+        measure_latency = 0;
+        $display("[%0t] latency at rclk %.3f ns, offset %0d: %0d dclk cycles", $time, period, offset,
+                 worst_latency);
+        if (worst_latency > zone_worst)
+          zone_worst = worst_latency;
         sector++;
       end
-      wait_inputs_sent();
+      worst_latency = zone_worst;
+    endtask
 
-      // A long withhold, then every cycle
-      credit_mode = CREDIT_WITHHOLD;
-      wait_dclk(300);
-      credit_mode = CREDIT_EVERY_CYCLE;
+    task test_workload();
+      logic [15:0] sector;
+      int latency_slow;
+      int latency_fast;
+      int latency;
+      longint window;
+      real rate;
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector);
+      write_coefficients(1);
+
+      // Sustained traffic
+      $display("[%0t] sustained traffic", $time);
+      for (int n = 0; n < 24; n++) begin
+        int fragments;
+        fragments = random_range(1, 6);
+        planner.random_plan(fragments, 2, 4, 8);
+        planner.queue_sector(sector, fragments, chance(70) ? SPLIT_SHUFFLED : SPLIT_BEFORE, chance(30) ? 2 : 0,
+                             chance(50) ? 0 : random_range(1, 12));
+        sector++;
+        if (n % 4 == 3)
+          front.wait_inputs_sent();
+      end
+      drain();
+      $display("[%0t] sustained traffic done, %0d samples checked", $time, samples_seen);
+
+      // Backlog of withheld split states
+      axi.write(TIMEOUT_ADDR, 32'd8000);
+      for (int n = 0; n < 5; n++) begin
+        planner.random_plan(3, 2, 8, 8);
+        for (int f = 1; f < 3; f++)
+          plan_phase[f] = (plan_phase[0] + random_range(-512, 8 * 32 + 31)) & 1023;
+        planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, random_range(0, 3));
+        sector++;
+      end
+      front.wait_inputs_sent();
+      wait_dclk(60);
+      $display("[%0t] backlog of %0d samples buffered, releasing split states", $time, expected_queue.size());
+      throughput_samples = 0;
+      throughput_first = -1;
+      throughput_last = -1;
+      measure_throughput = 1;
+      planner.release_withheld(1);
+      drain();
+      measure_throughput = 0;
+      window = throughput_last - throughput_first + 1;
+      rate = real'(throughput_samples) / real'(window);
+      $display("[%0t] backlog drained: %0d samples in %0d dclk cycles", $time, throughput_samples, window);
+      $display("FIGURE samples_per_cycle %.3f", rate);
+      if (window > (throughput_samples + 7) / 8)
+        fail($sformatf("backlog took %0d cycles for %0d samples, expected %0d", window, throughput_samples,
+                       (throughput_samples + 7) / 8));
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+
+      // Latency in the slowest and the fastest zone
+      measure_zone_latency(26.667, sector);
+      latency_slow = worst_latency;
+      measure_zone_latency(13.333, sector);
+      latency_fast = worst_latency;
+      latency = (latency_slow > latency_fast) ? latency_slow : latency_fast;
+      $display("[%0t] worst latency %0d dclk cycles at 37.5 MHz, %0d at 75 MHz", $time, latency_slow, latency_fast);
+      $display("FIGURE latency_cycles %0d", latency);
+      if (latency > 20)
+        fail($sformatf("latency %0d dclk cycles exceeds 20", latency));
+      check_irq_status(3'b000, 3'b000);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // shifts: every integer shift and fraction, every remainder
+
+    task test_shifts();
+      logic [15:0] sector;
+      int fragment_count;
+      sector = 16'hfffd;
+      bring_up(sector);
+      write_coefficients(0);
+      fragment_count = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        $display("[%0t] shift pass %0d", $time, pass);
+        if (pass == 1) begin
+          drain();
+          write_coefficients(1);
+        end
+        for (int n = 0; n < 5; n++) begin
+          planner.random_plan(8, 1, 4, 15);
+          for (int f = 1; f < 8; f++) begin
+            int slot;
+            int shift;
+            int row;
+            slot = 7 * n + f - 1;
+            shift = slot % 32 - 16;
+            row = (pass == 0) ? slot % 32 : (slot * 7 + 3) % 32;
+            plan_phase[f] = (plan_phase[0] + 32 * shift + row) & 1023;
+            plan_words[f] = 1 + (fragment_count % 4);
+            fragment_count++;
+          end
+          planner.queue_sector(sector, 8, chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, chance(50) ? 1 : 0,
+                               random_range(0, 3));
+          sector++;
+        end
+        drain();
+      end
+
+      // Shifts 0 and -16 and fraction 0 again with long fragments
+      $display("[%0t] long fragments", $time);
+      for (int n = 0; n < 3; n++) begin
+        planner.random_plan(4, 9, 12, 15);
+        plan_phase[1] = plan_phase[0];
+        plan_phase[2] = (plan_phase[0] + 512) & 1023;
+        plan_phase[3] = (plan_phase[0] + 511) & 1023;
+        planner.queue_sector(sector, 4, SPLIT_BEFORE, 0, 0);
+        sector++;
+      end
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // vectors: reference model files
+
+    // Apply one file of the reference model, from a fresh reset
+    task run_vector_file(input string file);
+      int starts;
+      int expects;
+      int last;
+      logic [127:0] record;
+      expected_t entry;
+      for (int i = 0; i < VECTOR_DEPTH; i++)
+        vectors[i] = '0;
+      $display("[%0t] reading %s", $time, file);
+      $readmemh(file, vectors);
+
+      starts = 0;
+      expects = 0;
+      last = VECTOR_DEPTH;
+      for (int i = 0; i < VECTOR_DEPTH; i++) begin
+        if (vectors[i][127:120] == 8'h00) begin
+          last = i;
+          break;
+        end
+        if (vectors[i][127:120] == 8'h02)
+          starts++;
+        if (vectors[i][127:120] == 8'h06)
+          expects++;
+      end
+      $display("[%0t] %0d records, %0d START, %0d EXPECT", $time, last, starts, expects);
+      if (starts == 0 || expects == 0 || last == VECTOR_DEPTH) begin
+        $display("BENCH FAIL no usable vectors in %s", file);
+        $finish;
+      end
+
+      bring_up(16'h0000, 0);
+      expect_enable = 0;
+      for (int i = 0; i < last; i++) begin
+        record = vectors[i];
+        case (record[127:120])
+          8'h01: begin
+            int row;
+            int tap;
+            row = int'(record[20:16]);
+            tap = int'(record[26:24]);
+            coef_table[row][tap] = int'($signed(record[9:0]));
+            axi.write(COEF_ADDR + 12'(32 * row + 4 * tap), {22'h0, record[9:0]});
+          end
+          8'h02: begin
+            int waited;
+            front.wait_inputs_sent();
+            waited = 0;
+            while (expected_queue.size() > 0 && waited < 4000) begin
+              @(posedge dclk);
+              waited++;
+            end
+            $display("[%0t] START sector 0x%04h", $time, record[15:0]);
+            start_sector(record[15:0]);
+          end
+          8'h03: begin
+            int id;
+            id = front.new_word(record[63:0]);
+            front.push_word(id, record[64], record[65], record[66], 0);
+          end
+          8'h04:
+            front.push_split(int'(record[9:0]), int'(record[19:10]), record[35:20], int'(record[38:36]), 0);
+          8'h05:
+            front.push_idle(int'(record[15:0]));
+          8'h06: begin
+            entry.sample = record[7:0];
+            entry.frag_start = record[8];
+            entry.sector_start = record[9];
+            entry.sector = record[25:10];
+            entry.abort = record[26];
+            entry.source_word = 32'hffff_ffff;
+            expected_queue.push_back(entry);
+          end
+          default:
+            fail($sformatf("record %0d of %s has type 0x%02h", i, file, record[127:120]));
+        endcase
+      end
+      drain(20000);
+      expect_enable = 1;
+      $display("[%0t] %s done, %0d samples checked so far", $time, file, samples_seen);
+    endtask
+
+    // Files are separated by commas
+    task test_vectors();
+      string files;
+      int start;
+      files = "tests/cases/order.hex,tests/cases/random.hex,tests/cases/shifts.hex";
+      void'($value$plusargs("vectors=%s", files));
+      start = 0;
+      for (int i = 0; i <= files.len(); i++)
+        if (i == files.len() || files[i] == ",") begin
+          if (i > start)
+            run_vector_file(files.substr(start, i - 1));
+          start = i + 1;
+        end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // credits: stalls and overflow
+
+    task test_credits();
+      logic [15:0] sector;
+      int observed_length;
+      int matched_words;
+      int first_word;
+      logic [31:0] status;
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector);
+      write_coefficients(1);
+
+      // Random stalls
+      $display("[%0t] random credit stalls", $time);
+      for (int round = 0; round < 2; round++) begin
+        credit_mode = CREDIT_RANDOM;
+        credit_percent = (round == 0) ? 30 : 10;
+        for (int n = 0; n < 4; n++) begin
+          int fragments;
+          fragments = random_range(1, 4);
+          planner.random_plan(fragments, 2, 6, 12);
+          planner.queue_sector(sector, fragments, SPLIT_SHUFFLED, 0, random_range(0, 4));
+          sector++;
+        end
+        front.wait_inputs_sent();
+
+        // A long withhold, then every cycle
+        credit_mode = CREDIT_WITHHOLD;
+        wait_dclk(300);
+        credit_mode = CREDIT_EVERY_CYCLE;
+        drain();
+        check_credits_held();
+      end
+
+      // Pool of one credit
+      $display("[%0t] pool of one credit", $time);
+      credit_pool = 1;
+      drst_n = 0;
+      -> drive_pins;
+      #(reset_length());
+      @(negedge dclk);
+      drst_n = 1;
+      -> drive_pins;
+      start_sector(sector);
+      credit_mode = CREDIT_RANDOM;
+      credit_percent = 60;
+      for (int n = 0; n < 3; n++) begin
+        planner.random_plan(3, 2, 4, 8);
+        planner.queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
+        sector++;
+      end
       drain();
       check_credits_held();
-    end
 
-    // Pool of one credit
-    $display("[%0t] pool of one credit", $time);
-    credit_pool = 1;
-    drst_n = 0;
-    #(reset_length());
-    @(negedge dclk);
-    drst_n = 1;
-    start_sector(sector);
-    credit_mode = CREDIT_RANDOM;
-    credit_percent = 60;
-    for (int n = 0; n < 3; n++) begin
-      random_plan(3, 2, 4, 8);
-      queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
-      sector++;
-    end
-    drain();
-    check_credits_held();
-
-    // Full pool of 31 credits
-    $display("[%0t] pool of 31 credits", $time);
-    credit_pool = 31;
-    drst_n = 0;
-    #(reset_length());
-    @(negedge dclk);
-    drst_n = 1;
-    start_sector(sector);
-    credit_mode = CREDIT_WITHHOLD;
-    wait_dclk(50);
-    credit_mode = CREDIT_EVERY_CYCLE;
-    wait_dclk(50);
-    check_credits_held();
-    for (int n = 0; n < 3; n++) begin
-      random_plan(3, 2, 4, 8);
-      queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
-      sector++;
-    end
-    drain();
-
-    // Overflow: one fragment longer than the buffer while credits are withheld
-    $display("[%0t] overflow", $time);
-    axi_write(IRQ_ENABLE_ADDR, 32'h1);
-    check_irq_status(3'b000, 3'b001);
-    credit_mode = CREDIT_WITHHOLD;
-    wait_dclk(40);
-    plan_words[0] = 2400;
-    plan_phase[0] = random_range(0, 1023);
-    plan_gain[0] = random_range(256, 1023);
-    observed_queue.delete();
-    observed_abort.delete();
-    capture_output = 1;
-    expect_enable = 0;
-    queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
-    expect_enable = 1;
-    first_word = plan_first_word[0];
-    wait_inputs_sent();
-    wait_dclk(20);
-    check_irq_status(3'b001, 3'b001);
-    axi_read(STATUS_ADDR, status);
-    $display("[%0t] buffer full, STATUS 0x%08h", $time, status);
-    credit_mode = CREDIT_EVERY_CYCLE;
-    wait_dclk(100);
-    while (dclk_cycle - last_output_cycle < 100)
-      wait_dclk(10);
-    capture_output = 0;
-
-    // The output is the fragment cut after the words that fitted, with det_abort on its last word
-    observed_length = observed_queue.size();
-    matched_words = observed_length / 8;
-    $display("[%0t] %0d samples left, %0d whole words kept", $time, observed_length, matched_words);
-    if (observed_length % 8 != 0 || matched_words < 2048 || matched_words >= 2400)
-      fail($sformatf("overflowed fragment left %0d samples", observed_length));
-    else begin
-      expect_fragment(first_word, matched_words, plan_phase[0], plan_gain[0], plan_phase[0], plan_gain[0],
-                      sector, 0, 1);
-      for (int i = 0; i < observed_length; i++) begin
-        expected_t want;
-        want = expected_queue.pop_front();
-        if (observed_queue[i].sample !== want.sample || observed_queue[i].frag_start !== want.frag_start ||
-            observed_queue[i].sector_start !== want.sector_start || observed_queue[i].sector !== want.sector)
-          fail($sformatf("overflowed fragment sample %0d: 0x%02h, expected 0x%02h", i,
-                         observed_queue[i].sample, want.sample));
-        if (i == observed_length - 1 && observed_abort[i] !== 1'b1)
-          fail("no det_abort on the last word of the overflowed fragment");
-        if (i < observed_length - 8 && observed_abort[i] !== 1'b0)
-          fail($sformatf("det_abort on an early word of the overflowed fragment (sample %0d)", i));
-      end
-    end
-    expected_queue.delete();
-    sector++;
-
-    // Traffic after the overflow is intact
-    axi_write(IRQ_STATUS_ADDR, 32'h1);
-    check_irq_status(3'b000, 3'b001);
-    for (int n = 0; n < 3; n++) begin
-      random_plan(3, 2, 4, 8);
-      queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
-      sector++;
-    end
-    drain();
-    check_credits_held();
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // order: duplicate, late, stale and missing split states
-
-  task automatic test_order();
-    logic [15:0] sector;
-    logic [31:0] value;
-    sector = 16'(random_range(16, 65000));
-    bring_up(sector);
-    axi_write(IRQ_ENABLE_ADDR, 32'h7);
-
-    // Duplicate of a held split state
-    $display("[%0t] duplicate split state", $time);
-    random_plan(3, 2, 4, 8);
-    for (int f = 0; f < 3; f++)
-      push_split(plan_phase[f], plan_gain[f], sector, f, 0);
-    push_split(plan_phase[1] ^ 341, plan_gain[1] ^ 170, sector, 1, 2);
-    wait_inputs_sent();
-    wait_dclk(10);
-    queue_sector(sector, 3, SPLIT_WITHHELD, 0, 2);
-    withheld_phase.delete();
-    withheld_gain.delete();
-    withheld_sector.delete();
-    withheld_fragment.delete();
-    drain();
-    check_irq_status(3'b100, 3'b111);
-    axi_write(IRQ_STATUS_ADDR, 32'h4);
-    check_irq_status(3'b000, 3'b111);
-
-    // Stale split states, behind the expected key
-    $display("[%0t] stale split states", $time);
-    push_split(random_range(0, 1023), random_gain(), sector, 0, 0);
-    wait_inputs_sent();
-    wait_dclk(12);
-    check_irq_status(3'b100, 3'b111);
-    axi_write(IRQ_STATUS_ADDR, 32'h4);
-    push_split(random_range(0, 1023), random_gain(), sector - 16'd300, 5, 0);
-    wait_inputs_sent();
-    wait_dclk(12);
-    check_irq_status(3'b100, 3'b111);
-    axi_write(IRQ_STATUS_ADDR, 32'h4);
-    sector++;
-
-    // Late split states, after every word, in reverse order
-    $display("[%0t] late split states", $time);
-    random_plan(4, 1, 3, 15);
-    queue_sector(sector, 4, SPLIT_WITHHELD, 1, 3);
-    withheld_phase.delete();
-    withheld_gain.delete();
-    withheld_sector.delete();
-    withheld_fragment.delete();
-    for (int f = 3; f >= 0; f--)
-      push_split(plan_phase[f], plan_gain[f], sector, f, (f == 3) ? 40 : 5);
-    drain();
-    sector++;
-
-    // Full table: sixteen held, the seventeenth dropped
-    $display("[%0t] full descriptor table", $time);
-    begin
-      int phases[16];
-      int gains[16];
-      for (int s = 0; s < 2; s++) begin
-        random_plan(8, 1, 2, 8);
-        for (int f = 0; f < 8; f++) begin
-          phases[8 * s + f] = plan_phase[f];
-          gains[8 * s + f] = plan_gain[f];
-          push_split(plan_phase[f], plan_gain[f], sector + 16'(s), f, 0);
-        end
-      end
-      push_split(random_range(0, 1023), random_gain(), sector + 16'd2, 0, 0);
-      wait_inputs_sent();
-      wait_dclk(12);
-      axi_read(STATUS_ADDR, value);
-      if (value[20:16] !== 5'd16)
-        fail($sformatf("STATUS shows %0d descriptor entries, expected 16", value[20:16]));
-      check_irq_status(3'b100, 3'b111);
-      axi_write(IRQ_STATUS_ADDR, 32'h4);
-
-      // Words for both sectors use the held entries
-      for (int s = 0; s < 2; s++) begin
-        for (int f = 0; f < 8; f++) begin
-          plan_phase[f] = phases[8 * s + f];
-          plan_gain[f] = gains[8 * s + f];
-          plan_words[f] = random_range(1, 3);
-        end
-        queue_sector(sector + 16'(s), 8, SPLIT_WITHHELD, 0, 1);
-        withheld_phase.delete();
-        withheld_gain.delete();
-        withheld_sector.delete();
-        withheld_fragment.delete();
-      end
-    end
-    drain();
-    check_irq_status(3'b000, 3'b111);
-    sector += 2;
-
-    // The dropped key is taken when it comes again
-    random_plan(2, 2, 3, 8);
-    queue_sector(sector, 2, SPLIT_SHUFFLED, 0, 1);
-    drain();
-    check_irq_status(3'b000, 3'b111);
-    sector++;
-
-    // Wedge on a sector boundary
-    $display("[%0t] wedge on a sector boundary", $time);
-    random_plan(2, 2, 3, 8);
-    queue_sector(sector, 2, SPLIT_BEFORE, 0, 0);
-    sector++;
-    push_idle(60);
-    random_plan(3, 2, 3, 8);
-    queue_sector(sector, 3, SPLIT_SHUFFLED, 0, 30);
-    sector++;
-    drain();
-
-    // Duplicate after the release
-    $display("[%0t] duplicate after release", $time);
-    random_plan(2, 4, 4, 4);
-    queue_sector(sector, 2, SPLIT_BEFORE, 2, 0);
-    push_split(plan_phase[0] ^ 1023, plan_gain[0], sector, 0, 0);
-    drain();
-    check_irq_status(3'b100, 3'b111);
-    axi_write(IRQ_STATUS_ADDR, 32'h4);
-    sector++;
-
-    // Missing split state until TIMEOUT
-    $display("[%0t] missing split state", $time);
-    axi_write(TIMEOUT_ADDR, 32'd300);
-    random_plan(3, 2, 3, 8);
-    queue_sector(sector, 3, SPLIT_WITHHELD, 0, 0);
-    withheld_phase.delete();
-    withheld_gain.delete();
-    withheld_sector.delete();
-    withheld_fragment.delete();
-    begin
-      int keep;
-      keep = 0;
-      for (int f = 0; f < 1; f++)
-        keep += output_length(8 * plan_words[f], integer_shift(phase_difference(plan_phase[f], plan_phase[0])));
-      while (expected_queue.size() > keep)
-        void'(expected_queue.pop_back());
-    end
-    push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
-    push_split(plan_phase[2], plan_gain[2], sector, 2, 0);
-    wait_inputs_sent();
-    wait_dclk(100);
-    axi_read(STATUS_ADDR, value);
-    if (value[2] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h does not show WAITING", value));
-    check_irq_status(3'b000, 3'b111);
-    wait_dclk(300);
-    check_irq_status(3'b010, 3'b111);
-    drain();
-
-    // Recovery: flush, then retry the sector
-    $display("[%0t] recovery after TIMEOUT", $time);
-    axi_write(CTRL_ADDR, 32'h1);
-    begin
-      int guard;
-      guard = 0;
-      do begin
-        axi_read(CTRL_ADDR, value);
-        guard++;
-      end while (value[0] !== 1'b0 && guard < 200);
-      if (guard >= 200)
-        fail("CTRL.FLUSH does not clear");
-    end
-    axi_read(STATUS_ADDR, value);
-    if (value[1:0] !== 2'b00 || value[20:16] !== 5'd0)
-      fail($sformatf("STATUS 0x%08h after CTRL.FLUSH", value));
-    axi_write(IRQ_STATUS_ADDR, 32'h2);
-    check_irq_status(3'b000, 3'b111);
-    start_sector(sector);
-    expect_register(EXPECTED_ADDR, {13'h0, 3'd0, sector});
-    random_plan(3, 2, 3, 8);
-    queue_sector(sector, 3, SPLIT_SHUFFLED, 0, 2);
-    drain();
-    sector++;
-    random_plan(2, 2, 3, 8);
-    queue_sector(sector, 2, SPLIT_AFTER, 0, 2);
-    drain();
-    check_irq_status(3'b000, 3'b111);
-    axi_write(TIMEOUT_ADDR, 32'd1024);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // regs: register map
-
-  task automatic test_regs();
-    logic [31:0] value;
-    logic [31:0] previous;
-    longint read_cycle;
-    longint write_cycle;
-    bring_up(16'h0000, 0);
-
-    // Reset values
-    $display("[%0t] reset values", $time);
-    expect_register(ID_ADDR, 32'h4653_5400, 32'hffff_ff00);
-    expect_register(12'h003, 32'h4653_5400, 32'hffff_ff00);
-    expect_register(CTRL_ADDR, 32'h0);
-    expect_register(START_SECTOR_ADDR, 32'h0);
-    expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
-    expect_register(IRQ_STATUS_ADDR, 32'h0);
-    expect_register(IRQ_ENABLE_ADDR, 32'h0);
-    expect_register(TIMEOUT_ADDR, 32'd1024);
-    expect_register(EXPECTED_ADDR, 32'h0);
-    for (int u = 0; u < 32; u++)
-      for (int t = 0; t < 8; t++)
-        if (u == 0 || u == 31 || t == lead || t == u % 8)
-          expect_register(COEF_ADDR + 12'(32 * u + 4 * t), (t == lead) ? 32'd256 : 32'd0);
-
-    // Read and write fields
-    $display("[%0t] read and write", $time);
-    axi_write(TIMEOUT_ADDR, 32'hffff_1234);
-    expect_register(TIMEOUT_ADDR, 32'h0000_1234);
-    axi_write(IRQ_ENABLE_ADDR, 32'hffff_fff8);
-    expect_register(IRQ_ENABLE_ADDR, 32'h0);
-    axi_write(IRQ_ENABLE_ADDR, 32'hffff_ffff);
-    expect_register(IRQ_ENABLE_ADDR, 32'h7);
-    axi_write(IRQ_ENABLE_ADDR, 32'h0);
-    axi_write(ID_ADDR, 32'h0);
-    expect_register(ID_ADDR, 32'h4653_5400 | 32'(taps));
-    axi_write(STATUS_ADDR, 32'hffff_ffff);
-    expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
-    axi_write(EXPECTED_ADDR, 32'hffff_ffff);
-    expect_register(EXPECTED_ADDR, 32'h0);
-    for (int u = 0; u < 32; u += 5)
-      for (int t = 0; t < 8; t++) begin
-        value = 32'(next_random());
-        axi_write(COEF_ADDR + 12'(32 * u + 4 * t), value);
-        coef_table[u][t] = (t < taps) ? int'($signed(value[9:0])) : 0;
-      end
-    for (int u = 0; u < 32; u += 5)
-      for (int t = 0; t < 8; t++)
-        expect_register(COEF_ADDR + 12'(32 * u + 4 * t), 32'(coef_table[u][t]) & 32'h3ff);
-
-    // Unmapped addresses
-    $display("[%0t] unmapped addresses", $time);
-    for (int i = 0; i < 24; i++) begin
-      logic [11:0] address;
-      case (i % 4)
-        0: address = 12'h020 + 12'(4 * random_range(0, 247));
-        1: address = 12'h800 + 12'(4 * random_range(0, 511));
-        2: address = 12'hffc;
-        default: address = 12'h3fc;
-      endcase
-      axi_write(address, 32'(next_random()));
-      expect_register(address, 32'h0);
-    end
-    expect_register(TIMEOUT_ADDR, 32'h0000_1234);
-
-    // Strobes
-    $display("[%0t] write strobes", $time);
-    for (int strobe = 0; strobe < 15; strobe++) begin
-      longint unused;
-      axi_write_full(TIMEOUT_ADDR, 32'h0000_5555, 4'(strobe), random_range(0, 2), unused);
-      expect_register(TIMEOUT_ADDR, 32'h0000_1234);
-    end
-    begin
-      longint unused;
-      axi_write_full(START_SECTOR_ADDR, 32'h0000_0042, 4'b0111, 0, unused);
-    end
-    expect_register(START_SECTOR_ADDR, 32'h0);
-
-    // Address and data in every order, address bits 1:0 ignored
-    $display("[%0t] channel order", $time);
-    for (int order = 0; order < 3; order++)
-      for (int n = 0; n < 3; n++) begin
-        longint unused;
-        value = 32'(next_random()) & 32'hffff;
-        axi_write_full(TIMEOUT_ADDR | 12'(random_range(0, 3)), value, 4'hf, order, unused);
-        expect_register(TIMEOUT_ADDR | 12'(random_range(0, 3)), value);
-      end
-
-    // Read and write of one register together
-    $display("[%0t] concurrent read and write", $time);
-    for (int n = 0; n < 6; n++) begin
-      logic [31:0] seen;
-      axi_read(TIMEOUT_ADDR, previous);
-      value = 32'(next_random()) & 32'hffff;
-      fork
-        axi_write_full(TIMEOUT_ADDR, value, 4'hf, 0, write_cycle);
-        axi_read_full(TIMEOUT_ADDR, seen, read_cycle);
-      join
-      if (read_cycle <= write_cycle && seen !== previous)
-        fail($sformatf("read in cycle %0d, write in cycle %0d: 0x%0h, expected the old 0x%0h",
-                       read_cycle, write_cycle, seen, previous));
-      if (read_cycle > write_cycle && seen !== value)
-        fail($sformatf("read in cycle %0d, write in cycle %0d: 0x%0h, expected the new 0x%0h",
-                       read_cycle, write_cycle, seen, value));
-      expect_register(TIMEOUT_ADDR, value);
-    end
-    axi_write(TIMEOUT_ADDR, 32'd1024);
-
-    // START_SECTOR, EXPECTED, CTRL.FLUSH and ARMED
-    $display("[%0t] arming", $time);
-    axi_write(START_SECTOR_ADDR, 32'hffff_abcd);
-    expect_register(START_SECTOR_ADDR, 32'h0000_abcd);
-    wait_armed();
-    expect_register(EXPECTED_ADDR, 32'h0000_abcd);
-    axi_write(CTRL_ADDR, 32'h1);
-    begin
-      int guard;
-      guard = 0;
-      do begin
-        axi_read(CTRL_ADDR, value);
-        guard++;
-      end while (value[0] !== 1'b0 && guard < 200);
-      if (guard >= 200)
-        fail("CTRL.FLUSH does not clear");
-    end
-    expect_register(STATUS_ADDR, 32'h0, 32'h3);
-
-    // Split states fill descriptor entries and set SPLIT_DROPPED
-    $display("[%0t] status and interrupts", $time);
-    start_sector(16'h1000);
-    for (int f = 0; f < 5; f++)
-      push_split(random_range(0, 1023), random_gain(), 16'h1001, f, 0);
-    push_split(random_range(0, 1023), random_gain(), 16'h1001, 3, 0);
-    wait_inputs_sent();
-    wait_dclk(12);
-    expect_register(STATUS_ADDR, {11'h0, 5'd5, 7'h0, 5'd16, 1'b0, 3'b010});
-    check_irq_status(3'b100, 3'b000);
-    axi_write(IRQ_ENABLE_ADDR, 32'h4);
-    check_irq_status(3'b100, 3'b100);
-    axi_write(IRQ_STATUS_ADDR, 32'h3);
-    check_irq_status(3'b100, 3'b100);
-    axi_write_full(IRQ_STATUS_ADDR, 32'h4, 4'b1110, 0, write_cycle);
-    check_irq_status(3'b100, 3'b100);
-    axi_write(IRQ_STATUS_ADDR, 32'h4);
-    check_irq_status(3'b000, 3'b100);
-
-    // Words with no split state: WAITING
-    plan_words[0] = 2;
-    plan_phase[0] = 0;
-    plan_gain[0] = 512;
-    expect_enable = 0;
-    queue_sector(16'h1000, 1, SPLIT_WITHHELD, 0, 0);
-    expect_enable = 1;
-    withheld_phase.delete();
-    withheld_gain.delete();
-    withheld_sector.delete();
-    withheld_fragment.delete();
-    wait_inputs_sent();
-    wait_dclk(30);
-    expect_register(STATUS_ADDR, {11'h0, 5'd5, 7'h0, 5'd16, 1'b0, 3'b110});
-    axi_write(CTRL_ADDR, 32'h1);
-    wait_dclk(60);
-    expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
-    axi_write(IRQ_ENABLE_ADDR, 32'h0);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // resets
-
-  task automatic short_sector(inout logic [15:0] sector);
-    random_plan(2, 2, 3, 8);
-    queue_sector(sector, 2, chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, 0, random_range(0, 2));
-    sector++;
-  endtask
-
-  task automatic pulse_reset(input int which, input realtime length);
-    if (which == 0 || which == 3)
-      rrst_n = 0;
-    if (which == 1 || which == 3)
+      // Full pool of 31 credits
+      $display("[%0t] pool of 31 credits", $time);
+      credit_pool = 31;
       drst_n = 0;
-    if (which == 2 || which == 3)
-      crst_n = 0;
-    credit_noise = 1;
-    #(length);
-    rrst_n = 1;
-    drst_n = 1;
-    crst_n = 1;
-  endtask
+      -> drive_pins;
+      #(reset_length());
+      @(negedge dclk);
+      drst_n = 1;
+      -> drive_pins;
+      start_sector(sector);
+      credit_mode = CREDIT_WITHHOLD;
+      wait_dclk(50);
+      credit_mode = CREDIT_EVERY_CYCLE;
+      wait_dclk(50);
+      check_credits_held();
+      for (int n = 0; n < 3; n++) begin
+        planner.random_plan(3, 2, 4, 8);
+        planner.queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
+        sector++;
+      end
+      drain();
 
-  function automatic string reset_name(input int which);
-    case (which)
-      0: return "rrst_n";
-      1: return "drst_n";
-      2: return "crst_n";
-      default: return "all resets";
-    endcase
-  endfunction
+      // Overflow: one fragment longer than the buffer while credits are withheld
+      $display("[%0t] overflow", $time);
+      axi.write(IRQ_ENABLE_ADDR, 32'h1);
+      check_irq_status(3'b000, 3'b001);
+      credit_mode = CREDIT_WITHHOLD;
+      wait_dclk(40);
+      plan_words[0] = 2400;
+      plan_phase[0] = random_range(0, 1023);
+      plan_gain[0] = random_range(256, 1023);
+      observed_queue.delete();
+      observed_abort.delete();
+      capture_output = 1;
+      expect_enable = 0;
+      planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+      expect_enable = 1;
+      first_word = plan_first_word[0];
+      front.wait_inputs_sent();
+      wait_dclk(20);
+      check_irq_status(3'b001, 3'b001);
+      axi.read(STATUS_ADDR, status);
+      $display("[%0t] buffer full, STATUS 0x%08h", $time, status);
+      credit_mode = CREDIT_EVERY_CYCLE;
+      wait_dclk(100);
+      while (dclk_cycle - last_output_cycle < 100)
+        wait_dclk(10);
+      capture_output = 0;
 
-  // Restart the stream after a reset that stopped it, with an access in the first cycle
-  task automatic restart_stream(inout logic [15:0] sector);
-    logic [31:0] status;
-    wait_dclk(16);
-    credit_noise = 0;
-    expected_queue.delete();
-    axi_read(STATUS_ADDR, status);
-    if (status[1] !== 1'b0)
-      fail($sformatf("capture still armed after the reset, STATUS 0x%08h", status));
-    start_sector(sector);
-    short_sector(sector);
-    drain();
-    check_credits_held();
-  endtask
+      // The output is the fragment cut after the words that fitted, with det_abort on its last word
+      observed_length = observed_queue.size();
+      matched_words = observed_length / 8;
+      $display("[%0t] %0d samples left, %0d whole words kept", $time, observed_length, matched_words);
+      if (observed_length % 8 != 0 || matched_words < 2048 || matched_words >= 2400)
+        fail($sformatf("overflowed fragment left %0d samples", observed_length));
+      else begin
+        model.expect_fragment(first_word, matched_words, plan_phase[0], plan_gain[0], plan_phase[0], plan_gain[0],
+                              sector, 0, 1);
+        for (int i = 0; i < observed_length; i++) begin
+          expected_t want;
+          want = expected_queue.pop_front();
+          if (observed_queue[i].sample !== want.sample || observed_queue[i].frag_start !== want.frag_start ||
+              observed_queue[i].sector_start !== want.sector_start || observed_queue[i].sector !== want.sector)
+            fail($sformatf("overflowed fragment sample %0d: 0x%02h, expected 0x%02h", i,
+                           observed_queue[i].sample, want.sample));
+          if (i == observed_length - 1 && observed_abort[i] !== 1'b1)
+            fail("no det_abort on the last word of the overflowed fragment");
+          if (i < observed_length - 8 && observed_abort[i] !== 1'b0)
+            fail($sformatf("det_abort on an early word of the overflowed fragment (sample %0d)", i));
+        end
+      end
+      expected_queue.delete();
+      sector++;
 
-  function automatic realtime pulse_length(input int which);
-    realtime register_length;
-    register_length = 8.0 * dclk_period + 0.5;
-    if (which == 2)
-      return register_length;
-    if (which == 3 && register_length > reset_length())
-      return register_length;
-    return reset_length();
-  endfunction
+      // Traffic after the overflow is intact
+      axi.write(IRQ_STATUS_ADDR, 32'h1);
+      check_irq_status(3'b000, 3'b001);
+      for (int n = 0; n < 3; n++) begin
+        planner.random_plan(3, 2, 4, 8);
+        planner.queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
+        sector++;
+      end
+      drain();
+      check_credits_held();
+    endtask
 
-  task automatic test_resets();
-    logic [15:0] sector;
-    logic [31:0] value;
+    // ---------------------------------------------------------------------------
+    // order: duplicate, late, stale and missing split states
 
-    // Random inputs, then every reset at its minimum length
-    $display("[%0t] random start state", $time);
-    rrst_n = 1;
-    drst_n = 1;
-    crst_n = 1;
-    rclk_period = 26.667;
-    credit_noise = 1;
-    axi_awvalid = 1;
-    axi_awaddr = 12'(next_random());
-    axi_wvalid = 1;
-    axi_wdata = next_random();
-    axi_wstrb = 4'(next_random());
-    axi_arvalid = 1;
-    axi_araddr = 12'(next_random());
-    axi_bready = 1;
-    axi_rready = 1;
-    for (int i = 0; i < 20; i++) begin
-      cycle_t item;
-      item = empty_cycle();
-      item.word_valid = 1'(next_random());
-      item.data = {next_random(), next_random()};
-      {item.first, item.last, item.wedge} = 3'(next_random());
-      item.split_valid = 1'(next_random());
-      {item.phase, item.gain} = 20'(next_random());
-      {item.sector, item.fragment} = 19'(next_random());
-      item.word_id = 32'(new_word(item.data));
-      input_queue.push_back(item);
-    end
-    #(10.0 * dclk_period);
-    rrst_n = 0;
-    drst_n = 0;
-    crst_n = 0;
-    axi_abort();
-    #(pulse_length(3));
-    rrst_n = 1;
-    drst_n = 1;
-    crst_n = 1;
-    input_queue.delete();
-    wait_dclk(4);
-    credit_noise = 0;
-    monitor_enable = 1;
-    read_taps();
-    default_coefficients();
-    sector = 16'(random_range(0, 65535));
-    restart_stream(sector);
+    task test_order();
+      logic [15:0] sector;
+      logic [31:0] value;
+      sector = 16'(random_range(16, 65000));
+      bring_up(sector);
+      axi.write(IRQ_ENABLE_ADDR, 32'h7);
 
-    // Each reset alone and all together in mid-traffic
-    for (int which = 0; which < 4; which++) begin
-      $display("[%0t] %s in mid-traffic", $time, reset_name(which));
-      rclk_period = chance(50) ? 13.333 : 26.667;
-      for (int n = 0; n < 3; n++)
-        short_sector(sector);
-      wait_dclk(random_range(10, 60));
-      if (which == 2) begin
-        // The stream runs on, and an access waiting on the reset completes right after it
+      // Duplicate of a held split state
+      $display("[%0t] duplicate split state", $time);
+      planner.random_plan(3, 2, 4, 8);
+      for (int f = 0; f < 3; f++)
+        front.push_split(plan_phase[f], plan_gain[f], sector, f, 0);
+      front.push_split(plan_phase[1] ^ 341, plan_gain[1] ^ 170, sector, 1, 2);
+      front.wait_inputs_sent();
+      wait_dclk(10);
+      planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, 2);
+      planner.discard_withheld();
+      drain();
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      check_irq_status(3'b000, 3'b111);
+
+      // Stale split states, behind the expected key
+      $display("[%0t] stale split states", $time);
+      front.push_split(random_range(0, 1023), planner.random_gain(), sector, 0, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      front.push_split(random_range(0, 1023), planner.random_gain(), sector - 16'd300, 5, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      sector++;
+
+      // Late split states, after every word, in reverse order
+      $display("[%0t] late split states", $time);
+      planner.random_plan(4, 1, 3, 15);
+      planner.queue_sector(sector, 4, SPLIT_WITHHELD, 1, 3);
+      planner.discard_withheld();
+      for (int f = 3; f >= 0; f--)
+        front.push_split(plan_phase[f], plan_gain[f], sector, f, (f == 3) ? 40 : 5);
+      drain();
+      sector++;
+
+      // Full table: sixteen held, the seventeenth dropped
+      $display("[%0t] full descriptor table", $time);
+      begin
+        int phases[16];
+        int gains[16];
+        for (int s = 0; s < 2; s++) begin
+          planner.random_plan(8, 1, 2, 8);
+          for (int f = 0; f < 8; f++) begin
+            phases[8 * s + f] = plan_phase[f];
+            gains[8 * s + f] = plan_gain[f];
+            front.push_split(plan_phase[f], plan_gain[f], sector + 16'(s), f, 0);
+          end
+        end
+        front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'd2, 0, 0);
+        front.wait_inputs_sent();
+        wait_dclk(12);
+        axi.read(STATUS_ADDR, value);
+        if (value[20:16] !== 5'd16)
+          fail($sformatf("STATUS shows %0d descriptor entries, expected 16", value[20:16]));
+        check_irq_status(3'b100, 3'b111);
+        axi.write(IRQ_STATUS_ADDR, 32'h4);
+
+        // Words for both sectors use the held entries
+        for (int s = 0; s < 2; s++) begin
+          for (int f = 0; f < 8; f++) begin
+            plan_phase[f] = phases[8 * s + f];
+            plan_gain[f] = gains[8 * s + f];
+            plan_words[f] = random_range(1, 3);
+          end
+          planner.queue_sector(sector + 16'(s), 8, SPLIT_WITHHELD, 0, 1);
+          planner.discard_withheld();
+        end
+      end
+      drain();
+      check_irq_status(3'b000, 3'b111);
+      sector += 2;
+
+      // The dropped key is taken when it comes again
+      planner.random_plan(2, 2, 3, 8);
+      planner.queue_sector(sector, 2, SPLIT_SHUFFLED, 0, 1);
+      drain();
+      check_irq_status(3'b000, 3'b111);
+      sector++;
+
+      // Wedge on a sector boundary
+      $display("[%0t] wedge on a sector boundary", $time);
+      planner.random_plan(2, 2, 3, 8);
+      planner.queue_sector(sector, 2, SPLIT_BEFORE, 0, 0);
+      sector++;
+      front.push_idle(60);
+      planner.random_plan(3, 2, 3, 8);
+      planner.queue_sector(sector, 3, SPLIT_SHUFFLED, 0, 30);
+      sector++;
+      drain();
+
+      // Duplicate after the release
+      $display("[%0t] duplicate after release", $time);
+      planner.random_plan(2, 4, 4, 4);
+      planner.queue_sector(sector, 2, SPLIT_BEFORE, 2, 0);
+      front.push_split(plan_phase[0] ^ 1023, plan_gain[0], sector, 0, 0);
+      drain();
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      sector++;
+
+      // Missing split state until TIMEOUT
+      $display("[%0t] missing split state", $time);
+      axi.write(TIMEOUT_ADDR, 32'd300);
+      planner.random_plan(3, 2, 3, 8);
+      planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      begin
+        int keep;
+        keep = 0;
+        for (int f = 0; f < 1; f++)
+          keep += output_length(8 * plan_words[f], integer_shift(phase_difference(plan_phase[f], plan_phase[0])));
+        while (expected_queue.size() > keep)
+          void'(expected_queue.pop_back());
+      end
+      front.push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
+      front.push_split(plan_phase[2], plan_gain[2], sector, 2, 0);
+      front.wait_inputs_sent();
+      wait_dclk(100);
+      axi.read(STATUS_ADDR, value);
+      if (value[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h does not show WAITING", value));
+      check_irq_status(3'b000, 3'b111);
+      wait_dclk(300);
+      check_irq_status(3'b010, 3'b111);
+      drain();
+
+      // Recovery: flush, then retry the sector
+      $display("[%0t] recovery after TIMEOUT", $time);
+      axi.write(CTRL_ADDR, 32'h1);
+      begin
+        int guard;
+        guard = 0;
+        do begin
+          axi.read(CTRL_ADDR, value);
+          guard++;
+        end while (value[0] !== 1'b0 && guard < 200);
+        if (guard >= 200)
+          fail("CTRL.FLUSH does not clear");
+      end
+      axi.read(STATUS_ADDR, value);
+      if (value[1:0] !== 2'b00 || value[20:16] !== 5'd0)
+        fail($sformatf("STATUS 0x%08h after CTRL.FLUSH", value));
+      axi.write(IRQ_STATUS_ADDR, 32'h2);
+      check_irq_status(3'b000, 3'b111);
+      start_sector(sector);
+      axi.expect_register(EXPECTED_ADDR, {13'h0, 3'd0, sector});
+      planner.random_plan(3, 2, 3, 8);
+      planner.queue_sector(sector, 3, SPLIT_SHUFFLED, 0, 2);
+      drain();
+      sector++;
+      planner.random_plan(2, 2, 3, 8);
+      planner.queue_sector(sector, 2, SPLIT_AFTER, 0, 2);
+      drain();
+      check_irq_status(3'b000, 3'b111);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // regs: register map
+
+    task test_regs();
+      logic [31:0] value;
+      logic [31:0] previous;
+      longint read_cycle;
+      longint write_cycle;
+      bring_up(16'h0000, 0);
+
+      // Reset values
+      $display("[%0t] reset values", $time);
+      axi.expect_register(ID_ADDR, 32'h4653_5400, 32'hffff_ff00);
+      axi.expect_register(12'h003, 32'h4653_5400, 32'hffff_ff00);
+      axi.expect_register(CTRL_ADDR, 32'h0);
+      axi.expect_register(START_SECTOR_ADDR, 32'h0);
+      axi.expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
+      axi.expect_register(IRQ_STATUS_ADDR, 32'h0);
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'h0);
+      axi.expect_register(TIMEOUT_ADDR, 32'd1024);
+      axi.expect_register(EXPECTED_ADDR, 32'h0);
+      for (int u = 0; u < 32; u++)
+        for (int t = 0; t < 8; t++)
+          if (u == 0 || u == 31 || t == lead || t == u % 8)
+            axi.expect_register(COEF_ADDR + 12'(32 * u + 4 * t), (t == lead) ? 32'd256 : 32'd0);
+
+      // Read and write fields
+      $display("[%0t] read and write", $time);
+      axi.write(TIMEOUT_ADDR, 32'hffff_1234);
+      axi.expect_register(TIMEOUT_ADDR, 32'h0000_1234);
+      axi.write(IRQ_ENABLE_ADDR, 32'hffff_fff8);
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'h0);
+      axi.write(IRQ_ENABLE_ADDR, 32'hffff_ffff);
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'h7);
+      axi.write(IRQ_ENABLE_ADDR, 32'h0);
+      axi.write(ID_ADDR, 32'h0);
+      axi.expect_register(ID_ADDR, 32'h4653_5400 | 32'(taps));
+      axi.write(STATUS_ADDR, 32'hffff_ffff);
+      axi.expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
+      axi.write(EXPECTED_ADDR, 32'hffff_ffff);
+      axi.expect_register(EXPECTED_ADDR, 32'h0);
+      for (int u = 0; u < 32; u += 5)
+        for (int t = 0; t < 8; t++) begin
+          value = 32'(next_random());
+          axi.write(COEF_ADDR + 12'(32 * u + 4 * t), value);
+          coef_table[u][t] = (t < taps) ? int'($signed(value[9:0])) : 0;
+        end
+      for (int u = 0; u < 32; u += 5)
+        for (int t = 0; t < 8; t++)
+          axi.expect_register(COEF_ADDR + 12'(32 * u + 4 * t), 32'(coef_table[u][t]) & 32'h3ff);
+
+      // Unmapped addresses
+      $display("[%0t] unmapped addresses", $time);
+      for (int i = 0; i < 24; i++) begin
+        logic [11:0] address;
+        case (i % 4)
+          0: address = 12'h020 + 12'(4 * random_range(0, 247));
+          1: address = 12'h800 + 12'(4 * random_range(0, 511));
+          2: address = 12'hffc;
+          default: address = 12'h3fc;
+        endcase
+        axi.write(address, 32'(next_random()));
+        axi.expect_register(address, 32'h0);
+      end
+      axi.expect_register(TIMEOUT_ADDR, 32'h0000_1234);
+
+      // Strobes
+      $display("[%0t] write strobes", $time);
+      for (int strobe = 0; strobe < 15; strobe++) begin
+        longint unused;
+        axi.write_full(TIMEOUT_ADDR, 32'h0000_5555, 4'(strobe), random_range(0, 2), unused);
+        axi.expect_register(TIMEOUT_ADDR, 32'h0000_1234);
+      end
+      begin
+        longint unused;
+        axi.write_full(START_SECTOR_ADDR, 32'h0000_0042, 4'b0111, 0, unused);
+      end
+      axi.expect_register(START_SECTOR_ADDR, 32'h0);
+
+      // Address and data in every order, address bits 1:0 ignored
+      $display("[%0t] channel order", $time);
+      for (int order = 0; order < 3; order++)
+        for (int n = 0; n < 3; n++) begin
+          longint unused;
+          value = 32'(next_random()) & 32'hffff;
+          axi.write_full(TIMEOUT_ADDR | 12'(random_range(0, 3)), value, 4'hf, order, unused);
+          axi.expect_register(TIMEOUT_ADDR | 12'(random_range(0, 3)), value);
+        end
+
+      // Read and write of one register together
+      $display("[%0t] concurrent read and write", $time);
+      for (int n = 0; n < 6; n++) begin
+        logic [31:0] seen;
+        axi.read(TIMEOUT_ADDR, previous);
+        value = 32'(next_random()) & 32'hffff;
         fork
+          axi.write_full(TIMEOUT_ADDR, value, 4'hf, 0, write_cycle);
+          axi.read_full(TIMEOUT_ADDR, seen, read_cycle);
+        join
+        if (read_cycle <= write_cycle && seen !== previous)
+          fail($sformatf("read in cycle %0d, write in cycle %0d: 0x%0h, expected the old 0x%0h",
+                         read_cycle, write_cycle, seen, previous));
+        if (read_cycle > write_cycle && seen !== value)
+          fail($sformatf("read in cycle %0d, write in cycle %0d: 0x%0h, expected the new 0x%0h",
+                         read_cycle, write_cycle, seen, value));
+        axi.expect_register(TIMEOUT_ADDR, value);
+      end
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+
+      // START_SECTOR, EXPECTED, CTRL.FLUSH and ARMED
+      $display("[%0t] arming", $time);
+      axi.write(START_SECTOR_ADDR, 32'hffff_abcd);
+      axi.expect_register(START_SECTOR_ADDR, 32'h0000_abcd);
+      wait_armed();
+      axi.expect_register(EXPECTED_ADDR, 32'h0000_abcd);
+      axi.write(CTRL_ADDR, 32'h1);
+      begin
+        int guard;
+        guard = 0;
+        do begin
+          axi.read(CTRL_ADDR, value);
+          guard++;
+        end while (value[0] !== 1'b0 && guard < 200);
+        if (guard >= 200)
+          fail("CTRL.FLUSH does not clear");
+      end
+      axi.expect_register(STATUS_ADDR, 32'h0, 32'h3);
+
+      // Split states fill descriptor entries and set SPLIT_DROPPED
+      $display("[%0t] status and interrupts", $time);
+      start_sector(16'h1000);
+      for (int f = 0; f < 5; f++)
+        front.push_split(random_range(0, 1023), planner.random_gain(), 16'h1001, f, 0);
+      front.push_split(random_range(0, 1023), planner.random_gain(), 16'h1001, 3, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      axi.expect_register(STATUS_ADDR, {11'h0, 5'd5, 7'h0, 5'd16, 1'b0, 3'b010});
+      check_irq_status(3'b100, 3'b000);
+      axi.write(IRQ_ENABLE_ADDR, 32'h4);
+      check_irq_status(3'b100, 3'b100);
+      axi.write(IRQ_STATUS_ADDR, 32'h3);
+      check_irq_status(3'b100, 3'b100);
+      axi.write_full(IRQ_STATUS_ADDR, 32'h4, 4'b1110, 0, write_cycle);
+      check_irq_status(3'b100, 3'b100);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      check_irq_status(3'b000, 3'b100);
+
+      // Words with no split state: WAITING
+      plan_words[0] = 2;
+      plan_phase[0] = 0;
+      plan_gain[0] = 512;
+      expect_enable = 0;
+      planner.queue_sector(16'h1000, 1, SPLIT_WITHHELD, 0, 0);
+      expect_enable = 1;
+      planner.discard_withheld();
+      front.wait_inputs_sent();
+      wait_dclk(30);
+      axi.expect_register(STATUS_ADDR, {11'h0, 5'd5, 7'h0, 5'd16, 1'b0, 3'b110});
+      axi.write(CTRL_ADDR, 32'h1);
+      wait_dclk(60);
+      axi.expect_register(STATUS_ADDR, {11'h0, 5'd0, 7'h0, 5'd16, 1'b0, 3'b000});
+      axi.write(IRQ_ENABLE_ADDR, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // resets
+
+    task short_sector(inout logic [15:0] sector);
+      planner.random_plan(2, 2, 3, 8);
+      planner.queue_sector(sector, 2, chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, 0, random_range(0, 2));
+      sector++;
+    endtask
+
+    task pulse_reset(input int which, input realtime length);
+      if (which == 0 || which == 3)
+        rrst_n = 0;
+      if (which == 1 || which == 3)
+        drst_n = 0;
+      if (which == 2 || which == 3)
+        crst_n = 0;
+      -> drive_pins;
+      credit_noise = 1;
+      #(length);
+      rrst_n = 1;
+      drst_n = 1;
+      crst_n = 1;
+      -> drive_pins;
+    endtask
+
+    function string reset_name(input int which);
+      case (which)
+        0: return "rrst_n";
+        1: return "drst_n";
+        2: return "crst_n";
+        default: return "all resets";
+      endcase
+    endfunction
+
+    // Restart the stream after a reset that stopped it, with an access in the first cycle
+    task restart_stream(inout logic [15:0] sector);
+      logic [31:0] status;
+      wait_dclk(16);
+      credit_noise = 0;
+      expected_queue.delete();
+      axi.read(STATUS_ADDR, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("capture still armed after the reset, STATUS 0x%08h", status));
+      start_sector(sector);
+      short_sector(sector);
+      drain();
+      check_credits_held();
+    endtask
+
+    function realtime pulse_length(input int which);
+      realtime register_length;
+      register_length = 8.0 * dclk_period + 0.5;
+      if (which == 2)
+        return register_length;
+      if (which == 3 && register_length > reset_length())
+        return register_length;
+      return reset_length();
+    endfunction
+
+    task test_resets();
+      logic [15:0] sector;
+      logic [31:0] value;
+
+      // Random inputs, then every reset at its minimum length
+      $display("[%0t] random start state", $time);
+      rrst_n = 1;
+      drst_n = 1;
+      crst_n = 1;
+      -> drive_pins;
+      rclk_period = 26.667;
+      credit_noise = 1;
+      axi_awvalid = 1;
+      axi_awaddr = 12'(next_random());
+      axi_wvalid = 1;
+      axi_wdata = next_random();
+      axi_wstrb = 4'(next_random());
+      axi_arvalid = 1;
+      axi_araddr = 12'(next_random());
+      axi_bready = 1;
+      axi_rready = 1;
+      -> drive_pins;
+      for (int i = 0; i < 20; i++) begin
+        cycle_t item;
+        item = front.empty_cycle();
+        item.word_valid = 1'(next_random());
+        item.data = {next_random(), next_random()};
+        {item.first, item.last, item.wedge} = 3'(next_random());
+        item.split_valid = 1'(next_random());
+        {item.phase, item.gain} = 20'(next_random());
+        {item.sector, item.fragment} = 19'(next_random());
+        item.word_id = 32'(front.new_word(item.data));
+        input_queue.push_back(item);
+      end
+      #(10.0 * dclk_period);
+      rrst_n = 0;
+      drst_n = 0;
+      crst_n = 0;
+      -> drive_pins;
+      axi.abort();
+      #(pulse_length(3));
+      rrst_n = 1;
+      drst_n = 1;
+      crst_n = 1;
+      -> drive_pins;
+      input_queue.delete();
+      wait_dclk(4);
+      credit_noise = 0;
+      monitor_enable = 1;
+      read_taps();
+      model.default_coefficients();
+      sector = 16'(random_range(0, 65535));
+      restart_stream(sector);
+
+      // Each reset alone and all together in mid-traffic
+      for (int which = 0; which < 4; which++) begin
+        $display("[%0t] %s in mid-traffic", $time, reset_name(which));
+        rclk_period = chance(50) ? 13.333 : 26.667;
+        for (int n = 0; n < 3; n++)
+          short_sector(sector);
+        wait_dclk(random_range(10, 60));
+        if (which == 2) begin
+          // The stream runs on, and an access waiting on the reset completes right after it
+          fork
+            pulse_reset(which, pulse_length(which));
+            begin
+              wait_dclk(1);
+              axi.write(TIMEOUT_ADDR, 32'd777);
+            end
+          join
+          credit_noise = 0;
+          axi.expect_register(TIMEOUT_ADDR, 32'd777);
+          axi.expect_register(IRQ_ENABLE_ADDR, 32'h0);
+          axi.expect_register(START_SECTOR_ADDR, 32'h0);
+          model.default_coefficients();
+          for (int u = 0; u < 32; u += 7)
+            axi.expect_register(COEF_ADDR + 12'(32 * u + 4 * lead), 32'd256);
+          axi.write(TIMEOUT_ADDR, 32'd1024);
+          drain();
+          check_credits_held();
+        end else begin
           pulse_reset(which, pulse_length(which));
+          input_queue.delete();
+          restart_stream(sector);
+        end
+      end
+
+      // Sweep the assertion time across a flush and the first transfers
+      for (int step = 0; step < 16; step++) begin
+        int which;
+        realtime offset;
+        which = step % 4;
+        rclk_period = (step % 8 < 4) ? 13.333 : 26.667;
+        offset = step * 2.37 * dclk_period;
+        $display("[%0t] %s at %.1f ns after START_SECTOR", $time, reset_name(which), offset);
+        axi.write(START_SECTOR_ADDR, {16'h0, sector});
+        fork
           begin
-            wait_dclk(1);
-            axi_write(TIMEOUT_ADDR, 32'd777);
+            bit armed;
+            poll_armed(which == 2 ? 200 : 12, armed);
+            if (armed) begin
+              planner.random_plan(2, 2, 3, 8);
+              planner.queue_sector(sector, 2, SPLIT_BEFORE, 0, 0);
+            end else if (which == 2)
+              fail("capture not armed after START_SECTOR and crst_n");
+          end
+          begin
+            #(offset);
+            pulse_reset(which, pulse_length(which));
           end
         join
-        credit_noise = 0;
-        expect_register(TIMEOUT_ADDR, 32'd777);
-        expect_register(IRQ_ENABLE_ADDR, 32'h0);
-        expect_register(START_SECTOR_ADDR, 32'h0);
-        default_coefficients();
-        for (int u = 0; u < 32; u += 7)
-          expect_register(COEF_ADDR + 12'(32 * u + 4 * lead), 32'd256);
-        axi_write(TIMEOUT_ADDR, 32'd1024);
-        drain();
-        check_credits_held();
-      end else begin
-        pulse_reset(which, pulse_length(which));
-        input_queue.delete();
-        restart_stream(sector);
-      end
-    end
-
-    // Sweep the assertion time across a flush and the first transfers
-    for (int step = 0; step < 16; step++) begin
-      int which;
-      realtime offset;
-      which = step % 4;
-      rclk_period = (step % 8 < 4) ? 13.333 : 26.667;
-      offset = step * 2.37 * dclk_period;
-      $display("[%0t] %s at %.1f ns after START_SECTOR", $time, reset_name(which), offset);
-      axi_write(START_SECTOR_ADDR, {16'h0, sector});
-      fork
-        begin
-          bit armed;
-          poll_armed(which == 2 ? 200 : 12, armed);
-          if (armed) begin
-            random_plan(2, 2, 3, 8);
-            queue_sector(sector, 2, SPLIT_BEFORE, 0, 0);
-          end else if (which == 2)
-            fail("capture not armed after START_SECTOR and crst_n");
+        sector++;
+        if (which == 2) begin
+          credit_noise = 0;
+          drain();
+          check_credits_held();
+        end else begin
+          input_queue.delete();
+          restart_stream(sector);
         end
-        begin
-          #(offset);
-          pulse_reset(which, pulse_length(which));
-        end
-      join
-      sector++;
-      if (which == 2) begin
-        credit_noise = 0;
-        drain();
-        check_credits_held();
-      end else begin
-        input_queue.delete();
-        restart_stream(sector);
       end
-    end
-    axi_read(IRQ_STATUS_ADDR, value);
-    $display("[%0t] IRQ_STATUS 0x%0h at the end", $time, value[2:0]);
-  endtask
+      axi.read(IRQ_STATUS_ADDR, value);
+      $display("[%0t] IRQ_STATUS 0x%0h at the end", $time, value[2:0]);
+    endtask
 
-  // ---------------------------------------------------------------------------
-  // partial: short and partial output words
+    // ---------------------------------------------------------------------------
+    // partial: short and partial output words
 
-  task automatic test_partial();
-    logic [15:0] sector;
-    sector = 16'(random_range(0, 65535));
-    bring_up(sector);
-    write_coefficients(1);
+    task test_partial();
+      logic [15:0] sector;
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector);
+      write_coefficients(1);
 
-    // Five samples in the last word and nothing after it, in both zones
-    for (int zone = 0; zone < 2; zone++) begin
-      rclk_period = (zone == 0) ? 26.667 : 13.333;
-      wait_dclk(20);
-      $display("[%0t] last partial word at rclk %.3f ns", $time, rclk_period);
-      plan_words[0] = 2;
-      plan_words[1] = 2;
-      plan_phase[0] = random_range(0, 1023);
-      plan_phase[1] = (plan_phase[0] + 3 * 32 + random_range(0, 31)) & 1023;
-      plan_gain[0] = random_gain();
-      plan_gain[1] = random_gain();
-      push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
-      push_split(plan_phase[1], plan_gain[1], sector, 1, 0);
-      wait_inputs_sent();
-      wait_dclk(12);
-      worst_latency = 0;
-      measure_latency = 1;
-      queue_sector(sector, 2, SPLIT_WITHHELD, 0, 0);
-      withheld_phase.delete();
-      withheld_gain.delete();
-      withheld_sector.delete();
-      withheld_fragment.delete();
+      // Five samples in the last word and nothing after it, in both zones
+      for (int zone = 0; zone < 2; zone++) begin
+        rclk_period = (zone == 0) ? 26.667 : 13.333;
+        wait_dclk(20);
+        $display("[%0t] last partial word at rclk %.3f ns", $time, rclk_period);
+        plan_words[0] = 2;
+        plan_words[1] = 2;
+        plan_phase[0] = random_range(0, 1023);
+        plan_phase[1] = (plan_phase[0] + 3 * 32 + random_range(0, 31)) & 1023;
+        plan_gain[0] = planner.random_gain();
+        plan_gain[1] = planner.random_gain();
+        front.push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
+        front.push_split(plan_phase[1], plan_gain[1], sector, 1, 0);
+        front.wait_inputs_sent();
+        wait_dclk(12);
+        worst_latency = 0;
+        measure_latency = 1;
+        planner.queue_sector(sector, 2, SPLIT_WITHHELD, 0, 0);
+        planner.discard_withheld();
+        drain();
+        measure_latency = 0;
+        $display("[%0t] worst latency %0d dclk cycles", $time, worst_latency);
+        if (worst_latency > 20)
+          fail($sformatf("partial word latency %0d dclk cycles exceeds 20", worst_latency));
+        sector++;
+      end
+
+      // One-word fragments between two others
+      $display("[%0t] one-word fragments", $time);
+      for (int n = 0; n < 12; n++) begin
+        plan_words[0] = random_range(1, 3);
+        plan_words[1] = 1;
+        plan_words[2] = random_range(1, 3);
+        plan_words[3] = 1;
+        plan_words[4] = 1;
+        plan_phase[0] = random_range(0, 1023);
+        for (int f = 1; f < 5; f++)
+          plan_phase[f] = (plan_phase[0] + random_range(-512, 511)) & 1023;
+        for (int f = 0; f < 5; f++)
+          plan_gain[f] = planner.random_gain();
+        planner.queue_sector(sector, 5, SPLIT_BEFORE, 0, chance(50) ? 0 : 2);
+        sector++;
+      end
       drain();
-      measure_latency = 0;
-      $display("[%0t] worst latency %0d dclk cycles", $time, worst_latency);
-      if (worst_latency > 20)
-        fail($sformatf("partial word latency %0d dclk cycles exceeds 20", worst_latency));
-      sector++;
-    end
 
-    // One-word fragments between two others
-    $display("[%0t] one-word fragments", $time);
-    for (int n = 0; n < 12; n++) begin
-      plan_words[0] = random_range(1, 3);
-      plan_words[1] = 1;
-      plan_words[2] = random_range(1, 3);
-      plan_words[3] = 1;
-      plan_words[4] = 1;
-      plan_phase[0] = random_range(0, 1023);
-      for (int f = 1; f < 5; f++)
-        plan_phase[f] = (plan_phase[0] + random_range(-512, 511)) & 1023;
-      for (int f = 0; f < 5; f++)
-        plan_gain[f] = random_gain();
-      queue_sector(sector, 5, SPLIT_BEFORE, 0, chance(50) ? 0 : 2);
-      sector++;
-    end
-    drain();
+      // Shift past the end of a one-word fragment
+      $display("[%0t] shift past a fragment end", $time);
+      for (int n = 0; n < 4; n++) begin
+        plan_words[0] = 2;
+        plan_words[1] = 1;
+        plan_words[2] = 2;
+        plan_phase[0] = random_range(0, 1023);
+        plan_phase[1] = (plan_phase[0] + 15 * 32 + random_range(0, 31)) & 1023;
+        plan_phase[2] = (plan_phase[0] + random_range(0, 31)) & 1023;
+        for (int f = 0; f < 3; f++)
+          plan_gain[f] = planner.random_gain();
+        planner.queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
+        sector++;
+      end
+      drain();
+    endtask
 
-    // Shift past the end of a one-word fragment
-    $display("[%0t] shift past a fragment end", $time);
-    for (int n = 0; n < 4; n++) begin
-      plan_words[0] = 2;
-      plan_words[1] = 1;
-      plan_words[2] = 2;
-      plan_phase[0] = random_range(0, 1023);
-      plan_phase[1] = (plan_phase[0] + 15 * 32 + random_range(0, 31)) & 1023;
-      plan_phase[2] = (plan_phase[0] + random_range(0, 31)) & 1023;
-      for (int f = 0; f < 3; f++)
-        plan_gain[f] = random_gain();
-      queue_sector(sector, 3, SPLIT_BEFORE, 0, 0);
-      sector++;
-    end
-    drain();
-  endtask
+  endclass
+
+  bench_tests tests = new();
 
   // ---------------------------------------------------------------------------
 
@@ -1997,30 +2072,30 @@ module batiste_fst_tb;
     trace = $test$plusargs("trace");
     source.start(32'(seed));
     rclk_offset = 0.5 + (next_random() % 12000) / 1000.0;
-    default_coefficients();
+    model.default_coefficients();
     $display("[%0t] test %s, seed %0d, dclk %.3f ns", $time, test_name, seed, dclk_period);
 
     detector_credits = credit_pool;
     if (test_name == "workload")
-      test_workload();
+      tests.test_workload();
     else if (test_name == "shifts")
-      test_shifts();
+      tests.test_shifts();
     else if (test_name == "vectors")
-      test_vectors();
+      tests.test_vectors();
     else if (test_name == "credits")
-      test_credits();
+      tests.test_credits();
     else if (test_name == "order")
-      test_order();
+      tests.test_order();
     else if (test_name == "regs")
-      test_regs();
+      tests.test_regs();
     else if (test_name == "resets")
-      test_resets();
+      tests.test_resets();
     else if (test_name == "partial")
-      test_partial();
+      tests.test_partial();
     else
       fail($sformatf("unknown test %s", test_name));
 
-    wait_dclk(20);
+    tests.wait_dclk(20);
     $display("[%0t] %0d output words, %0d samples, %0d errors", $time, words_seen, samples_seen, errors);
     if (errors == 0)
       $display("BENCH PASS");
