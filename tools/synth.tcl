@@ -37,7 +37,7 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 
 # Link and constrain
 link_design batiste_fst
-read_sdc $sdc_file
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build netlist
 file mkdir $out_dir
