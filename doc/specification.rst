@@ -127,8 +127,10 @@ seven samples yields one output sample from eight input samples.
 dclk runs 5% faster than the fastest zone, so the stream can only show
 eight samples a cycle over a backlog. The testbench's workload withholds
 split states across several wedges, releases them, grants a credit every
-cycle and counts output samples per dclk cycle over the window in which
-the backlog drains.
+cycle and counts output samples per dclk cycle from the first word of the
+drain to the last full word. The stream's last word, which ends the
+backlog, is left out, since it is partial whenever the sample count is not a
+multiple of eight.
 
 Fragment order
 --------------
@@ -154,8 +156,9 @@ is WAITING. After TIMEOUT cycles of waiting it sets TIMEOUT and stays
 stopped. Capture keeps writing until the buffer is full. Software then
 flushes and writes START_SECTOR.
 
-The record FIFO holds 16 entries, and a one-word fragment takes one entry
-with both flags. Capture takes a fragment only if both of its records fit.
+The record FIFO holds 32 entries, and a one-word fragment takes one entry
+with both flags, so at least 16 fragments can wait for their split states
+behind the reader. Capture takes a fragment only if both of its records fit.
 If they do not (the reader has stopped while short fragments keep coming),
 capture drops the fragment, sets OVERFLOW and takes no further fragment
 until a flush, because a fragment without records would pair every later

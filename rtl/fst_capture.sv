@@ -31,7 +31,7 @@ module fst_capture (
   output logic         record_push,
   output logic [14:0]  record_data,
   output logic         record_clear,
-  input  logic [4:0]   record_level,
+  input  logic [5:0]   record_level,
   input  logic         record_read_zero,
 
   output logic         split_push,
@@ -142,7 +142,7 @@ module fst_capture (
   logic lost;
   logic refused;
 
-  assign record_room = record_level <= (fe_last ? 5'd15 : 5'd14);
+  assign record_room = record_level <= (fe_last ? 6'd31 : 6'd30);
   assign opening     = fe_valid && fe_first && armed && !halted && !stop;
   assign start       = opening && record_room;
   assign refused     = opening && !record_room;

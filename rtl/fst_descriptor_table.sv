@@ -70,19 +70,31 @@ module fst_descriptor_table (
   logic [9:0]       entry_gain   [DEPTH];
 
   // Compare keys
+  // Besides the expected key, every entry is compared with the two keys
+  // that can follow it, so that the release for the next fragment can be
+  // made in the cycle of the advance.
+  logic [15:0]      next_sector;
+  logic [2:0]       next_frag;
   logic [DEPTH-1:0] entry_held;
   logic [DEPTH-1:0] entry_match;
+  logic [DEPTH-1:0] entry_next_frag;
+  logic [DEPTH-1:0] entry_next_sector;
   logic [DEPTH-1:0] entry_behind;
+
+  assign next_sector = expected_sector + 16'd1;
+  assign next_frag   = expected_frag + 3'd1;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
     logic [15:0] sector_diff;
     logic        same_sector;
 
-    assign sector_diff     = entry_sector[i] - expected_sector;
-    assign same_sector     = entry_sector[i] == expected_sector;
-    assign entry_held[i]   = valid[i] && entry_sector[i] == stage_sector && entry_frag[i] == stage_frag;
-    assign entry_match[i]  = valid[i] && same_sector && entry_frag[i] == expected_frag;
-    assign entry_behind[i] = valid[i] && (sector_diff[15] || (same_sector && entry_frag[i] < expected_frag));
+    assign sector_diff          = entry_sector[i] - expected_sector;
+    assign same_sector          = entry_sector[i] == expected_sector;
+    assign entry_held[i]        = valid[i] && entry_sector[i] == stage_sector && entry_frag[i] == stage_frag;
+    assign entry_match[i]       = valid[i] && same_sector && entry_frag[i] == expected_frag;
+    assign entry_next_frag[i]   = valid[i] && same_sector && entry_frag[i] == next_frag;
+    assign entry_next_sector[i] = valid[i] && entry_sector[i] == next_sector && entry_frag[i] == 3'd0;
+    assign entry_behind[i]      = valid[i] && (sector_diff[15] || (same_sector && entry_frag[i] < expected_frag));
   end
 
   // Decide on the staged split state
@@ -136,17 +148,30 @@ module fst_descriptor_table (
   end
 
   // Select the matching entry
-  // The key is released once. A release in the cycle of an advance would
-  // compare against the key that is being left, so it waits a cycle.
+  // The key is released once. In the cycle of an advance the release is
+  // made for the key that follows. The released entry stays valid, and so
+  // counts against a full table, until the reader takes the release.
+  logic [DEPTH-1:0] candidate;
   logic             release_load;
   logic [DEPTH-1:0] release_select;
+  logic [DEPTH-1:0] release_entry;
   logic [9:0]       select_phase;
   logic [9:0]       select_gain;
   logic [15:0]      select_sector;
   logic [2:0]       select_frag;
 
-  assign release_load   = |entry_match && !released && !advance && !clear;
-  assign release_select = entry_match & (~entry_match + 1'b1);
+  always_comb begin
+    if (!advance) begin
+      candidate = entry_match;
+    end else if (advance_wedge) begin
+      candidate = entry_next_frag;
+    end else begin
+      candidate = entry_next_sector;
+    end
+  end
+
+  assign release_load   = |candidate && (advance || !released) && !clear;
+  assign release_select = candidate & (~candidate + 1'b1);
 
   always_comb begin
     select_phase  = '0;
@@ -168,7 +193,7 @@ module fst_descriptor_table (
     end else if (clear) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~entry_behind & ~(release_load ? release_select : '0)) | write_enable;
+      valid <= (valid & ~entry_behind & ~(release_take ? release_entry : '0)) | write_enable;
     end
   end
 
@@ -181,10 +206,8 @@ module fst_descriptor_table (
       released      <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      if (advance) begin
-        released <= 1'b0;
-      end else if (release_load) begin
-        released <= 1'b1;
+      if (advance || release_load) begin
+        released <= release_load;
       end
       if (release_load) begin
         release_valid <= 1'b1;
@@ -196,6 +219,7 @@ module fst_descriptor_table (
 
   always_ff @(posedge clk) begin
     if (release_load) begin
+      release_entry  <= release_select;
       release_phase  <= select_phase;
       release_gain   <= select_gain;
       release_sector <= select_sector;

@@ -49,7 +49,7 @@ module fst_ingress (
   logic        record_push;
   logic [14:0] record_data;
   logic        record_clear;
-  logic [4:0]  record_level;
+  logic [5:0]  record_level;
   logic        record_read_zero;
   logic        split_push;
   logic [38:0] split_data;
@@ -114,7 +114,7 @@ module fst_ingress (
   logic [14:0] record_head;
   logic        record_write_zero;
 
-  fst_async_fifo #(.WIDTH(15), .ADDR_WIDTH(4)) u_record_fifo (
+  fst_async_fifo #(.WIDTH(15), .ADDR_WIDTH(5)) u_record_fifo (
     .scan_en        (scan_en),
     .write_clk      (rclk),
     .write_rst_n    (r_rst_n),

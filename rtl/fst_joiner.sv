@@ -72,6 +72,7 @@ module fst_joiner #(
   logic [5:0]            last_at;
   logic [5:0]            abort_at;
   logic [63:0]           word_at [6];
+  logic [3:0]            arrival [6];
 
   // Context A, the fragment being emitted
   logic                  a_valid;
@@ -195,13 +196,23 @@ module fst_joiner #(
     .ctx_first  (ctx_first)
   );
 
-  // Look at the first six queue entries
+  // Look at the first six entries, queue first, then the arriving words
+  // Words are taken from the transport register in the cycle they arrive,
+  // so that the queue write adds no cycle to the latency.
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      present[i]  = fill > 4'(i);
-      last_at[i]  = present[i] && queue_last[wrap(5'(head) + 5'(i))];
-      abort_at[i] = queue_abort[wrap(5'(head) + 5'(i))];
-      word_at[i]  = queue_data[wrap(5'(head) + 5'(i))];
+      arrival[i] = 4'(i) - fill;
+      if (fill > 4'(i)) begin
+        present[i]  = 1'b1;
+        last_at[i]  = queue_last[wrap(5'(head) + 5'(i))];
+        abort_at[i] = queue_abort[wrap(5'(head) + 5'(i))];
+        word_at[i]  = queue_data[wrap(5'(head) + 5'(i))];
+      end else begin
+        present[i]  = arrival[i] < 4'(jw_count);
+        last_at[i]  = present[i] && jw_last[arrival[i][1:0]];
+        abort_at[i] = jw_abort[arrival[i][1:0]];
+        word_at[i]  = jw_data[64*arrival[i][1:0] +: 64];
+      end
     end
   end
 
@@ -350,8 +361,9 @@ module fst_joiner #(
   end
 
   // Queue pointers and the space register
+  // Arriving words are always written, even those popped in the same cycle.
   assign tail      = wrap(5'(head) + 5'(fill));
-  assign fill_next = fill - 4'(pop) + 4'(jw_count);
+  assign fill_next = fill + 4'(jw_count) - 4'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

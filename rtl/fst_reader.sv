@@ -121,13 +121,14 @@ module fst_reader (
   end
 
   // Contexts already with the joiner
-  // The only context in jc_* belongs to the newest fragment, and its words
-  // may go in the cycle in which the joiner takes it.
+  // The only context in jc_* belongs to the newest fragment, whose words
+  // wait until it has left. jc_ready is kept out of the issue logic to
+  // keep that path short.
   logic a_ready;
   logic b_ready;
 
-  assign a_ready = a_busy && !(jc_valid && !jc_ready && !b_busy) && !(end_stale && !b_busy);
-  assign b_ready = b_busy && !(jc_valid && !jc_ready) && !end_stale;
+  assign a_ready = a_busy && !(jc_valid && !b_busy) && !(end_stale && !b_busy);
+  assign b_ready = b_busy && !jc_valid && !end_stale;
 
   // Place fragment ends in the group
   logic [10:0] a_offset;
