@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 interface fst_bench_pins;
-  logic        rrst_n = 0, drst_n = 0, crst_n = 0;
+  logic        rrst_n = 1, drst_n = 1, crst_n = 1;
   logic        axi_awvalid = 0, axi_wvalid = 0, axi_bready = 0, axi_arvalid = 0, axi_rready = 0;
   logic [11:0] axi_awaddr = '0, axi_araddr = '0;
   logic [31:0] axi_wdata = '0;
@@ -32,9 +32,11 @@ module batiste_fst_tb;
   localparam int VECTOR_DEPTH = 65536;
 
   // Ports
-  logic        rclk = 0, rrst_n = 0;
-  logic        dclk = 0, drst_n = 0;
-  logic        cfgclk = 0, crst_n = 0;
+  // Resets start high and fall when the first test begins, so that their falling edge clears
+  // every flop from whatever state it starts in.
+  logic        rclk = 0, rrst_n = 1;
+  logic        dclk = 0, drst_n = 1;
+  logic        cfgclk = 0, crst_n = 1;
   logic        tclk = 0;
   logic        fe_valid = 0, fe_first = 0, fe_last = 0, fe_wedge = 0;
   logic [63:0] fe_data = '0;
@@ -803,6 +805,8 @@ module batiste_fst_tb;
   longint  throughput_samples = 0;
   longint  throughput_first = -1;
   longint  throughput_last = -1;
+  longint  full_word_samples = 0;
+  longint  full_word_last = -1;
   longint  last_output_cycle = 0;
 
   localparam int CREDIT_EVERY_CYCLE = 0;
@@ -893,6 +897,10 @@ module batiste_fst_tb;
           if (throughput_first < 0)
             throughput_first = dclk_cycle;
           throughput_last = dclk_cycle;
+          if (count == 8) begin
+            full_word_samples++;
+            full_word_last = dclk_cycle;
+          end
         end
         if (capture_output) begin
           observed_queue.push_back(seen);
@@ -1153,13 +1161,21 @@ module batiste_fst_tb;
       throughput_samples = 0;
       throughput_first = -1;
       throughput_last = -1;
+      full_word_samples = 0;
+      full_word_last = -1;
       measure_throughput = 1;
       planner.release_withheld(1);
       drain();
       measure_throughput = 0;
       window = throughput_last - throughput_first + 1;
-      rate = real'(throughput_samples) / real'(window);
       $display("[%0t] backlog drained: %0d samples in %0d dclk cycles", $time, throughput_samples, window);
+
+      // Rate while the backlog lasts, up to the last full word
+      // The stream's last word ends the backlog and is partial whenever the sample count is not a
+      // multiple of eight, so it measures the end of the data rather than the rate.
+      rate = real'(full_word_samples) / real'(full_word_last - throughput_first + 1);
+      $display("[%0t] %0d samples in full words over %0d dclk cycles", $time, full_word_samples,
+               full_word_last - throughput_first + 1);
       $display("FIGURE samples_per_cycle %.3f", rate);
       if (window > (throughput_samples + 7) / 8)
         fail($sformatf("backlog took %0d cycles for %0d samples, expected %0d", window, throughput_samples,
