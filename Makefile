@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route final views picture clean-flow FORCE
+.PHONY: all synth floorplan place check cts route report final views picture clean-flow FORCE
 all: final check
 
 # Content keys
@@ -111,7 +111,7 @@ $(eval $(call stage,5_1_grt,4_1_cts,flow/route_layers.tcl flow/antennas.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
-$(eval $(call stage,6_report,6_1_fill,,,$(LOGS)/6_report.log))
+$(eval $(call stage,6_report,6_1_fill,flow/final_clocks.tcl flow/clock_cells.tcl,,$(LOGS)/6_report.log))
 
 floorplan: $(KEYS)/2_4_floorplan_pdn.done
 
@@ -130,11 +130,13 @@ $(FLOW_WORK)/$(TOP).placed.def: $(KEYS)/3_5_place_dp.done flow/report_placed.tcl
 # Clock trees and routing
 cts: $(KEYS)/4_1_cts.done
 route: $(KEYS)/5_3_fillcell.done
+report: $(KEYS)/6_report.done
 
 # Final layout
 # The GDS is streamed from the final DEF with fill mapped to the kit's fill layers, and the
-# port shapes are then copied from the pin datatype to the drawing datatype.
-FINAL = build/flow/final
+# port shapes are then copied from the pin datatype to the drawing datatype. An experiment keeps
+# its own final folder.
+FINAL = $(FLOW_WORK)/final
 PLATFORM_COPY = build/platform
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
@@ -180,15 +182,16 @@ check: $(FLOW_WORK)/$(TOP).placed.def
 	  --floorplan $(FLOW_WORK)/$(TOP).floorplan.def --placed $<
 
 # Layout picture
-picture: $(FLOW_WORK)/placed.png $(FINAL)/layout.png
-
-$(FLOW_WORK)/placed.png: $(FLOW_WORK)/$(TOP).placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PROJECT_DIR=$(CURDIR) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) \
-	  PLACED_DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
-	  $(OPENROAD_EXE) -no_init -gui -exit flow/picture.tcl
+# KLayout draws the final GDS in batch, at full width and at 800 pixels.
+picture: $(FINAL)/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
 $(FINAL)/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$< -rd image=$@ -rd small=$(FINAL)/layout_small.png
+	@test -s $@ && test -s $(FINAL)/layout_small.png || { echo "picture: no image written"; exit 1; }
+
+# Project checks and CI
+include scripts/own_checks.mk
+include scripts/ci.mk

@@ -21,17 +21,39 @@ proc ::clock_place {inst x y} {
 
 # Disconnect and return the loads of a net
 proc ::clock_take_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lappend sinks $iterm
-  }
+  set sinks [::clock_loads $net]
   foreach iterm $sinks {
     $iterm disconnect
   }
   return $sinks
+}
+
+# Return the loads of a net
+proc ::clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Return the centre of a pin in microns
+# A cell pin is taken at its cell's centre, and a macro pin at its own shape.
+proc ::clock_box {iterm} {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    return [$iterm getBBox]
+  }
+  return [[$iterm getInst] getBBox]
+}
+
+proc ::clock_x {iterm} {
+  return [expr {[[::clock_box $iterm] xCenter] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc ::clock_y {iterm} {
+  return [expr {[[::clock_box $iterm] yCenter] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
 # Add one clock buffer and return its output net
@@ -71,17 +93,73 @@ proc ::clock_line {name input x0 y0 x1 y1 {count 0}} {
   return $net
 }
 
-# Build a binary tree of lines over the leaf positions and return the tap nets in leaf order
-proc ::clock_tree {name input x y leaves} {
-  if {[llength $leaves] == 1} {
-    return [list $input]
+# Add a driver beside the others at a fan node and return its output net
+proc ::clock_fan_driver {name node node_x node_y} {
+  set k $::clock_fan_count
+  incr ::clock_fan_count
+  set offset [expr {($k % 2 ? 1 : -1) * 2.0 * (1 + $k / 2)}]
+  return [::clock_buffer $name [expr {$node_x + $offset}] $node_y $node]
+}
+
+# Fan a clock out from one node to taps near its sinks and return the tap nets
+# Every sink goes to the nearest tap site in its own band. Each site with registers gets a driver
+# at the node and a tap buffer at the site, so that every tap is two cells from the node.
+# Clock gates skip the tap. A gate and the tree behind it take about as long as a tap buffer and
+# its tree, so the gates of a site hang in small groups on drivers of their own at the node.
+proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
+  set site_sinks [dict create]
+  set site_gates [dict create]
+  foreach iterm $sinks {
+    set x [::clock_x $iterm]
+    set band [expr {[::clock_y $iterm] < $band_split ? 0 : 1}]
+    set best [lindex $sites 0]
+    foreach site $sites {
+      if {abs($x - $site) < abs($x - $best)} {
+        set best $site
+      }
+    }
+    set key [list $best [lindex $band_y $band]]
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend site_gates $key [list $x $iterm]
+    } else {
+      dict lappend site_sinks $key $iterm
+    }
   }
-  set half [expr {[llength $leaves] / 2}]
+
+  set ::clock_fan_count 0
+
+  # Build the taps
   set taps {}
-  foreach side {0 1} part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
-    set middle [expr {[tcl::mathop::+ {*}$part] / double([llength $part])}]
-    set node [::clock_line ${name}$side $input $x $y $middle $y]
-    lappend taps {*}[::clock_tree ${name}$side $node $middle $y $part]
+  set index 0
+  foreach site [lsort -real -index 0 [dict keys $site_sinks]] {
+    lassign $site x y
+    set line [::clock_fan_driver ${name}_drive$index $node $node_x $node_y]
+    set tap [::clock_buffer ${name}_tap$index $x $y $line]
+    foreach iterm [dict get $site_sinks $site] {
+      $iterm connect $tap
+    }
+    lappend taps $tap
+    puts [format "clock_trunks: %s tap %d at %.2f %.2f um, %d sinks" $name $index $x $y \
+      [llength [dict get $site_sinks $site]]]
+    incr index
+  }
+
+  # Hang the gates on their drivers
+  set fanout $::env(CLOCK_GATE_FANOUT)
+  set index 0
+  foreach site [lsort -real -index 0 [dict keys $site_gates]] {
+    set gates [lsort -real -index 0 [dict get $site_gates $site]]
+    set groups [expr {int(ceil([llength $gates] / double($fanout)))}]
+    set share [expr {int(ceil([llength $gates] / double($groups)))}]
+    for {set first 0} {$first < [llength $gates]} {incr first $share} {
+      set line [::clock_fan_driver ${name}_gates$index $node $node_x $node_y]
+      foreach gate [lrange $gates $first [expr {$first + $share - 1}]] {
+        [lindex $gate 1] connect $line
+      }
+      incr index
+    }
+    puts [format "clock_trunks: %s site at %.2f %.2f um, %d clock gates on %d drivers" $name {*}$site \
+      [llength $gates] $groups]
   }
   return $taps
 }
@@ -102,4 +180,44 @@ proc ::clock_arrival_at {pin clock} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
+}
+
+# Return the worst slack and the total of negative slack of a clock's paths in one scene
+proc ::clock_slack {clock scene delay} {
+  set worst ""
+  set total 0.0
+  foreach end [find_timing_paths -path_group $clock -path_delay $delay -scene $scene -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0.0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+# Write insertion delay, skew and slack by clock and scene
+# Each clock is measured in its own mode, with test_mode held as that mode's constraints hold it.
+proc ::clock_report {path label} {
+  set report [open $path w]
+  foreach clock {rclk dclk cfgclk tclk} {
+    set_case_analysis [expr {$clock eq "tclk"}] [get_ports test_mode]
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+      set times [dict values $pins]
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      lassign [::clock_slack $clock $scene max] setup setup_total
+      lassign [::clock_slack $clock $scene min] hold hold_total
+      set line [format "%s: %-6s %-5s %5d registers, insertion %.3f to %.3f ns, mean %.3f, spread %.3f, \
+setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $label $clock $scene [llength $times] $least $most \
+        [::clock_arrival::mean $pins] [expr {$most - $least}] $setup $setup_total $hold $hold_total]
+      puts $line
+      puts $report $line
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  close $report
 }

@@ -23,9 +23,6 @@ foreach inst [$block getInsts] {
   lappend srams $inst
 }
 set macro_x [lsort -real $macro_x]
-set macro_order [lsort -command {apply {{a b} {
-  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-}}} $srams]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set core [$block getCoreArea]
@@ -47,47 +44,114 @@ foreach inst $srams {
   }
 }
 
+# Size up the clock gates
+# Synthesis picks the smallest gate, which then drives the wire to the first buffer of its tree
+# with a slew near 0.8 ns at the slow corner and arrives a full nanosecond late.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match *sdlclkp* [$master getName]] && $master ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "clock_trunks: $sized clock gates sized up to [$gate_master getName]"
+
+# Split the large clock gates
+# A gate with many registers, or with registers spread far along the row, needs a deep tree of its
+# own, which arrives later than the free registers. Each such gate is copied so that every copy
+# drives one stretch of its registers, taken in order along the row.
+set group_size $::env(CLOCK_GATE_GROUP)
+set group_span $::env(CLOCK_GATE_SPAN)
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [lsort -real -index 0 [lmap iterm [::clock_loads $gated] {
+    list [::clock_x $iterm] $iterm
+  }]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+  set copies [expr {max(int(ceil([llength $loads] / double($group_size))), int(ceil($span / $group_span)))}]
+  set copies [expr {min($copies, [llength $loads] / 3)}]
+  if {$copies < 2} {
+    continue
+  }
+  set share [expr {int(ceil([llength $loads] / double($copies)))}]
+  for {set k 1} {$k < $copies} {incr k} {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$k]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_$k]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set part [lrange $loads [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $part {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+      set x_sum [expr {$x_sum + [lindex $load 0]}]
+      set y_sum [expr {$y_sum + [::clock_y $iterm]}]
+    }
+    ::clock_place $copy [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  set part [lrange $loads 0 [expr {$share - 1}]]
+  foreach load $part {
+    set x_sum [expr {$x_sum + [lindex $load 0]}]
+    set y_sum [expr {$y_sum + [::clock_y [lindex $load 1]]}]
+  }
+  ::clock_place $inst [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]
+  puts [format "clock_trunks: %s split into %d gates of up to %d registers over %.0f um" [$inst getName] $copies $share $span]
+}
+
 # Build the rclk and dclk trunks
-# Each trunk is a binary tree along its band whose leaves are the taps at the macro centres, so
-# every tap sees the same number of buffers and the same length of wire from the root.
-# Each trunk runs along the middle of its band, where its registers lie on both sides.
+# The mux and a root buffer stand at the pin in the middle of the long edge, and the root drives
+# a leg to the middle of the band, from where one driver runs to each tap. Tap sites lie a
+# quarter of the macro pitch on either side of each macro centre, in both bands, so that no tap
+# has more sinks than two levels of local tree can reach.
 set band_gap $::env(CLOCK_TRUNK_BAND_GAP)
-set trunk_y(r) [expr {($core_y0 + $macro_y0 - $band_gap) / 2.0}]
-set trunk_y(d) [expr {($core_y1 + $macro_y1 + $band_gap) / 2.0}]
+set band_y [list [expr {($core_y0 + $macro_y0 - $band_gap) / 2.0}] [expr {($core_y1 + $macro_y1 + $band_gap) / 2.0}]]
+set band_split [expr {($macro_y0 + $macro_y1) / 2.0}]
 set edge_y(r) [expr {$core_y0 + 1.0}]
 set edge_y(d) [expr {$core_y1 - 4.0}]
+set quarter [expr {([lindex $macro_x 1] - [lindex $macro_x 0]) / 4.0}]
+set sites {}
+foreach x $macro_x {
+  lappend sites [expr {$x - $quarter}] [expr {$x + $quarter}]
+}
 set ::clock_tap_nets {}
 set ::clock_macro_taps [dict create]
 set ::clock_gated_nets {}
-foreach domain {r d} {
+foreach domain {r d} pin {clk0 clk1} band {0 1} {
   set mux [$block findInst u_clock_mux_$domain/u_mux]
   ::clock_place $mux [expr {$centre_x - 5.0}] $edge_y($domain)
   set root [[$mux findITerm X] getNet]
   set sinks [::clock_take_sinks $root]
-  set start [::clock_buffer clk_${domain}_root $centre_x $edge_y($domain) $root]
-  set node [::clock_line clk_${domain}_leg $start $centre_x $edge_y($domain) $centre_x $trunk_y($domain)]
-  set taps [::clock_tree clk_${domain}_trunk $node $centre_x $trunk_y($domain) $macro_x]
+  set node [::clock_buffer clk_${domain}_root $centre_x $edge_y($domain) $root]
 
-  # Hang each sink on the nearest tap
-  set tap_sinks [dict create]
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set best 0
-    for {set i 1} {$i < [llength $macro_x]} {incr i} {
-      if {abs($x - [lindex $macro_x $i]) < abs($x - [lindex $macro_x $best])} {
-        set best $i
-      }
-    }
-    $iterm connect [lindex $taps $best]
-    dict incr tap_sinks $best
+  # Sort the macro pins onto taps too
+  # A far macro then gets a tap of its own. The pin comes off again here and joins a leaf of that
+  # tap once the tree is built.
+  foreach inst $srams {
+    lappend sinks [$inst findITerm $pin]
   }
-  foreach tap $taps inst $macro_order {
+  set taps [::clock_fan clk_$domain $node $centre_x [lindex $band_y $band] $sinks $sites $band_split $band_y]
+  foreach inst $srams {
+    set iterm [$inst findITerm $pin]
+    dict set ::clock_macro_taps [$inst getName] $domain [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  foreach tap $taps {
     lappend ::clock_tap_nets [$tap getName]
-    dict set ::clock_macro_taps [$inst getName] $domain [$tap getName]
-  }
-  dict for {index count} $tap_sinks {
-    puts [format "clock_trunks: clk_%s tap %d at x %.2f um, %d sinks" $domain $index [lindex $macro_x $index] $count]
   }
 }
 
@@ -102,12 +166,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Root the cfgclk tree at the west end
+# Build the cfgclk tree
+# The mux and root stand at the west pin, and the root drives one long wire to a node at the
+# middle of the registers, which fans out to taps as the other trees do.
 set mux [$block findInst u_clock_mux_c/u_mux]
 set pin_box [[$block findBTerm cfgclk] getBBox]
-::clock_place $mux [expr {$core_x0 + 4.0}] [expr {[$pin_box yCenter] / double($dbu) - 8.0}]
-set cfg_root [[$mux findITerm X] getNet]
-lappend ::clock_tap_nets [$cfg_root getName]
+set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
+::clock_place $mux [expr {$core_x0 + 4.0}] [expr {$pin_y - 8.0}]
+set root [[$mux findITerm X] getNet]
+set sinks [::clock_take_sinks $root]
+set x_list [lsort -real [lmap iterm $sinks {::clock_x $iterm}]]
+set y_list [lsort -real [lmap iterm $sinks {::clock_y $iterm}]]
+set node_x [lindex $x_list [expr {[llength $x_list] / 2}]]
+set node_y [lindex $band_y [expr {[lindex $y_list [expr {[llength $y_list] / 2}]] < $band_split ? 0 : 1}]]
+set node [::clock_buffer clk_c_root [expr {$core_x0 + 4.0}] $pin_y $root]
+foreach tap [::clock_fan clk_c $node $node_x $node_y $sinks $sites $band_split $band_y] {
+  lappend ::clock_tap_nets [$tap getName]
+}
 
 # Route tclk to the three muxes
 # The route splits at the north end of the channel above the trunk roots. The branch to the rclk
@@ -136,8 +211,26 @@ foreach iterm $tclk_sinks {
   }
 }
 
+# Route the trunks wide
+# Every long line from a root or fan node gets double width and spacing. The nets that feed clock
+# gates keep the usual rule, since they end among dense logic. Clock nets that reach no register
+# keep to met4 and met5 at global route, and the estimates price these trunks on their own layers.
+# The local trees route low, so the platform's met3 values stay for the other clock wires.
+create_ndr -name clock_trunk -width {met1:met5 *2} -spacing {met1:met5 *2}
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[regexp {^(clk_[rdc]_(root|drive)|tclk_).*_clock$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "clock_trunks: $trunk_count trunk nets routed wide"
+
 # Hand the nets to the tree builder
 set ::env(CTS_ARGS) [list -clk_nets [concat $::clock_tap_nets $::clock_gated_nets] \
   -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
-puts "clock_trunks: [llength $::clock_tap_nets] tap and root nets, [llength $::clock_gated_nets] gated nets"
+if {[info exists ::env(CTS_BUF_DISTANCE)]} {
+  lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
+puts "clock_trunks: [llength $::clock_tap_nets] tap nets, [llength $::clock_gated_nets] gated nets"

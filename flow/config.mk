@@ -35,7 +35,7 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 15 5
+export MACRO_PLACE_HALO = 15 12
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_ABOVE_GRID = 1.2
 export SOUTH_BAND_CELLS = u_ingress/u_capture/* u_ingress/u_record_fifo/* u_ingress/u_split_fifo/*
@@ -52,40 +52,49 @@ export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pins.tcl
 export PIN_CENTRE_SPAN = 800
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/tie_padding.tcl
 
 # Routing layers
+# The clock trunks' layers are set by the global route hook.
 export MIN_ROUTING_LAYER = met1
-export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met5
 
 # Clock trees
 # The trunks and taps are built by the pre-tree hook, and the tree builder makes only the local
-# trees below the taps. Repair follows in the post-tree hook, once the constraints are read again.
+# trees below the taps and clock gates. The post-tree hook pads the early branches, matches tclk
+# across the trees and repairs timing once the constraints are read again.
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_trunks.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TRUNK_SPACING = 720
+export CLOCK_TRUNK_SPACING = 1400
 export CLOCK_TRUNK_BAND_GAP = 13
-export CLOCK_GATE_REACH = 700
-export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_GROUP = 32
+export CLOCK_GATE_SPAN = 400
+export CLOCK_GATE_FANOUT = 12
+export CLOCK_BRANCH_SPREAD = 0.3
+export CLOCK_PAD_LIMIT = 3.3
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 250
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_layers.tcl
+export ROUTE_LAYER_RESERVE = 0.10 0.0 0.0 0.0 0.0
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/antennas.tcl
+export PORT_BUFFER_SKIP = rclk dclk cfgclk tclk test_mode scan_en
 
 # Fill and extraction
 export USE_FILL = 1
 export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_clocks.tcl

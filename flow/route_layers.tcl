@@ -2,11 +2,15 @@
 
 source $::env(HOOK_DIR)/tie_padding.tcl
 
-# Reserve room on the lower layers
-# Detailed routing finishes far sooner when the global router leaves room on met1 and met2,
-# where most pins are reached.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set_global_routing_layer_adjustment met5 0.10
+# Keep the clock trunks high
+# Clock nets that reach no register or macro pin route on met4 and met5, where the wide rule fits
+# between the supply straps and the thick metal keeps the long trunks fast.
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Reserve room on met1
+# A tenth of met1 is held back for pin access. Larger shares on met1 and met2 showed as overflow
+# over the register slave while every edge still had free tracks, and detailed routing stayed
+# clean without them. The shares are given from met1 up.
+foreach layer {met1 met2 met3 met4 met5} share $::env(ROUTE_LAYER_RESERVE) {
+  set_global_routing_layer_adjustment $layer $share
+}
