@@ -4,6 +4,7 @@
 
 interface fst_bench_pins;
   logic        rrst_n = 1, drst_n = 1, crst_n = 1;
+  logic        test_mode = 0;
   logic        axi_awvalid = 0, axi_wvalid = 0, axi_bready = 0, axi_arvalid = 0, axi_rready = 0;
   logic [11:0] axi_awaddr = '0, axi_araddr = '0;
   logic [31:0] axi_wdata = '0;
@@ -72,6 +73,7 @@ module batiste_fst_tb;
     pins.rrst_n = rrst_n;
     pins.drst_n = drst_n;
     pins.crst_n = crst_n;
+    pins.test_mode = test_mode;
     pins.axi_awvalid = axi_awvalid;
     pins.axi_awaddr = axi_awaddr;
     pins.axi_wvalid = axi_wvalid;
@@ -127,7 +129,7 @@ module batiste_fst_tb;
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .irq             (irq),
-    .test_mode       (test_mode),
+    .test_mode       (pins.test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
@@ -145,6 +147,7 @@ module batiste_fst_tb;
   realtime     rclk_period = 13.333;
   realtime     rclk_offset = 3.1;
   realtime     last_dclk_rise = 0;
+  realtime     last_rclk_rise = 0;
   longint      dclk_cycle = 0;
   longint      cfg_cycle = 0;
   event        dclk_sample, cfg_sample;
@@ -478,6 +481,9 @@ module batiste_fst_tb;
       end
     end
   end
+
+  always @(posedge rclk)
+    last_rclk_rise = $realtime;
 
   always @(posedge rclk) begin
     if (stamp_word >= 0)
@@ -2075,6 +2081,318 @@ module batiste_fst_tb;
       drain();
     endtask
 
+    // ---------------------------------------------------------------------------
+    // table: entries that fall behind, a full record FIFO
+
+    task check_entries(input int expected);
+      logic [31:0] status;
+      axi.read(STATUS_ADDR, status);
+      if (int'(status[20:16]) != expected)
+        fail($sformatf("STATUS shows %0d descriptor entries, expected %0d", status[20:16], expected));
+    endtask
+
+    // Send one single-fragment sector whose split state is already queued
+    task single_fragment_sector(input logic [15:0] sector);
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      drain();
+    endtask
+
+    task test_table();
+      logic [15:0] sector;
+      logic [31:0] value;
+      sector = 16'(random_range(16, 65000));
+      bring_up(sector);
+      axi.write(IRQ_ENABLE_ADDR, 32'h7);
+
+      // Entry 0 holds the expected key, entries 1 to 15 a later fragment of each following sector
+      $display("[%0t] stale entries in every slot", $time);
+      planner.random_plan(1, 1, 3, 0);
+      front.push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
+      for (int k = 1; k < 16; k++)
+        front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'(k), random_range(1, 7), 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      check_entries(16);
+      check_irq_status(3'b000, 3'b111);
+
+      // Each sector ends after fragment 0, so the entry of the next sector falls behind
+      for (int k = 0; k < 16; k++) begin
+        if (k > 0) begin
+          planner.random_plan(1, 1, 3, 0);
+          front.push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
+        end
+        single_fragment_sector(sector);
+        check_entries(15 - k);
+        check_irq_status((k > 0) ? 3'b100 : 3'b000, 3'b111);
+        axi.write(IRQ_STATUS_ADDR, 32'h4);
+        sector++;
+      end
+
+      // A stale key in entry 0
+      planner.random_plan(1, 1, 3, 0);
+      front.push_split(random_range(0, 1023), planner.random_gain(), sector, random_range(1, 7), 0);
+      front.push_split(plan_phase[0], plan_gain[0], sector, 0, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      check_entries(2);
+      check_irq_status(3'b000, 3'b111);
+      single_fragment_sector(sector);
+      check_entries(0);
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      sector++;
+
+      // Traffic over the emptied table
+      for (int n = 0; n < 3; n++)
+        short_sector(sector);
+      drain();
+      check_irq_status(3'b000, 3'b111);
+
+      // One-word fragments wait behind a missing split state until capture refuses one
+      $display("[%0t] record FIFO full", $time);
+      axi.write(TIMEOUT_ADDR, 32'd0);
+      expect_enable = 0;
+      for (int n = 0; n < 36; n++) begin
+        plan_words[0] = 1;
+        plan_phase[0] = 0;
+        plan_gain[0] = 512;
+        planner.queue_sector(sector + 16'(n), 1, SPLIT_WITHHELD, 0, random_range(0, 2));
+        planner.discard_withheld();
+      end
+      expect_enable = 1;
+      front.wait_inputs_sent();
+      wait_dclk(20);
+      axi.read(STATUS_ADDR, value);
+      if (value[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h does not show WAITING", value));
+      check_irq_status(3'b001, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h1);
+      check_irq_status(3'b000, 3'b111);
+
+      // A stream reset clears the pile without raising OVERFLOW again
+      pulse_reset(0, pulse_length(0));
+      input_queue.delete();
+      sector += 16'd40;
+      restart_stream(sector);
+      check_irq_status(3'b000, 3'b111);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // flushes: a second command while a flush runs
+
+    task wait_flush_end();
+      logic [31:0] status;
+      int guard;
+      guard = 0;
+      do begin
+        axi.read(STATUS_ADDR, status);
+        guard++;
+      end while (status[0] !== 1'b0 && guard < 200);
+      if (guard >= 200)
+        fail("flush does not end");
+    endtask
+
+    task test_flushes();
+      logic [15:0] sector;
+      logic [15:0] loser;
+      logic [31:0] value;
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector);
+
+      // Sweep the second command across the first flush, in both zones
+      for (int n = 0; n < 24; n++) begin
+        bit first_flush;
+        bit last_flush;
+        int delay;
+        rclk_period = (n % 2 == 0) ? 13.333 : 26.667;
+        first_flush = (n % 6 == 5);
+        last_flush = (n % 4 == 3);
+        delay = (n / 2) % 12;
+        loser = sector + 16'd1000;
+        $display("[%0t] %s then %s after %0d cfgclk cycles", $time, first_flush ? "CTRL.FLUSH" : "START_SECTOR",
+                 last_flush ? "CTRL.FLUSH" : "START_SECTOR", delay);
+        if (first_flush)
+          axi.write(CTRL_ADDR, 32'h1);
+        else
+          axi.write(START_SECTOR_ADDR, {16'h0, loser});
+        repeat (delay) @(negedge cfgclk);
+        if (last_flush)
+          axi.write(CTRL_ADDR, 32'h1);
+        else
+          axi.write(START_SECTOR_ADDR, {16'h0, sector});
+        wait_flush_end();
+
+        // The last command decides the arming, and START_SECTOR the expected key
+        axi.read(START_SECTOR_ADDR, value);
+        axi.expect_register(EXPECTED_ADDR, {13'h0, 3'd0, value[15:0]});
+        axi.expect_register(CTRL_ADDR, 32'h0);
+        axi.read(STATUS_ADDR, value);
+        if (value[1] !== !last_flush)
+          fail($sformatf("STATUS 0x%08h, ARMED should be %0d", value, !last_flush));
+        if (last_flush)
+          start_sector(sector);
+        short_sector(sector);
+        drain();
+      end
+      check_irq_status(3'b000, 3'b000);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // backlog: every shift and one-word fragments over a stalled joiner
+
+    task test_backlog();
+      logic [15:0] sector;
+      int limit;
+      sector = 16'(random_range(0, 65535));
+
+      // Two credits, so that the joiner stalls as soon as they are withheld
+      credit_pool = 2;
+      bring_up(sector);
+      write_coefficients(1);
+      axi.write(TIMEOUT_ADDR, 32'd0);
+
+      for (int round = 0; round < 8; round++) begin
+        int style;
+        int fragments;
+        int total;
+        int shifts[4];
+        style = round % 4;
+        $display("[%0t] backlog round %0d, style %0d", $time, round, style);
+        credit_mode = CREDIT_WITHHOLD;
+        total = 0;
+
+        // Withheld split states keep every record queued, and fourteen fragments fit
+        limit = (style == 3) ? 24 : 14;
+        while (total < limit - 2) begin
+          fragments = random_range(1, (limit - total < 8) ? limit - total : 8);
+          case (style)
+            0: planner.random_plan(fragments, 1, 1, 15);
+            1: planner.random_plan(fragments, 1, 4, 15);
+            2: begin
+              // A short fragment with a large shift starts a word and leaves a few lanes of it to
+              // the long fragment after it, whose window then lies deep in the queue. The shifts
+              // add up to a multiple of eight, so that the next sector starts a word again.
+              fragments = (fragments % 2 == 0) ? 4 : 3;
+              planner.random_plan(fragments, 2, 2, 0);
+              plan_words[2] = 4;
+              shifts[0] = 0;
+              shifts[1] = (fragments == 4) ? 15 : random_range(9, 12);
+              shifts[2] = (fragments == 4) ? 15 : 24 - shifts[1];
+              shifts[3] = 2;
+              for (int f = 1; f < fragments; f++)
+                plan_phase[f] = (plan_phase[0] + 32 * shifts[f] + random_range(0, 31)) & 1023;
+            end
+            default: planner.random_plan(fragments, 1, 1, 15);
+          endcase
+          planner.queue_sector(sector, fragments, (style == 3) ? SPLIT_BEFORE : SPLIT_WITHHELD, 0,
+                               random_range(0, 2));
+          sector++;
+          total += fragments;
+        end
+        front.wait_inputs_sent();
+        wait_dclk(30);
+
+        // Release the split states into the stalled joiner, then return credits
+        planner.release_withheld(round % 2);
+        front.wait_inputs_sent();
+        wait_dclk(random_range(20, 120));
+        if (round % 2 == 0)
+          credit_mode = CREDIT_EVERY_CYCLE;
+        else begin
+          credit_mode = CREDIT_RANDOM;
+          credit_percent = 40;
+        end
+        drain();
+        credit_mode = CREDIT_EVERY_CYCLE;
+        check_credits_held();
+      end
+      check_irq_status(3'b000, 3'b000);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // testmode: resets straight from their pins
+
+    // Wait until rclk, dclk and cfgclk are low and stay low for at least 3 ns
+    task wait_clocks_low();
+      forever begin
+        @(negedge dclk);
+        #0.2;
+        if (!cfgclk && !rclk && $realtime + 3.0 < last_rclk_rise + rclk_period)
+          return;
+      end
+    endtask
+
+    // Pulse resets in test_mode while tclk and every other clock stay low
+    // In test_mode each reset comes straight from its pin, so it must act and release with no
+    // clock edge. Back in function mode the synchronizers, which the pin cleared, release the
+    // domain again after two edges of its own clock.
+    task test_mode_pulse(input int which);
+      wait_clocks_low();
+      test_mode = 1;
+      -> drive_pins;
+      #0.1;
+      if (which == 0 || which == 3)
+        rrst_n = 0;
+      if (which == 1 || which == 3)
+        drst_n = 0;
+      if (which == 2 || which == 3)
+        crst_n = 0;
+      -> drive_pins;
+      #0.2;
+      if (!crst_n && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                      axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+        fail("register slave still handshakes with crst_n asserted in test_mode");
+      if (!drst_n && det_valid !== 1'b0)
+        fail("det_valid with drst_n asserted in test_mode");
+      rrst_n = 1;
+      drst_n = 1;
+      crst_n = 1;
+      -> drive_pins;
+      #0.2;
+      if (which >= 2 && (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
+        fail("register slave still in reset after crst_n was released in test_mode");
+      test_mode = 0;
+      -> drive_pins;
+    endtask
+
+    task test_testmode();
+      logic [15:0] sector;
+      sector = 16'(random_range(0, 65535));
+
+      // Default coefficients, which a reset of the register slave leaves as they are
+      bring_up(sector);
+
+      for (int round = 0; round < 8; round++) begin
+        int which;
+        which = round % 4;
+        rclk_period = (round < 4) ? 13.333 : 26.667;
+        $display("[%0t] %s in test_mode", $time, reset_name(which));
+
+        // A long fragment stalls on the credits while its words still arrive and are read
+        credit_mode = CREDIT_WITHHOLD;
+        planner.random_plan(1, 48, 48, 0);
+        planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+        sector++;
+        while (block_credits > 0 || det_valid === 1'b1)
+          @(posedge dclk);
+
+        wait_dclk(random_range(0, 6));
+        test_mode_pulse(which);
+        credit_mode = CREDIT_EVERY_CYCLE;
+        if (which == 2) begin
+          drain();
+          check_credits_held();
+        end else begin
+          input_queue.delete();
+          restart_stream(sector);
+        end
+      end
+      check_irq_status(3'b000, 3'b000);
+    endtask
+
   endclass
 
   bench_tests tests = new();
@@ -2108,6 +2426,14 @@ module batiste_fst_tb;
       tests.test_resets();
     else if (test_name == "partial")
       tests.test_partial();
+    else if (test_name == "table")
+      tests.test_table();
+    else if (test_name == "flushes")
+      tests.test_flushes();
+    else if (test_name == "backlog")
+      tests.test_backlog();
+    else if (test_name == "testmode")
+      tests.test_testmode();
     else
       fail($sformatf("unknown test %s", test_name));
 
