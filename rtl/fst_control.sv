@@ -55,8 +55,20 @@ module fst_control (
   // RELEASE waits for the acknowledge to fall before a repeated flush may
   // raise the request again. A command that comes during a flush runs one
   // more flush after it, and only the last flush may arm capture.
-  assign flush       = state == REQUEST && d_flush_ack && d_wr_clear;
-  assign d_flush_req = state == REQUEST;
+  assign flush = state == REQUEST && d_flush_ack && d_wr_clear;
+
+  // Drive the request from a flop of its own
+  // The request crosses into rclk, so it must not be a decode of the state
+  // bits, which could glitch as the state changes.
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      d_flush_req <= 1'b0;
+    end else if (state == IDLE && (command || again)) begin
+      d_flush_req <= 1'b1;
+    end else if (flush) begin
+      d_flush_req <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin

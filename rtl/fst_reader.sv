@@ -76,17 +76,14 @@ module fst_reader (
   logic [3:0]  stage_abort [3];
 
   // Find written words
+  // The fill counts arrive late, so bank_ready feeds the issue logic only
+  // through the masks below and never through a mux on word_address.
   logic [3:0] bank_ready;
-  logic [1:0] entry_bank [4];
-  logic [3:0] word_ready;
+  logic [1:0] bank_entry [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_ready
     assign bank_ready[b] = d_fill[10*b +: 10] != next_row[b];
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_word_ready
-    assign entry_bank[k] = word_address[1:0] + 2'(k);
-    assign word_ready[k] = bank_ready[entry_bank[k]];
+    assign bank_entry[b] = 2'(b) - word_address[1:0];
   end
 
   // Keep within the joiner queue
@@ -164,29 +161,57 @@ module fst_reader (
   // A fragment whose every word was lost to an overflow has no address. It
   // goes out as one entry with no read, marked first, last and abort, so
   // that the joiner can close its context.
-  logic [3:0] word_ok;
+  logic [3:0] entry_ok;
+  logic [3:0] entry_run;
+  logic [3:0] entry_ready [4];
   logic [3:0] issue;
   logic       empty_issue;
+  logic [4:0] issue_size;
   logic [2:0] issue_count;
   logic [3:0] bank_issue;
 
-  for (genvar k = 0; k < 4; k++) begin : g_word_ok
-    assign word_ok[k] = word_ready[k] && room[k] && !hold && !a_empty && (past_a[k] ? b_ready && !b_empty && !past_b[k] : a_ready);
+  for (genvar k = 0; k < 4; k++) begin : g_entry_ok
+    assign entry_ok[k] = room[k] && !hold && !a_empty && (past_a[k] ? b_ready && !b_empty && !past_b[k] : a_ready);
   end
 
-  assign issue[0] = word_ok[0];
-  assign issue[1] = word_ok[1] && issue[0];
-  assign issue[2] = word_ok[2] && issue[1];
-  assign issue[3] = word_ok[3] && issue[2];
+  assign entry_run[0] = entry_ok[0];
+  assign entry_run[1] = entry_ok[1] && entry_run[0];
+  assign entry_run[2] = entry_ok[2] && entry_run[1];
+  assign entry_run[3] = entry_ok[3] && entry_run[2];
 
-  assign empty_issue = a_empty && a_ready && room[0] && !hold;
-  assign issue_count = 3'(issue[0]) + 3'(issue[1]) + 3'(issue[2]) + 3'(issue[3]);
+  // Require every bank up to the entry
+  for (genvar k = 0; k < 4; k++) begin : g_issue
+    for (genvar b = 0; b < 4; b++) begin : g_mask
+      assign entry_ready[k][b] = bank_ready[b] || {1'b0, bank_entry[b]} > 3'(k);
+    end
+
+    assign issue[k] = entry_run[k] && &entry_ready[k];
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_issue
-    logic [1:0] entry;
+    logic [3:0] ready_before;
 
-    assign entry         = 2'(b) - word_address[1:0];
-    assign bank_issue[b] = issue[entry];
+    for (genvar c = 0; c < 4; c++) begin : g_mask
+      assign ready_before[c] = bank_ready[c] || bank_entry[c] > bank_entry[b];
+    end
+
+    assign bank_issue[b] = entry_run[bank_entry[b]] && &ready_before;
+  end
+
+  assign empty_issue = a_empty && a_ready && room[0] && !hold;
+
+  // Decode the issue count
+  assign issue_size[0] = !issue[0];
+  assign issue_size[1] = issue[0] && !issue[1];
+  assign issue_size[2] = issue[1] && !issue[2];
+  assign issue_size[3] = issue[2] && !issue[3];
+  assign issue_size[4] = issue[3];
+
+  always_comb begin
+    issue_count = '0;
+    for (int n = 1; n < 5; n++) begin
+      issue_count = issue_count | ({3{issue_size[n]}} & 3'(n));
+    end
   end
 
   // Flag the entries
@@ -335,6 +360,25 @@ module fst_reader (
     end
   end
 
+  // Prepare the next read position
+  // Every sum is formed from registers alone, and the issue decode only
+  // selects among them.
+  logic [10:0] address_step [5];
+  logic [10:0] word_address_next;
+  logic [9:0]  row_step [4];
+
+  always_comb begin
+    word_address_next = '0;
+    for (int n = 0; n < 5; n++) begin
+      address_step[n]   = word_address + 11'(n);
+      word_address_next = word_address_next | ({11{issue_size[n]}} & address_step[n]);
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_row_step
+    assign row_step[b] = next_row[b] + 10'd1;
+  end
+
   // Issue reads
   // A row counts as freed on the edge at which its macro samples the read.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -355,13 +399,26 @@ module fst_reader (
         next_row[b] <= '0;
       end
     end else begin
-      word_address <= word_address + 11'(issue_count);
+      word_address <= word_address_next;
       d_rd_en      <= bank_issue;
       for (int b = 0; b < 4; b++) begin
         d_rd_row[9*b +: 9]      <= next_row[b][8:0];
         d_read_count[10*b +: 10] <= next_row[b];
-        next_row[b]             <= next_row[b] + 10'(bank_issue[b]);
+        next_row[b]             <= bank_issue[b] ? row_step[b] : next_row[b];
       end
+    end
+  end
+
+  // Count the words in flight
+  logic [4:0] flight_base;
+  logic [4:0] in_flight_next;
+
+  assign flight_base = in_flight - 5'(jw_count);
+
+  always_comb begin
+    in_flight_next = empty_issue ? flight_base + 5'd1 : '0;
+    for (int n = 0; n < 5; n++) begin
+      in_flight_next = in_flight_next | ({5{issue_size[n] && !empty_issue}} & (flight_base + 5'(n)));
     end
   end
 
@@ -386,7 +443,7 @@ module fst_reader (
         stage_abort[s] <= '0;
       end
     end else begin
-      in_flight      <= in_flight + 5'(group_count) - 5'(jw_count);
+      in_flight      <= in_flight_next;
       stage_count[0] <= group_count;
       stage_bank[0]  <= word_address[1:0];
       stage_first[0] <= group_first;
