@@ -195,3 +195,4 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
 # Project checks and CI
 include scripts/own_checks.mk
 include scripts/ci.mk
+include scripts/signoff.mk

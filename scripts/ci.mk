@@ -2,7 +2,7 @@
 
 CI = build/ci
 SIGNOFF_CONFIG = signoff/batiste_fst.toml
-SIGNOFF_CI_CHECKS = lock,design,bench
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = model signoff flow placed placed-cases equiv early floorplan
 CI_AFTER_FLOW = placed placed-cases equiv early floorplan
 
