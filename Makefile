@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route report final views picture clean-flow FORCE
+.PHONY: all synth floorplan place check cts route eco report final views picture clean-flow FORCE
 all: final check
 
 # Content keys
@@ -110,7 +110,17 @@ $(eval $(call stage,4_1_cts,3_5_place_dp,flow/clock_trunks.tcl flow/clock_cells.
 $(eval $(call stage,5_1_grt,4_1_cts,flow/route_layers.tcl flow/antennas.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,))
 $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
-$(eval $(call stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc))
+
+# Routed design repair
+# The repair reads the router's database and writes the one that fill and the final report read.
+$(KEYS)/5_4_eco.key: $(KEYS)/5_3_fillcell.done FORCE
+	$(call write_key,$@,$(KEYS)/5_3_fillcell.key flow/eco.tcl $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
+
+$(KEYS)/5_4_eco.done: $(KEYS)/5_4_eco.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $< $@
+
+$(eval $(call stage,6_1_fill,5_4_eco,,do-6_1_fill.sdc do-6_final.sdc))
 $(eval $(call stage,6_report,6_1_fill,flow/final_clocks.tcl flow/clock_cells.tcl,,$(LOGS)/6_report.log))
 
 floorplan: $(KEYS)/2_4_floorplan_pdn.done
@@ -130,6 +140,7 @@ $(FLOW_WORK)/$(TOP).placed.def: $(KEYS)/3_5_place_dp.done flow/report_placed.tcl
 # Clock trees and routing
 cts: $(KEYS)/4_1_cts.done
 route: $(KEYS)/5_3_fillcell.done
+eco: $(KEYS)/5_4_eco.done
 report: $(KEYS)/6_report.done
 
 # Final layout

@@ -25,3 +25,14 @@ set_input_delay {*}$tclk_arrival -min 0.0 $test_inputs
 
 set_output_delay {*}$tclk_arrival -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$tclk_arrival -min 0.0 [get_ports scan_out*]
+
+# Tester pins in shift (tclk)
+# Shift mode times every functional port against tclk as well. The delays are added beside the
+# functional ones, so that hold repair at the fast corner covers the shift port paths.
+set tester_inputs [get_ports {fe_* ts_* det_credit axi_*} -filter "direction == input"]
+set_input_delay {*}$tclk_arrival -max 10.0 -add_delay $tester_inputs
+set_input_delay {*}$tclk_arrival -min 0.0 -add_delay $tester_inputs
+
+set tester_outputs [get_ports {det_* axi_* irq} -filter "direction == output"]
+set_output_delay {*}$tclk_arrival -max 10.0 -add_delay $tester_outputs
+set_output_delay {*}$tclk_arrival -min 0.0 -add_delay $tester_outputs

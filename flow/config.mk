@@ -75,9 +75,9 @@ export CLOCK_TRUNK_SPACING = 1400
 export CLOCK_TRUNK_BAND_GAP = 13
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_GROUP = 32
-export CLOCK_GATE_SPAN = 400
+export CLOCK_GATE_SPAN = 200
 export CLOCK_GATE_FANOUT = 12
-export CLOCK_BRANCH_SPREAD = 0.3
+export CLOCK_BRANCH_SPREAD = 0.25
 export CLOCK_PAD_LIMIT = 3.3
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.3
@@ -97,4 +97,13 @@ export PORT_BUFFER_SKIP = rclk dclk cfgclk tclk test_mode scan_en
 # Fill and extraction
 export USE_FILL = 1
 export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Routed design repair
+# The repair stage times the routed design on sign-off's extraction, so its margins are small.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_HOLD_MARGIN = 0.05
+export ECO_REPEATER = sky130_fd_sc_hd__buf_4
+
+# Final report
 export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_clocks.tcl

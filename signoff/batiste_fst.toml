@@ -6,10 +6,14 @@ design = "design.json"
 # dclk and cfgclk come from one divider with aligned edges, and their paths are timed
 related_clocks = [["dclk", "cfgclk"]]
 
+# Layout folder, so that a run can judge a copy of the final layout
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/batiste_fst.v"
-def = "build/flow/final/batiste_fst.def"
-gds = "build/flow/final/batiste_fst.gds"
+def = "$layout/batiste_fst.def"
+gds = "$layout/batiste_fst.gds"
 
 # Modes
 [[mode]]
