@@ -39,7 +39,7 @@ First review
      - In shift a 0 shifted into a reset synchronizer's second stage resets the whole dclk domain.
      - serious
      - With ``test_mode`` at 1 each reset comes from its pin through a mux after the synchronizer, and the reset pins are held inactive in shift.
-     - scan shift simulation through every chain, crossings check in both modes
+     - scan shift simulation through every chain (all 16 chains pass, ``make scan-shift`` on the layout of commit a4728cb); crossings check in both modes (PASS, run ``signoff_final``); ``+test=testmode``
    * - R5
      - ``drst_n`` pulses with five words outstanding and two credits returned, so the counter restarts wrong.
      - serious
@@ -79,17 +79,17 @@ First review
      - In shift, tclk reaches muxes at the tree roots from the west edge with 1.4 to 2.9 ns of spread between trees, and cross-tree paths lose hold.
      - serious
      - tclk reaches the three muxes over its own buffered route with a matched delay ahead of the cfgclk mux, and cross-tree paths are timed and repaired for hold in shift.
-     - skew and insertion script in shift mode, sign-off timing in shift
+     - skew and insertion script in shift mode: tclk reaches the registers in 5.36 to 5.79 ns at ss_100C_1v60 against 3.5 ns, open and listed in ``signoff/pending``; sign-off timing in shift passes (hold +0.110 ns), run ``signoff_final``
    * - R13
      - With 30 um channels the row leaves 12.6 um end gaps, and rows under 14 um get no tap.
      - minor
      - End gaps are 30 um too, and the core is 5,735 um wide.
-     - floorplan check in CI, sign-off placement
+     - floorplan check in CI (end gaps 30.01 um), sign-off placement PASS
    * - R14
      - Taps are counted by the utilization figure, so an outline sized without them starts at 46%.
      - minor
      - Core area = (cells + taps + macros) / 0.45.
-     - floorplan check in CI
+     - floorplan check in CI: 44.87% at the floorplan with taps counted
 
 Second review
 -------------

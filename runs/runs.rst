@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at
+ss_100C_1v60, hold is the worst hold slack over the corners that the run
+timed, and area is the standard-cell area without macros, fill and taps
+unless the row says otherwise. Records with the report lines and the cause
+and fix are beside this table. RTL freeze is at commit d951060: every run
+from ``shift_hold_and_new_reader`` on is of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis (``taps_trial``)
+     - 5361a57
+     - synthesis
+     - +0.07 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 351,802 (34,409 cells)
+   * - tap trial at 3, 5, 6 (``taps_trial``)
+     - 5361a57
+     - synthesis
+     - +0.20, +0.11, +0.09
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 316,942 / 387,976 / 422,044 with macros subtracted
+   * - first placement
+     - 3c4752f
+     - detailed placement
+     - +0.862 (dclk)
+     - 0
+     - +0.546
+     - routable by estimate
+     - not run
+     - about 351,800
+   * - first route (``first_route``)
+     - 86fb782
+     - GDS
+     - -0.28 (flow report)
+     - -3.17
+     - +0.150 (after the tree)
+     - 3,750 tracks
+     - 0 router markers
+     - 2,833,322 with macros
+   * - fanned trunks (``clock_fanout`` and the clock records)
+     - 2ed5578
+     - GDS
+     - +0.184 (sign-off slack)
+     - 0
+     - +0.050
+     - 0
+     - 0 router markers
+     - 537,084
+   * - first full sign-off (``signoff_first_full``)
+     - 8040d3b
+     - full sign-off
+     - -1.138
+     - -15.96
+     - -0.029 (shift, ff)
+     - 0
+     - 0 (drc PASS)
+     - 561,569
+   * - frozen RTL, new reader (``shift_hold_and_new_reader``)
+     - d951060
+     - GDS
+     - positive (flow report)
+     - 0
+     - positive
+     - 0
+     - 0 router markers
+     - see record
+   * - final layout (``final_layout``, ``routed_repair_stage``)
+     - a4728cb
+     - GDS, ECO
+     - +0.539 (sign-off slack)
+     - 0
+     - +0.110 (shift, ff)
+     - 0
+     - 0 router markers
+     - see ``signoff_final``
