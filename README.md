@@ -17,11 +17,40 @@ register bus and test pins on the west edge.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The block is routed to GDS from the frozen RTL (commit d951060, with the
+layout scripts of commit a4728cb). The sign-off command's run on that layout
+(`signoff run signoff/batiste_fst.toml`, record
+[runs/signoff_final.rst](runs/signoff_final.rst)) passes every check: timing
+in both modes at every corner, DRC, LVS, routing, antennas, the power grid,
+IR drop, equivalence, crossings, the testbench, gate-level simulation,
+coverage and mutants. The design is **not signed off** as a whole, because
+two of the project's own clock checks miss at the slow corner and the
+throughput target holds only for fragments of eight output samples or more.
+Those items stand in [signoff/pending](signoff/pending) with their figures
+and causes. The RTL is frozen at commit d951060: a later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.539 ns (func), +18.99 ns (shift) | signoff_final |
+| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.110 ns worst (shift, ff_n40C_1v95) | signoff_final |
+| Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.41 ns at most | signoff_final |
+| Hold buffers | under 8% of cell area | 1.22% (1,215 buffers, 6,772 um2) | `make hold-buffers`, commit a4728cb |
+| Clock skew per domain | 0.6 ns | rclk 0.544, cfgclk 0.456, **dclk 0.660** ns at ss (0.375 at tt) | `make clock-report`, commit a4728cb |
+| Insertion delay per domain | 3.5 ns | rclk 2.62, dclk 3.31, cfgclk 3.17 ns at ss; **tclk 5.79 ns** in shift at ss (3.14 at tt) | `make clock-report`, commit a4728cb |
+| Utilization at the floorplan | 45% | 44.94% | floorplan log, commit a4728cb |
+| Static IR drop | 3% per rail | 0.109% on VDD, 0.081% on VSS | signoff_final (estimate: typical-only SRAM model) |
+| Throughput | 8 samples per dclk cycle | 8.000 over a backlog; fragments yielding under eight samples end their word early | testbench `+test=workload` |
+| Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), worst of both zones and all offsets | testbench `+test=workload` |
+| Size | about 37,000 cells | 38,195 at trial synthesis (TAPS = 5); 40,244 logic cells after layout | runs/taps_trial.rst, signoff_final |
+| Scan shift | every chain | 16 chains, 0 wrong bits | `make scan-shift`, commit a4728cb |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z (RTL and both netlists) | `make xcheck`, commit a4728cb |
+
+Timing and IR figures on SRAM paths rest on the derated views of a
+typical-only macro model ([doc/sram_views.rst](doc/sram_views.rst)) and are
+estimates.
 
 ## Using the repository
 
