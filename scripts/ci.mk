@@ -104,6 +104,8 @@ ci-placed-cases:
 	cp constraints/*.sdc $(CASES)/open/
 	sed -i '/set_output_delay.*detector_outputs/d' $(CASES)/open/functional.sdc
 	! grep -q 'set_output_delay.*detector_outputs' $(CASES)/open/functional.sdc
+	sed -i '/set_output_delay.*tester_outputs/d' $(CASES)/open/flow.sdc
+	! grep -q 'set_output_delay.*tester_outputs' $(CASES)/open/flow.sdc
 	sed -E 's#^(    - $(MOVED_MACRO) $(SRAM)) \+ FIXED \( [0-9]+ ([0-9]+) \)#\1 + PLACED ( 700001 \2 )#' \
 	  $(PLACED_DEF) > $(CASES)/moved_macro.def
 	grep -q '$(MOVED_MACRO) $(SRAM) + PLACED' $(CASES)/moved_macro.def
