@@ -16,7 +16,12 @@ new flop had already fixed:
 The row was removed, and the second run on the same layout gave the verdict
 below.
 
-VERDICT_PLACEHOLDER
+::
+
+  PASS  crossings    10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        2 of 2 items passed
+  SIGNOFF PASS batiste_fst: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Figures of the run:
 

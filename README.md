@@ -20,7 +20,8 @@ register bus and test pins on the west edge.
 The block is routed to GDS from the frozen RTL (commit d951060, with the
 layout scripts of commit a4728cb). The sign-off command's run on that layout
 (`signoff run signoff/batiste_fst.toml`, record
-[runs/signoff_final.rst](runs/signoff_final.rst)) passes every check: timing
+[runs/signoff_final.rst](runs/signoff_final.rst)) ends with SIGNOFF PASS, 29
+checks passed: timing
 in both modes at every corner, DRC, LVS, routing, antennas, the power grid,
 IR drop, equivalence, crossings, the testbench, gate-level simulation,
 coverage and mutants. The design is **not signed off** as a whole, because
@@ -61,7 +62,7 @@ the sky130A PDK in `$PDK_ROOT`, Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (8 steps, 490 s in a fresh clone of commit 0b46541): model self-test, sign-off of lock, design, bench and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make final` | synthesis, floorplan, placement, clock trees, routing, fill and GDS into `build/flow/final/` |
 | `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/batiste_fst.toml` and the project's own checks |
