@@ -515,7 +515,7 @@ def self_test():
         check(f"TAPS {taps}: |v| fits 12 bits", ((peak + 128) >> 8) < 1 << 11, True)
         check(f"TAPS {taps}: |w| fits 24 bits", ((peak + 128) >> 8) * 4092 < 1 << 23, True)
 
-    # Event model helpers
+    # Event model procedures
     def fragment(model, words, wedge):
         for index, samples in enumerate(words):
             model.word(word_of(samples), index == 0, index == len(words) - 1, wedge)
