@@ -82,3 +82,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: 5,779.90 x 1,156.00 um die for 45% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 6681600
