@@ -165,30 +165,7 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds scripts/gds_pins.py
 	mkdir -p $(FINAL)
 	$(PYTHON_EXE) scripts/gds_pins.py $< $@
 
-# Hand-off views
-# Each corner's timing view and parasitics are written in a session with only that corner loaded.
-HANDOFF = build/handoff
-CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(addprefix $(HANDOFF)/$(TOP)_,$(addsuffix .lib,$(CORNER_NAMES))) $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
-
-$(HANDOFF)/$(TOP).views.sdc: $(KEYS)/6_report.done
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
-
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).views.sdc $(FINAL)/$(TOP).gds flow/write_views.tcl
-	RESULTS_DIR=$(CURDIR)/$(RESULTS) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) HANDOFF_DIR=$(CURDIR)/$(HANDOFF) \
-	  VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$< RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A \
-	  $(PNR_RUN) flow/write_views.tcl 2>&1 | tee $(LOGS)/views_$*.log
-
-$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_ss_100C_1v60.lib
-	@test -s $@ || { echo "views: no LEF written"; exit 1; }
-
-# Copy the layout, netlist and constraints beside the views
-$(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).gds
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(HANDOFF)/
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/$(TOP).flow.sdc
-	cp $(SDC_FILES) $(HANDOFF)/
+include scripts/handoff.mk
 
 # Floorplan check
 check: $(FLOW_WORK)/$(TOP).placed.def

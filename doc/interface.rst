@@ -2,8 +2,8 @@ Batiste-FST interface
 =====================
 
 This page gives everything that can be seen at the ports of ``batiste_fst``
-and in its registers. The function behind them is in the specification
-(``specification.rst``). A testbench can be written from these two pages.
+and in its registers. The function behind them is in the specification. A
+testbench can be written from these two pages.
 
 Clocks and resets
 -----------------
@@ -21,7 +21,7 @@ tclk       in   Test clock, 20 MHz, used only when ``test_mode`` is 1.
 =========  ===  ==================================================================
 
 Each reset must be held low for at least four cycles of the slowest clock
-that it reaches (``specification.rst``, Resets). Every input below is sampled
+that it reaches (the specification, section Resets). Every input below is sampled
 on the rising edge of its clock, and every output changes only after the
 rising edge of its clock.
 
@@ -144,7 +144,7 @@ Offset   Name          Access  Fields
 0x014    IRQ_ENABLE    RW      [2:0] one enable for each IRQ_STATUS bit, reset 0.
 0x018    TIMEOUT       RW      [15:0] dclk cycles, reset 1024. 0 disables the timeout.
 0x01C    EXPECTED      RO      [15:0] sector, [18:16] fragment index of the next fragment to be released.
-0x400    COEF          RW      32 rows of 8 words: COEF[u][t] at 0x400 + 32u + 4t, [9:0] signed, 256 is unity, for taps t < TAPS. Other taps read 0. Reset: 256 at tap LEAD (``specification.rst``), 0 elsewhere.
+0x400    COEF          RW      32 rows of 8 words: COEF[u][t] at 0x400 + 32u + 4t, [9:0] signed, 256 is unity, for taps t < TAPS. Other taps read 0. Reset: 256 at tap LEAD (the specification, section Function), 0 elsewhere.
 =======  ============  ======  ================================================================
 
 Concurrent requests
@@ -165,19 +165,5 @@ Words and split state of one fragment                         Their order is fre
 ``det_credit`` and ``det_valid`` in the same cycle            Both count; the held credits change by the difference.
 ============================================================  ================================================================
 
-Integration notes
------------------
-
-- Reset the detector's credit side with ``drst_n`` and let it return its
-  whole pool after the release.
-- Write START_SECTOR with the sector whose first fragment will start next
-  on ``fe_*``, and wait until STATUS.FLUSHING reads 0 before that fragment's
-  first word and before its split state, since both are discarded during a
-  flush. Capture starts at the next ``fe_first`` after the flush, and that
-  fragment must be (START_SECTOR, 0).
-- Capture is disarmed after ``rrst_n`` or ``drst_n``, and after a CTRL.FLUSH
-  write. Software must write START_SECTOR to resume.
-- The detector may withhold credits for at most 2,048 rclk cycles (27.3 us at
-  75 MHz) while words arrive, or the buffer overflows.
-- ``cfgclk`` must come from the same divider as ``dclk``, with rising edges
-  aligned at the pins.
+The integration notes, with the views, clocks, power and scan of the
+hardened block, are in the integration guide.
