@@ -164,6 +164,58 @@ proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
   return $taps
 }
 
+# Return the input pin of the tap or clock gate that a register clock pin hangs below
+proc ::clock_branch {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {[regexp {^clk_[rdc]_tap[0-9]+$} [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    if {![regexp {__(clk)?buf_|__clkdlybuf} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Put delay cells ahead of a pin until they add about the given time and return their count
+# Cells are chosen by their delay into one clock pin at the slow corner.
+set ::clock_pad_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
+  sky130_fd_sc_hd__clkbuf_2 0.28
+}
+set ::clock_pad_count 0
+proc ::clock_pad {pin gap {prefix clock_pad} {location {}}} {
+  set added 0
+  set place [expr {[llength $location] == 2 ? [list -location $location] : {}}]
+  foreach {cell delay} $::clock_pad_cells {
+    while {$gap > $delay - 0.14} {
+      set name ${prefix}_$::clock_pad_count
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name {*}$place
+      incr ::clock_pad_count
+      incr added
+      set gap [expr {$gap - $delay}]
+    }
+  }
+  return $added
+}
+
 # Return the name of the slow scene
 proc ::clock_slow_scene {} {
   set names [lmap scene [sta::scenes] {$scene name}]

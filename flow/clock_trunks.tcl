@@ -58,6 +58,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock_trunks: $sized clock gates sized up to [$gate_master getName]"
 
+# Size the clock muxes
+# Each mux drives its tree's root buffer, and its delay and slew reach every register of the tree.
+set mux_master [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+foreach domain {r d c} {
+  [$block findInst u_clock_mux_$domain/u_mux] swapMaster $mux_master
+}
+puts "clock_trunks: clock muxes sized to [$mux_master getName]"
+
 # Split the large clock gates
 # A gate with many registers, or with registers spread far along the row, needs a deep tree of its
 # own, which arrives later than the free registers. Each such gate is copied so that every copy
@@ -185,14 +193,17 @@ foreach tap [::clock_fan clk_c $node $node_x $node_y $sinks $sites $band_split $
 }
 
 # Route tclk to the three muxes
-# The route splits at the north end of the channel above the trunk roots. The branch to the rclk
+# At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire,
+# so the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The route splits at the north end of the channel above the trunk roots. The branch to the rclk
 # mux runs down that channel, and the other two are padded to match it after the tree is built.
 set pin_box [[$block findBTerm tclk] getBBox]
 set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
 set tclk_net [[$block findBTerm tclk] getNet]
 set tclk_sinks [::clock_take_sinks $tclk_net]
 set start [::clock_buffer tclk_root [expr {$core_x0 + 2.0}] $tclk_y $tclk_net]
+set ::clock_spacing $::env(CLOCK_TEST_SPACING)
 set split [::clock_line tclk_trunk $start [expr {$core_x0 + 2.0}] $tclk_y $centre_x $tclk_y]
+set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
 set north_edge [expr {$macro_y1 + $band_gap}]
 set south_edge [expr {$macro_y0 - $band_gap}]
 set south [::clock_line tclk_south $split $centre_x $tclk_y $centre_x $north_edge]

@@ -41,8 +41,12 @@ export MACRO_TOP_ABOVE_GRID = 1.2
 export SOUTH_BAND_CELLS = u_ingress/u_capture/* u_ingress/u_record_fifo/* u_ingress/u_split_fifo/*
 
 # Taps and power grid
+# The supplies take the kit's chip-level names, so that the block's pins join vccd1 and vssd1
+# at the chip without renaming.
 export TAPCELL_TCL = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
@@ -79,6 +83,8 @@ export CLOCK_GATE_SPAN = 200
 export CLOCK_GATE_FANOUT = 12
 export CLOCK_BRANCH_SPREAD = 0.25
 export CLOCK_PAD_LIMIT = 3.3
+export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
+export CLOCK_TEST_SPACING = 1450
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 24
@@ -103,6 +109,8 @@ export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.05
+export ECO_CLOCK_SPREAD = 0.25
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
 
 # Final report

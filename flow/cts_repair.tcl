@@ -71,57 +71,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set scene [::clock_slow_scene]
 
-# Return the input pin of the tap or clock gate that a register clock pin hangs below
-proc ::clock_branch {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *sdlclkp* $master]} {
-      return [$inst findITerm CLK]
-    }
-    if {[regexp {^clk_[rdc]_tap[0-9]+$} [$inst getName]]} {
-      return [$inst findITerm A]
-    }
-    if {![regexp {__(clk)?buf_|__clkdlybuf} $master]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
-  }
-  return ""
-}
-
-# Put delay cells ahead of a pin until they add about the given time and return their count
-# Cells are chosen by their delay into one clock pin at the slow corner.
-set ::clock_pad_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.44
-  sky130_fd_sc_hd__clkbuf_2 0.28
-}
-set ::clock_pad_count 0
-proc ::clock_pad {pin gap} {
-  set added 0
-  foreach {cell delay} $::clock_pad_cells {
-    while {$gap > $delay - 0.14} {
-      set name clock_pad_$::clock_pad_count
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name $name
-      incr ::clock_pad_count
-      incr added
-      set gap [expr {$gap - $delay}]
-    }
-  }
-  return $added
-}
-
 # Pad the early branches
 # A branch is the tree below one tap or clock gate. A branch whose registers arrive well before
 # the latest branch of its clock gets delay cells at its input, so that the clock's spread stays

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(HOOK_DIR)/clock_cells.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set reports $::env(REPORTS_DIR)
@@ -109,11 +110,66 @@ set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $::env(RE
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1]
 
-# Repair slew, capacitance and hold
+# Return the mean slow-corner arrival of each branch of a clock
+proc ::eco_branch_means {clock} {
+  set times [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] [::clock_slow_scene]] {
+    set branch [::clock_branch [sta::sta_to_db_pin $pin]]
+    if {$branch ne ""} {
+      dict lappend times [get_full_name [sta::db_to_sta_pin $branch]] $time
+    }
+  }
+  set means [dict create]
+  dict for {branch list} $times {
+    dict set means $branch [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+  }
+  return $means
+}
+
+# Report the spread of each clock's branches
+proc ::eco_branch_report {label} {
+  foreach clock {rclk dclk cfgclk} {
+    set means [dict values [::eco_branch_means $clock]]
+    puts [format "eco: %s, %s branches from %.3f to %.3f ns at the slow corner" $label $clock \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+}
+
+# Balance the clock branches on the routed wires
+# The tree stage pads branches on estimated wires, which price the long trunk lines at about half
+# of their extracted capacitance, so that branches far from the root arrive up to 0.35 ns later
+# after routing than the tree stage saw. Each branch is measured again on the slow corner's
+# extraction here, and the early ones get delay cells at their input, aimed at ECO_CLOCK_SPREAD
+# below the latest branch of their clock.
 remove_fillers
+::eco_branch_report "routed"
+::eco_snapshot
+global_route -start_incremental
+set ::clock_pad_count 0
+foreach clock {rclk dclk cfgclk} {
+  set means [::eco_branch_means $clock]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set aim [expr {$latest - $::env(ECO_CLOCK_SPREAD)}]
+  set padded 0
+  set cells_before $::clock_pad_count
+  dict for {pin mean} $means {
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set location [lmap value [$inst getLocation] {expr {$value / $dbu}}]
+    incr padded [expr {[::clock_pad $pin [expr {$aim - $mean}] eco_clock_pad $location] > 0}]
+  }
+  puts [format "eco: %s latest branch at %.3f ns, %d of %d branches padded with %d cells" $clock $latest \
+    $padded [dict size $means] [expr {$::clock_pad_count - $cells_before}]]
+}
+::eco_place_and_route $route_args
+::eco_extract
+::eco_branch_report "balanced"
+::eco_report "after clock balancing"
+
+# Repair slew, capacitance, setup and hold
 ::eco_snapshot
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::eco_place_and_route $route_args
 

@@ -1,14 +1,14 @@
 # Power grid
 
 # Connect supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^VPWR$} -power
+add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^VPB$}
+add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^vccd1$}
+add_global_connection -net vssd1 -inst_pattern .* -pin_pattern {^VGND$} -ground
+add_global_connection -net vssd1 -inst_pattern .* -pin_pattern {^VNB$}
+add_global_connection -net vssd1 -inst_pattern .* -pin_pattern {^vssd1$}
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
 # Build the core grid
 # The met4 straps run out to the die edge, and their ends on the north and south edges are the

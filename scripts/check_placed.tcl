@@ -167,7 +167,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    set wanted [expr {$type eq "POWER" ? "vccd1" : "vssd1"}]
     if {$net eq "NULL" || [$net getName] ne $wanted} {
       lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -179,7 +179,7 @@ foreach pin [lrange $floating 0 19] {
 result supply_pins [llength $floating] "[llength $floating] supply pins unconnected"
 
 # Check the power grid
-foreach net {VDD VSS} {
+foreach net {vccd1 vssd1} {
   set grid_failed [catch {check_power_grid -net $net} message]
   if {$grid_failed} {
     puts "  $message"
