@@ -312,6 +312,27 @@ along its band with a tap for each macro. The cfgclk tree covers the west
 end. Insertion delay must stay within 3.5 ns and skew within 0.6 ns in every
 domain.
 
+tclk reaches every register through a functional tree, so its insertion
+delay is the line from the west pin to the tree's mux plus the tree. At
+ss_100C_1v60 the budget and the routed layout's figures are:
+
+=========================================  ==========  ===============
+Part of the tclk path                      Budget      Run tline2
+=========================================  ==========  ===============
+pin to the dclk mux (2.9 mm, then 0.9 mm)  0.37 ns     2.33 ns
+dclk mux                                   0.29 ns     0.29 ns
+mux to the latest dclk register            2.84 ns     2.84 ns
+total                                      3.50 ns     5.46 ns
+=========================================  ==========  ===============
+
+The dclk tree needs about 2.8 ns at this corner to reach the ends of the row
+from its root, which leaves 0.37 ns for the line from the west pin. A
+clkbuf_16 takes about 0.2 ns plus 1.5 ns per pF at this corner, and a
+millimetre of line about 0.19 pF, so no buffered line covers the 2.9 mm in
+that time. With the test pins on the west edge, tclk therefore meets the
+insertion limit at the typical and fast corners only (2.95 and 1.93 ns).
+The runs behind these figures are in the record Test clock delivery.
+
 Floorplan
 ---------
 

@@ -92,3 +92,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - 0
      - 0 router markers
      - see ``signoff_final``
+   * - branches balanced on the routed wires (``clock_branch_balance``)
+     - f45f5d9
+     - GDS, ECO
+     - +0.324 (flow report)
+     - 0
+     - +0.113
+     - 2 tracks (as before)
+     - 0 router markers
+     - see record
+   * - tclk line along the south band (``tclk_delivery``, run tline)
+     - f45f5d9 with the line of the record
+     - GDS, ECO
+     - not recorded
+     - 0
+     - not recorded
+     - 1 track
+     - 0 router markers
+     - not recorded
+   * - tclk line in two stages (``tclk_delivery``, run tline2)
+     - f45f5d9
+     - GDS, ECO
+     - +0.461 (sign-off slack)
+     - 0
+     - +0.072 (sign-off slack)
+     - 1 track
+     - 0 router markers
+     - see record
