@@ -193,9 +193,11 @@ foreach tap [::clock_fan clk_c $node $node_x $node_y $sinks $sites $band_split $
 }
 
 # Route tclk to the three muxes
-# At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire,
-# so the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The route splits at the north end of the channel above the trunk roots. The branch to the rclk
-# mux runs down that channel, and the other two are padded to match it after the tree is built.
+# At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire, so
+# the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The line ends below
+# the trunk roots, and its last buffer drives the dclk mux straight up the central channel. The
+# branch to the rclk mux climbs the channel too and comes back down it, and the earlier muxes
+# are padded to match the latest tree once the tree is built.
 set pin_box [[$block findBTerm tclk] getBBox]
 set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
 set tclk_net [[$block findBTerm tclk] getNet]
