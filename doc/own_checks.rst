@@ -5,10 +5,12 @@ The sign-off command does not measure clock insertion delay, hold repair
 cost, scan shift or unknown values on the control outputs, so the project
 checks these itself. Each check reads the layout or a netlist that the flow
 has already written, prints its progress and its figures, and exits non-zero
-on a miss. A missing tool, input file or report section is a failure, never
-a pass or a skip. Run ``make final`` first, then ``make own-checks``, which
-runs all four and names those that fail. The output goes to ``build/own/``.
-Which tool runs each step is listed in ``tools/README.rst``.
+on a miss. A missing tool, input file or report section counts as a
+failure, never as a pass or a skip.
+
+Run ``make final`` first and then ``make own-checks``, which runs all four
+checks and names those that fail. The output goes to ``build/own/``. The
+tools page in ``tools/`` lists which tool runs each step.
 
 ================  ==============================  =======================================================
 Target            Script                          Reads
@@ -20,24 +22,24 @@ Target            Script                          Reads
 ================  ==============================  =======================================================
 
 The two Tcl scripts run in the layout tool and take their inputs from the
-environment (``DEF_FILE``, ``SRAM_DIR``, ``SDC_DIR``, ``WORK_DIR``,
+environment (``DEF_FILE``, ``SRAM_DIR``, ``SDC_DIR``, ``WORK_DIR`` and
 ``REPORT_FILE``), so you can point them at a trial layout.
 
 Clock insertion delay and skew
 ------------------------------
 
-The script extracts the routed design at each corner with the kit's RC rules
-(``max`` for ss_100C_1v60, ``nom`` for tt_025C_1v80, ``min`` for
-ff_n40C_1v95) and times it in both modes with propagated clocks. Every clock
-pin is assigned to a tree by walking back through buffers, inverters and
-clock gates to the clock mux at the tree root. In mode ``func`` each tree is
+``clock_report.tcl`` extracts the routed design at each corner with the
+kit's RC rules (``max`` for ss_100C_1v60, ``nom`` for tt_025C_1v80 and
+``min`` for ff_n40C_1v95) and times it in both modes with propagated clocks.
+Every clock pin is assigned to a tree by walking back through buffers,
+inverters and clock gates to the clock mux at the tree root. In mode ``func`` each tree is
 timed on its own clock (rclk, dclk, cfgclk), and in mode ``shift`` all three
 are timed on tclk.
 
 The latency of a pin is taken midway between its early and late arrival of
 the clock's rising edge. Because the derates in ``common.sdc`` are symmetric,
-this is the underated latency. For each mode, tree and corner the report
-gives:
+this is the underated latency. The report gives these figures for each
+mode, tree and corner:
 
 ==============  ================================================================
 Column          Meaning
@@ -48,20 +50,21 @@ sram_max        greatest latency over the SRAM clock pins alone
 skew            greatest minus least latency over the register clock pins
 ==============  ================================================================
 
-Registers are the edge-triggered flops. Clock gates count to neither figure,
-and the SRAMs count to the insertion delay only. A row fails where
-insert_max exceeds 3.5 ns or skew exceeds 0.6 ns, which are the
-specification's limits for every domain, mode and corner. You can change
-them with ``INSERTION_LIMIT`` and ``SKEW_LIMIT``. The script stops with an
-error where a clock pin reaches no clock mux, a tree has no registers or a
-pin has no arrival.
+Registers are the edge-triggered flops. Clock gates count to neither
+figure, and the SRAMs count to the insertion delay only. A row fails where
+insert_max exceeds 3.5 ns or skew exceeds 0.6 ns. These are the
+specification's limits for every domain, mode and corner (see the
+specification, section Clocks and modes), and you can change them with
+``INSERTION_LIMIT`` and ``SKEW_LIMIT``. The script stops with an error where
+a clock pin reaches no clock mux, a tree has no registers or a pin has no
+arrival.
 
 Hold buffers
 ------------
 
-The repair step names each hold buffer ``hold`` followed by a number, and the
-script takes every instance so named (``HOLD_PREFIX`` changes the prefix). It
-fails with an error if there is none. Each buffer counts to the launch and
+The repair step names each hold buffer ``hold`` followed by a number, and
+``hold_buffers.tcl`` takes every instance so named (``HOLD_PREFIX`` changes
+the prefix). The script fails with an error if it finds none. Each buffer counts to the launch and
 capture clocks of the tightest hold path through it in mode ``func``,
 timed at ff_n40C_1v95 with extracted parasitics. A buffer with no functional
 path, which sits on scan paths only, counts to tclk. A buffer on no timed
@@ -70,7 +73,7 @@ and still counts to the total.
 
 The standard-cell area is the LEF footprint of every instance except the
 SRAMs, fill and tap cells. Antenna diodes, tie cells and clock buffers are
-included. The check fails where the hold buffers take more than 8 % of that
+included. The check fails where the hold buffers take more than 8% of that
 area (``HOLD_SHARE_LIMIT``).
 
 Scan shift
@@ -82,10 +85,10 @@ then from that flop's ``Q`` to the next, until it reaches a ``scan_out``
 port. It fails if a chain forks, loops, ends at another port's
 ``scan_out`` or leaves a scan flop off every chain. It then writes the
 chain lengths, the shift latency in tclk cycles and the polarity of each
-chain, with the simulator's source list.
+chain, together with the simulator's source list.
 
 The testbench holds ``test_mode`` and ``scan_en`` at 1, the resets released
-and the functional clocks low, and runs tclk at 50 ns. It shifts a separate
+and the functional clocks low, and runs tclk with a 50 ns period. It shifts a separate
 pseudo-random stream into each ``scan_in`` for the longest chain plus 64
 cycles, and compares each ``scan_out`` with its stream delayed by exactly
 the chain's latency. With rising-edge flops only, the latency equals the
@@ -93,20 +96,20 @@ chain length. The simulation starts from X, so an unstitched or broken
 chain shows X or wrong bits, and a latency that is off by one cycle fails
 about half of the compared bits.
 
-The cell models are compiled with ``FUNCTIONAL`` and ``UNIT_DELAY=#1``. This
-gives flops and latches 1 ns of delay and gates none, so the clock trees of
-the netlist cannot race their own data.
+The cell models are compiled with ``FUNCTIONAL`` and ``UNIT_DELAY=#1``.
+This gives flops and latches 1 ns of delay and gates none, which keeps the
+clock trees of the netlist from racing their own data.
 
 Unknown outputs
 ---------------
 
-``xcheck.py`` writes the source list, and the testbench runs three times:
+``xcheck.py`` writes the source list, and the testbench runs three times,
 on the RTL, on the synthesized netlist and on the final netlist. All inputs
 are defined from time 0, and all three resets are held for 200 ns and then
 released together. The testbench reads ID and STATUS, writes IRQ_ENABLE,
 TIMEOUT and START_SECTOR, returns eight credits, sends one fragment with its
-split state and a second one whose split state never matches, and runs 400
-dclk cycles in all, so that the timeout fires.
+split state and a second one whose split state never matches. It runs 400
+dclk cycles in all, which lets the timeout fire.
 
 From the release on, it checks ``det_valid``, ``det_count``,
 ``det_frag_start``, ``det_sector_start`` and ``det_abort`` on every falling

@@ -1,39 +1,42 @@
 Batiste-FST protocol model
 ==========================
 
-The fragment ordering and flush rules of the specification (Fragment order,
-Buffer and fill pointers, Flush and arming, Resets) and the interface's
-Concurrent requests are model-checked in Murphi with rumur.
-``model/murphi/release_order.m`` is a model of the messages between the
-front end, capture, the two FIFOs, the descriptor table, the reader and the
-register slave. The cycle model of the table pipeline
-(``model/murphi/flush_handshake.m``) is not yet written.
+The fragment ordering and flush rules of the block are model-checked in
+Murphi with rumur. They are given in the specification (sections Fragment
+order, Buffer and fill pointers, Flush and arming, and Resets) and in
+Batiste-FST interface (section Concurrent requests). The model
+``model/murphi/release_order.m`` covers the messages between the front end,
+capture, the two FIFOs, the descriptor table, the reader and the register
+slave.
 
 Running the models
 ------------------
 
-Install rumur from Debian (``apt-get install rumur``) and run::
+Install rumur from Debian (``apt-get install rumur``) and run the two
+commands below::
 
    model/murphi/run.sh
    model/murphi/run.sh --counterexamples
 
 The first command builds each configuration in ``build/murphi/`` with
-4 threads, compiles the verifier with ``cc -O2 -mcx16 -pthread`` and
-fails on any error, failed assertion, deadlock or run past 300 s. The
-second sets each design choice below back to the way the design documents
-read today and passes only if the run ends with the documented error.
+4 threads and compiles the verifier with ``cc -O2 -mcx16 -pthread``. It
+fails on any error, failed assertion or deadlock, and on any run past
+300 s. The second command sets each design choice below back to the way the
+design documents read before the model, and it passes only if each run ends
+with the documented error.
 
 What the message model contains
 -------------------------------
 
 Every step of a clock domain is one atomic rule, and every synchronizer is
 a rule that copies its source at some later time. Cycle counts are not
-modelled, so every order of the events on the two clocks is explored.
+modelled, which lets the checker explore every order of the events on the
+two clocks.
 
 ==================  ===========================================================
 Part                Behaviour in the model
 ==================  ===========================================================
-front end           Sends the track in order: 2 sectors, each of 1 or 2 fragments (``fe_wedge`` chosen freely), each of 1 or 2 words.
+front end           Sends the track in order as 2 sectors of 1 or 2 fragments each (``fe_wedge`` chosen freely), with 1 or 2 words in each fragment.
 timing loop         Sends the split state of any of the 4 keys at any time, in any order, plus one duplicate, while the split FIFO has room.
 software            Two writes to CTRL.FLUSH or START_SECTOR, a ``crst_n`` and an ``rrst_n`` or ``drst_n`` at any time, within each configuration's budget.
 capture             Arming, first-word rule, buffer of 2 words with overflow and abort, record FIFO of 4, split FIFO of 2, flush stop and resume.
@@ -42,8 +45,8 @@ reader              Pairs a start record with the slot, reads words, takes the e
 flush control       Toggle compare, request and acknowledge, ``d_wr_clear``, repeat of a flush requested while one runs.
 ==================  ===========================================================
 
-Items carry the key of their fragment and the number of the flush in
-which they entered the block. These fields are seen only by the checks.
+Every item carries the key of its fragment and the number of the flush in
+which it entered the block. Only the checks read these fields.
 
 Checks
 ------
@@ -52,8 +55,8 @@ Checks
 Property      Check
 ============  ================================================================
 ownership     A start record is paired only with the split state of its own key, and each split state (original or duplicate) is paired at most once.
-data          Each completed fragment follows the previous one in key order (the expected-key rule), unless a flush or reset came between.
-order         Every word read belongs to the reader's fragment, and no word is read as a middle word if it is its fragment's last.
+sequence      Each completed fragment follows the previous one in key order (the expected-key rule), unless a flush or reset came between.
+words         Every word read belongs to the reader's fragment, and no word is read as a middle word if it is its fragment's last.
 flush         No record, word or split state from before a flush or reset is used after it. A flush starts only after a register write.
 overflow      No record is pushed into a full record FIFO.
 deadlock      A state with no enabled rule is an error, except when the front end and software are done and the reader is drained or stopped by the timeout. The timeout fires only when the expected key's split state is nowhere in the block.
@@ -63,8 +66,9 @@ liveness      From every state a state is reachable in which the reader is drain
 Design choices made in the model
 --------------------------------
 
-The design documents leave the points below open, or read in a way that
-the model shows to fail. Each row is a constant in the model. Setting it to
+Before the model, the design documents left the points below open, or read
+in a way that the model showed to fail. The specification now carries each
+choice. Each row is a constant in the model. Setting it to
 0 gives the documents' reading and, except for ARM_LAST_ONLY, the
 counterexample in the next section. With ARM_LAST_ONLY = 0 the model still
 passes, because the EARLY_START assumption keeps the front end from
@@ -82,7 +86,7 @@ FOUR_PHASE          After lowering ``d_flush_req`` the dclk side waits for ``d_f
 TOGGLE_FOLLOWS      The dclk copy of ``c_flush_toggle`` loads the toggle while ``crst_n`` or the stream reset is asserted, so a reset never looks like a register write.
 ARM_LAST_ONLY       A flush that has another flush pending (seen or not yet seen on dclk) ends disarmed. Only the last flush arms capture.
 ARM_WITH_REQUEST    Capture drops its armed state when it stops for a flush and samples ``d_arm`` when it sees the request fall, instead of through a synchronizer of its own.
-EARLY_START         An assumption on software: START_SECTOR (S) is written, and its flush has ended, before the first word and before the split state of (S, 0).
+EARLY_START         An assumption on software. START_SECTOR (S) is written, and its flush has ended, before the first word and before the split state of (S, 0).
 ==================  ===========================================================
 
 Further choices that no constant selects:
@@ -104,14 +108,15 @@ Further choices that no constant selects:
 Counterexamples
 ---------------
 
-Each one is a testbench case, given as events at the ports.
+Each counterexample below is written as a testbench case, with its events
+given at the ports.
 
 1. Record FIFO overflow (RECORD_ROOM = 0). Write START_SECTOR = S and let
    the flush end. Send no split state for (S, 0). Send one-word fragments
    back to back (``fe_first``, ``fe_last`` and ``fe_wedge`` = 0 on every
    word). Each fragment pushes two records and the reader pops none, so
    the record FIFO fills after half its depth in fragments, long before
-   TIMEOUT at its reset value. The specification gives no depth for the
+   TIMEOUT at its reset value. The specification then gave no depth for the
    record FIFO and no rule for a full one.
 2. Duplicate released twice (RELEASED_BIT = 0). START_SECTOR = 0. Send the
    split state of (0, 0), the words of (0, 0) with ``fe_wedge`` = 1 on its
@@ -119,8 +124,9 @@ Each one is a testbench case, given as events at the ports.
    been released and before the end record of (0, 0) reaches the reader.
    The duplicate is neither held nor behind the expected key, so it is
    stored and released again, and fragment (0, 1) leaves with the phase
-   and gain of (0, 0). The interface's rule for duplicates ("whether the
-   first is still held or was released") needs the released bit.
+   and gain of (0, 0). The rule for duplicates in Batiste-FST interface,
+   section Concurrent requests ("whether the first is still held or was
+   released"), needs the released bit.
 3. Stale flush end (FOUR_PHASE = 0). Write CTRL.FLUSH, and write it again
    while the first flush runs. Send a split state (any key) just after
    capture resumes from the first flush. dclk raises the second request
@@ -130,11 +136,13 @@ Each one is a testbench case, given as events at the ports.
 4. Reset seen as a write (TOGGLE_FOLLOWS = 0). Write CTRL.FLUSH once, so
    that ``c_flush_toggle`` is 1, then pulse ``crst_n`` (the toggle returns
    to 0) or ``drst_n`` (the dclk copy returns to 0). The dclk side sees a
-   toggle change and flushes with no write, against Resets ("The stream is
-   not stopped"). After ``drst_n`` with START_SECTOR last written, that
-   flush even rearms capture, against "Disarms capture".
+   toggle change and flushes with no write, against the specification,
+   section Resets ("The stream is not stopped"). After ``drst_n`` with
+   START_SECTOR last written, that flush even rearms capture, against
+   "Disarms capture" in the same section.
 5. Arming race with software (EARLY_START = 0). Write START_SECTOR = S
-   between sectors, as the interface's integration notes allow, and start
+   between sectors, as Batiste-FST integration allows (section Operation),
+   and start
    (S, 0) on ``fe_*`` before the flush has ended. Capture is stopped
    during (S, 0), then arms and takes (S, 1) as its first fragment, while
    the split state of (S, 0) (sent after the flush) is released and
@@ -147,8 +155,8 @@ Each one is a testbench case, given as events at the ports.
 Sizes, states and run times
 ---------------------------
 
-Runs on 4 threads. Each configuration is the committed model with the
-constants given.
+Every run uses 4 threads. Each configuration is the committed model with
+the constants given.
 
 ============================  ===========================  ==========  ======
 Configuration                 Sizes changed                States      Time
@@ -169,13 +177,13 @@ What the model leaves out
   not checked either.
 - Sector numbers do not wrap, so the signed comparison modulo 2^16 is
   not checked.
-- Cycle timing is absent: the timeout may fire after any wait, and
+- Cycle timing is absent. The timeout may fire after any wait, and
   synchronizer delays are unbounded. The ordering of record and fill
   counts is assumed as the specification states it (the fill count is
   copied only when the record pointer is already visible).
 - The joiner, the output stage, credits and the sample values are not
   modelled, and neither are the register reads.
-- The cycle model of the table pipeline (insert, purge, release compare,
-  priority select and the expected-key update, cycle by cycle) is not
-  written, so the same-cycle rules of Concurrent requests are not yet
-  checked.
+- No cycle model of the table pipeline was written, so insert, purge,
+  release compare, priority select and the expected-key update are not
+  checked cycle by cycle, and neither are the same-cycle rules of the
+  section Concurrent requests in Batiste-FST interface.

@@ -6,17 +6,17 @@ The PDK ships only a typical Liberty view of this macro
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``), but setup is signed
 off at ss_100C_1v60 and hold at ff_n40C_1v95. The slow and fast views in
 ``views/sram/`` are therefore scaled from the typical view by
-``scripts/make_sram_views.py``. They are generated files, so edit the script
-and run it again rather than the views:
+``scripts/make_sram_views.py``. The views are generated, so you should
+edit the script and run it again rather than edit the views:
 
 .. code-block:: sh
 
    python3 scripts/make_sram_views.py                    # views/sram/*.lib
    python3 scripts/make_sram_views.py --flow build/sram  # also the layout's run-time copies
 
-Every timing figure that rests on a path into or out of a macro is an
-estimate, since no view of the macro was characterized at the slow or fast
-corner.
+No view of the macro was characterized at the slow or fast corner, so
+every timing figure that rests on a path into or out of a macro is an
+estimate.
 
 Derivation
 ----------
@@ -61,8 +61,8 @@ Scaling
 Delay and transition tables are multiplied by k. The timing checks (setup,
 hold, minimum pulse width and minimum period) are made more demanding in
 both views, because a check that shrinks with the delays would help one
-side of the analysis. Each check value is moved upwards by s = max(k, 1/k):
-a positive value is multiplied by s and a negative value is divided by s.
+side of the analysis. Each check value is moved upwards by s = max(k, 1/k).
+A positive value is multiplied by s, and a negative value is divided by s.
 Setup and hold requirements thus grow at both corners, at the cost of some
 pessimism on the side that the corner does not sign off.
 
@@ -72,30 +72,31 @@ operating conditions, nominal voltage and temperature, and supply voltage
 (1.60 V and 1.95 V). Pin capacitances, power and leakage are kept from the
 typical view.
 
-==========================================  ============  ============  ============
-Figure (ns)                                  TT (kit)      SS (scaled)   FF (scaled)
-==========================================  ============  ============  ============
-clock to read data, 1.7 fF to 27.6 fF load  0.383-0.529   0.958-1.323   0.157-0.217
-read data transition                        0.002-0.016   0.005-0.040   0.001-0.007
-setup of inputs                             0.103         0.258         0.251
-hold of inputs                              -0.056        -0.022        -0.023
-minimum pulse width                         0.978         2.445         2.385
-minimum period                              1.956         4.890         4.771
-==========================================  ============  ============  ============
+==========================================  ==============  ==============  ==============
+Figure (ns)                                 TT (kit)        SS (scaled)     FF (scaled)
+==========================================  ==============  ==============  ==============
+clock to read data, 1.7 fF to 27.6 fF load  0.383 to 0.529  0.958 to 1.323  0.157 to 0.217
+read data transition                        0.002 to 0.016  0.005 to 0.040  0.001 to 0.007
+setup of inputs                             0.103           0.258           0.251
+hold of inputs                              -0.056          -0.022          -0.023
+minimum pulse width                         0.978           2.445           2.385
+minimum period                              1.956           4.890           4.771
+==========================================  ==============  ==============  ==============
 
-The constraints add a 10% derate, early and late, on the macro's cell
-delays, on top of the 5% that every cell gets. At the slow corner the read
+The constraints give the macro's cell delays a 10% derate, early and late,
+in place of the derate that every other cell gets (see Batiste-FST
+integration, section Views). At the slow corner the read
 data then arrives 1.45 ns after the falling edge of ``clk1``, which leaves
 about 4.9 ns of the half dclk period (6.35 ns) for the wire and setup of the
 read register beside the macro. The minimum pulse width of 2.4 ns is within
-the 6.3 ns high and low phases of the fastest clock.
+the 6.35 ns high and low phases of dclk, the fastest clock.
 
 Run-time copies
 ---------------
 
 With ``--flow DIR`` the script also writes files that only the layout flow
-uses. They are copies of kit files, so they stay under ``build/`` and are
-never committed.
+uses. They are copies of kit files, which is why they stay under ``build/``
+and are never committed.
 
 ==============================================================  ==================================================
 File                                                            Change from its source
@@ -108,8 +109,8 @@ File                                                            Change from its 
 
 The macro asks for a slew of 0.04 ns on ``addr0``, ``addr1`` and ``wmask0``,
 which no cell of the kit can drive, and repair stops on it at the slow
-corner. The flow therefore reads the copies without that limit, the
-constraints hold every pin to a ``set_max_transition`` of 1.5 ns, and the
+corner. The flow therefore reads the copies without that limit, and the
+constraints hold every pin to a ``set_max_transition`` of 1.5 ns. The
 sign-off configuration lists those pins as macro pins that follow the
 constraints' limit. The macro's setup and hold tables are flat over their
 range, so slower address edges are timed with the same check values. This
