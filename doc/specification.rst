@@ -99,15 +99,15 @@ Output words
 The joiner fills each output word from lane 0 upwards, across fragment and
 sector boundaries, and marks the first sample of each fragment and of each
 sector (``det_frag_start``, ``det_sector_start``). A word can hold samples of
-two fragments at most. It leaves with fewer than eight samples
+three fragments at most. It leaves with fewer than eight samples
 (``det_count``) only in these cases:
 
 - The fragment that ends in the word is followed by a fragment whose
   release or first words are not yet in the joiner in that cycle. This
   keeps the last samples before a gap, a missing split state or an idle
   front end from waiting.
-- The next fragment would end in the same word, so that the word would
-  hold three fragments.
+- A fourth fragment would start in the word. This happens only when the
+  front end breaks the format rule under Throughput.
 
 The samples themselves never depend on how they are packed. A testbench
 compares the stream of valid lanes with the model.
@@ -116,13 +116,32 @@ Throughput
 ----------
 
 With data buffered and credits available the joiner emits a full word
-every dclk cycle, across every fragment and sector boundary, provided that
-each fragment yields at least eight output samples. That holds for every
-fragment of two words or more with a shift under 9, and every one-word
-fragment with a shift of 0 or less. A shorter fragment ends its word early
-(see Output words). For such fragments the reader's four words a cycle
-would bound the rate in any case, since a one-word fragment that drops
-seven samples yields one output sample from eight input samples.
+every dclk cycle, across every fragment and sector boundary, for every
+stream that keeps this format rule:
+
+- every sector holds at least five words (40 samples), and
+- consecutive wedges are at least five words apart in the stream, counted
+  across sector boundaries.
+
+The rule follows from the output word, the window and the largest shift.
+A fragment of three words or more yields at least 24 - 15 = 9 samples, and
+a first fragment has no shift, so a fragment that yields fewer than eight
+samples (a short fragment) starts at a wedge and holds one or two words.
+Two short fragments in a row would need two wedges within two words. Under
+the rule a short fragment is therefore always followed by one that yields
+eight samples or more, and an output word holds at most the end of one
+fragment, one short fragment and the start of the next, which are the
+joiner's three contexts. The rule also keeps the fragment rate within what
+the reader and the fragment setup deliver, one fragment a cycle. A sector of
+L words with k wedges yields at least 8L - 15k samples in k + 1 fragments,
+which is 12.5 samples a fragment at the least (L = 5, k = 1), so a fragment
+starts at most every 0.64 output words on average.
+
+Disk formats keep sectors of hundreds of words and wedges many sectors
+apart, far inside the rule. When the front end breaks it, the samples stay
+correct and only the packing changes: a word that would hold a fourth
+fragment ends early, and fragments that arrive faster than one a cycle
+leave partial words.
 
 dclk runs 5% faster than the fastest zone, so the stream can only show
 eight samples a cycle over a backlog. The testbench's workload withholds
@@ -370,7 +389,7 @@ fst_descriptor_table        16 entries, insert, purge and one-cycle release
 fst_reader                  fragment sequencing, read addresses, transport
 fst_fragment_setup          phase difference, reciprocal table, gain factor, coefficient row
 fst_recip_rom               the 1,024-entry reciprocal table
-fst_joiner                  queue, two contexts, window and lane select, packing
+fst_joiner                  queue, three contexts, windows and lane select, packing
 fst_lane                    one lane: interpolation, gain, rounding, saturation
 fst_output                  ``det_*`` register stage and credit counter
 fst_regs                    AXI4-Lite slave, registers, coefficient table, interrupt
