@@ -80,12 +80,12 @@
       "+test=credits +seed=4",
       "+test=order +seed=5",
       "+test=regs +seed=6",
-      "+test=resets +seed=7",
+      "+test=resets,testmode +seed=7",
       "+test=partial +seed=8",
       "+test=table +seed=9",
       "+test=flushes +seed=10",
       "+test=backlog +seed=11",
-      "+test=testmode +seed=12"
+      "+test=short +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,7 @@
 """Batiste-FST reference model."""
 
 import argparse
+import random
 import sys
 from collections import deque
 from dataclasses import dataclass, field
@@ -9,6 +10,7 @@ from dataclasses import dataclass, field
 SAMPLES_PER_WORD = 8
 TABLE_ENTRIES = 16
 FRAGMENTS_PER_SECTOR = 8
+FORMAT_WORDS = 8
 
 # The model lets the dclk side catch up at once after every input record.
 # These margins, in rclk cycles, mark the input whose outcome would depend on
@@ -86,6 +88,36 @@ def pack(samples):
     for lane, sample in enumerate(samples):
         word |= (sample & 0xFF) << (8 * lane)
     return word
+
+
+def is_short(words, shift):
+    """Tell whether a fragment yields fewer samples than one output word."""
+    return output_length(SAMPLES_PER_WORD * words, shift) < SAMPLES_PER_WORD
+
+
+def check_format(sectors):
+    """Return the breaches of the format rule in a plan of sectors.
+
+    Each sector is a list of fragment lengths in words, with a wedge between
+    consecutive fragments. An empty list means that the plan keeps the rule.
+    """
+    problems = []
+    position = 0
+    last_wedge = None
+    for index, fragments in enumerate(sectors):
+        if not fragments or min(fragments) < 1:
+            problems.append(f"sector {index} has an empty fragment")
+            continue
+        if sum(fragments) < FORMAT_WORDS:
+            problems.append(f"sector {index} holds {sum(fragments)} words")
+        for words in fragments[:-1]:
+            position += words
+            if last_wedge is not None and position - last_wedge < FORMAT_WORDS:
+                problems.append(f"wedges at words {last_wedge} and {position} are closer "
+                                f"than {FORMAT_WORDS} words")
+            last_wedge = position
+        position += fragments[-1]
+    return problems
 
 
 def behind(key, expected):
@@ -632,6 +664,63 @@ def self_test():
     model.word(word_of(block[0]), False, True, False)
     check("lost word ends the fragment with abort", flat(model.output)[-2:],
           [(14, False, False, 0, False), (15, False, False, 0, True)])
+
+
+    # Format rule
+    print("format rule")
+    check("one word, shift 1, is short", is_short(1, 1), True)
+    check("one word, shift 0, is not short", is_short(1, 0), False)
+    check("one word, shift -16, is not short", is_short(1, -16), False)
+    check("two words, shift 8, give a full word", is_short(2, 8), False)
+    check("two words, shift 9, are short", is_short(2, 9), True)
+    check("three words are never short", any(is_short(3, s) for s in range(-16, 16)), False)
+    limit = FORMAT_WORDS
+    check("sector at the limit keeps the rule", check_format([[limit]]), [])
+    check("sector a word short breaks it", len(check_format([[limit - 1]])), 1)
+    check("wedges at the limit across sector boundaries",
+          check_format([[1, limit - 1], [1, limit - 1], [limit - 1, 1]]), [])
+    check("wedges a word too close across a sector boundary",
+          len(check_format([[2, limit - 2], [1, limit - 1]])), 1)
+    check("two short fragments in a row break it",
+          len(check_format([[limit, 1, 1, limit]])), 2)
+    check("short end of sector, short start of the next",
+          len(check_format([[limit - 1, 1], [1, limit - 1]])), 1)
+
+    # Derivation of the rule, on random plans with worst-case shifts
+    rng = random.Random(5)
+    worst_rate = None
+    most_fragments = 0
+    adjacent_short = 0
+    for _ in range(4000):
+        sectors = []
+        while len(sectors) < 4:
+            fragments = [rng.randint(1, limit + 1) for _ in range(rng.randint(1, 3))]
+            if not check_format(sectors + [fragments]):
+                sectors.append(fragments)
+        lengths = []
+        shorts = []
+        for fragments in sectors:
+            for f, words in enumerate(fragments):
+                shift = 0 if f == 0 else rng.choice((-16, 1, 7, 9, 12, 15, 15))
+                lengths.append(output_length(SAMPLES_PER_WORD * words, shift))
+                shorts.append(f > 0 and is_short(words, shift))
+        adjacent_short += any(a and b for a, b in zip(shorts, shorts[1:]))
+        rate = sum(lengths) / len(lengths)
+        worst_rate = rate if worst_rate is None else min(worst_rate, rate)
+        for start in range(SAMPLES_PER_WORD):
+            edges = [start]
+            for length in lengths:
+                edges.append(edges[-1] + length)
+            for word in range(edges[-1] // SAMPLES_PER_WORD + 1):
+                low, high = SAMPLES_PER_WORD * word, SAMPLES_PER_WORD * (word + 1)
+                count = sum(1 for a, b in zip(edges, edges[1:]) if a < high and b > low)
+                most_fragments = max(most_fragments, count)
+    check("no two short fragments in a row", adjacent_short, 0)
+    check("at most three fragments in an output word", most_fragments, 3)
+
+    # The bound 8L - 15k in k + 1 fragments, over the shortest sector for k wedges
+    bound = min((8 * max(limit, limit * (k - 1) + 2) - 15 * k) / (k + 1) for k in range(1, 8))
+    check(f"at least {bound:.1f} samples a fragment", worst_rate >= bound, True)
 
     # Record format
     print("record format")

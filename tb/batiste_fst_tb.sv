@@ -32,6 +32,9 @@ module batiste_fst_tb;
 
   localparam int VECTOR_DEPTH = 65536;
 
+  // Format rule: words in a sector and between consecutive wedges, at the least
+  localparam int FORMAT_WORDS = 8;
+
   // Ports
   // Resets start high and fall when the first test begins, so that their falling edge clears
   // every flop from whatever state it starts in.
@@ -777,6 +780,45 @@ module batiste_fst_tb;
       end
     endfunction
 
+    // Phase of fragment f for an integer shift and a random fraction
+    function void set_shift(input int f, input int shift);
+      plan_phase[f] = (plan_phase[0] + 32 * shift + random_range(0, 31)) & 1023;
+    endfunction
+
+    function int shift_of(input int f);
+      return integer_shift(phase_difference(plan_phase[f], plan_phase[0]));
+    endfunction
+
+    function int plan_samples(input int fragments);
+      int total;
+      total = 0;
+      for (int f = 0; f < fragments; f++)
+        total += output_length(8 * plan_words[f], shift_of(f));
+      return total;
+    endfunction
+
+    // Check the plan against the format rule, from the words since the last wedge
+    function bit keeps_format(input int fragments, input int gap);
+      int total;
+      total = 0;
+      for (int f = 0; f < fragments; f++) begin
+        total += plan_words[f];
+        gap += plan_words[f];
+        if (f < fragments - 1) begin
+          if (gap < FORMAT_WORDS)
+            return 0;
+          gap = 0;
+        end
+      end
+      return total >= FORMAT_WORDS;
+    endfunction
+
+    function int words_after_wedge(input int fragments, input int gap);
+      if (fragments == 1)
+        return gap + plan_words[0];
+      return plan_words[fragments - 1];
+    endfunction
+
     function void discard_withheld();
       withheld_phase.delete();
       withheld_gain.delete();
@@ -813,6 +855,10 @@ module batiste_fst_tb;
   longint  throughput_last = -1;
   longint  full_word_samples = 0;
   longint  full_word_last = -1;
+  longint  drain_words = 0;
+  longint  first_partial_word = -1;
+  longint  first_idle_word = -1;
+  longint  drain_last_cycle = -1;
   longint  last_output_cycle = 0;
 
   localparam int CREDIT_EVERY_CYCLE = 0;
@@ -874,6 +920,14 @@ module batiste_fst_tb;
         fail($sformatf("det_count %0d", count));
         return;
       end
+      if (measure_throughput) begin
+        drain_words++;
+        if (count < 8 && first_partial_word < 0)
+          first_partial_word = drain_words;
+        if (drain_last_cycle >= 0 && dclk_cycle != drain_last_cycle + 1 && first_idle_word < 0)
+          first_idle_word = drain_words;
+        drain_last_cycle = dclk_cycle;
+      end
       for (int j = count; j < 8; j++)
         if (det_data[8 * j +: 8] !== 8'h00)
           fail($sformatf("lane %0d above det_count %0d reads 0x%02h", j, count, det_data[8 * j +: 8]));
@@ -883,7 +937,7 @@ module batiste_fst_tb;
         if (det_sector_start[j] && !det_frag_start[j])
           fail($sformatf("lane %0d starts a sector but not a fragment", j));
       end
-      if (fragments_in_word > 2)
+      if (fragments_in_word > 3)
         fail($sformatf("output word holds %0d fragments", fragments_in_word));
 
       abort_expected = 0;
@@ -1088,6 +1142,82 @@ module batiste_fst_tb;
         end
     endtask
 
+    // Release the withheld split states and count output samples per cycle over the drain
+    // The count runs from the first word of the drain to the last full word. The stream's last
+    // word ends the backlog and is partial whenever the sample count is not a multiple of eight,
+    // so it measures the end of the data rather than the rate.
+    task drain_backlog(output real rate, output bit full_rate);
+      longint window;
+      throughput_samples = 0;
+      throughput_first = -1;
+      throughput_last = -1;
+      full_word_samples = 0;
+      full_word_last = -1;
+      drain_words = 0;
+      first_partial_word = -1;
+      first_idle_word = -1;
+      drain_last_cycle = -1;
+      measure_throughput = 1;
+      planner.release_withheld(1);
+      drain();
+      measure_throughput = 0;
+      window = full_word_last - throughput_first + 1;
+      rate = (full_word_last < 0) ? 0.0 : real'(full_word_samples) / real'(window);
+      full_rate = full_word_last >= 0 && full_word_samples == 8 * window;
+    endtask
+
+    // Queue one random sector within the format rule, often with a short fragment
+    task queue_format_sector(inout logic [15:0] sector, inout int gap, inout int shorts, input int max_words);
+      int fragments;
+      int tries;
+      tries = 0;
+      do begin
+        case (random_range(0, 3))
+          0: begin
+            fragments = 3;
+            planner.random_plan(3, 1, max_words, 8);
+            for (int f = 1; f < 3; f++)
+              plan_phase[f] = (plan_phase[0] + random_range(-512, 8 * 32 + 31)) & 1023;
+          end
+          1: begin
+            fragments = 2;
+            planner.random_plan(2, 1, max_words, 15);
+            plan_words[1] = random_range(1, 2);
+            planner.set_shift(1, (plan_words[1] == 1) ? random_range(1, 15) : random_range(9, 15));
+          end
+          2: begin
+            fragments = 2;
+            planner.random_plan(2, 1, max_words, 15);
+            plan_words[0] = random_range(1, 2);
+          end
+          default: begin
+            fragments = 3;
+            planner.random_plan(3, 1, max_words, 15);
+            plan_words[2] = random_range(1, 2);
+            planner.set_shift(2, (plan_words[2] == 1) ? random_range(1, 15) : random_range(9, 15));
+          end
+        endcase
+        tries++;
+      end while (!planner.keeps_format(fragments, gap) && tries < 1000);
+      if (tries >= 1000)
+        fail("no sector within the format rule");
+      gap = planner.words_after_wedge(fragments, gap);
+      begin
+        string shape;
+        shape = "";
+        for (int f = 0; f < fragments; f++) begin
+          shape = {shape, $sformatf(" %0d words shift %0d", plan_words[f], planner.shift_of(f))};
+          if (f > 0 && output_length(8 * plan_words[f], planner.shift_of(f)) < 8) begin
+            shape = {shape, " (short)"};
+            shorts++;
+          end
+        end
+        $display("[%0t] sector 0x%04h:%s", $time, sector, shape);
+      end
+      planner.queue_sector(sector, fragments, SPLIT_WITHHELD, 0, random_range(0, 3));
+      sector++;
+    endtask
+
     // ---------------------------------------------------------------------------
     // workload: sustained traffic, backlog, latency
 
@@ -1131,8 +1261,10 @@ module batiste_fst_tb;
       int latency_slow;
       int latency_fast;
       int latency;
-      longint window;
+      int gap;
+      int shorts;
       real rate;
+      bit full_rate;
       sector = 16'(random_range(0, 65535));
       bring_up(sector);
       write_coefficients(1);
@@ -1152,40 +1284,22 @@ module batiste_fst_tb;
       drain();
       $display("[%0t] sustained traffic done, %0d samples checked", $time, samples_seen);
 
-      // Backlog of withheld split states
+      // Backlog of withheld split states, short fragments included, within the format rule
       axi.write(TIMEOUT_ADDR, 32'd8000);
-      for (int n = 0; n < 5; n++) begin
-        planner.random_plan(3, 2, 8, 8);
-        for (int f = 1; f < 3; f++)
-          plan_phase[f] = (plan_phase[0] + random_range(-512, 8 * 32 + 31)) & 1023;
-        planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, random_range(0, 3));
-        sector++;
-      end
+      gap = 1000;
+      shorts = 0;
+      for (int n = 0; n < 5; n++)
+        queue_format_sector(sector, gap, shorts, FORMAT_WORDS + 4);
       front.wait_inputs_sent();
       wait_dclk(60);
-      $display("[%0t] backlog of %0d samples buffered, releasing split states", $time, expected_queue.size());
-      throughput_samples = 0;
-      throughput_first = -1;
-      throughput_last = -1;
-      full_word_samples = 0;
-      full_word_last = -1;
-      measure_throughput = 1;
-      planner.release_withheld(1);
-      drain();
-      measure_throughput = 0;
-      window = throughput_last - throughput_first + 1;
-      $display("[%0t] backlog drained: %0d samples in %0d dclk cycles", $time, throughput_samples, window);
+      $display("[%0t] backlog of %0d samples with %0d short fragments buffered, releasing split states", $time,
+               expected_queue.size(), shorts);
+      drain_backlog(rate, full_rate);
+      $display("[%0t] backlog drained: %0d samples, %0d in full words over %0d dclk cycles", $time,
+               throughput_samples, full_word_samples, full_word_last - throughput_first + 1);
 
-      // Rate while the backlog lasts, up to the last full word
-      // The stream's last word ends the backlog and is partial whenever the sample count is not a
-      // multiple of eight, so it measures the end of the data rather than the rate.
-      rate = real'(full_word_samples) / real'(full_word_last - throughput_first + 1);
-      $display("[%0t] %0d samples in full words over %0d dclk cycles", $time, full_word_samples,
-               full_word_last - throughput_first + 1);
+      // The verdict on the rate belongs to the short run, which sweeps every case of the rule
       $display("FIGURE samples_per_cycle %.3f", rate);
-      if (window > (throughput_samples + 7) / 8)
-        fail($sformatf("backlog took %0d cycles for %0d samples, expected %0d", window, throughput_samples,
-                       (throughput_samples + 7) / 8));
       axi.write(TIMEOUT_ADDR, 32'd1024);
 
       // Latency in the slowest and the fastest zone
@@ -2371,13 +2485,22 @@ module batiste_fst_tb;
         rclk_period = (round < 4) ? 13.333 : 26.667;
         $display("[%0t] %s in test_mode", $time, reset_name(which));
 
-        // A long fragment stalls on the credits while its words still arrive and are read
-        credit_mode = CREDIT_WITHHOLD;
+        // A long fragment stalls on the credits while its words still arrive and are read. In odd
+        // rounds it keeps flowing, so that the reset finds reads on their way to the joiner.
         planner.random_plan(1, 48, 48, 0);
-        planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+        if (round % 2 == 0) begin
+          credit_mode = CREDIT_WITHHOLD;
+          planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+          while (block_credits > 0 || det_valid === 1'b1)
+            @(posedge dclk);
+        end else begin
+          credit_mode = CREDIT_EVERY_CYCLE;
+          planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+          while (det_valid !== 1'b1)
+            @(posedge dclk);
+          wait_dclk(random_range(4, 12));
+        end
         sector++;
-        while (block_credits > 0 || det_valid === 1'b1)
-          @(posedge dclk);
 
         wait_dclk(random_range(0, 6));
         test_mode_pulse(which);
@@ -2390,6 +2513,174 @@ module batiste_fst_tb;
           restart_stream(sector);
         end
       end
+      check_irq_status(3'b000, 3'b000);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // short: fragments of one and two words at sector ends and wedges, at full rate
+
+    // Queue a sector of up to eight fragments with the given shifts, split states withheld
+    task queue_shifted(inout logic [15:0] sector, input int fragments, input int shifts[8],
+                       inout int gap, inout int samples, input bit checked);
+      plan_phase[0] = random_range(0, 1023);
+      for (int f = 0; f < fragments; f++) begin
+        plan_gain[f] = planner.random_gain();
+        if (f > 0)
+          planner.set_shift(f, shifts[f]);
+      end
+      if (checked && !planner.keeps_format(fragments, gap))
+        fail($sformatf("sector 0x%04h of the plan breaks the format rule", sector));
+      gap = planner.words_after_wedge(fragments, gap);
+      samples += planner.plan_samples(fragments);
+      planner.queue_sector(sector, fragments, SPLIT_WITHHELD, 0, 0);
+      sector++;
+    endtask
+
+    task test_short();
+      logic [15:0] sector;
+      real worst_rate;
+      int drains;
+      int slow_drains;
+      int shifts[8];
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector);
+      write_coefficients(1);
+      axi.write(TIMEOUT_ADDR, 32'd8000);
+      worst_rate = 8.0;
+      drains = 0;
+      slow_drains = 0;
+
+      // Cases: the small fragment opens a sector before a wedge or closes it after one, at every
+      // lane offset and shift. A pad sector ahead of each case sets the offset, and three cases
+      // and a closing sector make one backlog.
+      for (int group = 0; group < 1024; group += 3) begin
+        int gap;
+        int samples;
+        real rate;
+        bit full_rate;
+        gap = 1000;
+        samples = 0;
+        for (int c = group; c < group + 3 && c < 1024; c++) begin
+          int position;
+          int size;
+          int offset;
+          int shift;
+          position = c / 512;
+          size = 1 + (c / 256) % 2;
+          offset = (c / 32) % 8;
+          shift = c % 32 - 16;
+          if (c % 32 == 0)
+            $display("[%0t] %0d-word fragment %s, lane offset %0d, shifts -16 to 15", $time, size,
+                     (position == 0) ? "opening a sector" : "closing a sector", offset);
+
+          // Pad of 16 * FORMAT_WORDS - p samples
+          plan_words[0] = FORMAT_WORDS;
+          plan_words[1] = FORMAT_WORDS;
+          shifts[1] = ((samples - offset) % 8 + 8) % 8;
+          queue_shifted(sector, 2, shifts, gap, samples, 1);
+
+          if (position == 0) begin
+            plan_words[0] = size;
+            plan_words[1] = random_range(FORMAT_WORDS - size, FORMAT_WORDS);
+          end else begin
+            plan_words[0] = random_range(FORMAT_WORDS - size, FORMAT_WORDS);
+            plan_words[1] = size;
+          end
+          shifts[1] = shift;
+          if ((samples + 8 * plan_words[0] * position) % 8 != offset)
+            fail($sformatf("case %0d starts at lane %0d", c, (samples + 8 * plan_words[0] * position) % 8));
+          queue_shifted(sector, 2, shifts, gap, samples, 1);
+        end
+        plan_words[0] = FORMAT_WORDS;
+        queue_shifted(sector, 1, shifts, gap, samples, 1);
+
+        front.wait_inputs_sent();
+        wait_dclk(30);
+        drain_backlog(rate, full_rate);
+        drains++;
+        if (!full_rate) begin
+          slow_drains++;
+          if (slow_drains <= 10)
+            fail($sformatf("backlog of cases %0d to %0d: %.3f samples a cycle, first partial word %0d, first idle cycle before word %0d, of %0d words",
+                           group, group + 2, rate, first_partial_word, first_idle_word, drain_words));
+          else
+            errors++;
+        end
+        if (rate < worst_rate)
+          worst_rate = rate;
+      end
+
+      // Random sectors close to the rule's limits, from the start of the drain on
+      $display("[%0t] random backlogs of short sectors", $time);
+      for (int n = 0; n < 24; n++) begin
+        int gap;
+        int shorts;
+        real rate;
+        bit full_rate;
+        gap = 1000;
+        shorts = 0;
+        for (int s = 0; s < 5; s++)
+          queue_format_sector(sector, gap, shorts, FORMAT_WORDS + 1);
+        front.wait_inputs_sent();
+        wait_dclk(30);
+        drain_backlog(rate, full_rate);
+        drains++;
+        if (!full_rate) begin
+          slow_drains++;
+          if (slow_drains <= 10)
+            fail($sformatf("random backlog %0d with %0d short fragments: %.3f samples a cycle, first partial word %0d, first idle cycle before word %0d, of %0d words",
+                           n, shorts, rate, first_partial_word, first_idle_word, drain_words));
+          else
+            errors++;
+        end
+        if (rate < worst_rate)
+          worst_rate = rate;
+      end
+      $display("[%0t] %0d backlogs drained, %0d below eight samples a cycle", $time, drains, slow_drains);
+      $display("FIGURE short_samples_per_cycle %.3f", worst_rate);
+
+      // Short fragments in a row break the rule: the samples stay right and the stream goes on
+      $display("[%0t] short fragments in a row, outside the format rule", $time);
+      for (int round = 0; round < 6; round++) begin
+        int gap;
+        int samples;
+        int fragments;
+        real rate;
+        bit full_rate;
+        gap = 1000;
+        samples = 0;
+        case (round % 3)
+          0: begin
+            fragments = 6;
+            plan_words = '{5, 1, 1, 1, 1, 5, 0, 0};
+            shifts = '{0, 15, 7, 5, 3, random_range(-16, 15), 0, 0};
+          end
+          1: begin
+            fragments = 5;
+            plan_words = '{4, 2, 1, 2, 4, 0, 0, 0};
+            shifts = '{0, 12, 4, 10, random_range(-16, 15), 0, 0, 0};
+          end
+          default: begin
+            fragments = 8;
+            plan_words = '{3, 1, 1, 1, 1, 1, 1, 3};
+            shifts = '{0, 15, 15, 14, 13, 15, 12, 15};
+          end
+        endcase
+        plan_words[0] = plan_words[0] + round / 3;
+        queue_shifted(sector, fragments, shifts, gap, samples, 0);
+        plan_words[0] = 5;
+        queue_shifted(sector, 1, shifts, gap, samples, 0);
+        front.wait_inputs_sent();
+        wait_dclk(30);
+        if (round < 3) begin
+          drain_backlog(rate, full_rate);
+          $display("[%0t] %0d samples, %.3f a cycle up to the last full word", $time, throughput_samples, rate);
+        end else begin
+          planner.release_withheld(0);
+          drain();
+        end
+      end
+      axi.write(TIMEOUT_ADDR, 32'd1024);
       check_irq_status(3'b000, 3'b000);
     endtask
 
@@ -2410,6 +2701,31 @@ module batiste_fst_tb;
     $display("[%0t] test %s, seed %0d, dclk %.3f ns", $time, test_name, seed, dclk_period);
 
     detector_credits = credit_pool;
+    begin
+      string names;
+      int start;
+      names = test_name;
+      start = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names[i] == ",") begin
+          test_name = names.substr(start, i - 1);
+          run_test();
+          start = i + 1;
+        end
+      test_name = names;
+    end
+
+    tests.wait_dclk(20);
+    $display("[%0t] %0d output words, %0d samples, %0d errors", $time, words_seen, samples_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  task automatic run_test();
+    $display("[%0t] running %s", $time, test_name);
     if (test_name == "workload")
       tests.test_workload();
     else if (test_name == "shifts")
@@ -2434,16 +2750,10 @@ module batiste_fst_tb;
       tests.test_backlog();
     else if (test_name == "testmode")
       tests.test_testmode();
+    else if (test_name == "short")
+      tests.test_short();
     else
       fail($sformatf("unknown test %s", test_name));
-
-    tests.wait_dclk(20);
-    $display("[%0t] %0d output words, %0d samples, %0d errors", $time, words_seen, samples_seen, errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
-  end
+  endtask
 
 endmodule

@@ -1,0 +1,183 @@
+Batiste-FST verification
+========================
+
+The testbench ``tb/batiste_fst_tb.sv`` drives ``batiste_fst`` through its
+ports alone and checks every output word against a reference model of the
+specification, kept in ``tb/fst_model_pkg.sv``. The Python model
+``model/fst_model.py`` computes the same bits and writes the directed
+vector files in ``tests/cases/`` (``model/make_vectors.py``), which the
+``vectors`` run replays, so the two models are held to each other.
+
+Each entry of ``plusargs`` in ``design.json`` is one run of the simulator.
+A run prints its progress, its figures as ``FIGURE name value`` lines, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. A ``+test`` value may list
+several tests separated by commas, which then run one after the other in
+the same run. You can add ``+trace`` to print every input and output word.
+
+Run the model's own checks with ``python3 model/fst_model.py --self-test``.
+They cover the arithmetic, the release order, the record format and the
+format rule of the specification (section Throughput).
+
+Checks on every word
+--------------------
+
+Whatever the run, the output checker tests each word that leaves with
+``det_valid``:
+
+- ``det_valid`` only while the block holds a credit, and never in reset,
+- ``det_count`` between 1 and 8, with the lanes above it at 0,
+- at most three fragments in a word, and a sector start only on a fragment
+  start,
+- each valid lane against the model's next sample, with its fragment and
+  sector flags, its sector and ``det_abort``,
+- no sample past the end of a fragment (an assertion).
+
+Runs
+----
+
+========================  ====================================================================  =============================
+Run                       What it checks                                                        Figures
+========================  ====================================================================  =============================
+workload                  Sustained traffic of random sectors, then a backlog of five sectors   ``samples_per_cycle``,
+                          within the format rule, short fragments included, drained with a      ``latency_cycles``
+                          credit every cycle. Latency in both zones at all eight offsets,
+                          at most 20 dclk cycles.
+shifts                    Every integer shift and fraction with random coefficients, and long
+                          fragments at shifts 0, -16 and +15.
+vectors                   The three files of ``tests/cases/``, sample for sample.
+credits                   Random credit stalls, pools of 1 and 31 credits, an overflow with
+                          OVERFLOW and ``det_abort``, and traffic after it.
+order                     Duplicate, stale, late and missing split states, a full table,
+                          TIMEOUT and the recovery by a flush.
+regs                      Register map, reset values, strobes, channel order, a read and a
+                          write of one register together, arming, status and interrupts.
+resets,testmode           Each reset at its minimum length from a random state, in mid-traffic
+                          and across a flush. Then the resets of ``test_mode`` with every
+                          clock stopped, while the stream is stalled and while reads are on
+                          their way to the joiner.
+partial                   The last partial word in both zones, one-word fragments between
+                          others, shifts past the end of a fragment.
+table                     Entries that fall behind in every slot, a full record FIFO.
+flushes                   A second flush command across the first, arming by the last one.
+backlog                   A stalled joiner with two credits, every shift, one-word fragments.
+short                     Short fragments at sector ends and wedges at full rate (below).       ``short_samples_per_cycle``
+========================  ====================================================================  =============================
+
+Throughput and short fragments
+------------------------------
+
+A short fragment yields fewer than eight samples: one word with a shift of
+1 or more, or two words with a shift of 9 or more. The model's
+``is_short`` tells which, and ``check_format`` lists the breaches of the
+format rule in a plan of sectors. The rule's word count is one constant,
+``FORMAT_WORDS``, in the model and in the bench (8, as the specification
+gives it in section Throughput). The bench checks every plan of the
+``short`` run and of the workload's backlog against the rule before it
+sends it.
+
+Within the rule a fragment of one or two words can only open a sector
+ahead of a wedge or close a sector after one, since any other place would
+put two wedges within two words. The ``short`` run sweeps both places, both
+sizes, every lane offset (the lane at which the small fragment starts, 0 to
+7) and every shift from -16 to +15 of the fragment that follows the wedge,
+1,024 cases in all. Each case follows a pad sector of two fragments of
+``FORMAT_WORDS`` words, whose second shift sets the lane offset. Three cases
+and a closing sector make one backlog: the split states are
+withheld until every word is buffered, then released with the oldest key
+last, and a credit is granted every cycle. After these come 24 backlogs of
+five random sectors close to the rule's limits, mostly with a short
+fragment, which may also open the drain.
+
+For each backlog the run counts output samples per dclk cycle from the
+first word of the drain to the last full word. The run fails unless every
+backlog gives exactly 8.000, and each failure names the first partial word
+and the first idle cycle of its drain. ``short_samples_per_cycle`` is the
+lowest rate over all backlogs.
+
+Last, six sequences break the rule with up to six short fragments in a
+row. For them only the samples and the end of the stream are checked,
+since such a stream may leave partial words.
+
+The workload prints the same count for its own backlog as
+``samples_per_cycle`` and leaves the verdict on the rate to the ``short``
+run.
+
+Mutants that survived
+---------------------
+
+Two sign-off runs left the mutants below. Line numbers are those of the
+RTL now in ``rtl/``.
+
+===============  ====================  ==============================================================  ===================
+Module           Line                  Change                                                          Outcome
+===============  ====================  ==============================================================  ===================
+``fst_reader``   89, before d951060    Bit 0 of ``entry_bank[2]`` stuck at 1 as the select of           no longer present
+                                       ``bank_ready[entry_bank[k]]`` (``word_ready``)
+``fst_reader``   397                   ``d_read_count`` gets bit 25 set by a flush (bank 2 reads 32)     equivalent
+``fst_reader``   430                   ``stage_count`` is never reset                                    equivalent
+``fst_reader``   502                   ``wait_count`` starts at 16 after a flush                         equivalent
+``fst_control``  113                   ``state == IDLE`` stuck at 1 where ``again`` clears ``d_arm``     equivalent
+===============  ====================  ==============================================================  ===================
+
+Each of the last four was applied by hand to a copy of the RTL, and every
+run gave the same verdict as without it. The reasons follow.
+
+``entry_bank``. Commit d951060 rewrote the reader's issue logic, and the
+multiplexer no longer exists. In the old logic, with an even word address
+the mutant took the readiness of the group's third word from the bank of
+its fourth. Words are written in address order, so the mutant could only
+hold the third word back for one cycle when the fourth was not yet written,
+after which it issued as the first word of the next group. The samples did
+not change, only the cycle of a read after a stall, and no test was written
+for it.
+
+``d_read_count``. The value 32 stands in bank 2's read count for the one
+cycle after the flush clear, and the Gray register passes it on for one
+more. The flush request falls on the same edge as the clear, and capture
+stays stopped for three rclk edges after it sees the request low. Because
+rclk is slower than dclk in every zone, the glitch reaches capture's
+synchronizer output one rclk edge after the request at the latest, and it
+has gone before capture tests its read counts for zero. While capture is
+stopped it writes nothing, so the full test never sees the value.
+
+``stage_count``. A reset of rclk or dclk clears the reader, the joiner and
+the FIFOs and disarms capture. If the reset catches reads in flight, the
+stale count pushes up to four words into the joiner's queue after the
+release. The joiner holds no context then, so nothing leaves, and capture
+takes no fragment until START_SECTOR is written, whose flush clears the
+queue before the first context can arrive. The ``testmode`` rounds with
+reads in flight, where the pins reset the domain with the clock stopped,
+showed no difference either.
+
+``wait_count``. The flush clears the record FIFO's read pointer on the same
+edge, and the write pointer seen on dclk stays 0 because capture is still
+stopped. So no record is at the head in the next cycle, the reader is not
+WAITING, TIMEOUT cannot fire, and the count returns to 0 on the next edge.
+
+``d_arm``. ``again`` is set only by a command that comes while a flush
+runs, and it always starts one more flush. The mutant lowers ``d_arm``
+while the state is still REQUEST or RELEASE instead of on the way out of
+IDLE. STATUS.ARMED reads 0 in both cases, since the flush is still shown.
+The earlier fall can only keep capture disarmed in the short time between
+the two flushes, and every word, record and split state taken then is
+discarded by the second flush, which also sets the arming that counts.
+Capture's buffer is empty after the first flush, so nothing taken then can
+raise OVERFLOW.
+
+Known weaknesses
+----------------
+
+- The rate is counted from the first word of a drain, as the specification
+  says. A drain that begins with a fragment of one or two words therefore
+  measures the start of the reader and the joiner as well as their steady
+  rate.
+- Only 24 random backlogs test sequences at the limits of the format rule.
+- The equivalence of the four mutants rests on the reasoning above, not on
+  a proof. The ``d_read_count`` argument holds only while rclk is slower
+  than dclk.
+- ``det_*`` outputs other than ``det_valid`` are not checked while
+  ``det_valid`` is 0, since the interface leaves them undefined.
+- The latency bound is met with little margin (19 or 20 dclk cycles,
+  depending on the seed), and only the seeds in ``design.json`` are run.
+- The bench's model and the Python model are separate code. They agree on
+  the three vector files, not on every stream that the random runs send.
