@@ -96,7 +96,7 @@ its words. Words follow in order, up to four a cycle.
 Signal              Width  Dir  Meaning
 ==================  =====  ===  =============================================================
 jc_valid            1      out  A released fragment's split state.
-jc_ready            1      in   The joiner takes it.
+jc_ready            1      in   The joiner takes it. From a register in the fragment setup, set while it has a free slot without counting the take of that cycle.
 jc_phase            10     out
 jc_gain             10     out
 jc_sector           16     out
@@ -108,6 +108,41 @@ jw_last             4      out  Entry e is the last word of its fragment.
 jw_abort            4      out  With ``jw_last``: the fragment lost words.
 jq_space            5      in   Free entries in the joiner's queue, from a register. The reader never pushes more than this allows, counting its reads in flight.
 ==================  =====  ===  =============================================================
+
+Records and releases
+~~~~~~~~~~~~~~~~~~~~
+
+The reader takes one record a cycle from the record FIFO and follows at
+most two fragments. A start record is taken as soon as a fragment slot is
+free, whether or not its split state has been released. The release is
+taken with it if it is present, or in a later cycle, and it loads ``jc_*``
+when ``jc_*`` is empty or the joiner takes the context held there. An end
+record is taken only when its fragment's release has been taken, at the
+latest in the same cycle, because its advance moves the expected key past
+the fragment. The reader is WAITING while it holds a start record, taken or
+at the head of the FIFO, whose release has not come.
+
+Only the newest fragment can be without its release or have its context in
+``jc_*``, and none of its words is read until the context has left
+``jc_*``. A word reaches the joiner four cycles after its read, and a
+context leaves the fragment setup three cycles after it is taken, so every
+context is ahead of its words. An end record that reaches the head behind
+other records may have waited there while words past its end were written,
+so the fragment that it closes reads no word until the record is taken.
+
+In a backlog the first start record is taken while its release is
+withheld. The drain then runs as below, and the second fragment's words
+are read in the cycle after the first fragment's last word, which a drain
+that opens with a one-word fragment needs for a full word every cycle.
+
+=====  ============================================  ==========================
+Cycle  Records and releases taken                    Words read
+=====  ============================================  ==========================
+0      release and end record of fragment 0
+1      start record and release of fragment 1
+2      end record of fragment 1                      fragment 0
+3      start record and release of fragment 2        fragment 1, up to four
+=====  ============================================  ==========================
 
 Register slave to dclk logic
 ----------------------------
@@ -127,6 +162,97 @@ d_event             3          OVERFLOW, TIMEOUT, SPLIT_DROPPED pulses, each str
 
 The dclk side detects a flush command by comparing ``c_flush_toggle`` with a
 dclk copy of it. Both are timed paths, so no synchronizer is used.
+
+Joiner
+------
+
+The joiner holds three fragment contexts: A, the fragment being emitted, B,
+the next one, and C, the one after B. Each context holds the shift, the
+coefficient row, the gain factor, the sector and the first-fragment flag. A
+also holds its centre, the input index of the word's lane 0 sample counted
+from the first queue entry. The decision before stage 1 looks at the first
+six queue entries, counting the words that arrive in the same cycle, and
+splits the word into A's tail, B and C's head:
+
+=========  ==========================  =======================================
+Context    Window origin               Lanes
+=========  ==========================  =======================================
+A          entry 0                     0 to k1 - 1, k1 = A's remaining samples
+B          entry after A's last word   k1 to k1 + k2 - 1, k2 = B's samples
+C          entry after B's last word   k1 + k2 to 7, C does not end before
+=========  ==========================  =======================================
+
+B joins when A ends in the word with lanes to spare and B's first words
+are present. C joins when B also ends in the word with lanes to spare and
+C's first words are present. The word ends early otherwise, and also when C
+ends before lane 7, since a fourth fragment is never started. A word retires
+up to three contexts, and the contexts behind them move up.
+
+Each window's base carries the lanes ahead of its fragment, so lane j reads
+samples j to j + TAPS - 1 of whichever window it takes. Stage 1 registers
+the three windows and two flags a lane (past A, past B), and the lane select
+before the tap products is two levels of 2:1 muxes with no decode. The flags
+follow the word to stage 3, where they pick the gain factor.
+
+Word queue
+~~~~~~~~~~
+
+The queue holds 12 words in flops, and entry 0 is always the oldest word.
+In each cycle the queue shifts down by the words that the decision frees
+and takes the arriving words behind the ones that remain. The decision and
+the windows read entries 0 to 5 directly. An entry at or above the fill
+count reads the arriving word that will land in it, so a word is used in
+the cycle it arrives. Each entry has its own registered selects (held, and
+a one-hot choice of the arriving word), decoded from the next fill count.
+
+No pointer arithmetic lies between the queue and stage 1. The number of
+words popped selects the next contents of the queue at the end of the
+cycle instead. A circular queue with a head pointer put a 12-to-1 read mux
+ahead of the three window shifters, and that path missed dclk at
+placement.
+
+The last-word flags of the first entries are the latest inputs of the
+decision. B's and C's window bases are therefore summed from the context
+registers for both places where A (entry 0 or 1) and B (entry 1 or 2) can
+end, and the flags only choose among the sums.
+
+Window reach
+~~~~~~~~~~~~
+
+Under the format rule, B is short whenever C joins. A is then a fragment
+that has already emitted a word, whose centre lies between -8 and
+LEAD + 7 = 8. A ends in entry 0 and B starts in entry 1. A short B has one
+or two words, so C starts in entry 2 or 3. C's last tap sits at index
+c_shift + (8 - k1 - k2 - 1) + TAPS - 1 - LEAD, at most 15 + 5 + 3 = 23, in
+C's third word. C's window therefore reaches entry 5 at the most, inside
+the six entries that the decision already reads. A short A followed by a
+short B starts B in entry 2 and C in entry 4, which only a stream that
+breaks the rule can produce. C then waits for the next word, so the
+look-ahead and the queue depth (12 entries) stay as they are.
+
+The reader's four words a cycle cover the queue. A word consumes at most
+five entries in one cycle (entry 3 plus two of C's words), and on average a
+rule-abiding stream takes 8L / (8L - 15k) input words per output word,
+1.6 at the least favourable sector (L = 10, k = 2).
+
+Context supply
+~~~~~~~~~~~~~~
+
+The fragment setup presents one context a cycle from its four-entry store,
+and the joiner takes it into the first free slot. A word that retires two
+contexts (the end of A and a short B) leaves B and C to be filled over the
+next two cycles. Under the rule, the C of such a word is the first fragment
+of the next sector. It has no shift and at least six words, so it gives at
+least 48 samples, of which the word took at most six. Its next five words
+are full, and the next word that needs B and C comes at least six cycles
+later. The store therefore needs no extra output queue.
+
+Latency
+~~~~~~~
+
+The joiner keeps its five stages: window and decision register (stage 1),
+lane select and tap products (stage 2), sum (stage 3), gain (stage 4) and
+the output register. The third context adds no stage.
 
 Joiner to output
 ----------------

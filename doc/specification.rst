@@ -119,29 +119,35 @@ With data buffered and credits available the joiner emits a full word
 every dclk cycle, across every fragment and sector boundary, for every
 stream that keeps this format rule:
 
-- every sector holds at least five words (40 samples), and
-- consecutive wedges are at least five words apart in the stream, counted
+- every sector holds at least eight words (64 samples), and
+- consecutive wedges are at least eight words apart in the stream, counted
   across sector boundaries.
 
-The rule follows from the output word, the window and the largest shift.
-A fragment of three words or more yields at least 24 - 15 = 9 samples, and
-a first fragment has no shift, so a fragment that yields fewer than eight
-samples (a short fragment) starts at a wedge and holds one or two words.
-Two short fragments in a row would need two wedges within two words. Under
-the rule a short fragment is therefore always followed by one that yields
-eight samples or more, and an output word holds at most the end of one
-fragment, one short fragment and the start of the next, which are the
-joiner's three contexts. The rule also keeps the fragment rate within what
-the reader and the fragment setup deliver, one fragment a cycle. A sector of
-L words with k wedges yields at least 8L - 15k samples in k + 1 fragments,
-which is 12.5 samples a fragment at the least (L = 5, k = 1), so a fragment
-starts at most every 0.64 output words on average.
+The rule follows from the output word, the window, the largest shift and
+the rate at which fragments reach the joiner. A fragment of three words or
+more yields at least 24 - 15 = 9 samples, and a first fragment has no
+shift, so a fragment that yields fewer than eight samples (a short
+fragment) starts at a wedge and holds one or two words. Under the rule the
+next boundary after that wedge must be the end of its sector, so a short
+fragment is always the last fragment of its sector, and the next fragment
+is the first of the next sector, with no shift and at least six words. An
+output word therefore holds at most the end of one fragment, one short
+fragment and the start of the next, which are the joiner's three contexts.
+
+The reader takes one fragment record a cycle, and each fragment has a start
+and an end record, so fragments reach the joiner at most once every two
+dclk cycles. A sector of L words with k wedges yields at least 8L - 15k
+samples in k + 1 fragments. Under the rule that is at least 16.7 samples a
+fragment (L = 10, k = 2), so at most 0.48 fragments start in each output
+word on average, below the reader's 0.5. After a word that takes three
+contexts, the next sector's first fragment fills at least five more words,
+in which the reader brings the following contexts.
 
 Disk formats keep sectors of hundreds of words and wedges many sectors
 apart, far inside the rule. When the front end breaks it, the samples stay
 correct and only the packing changes: a word that would hold a fourth
-fragment ends early, and fragments that arrive faster than one a cycle
-leave partial words.
+fragment ends early, and fragments that arrive faster than the reader
+takes them leave partial words.
 
 dclk runs 5% faster than the fastest zone, so the stream can only show
 eight samples a cycle over a backlog. The testbench's workload withholds

@@ -53,12 +53,26 @@ module fst_fragment_setup #(
   logic [1:0]  write_pointer;
   logic [2:0]  stored;
   logic [3:0]  committed;
+  logic        room;
   logic [4:0]  fraction;
 
   // Accept while every context in flight still has a slot
+  // The reader takes a release on jc_ready, so the flag comes from a
+  // register. It is set from this cycle's count without the joiner's take,
+  // which can only keep a slot closed for one cycle more than needed.
   assign committed = {1'b0, stored} + {3'd0, diff_valid} + {3'd0, factor_valid};
-  assign jc_ready  = committed < 4'(DEPTH);
+  assign jc_ready  = room;
   assign accept    = jc_valid && jc_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else if (flush) begin
+      room <= 1'b1;
+    end else begin
+      room <= committed + {3'd0, accept} < 4'(DEPTH);
+    end
+  end
 
   // Fragment 0 is its own reference
   assign base_phase = (jc_frag == 3'd0) ? jc_phase : ref_phase;

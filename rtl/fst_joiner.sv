@@ -35,10 +35,6 @@ module fst_joiner #(
   localparam int SPAN  = 8 + TAPS - 1;
   localparam int ROW   = TAPS * 10;
 
-  function automatic logic [3:0] wrap(input logic [4:0] index);
-    return (index >= 5'(DEPTH)) ? 4'(index - 5'(DEPTH)) : index[3:0];
-  endfunction
-
   // Word of the window that holds a sample index, capped at the window
   function automatic logic [1:0] word_of(input logic signed [7:0] index, input logic [1:0] limit);
     if (index < 0) begin
@@ -59,20 +55,24 @@ module fst_joiner #(
   logic [15:0]           ctx_sector;
   logic                  ctx_first;
 
-  // Word queue
+  // Word queue, entry 0 first
   logic [63:0]           queue_data [DEPTH];
   logic [DEPTH-1:0]      queue_last;
   logic [DEPTH-1:0]      queue_abort;
-  logic [3:0]            head;
   logic [3:0]            fill;
-  logic [3:0]            tail;
   logic [2:0]            pop;
   logic [3:0]            fill_next;
+  logic [DEPTH-1:0]      queue_held;
+  logic [3:0]            arrival_lane [DEPTH];
+  logic [3:0]            jw_valid;
+  logic [63:0]           stream_data [DEPTH];
+  logic [DEPTH-1:0]      stream_last;
+  logic [DEPTH-1:0]      stream_abort;
+  logic [DEPTH-1:0]      stream_present;
   logic [5:0]            present;
   logic [5:0]            last_at;
   logic [5:0]            abort_at;
   logic [63:0]           word_at [6];
-  logic [3:0]            arrival [6];
 
   // Context A, the fragment being emitted
   logic                  a_valid;
@@ -91,6 +91,14 @@ module fst_joiner #(
   logic [11:0]           b_factor;
   logic [15:0]           b_sector;
 
+  // Context C, the fragment after B
+  logic                  c_valid;
+  logic                  c_first;
+  logic signed [4:0]     c_shift;
+  logic [ROW-1:0]        c_row;
+  logic [11:0]           c_factor;
+  logic [15:0]           c_sector;
+
   // Word decision
   logic signed [7:0]     a_base;
   logic signed [7:0]     a_left;
@@ -100,20 +108,42 @@ module fst_joiner #(
   logic                  a_ends;
   logic                  a_ready;
   logic [3:0]            a_lanes;
-  logic signed [7:0]     a_span;
   logic signed [7:0]     b_base;
   logic signed [7:0]     b_left;
+  logic signed [7:0]     b_room;
   logic [1:0]            b_need;
   logic [1:0]            b_last;
   logic                  b_end_seen;
-  logic                  b_cont;
+  logic                  b_ends;
   logic [2:0]            b_start;
   logic [3:0]            b_present;
   logic [3:0]            b_last_at;
+  logic [3:0]            ab_lanes;
+  logic signed [7:0]     a_left_options [2];
+  logic signed [7:0]     b_base_options [2];
+  logic signed [7:0]     b_room_options [2];
+  logic [1:0]            b_need_options [2];
+  logic signed [7:0]     b_left_near;
+  logic signed [7:0]     b_left_far;
+  logic signed [7:0]     c_base_options [2];
+  logic signed [7:0]     c_room_options [2];
+  logic [1:0]            c_need_options [2];
+  logic signed [7:0]     c_base;
+  logic signed [7:0]     c_left;
+  logic signed [7:0]     c_room;
+  logic [1:0]            c_need;
+  logic [1:0]            c_last;
+  logic                  c_end_seen;
+  logic                  c_ends;
+  logic                  c_ready;
+  logic [2:0]            c_start;
+  logic [2:0]            c_present;
+  logic [2:0]            c_last_at;
   logic                  join_b;
+  logic                  join_c;
   logic                  advance;
   logic                  emit;
-  logic                  retire;
+  logic [1:0]            retired;
   logic                  promote;
   logic signed [7:0]     next_shift;
   logic signed [7:0]     step;
@@ -123,14 +153,17 @@ module fst_joiner #(
 
   // Word fields
   logic [3:0]            word_count;
-  logic [3:0]            word_split;
+  logic [7:0]            word_past_a;
+  logic [7:2]            word_past_b;
   logic [7:0]            word_frag_start;
   logic [7:0]            word_sector_start;
   logic                  word_abort;
   logic [4*64-1:0]       a_words;
   logic [4*64-1:0]       b_words;
+  logic [3*64-1:0]       c_words;
   logic [SPAN*8-1:0]     a_samples;
   logic [SPAN*8-1:0]     b_samples;
+  logic [SPAN*8-1:0]     c_samples;
 
   // Pipeline
   logic                  gclk;
@@ -140,17 +173,25 @@ module fst_joiner #(
   logic                  s4_valid;
   logic [SPAN*8-1:0]     s1_a_samples;
   logic [SPAN*8-1:0]     s1_b_samples;
+  logic [SPAN*8-1:16]    s1_c_samples;
   logic [ROW-1:0]        s1_a_row;
   logic [ROW-1:0]        s1_b_row;
+  logic [ROW-1:0]        s1_c_row;
   logic [11:0]           s1_a_factor;
   logic [11:0]           s1_b_factor;
+  logic [11:0]           s1_c_factor;
   logic [11:0]           s2_a_factor;
   logic [11:0]           s2_b_factor;
+  logic [11:0]           s2_c_factor;
   logic [11:0]           s3_a_factor;
   logic [11:0]           s3_b_factor;
-  logic [3:0]            s1_split;
-  logic [3:0]            s2_split;
-  logic [3:0]            s3_split;
+  logic [11:0]           s3_c_factor;
+  logic [7:0]            s1_past_a;
+  logic [7:0]            s2_past_a;
+  logic [7:0]            s3_past_a;
+  logic [7:2]            s1_past_b;
+  logic [7:2]            s2_past_b;
+  logic [7:2]            s3_past_b;
   logic [3:0]            s1_count;
   logic [3:0]            s2_count;
   logic [3:0]            s3_count;
@@ -173,6 +214,7 @@ module fst_joiner #(
   logic                  s4_abort;
   logic [TAPS*8-1:0]     lane_samples [8];
   logic [ROW-1:0]        lane_coefs   [8];
+  logic [11:0]           lane_factor  [8];
 
   fst_fragment_setup #(
     .TAPS (TAPS)
@@ -196,30 +238,79 @@ module fst_joiner #(
     .ctx_first  (ctx_first)
   );
 
-  // Look at the first six entries, queue first, then the arriving words
+  // Line up the queue and the arriving words behind it
   // Words are taken from the transport register in the cycle they arrive,
-  // so that the queue write adds no cycle to the latency.
+  // so that the queue write adds no cycle to the latency. The queue shifts
+  // down by the words popped, so entry i is always the i-th word. Each
+  // entry has its own selects, decoded from the next fill count and
+  // registered, so that no single fill register drives every bit of the queue.
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      arrival[i] = 4'(i) - fill;
-      if (fill > 4'(i)) begin
-        present[i]  = 1'b1;
-        last_at[i]  = queue_last[wrap(5'(head) + 5'(i))];
-        abort_at[i] = queue_abort[wrap(5'(head) + 5'(i))];
-        word_at[i]  = queue_data[wrap(5'(head) + 5'(i))];
+    for (int e = 0; e < 4; e++) begin
+      jw_valid[e] = 3'(e) < jw_count;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue_held[i]) begin
+        stream_present[i] = 1'b1;
+        stream_last[i]    = queue_last[i];
+        stream_abort[i]   = queue_abort[i];
+        stream_data[i]    = queue_data[i];
       end else begin
-        present[i]  = arrival[i] < 4'(jw_count);
-        last_at[i]  = present[i] && jw_last[arrival[i][1:0]];
-        abort_at[i] = jw_abort[arrival[i][1:0]];
-        word_at[i]  = jw_data[64*arrival[i][1:0] +: 64];
+        stream_present[i] = |(arrival_lane[i] & jw_valid);
+        stream_last[i]    = |(arrival_lane[i] & jw_valid & jw_last);
+        stream_abort[i]   = |(arrival_lane[i] & jw_abort);
+        stream_data[i]    = '0;
+        for (int e = 0; e < 4; e++) begin
+          if (arrival_lane[i][e]) begin
+            stream_data[i] = stream_data[i] | jw_data[64*e +: 64];
+          end
+        end
       end
     end
   end
 
-  // Decide how much of A and B the next word holds
+  // Look at the first six words
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      present[i]  = stream_present[i];
+      last_at[i]  = stream_last[i];
+      abort_at[i] = stream_abort[i];
+      word_at[i]  = stream_data[i];
+    end
+  end
+
+  // Decide how much of A, B and C the next word holds
+  // Each window base carries the lanes before its fragment, so that lane j
+  // reads samples j to j + TAPS - 1 of whichever window it takes.
   always_comb begin
     a_base = a_center - 8'(LEAD);
-    a_need = word_of((a_base + 8'(SPAN - 1) > a_center + 8'sd8) ? a_base + 8'(SPAN - 1) : a_center + 8'sd8, 2'd3);
+    a_need = word_of(a_base + 8'(SPAN - 1), 2'd3);
+
+    // Work out B's and C's bases for each place where A and B can end
+    // The flags of the queue arrive late, so they only pick among sums
+    // formed from the context registers.
+    for (int w = 0; w < 2; w++) begin
+      a_left_options[w] = 8'(8 * w + 8) - a_center;
+      if (a_fresh && a_left_options[w] < 8'sd1) begin
+        a_left_options[w] = 8'sd1;
+      end
+      b_base_options[w] = 8'(b_shift) - 8'(LEAD) - a_left_options[w];
+      b_room_options[w] = 8'sd8 - a_left_options[w];
+      b_need_options[w] = word_of(b_base_options[w] + 8'(SPAN - 1), 2'd3);
+    end
+    b_left_near = 8'sd8 - 8'(b_shift);
+    if (b_left_near < 8'sd1) begin
+      b_left_near = 8'sd1;
+    end
+    b_left_far = 8'sd16 - 8'(b_shift);
+    if (b_left_far < 8'sd1) begin
+      b_left_far = 8'sd1;
+    end
+    c_room_options[0] = 8'sd8 - a_left_options[0] - b_left_far;
+    c_room_options[1] = 8'sd8 - a_left_options[0] - b_left_near;
+    for (int w = 0; w < 2; w++) begin
+      c_base_options[w] = 8'(c_shift) - 8'(LEAD) - 8'sd8 + c_room_options[w];
+      c_need_options[w] = word_of(c_base_options[w] + 8'(SPAN - 1), 2'd2);
+    end
 
     a_end_seen = 1'b0;
     a_last     = 2'd0;
@@ -237,7 +328,6 @@ module fst_joiner #(
     end
     a_ends  = a_end_seen && a_left <= 8'sd8;
     a_lanes = a_ends ? a_left[3:0] : 4'd8;
-    a_span  = {4'd0, a_lanes};
     a_ready = a_valid && (a_end_seen || present[3'(a_need)]);
 
     // The centre of A stays at or below 15, so A ends only in its first two
@@ -247,8 +337,11 @@ module fst_joiner #(
       b_present[k] = present[b_start + 3'(k)];
       b_last_at[k] = last_at[b_start + 3'(k)];
     end
-    b_base = 8'(b_shift) - 8'(LEAD);
-    b_need = word_of((b_base + 8'(SPAN - 1) > 8'(b_shift) + 8'sd8) ? b_base + 8'(SPAN - 1) - a_span : 8'(b_shift) + 8'sd8 - a_span, 2'd3);
+    // B's sums hold only for an A that ends in entry 0 or 1, and B never
+    // ends behind an A that ends later.
+    b_base = b_base_options[a_last[0]];
+    b_need = b_need_options[a_last[0]];
+    b_room = b_room_options[a_last[0]];
 
     b_end_seen = 1'b0;
     b_last     = 2'd0;
@@ -259,18 +352,66 @@ module fst_joiner #(
       end
     end
     b_left = {3'd0, b_last, 3'd0} + 8'sd8 - 8'(b_shift);
-    b_cont = !b_end_seen || b_left > 8'sd8 - a_span;
-    join_b = a_ends && a_lanes != 4'd8 && b_valid && (b_end_seen || b_present[b_need]) && b_cont;
+    if (b_left < 8'sd1) begin
+      b_left = 8'sd1;
+    end
+    b_ends   = b_end_seen && !a_last[1] && b_left <= b_room;
+    ab_lanes = b_ends ? 4'(a_left + b_left) : 4'd8;
+    join_b   = a_ends && a_lanes != 4'd8 && b_valid && (b_end_seen || b_present[b_need]);
+
+    // C follows a B that ends in entry 1 or 2. A B after a short A, which
+    // starts in entry 2, happens only when the format rule is broken, and
+    // then C waits for the next word. C's base and room therefore come from
+    // the registers and the flag of entry 1 alone, ahead of A's and B's ends.
+    c_start = last_at[1] ? 3'd2 : 3'd3;
+    for (int k = 0; k < 3; k++) begin
+      c_present[k] = present[c_start + 3'(k)];
+      c_last_at[k] = last_at[c_start + 3'(k)];
+    end
+    c_room = c_room_options[last_at[1]];
+    c_base = c_base_options[last_at[1]];
+    c_need = c_need_options[last_at[1]];
+
+    c_end_seen = 1'b0;
+    c_last     = 2'd0;
+    for (int k = 2; k >= 0; k--) begin
+      if (c_last_at[k]) begin
+        c_end_seen = 1'b1;
+        c_last     = 2'(k);
+      end
+    end
+    c_left = {3'd0, c_last, 3'd0} + 8'sd8 - 8'(c_shift);
+    if (c_left < 8'sd1) begin
+      c_left = 8'sd1;
+    end
+    c_ready = c_end_seen || (c_need == 2'd2 ? c_present[2] : c_present[{1'b0, c_need[0]}]);
+    c_ends = c_end_seen && c_left <= c_room;
+    join_c = join_b && b_ends && ab_lanes != 4'd8 && !a_last[0] && c_valid && c_ready;
   end
 
   assign advance = !ow_valid || ow_ready;
   assign emit    = a_ready && advance;
-  assign retire  = emit && a_ends;
-  assign promote = retire || !a_valid;
+  assign promote = (emit && a_ends) || !a_valid;
+
+  // Fragments that end in the word
+  always_comb begin
+    retired = 2'd0;
+    if (emit && join_c && c_ends) begin
+      retired = 2'd3;
+    end else if (emit && join_b && b_ends) begin
+      retired = 2'd2;
+    end else if (emit && a_ends) begin
+      retired = 2'd1;
+    end
+  end
 
   // Next position of A and the words it frees
   always_comb begin
-    next_shift  = b_valid ? 8'(b_shift) : 8'(ctx_shift);
+    case (retired)
+      2'd1:    next_shift = b_valid ? 8'(b_shift) : 8'(ctx_shift);
+      2'd2:    next_shift = c_valid ? 8'(c_shift) : 8'(ctx_shift);
+      default: next_shift = 8'(ctx_shift);
+    endcase
     pop         = 3'd0;
     center_next = a_center;
     fresh_next  = a_fresh;
@@ -278,41 +419,72 @@ module fst_joiner #(
     extra       = 2'd0;
     if (emit && !a_ends) begin
       step = a_center + 8'sd8;
-      if (step - 8'(LEAD) >= 8'sd0) begin
-        extra = 2'(8'(step - 8'(LEAD)) >> 3);
-      end
+    end else if (emit && join_c && !c_ends) begin
+      // B's words and C's unused head words go with A's words
+      step = 8'(c_shift) + c_room;
+    end else if (emit && join_b && !b_ends) begin
+      // B's unused head words go with A's words
+      step = 8'(b_shift) + b_room;
+    end
+    if (step - 8'(LEAD) >= 8'sd0) begin
+      extra = 2'(8'(step - 8'(LEAD)) >> 3);
+    end
+
+    if (emit && !a_ends) begin
       pop         = 3'(extra);
       center_next = step - {3'd0, extra, 3'd0};
       fresh_next  = 1'b0;
-    end else if (emit && join_b) begin
-      // B's unused head words go with A's words
-      step = 8'(b_shift) + 8'sd8 - a_span;
-      if (step - 8'(LEAD) >= 8'sd0) begin
-        extra = 2'(8'(step - 8'(LEAD)) >> 3);
-      end
+    end else if (emit && join_c && !c_ends) begin
+      pop         = c_start + 3'(extra);
+      center_next = step - {3'd0, extra, 3'd0};
+      fresh_next  = 1'b0;
+    end else if (emit && join_b && !b_ends) begin
       pop         = b_start + 3'(extra);
       center_next = step - {3'd0, extra, 3'd0};
       fresh_next  = 1'b0;
     end else if (promote) begin
-      pop         = retire ? b_start : 3'd0;
+      case (retired)
+        2'd3:    pop = c_start + 3'(c_last) + 3'd1;
+        2'd2:    pop = b_start + 3'(b_last) + 3'd1;
+        2'd1:    pop = b_start;
+        default: pop = 3'd0;
+      endcase
       center_next = next_shift;
       fresh_next  = 1'b1;
     end
   end
 
-  assign ctx_take = ctx_valid && (promote || !b_valid);
+  // Contexts move up by the fragments retired, and setup fills the first free one
+  assign ctx_take = ctx_valid && (retired != 2'd0 || !c_valid);
 
   // Fields of the word
   always_comb begin
-    word_count        = join_b ? 4'd8 : a_lanes;
-    word_split        = join_b ? a_lanes : 4'd8;
+    if (join_c) begin
+      word_count = c_ends ? 4'(ab_lanes + 4'(c_left)) : 4'd8;
+    end else if (join_b) begin
+      word_count = ab_lanes;
+    end else begin
+      word_count = a_lanes;
+    end
+    for (int j = 0; j < 8; j++) begin
+      word_past_a[j] = 4'(j) >= a_lanes;
+    end
+    for (int j = 2; j < 8; j++) begin
+      word_past_b[j] = 4'(j) >= ab_lanes;
+    end
     word_frag_start   = {7'd0, a_fresh};
     word_sector_start = {7'd0, a_fresh && a_first};
     if (join_b) begin
       word_frag_start[a_lanes[2:0]]   = 1'b1;
       word_sector_start[a_lanes[2:0]] = b_first;
     end
-    word_abort = a_ends && abort_at[3'(a_last)];
+    if (join_c) begin
+      word_frag_start[ab_lanes[2:0]]   = 1'b1;
+      word_sector_start[ab_lanes[2:0]] = c_first;
+    end
+    word_abort = (a_ends && abort_at[3'(a_last)])
+               || (join_b && b_ends && abort_at[b_start + 3'(b_last)])
+               || (join_c && c_ends && abort_at[c_start + 3'(c_last)]);
   end
 
   // Contexts
@@ -322,94 +494,179 @@ module fst_joiner #(
       a_fresh  <= 1'b0;
       a_center <= '0;
       b_valid  <= 1'b0;
+      c_valid  <= 1'b0;
     end else if (flush) begin
       a_valid  <= 1'b0;
       a_fresh  <= 1'b0;
       a_center <= '0;
       b_valid  <= 1'b0;
+      c_valid  <= 1'b0;
     end else begin
       a_center <= center_next;
       a_fresh  <= fresh_next;
-      if (promote) begin
-        a_valid <= b_valid || ctx_valid;
-        b_valid <= b_valid && ctx_valid;
-      end else if (!b_valid) begin
-        b_valid <= ctx_valid;
-      end
+      case (retired)
+        2'd3: begin
+          a_valid <= ctx_valid;
+          b_valid <= 1'b0;
+          c_valid <= 1'b0;
+        end
+        2'd2: begin
+          a_valid <= c_valid || ctx_valid;
+          b_valid <= c_valid && ctx_valid;
+          c_valid <= 1'b0;
+        end
+        2'd1: begin
+          a_valid <= b_valid || ctx_valid;
+          b_valid <= c_valid || (b_valid && ctx_valid);
+          c_valid <= c_valid && ctx_valid;
+        end
+        default: begin
+          a_valid <= a_valid || ctx_valid;
+          b_valid <= b_valid || (a_valid && ctx_valid);
+          c_valid <= c_valid || (b_valid && ctx_valid);
+        end
+      endcase
     end
   end
 
+  // Context fields, loaded where a slot may change hands
   always_ff @(posedge clk) begin
-    if (promote && b_valid) begin
-      a_first  <= b_first;
-      a_row    <= b_row;
-      a_factor <= b_factor;
-      a_sector <= b_sector;
-    end else if (promote) begin
-      a_first  <= ctx_first;
-      a_row    <= ctx_row;
-      a_factor <= ctx_factor;
-      a_sector <= ctx_sector;
-    end
-    if (ctx_take && (b_valid || !promote)) begin
-      b_first  <= ctx_first;
-      b_shift  <= ctx_shift;
-      b_row    <= ctx_row;
-      b_factor <= ctx_factor;
-      b_sector <= ctx_sector;
-    end
+    case (retired)
+      2'd0: begin
+        if (!a_valid) begin
+          a_first  <= ctx_first;
+          a_row    <= ctx_row;
+          a_factor <= ctx_factor;
+          a_sector <= ctx_sector;
+        end
+        if (!b_valid) begin
+          b_first  <= ctx_first;
+          b_shift  <= ctx_shift;
+          b_row    <= ctx_row;
+          b_factor <= ctx_factor;
+          b_sector <= ctx_sector;
+        end
+        if (!c_valid) begin
+          c_first  <= ctx_first;
+          c_shift  <= ctx_shift;
+          c_row    <= ctx_row;
+          c_factor <= ctx_factor;
+          c_sector <= ctx_sector;
+        end
+      end
+      2'd1: begin
+        a_first  <= b_valid ? b_first : ctx_first;
+        a_row    <= b_valid ? b_row : ctx_row;
+        a_factor <= b_valid ? b_factor : ctx_factor;
+        a_sector <= b_valid ? b_sector : ctx_sector;
+        b_first  <= c_valid ? c_first : ctx_first;
+        b_shift  <= c_valid ? c_shift : ctx_shift;
+        b_row    <= c_valid ? c_row : ctx_row;
+        b_factor <= c_valid ? c_factor : ctx_factor;
+        b_sector <= c_valid ? c_sector : ctx_sector;
+        c_first  <= ctx_first;
+        c_shift  <= ctx_shift;
+        c_row    <= ctx_row;
+        c_factor <= ctx_factor;
+        c_sector <= ctx_sector;
+      end
+      2'd2: begin
+        a_first  <= c_valid ? c_first : ctx_first;
+        a_row    <= c_valid ? c_row : ctx_row;
+        a_factor <= c_valid ? c_factor : ctx_factor;
+        a_sector <= c_valid ? c_sector : ctx_sector;
+        b_first  <= ctx_first;
+        b_shift  <= ctx_shift;
+        b_row    <= ctx_row;
+        b_factor <= ctx_factor;
+        b_sector <= ctx_sector;
+      end
+      default: begin
+        a_first  <= ctx_first;
+        a_row    <= ctx_row;
+        a_factor <= ctx_factor;
+        a_sector <= ctx_sector;
+      end
+    endcase
   end
 
-  // Queue pointers and the space register
-  // Arriving words are always written, even those popped in the same cycle.
-  assign tail      = wrap(5'(head) + 5'(fill));
+  // Fill count and the space register
   assign fill_next = fill + 4'(jw_count) - 4'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head     <= '0;
       fill     <= '0;
       jq_space <= 5'(DEPTH);
     end else if (flush) begin
-      head     <= '0;
       fill     <= '0;
       jq_space <= 5'(DEPTH);
     end else begin
-      head     <= wrap(5'(head) + 5'(pop));
       fill     <= fill_next;
       jq_space <= 5'(DEPTH) - 5'(fill_next);
     end
   end
 
-  // Write the incoming words
+  // Decode the next fill count for each entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_held[i]   <= 1'b0;
+        arrival_lane[i] <= (i < 4) ? 4'(1 << i) : 4'd0;
+      end
+    end else if (flush) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_held[i]   <= 1'b0;
+        arrival_lane[i] <= (i < 4) ? 4'(1 << i) : 4'd0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_held[i] <= fill_next > 4'(i);
+        for (int e = 0; e < 4; e++) begin
+          arrival_lane[i][e] <= fill_next + 4'(e) == 4'(i);
+        end
+      end
+    end
+  end
+
+  // Shift the queue down by the words popped, taking in the arrivals
+  // Entries at or above the new fill count are never read, so the ones that
+  // would come from beyond the queue take its last word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_last  <= '0;
       queue_abort <= '0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        if (3'(e) < jw_count) begin
-          queue_last[wrap(5'(tail) + 5'(e))]  <= jw_last[e];
-          queue_abort[wrap(5'(tail) + 5'(e))] <= jw_abort[e];
+      for (int e = 0; e < DEPTH; e++) begin
+        if (e + int'(pop) < DEPTH) begin
+          queue_last[e]  <= stream_last[e + int'(pop)];
+          queue_abort[e] <= stream_abort[e + int'(pop)];
+        end else begin
+          queue_last[e]  <= stream_last[DEPTH-1];
+          queue_abort[e] <= stream_abort[DEPTH-1];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (3'(e) < jw_count) begin
-        queue_data[wrap(5'(tail) + 5'(e))] <= jw_data[64*e +: 64];
+    for (int e = 0; e < DEPTH; e++) begin
+      if (e + int'(pop) < DEPTH) begin
+        queue_data[e] <= stream_data[e + int'(pop)];
+      end else begin
+        queue_data[e] <= stream_data[DEPTH-1];
       end
     end
   end
 
-  // Sample windows of A and B
+  // Sample windows of A, B and C
   assign a_words = {word_at[3], word_at[2], word_at[1], word_at[0]};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       b_words[64*k +: 64] = word_at[b_start + 3'(k)];
+    end
+    for (int k = 0; k < 3; k++) begin
+      c_words[64*k +: 64] = word_at[c_start + 3'(k)];
     end
   end
 
@@ -433,6 +690,17 @@ module fst_joiner #(
     .last_word (b_last),
     .base      (b_base),
     .samples   (b_samples)
+  );
+
+  fst_joiner_window #(
+    .TAPS  (TAPS),
+    .WORDS (3)
+  ) u_window_c (
+    .words     (c_words),
+    .end_seen  (c_end_seen),
+    .last_word (c_last),
+    .base      (c_base),
+    .samples   (c_samples)
   );
 
   // Gate the datapath while the output stage holds a word
@@ -470,11 +738,15 @@ module fst_joiner #(
   always_ff @(posedge gclk) begin
     s1_a_samples    <= a_samples;
     s1_b_samples    <= b_samples;
+    s1_c_samples    <= c_samples[SPAN*8-1:16];
     s1_a_row        <= a_row;
     s1_b_row        <= b_row;
+    s1_c_row        <= c_row;
     s1_a_factor     <= a_factor;
     s1_b_factor     <= b_factor;
-    s1_split        <= word_split;
+    s1_c_factor     <= c_factor;
+    s1_past_a       <= word_past_a;
+    s1_past_b       <= word_past_b;
     s1_count        <= word_count;
     s1_frag_start   <= word_frag_start;
     s1_sector_start <= word_sector_start;
@@ -482,17 +754,30 @@ module fst_joiner #(
     s1_abort        <= word_abort;
   end
 
-  // Pick each lane's taps from A or from B
+  // Pick each lane's taps from A, B or C
+  // The lane's own registered flags drive two levels of muxes, so that no
+  // decode sits between stage 1 and the tap products. A and B take at least
+  // one lane each ahead of C, so lanes 0 and 1 never read C.
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      lane_coefs[j] = (4'(j) < s1_split) ? s1_a_row : s1_b_row;
-      for (int t = 0; t < TAPS; t++) begin
-        lane_samples[j][8*t +: 8] = s1_a_samples[8*(j+t) +: 8];
-        for (int k = 1; k <= j; k++) begin
-          if (s1_split == 4'(k)) begin
-            lane_samples[j][8*t +: 8] = s1_b_samples[8*(j+t-k) +: 8];
-          end
-        end
+    for (int j = 0; j < 2; j++) begin
+      if (s1_past_a[j]) begin
+        lane_coefs[j]   = s1_b_row;
+        lane_samples[j] = s1_b_samples[8*j +: TAPS*8];
+      end else begin
+        lane_coefs[j]   = s1_a_row;
+        lane_samples[j] = s1_a_samples[8*j +: TAPS*8];
+      end
+    end
+    for (int j = 2; j < 8; j++) begin
+      if (s1_past_b[j]) begin
+        lane_coefs[j]   = s1_c_row;
+        lane_samples[j] = s1_c_samples[8*j +: TAPS*8];
+      end else if (s1_past_a[j]) begin
+        lane_coefs[j]   = s1_b_row;
+        lane_samples[j] = s1_b_samples[8*j +: TAPS*8];
+      end else begin
+        lane_coefs[j]   = s1_a_row;
+        lane_samples[j] = s1_a_samples[8*j +: TAPS*8];
       end
     end
   end
@@ -501,7 +786,9 @@ module fst_joiner #(
   always_ff @(posedge gclk) begin
     s2_a_factor     <= s1_a_factor;
     s2_b_factor     <= s1_b_factor;
-    s2_split        <= s1_split;
+    s2_c_factor     <= s1_c_factor;
+    s2_past_a       <= s1_past_a;
+    s2_past_b       <= s1_past_b;
     s2_count        <= s1_count;
     s2_frag_start   <= s1_frag_start;
     s2_sector_start <= s1_sector_start;
@@ -509,7 +796,9 @@ module fst_joiner #(
     s2_abort        <= s1_abort;
     s3_a_factor     <= s2_a_factor;
     s3_b_factor     <= s2_b_factor;
-    s3_split        <= s2_split;
+    s3_c_factor     <= s2_c_factor;
+    s3_past_a       <= s2_past_a;
+    s3_past_b       <= s2_past_b;
     s3_count        <= s2_count;
     s3_frag_start   <= s2_frag_start;
     s3_sector_start <= s2_sector_start;
@@ -527,6 +816,22 @@ module fst_joiner #(
     ow_abort        <= s4_abort;
   end
 
+  // Gain factor of each lane's fragment
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      lane_factor[j] = s3_past_a[j] ? s3_b_factor : s3_a_factor;
+    end
+    for (int j = 2; j < 8; j++) begin
+      if (s3_past_b[j]) begin
+        lane_factor[j] = s3_c_factor;
+      end else if (s3_past_a[j]) begin
+        lane_factor[j] = s3_b_factor;
+      end else begin
+        lane_factor[j] = s3_a_factor;
+      end
+    end
+  end
+
   // Lanes
   for (genvar j = 0; j < 8; j++) begin : g_lane
     fst_lane #(
@@ -535,7 +840,7 @@ module fst_joiner #(
       .clk     (gclk),
       .samples (lane_samples[j]),
       .coefs   (lane_coefs[j]),
-      .factor  ((4'(j) < s3_split) ? s3_a_factor : s3_b_factor),
+      .factor  (lane_factor[j]),
       .keep    (4'(j) < s4_count),
       .result  (ow_data[8*j +: 8])
     );

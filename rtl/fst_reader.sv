@@ -61,6 +61,7 @@ module fst_reader (
   logic [10:0] b_end;
   logic        b_abort;
   logic [10:0] b_last_offset;
+  logic        split_pending;
 
   // Timeout
   logic [15:0] wait_count;
@@ -118,14 +119,15 @@ module fst_reader (
   end
 
   // Contexts already with the joiner
-  // The only context in jc_* belongs to the newest fragment, whose words
-  // wait until it has left. jc_ready is kept out of the issue logic to
-  // keep that path short.
+  // Only the newest fragment can be without its split state or have its
+  // context still in jc_*, and its words wait until the context has left.
+  // jc_ready is kept out of the issue logic to keep that path short.
+  logic newest_held;
   logic a_ready;
   logic b_ready;
 
-  assign a_ready = a_busy && !(jc_valid && !b_busy) && !(end_stale && !b_busy);
-  assign b_ready = b_busy && !jc_valid && !end_stale;
+  assign a_ready = a_busy && !(newest_held && !b_busy) && !(end_stale && !b_busy);
+  assign b_ready = b_busy && !newest_held && !end_stale;
 
   // Place fragment ends in the group
   logic [10:0] a_offset;
@@ -232,14 +234,21 @@ module fst_reader (
   assign b_done    = |(issue & b_last);
   assign b_started = |(issue & past_a);
 
-  // Take records
+  // Take records and split states
+  // A start record is taken without waiting for its split state, which is
+  // paired with it in a later cycle. A backlog then starts its drain with
+  // the first start record already taken, and the end record can go in
+  // the cycle of the release. The end record must never go before the
+  // release, because its advance would move the table past the key.
+  logic release_ok;
   logic start_pop;
   logic end_pop;
 
-  assign end_pop      = d_rec_valid && d_rec_end && !hold;
-  assign start_pop    = d_rec_valid && !d_rec_end && !hold && !stopped && !b_busy && !jc_valid && release_valid;
-  assign d_rec_ready  = end_pop || start_pop;
-  assign release_take = start_pop;
+  assign release_ok    = release_valid && (!jc_valid || jc_ready) && !hold && !stopped;
+  assign start_pop     = d_rec_valid && !d_rec_end && !hold && !stopped && !b_busy && !split_pending;
+  assign release_take  = release_ok && (split_pending || start_pop);
+  assign end_pop       = d_rec_valid && d_rec_end && !hold && (!split_pending || release_ok);
+  assign d_rec_ready   = end_pop || start_pop;
   assign advance       = end_pop;
   assign advance_wedge = d_rec_wedge;
 
@@ -339,20 +348,42 @@ module fst_reader (
   end
 
   // Hand the split state to the joiner
+  // newest_held is jc_valid || split_pending kept in a flop of its own, so
+  // that the issue logic sees one register.
+  logic jc_valid_next;
+  logic split_pending_next;
+
+  always_comb begin
+    jc_valid_next      = jc_valid;
+    split_pending_next = split_pending;
+    if (release_take) begin
+      jc_valid_next = 1'b1;
+    end else if (jc_ready) begin
+      jc_valid_next = 1'b0;
+    end
+    if (start_pop || release_take) begin
+      split_pending_next = !release_take;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      jc_valid <= 1'b0;
+      jc_valid      <= 1'b0;
+      split_pending <= 1'b0;
+      newest_held   <= 1'b0;
     end else if (clear) begin
-      jc_valid <= 1'b0;
-    end else if (start_pop) begin
-      jc_valid <= 1'b1;
-    end else if (jc_ready) begin
-      jc_valid <= 1'b0;
+      jc_valid      <= 1'b0;
+      split_pending <= 1'b0;
+      newest_held   <= 1'b0;
+    end else begin
+      jc_valid      <= jc_valid_next;
+      split_pending <= split_pending_next;
+      newest_held   <= jc_valid_next || split_pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_pop) begin
+    if (release_take) begin
       jc_phase  <= release_phase;
       jc_gain   <= release_gain;
       jc_sector <= release_sector;
@@ -490,7 +521,7 @@ module fst_reader (
   end
 
   // Time out on a missing split state
-  assign waiting       = d_rec_valid && !d_rec_end && !release_valid && !hold;
+  assign waiting       = (split_pending || (d_rec_valid && !d_rec_end)) && !release_valid && !hold;
   assign wait_next     = {1'b0, wait_count} + 17'd1;
   assign timeout_event = waiting && !stopped && timeout != 16'd0 && wait_next >= {1'b0, timeout};
 
