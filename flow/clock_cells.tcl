@@ -101,6 +101,36 @@ proc ::clock_fan_driver {name node node_x node_y} {
   return [::clock_buffer $name [expr {$node_x + $offset}] $node_y $node]
 }
 
+# Return the x of a fan node midway between the outermost busy tap sites
+# Every line from the node to a tap is one clkbuf_16 stage, whose delay grows with the line's
+# length, so the two outermost sites with CLOCK_FAN_BUSY sinks or more get lines of equal length.
+# A clock gate counts with its registers. With no busy site the node stays at the given x.
+proc ::clock_fan_centre {sinks sites default_x} {
+  set counts [dict create]
+  foreach iterm $sinks {
+    set x [::clock_x $iterm]
+    set best [lindex $sites 0]
+    foreach site $sites {
+      if {abs($x - $site) < abs($x - $best)} {
+        set best $site
+      }
+    }
+    set weight 1
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      set weight [expr {$gated eq "NULL" ? 1 : max(1, [llength [::clock_loads $gated]])}]
+    }
+    dict incr counts $best $weight
+  }
+  set busy [lsort -real [dict keys [dict filter $counts script {site count} {
+    expr {$count >= $::env(CLOCK_FAN_BUSY)}
+  }]]]
+  if {[llength $busy] == 0} {
+    return $default_x
+  }
+  return [expr {([lindex $busy 0] + [lindex $busy end]) / 2.0}]
+}
+
 # Fan a clock out from one node to taps near its sinks and return the tap nets
 # Every sink goes to the nearest tap site in its own band. Each site with registers gets a driver
 # at the node and a tap buffer at the site, so that every tap is two cells from the node.

@@ -69,7 +69,9 @@ puts "clock_trunks: clock muxes sized to [$mux_master getName]"
 # Split the large clock gates
 # A gate with many registers, or with registers spread far along the row, needs a deep tree of its
 # own, which arrives later than the free registers. Each such gate is copied so that every copy
-# drives one stretch of its registers, taken in order along the row.
+# drives one stretch of its registers, taken in order along the row. A stretch ends at its share
+# of the registers or at the span limit, whichever comes first, so that a few registers far from
+# the rest get a copy of their own instead of a long tree.
 set group_size $::env(CLOCK_GATE_GROUP)
 set group_span $::env(CLOCK_GATE_SPAN)
 foreach inst [$block getInsts] {
@@ -90,7 +92,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set share [expr {int(ceil([llength $loads] / double($copies)))}]
-  for {set k 1} {$k < $copies} {incr k} {
+
+  # Cut the registers into stretches
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] >= $share || ([llength $group] > 0 && [lindex $load 0] - [lindex $group 0 0] > $group_span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+
+  # Give each stretch after the first a copy of the gate
+  for {set k 1} {$k < [llength $groups]} {incr k} {
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$k]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -98,7 +114,7 @@ foreach inst [$block getInsts] {
     set net [odb::dbNet_create $block [$gated getName]_$k]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set part [lrange $loads [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
+    set part [lindex $groups $k]
     set x_sum 0.0
     set y_sum 0.0
     foreach load $part {
@@ -112,13 +128,14 @@ foreach inst [$block getInsts] {
   }
   set x_sum 0.0
   set y_sum 0.0
-  set part [lrange $loads 0 [expr {$share - 1}]]
+  set part [lindex $groups 0]
   foreach load $part {
     set x_sum [expr {$x_sum + [lindex $load 0]}]
     set y_sum [expr {$y_sum + [::clock_y [lindex $load 1]]}]
   }
   ::clock_place $inst [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]
-  puts [format "clock_trunks: %s split into %d gates of up to %d registers over %.0f um" [$inst getName] $copies $share $span]
+  puts [format "clock_trunks: %s split into %d gates of up to %d registers over %.0f um" [$inst getName] \
+    [llength $groups] $share $span]
 }
 
 # Build the rclk and dclk trunks
@@ -152,7 +169,9 @@ foreach domain {r d} pin {clk0 clk1} band {0 1} {
   foreach inst $srams {
     lappend sinks [$inst findITerm $pin]
   }
-  set taps [::clock_fan clk_$domain $node $centre_x [lindex $band_y $band] $sinks $sites $band_split $band_y]
+  set fan_x [::clock_fan_centre $sinks $sites $centre_x]
+  puts [format "clock_trunks: clk_%s fan node at x %.2f um" $domain $fan_x]
+  set taps [::clock_fan clk_$domain $node $fan_x [lindex $band_y $band] $sinks $sites $band_split $band_y]
   foreach inst $srams {
     set iterm [$inst findITerm $pin]
     dict set ::clock_macro_taps [$inst getName] $domain [[$iterm getNet] getName]

@@ -81,6 +81,7 @@ export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_GROUP = 32
 export CLOCK_GATE_SPAN = 200
 export CLOCK_GATE_FANOUT = 12
+export CLOCK_FAN_BUSY = 50
 export CLOCK_BRANCH_SPREAD = 0.25
 export CLOCK_PAD_LIMIT = 3.3
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
@@ -111,6 +112,7 @@ export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.05
 export ECO_CLOCK_SPREAD = 0.25
+export ECO_CLOCK_PAD_LIMIT = 3.35
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
 
 # Final report

@@ -140,7 +140,8 @@ proc ::eco_branch_report {label} {
 # of their extracted capacitance, so that branches far from the root arrive up to 0.35 ns later
 # after routing than the tree stage saw. Each branch is measured again on the slow corner's
 # extraction here, and the early ones get delay cells at their input, aimed at ECO_CLOCK_SPREAD
-# below the latest branch of their clock.
+# below the latest branch of their clock. No branch is padded past ECO_CLOCK_PAD_LIMIT, so that a
+# single late branch cannot drag its whole clock over the insertion limit.
 remove_fillers
 ::eco_branch_report "routed"
 ::eco_snapshot
@@ -149,7 +150,7 @@ set ::clock_pad_count 0
 foreach clock {rclk dclk cfgclk} {
   set means [::eco_branch_means $clock]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set aim [expr {$latest - $::env(ECO_CLOCK_SPREAD)}]
+  set aim [expr {min($latest, $::env(ECO_CLOCK_PAD_LIMIT)) - $::env(ECO_CLOCK_SPREAD)}]
   set padded 0
   set cells_before $::clock_pad_count
   dict for {pin mean} $means {
