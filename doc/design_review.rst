@@ -128,3 +128,65 @@ Second review
      - serious
      - A word never holds more than two fragments: a third ends it early. ``det_frag_start`` has one flag per lane. A shift that reaches past a fragment's end leaves one sample. Throughput of eight samples a cycle is stated for fragments that yield at least eight samples.
      - ``partial``, ``vectors`` (shifts.hex)
+
+Review of the three-context joiner
+----------------------------------
+
+The change that gives the joiner a third fragment context, a shift queue
+and a reader that takes start records ahead of their releases was reviewed
+by one reviewer who had no part in it, with the requirements and the
+changed sections of the specification and the microarchitecture only. The
+rows give the reviewer's cases and what the specification or the design
+now does about each. S5 above is superseded by this change: a word holds up
+to three fragments, and the format rule in the specification's Throughput
+section replaces the restriction to fragments of eight samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A backlog drain opens with a short fragment (one word, shift 15) whose successor's words are still on their way from the buffer, so the first word leaves with one sample and the drain rate counted from the first word is below eight.
+     - moderate
+     - Accepted. The first word of a drain may be partial by the rule of Output words, and the specification now counts the rate from the first full word. The testbench counts from the first word, and none of its drains showed the case.
+     - ``short``, ``workload`` (figures ``short_samples_per_cycle``, ``samples_per_cycle``); the exact case is not driven
+   * - T2
+     - Long fragments (600 and 400 words) at 75 MHz with the first split state after the second fragment's samples keep the reader waiting for more than TIMEOUT's reset value of 1,024 dclk cycles, though the buffer holds the words.
+     - serious
+     - Not changed. TIMEOUT is a register, and its reset value is below the 2,048 rclk cycles that fill the buffer. Software sets it to the front end's longest split-state delay (interface, register map).
+     - ``order`` (TIMEOUT and recovery)
+   * - T3
+     - The format rule allows a 66-word sector with eight wedges, that is nine fragments, and the three-bit fragment index wraps.
+     - serious
+     - The specification now states that a sector holds at most eight fragments (Fragment order).
+     - specification text only
+   * - T4
+     - With three contexts two fragments can end in one word, and one ``det_abort`` bit does not say which of them lost words.
+     - moderate
+     - Not changed. ``det_abort`` marks the word in which an aborted fragment ends (interface, Detector). An overflow also sets OVERFLOW and needs a flush, so the detector discards the fragments that end in that word.
+     - ``credits`` (overflow with ``det_abort``)
+   * - T5
+     - A fragment whose first word finds its bank full has no words, and the plan does not say what the reader reads for it.
+     - serious
+     - Capture gives such a fragment an end record that stands for the address before its start, so it has no words to read. The case of a fragment whose first word is dropped is not driven by a directed test.
+     - ``credits`` (overflow); listed as a weakness in the verification plan
+   * - T6
+     - "B's first words are present" is not defined, and B with a shift of 15 needs its fourth word.
+     - moderate
+     - The joiner joins B or C only when every word up to its last tap index is in the queue or arriving, clamped to the fragment's last word (microarchitecture, Joiner).
+     - ``short`` (every shift from -16 to +15 at every lane offset)
+   * - T7
+     - The latency margin at 37.5 MHz is 0.7 dclk cycles and the lowest zone is not stated.
+     - moderate
+     - Not changed. The budget in the specification's Latency section counts the slowest zone, 37.5 MHz, which the testbench measures.
+     - ``workload`` (figure ``latency_cycles``)
+   * - T8
+     - Wording: records per fragment, a third way for a word to end early in the microarchitecture, a loose yield bound, C's window reach, the TAPS default of the joiner module.
+     - minor
+     - The Throughput section now says how a one-word fragment's entry is taken. The other points change no rule and are left as written.
+     - none

@@ -184,7 +184,9 @@ C          entry after B's last word   k1 + k2 to 7, C does not end before
 
 B joins when A ends in the word with lanes to spare and B's first words
 are present. C joins when B also ends in the word with lanes to spare and
-C's first words are present. The word ends early otherwise, and also when C
+C's first words are present. A fragment's first words are present when
+every word up to the one that holds its last tap for this word is in the
+queue or arriving, or when its last word is. The word ends early otherwise, and also when C
 ends before lane 7, since a fourth fragment is never started. A word retires
 up to three contexts, and the contexts behind them move up.
 

@@ -135,8 +135,8 @@ output word therefore holds at most the end of one fragment, one short
 fragment and the start of the next, which are the joiner's three contexts.
 
 The reader takes one fragment record a cycle, and each fragment has a start
-and an end record, so fragments reach the joiner at most once every two
-dclk cycles. A sector of L words with k wedges yields at least 8L - 15k
+and an end record (a one-word fragment's single FIFO entry is taken as
+both), so fragments reach the joiner at most once every two dclk cycles. A sector of L words with k wedges yields at least 8L - 15k
 samples in k + 1 fragments. Under the rule that is at least 16.7 samples a
 fragment (L = 10, k = 2), so at most 0.48 fragments start in each output
 word on average, below the reader's 0.5. After a word that takes three
@@ -152,15 +152,19 @@ takes them leave partial words.
 dclk runs 5% faster than the fastest zone, so the stream can only show
 eight samples a cycle over a backlog. The testbench's workload withholds
 split states across several wedges, releases them, grants a credit every
-cycle and counts output samples per dclk cycle from the first word of the
-drain to the last full word. The stream's last word, which ends the
+cycle and counts output samples per dclk cycle from the first full word of
+the drain to the last full word. The stream's last word, which ends the
 backlog, is left out, since it is partial whenever the sample count is not a
-multiple of eight.
+multiple of eight. The first word is left out when it is partial, which can
+happen when the drain opens with a short fragment whose successor's words
+are still on their way from the buffer. The testbench counts from the first
+word, which is stricter.
 
 Fragment order
 --------------
 
-The expected key (sector, fragment) starts at (START_SECTOR, 0). A split
+The expected key (sector, fragment) starts at (START_SECTOR, 0). The
+fragment index has three bits, so a sector holds at most eight fragments. A split
 state enters the lowest free entry of the descriptor table, unless its key
 is already held, is behind the expected key, or the table is full. In those
 cases it is dropped and SPLIT_DROPPED is set. "Behind" compares sectors
