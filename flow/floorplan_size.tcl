@@ -79,8 +79,19 @@ puts [format "floorplan: die %.2f x %.2f um, aspect %.3f, margins %.2f um (x) an
   $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_y]
 
 # Hand the areas to the floorplan step
+# The outline was fixed at RTL freeze. Where FLOORPLAN_DIE and FLOORPLAN_CORE hold it, the step
+# keeps it and reports the utilization of the fixed core instead of the sized one.
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  set ::env(DIE_AREA) $::env(FLOORPLAN_DIE)
+  set ::env(CORE_AREA) $::env(FLOORPLAN_CORE)
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set fixed_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set fixed_taps [expr {$tap_share * ($fixed_area - $rowless_area)}]
+  puts [format "floorplan: outline fixed, core %.2f x %.2f um, utilization %.2f%%" [expr {$x1 - $x0}] \
+    [expr {$y1 - $y0}] [expr {100.0 * ($cell_area + $fixed_taps + $macro_area) / $fixed_area}]]
+}
 puts "floorplan: DIE_AREA $::env(DIE_AREA)"
 puts "floorplan: CORE_AREA $::env(CORE_AREA)"
