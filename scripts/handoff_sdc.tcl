@@ -57,12 +57,17 @@ proc port_slacks {} {
 
 # Compare the written constraints with the source
 # A second run reads the hand-off file alone and must give the same port slacks. Output paths
-# may come out lower, because a reference pin shares the launch clock's tree and earns a
-# common-path credit that a delay against the port cannot keep. A higher slack fails.
+# may come out lower, by at most the early and late spread of the reference pin's latency,
+# because that pin shares the launch clock's tree and earns a common-path credit that a delay
+# against the port cannot keep. A higher slack fails.
 if {$check_sdc ne ""} {
   read_sdc $check_sdc
   set_propagated_clock [all_clocks]
   set expected [split [string trim [read [open $::env(WORK_DIR)/${mode}_$corner.slacks]]] "\n"]
+  set credit [string trim [read [open $::env(WORK_DIR)/${mode}_$corner.credit]]]
+  if {![string is double -strict $credit]} {
+    error "handoff_sdc: no common-path credit written for $mode at $corner"
+  }
   set misses 0
   foreach line [port_slacks] reference $expected {
     lassign $line side delay slack
@@ -73,7 +78,7 @@ if {$check_sdc ne ""} {
       incr misses
     } elseif {$wanted - $slack > 0.001} {
       set state [format "pessimistic by %.3f ns" [expr {$wanted - $slack}]]
-      if {$side ne "outputs" || $wanted - $slack > 0.3} {
+      if {$side ne "outputs" || $wanted - $slack > $credit + 0.001} {
         set state fail
         incr misses
       }
@@ -138,6 +143,16 @@ if {[string match "*-reference_pin*" [join $lines "\n"]]} {
   error "handoff_sdc: a reference pin is left in the written constraints"
 }
 puts "handoff_sdc: $mode at $corner, $folded port delays folded over [dict size $latencies] reference pins"
+
+# Keep the largest spread of early and late latency at a reference pin
+# It bounds the common-path credit that a delay at the port loses, which the check allows on outputs.
+set credit 0.0
+dict for {pin times} $latencies {
+  set credit [expr {max($credit, [lindex $times 1] - [lindex $times 0])}]
+}
+set credit_file [open $::env(WORK_DIR)/${mode}_$corner.credit w]
+puts $credit_file [format %.6f $credit]
+close $credit_file
 
 # Write the file
 set output [open $::env(OUTPUT_SDC) w]
