@@ -105,17 +105,21 @@ run.
 Mutants that survived
 ---------------------
 
-Two sign-off runs left the mutants below. Line numbers are those of the
-RTL now in ``rtl/``.
+Two sign-off runs of the frozen RTL left the mutants below. Line numbers
+are those of the RTL now in ``rtl/``. The release run (``signoff run
+signoff/batiste_fst.toml``, 29 of 30 and 18 of 20 caught) on the
+three-context RTL left three of them as survivors again: the
+``d_read_count`` constant (line 424), the ``wait_count`` constant (line 532)
+and the ``d_arm`` condition. The ``stage_count`` reset was not drawn there.
 
 ===============  ====================  ==============================================================  ===================
 Module           Line                  Change                                                          Outcome
 ===============  ====================  ==============================================================  ===================
 ``fst_reader``   89, before d951060    Bit 0 of ``entry_bank[2]`` stuck at 1 as the select of           no longer present
                                        ``bank_ready[entry_bank[k]]`` (``word_ready``)
-``fst_reader``   397                   ``d_read_count`` gets bit 25 set by a flush (bank 2 reads 32)     equivalent
-``fst_reader``   430                   ``stage_count`` is never reset                                    equivalent
-``fst_reader``   502                   ``wait_count`` starts at 16 after a flush                         equivalent
+``fst_reader``   424                   ``d_read_count`` gets bit 25 set by a flush (bank 2 reads 32)     equivalent
+``fst_reader``   461                   ``stage_count`` is never reset                                    equivalent
+``fst_reader``   532                   ``wait_count`` starts at 16 after a flush                         equivalent
 ``fst_control``  113                   ``state == IDLE`` stuck at 1 where ``again`` clears ``d_arm``     equivalent
 ===============  ====================  ==============================================================  ===================
 

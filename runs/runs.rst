@@ -119,3 +119,21 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - 1 track
      - 0 router markers
      - see record
+   * - three-context RTL, first layout (``release_signoff``)
+     - 17729e1 with the gate-copy count fix
+     - GDS, ECO
+     - -0.047 (flow report)
+     - -0.047
+     - +0.046 (flow report)
+     - not recorded
+     - 0 router markers
+     - not recorded
+   * - release 1.0 (``release_signoff``)
+     - release-1.0
+     - full sign-off
+     - +0.406 (sign-off slack)
+     - 0
+     - +0.061 (shift, ff)
+     - see record
+     - 0 (drc PASS)
+     - 582,400

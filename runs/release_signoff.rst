@@ -1,0 +1,78 @@
+Release sign-off
+================
+
+Layout of release 1.0 (tag ``release-1.0``), built with ``make final`` in
+``build/flow`` in 3 minutes 8 seconds at 8 threads, from the three-context
+RTL and the frozen outline. Sign-off: ``signoff run
+signoff/batiste_fst.toml --record --out build/signoff/batiste_fst``,
+about 30 minutes, whose figures are in ``runs/signoff.csv``. The project's own
+checks: ``make own-checks`` on the same layout.
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+        note: density was not checked
+  PASS  goals        3 of 3 items passed
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS batiste_fst: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+setup slack                       +0.406 ns (func, ss_100C_1v60)
+hold slack                        +0.061 ns (shift, ff_n40C_1v95, ts_sector[4])
+hold slack in func                +0.107 ns (ff_n40C_1v95)
+port-register skew at ss          0.283 ns (rclk), 0.196 ns (dclk)
+clock-pin slew at tt              131 ps
+IR drop (estimate)                0.109% on vccd1, 0.081% on vssd1
+power (estimate)                  116.1 mW
+cells at synthesis                44,025
+cell area                         582,400 um2
+wire length                       4.51 m
+routing                           0 violations, 0 opens, 0 shorts
+DRC                               236 KLayout rules, 0 markers
+mutants                           29 of 30 and 18 of 20 caught
+coverage                          99.8% of lines, 98.5% of branches
+================================  ==============================================
+
+The routed repair stage balanced the branches before its hold repair:
+
+::
+
+  eco: routed, dclk branches from 2.742 to 3.468 ns at the slow corner
+  eco: dclk latest branch at 3.468 ns, 26 of 139 branches padded with 26 cells
+  eco: balanced, dclk branches from 2.966 to 3.466 ns at the slow corner
+  [INFO RSZ-0032] Inserted 127 hold buffers.
+
+Own checks:
+
+========  ==============================  ===============  ======
+Clock     Insertion at ss, tt, ff (ns)    Skew at ss (ns)  Result
+========  ==============================  ===============  ======
+rclk      3.207, 1.738, 1.140             0.409            pass
+dclk      3.496, 1.896, 1.252             0.540            pass
+cfgclk    3.347, 1.755, 1.130             0.391            pass
+tclk      6.021, 3.221, 2.101 (shift)     0.540 per tree   fail at ss
+========  ==============================  ===============  ======
+
+Hold buffers take 1.29% of the standard-cell area (1,428 buffers, most of
+them on dclk to dclk paths, record Hold buffers), scan shift passes on all
+16 chains and 7,915 flops, and the four-state check finds no unknown
+control output in 3,636 checks.
+
+Two runs before this one on the same RTL failed and decided the flow's
+last settings. The first, with the outline sized afresh from the larger cell
+area (5,766.10 x 1,153.28 um), had one gate copy of the bank 0 read registers
+spread over 2 mm, whose tree arrived at 4.5 ns, and the repair stage padded
+every dclk branch up to it (dclk 4.57 ns). The gate copies are now cut at the
+span limit, the repair stage pads no branch past 3.35 ns, the fan node sits
+midway between the outermost busy taps, and the outline is held at its frozen
+size. The dclk insertion limit is met by 4 ps, which leaves no margin.
+
+Not checked here: metal density (the sign-off command notes that it was not
+checked), and capture mode timing.

@@ -7,78 +7,116 @@ clock, releases them in sector order with their split states, shifts each one
 by its phase difference to the sector's first fragment, interpolates the
 fraction with a five-tap filter, corrects the gain through a reciprocal table
 and sends one continuous 64-bit stream to the detector, eight samples a
-detector cycle at 78.75 MHz. Eight 512 x 32 SRAMs hold 16,384 samples.
+detector cycle at 78.75 MHz. Eight 512 x 32 SRAMs hold 16,384 samples, and an
+output word can hold the end of one fragment, a whole short fragment and the
+start of the next.
 
-![Routed layout](runs/layout_small.png)
+![Routed layout of release 1.0](runs/layout_small.png)
 
-The layout is 5,780 x 1,156 um, with the macro row across the middle, the
-front end's pins on the south edge, the detector's on the north edge and the
-register bus and test pins on the west edge.
+The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
+the macro row across the middle, the front end's pins on the south edge, the
+detector's on the north edge and the register bus and test pins on the west
+edge.
 
-## Status
+## Release 1.0
 
-The block is routed to GDS from the frozen RTL (commit d951060, with the
-layout scripts of commit a4728cb). The sign-off command's run on that layout
-(`signoff run signoff/batiste_fst.toml`, record
-[runs/signoff_final.rst](runs/signoff_final.rst)) ends with SIGNOFF PASS, 29
-checks passed: timing
-in both modes at every corner, DRC, LVS, routing, antennas, the power grid,
-IR drop, equivalence, crossings, the testbench, gate-level simulation,
-coverage and mutants. The design is **not signed off** as a whole, because
-two of the project's own clock checks miss at the slow corner and the
-throughput target holds only for fragments of eight output samples or more.
-Those items stand in [signoff/pending](signoff/pending) with their figures
-and causes. The RTL is frozen at commit d951060: a later RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.0 is the commit tagged `release-1.0`. The sign-off command's run on
+its layout (`signoff run signoff/batiste_fst.toml --record`, record
+[runs/release_signoff.rst](runs/release_signoff.rst)) ends with **SIGNOFF
+PASS**, 29 checks passed. The block is **not signed off** as a whole, because
+one of the project's own clock checks misses: tclk's insertion delay in scan
+shift at the slow corner is 6.02 ns against 3.5 ns. It stands in
+[signoff/pending](signoff/pending) with its cause, and
+`signoff run --release` was therefore not run. A `make signoff` from a fresh
+clone of the release commit with an empty `build/` link is recorded in the
+release record.
 
 ## Targets and results
 
+Every figure is from the layout of the release commit unless the row says
+otherwise. "Release run" is the sign-off run above, and the `make` targets
+are the project's own checks on the same layout.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.539 ns (func), +18.99 ns (shift) | signoff_final |
-| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.110 ns worst (shift, ff_n40C_1v95) | signoff_final |
-| Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.41 ns at most | signoff_final |
-| Hold buffers | under 8% of cell area | 1.22% (1,215 buffers, 6,772 um2) | `make hold-buffers`, commit a4728cb |
-| Clock skew per domain | 0.6 ns | rclk 0.544, cfgclk 0.456, **dclk 0.660** ns at ss (0.375 at tt) | `make clock-report`, commit a4728cb |
-| Insertion delay per domain | 3.5 ns | rclk 2.62, dclk 3.31, cfgclk 3.17 ns at ss; **tclk 5.79 ns** in shift at ss (3.14 at tt) | `make clock-report`, commit a4728cb |
-| Utilization at the floorplan | 45% | 44.94% | floorplan log, commit a4728cb |
-| Static IR drop | 3% per rail | 0.109% on VDD, 0.081% on VSS | signoff_final (estimate: typical-only SRAM model) |
-| Throughput | 8 samples per dclk cycle | 8.000 over a backlog; fragments yielding under eight samples end their word early | testbench `+test=workload` |
-| Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), worst of both zones and all offsets | testbench `+test=workload` |
-| Size | about 37,000 cells | 38,195 at trial synthesis (TAPS = 5); 40,244 logic cells after layout | runs/taps_trial.rst, signoff_final |
-| Scan shift | every chain | 16 chains, 0 wrong bits | `make scan-shift`, commit a4728cb |
-| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z (RTL and both netlists) | `make xcheck`, commit a4728cb |
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.406 ns (func) | release run |
+| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.061 ns worst | release run |
+| Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.28 ns at most (ss) | release run |
+| Hold buffers | under 8% of cell area | 1.29% (1,428 buffers, 7,481 um2) | `make hold-buffers` |
+| Clock skew per domain, func | 0.6 ns | rclk 0.409, dclk 0.540, cfgclk 0.391 ns at ss | `make clock-report` |
+| Clock skew, tclk in shift | 0.6 ns | 0.540 ns at most per tree | `make clock-report` |
+| Insertion delay, func | 3.5 ns | rclk 3.21, dclk 3.50 (3.496), cfgclk 3.35 ns at ss | `make clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **6.02 ns at ss** (open); 3.22 at tt, 2.10 at ff | `make clock-report` |
+| Clock-pin slew at tt | 150 ps | 131 ps | release run |
+| Utilization at the floorplan | 45% | 45.27% in the frozen outline (44.94% at freeze) | floorplan log |
+| Die area | 6,681,600 um2 at most | 6,681,564 um2 | release run (goal) |
+| Static IR drop | 3% per rail | 0.109% on vccd1, 0.081% on vssd1 (estimate) | release run |
+| Throughput | 8 samples per dclk cycle | 8.000 over backlogs, short fragments included, under the format rule | testbench `workload`, `short` |
+| Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), both zones, all offsets | testbench `workload` |
+| Size | about 37,000 cells | 44,025 at synthesis, 43,591 without buffers and ties | release run |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | release run |
+| Scan shift | every chain | 16 chains, 7,915 flops, 0 wrong bits | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | `make xcheck` |
 
-Timing and IR figures on SRAM paths rest on the derated views of a
-typical-only macro model ([doc/sram_views.rst](doc/sram_views.rst)) and are
-estimates.
+Timing and IR figures on SRAM paths rest on derated views of a typical-only
+macro model and are estimates (the SRAM views, and the record SRAM view
+figures). The throughput holds for streams that keep the specification's
+format rule: sectors of at least eight words and at most eight fragments,
+wedges at least eight words apart.
+
+## Closed and open
+
+Closed in this release: dclk skew (0.660 to 0.540 ns, by balancing the clock
+branches on the routed extraction, record Clock branches balanced on the
+routed wires), eight samples a cycle across short fragments (a third joiner
+context, record and review row T1 to T8 in the design review), the surviving
+mutants (each listed in the verification plan with its reasoning), the
+hand-off views with their read-back and the integration notes.
+
+Open: tclk insertion at the slow corner. Every tclk register is reached
+through a functional tree behind its root mux, the dclk tree takes about
+2.8 ns at that corner, and the 2.9 mm line from the west test pin takes
+1.3 ns or more, so no layout with the muxes at the roots meets 3.5 ns. The
+best figure was 5.46 ns (record Test clock delivery). The dclk insertion
+delay meets its limit by 4 ps only.
 
 ## Using the repository
 
 You need the installed tools of the design machine: the sign-off command
-`signoff`, the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in `$FLOW_HOME`,
-the sky130A PDK in `$PDK_ROOT`, Verilator, KLayout and Python 3.
+`signoff`, which is the project's sign-off, the synthesis, layout, simulation
+and equivalence tools listed with their versions in [tools/](tools/README.rst),
+OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A PDK in `$PDK_ROOT`,
+Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (8 steps, 490 s in a fresh clone of commit 0b46541): model self-test, sign-off of lock, design, bench and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
-| `make final` | synthesis, floorplan, placement, clock trees, routing, fill and GDS into `build/flow/final/` |
-| `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run signoff/batiste_fst.toml` and the project's own checks |
+| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make final` | synthesis, floorplan, placement, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 3 minutes at 8 threads) |
+| `make views` | the hand-off views into `build/handoff/` and their read-back |
+| `make handoff-docs` | the generated tables of the integration notes and the analysis records |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/batiste_fst.toml` and the project's own checks |
 | `make own-checks` | clock insertion and skew, hold-buffer share, scan shift and four-state checks on the final layout |
 | `make model` | the protocol model of the fragment order and flush (outside CI) |
 
 Make `build/` a link to a folder on a large disk before the first run. A stage
 is redone only when the content of its inputs changes.
 
+Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
+`batiste_fst.def`, `batiste_fst.lef`, `batiste_fst_<corner>.lib` and
+`batiste_fst_<corner>.spef` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+`batiste_fst.v` (no supplies), `batiste_fst.pg.v` (vccd1 and vssd1), and
+`batiste_fst_<mode>_<corner>.sdc` for func and shift.
+
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, number formats, order rules, resets, latency, clocking and floorplan |
-| [doc/interface.rst](doc/interface.rst) | ports, registers, concurrent requests and integration notes |
+| [doc/specification.rst](doc/specification.rst) | function, number formats, output words and throughput, order rules, resets, latency, clocking and floorplan |
+| [doc/interface.rst](doc/interface.rst) | ports, registers and concurrent requests |
+| [doc/integration.rst](doc/integration.rst) | integration notes: views, pins, clocks, resets, power, routing over the block, scan |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | contracts between the units |
+| [doc/verification.rst](doc/verification.rst) | testbench runs, surviving mutants, known weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and their fixes |
 | [doc/protocol_model.rst](doc/protocol_model.rst) | the model check of the ordering protocol |
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
