@@ -53,10 +53,17 @@ pin, so every port delay is a number against the clock at its port. The
 block's mean register clock latency at that corner is folded into it, and
 each file lists these latencies in its header. Each file was read back
 alone on the routed layout and timed the ports as the source constraints do
-(see the section Constraint check below). Output paths read up to 0.21 ns
-lower, because the source constraints align a port delay to a register
+(see the section Constraint check below). Output paths read lower, by at
+most the spread of early and late latency at the reference pin (0.33 ns in
+shift at ss), because the source constraints align a port delay to a register
 clock pin and gain a common-path credit that a number at the port cannot
 keep. The hand-off files are therefore never optimistic.
+
+The session that writes the views reads a worst setup slack of +0.207 ns at
+ss_100C_1v60 (a lane product register), where the sign-off run reads
++0.406 ns on the same layout (record Release sign-off). The two sessions
+extract with the same rules, and the cause of the difference was not found,
+so treat the views as the more pessimistic of the two.
 
 The timing models hold delays without on-chip variation derate. Apply your
 own late and early derates to the model, as the block applies 5% to its
