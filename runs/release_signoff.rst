@@ -76,3 +76,22 @@ size. The dclk insertion limit is met by 4 ps, which leaves no margin.
 
 Not checked here: metal density (the sign-off command notes that it was not
 checked), and capture mode timing.
+
+Clean-clone run
+---------------
+
+``make signoff`` from a fresh clone of ``release-1.0`` with an empty
+``build/`` link took 2,128 s (35 minutes 28 seconds) at 8 threads. Its
+synthesized netlist and final DEF are byte for byte those of the run above,
+and its clock report is the same. Its sign-off run gave the same figures:
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS batiste_fst: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  own-checks: failed: clock-report
+  signoff: failures above
+
+The lock check was not applicable in the clone, since no lock folder lies
+beside it, and the run ended with exit status 2 on the own clock report's
+tclk rows.

@@ -27,9 +27,15 @@ PASS**, 29 checks passed. The block is **not signed off** as a whole, because
 one of the project's own clock checks misses: tclk's insertion delay in scan
 shift at the slow corner is 6.02 ns against 3.5 ns. It stands in
 [signoff/pending](signoff/pending) with its cause, and
-`signoff run --release` was therefore not run. A `make signoff` from a fresh
-clone of the release commit with an empty `build/` link is recorded in the
-release record.
+`signoff run --release` was therefore not run.
+
+`make signoff` was run once from a fresh clone of the release commit with an
+empty `build/` link. It took 35 minutes 28 seconds at 8 threads, rebuilt a
+netlist and a final DEF identical to the ones behind this README, ended its
+sign-off run with SIGNOFF PASS (29 checks, the recorded figures compared
+within 2%), and stopped with exit status 2 because the own clock report fails
+on tclk, as listed. The lock check was not applicable there, since the clone
+has no lock folder beside it.
 
 ## Targets and results
 
