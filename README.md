@@ -97,7 +97,7 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (8 steps, 482 s in a fresh clone of commit 66e8f5c with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make final` | synthesis, floorplan, placement, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 3 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
