@@ -425,3 +425,70 @@ fst_lane                    one lane: interpolation, gain, rounding, saturation
 fst_output                  ``det_*`` register stage and credit counter
 fst_regs                    AXI4-Lite slave, registers, coefficient table, interrupt
 ==========================  ====================================================
+
+Size
+----
+
+The block is planned at 44,025 cells, the size of the synthesized netlist
+of release 1.0 (commit f8e74f4) with ``TAPS`` = 5. Of these, 7,915 are
+registers and 434 are buffers and tie cells. The eight SRAMs are not
+counted. The first estimate of about 37,000 cells, with four taps, was
+made before the RTL was written. Trial synthesis at five taps gave 38,195
+cells with the SRAMs counted (``runs/taps_trial.rst``). The fixes that the
+testbench found, mostly in the joiner, the table and the reader, and the
+32-entry record FIFO brought the RTL frozen at commit d951060 to 40,719
+cells. The third joiner context, which keeps eight samples a cycle across
+short fragments, brought it to 44,025.
+
+The table compares the last netlist with two joiner contexts (commit
+a4728cb, whose sign-off recorded 40,719 cells) with the release netlist.
+The only RTL changes between them are in the joiner, the fragment setup
+and the reader.
+
+==========================  ===========  ===========  ======  ===============  ===============
+Unit                        Cells        Cells        Change  Registers        Registers
+                            (a4728cb)    (release)            (a4728cb)        (release)
+==========================  ===========  ===========  ======  ===============  ===============
+u_joiner/g_lane (8 lanes)   14,818       14,697       -121    1,000            1,000
+u_joiner, other             12,272       15,672       +3,400  1,537            1,882
+u_regs                      3,663        3,769        +106    1,705            1,705
+u_reader                    2,160        2,179        +19     540              542
+u_table                     2,061        2,064        +3      756              756
+top level                   1,807        1,749        -58     0                0
+u_joiner/u_setup            1,082        1,078        -4      272              273
+u_ingress/u_record_fifo     678          681          +3      528              528
+u_ingress/u_capture         608          605          -3      300              300
+u_ingress/u_split_fifo      417          412          -5      344              344
+u_output                    373          351          -22     107              107
+u_ingress/u_buffer          268          268          0       260              260
+u_ingress, other            235          226          -9      42               42
+u_control                   135          134          -1      44               44
+u_ingress/u_fill_sync       120          120          0       120              120
+synchronizers, clock cells  22           20           -2      12               12
+total                       40,719       44,025       +3,306  7,567            7,915
+==========================  ===========  ===========  ======  ===============  ===============
+
+The joiner outside its lanes and fragment setup grew by 3,400 cells and 345
+registers. The third context keeps its own shift, coefficient row, gain
+factor, sector and flags (85 registers). Stage 1 registers its window of
+ten samples and its coefficient row (130), and its gain factor travels with
+the word to stage 3, where the lane flags pick it (36). B's window is one
+sample wider (8). Two flags a lane, past A and past B, replace the split
+index (30 more). The word queue shifts instead of being read through a head
+pointer, and each entry has its own registered selects (56 more). The rest
+of the growth is logic: the third window shifter, the decision over the
+first six queue entries with window bases summed for both places where A
+and B can end, and the lane select among three windows.
+
+The reader grew by 19 cells and 2 registers to take start records ahead of
+their releases, and the fragment setup gained one register for its
+``jc_ready``. The lanes, the register slave and the remaining units did not
+change in the RTL and moved by less than 130 cells each, because synthesis
+optimizes across unit boundaries. The top-level cells are logic that
+synthesis moved out of the units, most of it the descriptor table's.
+
+The counts come from ``scripts/unit_cells.py``, which sums the standard
+cells under each instance of a synthesized netlist. To repeat them, run
+``make synth`` in a checkout of commit a4728cb and then
+``python3 scripts/unit_cells.py a4728cb=OLD/build/synth/batiste_fst.v
+release=build/synth/batiste_fst.v``, where ``OLD`` is that checkout.

@@ -20,16 +20,17 @@ edge.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. The sign-off command's run on
-its layout (`signoff run signoff/batiste_fst.toml --record`, record
+Release 1.0 is commit f8e74f4, and the commits after it change only
+documents. The sign-off command's run on its layout (`signoff run
+signoff/batiste_fst.toml --record`, record
 [runs/release_signoff.rst](runs/release_signoff.rst)) ends with **SIGNOFF
 PASS**, 29 checks passed. The block is **not signed off** as a whole, because
 one of the project's own clock checks misses: tclk's insertion delay in scan
-shift at the slow corner is 6.02 ns against 3.5 ns. It stands in
-[signoff/pending](signoff/pending) with its cause, and
-`signoff run --release` was therefore not run.
+shift at the slow corner is 5.963 ns against 3.5 ns (tree r, `make
+clock-report`). It stands in [signoff/pending](signoff/pending) with its
+cause, and `signoff run --release` was therefore not run.
 
-`make signoff` was run once from a fresh clone of the release commit with an
+`make signoff` was run once from a fresh clone of commit f8e74f4 with an
 empty `build/` link. It took 35 minutes 28 seconds at 8 threads, rebuilt a
 netlist and a final DEF identical to the ones behind this README, ended its
 sign-off run with SIGNOFF PASS (29 checks, the recorded figures compared
@@ -37,9 +38,38 @@ within 2%), and stopped with exit status 2 because the own clock report fails
 on tclk, as listed. The lock check was not applicable there, since the clone
 has no lock folder beside it.
 
+### What the sign-off run leaves out
+
+The sign-off run passes with notes that narrow what it proves. Both runs
+above printed the same notes and figures:
+
+- Its two equivalence checks, of the layout against the synthesized netlist
+  and against the RTL, compare only with `scan_en` and `test_mode` at 0, and
+  leave out the 16 scan outputs (`scan_out[0]` to `scan_out[15]`). The scan
+  chains are checked only by shifting through them (`make scan-shift`).
+- The check against the RTL is not a full proof. The run printed "929 of
+  24448 compare points rest on 20000 random cycles". These are register
+  next states, 918 of them in the joiner (776 in the lanes, 92 in the word
+  queue), 7 in the register slave's read data and 4 in the flush control's
+  status entries. The random part found 0 differences in 64 runs of 20,000
+  cycles.
+- DRC and LVS treat the eight SRAMs as black boxes, so nothing inside
+  `sky130_sram_2kbyte_1rw1r_32x512_8` is checked.
+- Metal density is not checked.
+
+The project's own equivalence step (`make ci`, step `equiv`) does not close
+the 929 points. It compares the placed netlist with the RTL at the outputs
+and at the pins of the eight SRAMs, with `scan_en` at 0, `test_mode` free
+and the scan outputs removed. It does not pair registers, and it checks the
+placed netlist rather than the routed one. In the fresh-clone CI run of
+commit 66e8f5c, which has the RTL of release 1.0, it passed with exit status
+0 and reported the registers as free, not paired one to one. The 929
+register points therefore remain unproven one by one, in the routed layout
+and in the placed netlist alike.
+
 ## Targets and results
 
-Every figure is from the layout of the release commit unless the row says
+Every figure is from the layout of commit f8e74f4 unless the row says
 otherwise. "Release run" is the sign-off run above, and the `make` targets
 are the project's own checks on the same layout.
 
@@ -48,17 +78,17 @@ are the project's own checks on the same layout.
 | Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.406 ns (func) | release run |
 | Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.061 ns worst | release run |
 | Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.28 ns at most (ss) | release run |
-| Hold buffers | under 8% of cell area | 1.29% (1,428 buffers, 7,481 um2) | `make hold-buffers` |
+| Hold buffers | under 8% of cell area | 1.285% (1,428 buffers, 7,481 um2) | `make hold-buffers` |
 | Clock skew per domain, func | 0.6 ns | rclk 0.409, dclk 0.540, cfgclk 0.391 ns at ss | `make clock-report` |
 | Clock skew, tclk in shift | 0.6 ns | 0.540 ns at most per tree | `make clock-report` |
-| Insertion delay, func | 3.5 ns | rclk 3.21, dclk 3.50 (3.496), cfgclk 3.35 ns at ss | `make clock-report` |
-| Insertion delay, tclk in shift | 3.5 ns | **6.02 ns at ss** (open); 3.22 at tt, 2.10 at ff | `make clock-report` |
+| Insertion delay, func | 3.5 ns | rclk 3.207, dclk 3.496, cfgclk 3.347 ns at ss | `make clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **5.963 ns at ss** on tree r (open); 3.221 at tt, 2.101 at ff | `make clock-report` |
 | Clock-pin slew at tt | 150 ps | 131 ps | release run |
 | Utilization at the floorplan | 45% | 45.27% in the frozen outline (44.94% at freeze) | floorplan log |
 | Die area | 6,681,600 um2 at most | 6,681,564 um2 | release run (goal) |
 | Static IR drop | 3% per rail | 0.109% on vccd1, 0.081% on vssd1 (estimate) | release run |
 | Throughput | 8 samples per dclk cycle | 8.000 over backlogs, short fragments included, under the format rule | testbench `workload`, `short` |
-| Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), both zones, all offsets | testbench `workload` |
+| Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), both zones, all offsets | release run (seed 1), testbench `workload` (seed 21) |
 | Size | about 37,000 cells | 44,025 at synthesis, 43,591 without buffers and ties | release run |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
 | Coverage | 90% | 99.8% of lines, 98.5% of branches | release run |
