@@ -131,3 +131,144 @@ Limits of the checks
   the clock gates are not exercised.
 - The four-state check covers one short sequence. An output that goes X only
   on other traffic is not found.
+
+Planted faults
+--------------
+
+Each of the five checks, the floorplan check (``make check``) included, has
+a fault in ``signoff/batiste_fst.toml`` that it must catch. The sign-off run
+plants every fault in a throw-away copy of the project and its build. It runs
+the fault's command once on a clean copy, where the command must exit 0, and
+once after the fault's build step, where it must exit non-zero and print the
+expected line. You can run the faults alone:
+
+.. code-block:: sh
+
+   signoff run signoff/batiste_fst.toml --only faults --out build/faults/signoff -j 4
+
+The build steps damage one built file of the copy with
+``tests/faults/damage_def.py`` or ``tests/faults/damage_netlist.py``. Both
+pick their target by cell type or by walking back from a port, never by the
+name of a clock buffer, so the faults still apply after the clock trees are
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Fault
+     - Check
+     - Damage
+   * - ``clock_net_overload``
+     - clock report
+     - 400 copies of the first rising-edge scan flop of the final DEF are
+       stacked on its place, and their clock pins alone are added to its clock
+       net.
+   * - ``hold_buffers_in_fill``
+     - hold buffers
+     - 6,000 ``fill_8`` cells of the final DEF become ``dlygate4sd3_1`` cells
+       named ``hold`` and a number, connected to nothing.
+   * - ``scan_enable_low``
+     - scan shift
+     - ``SCE`` of the first scan flop of the final netlist is tied to 0.
+   * - ``reset_lost_at_bvalid``
+     - four-state
+     - ``RESET_B`` is tied to 1 on every flop within eight cells of
+       ``axi_bvalid`` in the final netlist. These are the two stages of the
+       cfgclk reset synchronizer.
+   * - ``macro_off_row``
+     - floorplan
+     - The first SRAM of the placed DEF is raised by 10 um.
+
+That command, run on the release layout in ``build/flow``, planted all five
+and gave ``PASS faults 5 of 5 items passed, 75 s``. Each fault's build and
+command logs are in ``build/faults/signoff/faults/`` under the fault's name,
+and the clean runs are the ``clean-*.log`` files there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 36
+
+   * - Check
+     - Fault
+     - Command
+     - Line printed on the fault
+   * - clock report
+     - ``clock_net_overload``
+     - ``INSERTION_LIMIT=7.0 make clock-report``
+     - ``clock_report: 6 of 18 checks failed (insertion limit 7.000 ns, skew limit 0.600 ns)``
+   * - hold buffers
+     - ``hold_buffers_in_fill``
+     - ``make hold-buffers``
+     - ``hold_buffers: fail, hold buffers take 10.513 % of the standard-cell area, over 8.00 %``
+   * - scan shift
+     - ``scan_enable_low``
+     - ``make scan-shift``
+     - ``scan_shift: 1 of 16 chains failed``
+   * - four-state
+     - ``reset_lost_at_bvalid``
+     - ``make xcheck``
+     - ``xcheck: axi_bvalid is X or Z at 222000``
+   * - floorplan
+     - ``macro_off_row``
+     - ``make -o build/flow/keys/3_5_place_dp.done check``
+     - ``check_floorplan: FAIL macro row: bottom edges at [261.12, 271.12] um``
+
+The same damage was first applied by hand in scratch copies under
+``build/faults/copy``, with the same commands, and gave the same lines. Those
+logs are in ``build/faults/by_hand/``. The figures on the clean and the
+damaged copy are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Check
+     - Figure
+     - Clean
+     - Damaged
+   * - clock report
+     - dclk skew at ss_100C_1v60 and ff_n40C_1v95, both modes
+     - 0.540 and 0.248 ns
+     - 3.189 and 1.690 ns
+   * - hold buffers
+     - hold buffer share of the standard-cell area
+     - 1.285 %
+     - 10.513 %
+   * - scan shift
+     - wrong bits on chain 11
+     - 0 of 65
+     - 65 of 65
+   * - four-state
+     - unknown values on the final netlist
+     - 0 of 3,636 checks
+     - ``irq`` and five AXI outputs X at 222 ns, first read not taken
+   * - floorplan
+     - checks failed
+     - none
+     - macro row, macro keep-outs (255 cells)
+
+Notes on the faults
+~~~~~~~~~~~~~~~~~~~
+
+The clean layout misses the insertion limit for tclk at ss_100C_1v60
+(5.963 ns), which is an open item. The clock fault therefore runs the report
+with ``INSERTION_LIMIT=7.0`` and is caught on skew, whose 0.6 ns limit stays as
+it is.
+
+The clock report and the hold-buffer check extract the DEF, and the
+extraction stops with an error on any open or short. A delay chain inserted
+ahead of a clock pin, or clock wires narrowed through their non-default
+rules, stop the check before it prints a figure, so they cannot serve as
+faults. The two layout faults add only pins that lie on metal of their own
+net, or cells with no net at all.
+
+The placed DEF is not part of the release build. The floorplan fault's build
+step and command write it from the placement database, and ``-o`` keeps make
+from checking the flow stages, whose databases the copy does not hold.
+
+The expected lines follow the checks' own messages. The clock fault also
+depends on the report's 18 rows and on one tree failing at all three corners
+in both modes, so a change to the rows of the report needs a new line here
+and in the fault. The four-state fault is caught by the final netlist's run
+only, because the RTL and the synthesized netlist are not damaged.

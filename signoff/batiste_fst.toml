@@ -112,3 +112,42 @@ reason = "registers are 32-bit words, so the byte address bits are ignored"
 what = "unread_input"
 names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register field lies above bit 15 on the write side"
+
+# Faults of the project checks
+# The clean layout misses the insertion limit for tclk at ss_100C_1v60, an open item, so the clock
+# fault runs with that limit at 7 ns and is caught on skew.
+[[fault]]
+name = "clock_net_overload"
+build = "python3 tests/faults/damage_def.py clock-load build/flow/final/batiste_fst.def"
+command = "INSERTION_LIMIT=7.0 make clock-report"
+says = "clock_report: 6 of 18 checks failed"
+needs = ["build/flow/final/batiste_fst.def"]
+
+[[fault]]
+name = "hold_buffers_in_fill"
+build = "python3 tests/faults/damage_def.py hold-fill build/flow/final/batiste_fst.def"
+command = "make hold-buffers"
+says = "hold_buffers: fail, hold buffers take"
+needs = ["build/flow/final/batiste_fst.def"]
+
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/faults/damage_netlist.py scan-enable-low build/flow/results/sky130hd/batiste_fst/base/6_final.v"
+command = "make scan-shift"
+says = "scan_shift: 1 of 16 chains failed"
+needs = ["build/flow/results/sky130hd/batiste_fst/base/6_final.v"]
+
+[[fault]]
+name = "reset_lost_at_bvalid"
+build = "python3 tests/faults/damage_netlist.py reset-lost build/flow/results/sky130hd/batiste_fst/base/6_final.v"
+command = "make xcheck"
+says = "xcheck: axi_bvalid is X or Z"
+needs = ["build/synth/batiste_fst.v", "build/flow/results/sky130hd/batiste_fst/base/6_final.v"]
+
+# The placed DEF is written from the placement database, and -o keeps make off the flow stages.
+[[fault]]
+name = "macro_off_row"
+build = "make -o build/flow/keys/3_5_place_dp.done build/flow/batiste_fst.placed.def && python3 tests/faults/damage_def.py macro-raise build/flow/batiste_fst.placed.def"
+command = "make -o build/flow/keys/3_5_place_dp.done check"
+says = "check_floorplan: FAIL macro row"
+needs = ["build/flow/results/sky130hd/batiste_fst/base/3_place.odb", "build/flow/results/sky130hd/batiste_fst/base/2_floorplan.odb"]
