@@ -32,19 +32,20 @@ Views
 -----
 
 ``make views`` writes the views into ``build/handoff/`` from the final
-layout. The timing view and the parasitics of each corner are written in a
-session with only that corner loaded.
+layout. The parasitics of each corner are extracted from the final DEF with
+the extractor, rules and via resistances of the sign-off run, and the timing
+view of each corner is written in a session with only that corner loaded.
 
 =======================================  =================================================================
 File                                     Contents
 =======================================  =================================================================
 ``batiste_fst.gds``                      routed layout with the eight SRAM layouts merged in
 ``batiste_fst.def``                      routed layout
-``batiste_fst.lef``                      abstract with signal pins (layers and positions), obstructions and supply pins on met4 and met5
+``batiste_fst.lef``                      abstract with signal pins (layers and positions), obstructions and the supply pins on met4
 ``batiste_fst_<corner>.lib``             timing model of function mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 ``batiste_fst.v``                        netlist without supplies, fill and tap cells, for timing and simulation
 ``batiste_fst.pg.v``                     netlist with supply connections and every cell, for LVS at the chip
-``batiste_fst_<corner>.spef``            parasitics, extracted with the PDK's ``max``, ``nom`` and ``min`` rules for ss, tt and ff
+``batiste_fst_<corner>.spef``            parasitics of the sign-off extraction, with the PDK's ``max``, ``nom`` and ``min`` rules for ss, tt and ff
 ``batiste_fst_<mode>_<corner>.sdc``      constraints of ``func`` and ``shift`` at each corner, written by the timer on the routed design
 =======================================  =================================================================
 
@@ -54,16 +55,66 @@ block's mean register clock latency at that corner is folded into it, and
 each file lists these latencies in its header. Each file was read back
 alone on the routed layout and timed the ports as the source constraints do
 (see the section Constraint check below). Output paths read lower, by at
-most the spread of early and late latency at the reference pin (0.33 ns in
-shift at ss), because the source constraints align a port delay to a register
-clock pin and gain a common-path credit that a number at the port cannot
-keep. The hand-off files are therefore never optimistic.
+most the spread of early and late latency at the reference pin (0.14 ns at
+most in this release, in shift at ff_n40C_1v95), because the source
+constraints align a port delay to a register clock pin and gain a
+common-path credit that a number at the port cannot keep. The hand-off
+files are therefore never optimistic.
 
-The session that writes the views reads a worst setup slack of +0.207 ns at
-ss_100C_1v60 (a lane product register), where the sign-off run reads
-+0.406 ns on the same layout (record Release sign-off). The two sessions
-extract with the same rules, and the cause of the difference was not found,
-so treat the views as the more pessimistic of the two.
+The session that writes the views times the block on the same parasitics
+as the sign-off run, so at ss_100C_1v60 its worst setup slack is the
+sign-off figure to within 2 ps (table Views timing below). The rest of the
+difference comes from the clock ports. Sign-off drives every input through
+the constraints' ``buf_2`` driving cell, while the views session leaves the
+driving cells out, so that your own clock driver takes their place in the
+model. At tt_025C_1v80 and ff_n40C_1v95 the worst path starts at the falling
+edge of an SRAM clock and earns no common-path credit for the clock port,
+so there the views read 7 to 12 ps less than sign-off. With the driving
+cells put back, both timers read the sign-off slack to within 1.2 ps at
+every corner. Quote the sign-off figures for the block itself, and use the
+views for the chip, where your own drivers set the clock transition.
+
+An earlier version of the views extracted the layout with the layout tool's
+own extractor and read +0.207 ns at ss_100C_1v60 against the sign-off run's
++0.406 ns. With the same rules file, that extractor gave 5.9% more net
+capacitance over the whole block, and the difference grew along every path
+from the first routed clock net onwards (``clk_d_root``, 0.376 pF against
+0.358 pF). Both sessions read the same rules file, derates, uncertainty
+and propagated clocks. Setting the kit's via resistances in the layout
+tool's extraction moved its slack by 0.1 ps, and timing the sign-off
+parasitics with the views constraints gave +0.406 ns in sign-off's timer
+and +0.405 ns in the layout tool's. The worst sign-off path shows where the
+two extractions part. It runs on dclk from
+``u_joiner/u_setup/read_pointer[1]$_DFFE_PN0P_`` to
+``u_joiner/a_row[30]$_DFFE_PP_``:
+
+============================  ==================  ==================  ============
+Time (ns)                     Views session,      Views session,      Sign-off run
+                              layout tool's SPEF  sign-off SPEF
+============================  ==================  ==================  ============
+Launch clock at CLK           3.078               3.025               3.110
+Data arrival                  14.108              13.874              13.959
+Capture clock at CLK          15.571              15.532              15.606
+Common-path credit            0.087               0.083               0.095
+Slack                         +0.211              +0.405              +0.406
+============================  ==================  ==================  ============
+
+With the same constraints and timer, the layout tool's extraction makes
+the launch clock 0.05 ns later, the data path from the launching register
+0.18 ns slower and the capture clock only 0.04 ns later. The sign-off run
+adds the 0.05 ns of the dclk port's driving cell to both clocks.
+
+The figures in this section come from these runs on the release layout:
+
+===========================================  =========================================  =================================================================================
+Figure                                       Run folder                                 Command
+===========================================  =========================================  =================================================================================
+Sign-off slack                               ``build/signoff/batiste_fst``              ``signoff run signoff/batiste_fst.toml --record --out build/signoff/batiste_fst``
+Views slack and hand-off files               ``build/handoff``, ``build/handoff-work``  ``make views readback``
+Views slack on the layout tool's extraction  ``build/handoff-work`` of release 1.0      ``make views``, before the change of extractor
+Path to a_row[30], views session columns     ``build/views``                            the views session's commands, on each SPEF
+Tables at the end of this guide              ``doc/integration_tables.rst``             ``make handoff-docs HANDOFF_SIGNOFF=<sign-off run folder>``
+===========================================  =========================================  =================================================================================
 
 The timing models hold delays without on-chip variation derate. Apply your
 own late and early derates to the model, as the block applies 5% to its
@@ -76,6 +127,10 @@ The GDS was checked with ``scripts/check_gds_macros.py``. The script counts
 the shapes of the SRAM cell per layer through its whole hierarchy and
 compares them with the PDK's GDS of the macro. Both hold the same shapes on
 39 layers, so the GDS contains the macro geometry and not only references.
+The same script compares the pins of the abstract with the DEF and the GDS.
+Every pin shape of the abstract is a pin shape of the DEF and of the GDS
+(pin datatype), with no shape left over in either, and every pin has a
+label in the GDS that lies on one of its shapes.
 
 Clocks
 ------
@@ -147,10 +202,13 @@ met5   horizontal  1.6         27.2
 =====  ==========  ==========  ==========
 
 The met5 straps run on over the SRAM row, and met5 is the top supply layer.
-The supply pins in the abstract are the met4 strap ends on the north and
-south edges and every met5 strap. You can connect the chip grid either by
-dropping vias from your met5 or a higher layer onto the met5 straps, or by
-abutting met4 straps at the edge pins.
+The supply pins are the met4 straps over their length, with a short end
+at the north and south edges, exactly as the DEF and the GDS carry them. The met5 straps
+are not pins, and the abstract obstructs met5 over the core. You connect the
+chip grid at the north and south edges, by abutting your met4 straps to the
+pin ends or by running them from a supply ring outside the die edge onto
+the ends. The static IR drop below was analysed with the block fed at these
+ends.
 
 With the workload's activity and 5 mW added for each SRAM, the static IR
 drop of the block is 0.11% on vccd1 and 0.08% on vssd1. This is 3.7% and

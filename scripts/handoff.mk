@@ -5,28 +5,44 @@ HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff-work
 CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
-RC_RULE_STEM = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-HANDOFF_LAYOUT = RESULTS_DIR=$(CURDIR)/$(RESULTS) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) RC_RULES=$(RC_RULE_STEM)
+HANDOFF_LAYOUT = RESULTS_DIR=$(CURDIR)/$(RESULTS) SRAM_DIR=$(CURDIR)/$(SRAM_DIR)
 
 HANDOFF_LIBS = $(addprefix $(HANDOFF)/$(TOP)_,$(addsuffix .lib,$(CORNER_NAMES)))
+HANDOFF_SPEFS = $(addprefix $(HANDOFF)/$(TOP)_,$(addsuffix .spef,$(CORNER_NAMES)))
 HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
-  $(HANDOFF)/$(TOP).pg.v $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+  $(HANDOFF)/$(TOP).pg.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 .PHONY: views readback handoff-docs
 views: $(HANDOFF_FILES) $(HANDOFF_WORK)/gds_check.txt $(HANDOFF_WORK)/readback.txt
 
+# Extract one corner's parasitics
+# OpenROAD's extractor reads the final DEF as sign-off does. The layout tool's own extractor
+# finds more wire capacitance with the same rules, so views timed on it would not match sign-off.
+HANDOFF_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CURDIR)/$(SRAM_DIR)/$(SRAM).lef
+RC_RULE_STEM = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CUT_RESISTANCES = $(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice
+
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP).def $(SRAM_DIR)/$(SRAM).lef flow/write_views.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	VIEW_STEP=extract VIEW_CORNER=$* WORK_DIR=$(CURDIR)/$(HANDOFF_WORK) DEF_FILE=$(CURDIR)/$< \
+	  LEF_FILES='$(HANDOFF_LEFS)' RC_RULES=$(RC_RULE_STEM) CUT_RESISTANCES=$(CUT_RESISTANCES) \
+	  OUTPUT_SPEF=$(CURDIR)/$@ $(OPENROAD_EXE) -no_splash -no_init -threads 4 -exit flow/write_views.tcl \
+	  2>&1 | tee $(HANDOFF_WORK)/extract_$*.log
+	@test -s $@ || { echo "views: no $@ written"; exit 1; }
+
 # Write the constraints of both modes at one corner
 # Each file is read back alone and must time the ports as the source constraints do.
-$(HANDOFF_WORK)/sdc_%.done: $(KEYS)/6_report.done $(SDC_FILES) scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/sdc_%.done: $(KEYS)/6_report.done $(HANDOFF)/$(TOP)_%.spef $(SDC_FILES) scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	rm -f $(HANDOFF_WORK)/$*.spef
 	for mode in $(VIEW_MODES); do \
 	  $(HANDOFF_LAYOUT) SDC_DIR=$(CURDIR)/constraints WORK_DIR=$(CURDIR)/$(HANDOFF_WORK) VIEW_MODE=$$mode \
-	    VIEW_CORNER=$* OUTPUT_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_$${mode}_$*.sdc \
+	    VIEW_CORNER=$* VIEW_SPEF=$(CURDIR)/$(HANDOFF)/$(TOP)_$*.spef OUTPUT_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_$${mode}_$*.sdc \
 	    $(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$${mode}_$*.log || exit 1; \
 	  $(HANDOFF_LAYOUT) SDC_DIR=$(CURDIR)/constraints WORK_DIR=$(CURDIR)/$(HANDOFF_WORK) VIEW_MODE=$$mode \
-	    VIEW_CORNER=$* OUTPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/unused.sdc CHECK_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_$${mode}_$*.sdc \
+	    VIEW_CORNER=$* VIEW_SPEF=$(CURDIR)/$(HANDOFF)/$(TOP)_$*.spef OUTPUT_SDC=$(CURDIR)/$(HANDOFF_WORK)/unused.sdc \
+	    CHECK_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_$${mode}_$*.sdc \
 	    $(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_check_$${mode}_$*.log || exit 1; \
 	done
 	touch $@
@@ -41,10 +57,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNER_NAMES),$(eval $(call hand
 # Write one corner's timing view and parasitics
 # The views are timed without the driving cells, which name the slow library and would count
 # into every arc of the fast view.
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/sdc_%.done flow/write_views.tcl
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/sdc_%.done $(HANDOFF)/$(TOP)_%.spef flow/write_views.tcl
 	grep -v '^set_driving_cell' $(HANDOFF)/$(TOP)_func_$*.sdc > $(HANDOFF_WORK)/views_$*.sdc
 	$(HANDOFF_LAYOUT) HANDOFF_DIR=$(CURDIR)/$(HANDOFF) WORK_DIR=$(CURDIR)/$(HANDOFF_WORK) \
-	  VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/views_$*.sdc \
+	  VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/views_$*.sdc VIEW_SPEF=$(CURDIR)/$(HANDOFF)/$(TOP)_$*.spef \
 	  $(PNR_RUN) flow/write_views.tcl 2>&1 | tee $(HANDOFF_WORK)/views_$*.log
 
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v: $(HANDOFF)/$(TOP)_ss_100C_1v60.lib
@@ -60,10 +76,13 @@ $(HANDOFF)/$(TOP).def: $(FINAL)/$(TOP).def
 	cp $< $@
 
 # Check the SRAM geometry in the GDS
-$(HANDOFF_WORK)/gds_check.txt: $(HANDOFF)/$(TOP).gds scripts/check_gds_macros.py
+# Check the SRAM geometry and the pins in the GDS
+# Every pin shape and label of the abstract must be in the DEF and the GDS, and no other.
+$(HANDOFF_WORK)/gds_check.txt: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).lef scripts/check_gds_macros.py
 	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON_EXE) scripts/check_gds_macros.py --gds $< --cell $(SRAM) \
-	  --reference $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds --out $@
+	  --reference $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+	  --lef $(HANDOFF)/$(TOP).lef --def $(HANDOFF)/$(TOP).def --out $@
 
 # Read the views back
 readback: $(HANDOFF_WORK)/readback.txt
@@ -76,7 +95,11 @@ $(HANDOFF_WORK)/readback.txt: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOF
 
 # Write the tables of the integration notes and the analysis records
 # The records read the sign-off run and the project's own checks on the same layout.
+# A worktree without its own sign-off run can name another with HANDOFF_SIGNOFF.
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_RUNS ?= runs
+
 handoff-docs: views
 	python3 scripts/handoff_tables.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --def $(HANDOFF)/$(TOP).def \
-	  --signoff build/signoff/$(TOP) --own $(OWN) --scan $(OWN)/scan/scan_chains.txt \
-	  --sram-views $(SRAM_DIR) --doc doc --runs runs
+	  --signoff $(HANDOFF_SIGNOFF) --own $(OWN) --scan $(OWN)/scan/scan_chains.txt \
+	  --sram-views $(SRAM_DIR) --doc doc --runs $(HANDOFF_RUNS)

@@ -1,7 +1,7 @@
 # Hand-off constraints of one mode and corner
 
 # Check the inputs
-foreach name {RESULTS_DIR SRAM_DIR SDC_DIR RC_RULES VIEW_MODE VIEW_CORNER WORK_DIR OUTPUT_SDC} {
+foreach name {RESULTS_DIR SRAM_DIR SDC_DIR VIEW_SPEF VIEW_MODE VIEW_CORNER WORK_DIR OUTPUT_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "handoff_sdc: $name is not set"
   }
@@ -14,15 +14,13 @@ set sram_views [dict create \
   ss_100C_1v60 $::env(SRAM_DIR)/${sram}_ss_100C_1v60.lib \
   tt_025C_1v80 $::env(SRAM_DIR)/${sram}_TT_1p8V_25C.lib \
   ff_n40C_1v95 $::env(SRAM_DIR)/${sram}_ff_n40C_1v95.lib]
-set rc_rules [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
 if {![dict exists $sram_views $corner]} {
   error "handoff_sdc: no views for corner $corner"
 }
 set source_sdc $::env(SDC_DIR)/$mode.sdc
-set rules $::env(RC_RULES).[dict get $rc_rules $corner].calibre
 set check_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : ""}]
 foreach file [list $kit/sky130_fd_sc_hd__$corner.lib [dict get $sram_views $corner] \
-    $::env(RESULTS_DIR)/6_final.odb $source_sdc $rules] {
+    $::env(RESULTS_DIR)/6_final.odb $source_sdc $::env(VIEW_SPEF)] {
   if {![file readable $file]} {
     error "handoff_sdc: missing input $file"
   }
@@ -33,12 +31,7 @@ file mkdir $::env(WORK_DIR)
 read_liberty $kit/sky130_fd_sc_hd__$corner.lib
 read_liberty [dict get $sram_views $corner]
 read_db $::env(RESULTS_DIR)/6_final.odb
-set spef $::env(WORK_DIR)/$corner.spef
-if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-}
-read_spef $spef
+read_spef $::env(VIEW_SPEF)
 
 # Report the worst port paths
 proc port_slacks {} {

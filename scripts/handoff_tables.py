@@ -87,6 +87,15 @@ def read_port_clocks(path):
     return clocks
 
 
+def run_name(path):
+    """Return a build folder as the project names it, from build/ on"""
+    parts = os.path.abspath(path).split(os.sep)
+    if "build" not in parts:
+        return path
+    start = len(parts) - 1 - parts[::-1].index("build")
+    return "/".join(parts[start:])
+
+
 def bus_of(name):
     match = re.match(r"^(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
@@ -252,8 +261,23 @@ def main():
     if len(sdc_checks) != 24:
         sys.exit(f"handoff_tables: {len(sdc_checks)} of 24 constraint checks found in the logs")
 
+    # Views timing against sign-off
+    signoff_name = run_name(args.signoff)
+    view_rows = []
+    for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
+        log = open(need(os.path.join(args.work, f"views_{corner}.log"))).read()
+        worst = dict(re.findall(r"^worst slack (max|min) (\S+)$", log, re.M))
+        if set(worst) != {"max", "min"}:
+            sys.exit(f"handoff_tables: views_{corner}.log has no worst setup and hold slack")
+        setup, hold = (figures.get(f"{kind}_slack_func_{corner}_ns") for kind in ("setup", "hold"))
+        if setup is None or hold is None:
+            sys.exit(f"handoff_tables: report.json has no function mode slack at {corner}")
+        view_rows.append([corner, f"{float(worst['max']):+.3f}", f"{setup:+.3f}", f"{float(worst['min']):+.3f}",
+                          f"{hold:+.3f}", f"{float(worst['max']) - setup:+.3f}"])
+
     # Integration tables
-    out = [stamp(f"{layout}, the hand-off views in build/handoff and the project's own checks")]
+    out = [stamp(f"{layout}, the hand-off views in build/handoff, the project's own checks and the sign-off run "
+                 f"{signoff_name}")]
     out.append(".. _pin-table:\n\nPins by edge\n------------\n")
     out.append("Positions are the pin centres along the edge in um, from the south-west corner. The clock is the one\n"
                "that the hand-off constraints time the pin against in each mode.\n")
@@ -267,10 +291,15 @@ def main():
     out.append("\nConstraint check\n----------------\n")
     out.append("Each hand-off SDC was read alone on the routed layout and timed against the source constraints.\n")
     out.append(table(["Mode", "Corner", "Ports", "Check", "Source slack", "Hand-off slack", "Result"], sdc_checks) + "\n")
+    out.append("\nViews timing\n------------\n")
+    out.append("Worst function mode slack in ns of the session that writes the timing views (``make views``, log\n"
+               f"``views_<corner>.log`` in {args.work}) and of the sign-off run ({signoff_name}/report.json).\n")
+    out.append(table(["Corner", "Views setup", "Sign-off setup", "Views hold", "Sign-off hold", "Setup difference"],
+                     view_rows) + "\n")
     out.append("\nRead-back\n---------\n")
     out.append("From ``make readback``, a fresh session that reads the abstract, the ss timing view and the netlist::\n")
     out.append("\n".join("   " + line for line in readback) + "\n")
-    out.append("\nThe SRAM geometry check of the GDS (``scripts/check_gds_macros.py``)::\n")
+    out.append("\nThe SRAM geometry and pin check of the GDS (``scripts/check_gds_macros.py``)::\n")
     out.append("\n".join("   " + line for line in gds_check) + "\n")
     with open(os.path.join(args.doc, "integration_tables.rst"), "w") as handle:
         handle.write("\n".join(out))

@@ -65,8 +65,10 @@ dict for {name layers} $supply_layers {
   }
   note "LEF supply pin $name: [join $counts {, }]"
 }
-if {![dict exists $supply_layers vccd1] || "met5" ni [dict get $supply_layers vccd1]} {
-  lappend failures "the abstract has no met5 supply pin"
+foreach name {vccd1 vssd1} {
+  if {![dict exists $supply_layers $name]} {
+    lappend failures "the abstract has no pin shape of $name"
+  }
 }
 
 # Read the timing views and the netlist
