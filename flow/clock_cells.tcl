@@ -2,6 +2,8 @@
 
 set ::clock_buffer_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
+set ::clock_fan_mux ""
+set ::clock_line_cells {}
 
 # Place a cell on the nearest row and site
 proc ::clock_place {inst x y} {
@@ -78,6 +80,11 @@ proc ::clock_line {name input x0 y0 x1 y1 {count 0}} {
   if {$count == 0} {
     set count [expr {max(1, int(ceil($length / $::clock_spacing - 1e-6)))}]
   }
+
+  # Keep the polarity of a line of single inverters
+  if {[llength $::clock_line_cells] == 1 && [string match *inv* [lindex $::clock_line_cells 0]] && $count % 2} {
+    incr count
+  }
   set net $input
   for {set k 1} {$k <= $count} {incr k} {
     set along [expr {$length * $k / double($count)}]
@@ -88,7 +95,11 @@ proc ::clock_line {name input x0 y0 x1 y1 {count 0}} {
       set x $x1
       set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
     }
-    set net [::clock_buffer ${name}_$k $x $y $net]
+    if {[llength $::clock_line_cells] > 0} {
+      set net [::clock_stage ${name}_$k $x $y $net $::clock_line_cells]
+    } else {
+      set net [::clock_buffer ${name}_$k $x $y $net]
+    }
   }
   return $net
 }
@@ -98,6 +109,10 @@ proc ::clock_fan_driver {name node node_x node_y} {
   set k $::clock_fan_count
   incr ::clock_fan_count
   set offset [expr {($k % 2 ? 1 : -1) * 2.0 * (1 + $k / 2)}]
+  if {[info exists ::env(CLOCK_FAN_CELLS)]} {
+    set offset [expr {$offset * 4.0}]
+    return [::clock_stage $name [expr {$node_x + $offset}] $node_y $node $::env(CLOCK_FAN_CELLS)]
+  }
   return [::clock_buffer $name [expr {$node_x + $offset}] $node_y $node]
 }
 
@@ -158,13 +173,41 @@ proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
 
   set ::clock_fan_count 0
 
+  # Split the busy sites
+  # A tap with several hundred registers gets three levels of local tree, which makes its branch
+  # the clock's latest. Above CLOCK_TAP_LIMIT registers a site's registers are cut into stretches
+  # along x, and each stretch gets a tap of its own at its middle.
+  if {[info exists ::env(CLOCK_TAP_LIMIT)]} {
+    set split [dict create]
+    dict for {site iterms} $site_sinks {
+      set parts [expr {int(ceil([llength $iterms] / double($::env(CLOCK_TAP_LIMIT))))}]
+      if {$parts < 2} {
+        dict set split $site $iterms
+        continue
+      }
+      set sorted [lsort -real -index 0 [lmap iterm $iterms {list [::clock_x $iterm] $iterm}]]
+      set share [expr {int(ceil([llength $sorted] / double($parts)))}]
+      for {set first 0} {$first < [llength $sorted]} {incr first $share} {
+        set part [lrange $sorted $first [expr {$first + $share - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 0}]] / double([llength $part])}]
+        dict set split [list $x [lindex $site 1]] [lmap entry $part {lindex $entry 1}]
+      }
+      puts [format "clock_trunks: %s site at %.2f %.2f um split into %d taps" $name {*}$site $parts]
+    }
+    set site_sinks $split
+  }
+
   # Build the taps
   set taps {}
   set index 0
   foreach site [lsort -real -index 0 [dict keys $site_sinks]] {
     lassign $site x y
     set line [::clock_fan_driver ${name}_drive$index $node $node_x $node_y]
-    set tap [::clock_buffer ${name}_tap$index $x $y $line]
+    if {$::clock_fan_mux ne ""} {
+      set tap [::clock_mux_at $::clock_fan_mux $x $y $line]
+    } else {
+      set tap [::clock_buffer ${name}_tap$index $x $y $line]
+    }
     foreach iterm [dict get $site_sinks $site] {
       $iterm connect $tap
     }
@@ -183,7 +226,25 @@ proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
     set share [expr {int(ceil([llength $gates] / double($groups)))}]
     for {set first 0} {$first < [llength $gates]} {incr first $share} {
       set line [::clock_fan_driver ${name}_gates$index $node $node_x $node_y]
-      foreach gate [lrange $gates $first [expr {$first + $share - 1}]] {
+      set group [lrange $gates $first [expr {$first + $share - 1}]]
+      if {$::clock_fan_mux ne ""} {
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach gate $group {
+          set x_sum [expr {$x_sum + [lindex $gate 0]}]
+          set y_sum [expr {$y_sum + [::clock_y [lindex $gate 1]]}]
+        }
+        set gate_x [expr {$x_sum / [llength $group]}]
+        set gate_y [expr {$y_sum / [llength $group]}]
+        if {[info exists ::env(CLOCK_MUX_GATE_BUFFER)] && $::env(CLOCK_MUX_GATE_BUFFER) ne ""} {
+          # Put the mux on the band, where tclk runs, and a buffer among the gates
+          set line [::clock_mux_at $::clock_fan_mux $gate_x [lindex $site 1] $line]
+          set line [::clock_stage ${name}_gate_buffer$index $gate_x $gate_y $line $::env(CLOCK_MUX_GATE_BUFFER)]
+        } else {
+          set line [::clock_mux_at $::clock_fan_mux $gate_x $gate_y $line]
+        }
+      }
+      foreach gate $group {
         [lindex $gate 1] connect $line
       }
       incr index
@@ -213,6 +274,9 @@ proc ::clock_branch {iterm} {
     }
     if {[regexp {^clk_[rdc]_tap[0-9]+$} [$inst getName]]} {
       return [$inst findITerm A]
+    }
+    if {[regexp {^u_clock_mux_[rdc]/u_mux(_[0-9]+)?$} [$inst getName]]} {
+      return [$inst findITerm A0]
     }
     if {![regexp {__(clk)?buf_|__clkdlybuf} $master]} {
       return ""
@@ -302,4 +366,201 @@ setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $label $clock $scene [llength $
   }
   unset_case_analysis [get_ports test_mode]
   close $report
+}
+
+# Tap muxes
+# With CLOCK_MUX_SITE = tap, each line from a fan node ends in a copy of its tree's clock mux, which
+# selects the functional clock or tclk right at the tap. The mux of the netlist serves the first
+# tap, and copies take the mux's name with a number.
+if {![info exists ::clock_muxes]} {
+  set ::clock_muxes {}
+}
+proc ::clock_mux_mode {} {
+  return [expr {[info exists ::env(CLOCK_MUX_SITE)] && $::env(CLOCK_MUX_SITE) eq "tap"}]
+}
+
+# Take the sinks off a tree's mux and keep it for the first tap; return the functional clock net
+proc ::clock_mux_detach {domain} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_mux_$domain/u_mux]
+  set functional [[$mux findITerm A0] getNet]
+  set sinks [::clock_take_sinks [[$mux findITerm X] getNet]]
+  [$mux findITerm A0] disconnect
+  set ::clock_mux_state($domain) [list $mux 0]
+  return [list $functional $sinks]
+}
+
+# Put a mux of the tree at a tap, driven by the functional line, and return its output net
+proc ::clock_mux_at {domain x y input} {
+  set block [ord::get_db_block]
+  lassign $::clock_mux_state($domain) mux count
+  if {$count == 0} {
+    set inst $mux
+  } else {
+    set inst [odb::dbInst_create $block [$mux getMaster] [$mux getName]_$count]
+    foreach pin {A1 S} {
+      [$inst findITerm $pin] connect [[$mux findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clk_${domain}_mux${count}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+  }
+  [$inst findITerm A0] connect $input
+  ::clock_place $inst $x $y
+  set ::clock_mux_state($domain) [list $mux [expr {$count + 1}]]
+  lappend ::clock_muxes $inst
+  return [[$inst findITerm X] getNet]
+}
+
+# Build a chain of cells at one point and return the output net
+# A stage of two inverters is a strong buffer whose first cell loads the line before it lightly.
+proc ::clock_stage {name x y input cells} {
+  set block [ord::get_db_block]
+  set net $input
+  set offset 0.0
+  set index 0
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master [expr {$index == [llength $cells] - 1 ? $name : "${name}_$index"}]]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block [expr {$index == [llength $cells] - 1 ? "${name}_clock" : "${name}_${index}_clock"}]]
+    $net setSigType CLOCK
+    set output [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]
+    [$inst findITerm $output] connect $net
+    ::clock_place $inst [expr {$x + $offset}] $y
+    set offset [expr {$offset + [$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + 0.46}]
+    incr index
+  }
+  return $net
+}
+
+# Run tclk along one band to the tap muxes there
+# The spine starts at the west end of the band and has a stage every CLOCK_TEST_SPACING. Each mux
+# takes tclk from the spine segment that passes over it.
+proc ::clock_test_spine {name input x0 y_from y muxes cells} {
+  if {[llength $muxes] == 0} {
+    return
+  }
+  set x_end [tcl::mathfunc::max {*}[lmap inst $muxes {::clock_x [$inst findITerm A1]}]]
+  set inverting [expr {[llength $cells] % 2 == 1 && [string match *inv* [lindex $cells end]]}]
+  set net [::clock_stage ${name}_0 $x0 $y_from $input $cells]
+  set count [expr {max(1, int(ceil(($x_end - $x0) / $::env(CLOCK_TEST_SPACING) - 1e-6)))}]
+  set step [expr {($x_end - $x0) / double($count)}]
+  set net [::clock_stage ${name}_1 $x0 $y $net $cells]
+  set segments [list [list $x0 $net 0]]
+  for {set k 1} {$k < $count} {incr k} {
+    set x [expr {$x0 + $k * $step}]
+    set net [::clock_stage ${name}_[expr {$k + 1}] $x $y $net $cells]
+    lappend segments [list $x $net [expr {$inverting ? $k % 2 : 0}]]
+  }
+  set fixes 0
+  if {[info exists ::env(CLOCK_TEST_TAP_SPAN)]} {
+    ::clock_test_taps $name $segments $muxes $y
+    return
+  }
+  foreach inst $muxes {
+    set x [::clock_x [$inst findITerm A1]]
+    set chosen [lindex $segments 0]
+    foreach segment $segments {
+      if {[lindex $segment 0] <= $x + 1.0} {
+        set chosen $segment
+      }
+    }
+    set net [lindex $chosen 1]
+
+    # Turn tclk back over where the mux sits on an inverted segment
+    if {[lindex $chosen 2]} {
+      set net [::clock_stage ${name}_fix$fixes [expr {$x - 4.0}] [::clock_y [$inst findITerm A1]] $net \
+        $::env(CLOCK_TEST_FIX_CELL)]
+      incr fixes
+    }
+    [$inst findITerm A1] disconnect
+    [$inst findITerm A1] connect $net
+  }
+  puts [format "clock_trunks: %s, %d stages to x %.0f um, %d muxes, %d turned over" $name [expr {$count + 1}] \
+    $x_end [llength $muxes] $fixes]
+}
+
+# Return the tap mux that a clock pin hangs below, or an empty string
+proc ::clock_mux_above {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_clock_mux_[rdc]/u_mux(_[0-9]+)?$} [$inst getName]]} {
+      return $inst
+    }
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Return the mean slow-scene tclk arrival of the registers below each tap mux
+# test_mode must be held at 1 by the caller.
+proc ::clock_mux_means {} {
+  set times [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks tclk] [::clock_slow_scene]] {
+    set mux [::clock_mux_above [sta::sta_to_db_pin $pin]]
+    if {$mux ne ""} {
+      dict lappend times [$mux getName] $time
+    }
+  }
+  set means [dict create]
+  dict for {mux list} $times {
+    dict set means $mux [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+  }
+  return $means
+}
+
+# Hang the muxes on taps of the spine
+# Muxes within CLOCK_TEST_TAP_SPAN of each other share one tap cell beside the spine, so that each
+# spine segment drives a few short stubs. A tap on an inverted segment is an inverter.
+proc ::clock_test_taps {name segments muxes y} {
+  set sorted [lsort -real -index 0 [lmap inst $muxes {list [::clock_x [$inst findITerm A1]] $inst}]]
+  set groups {}
+  set group {}
+  foreach entry $sorted {
+    if {[llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $::env(CLOCK_TEST_TAP_SPAN)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  set index 0
+  set inverted 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group])}]
+    set chosen [lindex $segments 0]
+    foreach segment $segments {
+      if {[lindex $segment 0] <= $x + 1.0} {
+        set chosen $segment
+      }
+    }
+    set cell [expr {[lindex $chosen 2] ? $::env(CLOCK_TEST_TAP_INVERTED) : $::env(CLOCK_TEST_TAP_TRUE)}]
+    incr inverted [lindex $chosen 2]
+    set net [::clock_stage ${name}_tap$index $x $y [lindex $chosen 1] $cell]
+    foreach entry $group {
+      set iterm [[lindex $entry 1] findITerm A1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr index
+  }
+  puts [format "clock_trunks: %s, %d segments, %d muxes on %d taps, %d of them inverting" $name [llength $segments] \
+    [llength $muxes] [llength $groups] $inverted]
 }

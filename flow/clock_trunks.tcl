@@ -158,9 +158,14 @@ set ::clock_macro_taps [dict create]
 set ::clock_gated_nets {}
 foreach domain {r d} pin {clk0 clk1} band {0 1} {
   set mux [$block findInst u_clock_mux_$domain/u_mux]
-  ::clock_place $mux [expr {$centre_x - 5.0}] $edge_y($domain)
-  set root [[$mux findITerm X] getNet]
-  set sinks [::clock_take_sinks $root]
+  if {[::clock_mux_mode]} {
+    lassign [::clock_mux_detach $domain] root sinks
+    set ::clock_fan_mux $domain
+  } else {
+    ::clock_place $mux [expr {$centre_x - 5.0}] $edge_y($domain)
+    set root [[$mux findITerm X] getNet]
+    set sinks [::clock_take_sinks $root]
+  }
   set node [::clock_buffer clk_${domain}_root $centre_x $edge_y($domain) $root]
 
   # Sort the macro pins onto taps too
@@ -180,6 +185,7 @@ foreach domain {r d} pin {clk0 clk1} band {0 1} {
   foreach tap $taps {
     lappend ::clock_tap_nets [$tap getName]
   }
+  set ::clock_fan_mux ""
 }
 
 # Collect the nets behind clock gates
@@ -199,9 +205,14 @@ foreach inst [$block getInsts] {
 set mux [$block findInst u_clock_mux_c/u_mux]
 set pin_box [[$block findBTerm cfgclk] getBBox]
 set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
-::clock_place $mux [expr {$core_x0 + 4.0}] [expr {$pin_y - 8.0}]
-set root [[$mux findITerm X] getNet]
-set sinks [::clock_take_sinks $root]
+if {[::clock_mux_mode]} {
+  lassign [::clock_mux_detach c] root sinks
+  set ::clock_fan_mux c
+} else {
+  ::clock_place $mux [expr {$core_x0 + 4.0}] [expr {$pin_y - 8.0}]
+  set root [[$mux findITerm X] getNet]
+  set sinks [::clock_take_sinks $root]
+}
 set x_list [lsort -real [lmap iterm $sinks {::clock_x $iterm}]]
 set y_list [lsort -real [lmap iterm $sinks {::clock_y $iterm}]]
 set node_x [lindex $x_list [expr {[llength $x_list] / 2}]]
@@ -210,36 +221,68 @@ set node [::clock_buffer clk_c_root [expr {$core_x0 + 4.0}] $pin_y $root]
 foreach tap [::clock_fan clk_c $node $node_x $node_y $sinks $sites $band_split $band_y] {
   lappend ::clock_tap_nets [$tap getName]
 }
+set ::clock_fan_mux ""
 
-# Route tclk to the three muxes
-# At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire, so
-# the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The line ends below
-# the trunk roots, and its last buffer drives the dclk mux straight up the central channel. The
-# branch to the rclk mux climbs the channel too and comes back down it, and the earlier muxes
-# are padded to match the latest tree once the tree is built.
-set pin_box [[$block findBTerm tclk] getBBox]
-set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
-set tclk_net [[$block findBTerm tclk] getNet]
-set tclk_sinks [::clock_take_sinks $tclk_net]
-set start [::clock_buffer tclk_root [expr {$core_x0 + 2.0}] $tclk_y $tclk_net]
-set ::clock_spacing $::env(CLOCK_TEST_SPACING)
-set split [::clock_line tclk_trunk $start [expr {$core_x0 + 2.0}] $tclk_y $centre_x $tclk_y]
-set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
-set north_edge [expr {$macro_y1 + $band_gap}]
-set south_edge [expr {$macro_y0 - $band_gap}]
-set south [::clock_line tclk_south $split $centre_x $tclk_y $centre_x $north_edge]
-set south [::clock_line tclk_channel $south $centre_x $north_edge $centre_x $south_edge 1]
-set south [::clock_line tclk_rclk $south $centre_x $south_edge $centre_x $edge_y(r)]
-foreach iterm $tclk_sinks {
-  set name [[$iterm getInst] getName]
-  if {[string match u_clock_mux_r/* $name]} {
-    $iterm connect $south
-  } elseif {[string match u_clock_mux_d/* $name]} {
-    $iterm connect $split
-  } elseif {[string match u_clock_mux_c/* $name]} {
-    $iterm connect $start
-  } else {
-    utl::error FLW 930 "tclk drives $name, which is no clock mux"
+# Run tclk to the tap muxes
+# Each band gets a spine of its own from the west end, and the muxes are matched once the tree
+# is built.
+if {[::clock_mux_mode]} {
+  set pin_box [[$block findBTerm tclk] getBBox]
+  set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
+  set tclk_net [[$block findBTerm tclk] getNet]
+  set cells $::env(CLOCK_TEST_CELLS)
+  set tclk_net [::clock_buffer tclk_root [expr {$core_x0 + 2.0}] $tclk_y $tclk_net]
+  foreach band {0 1} {
+    set muxes {}
+    foreach inst $::clock_muxes {
+      if {([::clock_y [$inst findITerm A1]] < $band_split) == ($band == 0)} {
+        lappend muxes $inst
+      }
+    }
+    ::clock_test_spine tclk_spine$band $tclk_net [expr {$core_x0 + 2.0}] $tclk_y [lindex $band_y $band] $muxes $cells
+  }
+} else {
+  # At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire, so
+  # the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The line ends below
+  # the trunk roots, and its last buffer drives the dclk mux straight up the central channel. The
+  # branch to the rclk mux climbs the channel too and comes back down it, and the earlier muxes
+  # are padded to match the latest tree once the tree is built.
+  set pin_box [[$block findBTerm tclk] getBBox]
+  set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
+  set tclk_net [[$block findBTerm tclk] getNet]
+  set tclk_sinks [::clock_take_sinks $tclk_net]
+  set start [::clock_buffer tclk_root [expr {$core_x0 + 2.0}] $tclk_y $tclk_net]
+  set ::clock_spacing $::env(CLOCK_TEST_SPACING)
+  if {[info exists ::env(CLOCK_TEST_CELLS)]} {
+    set ::clock_line_cells $::env(CLOCK_TEST_CELLS)
+  }
+  set split [::clock_line tclk_trunk $start [expr {$core_x0 + 2.0}] $tclk_y $centre_x $tclk_y]
+  set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
+  set north_edge [expr {$macro_y1 + $band_gap}]
+  set south_edge [expr {$macro_y0 - $band_gap}]
+  set south [::clock_line tclk_south $split $centre_x $tclk_y $centre_x $north_edge]
+  set south [::clock_line tclk_channel $south $centre_x $north_edge $centre_x $south_edge 1]
+  set south [::clock_line tclk_rclk $south $centre_x $south_edge $centre_x $edge_y(r)]
+  set ::clock_line_cells {}
+  foreach iterm $tclk_sinks {
+    set name [[$iterm getInst] getName]
+    if {[string match u_clock_mux_r/* $name]} {
+      $iterm connect $south
+    } elseif {[string match u_clock_mux_d/* $name]} {
+      $iterm connect $split
+    } elseif {[string match u_clock_mux_c/* $name]} {
+      $iterm connect $start
+    } else {
+      utl::error FLW 930 "tclk drives $name, which is no clock mux"
+    }
+  }
+}
+
+# Keep the line cells as built
+# The tree builder and the repairs would otherwise clone a line's inverters for each load.
+foreach inst [$block getInsts] {
+  if {[regexp {^(tclk_|clk_[rdc]_(drive|gates)[0-9]+)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
   }
 }
 

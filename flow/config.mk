@@ -71,7 +71,10 @@ export MAX_ROUTING_LAYER = met5
 # Clock trees
 # The trunks and taps are built by the pre-tree hook, and the tree builder makes only the local
 # trees below the taps and clock gates. The post-tree hook pads the early branches, matches tclk
-# across the trees and repairs timing once the constraints are read again.
+# across the trees and repairs timing once the constraints are read again. The clock muxes stay at
+# the tree roots (CLOCK_MUX_SITE = tap puts a copy at every tap instead, which the record Test clock
+# delivery measured and did not keep). The tclk line is made of single clkinv_16 stages in even
+# numbers, a third faster per millimetre than clkbuf_16 stages.
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_trunks.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -87,7 +90,10 @@ export CLOCK_FAN_BUSY = 50
 export CLOCK_BRANCH_SPREAD = 0.25
 export CLOCK_PAD_LIMIT = 3.3
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
+export CLOCK_MUX_SITE = root
+export CLOCK_TAP_LIMIT = 300
 export CLOCK_TEST_SPACING = 1450
+export CLOCK_TEST_CELLS = sky130_fd_sc_hd__clkinv_16
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 24

@@ -110,27 +110,43 @@ set added [::clock_pad clk_c_root/A [expr {$dclk_mean - $cfgclk_mean}]]
 puts [format "cts_repair: mean arrival at %s, dclk %.3f ns, cfgclk %.3f ns, %d delay cells on cfgclk" \
   $scene $dclk_mean $cfgclk_mean $added]
 
-# Match tclk across the three trees
-# A tree's tclk latency is the tclk arrival at its mux plus the functional clock's own latency
-# from the mux to the registers. The earlier muxes get delay cells ahead of their tclk input.
-# test_mode is held at 1 while tclk is measured, as in shift, because its input delay counts from
-# a tclk register and would otherwise reach the trees through the mux selects.
-set functional {r rclk d dclk c cfgclk}
-dict for {domain clock} $functional {
-  set tree($domain) [expr {[mean_clock_arrival $clock $scene] - [::clock_arrival_at u_clock_mux_$domain/u_mux/A0 $clock]}]
+# Match tclk across the tap muxes
+# Every mux sees tclk at its own point of the spine, so the muxes that see it early get delay
+# cells ahead of their tclk input, aimed just below the latest mux. The pad limit does not apply,
+# because a tclk register past the insertion limit is a miss either way and skew would be a second.
+if {[::clock_mux_mode]} {
+  set_case_analysis 1 [get_ports test_mode]
+  set means [::clock_mux_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set aim [expr {$latest - $::env(CLOCK_BRANCH_SPREAD)}]
+  set padded 0
+  dict for {mux mean} $means {
+    incr padded [expr {[::clock_pad $mux/A1 [expr {$aim - $mean}]] > 0}]
+  }
+  puts [format "cts_repair: tclk latest mux at %.3f ns, %d of %d muxes padded" $latest $padded [dict size $means]]
+  unset_case_analysis [get_ports test_mode]
+} else {
+  # A tree's tclk latency is the tclk arrival at its mux plus the functional clock's own latency
+  # from the mux to the registers. The earlier muxes get delay cells ahead of their tclk input.
+  # test_mode is held at 1 while tclk is measured, as in shift, because its input delay counts from
+  # a tclk register and would otherwise reach the trees through the mux selects.
+  set functional {r rclk d dclk c cfgclk}
+  dict for {domain clock} $functional {
+    set tree($domain) [expr {[mean_clock_arrival $clock $scene] - [::clock_arrival_at u_clock_mux_$domain/u_mux/A0 $clock]}]
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set latest -1e9
+  dict for {domain clock} $functional {
+    set tclk_latency($domain) [expr {[::clock_arrival_at u_clock_mux_$domain/u_mux/A1 tclk] + $tree($domain)}]
+    set latest [expr {max($latest, $tclk_latency($domain))}]
+    puts [format "cts_repair: tclk reaches the %s registers at %.3f ns" $clock $tclk_latency($domain)]
+  }
+  dict for {domain clock} $functional {
+    set added [::clock_pad u_clock_mux_$domain/u_mux/A1 [expr {$latest - $tclk_latency($domain)}]]
+    puts [format "cts_repair: %d delay cells on tclk ahead of the %s mux" $added $clock]
+  }
+  unset_case_analysis [get_ports test_mode]
 }
-set_case_analysis 1 [get_ports test_mode]
-set latest -1e9
-dict for {domain clock} $functional {
-  set tclk_latency($domain) [expr {[::clock_arrival_at u_clock_mux_$domain/u_mux/A1 tclk] + $tree($domain)}]
-  set latest [expr {max($latest, $tclk_latency($domain))}]
-  puts [format "cts_repair: tclk reaches the %s registers at %.3f ns" $clock $tclk_latency($domain)]
-}
-dict for {domain clock} $functional {
-  set added [::clock_pad u_clock_mux_$domain/u_mux/A1 [expr {$latest - $tclk_latency($domain)}]]
-  puts [format "cts_repair: %d delay cells on tclk ahead of the %s mux" $added $clock]
-}
-unset_case_analysis [get_ports test_mode]
 
 # Repair setup and hold on the built tree
 repair_timing_helper

@@ -161,6 +161,26 @@ foreach clock {rclk dclk cfgclk} {
   puts [format "eco: %s latest branch at %.3f ns, %d of %d branches padded with %d cells" $clock $latest \
     $padded [dict size $means] [expr {$::clock_pad_count - $cells_before}]]
 }
+
+# Balance tclk across the tap muxes
+# The functional cells added above sit ahead of the muxes' functional inputs, so tclk is measured
+# after them, with test_mode held as in shift.
+if {[::clock_mux_mode]} {
+  set_case_analysis 1 [get_ports test_mode]
+  set means [::clock_mux_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set aim [expr {$latest - $::env(ECO_CLOCK_SPREAD)}]
+  set padded 0
+  set cells_before $::clock_pad_count
+  dict for {mux mean} $means {
+    set inst [[ord::get_db_block] findInst $mux]
+    set location [lmap value [$inst getLocation] {expr {$value / $dbu}}]
+    incr padded [expr {[::clock_pad $mux/A1 [expr {$aim - $mean}] eco_clock_pad $location] > 0}]
+  }
+  puts [format "eco: tclk latest mux at %.3f ns, %d of %d muxes padded with %d cells" $latest $padded \
+    [dict size $means] [expr {$::clock_pad_count - $cells_before}]]
+  unset_case_analysis [get_ports test_mode]
+}
 ::eco_place_and_route $route_args
 ::eco_extract
 ::eco_branch_report "balanced"

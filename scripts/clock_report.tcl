@@ -98,7 +98,7 @@ proc clock_tree_of {iterm} {
       break
     }
     set inst [$driver getInst]
-    if {[regexp {^u_clock_mux_([rdc])/u_mux$} [$inst getName] -> tree]} {
+    if {[regexp {^u_clock_mux_([rdc])/u_mux(_[0-9]+)?$} [$inst getName] -> tree]} {
       break
     }
     set iterm [$inst findITerm CLK]
