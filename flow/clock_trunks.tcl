@@ -242,36 +242,30 @@ if {[::clock_mux_mode]} {
     ::clock_test_spine tclk_spine$band $tclk_net [expr {$core_x0 + 2.0}] $tclk_y [lindex $band_y $band] $muxes $cells
   }
 } else {
-  # At the slow corner each clkbuf_16 of the line takes about 0.2 ns plus 1.5 ns per pF of wire, so
-  # the line to the trunk roots uses few, long segments (CLOCK_TEST_SPACING). The line ends below
-  # the trunk roots, and its last buffer drives the dclk mux straight up the central channel. The
-  # branch to the rclk mux climbs the channel too and comes back down it, and the earlier muxes
-  # are padded to match the latest tree once the tree is built.
+  # The rclk tree, the deepest one behind its mux at the slow corner, takes tclk straight from the
+  # end of the line, where its mux stands on the south edge. The dclk mux takes it up the central
+  # channel, and the cfgclk mux, at the west end, from a buffer of its own at the pin, so that the
+  # line's first stage drives the line alone. The earlier muxes are padded to match the latest
+  # tree once the tree is built.
   set pin_box [[$block findBTerm tclk] getBBox]
   set tclk_y [expr {[$pin_box yCenter] / double($dbu)}]
   set tclk_net [[$block findBTerm tclk] getNet]
   set tclk_sinks [::clock_take_sinks $tclk_net]
   set start [::clock_buffer tclk_root [expr {$core_x0 + 2.0}] $tclk_y $tclk_net]
+  set west [::clock_buffer tclk_cfgclk [expr {$core_x0 + 2.0}] [expr {$tclk_y + 6.0}] $tclk_net]
   set ::clock_spacing $::env(CLOCK_TEST_SPACING)
   if {[info exists ::env(CLOCK_TEST_CELLS)]} {
     set ::clock_line_cells $::env(CLOCK_TEST_CELLS)
   }
   set split [::clock_line tclk_trunk $start [expr {$core_x0 + 2.0}] $tclk_y $centre_x $tclk_y]
   set ::clock_spacing $::env(CLOCK_TRUNK_SPACING)
-  set north_edge [expr {$macro_y1 + $band_gap}]
-  set south_edge [expr {$macro_y0 - $band_gap}]
-  set south [::clock_line tclk_south $split $centre_x $tclk_y $centre_x $north_edge]
-  set south [::clock_line tclk_channel $south $centre_x $north_edge $centre_x $south_edge 1]
-  set south [::clock_line tclk_rclk $south $centre_x $south_edge $centre_x $edge_y(r)]
   set ::clock_line_cells {}
   foreach iterm $tclk_sinks {
     set name [[$iterm getInst] getName]
-    if {[string match u_clock_mux_r/* $name]} {
-      $iterm connect $south
-    } elseif {[string match u_clock_mux_d/* $name]} {
+    if {[string match u_clock_mux_r/* $name] || [string match u_clock_mux_d/* $name]} {
       $iterm connect $split
     } elseif {[string match u_clock_mux_c/* $name]} {
-      $iterm connect $start
+      $iterm connect $west
     } else {
       utl::error FLW 930 "tclk drives $name, which is no clock mux"
     }
