@@ -109,11 +109,23 @@ proc ::clock_fan_driver {name node node_x node_y} {
   set k $::clock_fan_count
   incr ::clock_fan_count
   set offset [expr {($k % 2 ? 1 : -1) * 2.0 * (1 + $k / 2)}]
-  if {[info exists ::env(CLOCK_FAN_CELLS)]} {
+  if {[info exists ::env(CLOCK_FAN_CELLS)] || [info exists ::env(CLOCK_FAN_PARALLEL)]} {
+    set cells [expr {[info exists ::env(CLOCK_FAN_CELLS)] ? $::env(CLOCK_FAN_CELLS) : $::env(CLOCK_TRUNK_BUFFER)}]
+    set parallel [expr {[info exists ::env(CLOCK_FAN_PARALLEL)] ? $::env(CLOCK_FAN_PARALLEL) : 1}]
     set offset [expr {$offset * 4.0}]
-    return [::clock_stage $name [expr {$node_x + $offset}] $node_y $node $::env(CLOCK_FAN_CELLS)]
+    return [::clock_stage $name [expr {$node_x + $offset}] $node_y $node $cells $parallel]
   }
   return [::clock_buffer $name [expr {$node_x + $offset}] $node_y $node]
+}
+
+# Put a repeater halfway along a fan line longer than CLOCK_FAN_REACH and return the net beyond it
+# A clkbuf_16 driving 3 mm leaves an edge near 1.5 ns at the far end at the slow corner, which
+# the sign-off timer reads about 0.4 ns slower than the layout tool does.
+proc ::clock_fan_repeat {name line node_x node_y x y} {
+  if {![info exists ::env(CLOCK_FAN_REACH)] || abs($x - $node_x) + abs($y - $node_y) <= $::env(CLOCK_FAN_REACH)} {
+    return $line
+  }
+  return [::clock_buffer ${name}_mid [expr {($x + $node_x) / 2.0}] $node_y $line]
 }
 
 # Return the x of a fan node midway between the outermost busy tap sites
@@ -203,6 +215,7 @@ proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
   foreach site [lsort -real -index 0 [dict keys $site_sinks]] {
     lassign $site x y
     set line [::clock_fan_driver ${name}_drive$index $node $node_x $node_y]
+    set line [::clock_fan_repeat ${name}_drive$index $line $node_x $node_y $x $y]
     if {$::clock_fan_mux ne ""} {
       set tap [::clock_mux_at $::clock_fan_mux $x $y $line]
     } else {
@@ -226,6 +239,7 @@ proc ::clock_fan {name node node_x node_y sinks sites band_split band_y} {
     set share [expr {int(ceil([llength $gates] / double($groups)))}]
     for {set first 0} {$first < [llength $gates]} {incr first $share} {
       set line [::clock_fan_driver ${name}_gates$index $node $node_x $node_y]
+      set line [::clock_fan_repeat ${name}_gates$index $line $node_x $node_y {*}$site]
       set group [lrange $gates $first [expr {$first + $share - 1}]]
       if {$::clock_fan_mux ne ""} {
         set x_sum 0.0
@@ -414,21 +428,28 @@ proc ::clock_mux_at {domain x y input} {
 
 # Build a chain of cells at one point and return the output net
 # A stage of two inverters is a strong buffer whose first cell loads the line before it lightly.
-proc ::clock_stage {name x y input cells} {
+# The last cell can be doubled: the copies share its input and output nets and drive the line
+# together.
+proc ::clock_stage {name x y input cells {parallel 1}} {
   set block [ord::get_db_block]
   set net $input
   set offset 0.0
   set index 0
   foreach cell $cells {
     set master [[ord::get_db] findMaster $cell]
-    set inst [odb::dbInst_create $block $master [expr {$index == [llength $cells] - 1 ? $name : "${name}_$index"}]]
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block [expr {$index == [llength $cells] - 1 ? "${name}_clock" : "${name}_${index}_clock"}]]
-    $net setSigType CLOCK
+    set last [expr {$index == [llength $cells] - 1}]
     set output [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]
-    [$inst findITerm $output] connect $net
-    ::clock_place $inst [expr {$x + $offset}] $y
-    set offset [expr {$offset + [$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + 0.46}]
+    set next [odb::dbNet_create $block [expr {$last ? "${name}_clock" : "${name}_${index}_clock"}]]
+    $next setSigType CLOCK
+    for {set copy 0} {$copy < ($last ? $parallel : 1)} {incr copy} {
+      set inst_name [expr {$last ? $name : "${name}_$index"}][expr {$copy > 0 ? "_p$copy" : ""}]
+      set inst [odb::dbInst_create $block $master $inst_name]
+      [$inst findITerm A] connect $net
+      [$inst findITerm $output] connect $next
+      ::clock_place $inst [expr {$x + $offset}] $y
+      set offset [expr {$offset + [$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron]) + 0.46}]
+    }
+    set net $next
     incr index
   }
   return $net
@@ -443,14 +464,15 @@ proc ::clock_test_spine {name input x0 y_from y muxes cells} {
   }
   set x_end [tcl::mathfunc::max {*}[lmap inst $muxes {::clock_x [$inst findITerm A1]}]]
   set inverting [expr {[llength $cells] % 2 == 1 && [string match *inv* [lindex $cells end]]}]
-  set net [::clock_stage ${name}_0 $x0 $y_from $input $cells]
+  set parallel [expr {[info exists ::env(CLOCK_TEST_PARALLEL)] ? $::env(CLOCK_TEST_PARALLEL) : 1}]
+  set net [::clock_stage ${name}_0 $x0 $y_from $input $cells $parallel]
   set count [expr {max(1, int(ceil(($x_end - $x0) / $::env(CLOCK_TEST_SPACING) - 1e-6)))}]
   set step [expr {($x_end - $x0) / double($count)}]
-  set net [::clock_stage ${name}_1 $x0 $y $net $cells]
+  set net [::clock_stage ${name}_1 $x0 $y $net $cells $parallel]
   set segments [list [list $x0 $net 0]]
   for {set k 1} {$k < $count} {incr k} {
     set x [expr {$x0 + $k * $step}]
-    set net [::clock_stage ${name}_[expr {$k + 1}] $x $y $net $cells]
+    set net [::clock_stage ${name}_[expr {$k + 1}] $x $y $net $cells $parallel]
     lappend segments [list $x $net [expr {$inverting ? $k % 2 : 0}]]
   }
   set fixes 0

@@ -92,6 +92,7 @@ export CLOCK_PAD_LIMIT = 3.3
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
 export CLOCK_MUX_SITE = root
 export CLOCK_TAP_LIMIT = 300
+export CLOCK_FAN_REACH = 2400
 export CLOCK_TEST_SPACING = 1450
 export CLOCK_TEST_CELLS = sky130_fd_sc_hd__clkinv_16
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
