@@ -190,3 +190,74 @@ section replaces the restriction to fragments of eight samples.
      - minor
      - The Throughput section now says how a one-word fragment's entry is taken. The other points change no rule and are left as written.
      - none
+
+Review of the clock distribution
+--------------------------------
+
+The clocking plan of release 1.1, the specification's section Clocks and
+modes with its line-driver figures and budget, was reviewed by one reviewer
+who had no part in it, with the requirements and that section only. The
+reviewer agreed with the periods and uncertainties, with chains kept inside
+one domain, with the finding that the drivers and not the wires set the
+lines' delay, and with the budget's sums. The rows give the findings and
+what the plan or the layout now does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Run or test
+   * - C1
+     - The budget with the muxes at the roots covers the dclk tree only. With the tclk pin beside the dclk pin, the cfgclk mux at the west end would be 2.9 mm away and tclk would miss on the cfgclk tree, so no pin position saves this plan.
+     - serious
+     - Accepted. The specification no longer names a moved pin as the remedy and says that no position of the pin saves the muxes at the roots.
+     - clock report of the release layout (tclk 4.642, 4.865 and 4.381 ns on the trees r, d and c); the moved pin was not built
+   * - C2
+     - The plan with a mux at every tap was rejected without trying cells in parallel on the spine and the fan lines, two-level local trees, or a narrower line at the same spacing.
+     - serious
+     - Tried in part. Taps above 300 registers are split in every run since rootinv4 and tapinv3. A run with every spine and fan stage doubled (tappar) reached 3.80 ns in the tree stage's estimate against 4.00 ns with single cells, and the layout tool's repair refused its nets with two drivers. A narrower line was not tried.
+     - runs ``tapinv3``, ``tappar`` (record Test clock delivery)
+   * - C3
+     - The dclk margin is measured without derate. With the 5% derate the late arrival of the latest dclk register is about 3.59 ns.
+     - moderate
+     - The specification now states that insertion delay is read without derate, as the mean of the early and late arrival, which is how the limit is checked at every corner. The derated arrivals are in the timing runs, where setup and hold are met.
+     - clock report (dclk 3.355 ns at ss); release sign-off run (slack)
+   * - C4
+     - Skew is claimed but not shown, and nothing says what balances the lines that the tree builder may not touch.
+     - moderate
+     - The specification now says how branches are balanced (delay cells at branch inputs, on the estimate and again on the routed extraction). The clock report gives skew per tree, mode and corner.
+     - clock report (skew 0.410, 0.460 and 0.408 ns on r, d and c at ss, in both modes)
+   * - C5
+     - Hold in shift outside the chains, the SRAM pins on two trees included, is not covered by the plan and could take the hold-buffer budget.
+     - moderate
+     - Not changed in the plan. Every path of the shift mode, SRAM pins included, is timed for hold at the three corners by the sign-off run, and the hold-buffer share is checked per clock pair.
+     - release sign-off run (hold in shift); ``make hold-buffers`` (share and pairs in the README)
+   * - C6
+     - Scan port timing in shift and the tester's assumed timing are not stated.
+     - moderate
+     - Not changed in the plan. The shift constraints give every port a fifth of the tclk period on each side, and the sign-off run times the scan ports against them. The integration notes give the tester timing.
+     - release sign-off run (slack, shift)
+   * - C7
+     - The port budgets, the minimum input delays and the matching of cfgclk to dclk are not stated.
+     - moderate
+     - The port budgets stand in the block's constraints (``constraints/functional.sdc``) and the README, with minimum delays of 0 ns at every port, and the sign-off run checks them. The specification now says that the cfgclk root is delayed to dclk's mean arrival.
+     - release sign-off run (slack, port skew)
+   * - C8
+     - The lines' cells are dont_touch, so nothing repairs their slew, and a single inverter driving 2.9 mm gives about 0.6 ns of slew at ss.
+     - minor
+     - Not changed. The sign-off run checks the slew at every pin. Run rootinv3, whose fan lines were inverter pairs kept dont_touch, failed it at a far tap (1.615 ns) and was not kept.
+     - release sign-off run (electrical); run ``rootinv3``
+   * - C9
+     - One dclk period on each bit of a Gray-coded pointer bounds each bit's delay, not the spread between the bits.
+     - minor
+     - Not changed. A Gray-coded pointer tolerates any spread below one period of its source clock, which the bound keeps.
+     - sign-off crossings check
+   * - C10
+     - The closing paragraph offered a north-edge tclk pin as the remedy, against the requirements' pin plan, and the miss may stand only after three well-founded attempts.
+     - minor
+     - Accepted with C1. The record Test clock delivery gives four plans built in twelve runs.
+     - record Test clock delivery

@@ -8,9 +8,11 @@ has already written, prints its progress and its figures, and exits non-zero
 on a miss. A missing tool, input file or report section counts as a
 failure, never as a pass or a skip.
 
-Run ``make final`` first and then ``make own-checks``, which runs all four
-checks and names those that fail. The output goes to ``build/own/``. The
-tools page in ``tools/`` lists which tool runs each step.
+Run ``make final`` first and then ``make own-checks``, which runs the four
+checks on the final layout and names those that fail. The output goes to
+``build/own/``. The floorplan check runs with ``make check`` on the placed
+design, and CI runs it too. The tools page in ``tools/`` lists which tool runs
+each step.
 
 ================  ==============================  =======================================================
 Target            Script                          Reads
@@ -252,7 +254,7 @@ Notes on the faults
 ~~~~~~~~~~~~~~~~~~~
 
 The clean layout misses the insertion limit for tclk at ss_100C_1v60
-(5.963 ns), which is an open item. The clock fault therefore runs the report
+(5.963 ns in release 1.0, 4.933 ns in release 1.1), which is an open item. The clock fault therefore runs the report
 with ``INSERTION_LIMIT=7.0`` and is caught on skew, whose 0.6 ns limit stays as
 it is.
 

@@ -339,28 +339,109 @@ with its hold check removed. Paths between cfgclk and dclk are timed.
 The rclk and dclk trees span the whole length of the block, each as a trunk
 along its band with a tap for each macro. The cfgclk tree covers the west
 end. Insertion delay must stay within 3.5 ns and skew within 0.6 ns in every
-domain.
+domain, in both modes and at all three corners, tclk included.
 
-tclk reaches every register through a functional tree, so its insertion
-delay is the line from the west pin to the tree's mux plus the tree. At
-ss_100C_1v60 the budget and the routed layout's figures are:
+Each tree starts at its clock mux. The mux and a root buffer stand at the
+clock's pin, and the root feeds one driver for each tap site and for each
+small group of clock gates at a fan node in the middle of the tree's
+registers. Each driver runs one line to its site, where a tap buffer feeds a
+local tree of at most three levels. A site with more than 300 registers is
+split into taps of its own along the row, so that no tap needs a fourth level.
+Early branches get delay cells at their input, once on the tree stage's
+estimate and again on the routed extraction, so that each tree's registers
+arrive within about 0.25 ns of its latest branch. The cfgclk root is
+delayed to dclk's mean arrival, because the paths between the two are timed
+as one clock. Insertion delay is read without derate, as the mean of the
+early and late arrival. With the 5% derate of the timing runs, the late
+arrival is 5% longer.
+tclk runs from its pin at the south end of the west edge as a line of
+clkinv_16 stages, 1,450 um apart, to the middle of the south edge, where the
+rclk mux takes it. The dclk mux takes it from the same point through the
+central channel, and the cfgclk mux from a buffer of its own at the pin.
 
-=========================================  ==========  ===============
-Part of the tclk path                      Budget      Run tline2
-=========================================  ==========  ===============
-pin to the dclk mux (2.9 mm, then 0.9 mm)  0.37 ns     2.33 ns
-dclk mux                                   0.29 ns     0.29 ns
-mux to the latest dclk register            2.84 ns     2.84 ns
-total                                      3.50 ns     5.46 ns
-=========================================  ==========  ===============
+Line drivers
+~~~~~~~~~~~~
 
-The dclk tree needs about 2.8 ns at this corner to reach the ends of the row
-from its root, which leaves 0.37 ns for the line from the west pin. A
-clkbuf_16 takes about 0.2 ns plus 1.5 ns per pF at this corner, and a
-millimetre of line about 0.19 pF, so no buffered line covers the 2.9 mm in
-that time. With the test pins on the west edge, tclk therefore meets the
-insertion limit at the typical and fast corners only (2.95 and 1.93 ns).
-The runs behind these figures are in the record Test clock delivery.
+The trunk and tclk lines are set by their drivers, not by the wire's
+resistance. A millimetre of line at the trunks' double width and spacing is
+about 0.18 pF and 78 ohm, so its RC delay is under 15 ps a segment, while a
+clkbuf_16 takes about 0.2 ns plus 1.5 ns per pF. The kit's Liberty gives
+these steady-state figures at ss_100C_1v60 (``runs/line_budget.rst``,
+written by ``scripts/line_budget.py``):
+
+==================  ===============  ===================  ============
+Driver              Stage at 1.4 mm  Per mm at 1.4 mm     Over 2.9 mm
+==================  ===============  ===================  ============
+clkbuf_16           0.606 ns         0.433 ns             1.02 ns
+clkinv_16           0.396 ns         0.283 ns             0.82 ns
+clkinv_4, clkinv_16 0.537 ns         0.383 ns             0.89 ns
+two clkbuf_16       0.427 ns         0.305 ns             0.66 ns
+two clkinv_16       0.251 ns         0.179 ns             0.52 ns
+==================  ===============  ===================  ============
+
+The layout uses single clkinv_16 stages, the fastest of the single drivers.
+A line of them needs an even number of stages, and the tree builder and the
+repairs must leave its cells alone (they are marked dont_touch), or they
+clone each inverter for every load. With the loads that the lines carry in
+the layout, the measured stages are 0.37 to 0.46 ns for 1,450 um. Two
+drivers in parallel would be faster still. Every such net has two drivers,
+which the sign-off command's structure check accepts only as a listed
+exception, and which the layout tool's repair refuses (see Budget).
+
+Budget
+~~~~~~
+
+The limit applies to each tree in both modes. In function each tree is
+timed from its own pin, and in shift all three from the tclk pin. The table
+gives the parts of the latest path of each tree at ss_100C_1v60 in the
+release layout (build ``flow``), without derate, against what the limit
+leaves.
+
+=================================  ==========  ==========  ==========  ==========
+Part of the path (ns)              dclk        rclk        cfgclk      tclk, d
+=================================  ==========  ==========  ==========  ==========
+pin, and line to the mux           0.06        0.06        0.06        1.48
+mux                                0.31        0.31        0.31        0.39
+root and fan driver                1.39        1.22        1.51        1.39
+tap buffer or clock gate           0.47        0.44        0.79        0.47
+local tree                         1.13        1.13        0.45        1.13
+latest register                    3.36        3.15        3.12        4.87
+=================================  ==========  ==========  ==========  ==========
+
+The latest registers are ``u_table/expected_sector[6]`` (dclk and tclk),
+``u_ingress/u_capture/address[1]`` (rclk) and a coefficient register of
+``u_regs`` behind its clock gate (cfgclk). Each figure is the mean of the
+early and late arrival along the path, which is the delay without derate.
+
+The dclk tree takes 3.38 ns from the mux input to its latest register when
+the mux passes tclk, whose edge is slower there than dclk's, so with the
+muxes at the roots tclk meets 3.5 ns only if it reaches the dclk mux within
+about 0.12 ns of its pin. From the west edge that is at least
+4.0 mm of line (2.9 mm along the south edge and 1.1 mm up the channel), or
+1.1 ns even at 0.28 ns per millimetre, which sets a floor near 4.6 ns.
+
+A mux at every tap instead puts tclk on a spine of its own along each band,
+and takes the functional root and fan out of its path. The spine then has to
+reach the east end, 5.6 mm from the pin (1.6 ns at 0.28 ns per millimetre
+with no loads), and the tap mux (0.45 to 0.6 ns, since its inputs come off
+long lines) and the tree below it (1.1 ns) follow, which puts the floor near
+3.6 ns on paper. Every functional branch then carries a mux at its tap
+instead of a buffer, which adds 0.15 to 0.3 ns and takes dclk over its own
+limit. The record Test clock delivery gives the runs of both plans.
+
+No position of the tclk pin saves the muxes at the roots. Beside the dclk
+pin in the middle of the north edge, tclk would trail dclk by little more
+than the mux, but the cfgclk mux stands at the west end, 2.9 mm away, and
+its tree takes about 2.9 ns behind the mux, so tclk would miss on the cfgclk
+tree instead. The plan that is left is a mux at every tap, with the tclk
+spine and the functional lines driven by cells in parallel. A run of it
+(record Test clock delivery, run tappar) had the latest tclk mux at 3.80 ns
+in the tree stage's estimate, against 4.00 ns with single drivers, and the
+layout tool's repair stopped on the first net with two drivers at global
+routing. In every other run routing added about 0.6 ns to that estimate,
+so this plan would also end near 4.4 ns. tclk therefore misses the limit
+at ss_100C_1v60 (4.865 ns in the release layout) and meets it at
+tt_025C_1v80 and ff_n40C_1v95, and the miss is listed as open.
 
 Floorplan
 ---------

@@ -1,6 +1,61 @@
 Release sign-off
 ================
 
+Release 1.1
+-----------
+
+Layout of release 1.1, built with ``make final`` in ``build/flow`` at 8
+threads from the RTL of release 1.0 and the frozen outline. Sign-off:
+``signoff run signoff/batiste_fst.toml --record --out
+build/signoff/batiste_fst`` (34 minutes 11 seconds), whose figures are in
+``runs/signoff.csv``. The project's own checks: ``make own-checks`` on the
+same layout.
+
+The first run of this release, on the layout of trial run tline3, failed on
+one pin::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 1 pins over; worst clk_r_tap10/A 1.557 ns (at most 1.5)
+  SIGNOFF FAIL batiste_fst (not signed off): 29 passed; failed: electrical
+
+A clkbuf_16 at the rclk fan node drove the 3.2 mm line to the far east tap
+alone. The layout tool's timer read 1.15 ns of slew at its end, so the
+routed repair did not see it. Every fan line over 2.4 mm now gets a repeater
+halfway (``CLOCK_FAN_REACH``), which took that slew to 0.42 ns. The second
+run, on the release layout::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 814 of 24448 compare points rest on 20000 random cycles
+  PASS  lvs          10 of 10 items passed
+  PASS  faults       5 of 5 items passed
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS batiste_fst: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+setup slack                       +0.462 ns (func, ss_100C_1v60)
+hold slack                        +0.106 ns (func and shift, ff_n40C_1v95)
+hold slack in shift at ss, tt     +0.488 ns, +0.211 ns
+port-register skew at ss          0.256 ns (dclk), 0.225 ns (rclk), 0.355 ns (tclk)
+clock-pin slew at tt              133.79 ps
+IR drop                           0.109% (vccd1), 0.081% (vssd1)
+power                             116.2 mW (workload, tt)
+mutants                           29 of 30, 18 of 20
+coverage                          99.8% of lines, 98.5% of branches
+================================  ==============================================
+
+Own checks on the same layout: the clock report fails on the three tclk rows
+at ss_100C_1v60 only (4.642, 4.865 and 4.381 ns on the trees r, d and c),
+the hold buffers take 0.961% of the cell area, all 16 chains shift with 0
+wrong bits, and the four-state check passes on the RTL and both netlists.
+
+Release 1.0
+-----------
+
 Layout of release 1.0 (tag ``release-1.0``), built with ``make final`` in
 ``build/flow`` in 3 minutes 8 seconds at 8 threads, from the three-context
 RTL and the frozen outline. Sign-off: ``signoff run

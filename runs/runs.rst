@@ -137,3 +137,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - see record
      - 0 (drc PASS)
      - 582,400
+   * - clock plans a to d, twelve trial layouts (``tclk_delivery``, ``tclk_attempts``)
+     - 485afaa to a61b1ae, settings in the record
+     - routed, sign-off timing
+     - +0.03 to +0.67 (sign-off slack)
+     - 0
+     - +0.039 to +0.110 (ff)
+     - see record
+     - not run
+     - see record
+   * - tline3 sign-off (``release_signoff``)
+     - a61b1ae
+     - full sign-off, failed on one slew
+     - +0.301 (sign-off slack)
+     - 0
+     - +0.106 (ff)
+     - see record
+     - 0 (drc PASS)
+     - 580,660
+   * - release 1.1 (``release_signoff``)
+     - f2e1b2d
+     - full sign-off
+     - +0.462 (sign-off slack)
+     - 0
+     - +0.106 (ff, both modes)
+     - see record
+     - 0 (drc PASS)
+     - 579,970

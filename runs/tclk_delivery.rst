@@ -1,6 +1,112 @@
 Test clock delivery
 ===================
 
+Release 1.1
+-----------
+
+Thirteen layouts of the release RTL were built, twelve of them routed and measured, to bring
+tclk's insertion delay in shift at ss_100C_1v60 under 3.5 ns. Each run is a
+full ``make final VARIANT=NAME FLOW_SETTINGS='...'`` from synthesis with the
+settings below (``build/flow-NAME``), followed by ``make clock-report``,
+``make hold-buffers`` and ``signoff run ... -D layout=build/flow-NAME/final
+--only timing`` (``build/own-NAME``, ``build/signoff-NAME``). The table with
+every figure is ``runs/tclk_attempts.rst``, written by
+``scripts/attempt_table.py``, and the pictures are in ``runs/tclk_attempts/``.
+The line-driver figures and the budget that these runs test are in the
+specification, section Clocks and modes.
+
+==========  ==========================================================  ============  ============
+Run         Plan and settings                                           tclk at ss    dclk at ss
+==========  ==========================================================  ============  ============
+(1.0)       muxes at the roots, clkbuf_16 line (release 1.0)            5.963         3.496
+tapmux      a: mux at every tap, clkbuf_16 spine per band               6.213         3.674 (fail)
+tapmux2     a: as tapmux, spine of clkinv_16 pairs                      7.771         3.558 (fail)
+tapmux3     a: as tapmux2, spine cells kept dont_touch                  4.701         3.636 (fail)
+tapinv      c: single clkinv_16 spine, an inverter ahead of each mux    4.658         3.661 (fail)
+                on an inverted segment
+tapinv2     c: spine taps shared by the muxes within 250 um, gate       4.799         3.578 (fail)
+                groups of 8 on their own mux
+tapinv3     c: as tapinv2, taps split above 300 registers               4.861         3.571 (fail)
+rootinv     b: muxes at the roots, line of clkinv_4 and clkinv_16       5.678         3.497
+                pairs
+rootinv2    b: line of single clkinv_16 stages                          5.485         3.524 (fail)
+rootinv3    b: as rootinv2, fan drivers as clkinv_4 and clkinv_16       5.462         3.500 (fail)
+                pairs
+rootinv4    b: as rootinv2, taps split above 300 registers              5.544         3.408
+tline3      b: as rootinv4, rclk mux fed at the line's end, cfgclk      4.933         3.419
+                mux from its own buffer
+flow        b: as tline3, a repeater halfway along every fan line       **4.865**     3.355
+                over 2.4 mm (release 1.1)
+tappar      d: as tapinv3, spine and fan stages of two cells in         3.80 (tree    stopped at
+                parallel                                                stage only)   global route
+==========  ==========================================================  ============  ============
+
+tclk is the largest of the three trees' figures, and dclk fails above
+3.5 ns. The tclk row fails in every run, and every run meets the limit at
+tt_025C_1v80 and ff_n40C_1v95.
+
+The muxes at the taps (a and c) take the functional root and fan out of
+tclk's path, but tclk must then cross 5.6 mm from the west pin on a spine
+that carries the muxes' pins and stubs. The clkbuf_16 spine took about
+1.0 ns a stage (tapmux). In tapmux2 the tree builder cloned the second
+inverter of every pair once for each mux, which put 0.9 pF on each segment
+(7.771 ns), so the line cells are kept dont_touch since then. With single
+inverters (tapinv) the spine reached the east end in about 2.9 ns, and the tap mux
+(0.40 to 0.62 ns, since its inputs come off long lines) and the tree below
+it followed. The best of these runs reached 4.66 ns, and every one put a
+mux on every functional branch, which took dclk to 3.57 to 3.67 ns and, in
+most, cfgclk over 3.5 ns too. None of them is kept.
+
+With the muxes at the roots (b), tclk crosses 2.9 mm and climbs 1.1 mm to
+the dclk mux, then takes the whole dclk tree. Single clkinv_16 stages took 0.48 ns
+off the clkbuf_16 line of release 1.0 (rootinv2). The latest dclk branch had been
+the joiner's tap of 593 registers (rootinv2). With every tap of more than
+300 registers split along the row, dclk gained 90 ps of margin (rootinv4),
+and its latest register now hangs on a tap of 182 registers (tline3). The last change
+(tline3) stopped feeding the rclk mux through a loop up and down the
+central channel, which had made the rclk tree the latest in the tree
+stage's estimate and padded the dclk mux by about 0.75 ns to match it, and took
+the cfgclk mux's long wire off the line's first stage. Its sign-off run
+failed on one slew, 1.557 ns at the far rclk tap against 1.5 ns, where a
+clkbuf_16 at the fan node drove 3.2 mm alone (the layout tool's timer read
+1.15 ns there, so the routed repair did not see it). The release layout
+(``flow``) adds a repeater halfway along every fan line over 2.4 mm, which
+took that slew to 0.42 ns and dclk to 3.355 ns.
+
+The path to the latest tclk register of the release layout, without
+derate::
+
+  tclk (in)                               0.120
+  tclk_root/X      clkbuf_16              0.540
+  tclk_trunk_1/Y   clkinv_16              0.457
+  tclk_trunk_2/Y   clkinv_16              0.364
+  u_clock_mux_d/u_mux/X   mux2_4          0.392
+  clk_d_root/X     clkbuf_16              0.610
+  clk_d_drive3/X   clkbuf_16              0.782
+  clk_d_tap3/X     clkbuf_16              0.467
+  local tree, three levels                1.132
+  u_table/expected_sector[6]/CLK          4.865
+
+Hold in shift was met at all three corners in every run, and the hold
+buffers stayed under 8% of the cell area (the table). The muxes at the taps
+cost more hold buffers: 2.04% of the cell area in tapmux and 5.42% in
+tapmux2, where tclk reached the taps of one tree up to 4 ns apart, against
+0.96% in the release layout.
+
+The last run (tappar) doubled every spine and fan stage with a second cell
+on the same input and output nets, as the plan review asked. The tree
+stage's estimate put the latest tclk mux at 3.80 ns, against 4.00 ns for
+tapinv with single drivers, and the layout tool's repair then refused the
+first net with two drivers at global routing (``tools/logs/parallel_drivers.txt``).
+Routing added 0.5 to 0.6 ns to the tree stage's estimate in every other run,
+so this plan would end near 4.4 ns even if the tools took it.
+
+Not done: an equivalence run on a layout with muxes at the taps, since none
+was kept.
+
+Release 1.0
+-----------
+
 Runs: ``build/flow-cbal`` (the old tclk line, for reference),
 ``build/flow-tline`` (attempt a, a new line along the south band) and
 ``build/flow-tline2`` (attempt a', the old route with fewer, longer

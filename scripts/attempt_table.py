@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Tabulate trial layouts of the clock distribution from their reports."""
 import argparse
+import json
 import os
 import re
 import sys
@@ -56,6 +57,19 @@ def hold_share(path):
     return total, pairs
 
 
+def timing_checks(path):
+    report = json.loads(read(path))
+    checks = report.get("checks")
+    if not checks:
+        fail("no checks in " + path)
+    timing = {"corners", "parasitics", "slack", "clocks", "electrical", "sdc", "constrained", "exceptions"}
+    missing = timing - set(checks)
+    if missing:
+        fail("%s lacks the checks %s" % (path, ", ".join(sorted(missing))))
+    failed = sorted(name for name in timing if checks[name].get("status") != "pass")
+    return "pass" if not failed else "fail: " + ", ".join(failed)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -65,7 +79,8 @@ def main():
           " of each run; do not edit")
     print()
     head = ["Run", "Layout", "tclk ss (r/d/c)", "tclk tt", "tclk ff", "tclk skew ss", "dclk ss (margin)",
-            "rclk ss", "cfgclk ss", "Clock rows failed", "Shift hold ss/tt/ff", "Hold buffers %"]
+            "rclk ss", "cfgclk ss", "Clock rows failed", "Shift hold ss/tt/ff", "Hold buffers %",
+            "Sign-off timing"]
     rows = []
     details = []
     for item in args.attempts:
@@ -83,7 +98,8 @@ def main():
                      "%.3f" % max(tclk["tt_025C_1v80"]), "%.3f" % max(tclk["ff_n40C_1v95"]), "%.3f" % skew,
                      "%.3f (%+.3f)" % (dclk, 3.5 - dclk), "%.3f" % clocks[("func", "r", "ss_100C_1v60")][0],
                      "%.3f" % clocks[("func", "c", "ss_100C_1v60")][0], "%d of 18" % failed,
-                     "/".join("%+.3f" % value for value in holds), "%.3f" % share])
+                     "/".join("%+.3f" % value for value in holds), "%.3f" % share,
+                     timing_checks(os.path.join(args.build, "signoff-" + name, "report.json"))])
         details.append((name, pairs))
     widths = [max(len(head[i]), *(len(row[i]) for row in rows)) for i in range(len(head))]
     rule = "  ".join("=" * width for width in widths)

@@ -206,6 +206,7 @@ foreach mode $modes {
       set all [concat $registers $srams]
       set insert_min [tcl::mathfunc::min {*}$all]
       set insert_max [tcl::mathfunc::max {*}$all]
+      set latest [lindex [concat [dict get $register_pins $tree] [dict get $macro_pins $tree]] [lsearch -exact -real $all $insert_max]]
       set sram_max -
       if {[llength $srams] > 0} {
         set sram_max [format %.3f [tcl::mathfunc::max {*}$srams]]
@@ -220,6 +221,7 @@ foreach mode $modes {
       set line [format "%-6s %-7s %-5s %-13s %9d %6d %10.3f %10.3f %8s %8.3f  %s" $mode $clock $tree $corner \
         [llength $registers] [llength $srams] $insert_min $insert_max $sram_max $skew $result]
       puts "clock_report: $line"
+      puts "clock_report: latest pin [get_full_name $latest]"
       puts $report $line
     }
   }

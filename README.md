@@ -11,85 +11,91 @@ detector cycle at 78.75 MHz. Eight 512 x 32 SRAMs hold 16,384 samples, and an
 output word can hold the end of one fragment, a whole short fragment and the
 start of the next.
 
-![Routed layout of release 1.0](runs/layout_small.png)
+![Routed layout of release 1.1](runs/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
 edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f8e74f4, and the commits after it change only
-documents. The sign-off command's run on its layout (`signoff run
+Release 1.1 changes the clock distribution and the hand-off views, with the
+RTL of release 1.0 (commit f8e74f4). The tclk line is made of clkinv_16
+stages and feeds the rclk mux at its end, taps with more than 300 registers
+are split, and fan lines over 2.4 mm get a repeater halfway. tclk's insertion
+delay in scan shift at ss_100C_1v60 fell from 5.963 to 4.865 ns, and dclk's
+from 3.496 to 3.355 ns. The hand-off views are now timed on sign-off's
+extraction, and the LEF declares only the supply pins that the layout has.
+
+The sign-off command's run on the release layout (`signoff run
 signoff/batiste_fst.toml --record`, record
 [runs/release_signoff.rst](runs/release_signoff.rst)) ends with **SIGNOFF
-PASS**, 29 checks passed. The block is **not signed off** as a whole, because
-one of the project's own clock checks misses: tclk's insertion delay in scan
-shift at the slow corner is 5.963 ns against 3.5 ns (tree r, `make
-clock-report`). It stands in [signoff/pending](signoff/pending) with its
-cause, and `signoff run --release` was therefore not run.
+PASS**, 30 checks passed, the planted faults of the project's own checks
+included. The block is **not signed off** as a whole, because tclk's
+insertion delay in shift at the slow corner is 4.865 ns against 3.5 ns
+(`make clock-report`). Thirteen layouts of four plans were built to close it
+(record [runs/tclk_delivery.rst](runs/tclk_delivery.rst)), and the
+specification's section Clocks and modes derives why none can with the test
+pins on the west edge. The item stands in [signoff/pending](signoff/pending),
+so `signoff run --release` was not run.
 
-`make signoff` was run once from a fresh clone of commit f8e74f4 with an
-empty `build/` link. It took 35 minutes 28 seconds at 8 threads, rebuilt a
-netlist and a final DEF identical to the ones behind this README, ended its
-sign-off run with SIGNOFF PASS (29 checks, the recorded figures compared
-within 2%), and stopped with exit status 2 because the own clock report fails
-on tclk, as listed. The lock check was not applicable there, since the clone
-has no lock folder beside it.
+Release 1.0 is commit f8e74f4. Its figures are in the record
+[runs/release_signoff.rst](runs/release_signoff.rst).
 
 ### What the sign-off run leaves out
 
-The sign-off run passes with notes that narrow what it proves. Both runs
-above printed the same notes and figures:
+The sign-off run passes with notes that narrow what it proves. The release
+1.1 run printed these:
 
 - Its two equivalence checks, of the layout against the synthesized netlist
   and against the RTL, compare only with `scan_en` and `test_mode` at 0, and
   leave out the 16 scan outputs (`scan_out[0]` to `scan_out[15]`). The scan
   chains are checked only by shifting through them (`make scan-shift`).
-- The check against the RTL is not a full proof. The run printed "929 of
-  24448 compare points rest on 20000 random cycles". These are register
-  next states, 918 of them in the joiner (776 in the lanes, 92 in the word
-  queue), 7 in the register slave's read data and 4 in the flush control's
-  status entries. The random part found 0 differences in 64 runs of 20,000
-  cycles.
+- The check against the RTL is not a full proof. The run printed "814 of
+  24448 compare points rest on 20000 random cycles" (release 1.0: 929).
+  These are register next states, most of them in the joiner, and the
+  random part found 0 differences in 64 runs of 20,000 cycles. The proof
+  covered 7,130 of 7,944 registers' next states, and every register's clock,
+  edge, reset and set. Against the synthesized netlist every register was
+  proved.
 - DRC and LVS treat the eight SRAMs as black boxes, so nothing inside
   `sky130_sram_2kbyte_1rw1r_32x512_8` is checked.
 - Metal density is not checked.
 
 The project's own equivalence step (`make ci`, step `equiv`) does not close
-the 929 points. It compares the placed netlist with the RTL at the outputs
+these points. It compares the placed netlist with the RTL at the outputs
 and at the pins of the eight SRAMs, with `scan_en` at 0, `test_mode` free
 and the scan outputs removed. It does not pair registers, and it checks the
 placed netlist rather than the routed one. In the fresh-clone CI run of
 commit 66e8f5c, which has the RTL of release 1.0, it passed with exit status
-0 and reported the registers as free, not paired one to one. The 929
-register points therefore remain unproven one by one, in the routed layout
-and in the placed netlist alike.
+0 and reported the registers as free, not paired one to one. The register
+points that rest on random cycles therefore remain unproven one by one, in
+the routed layout and in the placed netlist alike.
 
 ## Targets and results
 
-Every figure is from the layout of commit f8e74f4 unless the row says
-otherwise. "Release run" is the sign-off run above, and the `make` targets
-are the project's own checks on the same layout.
+Every figure is from the release 1.1 layout unless the row says otherwise.
+"Release run" is its sign-off run, and the `make` targets are the project's
+own checks on the same layout.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.406 ns (func) | release run |
-| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.061 ns worst | release run |
-| Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.28 ns at most (ss) | release run |
-| Hold buffers | under 8% of cell area | 1.285% (1,428 buffers, 7,481 um2) | `make hold-buffers` |
-| Clock skew per domain, func | 0.6 ns | rclk 0.409, dclk 0.540, cfgclk 0.391 ns at ss | `make clock-report` |
-| Clock skew, tclk in shift | 0.6 ns | 0.540 ns at most per tree | `make clock-report` |
-| Insertion delay, func | 3.5 ns | rclk 3.207, dclk 3.496, cfgclk 3.347 ns at ss | `make clock-report` |
-| Insertion delay, tclk in shift | 3.5 ns | **5.963 ns at ss** on tree r (open); 3.221 at tt, 2.101 at ff | `make clock-report` |
-| Clock-pin slew at tt | 150 ps | 131 ps | release run |
-| Utilization at the floorplan | 45% | 45.27% in the frozen outline (44.94% at freeze) | floorplan log |
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.462 ns (func) | release run |
+| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.106 ns worst (ff, both modes) | release run |
+| Port budgets (fe_, ts_ 6.0 ns; det_ 5.7 ns; det_credit 6.3 ns; axi_ 10.2 ns) | as written | met; port-register skew 0.26 ns at most in func, 0.36 ns in shift (ss) | release run |
+| Hold buffers | under 8% of cell area | 0.961% (1,149 buffers, 5,574 um2) | `make hold-buffers` |
+| Clock skew per domain, func | 0.6 ns | rclk 0.410, dclk 0.460, cfgclk 0.408 ns at ss | `make clock-report` |
+| Clock skew, tclk in shift | 0.6 ns | 0.460 ns at most per tree | `make clock-report` |
+| Insertion delay, func | 3.5 ns | rclk 3.151, dclk 3.355, cfgclk 3.117 ns at ss | `make clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **4.865 ns at ss** on the dclk tree (open); 2.637 at tt, 1.736 at ff | `make clock-report` |
+| Clock-pin slew at tt | 150 ps | 134 ps | release run |
+| Utilization at the floorplan | 45% | 45.27% in the frozen outline (44.95% of the cells, taps and macros) | floorplan log |
 | Die area | 6,681,600 um2 at most | 6,681,564 um2 | release run (goal) |
 | Static IR drop | 3% per rail | 0.109% on vccd1, 0.081% on vssd1 (estimate) | release run |
 | Throughput | 8 samples per dclk cycle | 8.000 over backlogs, short fragments included, under the format rule | testbench `workload`, `short` |
 | Latency | 20 dclk cycles | 19 (seed 1), 20 (seed 21), both zones, all offsets | release run (seed 1), testbench `workload` (seed 21) |
-| Size | about 37,000 cells | 44,025 at synthesis, 43,591 without buffers and ties | release run |
+| Size | about 37,000 cells | 44,025 at synthesis, 43,591 without buffers and ties (table in the specification, section Size) | release run |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release run |
 | Coverage | 90% | 99.8% of lines, 98.5% of branches | release run |
 | Scan shift | every chain | 16 chains, 7,915 flops, 0 wrong bits | `make scan-shift` |
@@ -103,19 +109,22 @@ wedges at least eight words apart.
 
 ## Closed and open
 
-Closed in this release: dclk skew (0.660 to 0.540 ns, by balancing the clock
-branches on the routed extraction, record Clock branches balanced on the
-routed wires), eight samples a cycle across short fragments (a third joiner
-context, record and review row T1 to T8 in the design review), the surviving
-mutants (each listed in the verification plan with its reasoning), the
-hand-off views with their read-back and the integration notes.
+Closed in this release: the views' setup slack at ss now agrees with
+sign-off (+0.462 ns in both on the release layout, table Views timing in the
+integration notes; the views had read +0.207 against +0.406 ns in release
+1.0, because the layout tool's own extraction gives 5.9% more capacitance), the LEF declares only the supply pins that the DEF and
+GDS carry, dclk's insertion margin (4 ps to 145 ps), the planned size in the
+specification, and each of the project's own checks is seen to fail on a
+planted fault (doc/own_checks.rst), which the release run repeats.
 
-Open: tclk insertion at the slow corner. Every tclk register is reached
-through a functional tree behind its root mux, the dclk tree takes about
-2.8 ns at that corner, and the 2.9 mm line from the west test pin takes
-1.3 ns or more, so no layout with the muxes at the roots meets 3.5 ns. The
-best figure was 5.46 ns (record Test clock delivery). The dclk insertion
-delay meets its limit by 4 ps only.
+Open: tclk insertion at the slow corner, 4.865 ns against 3.5 ns. Every tclk
+register is reached through a functional tree behind its root mux, and the
+dclk tree takes 3.38 ns from its mux input, which leaves about 0.12 ns for
+the 4.0 mm from the west test pin. Muxes at every tap took tclk to 4.66 ns
+at best, but put dclk or cfgclk over 3.5 ns in every run, and drivers in
+parallel stopped the layout tool's repair. The budget, the runs and the
+design review's rows C1 to C10 are in the specification (Clocks and modes),
+the record Test clock delivery and the design review.
 
 ## Using the repository
 
