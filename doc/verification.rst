@@ -106,11 +106,12 @@ Mutants that survived
 ---------------------
 
 Two sign-off runs of the frozen RTL left the mutants below. Line numbers
-are those of the RTL now in ``rtl/``. The release run (``signoff run
-signoff/batiste_fst.toml``, 29 of 30 and 18 of 20 caught) on the
-three-context RTL left three of them as survivors again: the
-``d_read_count`` constant (line 424), the ``wait_count`` constant (line 532)
-and the ``d_arm`` condition. The ``stage_count`` reset was not drawn there.
+are those of the RTL now in ``rtl/``. The release runs of releases 1.0 and
+1.1 (``signoff run signoff/batiste_fst.toml``, 29 of 30 and 18 of 20 caught
+in each) on the three-context RTL left three of them as survivors again:
+the ``d_read_count`` constant (line 424), the ``wait_count`` constant (line
+532) and the ``d_arm`` condition. The ``stage_count`` reset was not drawn
+there.
 
 ===============  ====================  ==============================================================  ===================
 Module           Line                  Change                                                          Outcome
