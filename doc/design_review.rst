@@ -219,7 +219,7 @@ what the plan or the layout now does about each.
    * - C2
      - The plan with a mux at every tap was rejected without trying cells in parallel on the spine and the fan lines, two-level local trees, or a narrower line at the same spacing.
      - serious
-     - Tried in part. Taps above 300 registers are split in every run since rootinv4 and tapinv3. A run with every spine and fan stage doubled (tappar) reached 3.80 ns in the tree stage's estimate against 4.00 ns with single cells, and the layout tool's repair refused its nets with two drivers. A narrower line was not tried.
+     - Tried in part. Taps above 300 registers are split in every run since rootinv4 and tapinv3. A run with every spine and fan stage doubled (tappar) reached 3.80 ns in the tree stage's estimate against 4.06 ns with single cells (tapinv3), and the layout tool's repair refused its nets with two drivers. A narrower line was not tried.
      - runs ``tapinv3``, ``tappar`` (record Test clock delivery)
    * - C3
      - The dclk margin is measured without derate. With the 5% derate the late arrival of the latest dclk register is about 3.59 ns.

@@ -353,7 +353,9 @@ arrive within about 0.25 ns of its latest branch. The cfgclk root is
 delayed to dclk's mean arrival, because the paths between the two are timed
 as one clock. Insertion delay is read without derate, as the mean of the
 early and late arrival. With the 5% derate of the timing runs, the late
-arrival is 5% longer.
+arrival is 5% longer. A fan line longer than 2.4 mm gets a repeater halfway,
+so that the edge at its far end stays well inside the 1.5 ns slew limit.
+
 tclk runs from its pin at the south end of the west edge as a line of
 clkinv_16 stages, 1,450 um apart, to the middle of the south edge, where the
 rclk mux takes it. The dclk mux takes it from the same point through the
@@ -369,15 +371,15 @@ clkbuf_16 takes about 0.2 ns plus 1.5 ns per pF. The kit's Liberty gives
 these steady-state figures at ss_100C_1v60 (``runs/line_budget.rst``,
 written by ``scripts/line_budget.py``):
 
-==================  ===============  ===================  ============
-Driver              Stage at 1.4 mm  Per mm at 1.4 mm     Over 2.9 mm
-==================  ===============  ===================  ============
-clkbuf_16           0.606 ns         0.433 ns             1.02 ns
-clkinv_16           0.396 ns         0.283 ns             0.82 ns
-clkinv_4, clkinv_16 0.537 ns         0.383 ns             0.89 ns
-two clkbuf_16       0.427 ns         0.305 ns             0.66 ns
-two clkinv_16       0.251 ns         0.179 ns             0.52 ns
-==================  ===============  ===================  ============
+====================  ===============  ===================  ============
+Driver                Stage at 1.4 mm  Per mm at 1.4 mm     Over 2.9 mm
+====================  ===============  ===================  ============
+clkbuf_16             0.606 ns         0.433 ns             1.02 ns
+clkinv_16             0.396 ns         0.283 ns             0.82 ns
+clkinv_4, clkinv_16   0.537 ns         0.383 ns             0.89 ns
+two clkbuf_16         0.427 ns         0.305 ns             0.66 ns
+two clkinv_16         0.251 ns         0.179 ns             0.52 ns
+====================  ===============  ===================  ============
 
 The layout uses single clkinv_16 stages, the fastest of the single drivers.
 A line of them needs an even number of stages, and the tree builder and the
@@ -432,13 +434,15 @@ limit. The record Test clock delivery gives the runs of both plans.
 No position of the tclk pin saves the muxes at the roots. Beside the dclk
 pin in the middle of the north edge, tclk would trail dclk by little more
 than the mux, but the cfgclk mux stands at the west end, 2.9 mm away, and
-its tree takes about 2.9 ns behind the mux, so tclk would miss on the cfgclk
+its tree takes about 3.1 ns behind the mux, so tclk would miss on the cfgclk
 tree instead. The plan that is left is a mux at every tap, with the tclk
 spine and the functional lines driven by cells in parallel. A run of it
 (record Test clock delivery, run tappar) had the latest tclk mux at 3.80 ns
-in the tree stage's estimate, against 4.00 ns with single drivers, and the
+in the tree stage's estimate, against 4.06 ns with single drivers (run
+tapinv3), and the
 layout tool's repair stopped on the first net with two drivers at global
-routing. In every other run routing added about 0.6 ns to that estimate,
+routing. In the runs with single-inverter spines routing added 0.55 to
+0.66 ns to that estimate,
 so this plan would also end near 4.4 ns. tclk therefore misses the limit
 at ss_100C_1v60 (4.865 ns in the release layout) and meets it at
 tt_025C_1v80 and ff_n40C_1v95, and the miss is listed as open.

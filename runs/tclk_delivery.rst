@@ -95,10 +95,11 @@ tapmux2, where tclk reached the taps of one tree up to 4 ns apart, against
 
 The last run (tappar) doubled every spine and fan stage with a second cell
 on the same input and output nets, as the plan review asked. The tree
-stage's estimate put the latest tclk mux at 3.80 ns, against 4.00 ns for
-tapinv with single drivers, and the layout tool's repair then refused the
+stage's estimate put the latest tclk mux at 3.80 ns, against 4.06 ns for
+tapinv3 with single drivers, and the layout tool's repair then refused the
 first net with two drivers at global routing (``tools/logs/parallel_drivers.txt``).
-Routing added 0.5 to 0.6 ns to the tree stage's estimate in every other run,
+Routing added 0.55 to 0.66 ns to the tree stage's estimate in the runs with
+single-inverter spines (tapmux3, tapinv, tapinv2, tapinv3),
 so this plan would end near 4.4 ns even if the tools took it.
 
 Not done: an equivalence run on a layout with muxes at the taps, since none
