@@ -395,24 +395,27 @@ Budget
 
 The limit applies to each tree in both modes. In function each tree is
 timed from its own pin, and in shift all three from the tclk pin. The table
-gives the parts of the latest path of each tree at ss_100C_1v60 in the
-release layout (build ``flow``), without derate, against what the limit
-leaves.
+gives the parts of the latest path of each tree in each mode at
+ss_100C_1v60 in the release layout (build ``flow``), without derate. The
+limit is 3.5 ns in every column.
 
-=================================  ==========  ==========  ==========  ==========
-Part of the path (ns)              dclk        rclk        cfgclk      tclk, d
-=================================  ==========  ==========  ==========  ==========
-pin, and line to the mux           0.06        0.06        0.06        1.48
-mux                                0.31        0.31        0.31        0.39
-root and fan driver                1.39        1.22        1.51        1.39
-tap buffer or clock gate           0.47        0.44        0.79        0.47
-local tree                         1.13        1.13        0.45        1.13
-latest register                    3.36        3.15        3.12        4.87
-=================================  ==========  ==========  ==========  ==========
+=================================  ======  ======  ======  =======  =======  =======
+Part of the path (ns)              dclk    rclk    cfgclk  tclk, d  tclk, r  tclk, c
+=================================  ======  ======  ======  =======  =======  =======
+pin, and line to the mux           0.06    0.06    0.06    1.48     1.48     0.36
+delay cells ahead of the mux       0       0       0       0        0        0.98
+mux                                0.31    0.31    0.31    0.39     0.37     0.29
+root and fan driver                1.39    1.22    1.51    1.39     1.22     1.51
+tap buffer or clock gate           0.47    0.44    0.79    0.47     0.44     0.79
+local tree                         1.13    1.13    0.45    1.13     1.13     0.45
+latest register                    3.36    3.15    3.12    4.87     4.64     4.38
+=================================  ======  ======  ======  =======  =======  =======
 
-The latest registers are ``u_table/expected_sector[6]`` (dclk and tclk),
-``u_ingress/u_capture/address[1]`` (rclk) and a coefficient register of
-``u_regs`` behind its clock gate (cfgclk). Each figure is the mean of the
+The latest registers are ``u_table/expected_sector[6]`` on the dclk tree,
+``u_ingress/u_capture/address[1]`` on the rclk tree and a coefficient
+register of ``u_regs`` behind its clock gate on the cfgclk tree, in both
+modes. The cfgclk mux sees tclk early, so it gets delay cells that bring the
+cfgclk tree near the others in shift. Each figure is the mean of the
 early and late arrival along the path, which is the delay without derate.
 
 The dclk tree takes 3.38 ns from the mux input to its latest register when
