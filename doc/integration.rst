@@ -74,9 +74,10 @@ cells put back, both timers read the sign-off slack to within 1.2 ps at
 every corner. Quote the sign-off figures for the block itself, and use the
 views for the chip, where your own drivers set the clock transition.
 
-An earlier version of the views extracted the layout with the layout tool's
-own extractor and read +0.207 ns at ss_100C_1v60 against the sign-off run's
-+0.406 ns. With the same rules file, that extractor gave 5.9% more net
+The views of release 1.0 extracted the layout with the layout tool's own
+extractor and read +0.207 ns at ss_100C_1v60 against the sign-off run's
++0.406 ns. The comparison below was made on the release 1.0 layout
+(commit f8e74f4). With the same rules file, that extractor gave 5.9% more net
 capacitance over the whole block, and the difference grew along every path
 from the first routed clock net onwards (``clk_d_root``, 0.376 pF against
 0.358 pF). Both sessions read the same rules file, derates, uncertainty
@@ -104,7 +105,9 @@ the launch clock 0.05 ns later, the data path from the launching register
 0.18 ns slower and the capture clock only 0.04 ns later. The sign-off run
 adds the 0.05 ns of the dclk port's driving cell to both clocks.
 
-The figures in this section come from these runs on the release layout:
+The figures in this section come from these runs. The path table and the
+extractor comparison are from the release 1.0 layout, and the table Views
+timing at the end of this guide is regenerated for each release layout:
 
 ===========================================  =========================================  =================================================================================
 Figure                                       Run folder                                 Command
