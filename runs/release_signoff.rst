@@ -53,6 +53,26 @@ at ss_100C_1v60 only (4.642, 4.865 and 4.381 ns on the trees r, d and c),
 the hold buffers take 0.961% of the cell area, all 16 chains shift with 0
 wrong bits, and the four-state check passes on the RTL and both netlists.
 
+Clean-clone run
+~~~~~~~~~~~~~~~
+
+``make signoff`` from a fresh clone of commit 82eab8d with an empty
+``build/`` link took 2,331 s (38 minutes 51 seconds) at 8 threads. It
+rebuilt a synthesized netlist and a final DEF identical byte for byte to
+the ones above, and its sign-off run ended::
+
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS batiste_fst: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The lock check was not applicable in the clone, since no lock folder lies
+beside it. ``make signoff`` then exited with status 2, because its own
+checks fail the clock report on the three tclk rows, which is the open
+item. The clone's clock report equals the one above line for line, and its
+hold buffers (0.961%), scan shift (16 chains) and four-state check pass.
+
+CI (``.ci/run``) in another fresh clone of commit 82eab8d, with HOME unset:
+8 steps passed, 0 failed, 449 s.
+
 Release 1.0
 -----------
 

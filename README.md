@@ -40,6 +40,17 @@ specification's section Clocks and modes derives why none can with the test
 pins on the west edge. The item stands in [signoff/pending](signoff/pending),
 so `signoff run --release` was not run.
 
+Release 1.1 is commit 82eab8d, and the commits after it change only
+documents. `make signoff` was run once from a fresh clone of that commit
+with an empty `build/` link. It took 38 minutes 51 seconds at 8 threads,
+rebuilt a netlist and a final DEF identical to the ones behind this README,
+ended its sign-off run with SIGNOFF PASS (30 checks, the recorded figures
+compared within 2%), and stopped with exit status 2 because the own clock
+report fails on the three tclk rows at ss, as listed. Its own checks gave
+the same clock report, 0.961% of hold buffers, 16 chains and a clean
+four-state check. The lock check was not applicable there, since the clone
+has no lock folder beside it.
+
 Release 1.0 is commit f8e74f4. Its figures are in the record
 [runs/release_signoff.rst](runs/release_signoff.rst).
 
@@ -68,8 +79,8 @@ these points. It compares the placed netlist with the RTL at the outputs
 and at the pins of the eight SRAMs, with `scan_en` at 0, `test_mode` free
 and the scan outputs removed. It does not pair registers, and it checks the
 placed netlist rather than the routed one. In the fresh-clone CI run of
-commit 66e8f5c, which has the RTL of release 1.0, it passed with exit status
-0 and reported the registers as free, not paired one to one. The register
+commit 82eab8d it passed with exit status 0 and reported the registers as
+free, not paired one to one, with the power-up state left open. The register
 points that rest on random cycles therefore remain unproven one by one, in
 the routed layout and in the placed netlist alike.
 
@@ -136,7 +147,7 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (8 steps, 482 s in a fresh clone of commit 66e8f5c with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (8 steps, 449 s in a fresh clone of commit 82eab8d with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make final` | synthesis, floorplan, placement, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 3 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
