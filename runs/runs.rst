@@ -164,3 +164,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - see record
      - 0 (drc PASS)
      - 579,970
+   * - release 1.1, fresh clone (``release_signoff``)
+     - 82eab8d
+     - ``make signoff``, 2,331 s
+     - +0.462 (sign-off slack)
+     - 0
+     - +0.106 (ff, both modes)
+     - see record
+     - 0 (drc PASS)
+     - 579,970
