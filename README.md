@@ -36,8 +36,8 @@ included. The block is **not signed off** as a whole, because tclk's
 insertion delay in shift at the slow corner is 4.865 ns against 3.5 ns
 (`make clock-report`). Thirteen layouts of four plans were built to close it
 (record [runs/tclk_delivery.rst](runs/tclk_delivery.rst)), and the
-specification's section Clocks and modes derives why none can with the test
-pins on the west edge. The item stands in [signoff/pending](signoff/pending),
+specification's section Clocks and modes derives the floor of each plan
+with the test pins on the west edge. The item stands in [signoff/pending](signoff/pending),
 so `signoff run --release` was not run.
 
 Release 1.1 is commit 82eab8d, and the commits after it change only
