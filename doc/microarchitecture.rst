@@ -154,6 +154,7 @@ c_flush_toggle      1          cfgclk register, toggles on each write to CTRL.FL
 c_flush_arm         1          cfgclk register, 1 if the last such write was to START_SECTOR.
 c_start_sector      16         START_SECTOR register.
 c_timeout           16         TIMEOUT register.
+c_format            1          FORMAT.SYMMETRIC register.
 c_live              1          ``c_rst_n`` as a register, so that the dclk side ignores ``c_flush_toggle`` while the slave is in reset.
 c_coef              TAPS*320   Coefficient table, row u, tap t at bits (u*TAPS+t)*10 + 9 : (u*TAPS+t)*10.
 d_status            n          FLUSHING, ARMED, WAITING, credits, entries in use, expected key: dclk registers.
@@ -274,6 +275,15 @@ ow_abort            1      out
 
 The joiner's pipeline stalls as a whole while ``ow_valid`` is 1 and
 ``ow_ready`` is 0, through clock gates on its stage registers.
+
+The lanes saturate to -128 .. 127. The output stage applies FORMAT as it
+takes a word: with ``c_format`` at 1, each lane that holds -128 (0x80) is
+registered as -127 (0x81), which equals saturation to -127 .. 127. The
+choice is made at the one register that all eight lanes of a word pass on
+one dclk edge, so a word never mixes the two ranges, and a word held in
+the joiner by a stall takes the value that is current when it leaves.
+``c_format`` is a cfgclk register read on dclk, a timed path like
+``c_timeout``.
 
 Module ports
 ------------

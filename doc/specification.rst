@@ -52,7 +52,7 @@ rounded sum v               signed 12 bits               abs(v) <= TAPS * 256 <=
 reciprocal R                unsigned 11 bits             256 .. 1024
 gain factor K               unsigned 12 bits, 1024 = 1   64 .. 4,092
 product w = v * K           signed 24 bits               abs(w) <= 6,285,312
-output sample y             signed 8 bits                -128 .. 127
+output sample y             signed 8 bits                -127 .. 127, or -128 .. 127 with FORMAT.SYMMETRIC at 0
 ==========================  ===========================  ==================================
 
 The bounds hold for every ``TAPS`` from 3 to 6: the largest product of a
@@ -88,10 +88,17 @@ has the split state (p_f, g_f). Fragment 0 is the reference.
    appendix A, without the Newton-Raphson step, since 10 bits of input fit
    one table.
 7. Gain factor, once a fragment: K = (max(g_0, 256) * R(g_f) + 128) >> 8.
-8. w = v * K, y = saturate((w + 512) >> 10) to -128 .. 127.
+8. w = v * K, y = saturate((w + 512) >> 10) to -127 .. 127. With
+   FORMAT.SYMMETRIC at 0, y saturates to -128 .. 127 instead.
 
 The output stream is the concatenation of y_f[0 .. M_f - 1] over the
 fragments in release order, across sectors.
+
+The detector takes samples from -127 to +127, so the symmetric range is the
+reset state. The range -128 .. 127 of earlier releases stays selectable by
+FORMAT (see the interface, section Registers). A write to FORMAT changes
+the output stream only at a word boundary, and every lane of one output
+word is saturated to the same range.
 
 Output words
 ------------
