@@ -261,3 +261,84 @@ what the plan or the layout now does about each.
      - minor
      - Accepted with C1. The record Test clock delivery gives four plans built in twelve runs.
      - record Test clock delivery
+
+Release 1.2 review (FORMAT register)
+------------------------------------
+
+The FORMAT change was reviewed before the patch was written, by one
+reviewer who had no part in it and who had the requirements and the changed
+sections of the specification, the interface and the microarchitecture.
+The reviewer read the release 1.1 sources of the register slave, the output
+stage, the joiner and the lanes to check the timing claims, and ran nothing.
+Tests are runs of the release 1.2 testbench (``eco/eco1``) and runs are
+records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification said that samples never depend on how they are packed, and both models and the vector files saturate to -128 .. 127. A word held in the joiner by a credit stall leaves after a FORMAT write and takes the new range, which a packing-free model cannot predict, and every vector that reaches -128 would mismatch the new reset value.
+     - serious
+     - The specification now says that the testbench takes each word's range from the interface rule. The model, testbench and vector changes are a patch in ``eco/eco1``, and release 1.1 keeps its own.
+     - ``format`` (writes during credit stalls, -128 in every lane), ``vectors`` and ``workload`` of the release 1.2 bench
+   * - E2
+     - The switch exactly one dclk cycle after the write response holds only if ``c_format`` loads on the commit edge and no dclk register stands before ``det_data``; neither was stated, and the port list of ``fst_output`` had no input for the bit.
+     - moderate
+     - The microarchitecture now states both, and ``fst_output`` has the input ``symmetric``.
+     - ``format`` (switch word against ``axi_bvalid``); sign-off equivalence and RTL checks of the ECO layout
+   * - E3
+     - ``crst_n`` is asynchronous to cfgclk, so the words around the reset's first cfgclk edge can have either range, and nothing at the ports marks the switch.
+     - moderate
+     - The interface now gives the window: old range up to the first cfgclk edge with ``crst_n`` low, either range for two dclk cycles, then -127 .. 127, with one switch.
+     - ``format`` (``crst_n`` in mid-traffic with SYMMETRIC at 0)
+   * - E4
+     - A flop that resets to 1 by an asynchronous set would change ``c_format`` on an untimed path and could give a word of mixed ranges.
+     - moderate
+     - ``c_format`` resets synchronously from ``c_rst_n``, as ``c_timeout`` does (microarchitecture). The remaining exposure at ``crst_n`` assertion is the one of every register slave flop, and the eight lanes sample it a dclk cycle later.
+     - sign-off crossings and structure checks of the ECO layout
+   * - E5
+     - Neither software nor the detector can locate the switch word in mid-stream, and a word can span two sectors.
+     - moderate
+     - The interface now tells you to write FORMAT while the stream is stopped, before START_SECTOR, and keeps the mid-stream rule as the defined outcome.
+     - ``format`` (FORMAT written before START_SECTOR)
+   * - E6
+     - The ECO adds a long net from the register slave to the detector port registers and new logic on eight of them, in a routed and filled layout, with the hold check on the aligned cfgclk and dclk edges.
+     - moderate
+     - The microarchitecture places the flop in the slave's region and the gates beside the bit-0 registers, and the ECO keeps every unchanged cell in place. The run record gives the slack of the new path.
+     - sign-off run of the ECO layout (setup, hold, port budgets, slew); ``runs/eco1.rst``
+   * - E7
+     - The new flop changes a cfgclk scan chain and loads the cfgclk tree, whose tclk insertion is an open item.
+     - moderate
+     - The ECO stitches the flop into a cfgclk chain beside a register slave flop; the integration notes give the chain, and the clock report is run again on the ECO layout.
+     - ``make scan-shift`` and ``make clock-report`` on the ECO layout
+   * - E8
+     - A write with partial strobes gets a write response and changes nothing, which the rule read literally did not cover.
+     - minor
+     - The rule now applies to a write that takes effect (all four strobes).
+     - ``format`` (partial strobes)
+   * - E9
+     - The read outcome around a FORMAT write was covered only by the general same-cycle rule.
+     - minor
+     - The interface now says that a read whose address is taken while ``axi_bvalid`` is 1, or later, returns the new value.
+     - ``format`` (read after the write)
+   * - E10
+     - The sentence on release 1.1 software at 0x020 was hard to use, and the change of default for such software was not stated.
+     - minor
+     - Reworded in the interface, with the change of default. The timing rule is given once, in Output format.
+     - ``format`` (reset value)
+   * - E11
+     - Credit and pipeline stalls around a FORMAT write.
+     - minor
+     - None needed: a waiting word stays in the lanes' result registers and takes the range when it leaves, as documented.
+     - ``format`` (writes during credit stalls)
+   * - E12
+     - Lanes above ``det_count``, a flush, ``drst_n``, ``rrst_n``, back-to-back writes and an unsaturated -128.
+     - minor
+     - None needed: blank lanes read 0, which the map leaves, the flush and the two resets leave FORMAT, and the slave commits one write at a time.
+     - ``format`` and ``partial``

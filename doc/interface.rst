@@ -146,7 +146,7 @@ Offset   Name          Access  Fields
 0x014    IRQ_ENABLE    RW      [2:0] one enable for each IRQ_STATUS bit, reset 0.
 0x018    TIMEOUT       RW      [15:0] dclk cycles, reset 1024. The value 0 disables the timeout.
 0x01C    EXPECTED      RO      [15:0] sector and [18:16] fragment index of the next fragment to be released.
-0x020    FORMAT        RW      [0] SYMMETRIC, reset 1. With 1 the output samples saturate to -127 .. 127, and with 0 to -128 .. 127 (see the specification, section Function, step 8).
+0x020    FORMAT        RW      [0] SYMMETRIC, reset 1. With 1 the output samples saturate to -127 .. 127, and with 0 to -128 .. 127 (see the specification, section Function, step 8, and Output format below).
 0x400    COEF          RW      32 rows of 8 words, with COEF[u][t] at 0x400 + 32u + 4t. Bits [9:0] hold a signed coefficient with 256 as unity for taps t < TAPS, and other taps read 0. The reset value is 256 at tap LEAD (see the specification, section Function) and 0 elsewhere.
 =======  ============  ======  ================================================================
 
@@ -154,8 +154,9 @@ Output format
 -------------
 
 FORMAT.SYMMETRIC is applied to each output word as the word is registered
-onto ``det_*``, in one dclk edge for all eight lanes. A write to FORMAT
-therefore takes effect at a word boundary, exactly one dclk cycle after its
+onto ``det_*``, in one dclk edge for all eight lanes, so a word never mixes
+the two ranges. A write to FORMAT that takes effect (all four strobes set)
+reaches the stream at a word boundary, exactly one dclk cycle after its
 write response:
 
 - A word that is on ``det_data`` (``det_valid`` is 1) in the dclk cycle in
@@ -163,11 +164,25 @@ write response:
 - Every word that is on ``det_data`` from the next dclk cycle on has the
   new range.
 
-A ``crst_n`` reset sets SYMMETRIC to 1 on a cfgclk edge at most one cfgclk
-cycle after ``crst_n`` falls, and the stream takes the change at a word
-boundary in the same way. Software written for a release without FORMAT
-reads 0 at offset 0x020 on such a release, and reads the bit there on this
-one.
+A read of FORMAT whose address is taken while ``axi_bvalid`` of the write is
+1, or later, returns the new value, and the stream has switched by then.
+
+A switch in mid-stream falls at a word that neither software nor the
+detector can locate, and a word can hold the end of one sector and the start
+of the next. To give whole sectors one range, write FORMAT while the stream
+is stopped, before the START_SECTOR write that arms capture.
+
+A ``crst_n`` reset sets SYMMETRIC to 1. Take E as the first rising cfgclk
+edge at which ``crst_n`` is low. Words on ``det_data`` in the dclk cycle that
+begins at E, or earlier, keep the old range. The words of the next two dclk
+cycles may have either range, because ``crst_n`` is asynchronous to cfgclk,
+and every later word has -127 .. 127. The range switches once. ``drst_n``,
+``rrst_n`` and a flush leave FORMAT as it is.
+
+Release 1.1 reads 0 at offset 0x020, where it has no register. A value of 0
+there therefore means -128 .. 127 on either release, and 1 means
+-127 .. 127. Software written for release 1.1 gets -127 .. 127 from reset on
+this release, and must write 0 to FORMAT to keep -128.
 
 Concurrent requests
 -------------------
@@ -178,7 +193,7 @@ Requests that meet                                            Outcome
 AXI read and AXI write of one register in the same cycle      The read returns the value before the write.
 IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set.
 Write to COEF and a fragment release                          A fragment copies its coefficient row at its release, one tap at a time in no fixed order with respect to the write. Rewrite a row only while no fragment of that phase is released, or accept a row that mixes old and new taps.
-Write to FORMAT while words leave                             The word on ``det_data`` in the dclk cycle in which ``axi_bvalid`` rises keeps the old range, and every later word takes the new one. All lanes of a word have one range.
+Write to FORMAT while words leave                             The switch falls exactly one dclk cycle after ``axi_bvalid`` rises, as given in Output format. All lanes of a word have one range.
 Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end and then once more. The arming of the last write wins.
 Flush and traffic                                             Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.
 Split state and release of the same key in one cycle          The split state is stored first and released in a later cycle.

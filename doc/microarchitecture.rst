@@ -154,7 +154,7 @@ c_flush_toggle      1          cfgclk register, toggles on each write to CTRL.FL
 c_flush_arm         1          cfgclk register, 1 if the last such write was to START_SECTOR.
 c_start_sector      16         START_SECTOR register.
 c_timeout           16         TIMEOUT register.
-c_format            1          FORMAT.SYMMETRIC register.
+c_format            1          FORMAT.SYMMETRIC register. It loads on the commit edge, with ``b_pending``, and resets synchronously to 1 from ``c_rst_n``, as ``c_timeout`` does.
 c_live              1          ``c_rst_n`` as a register, so that the dclk side ignores ``c_flush_toggle`` while the slave is in reset.
 c_coef              TAPS*320   Coefficient table, row u, tap t at bits (u*TAPS+t)*10 + 9 : (u*TAPS+t)*10.
 d_status            n          FLUSHING, ARMED, WAITING, credits, entries in use, expected key: dclk registers.
@@ -283,7 +283,11 @@ choice is made at the one register that all eight lanes of a word pass on
 one dclk edge, so a word never mixes the two ranges, and a word held in
 the joiner by a stall takes the value that is current when it leaves.
 ``c_format`` is a cfgclk register read on dclk, a timed path like
-``c_timeout``.
+``c_timeout``. No register may stand between ``c_format`` and ``det_data``,
+since the interface promises the switch exactly one dclk cycle after the
+write response. In the layout the flop sits in the register slave's region
+on a cfgclk chain, the detect gates sit beside the bit-0 ``det_data``
+registers, and the port registers keep their places.
 
 Module ports
 ------------
@@ -349,6 +353,7 @@ take ``scan_en`` as their test enable.
      input  logic [15:0] ow_sector,
      input  logic        ow_abort,
      input  logic        det_credit,
+     input  logic        symmetric,               // c_format
      output logic        det_valid,
      output logic [63:0] det_data,
      output logic [3:0]  det_count,

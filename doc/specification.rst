@@ -95,10 +95,9 @@ The output stream is the concatenation of y_f[0 .. M_f - 1] over the
 fragments in release order, across sectors.
 
 The detector takes samples from -127 to +127, so the symmetric range is the
-reset state. The range -128 .. 127 of earlier releases stays selectable by
-FORMAT (see the interface, section Registers). A write to FORMAT changes
-the output stream only at a word boundary, and every lane of one output
-word is saturated to the same range.
+reset state. The range -128 .. 127 of release 1.1 stays selectable by
+FORMAT. When a write or a reset of FORMAT reaches the stream is given in the
+interface, section Output format.
 
 Output words
 ------------
@@ -117,7 +116,9 @@ three fragments at most. It leaves with fewer than eight samples
   front end breaks the format rule under Throughput.
 
 The samples themselves never depend on how they are packed. A testbench
-compares the stream of valid lanes with the model.
+compares the stream of valid lanes with the model, which takes the range of
+each word from the rule in the interface, section Output format, where
+FORMAT is written during traffic.
 
 Throughput
 ----------
