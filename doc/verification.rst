@@ -186,3 +186,65 @@ Known weaknesses
   depending on the seed), and only the seeds in ``design.json`` are run.
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
+
+Release 1.2 (FORMAT)
+--------------------
+
+Release 1.2 adds FORMAT.SYMMETRIC, and the changes to the models and the
+bench are kept as patches in ``eco/eco1/`` (see its README for how they are
+applied). Both models saturate to -127 .. 127 by default. The bench's model
+still gives each sample in the range -128 .. 127, and the output checker
+maps -128 to -127 in every word that must be symmetric.
+
+The checker follows FORMAT from the pins. A full-strobe write changes the
+range from the dclk cycle after the one in which its ``axi_bvalid`` rises.
+After ``crst_n`` falls, the words up to the first cfgclk edge at most one
+cfgclk cycle later may keep the old range, the range may change only once
+in that window, and every later word is symmetric. On every word it checks
+the following:
+
+- all lanes that hold -128 before FORMAT show one range,
+- that range is the one the rule gives for the cycle, so a change taken one
+  cycle early or late fails.
+
+A word without a -128 lane does not show its range. The ``format`` run
+therefore sends words in which about a third of the samples are -128, and
+others that clip at a gain factor above 1024.
+
+==========  ====================================================================  =====================
+Run         What it checks                                                        Bench list entry
+==========  ====================================================================  =====================
+format      Reset value, fields, address bits 1:0, every partial strobe at both   ``+test=regs,format
+            settings, a read and a write in one cycle. Saturation at each         +seed=6``
+            setting. FORMAT writes at random points of six streams, three with
+            credit stalls, with partial-strobe writes among them. A write and a
+            read in the first cycle after ``crst_n``, ``drst_n`` and ``rrst_n``
+            each, then traffic. Eight ``crst_n`` pulses in mid-traffic with
+            FORMAT at 0.
+regs        FORMAT among the reset values and fields, unchanged after the         ``+test=regs,format
+            writes to unmapped addresses, which now start at 0x024.               +seed=6``
+vectors     ``random.hex`` runs its second segment with FORMAT at 0, so the two   ``+test=vectors``
+            models are held to each other at both settings.
+==========  ====================================================================  =====================
+
+The ``format`` run fails unless each lane has clipped above 127 and below
+-128 and landed on -128 and -127 at both settings. It also fails unless at
+least one change of range was checked on the words on both sides of its
+boundary, one on the first word after a gap, and one word with -128 inside
+a ``crst_n`` window and right after one. The bench may hold twelve runs,
+so ``format`` shares an entry with ``regs``.
+
+Nine hand mutants of the release 1.2 RTL are kept in ``eco/eco1/mutants/``.
+The ``format`` run fails on every one of them, and ``regs`` on the three
+that change the reset value, the read path or the write offset.
+
+The new checks have these limits:
+
+- The words inside a ``crst_n`` window are checked only for a single change,
+  since the interface allows either range there. The RTL of release 1.2
+  takes the reset at the first cfgclk edge, so the change shows right after
+  the window.
+- How many changes of range land on two probed words in a row depends on
+  the seed and the simulator. With seed 6 it was 7 in the simulator and 10
+  in the sign-off command's Verilator build, and 2 or 3 of the eight
+  ``crst_n`` windows held a word with -128.
