@@ -389,6 +389,15 @@ two clkbuf_16         0.427 ns         0.305 ns             0.66 ns
 two clkinv_16         0.251 ns         0.179 ns             0.52 ns
 ====================  ===============  ===================  ============
 
+Each figure is a steady-state estimate for planning, not a sign-off figure.
+Every stage drives one segment of line and the next stage's input. Its
+delay and output slew come from the cell's tables, read bilinearly between
+the table points, and its input slew is the output slew of the stage before
+it, iterated until it settles. The wire adds its distributed RC delay
+(0.38 RC) and the RC into the next input. An inverting stage counts the
+mean of its rising and falling arcs, since a pair of inverters passes each
+edge once each way.
+
 The layout uses single clkinv_16 stages, the fastest of the single drivers.
 A line of them needs an even number of stages, and the tree builder and the
 repairs must leave its cells alone (they are marked dont_touch), or they

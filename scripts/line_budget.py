@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Delay per millimetre of a repeated clock line at one corner, from the kit's Liberty.
-
-Each stage drives one segment of line and the next stage's input. The stage delay and output
-slew come from the cell's tables (bilinear between the table points), the input slew of a stage
-is the output slew of the stage before it (iterated to a steady state), and the wire adds its
-distributed RC delay (0.38 R C) and the RC to the next input. An inverting stage counts the mean
-of its rising and falling arcs, since a pair of inverters passes each edge once each way.
-
-Prints a reStructuredText table; the figures are estimates for planning, not sign-off figures.
-"""
+"""Clock line delay per millimetre"""
 import argparse
 import os
 import re
