@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route eco report final views picture clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture clean-flow FORCE
 all: final check
 
 # Content keys
@@ -140,7 +140,7 @@ $(FLOW_WORK)/$(TOP).placed.def: $(KEYS)/3_5_place_dp.done flow/report_placed.tcl
 # Clock trees and routing
 cts: $(KEYS)/4_1_cts.done
 route: $(KEYS)/5_3_fillcell.done
-eco: $(KEYS)/5_4_eco.done
+repair: $(KEYS)/5_4_eco.done
 report: $(KEYS)/6_report.done
 
 # Final layout
@@ -187,3 +187,4 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
 include scripts/own_checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
+include scripts/eco.mk

@@ -3,6 +3,7 @@
 OWN = build/own
 OWN_DEF = $(FINAL)/$(TOP).def
 OWN_NETLIST = $(RESULTS)/6_final.v
+OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
 .PHONY: own-checks clock-report hold-buffers scan-shift xcheck
@@ -35,7 +36,7 @@ scan-shift:
 
 # Control outputs after reset, RTL and both netlists
 xcheck:
-	python3 scripts/xcheck.py --out $(OWN)/xcheck/rtl.f
+	python3 scripts/xcheck.py --rtl $(OWN_RTL) --out $(OWN)/xcheck/rtl.f
 	$(call SIM_RUN,$(OWN)/xcheck/rtl.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_rtl.log
 	python3 scripts/xcheck.py --netlist $(SYNTH_DIR)/$(TOP).v --out $(OWN)/xcheck/synth.f
 	$(call SIM_RUN,$(OWN)/xcheck/synth.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_synth.log
