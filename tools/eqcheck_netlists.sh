@@ -14,7 +14,7 @@ cell_lib=$4
 sram_lib=$5
 for input in "$golden" "$candidate" "$cell_lib" "$sram_lib"; do
   if [ ! -s "$input" ]; then
-    echo "eqcheck_netlists: $input is missing"
+    echo "equivalence: $input is missing"
     exit 1
   fi
 done
@@ -53,5 +53,5 @@ eqcheck in/golden.v in/candidate.v --top batiste_fst --lib in/cells.lib --lib in
   --report report.json --log eqcheck.log --threads "${JOB_THREADS:-4}" --wall "${JOB_BUDGET_S:-1800}" \
   > run.log 2>&1 || status=$?
 grep -E '^(EQUIVALENT|NOT-EQUIVALENT|INCONCLUSIVE|REFUSED)|^  (golden|candidate|diagnosis)' run.log || true
-echo "eqcheck_netlists: exit $status"
+echo "equivalence: exit $status"
 exit $status
