@@ -146,7 +146,7 @@ eco-equiv:
 	  --value 1 --out $(ECO)/equiv/format1.v
 	status=0; $(EQUIV_NETLISTS) $$(realpath -m $(ECO)/equiv/format1) $(RESULTS)/6_final.v $(ECO)/equiv/format1.v \
 	  $(CELL_LIB) $(SRAM_LIB) | tee $(ECO)/equiv/format1.log || status=$$?; \
-	if grep -q 'eqcheck_netlists: exit 1$$' $(ECO)/equiv/format1.log; then \
+	if grep -q 'equivalence: exit 1$$' $(ECO)/equiv/format1.log; then \
 	  echo "eco-equiv: FORMAT at 1 differs from release 1.1, as it must"; \
 	else \
 	  echo "eco-equiv: FORMAT at 1 was not found to differ"; exit 1; \
