@@ -18,7 +18,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(ECO_WORK) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: eco eco-src eco-synth release-check eco-views eco-picture eco-own-checks eco-clock-report eco-hold-buffers \
+.PHONY: eco eco-src eco-synth release-check eco-views eco-picture eco-cells-picture eco-lef-check eco-mutants eco-equiv eco-handoff-docs eco-paths eco-own-checks eco-clock-report eco-hold-buffers \
   eco-scan-shift eco-xcheck eco-floorplan
 
 # Check that the release layout was rebuilt as released
@@ -73,8 +73,11 @@ $(RELEASE_PARASITICS)/ss_100C_1v60.spef: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 	test -s $@
 
 # Apply the patch to the routed release database
+# Hold is repaired with no margin here, where the flow's repair kept 0.05 ns: the release paths
+# already meet hold at sign-off, and a margin would put buffers on them that the change does not
+# need.
 $(ECO_KEYS)/layout.key: $(ECO)/patch.tcl $(RELEASE_PARASITICS)/ss_100C_1v60.spef FORCE
-	$(call write_key,$@,$(ECO)/patch.tcl eco/eco1/layout.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RELEASE_PARASITICS)/*.spef $(FLOW_KEY_FILES),layout)
+	$(call write_key,$@,$(ECO)/patch.tcl eco/eco1/layout.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RELEASE_PARASITICS)/*.spef $(FLOW_KEY_FILES),layout hold 0.0)
 
 $(ECO_KEYS)/layout.done: $(ECO_KEYS)/layout.key
 	rm -rf $(ECO_WORK)
@@ -83,7 +86,7 @@ $(ECO_KEYS)/layout.done: $(ECO_KEYS)/layout.key
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1 \
-	  ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl \
+	  ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_HOLD_MARGIN=0.0 \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(RELEASE_PARASITICS)/ss_100C_1v60.spef \
 	  ECO_SPEF_FAST=$(CURDIR)/$(RELEASE_PARASITICS)/ff_n40C_1v95.spef
 	test -s $(ECO_RESULTS)/6_1_fill.odb
@@ -186,3 +189,22 @@ eco-mutants: $(ECO_SRC)/applied
 	    echo "eco-mutants: $$name caught: $$(grep -m 1 -E 'ERROR|Error|BENCH FAIL' $$copy/run.log | cut -c1-100)"; \
 	  fi; \
 	done
+
+# Draw the ECO layout with its added cells in red and the removed ones in blue
+eco-cells-picture: eco
+	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd gds=$(ECO_FINAL)/$(TOP).gds -rd new_def=$(ECO_FINAL)/$(TOP).def \
+	  -rd old_def=$(FINAL)/$(TOP).def -rd image=$(ECO_FINAL)/eco_cells.png
+	@test -s $(ECO_FINAL)/eco_cells.png || { echo "eco_picture: no image written"; exit 1; }
+
+# Write the integration tables and the analysis records of the ECO layout
+eco-handoff-docs: eco-views
+	mkdir -p runs/eco1
+	$(ECO_MAKE) HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO)/handoff-work HANDOFF_SIGNOFF=build/signoff/batiste_fst_eco1 \
+	  OWN=$(ECO)/own HANDOFF_RUNS=runs/eco1 handoff-docs
+
+# Report the slack of the paths that the ECO made, on sign-off's parasitics of the ECO layout
+eco-paths:
+	mkdir -p $(ECO)/own
+	DEF_FILE=$(CURDIR)/$(ECO_FINAL)/$(TOP).def SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints \
+	  SPEF_DIR=$(CURDIR)/build/signoff/batiste_fst_eco1/parasitics REPORT_FILE=$(CURDIR)/$(ECO)/own/eco_paths.txt \
+	  $(PNR_RUN) scripts/eco_paths.tcl 2>&1 | tee $(ECO)/own/eco_paths.log

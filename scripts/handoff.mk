@@ -100,6 +100,6 @@ HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_RUNS ?= runs
 
 handoff-docs: views
-	python3 scripts/handoff_tables.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --def $(HANDOFF)/$(TOP).def \
+	python3 scripts/handoff_tables.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --def $(HANDOFF)/$(TOP).def --layout $(FINAL) \
 	  --signoff $(HANDOFF_SIGNOFF) --own $(OWN) --scan $(OWN)/scan/scan_chains.txt \
 	  --sram-views $(SRAM_DIR) --doc doc --runs $(HANDOFF_RUNS)

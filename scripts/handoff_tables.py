@@ -225,8 +225,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the integration tables and analysis records")
     for option in ("handoff", "work", "def", "signoff", "own", "scan", "sram-views", "doc", "runs"):
         parser.add_argument(f"--{option}", required=True)
+    parser.add_argument("--layout", default="build/flow/final", help="folder of the final layout")
     args = parser.parse_args()
-    layout = "the final layout (build/flow/final)"
+    layout = f"the final layout ({args.layout})"
 
     # Pins by edge
     print("handoff_tables: reading the abstract and the hand-off constraints")
@@ -276,7 +277,7 @@ def main():
                           f"{hold:+.3f}", f"{float(worst['max']) - setup:+.3f}"])
 
     # Integration tables
-    out = [stamp(f"{layout}, the hand-off views in build/handoff, the project's own checks and the sign-off run "
+    out = [stamp(f"{layout}, the hand-off views in {args.handoff}, the project's own checks and the sign-off run "
                  f"{signoff_name}")]
     out.append(".. _pin-table:\n\nPins by edge\n------------\n")
     out.append("Positions are the pin centres along the edge in um, from the south-west corner. The clock is the one\n"
