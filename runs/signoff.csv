@@ -15,3 +15,19 @@ batiste_fst,setup_slack_ns,0.462355
 batiste_fst,synth_cells,44025
 batiste_fst,timed_endpoints,35881
 batiste_fst,wire_length_um,4.50705e+06
+batiste_fst_eco1,bench_latency_cycles,19
+batiste_fst_eco1,bench_samples_per_cycle,8
+batiste_fst_eco1,bench_short_samples_per_cycle,8
+batiste_fst_eco1,cell_area_um2,581119
+batiste_fst_eco1,core_area_um2,6.22389e+06
+batiste_fst_eco1,die_area_um2,6.68156e+06
+batiste_fst_eco1,excepted_endpoints,1026
+batiste_fst_eco1,exceptions,14
+batiste_fst_eco1,hold_slack_ns,0.106269
+batiste_fst_eco1,max_delays_ns,12.698
+batiste_fst_eco1,period_ns,12.698
+batiste_fst_eco1,power_mw,116.305
+batiste_fst_eco1,setup_slack_ns,0.462891
+batiste_fst_eco1,synth_cells,44589
+batiste_fst_eco1,timed_endpoints,35885
+batiste_fst_eco1,wire_length_um,4.60975e+06
