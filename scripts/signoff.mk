@@ -9,10 +9,10 @@
 signoff:
 	$(MAKE) --no-print-directory final place views
 	$(MAKE) --no-print-directory release-check
-	$(MAKE) --no-print-directory eco eco-views eco-picture eco-lef-check
+	$(MAKE) --no-print-directory eco eco-views eco-picture eco-cells-picture
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out build/signoff/batiste_fst_eco1 || status=1; \
-	for check in eco-own-checks eco-floorplan eco-equiv; do \
+	for check in eco-own-checks eco-floorplan eco-equiv eco-mutants eco-paths eco-lef-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "signoff: sign-off run and own checks pass"; else echo "signoff: failures above"; fi; \
