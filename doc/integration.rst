@@ -9,6 +9,26 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register FORMAT at offset 0x020 (Batiste-FST
+interface, sections Registers and Output format). Its bit SYMMETRIC resets
+to 1, so the detector receives samples from -127 to +127. Software written
+for release 1.1 therefore gets the symmetric range after reset, and must
+write 0 to FORMAT to keep -128. Release 1.1 reads 0 at 0x020.
+
+The change was made as an ECO on the routed release 1.1 layout (record
+``runs/eco1.rst``). Nothing changes at the pins: the die, the pin shapes,
+pin order, supplies and ports are those of release 1.1. The abstract is not
+byte-identical to release 1.1's, because it carries the block's routed
+metal as obstructions, and the ECO's wires change that section. One pin's
+antenna figures change as well (``scan_out[13]``, whose wire the router
+moved). The LEF comparison is given in the run record. Use the views of
+release 1.2 for timing, since the Liberty, SPEF, SDC and netlists were
+written again from the ECO layout. The FORMAT register sits on scan chain
+5, which is now 428 flops long.
+
 Operation
 ---------
 
@@ -243,14 +263,14 @@ lead their chain.
 Chains   Clock   Flops         Longest shift
 =======  ======  ============  ================================
 0 to 2   rclk    378 each      378 cycles
-3 to 6   cfgclk  426 to 427    427 cycles
-7 to 15  dclk    525 to 526    526 cycles
+3 to 6   cfgclk  426 to 428    428 cycles
+7 to 15  dclk    563 to 564    564 cycles
 =======  ======  ============  ================================
 
 To shift, hold ``test_mode``, ``scan_en``, rrst_n, drst_n and crst_n at 1,
 and clock tclk at no more than its rated frequency. The tester drives the
 inputs and strobes the outputs 10 ns from each tclk edge. The shift
-simulation of the final netlist (``make scan-shift``) passed every chain
+simulation of the release 1.2 netlist (``make eco-scan-shift``) passed every chain
 with no wrong bit.
 
 SRAM views

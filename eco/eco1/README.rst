@@ -126,3 +126,40 @@ one_lane               The map applies to lane 3 only                          f
 above_count            Lanes at and above ``det_count`` read 0x81              format
 strobes_ignored        A write with partial strobes changes FORMAT             format
 =====================  ======================================================  ===============
+
+RTL
+---
+
+``rtl.patch`` adds FORMAT to ``fst_regs`` (offset 0x020, loaded on the
+write's commit edge, synchronous reset to 1) and the input ``symmetric`` to
+``fst_output``, which maps 0x80 to 0x81 in every lane as it registers a word
+while the bit is 1. ``design.patch`` points the bench list of the copy at
+the patched files and runs ``format`` with ``regs``.
+
+Layout
+------
+
+The change is made on the routed release 1.1 database by ``make eco``:
+
+#. The sources are copied to ``build/eco1/src`` and the four patches are
+   applied in the order model, testbench, RTL, design.
+#. The patched RTL is synthesized with the release script and constraints.
+#. Both netlists are linked flat as the layout flow links them, and
+   ``scripts/eco_patch.py`` finds the added register and every register
+   input or output whose logic reaches it. It copies the fan-in cone of each
+   such input from the new netlist, with the synthesis buffers left out, and
+   reuses a gate of the release netlist only where it has the same name,
+   cell and inputs.
+#. ``layout.tcl`` reads the release database with sign-off's parasitics,
+   removes fill, creates the copied cells, moves the changed inputs to
+   them, removes the cells that then drive nothing, clocks the new register
+   from the nearest cfgclk leaf and stitches it into that leaf's scan chain.
+   It legalizes the new cells with every release cell locked, routes the
+   changed nets again, repairs slew, capacitance, setup and hold with the
+   release cells untouchable, repairs antennas and fills the rows again.
+#. The release rules write the final DEF, GDS, views and picture from the
+   ECO's flow folder ``build/eco1/flow``.
+
+``make signoff`` first rebuilds release 1.1 and checks its netlist and final
+DEF against ``release.sha256``, the SHA-256 sums of the release 1.1 run, and
+then applies the ECO and judges it with ``signoff/batiste_fst_eco1.toml``.
