@@ -121,6 +121,36 @@ falling edge of cfgclk. The run fails on the first X or Z on any of them,
 when an AXI handshake does not complete within 32 cycles, or when no check
 was made.
 
+Release 1.2
+-----------
+
+The same checks run on the ECO layout of release 1.2 with ``make
+eco-own-checks`` (or ``eco-clock-report``, ``eco-hold-buffers``,
+``eco-scan-shift`` and ``eco-xcheck`` one by one), which point them at
+``build/eco1/flow`` and the patched RTL and write to ``build/eco1/own/``.
+``make eco-floorplan`` runs the floorplan check on the ECO's final DEF. Its
+scan tracing now passes through the delay cells that hold repair puts into
+the routed chains. Before that change it failed on any routed DEF, release
+1.1's included (chains 3, 4, 6 to 11 and 15 open), and it only ever ran on
+the placed DEF, where the chains have no delay cells.
+
+Three more checks serve the ECO:
+
+=================  ==============================  =======================================================
+Target             Script                          Checks
+=================  ==============================  =======================================================
+``eco-equiv``      ``scripts/hold_register.py``    The ECO's routed netlist with FORMAT held at 0 equals
+                                                   release 1.1's, and with FORMAT held at 1 it does not.
+``eco-mutants``    ``eco/eco1/mutants``            Every hand mutant of the new logic fails the ``regs``
+                                                   and ``format`` runs, and the unchanged copy passes.
+``eco-lef-check``  ``cmp``                         The abstract equals release 1.1's.
+=================  ==============================  =======================================================
+
+Each was seen to fail: ``eco-equiv`` on the netlist with FORMAT held at 1,
+``eco-mutants`` on each of the nine mutants, and ``eco-lef-check`` on the
+release 1.2 abstract itself, whose obstructions and one pin's antenna
+figures differ from release 1.1's (record ``runs/eco1.rst``).
+
 Limits of the checks
 --------------------
 
