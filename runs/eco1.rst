@@ -133,6 +133,25 @@ Metal density, capture mode and the inside of the SRAMs (black boxes in DRC
 and LVS), as in release 1.1. tclk's insertion delay in shift at ss stays
 over its limit (4.866 ns against 3.5 ns), the open item of release 1.1.
 
+Release run
+-----------
+
+``make signoff`` from a fresh clone of commit 21169d8 with an empty
+``build/`` link took 3,457 s at 8 threads. It rebuilt the release 1.1
+netlist and final DEF, which matched ``eco/eco1/release.sha256``, built an
+ECO DEF identical to the one above, and ended its sign-off run with:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 451 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 67 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS batiste_fst_eco1: 31 passed; not applicable: lock, rebuilt, levels
+
+Its own checks failed only the clock report's three tclk rows at ss and the
+LEF comparison, as listed above.
+
 Runs
 ----
 

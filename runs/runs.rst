@@ -174,8 +174,17 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - 0 (drc PASS)
      - 579,970
    * - release 1.2 ECO, first sign-off (``eco1``)
-     - 3d92b41
+     - 3d92b41, with its first goals
      - ECO on the routed release 1.1 database, full sign-off; failed the nets_rerouted goal and the faults' paths
+     - +0.463 (sign-off slack)
+     - 0
+     - +0.106 (ff, both modes)
+     - incremental route
+     - 0 (drc PASS)
+     - 581,119
+   * - release 1.2, fresh clone (``eco1``)
+     - 21169d8
+     - ``make signoff``, 3,457 s, SIGNOFF PASS (31 checks)
      - +0.463 (sign-off slack)
      - 0
      - +0.106 (ff, both modes)
