@@ -143,7 +143,37 @@ ECO DEF identical to the one above, and ended its sign-off run with:
 
 .. code-block:: text
 
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  bench        18 of 18 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  crossings    10 of 10 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  grid         7 of 7 items passed, 180 s
+   PASS  macros       7 of 7 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 216 s
+   PASS  antenna      1 of 1 items passed, 231 s
+   PASS  mutants      2 of 2 items passed, 258 s
+   PASS  gatesim      24 of 24 items passed, 268 s
+   PASS  parasitics   3 of 3 items passed, 270 s
+   PASS  electrical   19 of 19 items passed, 272 s
+   PASS  slack        42 of 42 items passed, 274 s
+   PASS  corners      12 of 12 items passed, 276 s
+   PASS  placement    4 of 4 items passed, 291 s
+   PASS  power        5 of 5 items passed, 348 s
+   PASS  constrained  19 of 19 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 421 s
+   PASS  exceptions   3 of 3 items passed, 422 s
+   PASS  sdc          23 of 23 items passed, 422 s
    PASS  frozen       7 of 7 items passed, 451 s
+   PASS  ir           2 of 2 items passed, 557 s
+   PASS  routing      6 of 6 items passed, 725 s
+   PASS  rtl          7 of 7 items passed, 1195 s
+   PASS  lvs          10 of 10 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 2100 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        8 of 8 items passed, 0 s
    PASS  faults       5 of 5 items passed, 67 s
    PASS  record       18 of 18 items passed, 0 s

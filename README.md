@@ -250,3 +250,5 @@ Hand-off views of release 1.2 in `build/eco1/handoff/`, of release 1.1 in `build
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [eco/eco1/README.rst](eco/eco1/README.rst) | release 1.2: the patches, their tests and how the ECO is built |
+| [runs/eco1.rst](runs/eco1.rst) | release 1.2: the ECO's run record |
