@@ -139,11 +139,12 @@ Release run
 ``make signoff`` from a fresh clone of commit 21169d8 with an empty
 ``build/`` link took 3,457 s at 8 threads. It rebuilt the release 1.1
 netlist and final DEF, which matched ``eco/eco1/release.sha256``, built an
-ECO DEF identical to the one above, and ended its sign-off run with:
+ECO DEF identical to the one above, and ended its sign-off run with these
+lines (the line of the lock check, which was not applicable in the clone, is
+left out):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 13 s
