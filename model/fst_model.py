@@ -59,11 +59,12 @@ def gain_factor(reference_gain, gain):
     return (max(reference_gain, 256) * RECIPROCAL[gain] + 128) >> 8
 
 
-def saturate(value):
-    return min(max(value, -128), 127)
+def saturate(value, symmetric=True):
+    low = -127 if symmetric else -128
+    return min(max(value, low), 127)
 
 
-def interpolate(samples, shift, fraction, factor, row, taps):
+def interpolate(samples, shift, fraction, factor, row, taps, symmetric=True):
     """Return the output samples of one fragment."""
     last = len(samples) - 1
     offset = shift - lead(taps)
@@ -75,7 +76,7 @@ def interpolate(samples, shift, fraction, factor, row, taps):
             acc += row[t] * samples[index]
         rounded = (acc + 128) >> 8
         product = rounded * factor
-        result.append(saturate((product + 512) >> 10))
+        result.append(saturate((product + 512) >> 10, symmetric))
     return result
 
 
@@ -168,6 +169,7 @@ class Stitcher:
         self.coef = [[256 if t == lead(taps) else 0 for t in range(taps)]
                      for _ in range(32)]
         self.now = 0
+        self.symmetric = True
         self.armed = False
         self.start_sector = 0
         self.output = []
@@ -202,6 +204,15 @@ class Stitcher:
         self.start_sector = sector & 0xFFFF
         self._clear()
         self.armed = True
+
+    def write_format(self, value):
+        """Write FORMAT. Only a drained stream takes it at a known sample."""
+        if any(fragment.state is not None for fragment in self.queue):
+            raise ModelError(f"cycle {self.now}: FORMAT write during a released fragment")
+        if self.now < self.drained_at:
+            raise ModelError(f"cycle {self.now}: FORMAT write before the stream has "
+                             f"drained (cycle {self.drained_at})")
+        self.symmetric = bool(value & 1)
 
     def word(self, data, first, last, wedge, lost=False):
         """Take one fe_* word. A lost word found its bank full."""
@@ -323,7 +334,7 @@ class Stitcher:
         factor = gain_factor(self.reference.gain, state.gain)
         samples = [sample for word in fragment.words for sample in word]
         values = interpolate(samples, shift, fraction, factor,
-                             self.coef[fraction], self.taps)
+                             self.coef[fraction], self.taps, self.symmetric)
         for k, value in enumerate(values):
             self.output.append(Sample(
                 value=value,
@@ -348,13 +359,15 @@ class Stitcher:
             self.split(fields["phase"], fields["gain"], fields["sector"], fields["frag"])
         elif kind == IDLE:
             self.idle(fields["cycles"])
+        elif kind == FORMAT:
+            self.write_format(fields["symmetric"])
         else:
             raise ModelError(f"record type {kind:#04x} is not an input")
 
 
 # Vector file format
 
-END, COEF, START, WORD, SPLIT, IDLE, EXPECT = range(7)
+END, COEF, START, WORD, SPLIT, IDLE, EXPECT, FORMAT = range(8)
 
 LAYOUT = {
     END: (),
@@ -365,6 +378,7 @@ LAYOUT = {
     IDLE: (("cycles", 0, 16),),
     EXPECT: (("value", 0, 8), ("frag_start", 8, 1), ("sector_start", 9, 1),
              ("sector", 10, 16), ("abort", 26, 1)),
+    FORMAT: (("symmetric", 0, 1),),
 }
 
 
@@ -533,10 +547,24 @@ def self_test():
     check("w -513 rounds to -1", interpolate([-1], 0, 0, 513, identity(4), 4), [-1])
     check("gain 4092 saturates at +127",
           interpolate([127, 40], 0, 0, 4092, identity(4), 4), [127, 127])
-    check("gain 4092 saturates at -128",
-          interpolate([-128, -40], 0, 0, 4092, identity(4), 4), [-128, -128])
+    check("gain 4092 saturates at -127",
+          interpolate([-128, -40], 0, 0, 4092, identity(4), 4), [-127, -127])
+    check("gain 4092 saturates at -128 with FORMAT 0",
+          interpolate([-128, -40], 0, 0, 4092, identity(4), 4, False), [-128, -128])
+    check("gain 4092 saturates at +127 with FORMAT 0",
+          interpolate([127, 40], 0, 0, 4092, identity(4), 4, False), [127, 127])
     check("taps sum saturates at +127",
           interpolate([100] * 8, 0, 0, 1024, [511] * 4, 4), [127] * 8)
+    check("-128 and -127 at unity gain",
+          interpolate([-128, -127, 127], 0, 0, 1024, identity(4), 4), [-127, -127, 127])
+    check("-128 and -127 at unity gain with FORMAT 0",
+          interpolate([-128, -127, 127], 0, 0, 1024, identity(4), 4, False), [-128, -127, 127])
+    check("w = -131,072 lands on -128",
+          [saturate((-257 * 512 + 512) >> 10, symmetric) for symmetric in (True, False)],
+          [-127, -128])
+    check("saturation bounds", [saturate(v, symmetric) for symmetric in (True, False)
+                                for v in (-6138, -129, -128, -127, 127, 128, 6138)],
+          [-127, -127, -127, -127, 127, 127, 127, -128, -128, -128, -127, 127, 127, 127])
     check("gain 256 is a quarter", interpolate([100, -100], 0, 0, 256, identity(4), 4),
           [25, -25])
 
@@ -666,6 +694,33 @@ def self_test():
           [(14, False, False, 0, False), (15, False, False, 0, True)])
 
 
+    # FORMAT register
+    print("FORMAT register")
+    low = [-128] * 8
+    model = Stitcher(4)
+    check("FORMAT resets to symmetric", model.symmetric, True)
+    model.start(2)
+    model.split(0, 512, 2, 0)
+    fragment(model, [low], False)
+    model.idle(DRAIN + 20)
+    model.apply((FORMAT, {"symmetric": 0}))
+    model.split(0, 512, 3, 0)
+    fragment(model, [low], False)
+    model.idle(DRAIN + 20)
+    model.write_format(3)
+    model.split(0, 512, 4, 0)
+    fragment(model, [low], False)
+    check("each fragment takes the FORMAT of its release",
+          [s.value for s in model.output], [-127] * 8 + [-128] * 8 + [-127] * 8)
+    model.split(0, 512, 5, 0)
+    model.word(word_of(low), True, False, False)
+    try:
+        model.write_format(0)
+        refused = False
+    except ModelError:
+        refused = True
+    check("FORMAT write inside a released fragment is refused", refused, True)
+
     # Format rule
     print("format rule")
     check("one word, shift 1, is short", is_short(1, 1), True)
@@ -732,6 +787,8 @@ def self_test():
           "03000000000000070000000000000001")
     check("EXPECT of -1", expect_record(Sample(-1, True, True, 0x1234, True)),
           "0600000000000000000000000448d3ff")
+    check("FORMAT record", encode(FORMAT, symmetric=1), "07000000000000000000000000000001")
+    check("FORMAT round trip", decode(encode(FORMAT, symmetric=0)), (FORMAT, {"symmetric": 0}))
 
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0

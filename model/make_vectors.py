@@ -21,6 +21,8 @@ Type  Name    Fields
 0x06  EXPECT  [7:0] output sample, [8] fragment start, [9] sector start,
               [25:10] sector, [26] abort on the last sample of an aborted
               fragment.
+0x07  FORMAT  [0] SYMMETRIC. The testbench waits as for START, then writes
+              FORMAT.
 ====  ======  ==============================================================
 
 Input records (COEF to IDLE) are applied in file order. The EXPECT records,
@@ -70,6 +72,9 @@ class Case:
 
     def start(self, sector):
         self.add(fst.START, sector=sector & 0xFFFF)
+
+    def format(self, symmetric):
+        self.add(fst.FORMAT, symmetric=int(symmetric))
 
     def idle(self, cycles):
         if cycles:
@@ -243,6 +248,12 @@ def random_case(taps):
             case.idle(200)
             sector += rng.randint(2, 40)
         case.start(sector)
+
+        # Run the middle segment with the range of release 1.1
+        if segment == 1:
+            case.format(False)
+        elif segment == 2:
+            case.format(True)
 
         # Lay out the words of the segment
         timeline = []
