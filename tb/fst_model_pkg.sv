@@ -3,6 +3,8 @@
 package fst_model_pkg;
 
   // One expected output sample
+  // The sample is saturated to -128 .. 127, and the output checker applies FORMAT to it for the
+  // word that the sample leaves in. The level is the value before saturation.
   typedef struct packed {
     logic [7:0]  sample;
     logic        frag_start;
@@ -10,6 +12,7 @@ package fst_model_pkg;
     logic [15:0] sector;
     logic        abort;
     logic [31:0] source_word;
+    logic [15:0] level;
   } expected_t;
 
   // Xorshift generator, the same in every simulator
@@ -69,21 +72,32 @@ package fst_model_pkg;
     return (samples - shift > 1) ? samples - shift : 1;
   endfunction
 
-  // One lane: interpolation, gain, rounding, saturation
-  function automatic logic [7:0] lane_output(int taps, int coef[8], int window[8], int factor);
+  // One lane: interpolation, gain and rounding
+  function automatic int lane_level(int taps, int coef[8], int window[8], int factor);
     int acc;
     int rounded;
     int product;
-    int result;
     acc = 0;
     for (int t = 0; t < taps; t++)
       acc += coef[t] * window[t];
     rounded = (acc + 128) >>> 8;
     product = rounded * factor;
-    result = (product + 512) >>> 10;
-    if (result > 127) result = 127;
-    if (result < -128) result = -128;
+    return (product + 512) >>> 10;
+  endfunction
+
+  function automatic logic [7:0] saturate_sample(int level);
+    int result;
+    result = clamp(level, -128, 127);
     return result[7:0];
+  endfunction
+
+  // FORMAT.SYMMETRIC registers -128 as -127
+  function automatic logic [7:0] apply_format(logic [7:0] sample, bit symmetric);
+    return (symmetric && sample == 8'h80) ? 8'h81 : sample;
+  endfunction
+
+  function automatic logic [7:0] lane_output(int taps, int coef[8], int window[8], int factor);
+    return saturate_sample(lane_level(taps, coef, window, factor));
   endfunction
 
 endpackage
