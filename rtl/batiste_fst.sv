@@ -192,6 +192,7 @@ module batiste_fst #(
   logic                  c_flush_arm;
   logic [15:0]           c_start_sector;
   logic [15:0]           c_timeout;
+  logic                  c_format;
   logic [32*TAPS*10-1:0] c_coef;
   logic [31:0]           d_status;
   logic [2:0]            d_event;
@@ -225,6 +226,7 @@ module batiste_fst #(
     .c_flush_arm   (c_flush_arm),
     .c_start_sector(c_start_sector),
     .c_timeout     (c_timeout),
+    .c_format      (c_format),
     .c_coef        (c_coef)
   );
 
@@ -405,6 +407,7 @@ module batiste_fst #(
     .ow_sector       (ow_sector),
     .ow_abort        (ow_abort),
     .det_credit      (det_credit),
+    .symmetric       (c_format),
     .det_valid       (det_valid),
     .det_data        (det_data),
     .det_count       (det_count),

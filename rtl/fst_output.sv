@@ -12,6 +12,7 @@ module fst_output (
   input  logic [15:0] ow_sector,
   input  logic        ow_abort,
   input  logic        det_credit,
+  input  logic        symmetric,
   output logic        det_valid,
   output logic [63:0] det_data,
   output logic [3:0]  det_count,
@@ -22,7 +23,8 @@ module fst_output (
   output logic [4:0]  credits
 );
 
-  logic take;
+  logic        take;
+  logic [63:0] word_data;
 
   // Take a word only if a credit is left after the word now on det_*.
   // det_credit is kept out of this path so that the input has a whole cycle.
@@ -35,6 +37,18 @@ module fst_output (
       credits <= '0;
     end else begin
       credits <= credits - {4'd0, det_valid} + {4'd0, det_credit};
+    end
+  end
+
+  // Map -128 to -127 in the symmetric format
+  // The lanes saturate to -128 .. 127, so this is saturation to -127 .. 127. It is applied
+  // here, where all lanes of a word pass one edge, so that a word never mixes the two ranges.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      word_data[8*j +: 8] = ow_data[8*j +: 8];
+      if (symmetric && ow_data[8*j +: 8] == 8'h80) begin
+        word_data[8*j +: 8] = 8'h81;
+      end
     end
   end
 
@@ -51,7 +65,7 @@ module fst_output (
     end else begin
       det_valid <= take;
       if (take) begin
-        det_data         <= ow_data;
+        det_data         <= word_data;
         det_count        <= ow_count;
         det_frag_start   <= ow_frag_start;
         det_sector_start <= ow_sector_start;

@@ -33,6 +33,7 @@ module fst_regs #(
   output logic                  c_flush_arm,
   output logic [15:0]           c_start_sector,
   output logic [15:0]           c_timeout,
+  output logic                  c_format,
   output logic [32*TAPS*10-1:0] c_coef
 );
 
@@ -46,6 +47,7 @@ module fst_regs #(
   localparam logic [9:0] INDEX_IRQ_ENABLE   = 10'h005;
   localparam logic [9:0] INDEX_TIMEOUT      = 10'h006;
   localparam logic [9:0] INDEX_EXPECTED     = 10'h007;
+  localparam logic [9:0] INDEX_FORMAT       = 10'h008;
 
   // Unpack dclk status
   logic        status_flushing;
@@ -137,6 +139,7 @@ module fst_regs #(
       c_flush_arm    <= 1'b0;
       c_start_sector <= '0;
       c_timeout      <= 16'd1024;
+      c_format       <= 1'b1;
       irq_status     <= '0;
       irq_enable     <= '0;
       irq            <= 1'b0;
@@ -150,6 +153,9 @@ module fst_regs #(
       end
       if (write && aw_index == INDEX_TIMEOUT) begin
         c_timeout <= w_data[15:0];
+      end
+      if (write && aw_index == INDEX_FORMAT) begin
+        c_format <= w_data[0];
       end
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
@@ -219,6 +225,7 @@ module fst_regs #(
       INDEX_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
       INDEX_TIMEOUT:      read_value = {16'd0, c_timeout};
       INDEX_EXPECTED:     read_value = {13'd0, status_frag, status_sector};
+      INDEX_FORMAT:       read_value = {31'd0, c_format};
       default: begin
         if (ar_index[9:8] == 2'b01) begin
           read_value = {22'd0, coef_view[ar_index[7:3]][ar_index[2:0]]};
