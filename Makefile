@@ -105,7 +105,7 @@ $(eval $(call stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,flow/scan_stitch.tcl 
 $(eval $(call stage,3_2_place_iop,3_1_place_gp_skip_io,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,3_2_place_iop,))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp,))
-$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/tie_padding.tcl,do-3_place do-3_place.sdc))
+$(eval $(call stage,3_5_place_dp,3_4_place_resized,flow/tie_padding.tcl flow/spare_cells.tcl flow/spare_cells.plan,do-3_place do-3_place.sdc))
 $(eval $(call stage,4_1_cts,3_5_place_dp,flow/clock_trunks.tcl flow/clock_cells.tcl flow/cts_repair.tcl,do-4_cts))
 $(eval $(call stage,5_1_grt,4_1_cts,flow/route_layers.tcl flow/antennas.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,))

@@ -63,6 +63,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(HOOK_DIR)/tie_padding.tcl
 
+# Spare cells
+# Placed once detailed placement is done, before the clock trees, as the plan says.
+export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)/spare_cells.tcl
+export SPARE_PLAN = $(HOOK_DIR)/spare_cells.plan
+
 # Routing layers
 # The clock trunks' layers are set by the global route hook.
 export MIN_ROUTING_LAYER = met1
