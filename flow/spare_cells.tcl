@@ -208,8 +208,9 @@ proc ::spare_spot {tx ty width pad} {
 
 # Place a cell of the given width in the gap from gap_low to gap_high, on the site grid, as near
 # to tx as it goes; return {cost x} or nothing
+# A cell's centre must stay within the radius of the target in x, as in y.
 proc ::spare_fit {gap_low gap_high row_low tx width pad dy} {
-  upvar #0 site_width site_width
+  upvar #0 site_width site_width radius_dbu radius_dbu
   set first [expr {$gap_low + $pad * $site_width}]
   set last [expr {$gap_high - $pad * $site_width - $width}]
   # Round onto the sites
@@ -223,6 +224,9 @@ proc ::spare_fit {gap_low gap_high row_low tx width pad dy} {
   set x [expr {$row_low + (($x - $row_low) / $site_width) * $site_width}]
   if {$x < $first} {
     set x $first
+  }
+  if {abs($x + $width / 2 - $tx) > $radius_dbu} {
+    return {}
   }
   return [list [expr {abs($x + $width / 2 - $tx) + $dy}] $x]
 }
