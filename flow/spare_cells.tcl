@@ -7,6 +7,9 @@
 # group's own tie cell, and no output is connected. The specification's section Spare cells gives
 # the figures and their reasons.
 
+# The flow sources this file inside a procedure, so the tables that the procedures below read
+# are global.
+global rows taken row_index radius_dbu site_width row_height
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
