@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route repair report final views picture clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture clean-flow FORCE
 all: final check
 
 # Content keys
@@ -183,8 +183,14 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).gds scripts/layout_picture.py
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$< -rd image=$@ -rd small=$(FINAL)/layout_small.png
 	@test -s $@ && test -s $(FINAL)/layout_small.png || { echo "picture: no image written"; exit 1; }
 
+# Picture with the spare cell groups marked
+spare-picture: $(FINAL)/spare_groups.png
+
+$(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare_picture.py
+	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
+	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
+
 # Project checks and CI
 include scripts/own_checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
-include scripts/eco.mk

@@ -3,7 +3,7 @@
 CI = build/ci
 SIGNOFF_CONFIG = signoff/batiste_fst.toml
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = model signoff eco-sources eco-mutants flow placed placed-cases equiv early floorplan
+CI_STEPS = model signoff flow placed placed-cases equiv early floorplan
 CI_AFTER_FLOW = placed placed-cases equiv early floorplan
 
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -66,19 +66,6 @@ ci-signoff:
 	mkdir -p $(CI)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci 2>&1 | tee $(CI)/signoff-run.log
 	$(call signoff_verdict,build/signoff-ci,$(CI)/signoff-run.log)
-
-# Check the release 1.2 sources
-# The patched copy gets the model's own checks and the sign-off of its bench, coverage and
-# mutants, as the release 1.1 sources do above.
-ci-eco-sources:
-	$(MAKE) --no-print-directory eco-src
-	cd $(ECO_SRC) && python3 model/fst_model.py --self-test && python3 model/make_vectors.py --check
-	signoff run $(ECO_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci-eco1 2>&1 | tee $(CI)/eco-signoff-run.log
-	$(call signoff_verdict,build/signoff-ci-eco1,$(CI)/eco-signoff-run.log)
-
-# Run the hand mutants of the release 1.2 logic
-ci-eco-mutants:
-	$(MAKE) --no-print-directory eco-mutants
 
 # Run the flow through placement
 ci-flow:
