@@ -28,6 +28,62 @@ proc need_files {files} {
   }
 }
 
+# Return the rectangles that cover an area outside a set of holes
+proc cover_outside {area holes} {
+  lassign $area left bottom right top
+  set edges [list $bottom $top]
+  foreach hole $holes {
+    foreach y [list [lindex $hole 1] [lindex $hole 3]] {
+      lappend edges [expr {min(max($y, $bottom), $top)}]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  set open [dict create]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set blocked {}
+    foreach hole $holes {
+      lassign $hole x0 y0 x1 y1
+      if {$y0 <= $low && $y1 >= $high} {
+        lappend blocked [list [expr {max($x0, $left)}] [expr {min($x1, $right)}]]
+      }
+    }
+    set spans {}
+    set x $left
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        lappend spans [list $x $x0]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $right} {
+      lappend spans [list $x $right]
+    }
+    set next [dict create]
+    foreach span $spans {
+      dict set next $span [expr {[dict exists $open $span] ? [dict get $open $span] : $low}]
+    }
+    dict for {span start} $open {
+      if {![dict exists $next $span]} {
+        lappend rects [list [lindex $span 0] $start [lindex $span 1] $low]
+      }
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend rects [list [lindex $span 0] $start [lindex $span 1] $top]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $rects]]
+}
+
+# Format a rectangle in database units as a LEF line
+proc lef_rect {rect scale} {
+  set values [lmap value $rect {format %.3f [expr {double($value) / $scale}]}]
+  set values [lmap value $values {string trimright [string trimright $value 0] .}]
+  return "     RECT  [join $values] ;\n"
+}
+
 set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "views"}]
 need_settings {VIEW_CORNER WORK_DIR}
 set corner $::env(VIEW_CORNER)
@@ -189,6 +245,66 @@ foreach net_name {vccd1 vssd1} {
 }
 
 # Write the abstract
-write_abstract_lef $handoff/batiste_fst.lef
+# Every layer that the block uses is obstructed over the whole die, so a change that reroutes only
+# internal nets leaves the abstract identical. The port nets' antenna figures are part of the pins,
+# so the abstract stays identical only where a change leaves the port nets as they are.
+write_abstract_lef -bloat_occupied_layers $handoff/batiste_fst.lef
+
+# Open the obstruction around each pin
+# The writer lays the obstruction over the pins as well, which leaves a router no access. Cut each
+# pin shape out, grown by the widest spacing of its layer, so that a wire on the pin keeps its
+# spacing to the obstruction.
+set handle [open $handoff/batiste_fst.lef r]
+set text [read $handle]
+close $handle
+set first [string first "\n  OBS\n" $text]
+set last [string first "\n  END\n" $text $first]
+if {$first < 0 || $last < 0} {
+  error "write_views: the abstract has no obstruction section"
+}
+
+# Check that the writer gave one die rectangle for each layer
+set outline [$block getDieArea]
+set die [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+set scale [$block getDbUnitsPerMicron]
+set section [string range $text $first $last]
+set layers [lmap {match layer} [regexp -all -inline {LAYER (\S+) ;} $section] {set layer}]
+set written "\n  OBS\n"
+foreach layer $layers {
+  append written "    LAYER $layer ;\n" [lef_rect $die $scale]
+}
+if {$section ne $written} {
+  error "write_views: the obstructions are not one die rectangle for each layer"
+}
+
+# Grow each pin shape by its layer's spacing
+set holes [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        error "write_views: pin [$bterm getName] has a shape without a layer"
+      }
+      set halo [$layer getSpacing [$outline dx]]
+      dict lappend holes [$layer getName] [list [expr {[$box xMin] - $halo}] \
+        [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+
+# Cover each layer outside the grown pins
+set obstruction "\n  OBS\n"
+foreach layer $layers {
+  set rects [list $die]
+  if {[dict exists $holes $layer]} {
+    set rects [cover_outside $die [dict get $holes $layer]]
+  }
+  append obstruction "    LAYER $layer ;\n" [join [lmap rect $rects {lef_rect $rect $scale}] {}]
+  puts "write_views: obstruction on $layer in [llength $rects] rectangles"
+}
+set handle [open $handoff/batiste_fst.lef w]
+puts -nonewline $handle [string replace $text $first $last $obstruction]
+close $handle
 stamp $handoff/batiste_fst.lef # "" $source
 puts "write_views: wrote $handoff/batiste_fst.lef"
