@@ -121,6 +121,102 @@ falling edge of cfgclk. The run fails on the first X or Z on any of them,
 when an AXI handshake does not complete within 32 cycles, or when no check
 was made.
 
+Floorplan and spare cells
+-------------------------
+
+``check_floorplan.py`` reads the floorplan DEF and one placed or routed DEF.
+``make check`` runs it on the placed design and ``make floorplan-final`` on
+the final DEF (``build/flow/final/batiste_fst.def``). It checks the
+utilization, the outline, the macro row, the pins, the routing layers, the
+scan chains and the spare cells, and prints one line for each rule.
+
+The spare cells follow the plan ``flow/spare_cells.plan``, which the spare
+cell stage reads as well. You can give another plan with ``--spare-plan``.
+A missing or unreadable plan, or a line that the check cannot parse, fails
+the check. Each group is named ``spare_<unit>_<n>``, its cells
+``spare_<unit>_<n>_<cell>_<i>`` (such as ``spare_regs_0_nand2_1_3``), its tie
+cell ``spare_<unit>_<n>_tie`` and the tie cell's LO net
+``spare_<unit>_<n>_tie_lo``.
+
+=================  ==================================================================
+Rule               Passes when
+=================  ==================================================================
+spare count        every group of the plan is there with exactly the plan's mix and
+                   one ``conb_1`` tie cell, and no other component is named ``spare_*``
+spare regions      the centre of every spare cell lies within the plan's radius of
+                   its group's target, in x and in y
+spare inputs       every input of a spare cell other than the tie cell is on its own
+                   group's tie net, and that net's only driver is the group's tie cell
+spare outputs      no output of a spare cell other than the tie cell is on a net
+spare status       every spare cell is FIXED
+=================  ==================================================================
+
+The target of a group is computed from the DEF by the stage's rule, in
+database units. A unit's cells are the CORE cells whose names start with one
+of the unit's prefixes, kept to the unit's band north or south of the macro
+row. They are sorted by x and cut into as many equal slices as the unit has
+groups, and a slice's target is its cell nearest (Manhattan) to the slice's
+median x and median y. The DEF lists cells by name and not in the order of
+the layout database, so cells with the same x at a cut, and cells equally
+near a median, can fall either way. Every cell that some order makes the
+target is kept, and a spare cell is measured to the nearest of them. On the
+spare placement of release 1.1, 2 of the 32 groups had two such targets, and
+every group's targets included the one that the stage printed (to its
+0.1 um rounding).
+
+After the spares are placed, the clock tree stage and repair move and resize
+the unit cells, so a routed DEF gives other targets. On release 1.1 the
+targets computed from the final DEF lay up to 37.25 um from the stage's
+(group ``read_0``), with 4,515 unit cells moved and 2,452 resized. Using only
+the cells that existed at placement still left 34.03 um. A DEF with routed
+nets is therefore allowed 50 um beyond the radius
+(``ROUTED_TARGET_TOLERANCE``), and a group moved 200 um still fails.
+
+The spare flops (``sdfrtp_1``) stand on no scan chain. The scan rules leave
+out a flop named ``spare_*`` whose SCE and SCD are both driven by a
+``conb_1``, and print how many they left out. A spare flop put to use loses
+those ties and must then be on a chain. ``scan_shift.py`` and
+``clock_report.tcl`` treat spare flops the same way. The clock report leaves
+out a register named ``spare_*`` whose clock pin is on its group's tie net,
+and stops with an error if such a register's clock pin is on any other net.
+
+The spare DEF written by the stage from the release 1.1 placement
+(``build/sparetest/spare.def``) passes every rule:
+
+.. code-block:: sh
+
+   python3 scripts/check_floorplan.py --settings flow/config.mk \
+     --sram-lef build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+     --floorplan build/flow-r11/batiste_fst.floorplan.def --placed build/sparetest/spare.def
+
+.. code-block:: text
+
+   check_floorplan: PASS scan flops: 7915 scan flops, 64 tied-off spare flops left out, 0 plain flops
+   check_floorplan: PASS spare count: 32 of 32 groups in 15 units, 768 cells (64 a21oi_1, 32 buf_8, 32 conb_1, 64 inv_2, 64 mux2_1, 128 nand2_1, 64 nand4_1, 96 nor2_1, 64 nor4_1, 64 o21ai_1, 64 sdfrtp_1, 32 xor2_1)
+   check_floorplan: PASS spare regions: 32 groups, 2 with tied targets, worst distance in x or y 21.76 um (spare_read_0_sdfrtp_1_1), limit 50 um
+   check_floorplan: PASS spare inputs: 2016 of 2016 inputs on their own group's tie net, driven by the group's tie cell
+   check_floorplan: PASS spare outputs: 736 of 736 outputs on no net
+   check_floorplan: PASS spare status: 768 of 768 spare cells FIXED
+   check_floorplan: all checks passed
+
+The release 1.1 final DEF with these spare cells and tie nets copied in
+passed as well, with a worst distance of 53.82 um against its limit of 100 um.
+No routed layout with spare cells has been built yet.
+
+``tests/faults/damage_def.py spare-output`` puts the output of the first spare
+``nand2_1`` on the first net of the design between cells, and ``spare-move``
+moves the first group 200 um towards the die centre. On copies of the same
+DEF, the check failed with exactly one rule each:
+
+.. code-block:: text
+
+   check_floorplan: FAIL spare outputs: 735 of 736 outputs on no net; 1 on a net, such as ['spare_capture_0_nand2_1_0/Y on _0001_']
+   check_floorplan: FAIL spare regions: 32 groups, 2 with tied targets, worst distance in x or y 209.89 um (spare_capture_0_o21ai_1_0), limit 50 um; 24 cells outside, such as ['spare_capture_0_tie 192.2 um', 'spare_capture_0_sdfrtp_1_0 200.9 um']
+
+The fault ``spare_output_used`` in ``signoff/batiste_fst.toml`` applies the
+first damage to the placed DEF and expects ``check_floorplan: FAIL spare
+outputs`` from ``make -o build/flow/keys/3_5_place_dp.done check``.
+
 Release 1.2
 -----------
 

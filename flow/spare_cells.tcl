@@ -63,9 +63,9 @@ if {$row_low > $row_high} {
 }
 
 # Targets
-# A unit's cells are sorted by x and cut into as many slices as the unit has groups. Each slice's
-# target is the unit cell that stands nearest to the slice's median x and median y, so a target
-# always lies on the unit's logic.
+# A cell belongs to the first unit line whose prefix it matches. A unit's cells are sorted by x
+# and cut into as many slices as the unit has groups. Each slice's target is the unit cell that
+# stands nearest to the slice's median x and median y, so a target always lies on the unit's logic.
 proc ::spare_plain {name} {
   return [string map {\\ {}} $name]
 }
@@ -82,15 +82,20 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach unit $spare_units {
     lassign $unit unit_name groups band
-    if {($band eq "north" && $y < $row_high) || ($band eq "south" && $y > $row_low)} {
-      continue
-    }
+    set matched 0
     foreach prefix [lrange $unit 3 end] {
       if {[string first $prefix $name] == 0} {
-        dict lappend unit_cells $unit_name [list $x $y]
+        set matched 1
         break
       }
     }
+    if {!$matched} {
+      continue
+    }
+    if {!(($band eq "north" && $y < $row_high) || ($band eq "south" && $y > $row_low))} {
+      dict lappend unit_cells $unit_name [list $x $y]
+    }
+    break
   }
 }
 

@@ -10,11 +10,17 @@ from pathlib import Path
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+TIE = "sky130_fd_sc_hd__conb_1"
+CELL_PREFIX = "sky130_fd_sc_hd__"
 UTILIZATION_TOLERANCE = 0.5   # percentage points
 ASPECT_TOLERANCE = 0.005      # share of the ratio
 CHANNEL_TOLERANCE = 0.01      # um
 GRID = 0.005                  # manufacturing grid, um
 TOP_EDGE_WINDOW = (0.8, 1.5)  # top edge above a line of the router's 6.9 um grid, um
+SPARE_BANDS = ("north", "south", "any")
+# Detailed placement and repair move and resize unit cells after the spares are placed, so the
+# targets of a routed DEF differ from the stage's. On release 1.1 they moved by up to 37.25 um.
+ROUTED_TARGET_TOLERANCE = 50.0  # um, added to the spare radius on a routed DEF
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 SIDES = {
@@ -99,6 +105,7 @@ class Design:
         self.rows = []
         self.dbu = 1000
         self.die = None
+        self.routed = False
         self.parse(path.read_text().split())
         for section, found in (("DIEAREA", self.die), ("ROWS", self.rows), ("COMPONENTS", self.components)):
             if not found:
@@ -138,7 +145,8 @@ class Design:
             i += 3
             while words[i] != ";":
                 if words[i] in ("PLACED", "FIXED", "FIRM", "COVER"):
-                    entry["place"] = (int(words[i + 2]) / self.dbu, int(words[i + 3]) / self.dbu)
+                    entry["origin"] = (int(words[i + 2]), int(words[i + 3]))
+                    entry["place"] = (entry["origin"][0] / self.dbu, entry["origin"][1] / self.dbu)
                     entry["orient"] = words[i + 5]
                     entry["status"] = words[i]
                     i += 6
@@ -178,6 +186,7 @@ class Design:
                     i += 4
                 elif words[i] == "+":
                     while words[i] != ";":
+                        self.routed = self.routed or words[i] == "ROUTED"
                         i += 1
                 else:
                     i += 1
@@ -373,7 +382,18 @@ def check_scan(design, masters, settings):
              if fnmatch.fnmatchcase(entry["master"], "sky130_fd_sc_hd__s*df*")]
     plain = [name for name, entry in design.components.items()
              if re.match(r"sky130_fd_sc_hd__e?df", entry["master"])]
-    report("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain flops")
+
+    # Leave out the spare flops
+    # A spare flop stands on no chain. It is left out only while its scan pins are still tied
+    # off, so a spare put to use must be on a chain like any other flop.
+    def tied(inst, pin):
+        source = driver(net_of.get((inst, pin)))
+        return source is not None and design.components[source[0]]["master"] == TIE
+
+    spares = [flop for flop in flops if flop.startswith("spare_") and tied(flop, "SCE") and tied(flop, "SCD")]
+    flops = [flop for flop in flops if flop not in spares]
+    report("scan flops", not plain and bool(flops),
+           f"{len(flops)} scan flops, {len(spares)} tied-off spare flops left out, {len(plain)} plain flops")
     domains = {flop: domain_of(flop) for flop in flops}
     lost = [flop for flop, domain in domains.items() if domain is None]
     report("clock domains", not lost,
@@ -484,11 +504,222 @@ def check_scan(design, masters, settings):
            + ("" if not cut else f"; {len(cut)} do not, such as {cut[:2]}"))
 
 
+# Spare cells
+
+def read_plan(path):
+    if not path.is_file():
+        stop(f"spare plan {path} is missing")
+    try:
+        text = path.read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        stop(f"spare plan {path} cannot be read ({error})")
+    plan = {"mix": [], "tie": None, "radius": None, "units": []}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "group" and len(words) == 3 and int(words[2]) > 0:
+                plan["mix"].append((words[1], int(words[2])))
+            elif words[0] == "tie" and len(words) == 2:
+                plan["tie"] = words[1]
+            elif words[0] == "radius" and len(words) == 2 and float(words[1]) > 0:
+                plan["radius"] = float(words[1])
+            elif words[0] == "unit" and len(words) >= 5 and int(words[2]) > 0 and words[3] in SPARE_BANDS:
+                plan["units"].append({"name": words[1], "groups": int(words[2]), "band": words[3],
+                                      "prefixes": words[4:]})
+            else:
+                raise ValueError
+        except ValueError:
+            stop(f"spare plan {path} line {number} cannot be read: '{line.strip()}'")
+    if not plan["mix"] or not plan["tie"] or not plan["radius"] or not plan["units"]:
+        stop(f"spare plan {path} lacks a group, tie, radius or unit line")
+    return plan
+
+
+def spare_groups(plan):
+    """Return every planned group with the names and masters of its cells"""
+    groups = {}
+    for unit in plan["units"]:
+        for number in range(unit["groups"]):
+            group = f"spare_{unit['name']}_{number}"
+            cells = {f"{group}_tie": plan["tie"]}
+            for master, count in plan["mix"]:
+                short = master.removeprefix(CELL_PREFIX)
+                cells.update({f"{group}_{short}_{index}": master for index in range(count)})
+            groups[group] = {"cells": cells}
+    return groups
+
+
+def cell_box(design, masters, entry):
+    """Return the placed box of a component in database units"""
+    width, height = (round(value * design.dbu) for value in masters[entry["master"]]["size"])
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = entry["origin"]
+    return x, y, x + width, y + height
+
+
+def spare_targets(design, masters, plan):
+    """Return the target of every group, computed as the spare cell stage computes it
+
+    A unit's cells are its CORE cells whose names start with a prefix of the unit, in the unit's
+    band. They are sorted by x, cut into one slice a group, and each slice's target is the cell
+    nearest to the slice's median x and median y, all in integer database units.
+    """
+    macro_boxes = [cell_box(design, masters, entry) for entry in design.components.values() if entry["place"] is not None
+                   and masters.get(entry["master"], {}).get("class", "").startswith("BLOCK")]
+    if not macro_boxes:
+        stop("no placed macro, so no bands for the spare targets")
+    row_low = min(box[1] for box in macro_boxes)
+    row_high = max(box[3] for box in macro_boxes)
+
+    # Collect the unit cells in file order
+    members = {unit["name"]: [] for unit in plan["units"]}
+    for name, entry in design.components.items():
+        if entry["place"] is None or masters.get(entry["master"], {}).get("class") != "CORE":
+            continue
+        box = cell_box(design, masters, entry)
+        x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+        for unit in plan["units"]:
+            if (unit["band"] == "north" and y < row_high) or (unit["band"] == "south" and y > row_low):
+                continue
+            if any(name.startswith(prefix) for prefix in unit["prefixes"]):
+                members[unit["name"]].append((x, y))
+
+    # Cut each unit into slices
+    # The DEF lists cells by name, not in the database's order that the stage sorts in, so cells
+    # with equal x at a cut and cells equally near a median can fall either way. Every cell that
+    # some order makes the target is kept as a candidate.
+    targets = {}
+    for unit in plan["units"]:
+        cells = members[unit["name"]]
+        if not cells:
+            stop(f"spare unit {unit['name']} has no cells")
+        count, groups = len(cells), unit["groups"]
+        for order in (lambda cell: cell[0], lambda cell: (cell[0], cell[1]), lambda cell: (cell[0], -cell[1])):
+            ordered = sorted(cells, key=order)
+            for number in range(groups):
+                piece = ordered[number * count // groups:(number + 1) * count // groups]
+                if not piece:
+                    stop(f"spare unit {unit['name']} has too few cells for {groups} groups")
+                median_x = sorted(cell[0] for cell in piece)[len(piece) // 2]
+                median_y = sorted(cell[1] for cell in piece)[len(piece) // 2]
+                distances = [abs(cell[0] - median_x) + abs(cell[1] - median_y) for cell in piece]
+                nearest = {cell for cell, distance in zip(piece, distances) if distance == min(distances)}
+                targets.setdefault(f"spare_{unit['name']}_{number}", set()).update(nearest)
+    return targets
+
+
+def check_spares(design, masters, plan):
+    groups = spare_groups(plan)
+    expected = {name: master for group in groups.values() for name, master in group["cells"].items()}
+    for master in set(expected.values()):
+        if master not in masters:
+            stop(f"spare master {master} is in no LEF")
+    found = {name: entry for name, entry in design.components.items() if name.startswith("spare_")}
+    unknown = sorted({entry["master"] for entry in found.values() if entry["master"] not in masters})
+    if unknown:
+        stop(f"spare masters {unknown} are in no LEF")
+
+    # Count by type
+    missing = sorted(name for name in expected if name not in found)
+    wrong = sorted(name for name in expected if name in found and found[name]["master"] != expected[name])
+    extra = sorted(name for name in found if name not in expected)
+    types = {}
+    for name, entry in found.items():
+        short = entry["master"].removeprefix(CELL_PREFIX)
+        types[short] = types.get(short, 0) + 1
+    complete = [name for name, group in groups.items() if all(cell in found for cell in group["cells"])]
+    problems = [f"{len(items)} {text}, such as {items[:2]}" for items, text in
+                ((missing, "missing"), (wrong, "of the wrong type"), (extra, "not in the plan")) if items]
+    report("spare count", not problems,
+           f"{len(complete)} of {len(groups)} groups in {len(plan['units'])} units, {len(found)} cells ("
+           + ", ".join(f"{count} {short}" for short, count in sorted(types.items())) + ")"
+           + ("" if not problems else "; " + "; ".join(problems)))
+
+    # Distance to the target
+    targets = spare_targets(design, masters, plan)
+    radius = round(plan["radius"] * design.dbu)
+    tolerance = round((ROUTED_TARGET_TOLERANCE if design.routed else 0.0) * design.dbu)
+    worst = (0, "")
+    outside = []
+    for group_name, group in groups.items():
+        for name in group["cells"]:
+            if name not in found or found[name]["place"] is None:
+                continue
+            box = cell_box(design, masters, found[name])
+            x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+            distance = min(max(abs(x - target[0]), abs(y - target[1])) for target in targets[group_name])
+            worst = max(worst, (distance, name))
+            if distance > radius + tolerance:
+                outside.append(f"{name} {distance / design.dbu:.1f} um")
+    limit = f"{plan['radius']:g} um" + (f" + {ROUTED_TARGET_TOLERANCE:g} um on a routed DEF" if tolerance else "")
+    report("spare regions", not outside and bool(worst[1]),
+           f"{len(targets)} groups, {sum(len(cells) > 1 for cells in targets.values())} with tied targets,"
+           f" worst distance in x or y {worst[0] / design.dbu:.2f} um ({worst[1] or 'no cell'}),"
+           f" limit {limit}" + ("" if not outside else f"; {len(outside)} cells outside, such as {outside[:2]}"))
+
+    # Inputs on the group's tie net
+    net_of = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def pins(name, direction):
+        return [pin for pin, kind in masters[found[name]["master"]]["pins"].items() if kind == direction]
+
+    inputs = 0
+    untied = []
+    loose_inputs = 0
+    for group_name, group in groups.items():
+        tie = f"{group_name}_tie"
+        tie_net = f"{group_name}_tie_lo"
+        drivers = [(inst, pin) for inst, pin in design.nets.get(tie_net, []) if inst in design.components
+                   and masters.get(design.components[inst]["master"], {"pins": {}})["pins"].get(pin) == "OUTPUT"]
+        if drivers != [(tie, "LO")]:
+            untied.append(f"{tie_net} driven by {drivers or 'nothing'}")
+        for name in group["cells"]:
+            if name == tie or name not in found:
+                continue
+            for pin in pins(name, "INPUT"):
+                inputs += 1
+                if net_of.get((name, pin)) != tie_net:
+                    loose_inputs += 1
+                    untied.append(f"{name}/{pin} on {net_of.get((name, pin), 'no net')}")
+    report("spare inputs", not untied,
+           f"{inputs - loose_inputs} of {inputs} inputs on their own group's tie net, driven by the group's tie cell"
+           + ("" if not untied else f"; {len(untied)} not, such as {untied[:2]}"))
+
+    # Outputs left open
+    outputs = 0
+    used = []
+    for group_name, group in groups.items():
+        for name in group["cells"]:
+            if name == f"{group_name}_tie" or name not in found:
+                continue
+            for pin in pins(name, "OUTPUT"):
+                outputs += 1
+                if (name, pin) in net_of:
+                    used.append(f"{name}/{pin} on {net_of[(name, pin)]}")
+    report("spare outputs", not used,
+           f"{outputs - len(used)} of {outputs} outputs on no net"
+           + ("" if not used else f"; {len(used)} on a net, such as {used[:2]}"))
+
+    # Fixed in place
+    loose = sorted(f"{name} {entry.get('status', 'unplaced')}" for name, entry in found.items()
+                   if entry.get("status") != "FIXED")
+    report("spare status", not loose,
+           f"{len(found) - len(loose)} of {len(found)} spare cells FIXED"
+           + ("" if not loose else f"; such as {loose[:2]}"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", default=os.environ.get("FLOORPLAN_DEF"), help="DEF after the power grid")
     parser.add_argument("--placed", default=os.environ.get("PLACED_DEF"), help="DEF after detailed placement")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--spare-plan", default="flow/spare_cells.plan")
     parser.add_argument("--sram-lef", default=os.environ.get("SRAM_LEF", f"build/sram/{SRAM}.lef"))
     args = parser.parse_args()
     if not args.floorplan or not args.placed:
@@ -498,6 +729,7 @@ def main():
     if not settings_path.exists():
         stop(f"settings {settings_path} are missing")
     settings = read_settings(settings_path)
+    plan = read_plan(Path(args.spare_plan))
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd" / "lef"
     masters = {}
     read_lef([platform / "sky130_fd_sc_hd_merged.lef", Path(args.sram_lef)], masters)
@@ -515,6 +747,7 @@ def main():
     check_pins(placed, settings)
     check_layers(placed, settings)
     check_scan(placed, masters, settings)
+    check_spares(placed, masters, plan)
 
     if failures:
         print(f"check_floorplan: {len(failures)} checks failed: {', '.join(failures)}", flush=True)

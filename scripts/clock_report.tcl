@@ -124,6 +124,8 @@ proc clock_tree_of {iterm} {
 set register_pins [dict create r {} d {} c {}]
 set macro_pins [dict create r {} d {} c {}]
 set lost {}
+set spare_registers 0
+set spare_used {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
   set db_inst [$block findInst [get_full_name $inst]]
@@ -134,6 +136,23 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
       sta::is_clock $out}] 1]] > 0} {
     continue
   }
+
+  # Leave out the spare registers
+  # A spare register's clock pin is on its group's tie net and reaches no tree. One whose clock
+  # pin is on another net has been put to use, so it stops the report until it is on a tree.
+  set name [$db_inst getName]
+  if {[string match spare_* $name]} {
+    regsub {^sky130_fd_sc_hd__} [[$db_inst getMaster] getName] {} short
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[regexp "^(spare_.+)_${short}_\[0-9\]+\$" $name -> group] && $net ne "NULL" \
+        && [$net getName] eq "${group}_tie_lo"} {
+      incr spare_registers
+    } else {
+      lappend spare_used [get_full_name $pin]
+    }
+    continue
+  }
+
   set tree [clock_tree_of [sta::sta_to_db_pin $pin]]
   if {$tree eq ""} {
     lappend lost [get_full_name $pin]
@@ -156,6 +175,11 @@ foreach inst [$block getInsts] {
     }
     dict lappend macro_pins $tree $pin
   }
+}
+puts "clock_report: $spare_registers spare registers left out, clock pins on their group's tie net"
+if {[llength $spare_used] > 0} {
+  error "clock_report: [llength $spare_used] spare register clock pins are not on their group's tie net,\
+    such as [lindex $spare_used 0]"
 }
 if {[llength $lost] > 0} {
   error "clock_report: [llength $lost] clock pins reach no clock mux, such as [lindex $lost 0]"

@@ -6,7 +6,7 @@ OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: own-checks clock-report hold-buffers scan-shift xcheck
+.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final
 
 # Run all four and name those that fail
 own-checks:
@@ -42,3 +42,8 @@ xcheck:
 	$(call SIM_RUN,$(OWN)/xcheck/synth.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_synth.log
 	python3 scripts/xcheck.py --netlist $(OWN_NETLIST) --out $(OWN)/xcheck/final.f
 	$(call SIM_RUN,$(OWN)/xcheck/final.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_final.log
+
+# Floorplan, scan and spare cell rules on the final DEF
+floorplan-final:
+	python3 scripts/check_floorplan.py --settings flow/config.mk --sram-lef $(SRAM_DIR)/$(SRAM).lef \
+	  --floorplan $(FLOW_WORK)/$(TOP).floorplan.def --placed $(FINAL)/$(TOP).def

@@ -14,6 +14,8 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGNMENT = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
 PORTS = 16
+TIE = "conb_1"
+SPARE_PREFIX = "spare_"
 
 
 def net_name(text):
@@ -44,11 +46,24 @@ def read_netlist(path):
     return instances, assignments
 
 
-def build_graph(instances, assignments):
+def tied_spares(instances):
+    """Return the spare flops whose SCE and SCD are both on a net driven by a tie cell
+
+    Spare flops stand on no chain. One that is put to use loses its tied scan pins and must then
+    be on a chain like any other scan flop.
+    """
+    tied = {net for cell, _, pins in instances if cell == TIE for pin, net in pins.items() if pin in ("HI", "LO")}
+    return {name for cell, name, pins in instances
+            if name.startswith(SPARE_PREFIX) and pins.get("SCE") in tied and pins.get("SCD") in tied}
+
+
+def build_graph(instances, assignments, spares):
     """Map each net to what it drives along a scan path"""
     loads = defaultdict(list)
     flops = {}
     for cell, name, pins in instances:
+        if name in spares:
+            continue
         if "SCD" in pins and "SCE" in pins:
             flops[name] = (cell, pins)
             loads[pins["SCD"]].append(("flop", name, 0))
@@ -183,8 +198,10 @@ def main():
     # Trace the chains
     print(f"scan_shift: reading {args.netlist}")
     instances, assignments = read_netlist(args.netlist)
-    loads, flops = build_graph(instances, assignments)
-    print(f"scan_shift: {len(instances)} cells, {len(flops)} scan flops")
+    spares = tied_spares(instances)
+    loads, flops = build_graph(instances, assignments, spares)
+    print(f"scan_shift: {len(instances)} cells, {len(flops)} scan flops, {len(spares)} spare flops left out "
+          f"with SCE and SCD tied off")
     if not flops:
         sys.exit("scan_shift: the netlist holds no scan flop")
     chains = trace(loads, flops)

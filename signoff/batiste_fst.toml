@@ -151,3 +151,10 @@ build = "make -o build/flow/keys/3_5_place_dp.done build/flow/batiste_fst.placed
 command = "make -o build/flow/keys/3_5_place_dp.done check"
 says = "check_floorplan: FAIL macro row"
 needs = ["build/flow/results/sky130hd/batiste_fst/base/3_place.odb", "build/flow/results/sky130hd/batiste_fst/base/2_floorplan.odb"]
+
+[[fault]]
+name = "spare_output_used"
+build = "make -o build/flow/keys/3_5_place_dp.done build/flow/batiste_fst.placed.def && python3 tests/faults/damage_def.py spare-output build/flow/batiste_fst.placed.def"
+command = "make -o build/flow/keys/3_5_place_dp.done check"
+says = "check_floorplan: FAIL spare outputs"
+needs = ["build/flow/results/sky130hd/batiste_fst/base/3_place.odb", "build/flow/results/sky130hd/batiste_fst/base/2_floorplan.odb"]

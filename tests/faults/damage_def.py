@@ -16,6 +16,9 @@ CONNECTION = re.compile(r" \( (\S+) (\S+) \)")
 CLOCK_LOAD_COPIES = 400
 EXTRA_HOLD_BUFFERS = 6000
 MACRO_RAISE_UM = 10.0
+SPARE_GATE = "sky130_fd_sc_hd__nand2_1"
+SPARE_GATE_OUTPUT = "Y"
+SPARE_MOVE_UM = 200.0
 
 
 def read_components(path):
@@ -66,16 +69,71 @@ def plan_hold_fill(components):
     return {name: (f"hold{number}", DELAY_CELL) for number, name in enumerate(fill, max(numbers) + 1)}
 
 
-def plan_macro_raise(components):
+def plan_macro_raise(components, dbu):
     """Raise the first SRAM off the macro row"""
     macro = next((entry for entry in components if entry[1] == SRAM), None)
     if macro is None:
         sys.exit("damage_def: no SRAM in the DEF")
     print(f"damage_def: {macro[0]} raised by {MACRO_RAISE_UM} um")
-    return macro[0]
+    return {macro[0]: (0, round(MACRO_RAISE_UM * dbu))}
 
 
-def rewrite(path, added, joined, renamed, raised, dbu):
+def read_nets(path):
+    """Return the name and the cell pins of every net, in file order, without routing"""
+    nets = []
+    inside = False
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                text.append(line)
+                if line.rstrip().endswith(";"):
+                    statement = " ".join(text).split(" + ")[0]
+                    text = []
+                    words = statement.split()
+                    if len(words) > 1 and words[0] == "-":
+                        nets.append((words[1], CONNECTION.findall(statement)))
+    if not nets:
+        sys.exit(f"damage_def: no nets in {path}")
+    return nets
+
+
+def plan_spare_output(components, path):
+    """Put the output of the first spare gate on the first net of the design between cells
+
+    The pin is added after the net's last pin, so that the net's own driver still comes first.
+    """
+    gate = next((entry for entry in components if entry[0].startswith("spare_") and entry[1] == SPARE_GATE), None)
+    if gate is None:
+        sys.exit(f"damage_def: no spare {SPARE_GATE} in the DEF")
+    net = next((net for net in read_nets(path)
+                if not net[0].startswith("spare_") and len(net[1]) > 1 and all(cell != "PIN" for cell, _ in net[1])),
+               None)
+    if net is None:
+        sys.exit("damage_def: no net between cells in the DEF")
+    print(f"damage_def: {gate[0]}/{SPARE_GATE_OUTPUT} put on net {net[0]}")
+    return {net[1][-1]: [(gate[0], SPARE_GATE_OUTPUT)]}
+
+
+def plan_spare_move(components, die, dbu):
+    """Move the first spare group, its tie cell included, away from its target, towards the die centre"""
+    first = next((entry[0] for entry in components if re.match(r"^spare_.+_tie$", entry[0])), None)
+    if first is None:
+        sys.exit("damage_def: no spare tie cell in the DEF")
+    group = first[:-len("tie")]
+    members = [entry for entry in components if entry[0].startswith(group)]
+    step = round(SPARE_MOVE_UM * dbu)
+    if members[0][2] > (die[0] + die[2]) // 2:
+        step = -step
+    print(f"damage_def: {len(members)} cells of group {group[:-1]} moved by {step / dbu:+.1f} um in x")
+    return {entry[0]: (step, 0) for entry in members}
+
+
+def rewrite(path, added, joined, renamed, moved):
     """Write the damaged DEF over the original"""
     temporary = f"{path}.damaged"
     section = None
@@ -100,20 +158,21 @@ def rewrite(path, added, joined, renamed, raised, dbu):
                 section = None
             elif line.startswith("END "):
                 section = None
-            elif section == "COMPONENTS" and (renamed or raised):
+            elif section == "COMPONENTS" and (renamed or moved):
                 match = COMPONENT.match(line)
                 if match and match.group(2) in renamed:
                     name, master = renamed[match.group(2)]
                     line = f"{match.group(1)}{name} {master}{''.join(match.group(4, 5))} {''.join(match.group(6, 7))}\n"
                     changed += 1
-                elif match and match.group(2) == raised:
-                    y = int(match.group(6)) + round(MACRO_RAISE_UM * dbu)
-                    line = f"{''.join(match.group(1, 2))} {match.group(3)}{''.join(match.group(4, 5))} {y}{match.group(7)}\n"
+                elif match and match.group(2) in moved:
+                    step_x, step_y = moved[match.group(2)]
+                    x, y = int(match.group(5)) + step_x, int(match.group(6)) + step_y
+                    line = f"{''.join(match.group(1, 2))} {match.group(3)}{match.group(4)}{x} {y}{match.group(7)}\n"
                     changed += 1
             elif section == "NETS" and joined:
                 line = CONNECTION.sub(join, line)
             target.write(line)
-    wanted = len(joined) + len(renamed) + (1 if raised else 0)
+    wanted = len(joined) + len(renamed) + len(moved)
     if changed != wanted:
         os.remove(temporary)
         sys.exit(f"damage_def: changed {changed} of {wanted} places in {path}")
@@ -123,29 +182,36 @@ def rewrite(path, added, joined, renamed, raised, dbu):
 
 def main():
     parser = argparse.ArgumentParser(description="Plant a deliberate test bug in a DEF, in place")
-    parser.add_argument("fault", choices=["clock-load", "hold-fill", "macro-raise"])
+    parser.add_argument("fault", choices=["clock-load", "hold-fill", "macro-raise", "spare-output", "spare-move"])
     parser.add_argument("def_file")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         sys.exit(f"damage_def: missing DEF {args.def_file}")
 
-    # Read the units and the components
+    # Read the units, the die and the components
     with open(args.def_file) as handle:
-        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", handle.read(4096), re.M)
-    if not units:
-        sys.exit(f"damage_def: no UNITS line in {args.def_file}")
+        head = handle.read(4096)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", head, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", head, re.M)
+    if not units or not die:
+        sys.exit(f"damage_def: no UNITS or DIEAREA line in {args.def_file}")
+    dbu = int(units.group(1))
     components = read_components(args.def_file)
     print(f"damage_def: read {len(components)} components from {args.def_file}")
 
     # Plan and write the damage
-    added, joined, renamed, raised = [], {}, {}, None
+    added, joined, renamed, moved = [], {}, {}, {}
     if args.fault == "clock-load":
         added, joined = plan_clock_load(components)
     elif args.fault == "hold-fill":
         renamed = plan_hold_fill(components)
+    elif args.fault == "macro-raise":
+        moved = plan_macro_raise(components, dbu)
+    elif args.fault == "spare-output":
+        joined = plan_spare_output(components, args.def_file)
     else:
-        raised = plan_macro_raise(components)
-    rewrite(args.def_file, added, joined, renamed, raised, int(units.group(1)))
+        moved = plan_spare_move(components, [int(value) for value in die.groups()], dbu)
+    rewrite(args.def_file, added, joined, renamed, moved)
 
 
 if __name__ == "__main__":
