@@ -503,6 +503,107 @@ straps, with a met5 grid over the macro row. Supply pins are the strap ends
 on the north and south edges, and they are the feed points of the static IR
 analysis, with 5 mW for each macro. Signals route on met1 to met5.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries groups of unconnected spare cells, so
+that a later fix of the function can be made by changing metal only. The
+mix, the count and the places below are set by the change of release 1.2,
+which added the FORMAT register and the symmetric map by an ECO that
+changed every layer.
+
+Written by hand, that change needs one register with reset, about eight
+gates at the register slave (the write decode of the new index, the hold
+mux of the register and the read-back term) and five gates in each of the
+eight lanes of the output stage: a 4-input NOR of bits 1 to 4, a 2-input
+NOR of bits 5 and 6, a 4-input NAND of those two with bit 7 and SYMMETRIC,
+an inverter of bit 0 and a 2-input NAND that forms the new bit 0. That is
+48 gates in two places, 40 of them at the output stage. The ECO of release
+1.2 copied 269 cells instead, because it took the resynthesized cones of
+every register that the change reached.
+
+A group holds 23 cells and its tie cell:
+
+==============================  =====  ============================================
+Cell                            Count  Use
+==============================  =====  ============================================
+``sky130_fd_sc_hd__sdfrtp_1``   2      register with asynchronous reset, the scan flop that the design uses
+``sky130_fd_sc_hd__nand2_1``    4      decode, gating
+``sky130_fd_sc_hd__nor2_1``     3      decode, gating
+``sky130_fd_sc_hd__nand4_1``    2      wide decode, compare
+``sky130_fd_sc_hd__nor4_1``     2      wide decode, compare
+``sky130_fd_sc_hd__a21oi_1``    2      and-or, next state
+``sky130_fd_sc_hd__o21ai_1``    2      or-and, next state
+``sky130_fd_sc_hd__mux2_1``     2      select, register hold
+``sky130_fd_sc_hd__xor2_1``     1      compare, toggle
+``sky130_fd_sc_hd__inv_2``      2      inversion
+``sky130_fd_sc_hd__buf_8``      1      driver of a long or heavily loaded net
+``sky130_fd_sc_hd__conb_1``     1      the group's tie cell
+==============================  =====  ============================================
+
+A group covers 191.4 um2. The block has 32 groups, 768 cells in all, which
+is 1.7% of the 44,179 cells of the synthesized netlist and 6,126 um2, or
+0.1% of the core. The three groups at the output stage hold 6 of the 8
+4-input NANDs and NORs that a change like release 1.2's needs there, and
+the lane and joiner groups beside it hold the rest.
+
+The groups are shared among the units in proportion to their cells, about
+one group for 1,400 cells, with at least one group at every unit that a
+fix could reach. The output stage gets three groups instead of one, from
+the count above.
+
+===========================  ======================================  ======
+Unit                         Cells named by                          Groups
+===========================  ======================================  ======
+register slave               ``u_regs``                              3
+output stage                 ``u_output``                            3
+joiner lanes                 ``u_joiner/g_lane[0..7].u_lane``        1 each
+fragment setup               ``u_joiner/u_setup``                    1
+joiner, other                ``u_joiner``                            11
+descriptor table             ``u_table``                             2
+reader                       ``u_reader``                            2
+buffer, read side            ``u_ingress/u_buffer``, north band      1
+capture and FIFOs            ``u_ingress/u_capture``, FIFOs, south   1
+===========================  ======================================  ======
+
+The places are computed from the placed design. A unit's cells are sorted
+by x and cut into as many equal slices as the unit has groups. In each
+slice the target is the unit's cell nearest to the slice's median x and
+median y, so every target lies on the unit's logic and never in an empty
+part of the core. Each cell of a group stands on a free site within 50 um
+of its target in x and in y. ``flow/spare_cells.plan`` holds the mix and
+the table, and ``flow/spare_cells.tcl`` places the groups after detailed
+placement and before the clock trees. The cells are fixed and marked do
+not touch, so the tree builder, the repairs, the detailed placer and the
+filler leave them, and the scan chains, stitched at global placement, do
+not include them.
+
+Every input of a group, the flops' CLK, D, SCD, SCE and RESET_B included,
+is tied to the LO output of the group's own tie cell, and every output is
+left open. A spare flop therefore sits in reset with its clock low. The
+group's tie net can carry 47 inputs because the tie cell's output may drive
+1.92 pF at the slow corner.
+
+A metal-only change takes the cells it needs from the nearest groups,
+lifts their inputs off the tie net and wires them in. A spare flop used as
+a register takes its clock from the nearest leaf net of its domain's tree,
+a clock buffer output that already drives registers of that domain within
+the group's 50 um, and its reset from the RESET_B net of a register of the
+same domain next to it, so that it joins the same reset tree and keeps the
+rule of Resets. The flop then counts in the project's clock report, and
+the leaf's extra load must be checked there. It keeps SCE and SCD on the
+tie net and stays off the scan chains, so it is listed as unscanned in the
+change's record. Joining a chain is possible in metal (cut the chain
+between two flops of the same domain, SCD from the earlier flop's Q, SCE
+from the scan enable's tree), but it changes the chain's length and every
+test pattern, so it is not planned. The abstract stays identical where the
+change leaves the port nets as they are (integration notes, section
+Release 2.0).
+
+The size figures above and the sign-off size check count the synthesized
+netlist only. The spare cells are added by the layout and are not part of
+either.
+
 Internal structure
 ------------------
 
