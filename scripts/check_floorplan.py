@@ -563,9 +563,10 @@ def cell_box(design, masters, entry):
 def spare_targets(design, masters, plan):
     """Return the target of every group, computed as the spare cell stage computes it
 
-    A unit's cells are its CORE cells whose names start with a prefix of the unit, in the unit's
-    band. They are sorted by x, cut into one slice a group, and each slice's target is the cell
-    nearest to the slice's median x and median y, all in integer database units.
+    A unit's cells are its CORE cells whose names start with a prefix of the unit and of no unit
+    listed before it, in the unit's band. They are sorted by x, cut into one slice a group, and
+    each slice's target is the cell nearest to the slice's median x and median y, all in integer
+    database units.
     """
     macro_boxes = [cell_box(design, masters, entry) for entry in design.components.values() if entry["place"] is not None
                    and masters.get(entry["master"], {}).get("class", "").startswith("BLOCK")]
@@ -581,11 +582,14 @@ def spare_targets(design, masters, plan):
             continue
         box = cell_box(design, masters, entry)
         x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
-        for unit in plan["units"]:
-            if (unit["band"] == "north" and y < row_high) or (unit["band"] == "south" and y > row_low):
-                continue
-            if any(name.startswith(prefix) for prefix in unit["prefixes"]):
-                members[unit["name"]].append((x, y))
+        # A cell belongs to the first unit that names it, and counts only in that unit's band
+        unit = next((unit for unit in plan["units"]
+                     if any(name.startswith(prefix) for prefix in unit["prefixes"])), None)
+        if unit is None:
+            continue
+        if (unit["band"] == "north" and y < row_high) or (unit["band"] == "south" and y > row_low):
+            continue
+        members[unit["name"]].append((x, y))
 
     # Cut each unit into slices
     # The DEF lists cells by name, not in the database's order that the stage sorts in, so cells
