@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table clean-flow FORCE
 all: final check
 
 # Content keys
@@ -189,6 +189,10 @@ spare-picture: $(FINAL)/spare_groups.png
 $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare_picture.py
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
 	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
+
+# Table of the spare groups for the integration notes
+spare-table:
+	python3 scripts/spare_table.py --def $(FINAL)/$(TOP).def --plan flow/spare_cells.plan --out doc/spare_groups.rst
 
 # Project checks and CI
 include scripts/own_checks.mk
