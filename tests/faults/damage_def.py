@@ -47,9 +47,11 @@ def plan_clock_load(components):
     Only the clock pins of the copies are connected. Their other pins lie on the original's pins
     and wires, which the extraction accepts for pins without a net.
     """
-    flop = next((entry for entry in components if SCAN_FLOP.match(entry[1])), None)
+    # Spare flops have their clock pin tied, so the copies go on a flop of a clock tree
+    flop = next((entry for entry in components if SCAN_FLOP.match(entry[1]) and not entry[0].startswith("spare_")),
+                None)
     if flop is None:
-        sys.exit("damage_def: no rising-edge scan flop in the DEF")
+        sys.exit("damage_def: no rising-edge scan flop on a clock tree in the DEF")
     name, master, x, y, orientation = flop
     copies = [f"fault_clock_load_{index}" for index in range(1, CLOCK_LOAD_COPIES + 1)]
     added = [f"    - {copy} {master} + PLACED ( {x} {y} ) {orientation} ;\n" for copy in copies]

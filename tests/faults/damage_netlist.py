@@ -43,10 +43,12 @@ def tie(statement, pin, value):
 
 
 def scan_enable_low(statements, cells):
-    """Tie the scan enable of the first scan flop low"""
-    index = next((index for index, (_, _, pins) in cells.items() if "SCE" in pins and "SCD" in pins), None)
+    """Tie the scan enable of the first scan flop of a chain low"""
+    # Spare flops stand on no chain, so the fault goes on the first other scan flop
+    index = next((index for index, (_, name, pins) in cells.items()
+                  if "SCE" in pins and "SCD" in pins and not name.startswith("spare_")), None)
     if index is None:
-        sys.exit("damage_netlist: no scan flop in the netlist")
+        sys.exit("damage_netlist: no scan flop on a chain in the netlist")
     statements[index] = tie(statements[index], "SCE", "1'b0")
     print(f"damage_netlist: SCE of {cells[index][1]} tied to 0")
 
