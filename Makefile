@@ -198,3 +198,4 @@ spare-table:
 include scripts/own_checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
+include scripts/mutants.mk

@@ -270,8 +270,9 @@ reviewer who had no part in it and who had the requirements and the changed
 sections of the specification, the interface and the microarchitecture.
 The reviewer read the release 1.1 sources of the register slave, the output
 stage, the joiner and the lanes to check the timing claims, and ran nothing.
-Tests are runs of the release 1.2 testbench (``eco/eco1``) and runs are
-records in ``runs/``.
+Tests are runs of the release 1.2 testbench, a patch in ``eco/eco1`` for
+that release and part of ``tb/`` from release 2.0, and runs are records in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +286,7 @@ records in ``runs/``.
    * - E1
      - The specification said that samples never depend on how they are packed, and both models and the vector files saturate to -128 .. 127. A word held in the joiner by a credit stall leaves after a FORMAT write and takes the new range, which a packing-free model cannot predict, and every vector that reaches -128 would mismatch the new reset value.
      - serious
-     - The specification now says that the testbench takes each word's range from the interface rule. The model, testbench and vector changes are a patch in ``eco/eco1``, and release 1.1 keeps its own.
+     - The specification now says that the testbench takes each word's range from the interface rule. The model, testbench and vector changes are a patch in ``eco/eco1`` (in the base sources from release 2.0), and release 1.1 keeps its own.
      - ``format`` (writes during credit stalls, -128 in every lane), ``vectors`` and ``workload`` of the release 1.2 bench
    * - E2
      - The switch exactly one dclk cycle after the write response holds only if ``c_format`` loads on the commit edge and no dclk register stands before ``det_data``; neither was stated, and the port list of ``fst_output`` had no input for the bit.

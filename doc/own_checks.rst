@@ -201,7 +201,8 @@ The spare DEF written by the stage from the release 1.1 placement
 
 The release 1.1 final DEF with these spare cells and tie nets copied in
 passed as well, with a worst distance of 53.82 um against its limit of 100 um.
-No routed layout with spare cells has been built yet.
+The first layout routed with spare cells is release 2.0's (section Release
+2.0 below).
 
 ``tests/faults/damage_def.py spare-output`` puts the output of the first spare
 ``nand2_1`` on the first net of the design between cells, and ``spare-move``
@@ -220,17 +221,17 @@ outputs`` from ``make -o build/flow/keys/3_5_place_dp.done check``.
 Release 1.2
 -----------
 
-The same checks run on the ECO layout of release 1.2 with ``make
-eco-own-checks`` (or ``eco-clock-report``, ``eco-hold-buffers``,
-``eco-scan-shift`` and ``eco-xcheck`` one by one), which point them at
-``build/eco1/flow`` and the patched RTL and write to ``build/eco1/own/``.
-``make eco-floorplan`` runs the floorplan check on the ECO's final DEF. Its
-scan tracing now passes through the delay cells that hold repair puts into
-the routed chains. Before that change it failed on any routed DEF, release
-1.1's included (chains 3, 4, 6 to 11 and 15 open), and it only ever ran on
-the placed DEF, where the chains have no delay cells.
+Release 1.2 was an ECO on the routed release 1.1 layout, and its own checks
+ran on the ECO layout in ``build/eco1/flow`` against the patched RTL. The
+targets for it (``eco-own-checks``, ``eco-floorplan`` and the three below)
+belong to release 1.2 and run from commit 21169d8, since main's build holds
+no ECO step. In that release the floorplan check's scan tracing learned to
+pass through the delay cells that hold repair puts into the routed chains.
+Before that change it failed on any routed DEF, release 1.1's included
+(chains 3, 4, 6 to 11 and 15 open), and it only ever ran on the placed DEF,
+where the chains have no delay cells.
 
-Three more checks serve the ECO:
+Three more checks served the ECO:
 
 =================  ==============================  =======================================================
 Target             Script                          Checks
@@ -245,7 +246,52 @@ Target             Script                          Checks
 Each was seen to fail: ``eco-equiv`` on the netlist with FORMAT held at 1,
 ``eco-mutants`` on each of the nine mutants, and ``eco-lef-check`` on the
 release 1.2 abstract itself, whose obstructions and one pin's antenna
-figures differ from release 1.1's (record ``runs/eco1.rst``).
+figures differ from release 1.1's (record ``runs/eco1.rst``). The same nine
+mutants now run against the base RTL with ``make format-mutants`` (see the
+verification plan, section Output format).
+
+Release 2.0
+-----------
+
+Release 2.0 is built from the base sources, which now hold the FORMAT
+change, and carries the spare cells of the specification (section Spare
+cells). The checks ran on its final layout in ``build/flow`` with ``make
+own-checks`` and ``make floorplan-final``:
+
+================  ===================  ==============================================================
+Check             Target               Result
+================  ===================  ==============================================================
+clock report      ``clock-report``     3 of 18 rows fail, all of them tclk in shift at ss_100C_1v60
+                                       (insertion 4.617 ns on tree r, 4.742 ns on d, 4.660 ns on c,
+                                       limit 3.5 ns). Every functional row passes.
+hold buffers      ``hold-buffers``     pass, 984 buffers, 0.849% of the standard-cell area
+scan shift        ``scan-shift``       pass, 16 chains, 7,916 flops, 0 wrong bits
+four-state        ``xcheck``           pass, 3,636 checks, 0 X or Z
+floorplan         ``floorplan-final``  pass, spare regions worst 38.41 um against 50 um + 50 um
+================  ===================  ==============================================================
+
+The spare flops are left out where the rules above say, and each check
+prints how many:
+
+.. code-block:: text
+
+   clock_report: 64 spare registers left out, clock pins on their group's tie net
+   clock_report: 3 of 18 checks failed (insertion limit 3.500 ns, skew limit 0.600 ns)
+   scan_shift: 7916 flops on 16 chains, longest shift 564 cycles, 628 cycles in all
+   check_floorplan: PASS scan flops: 7916 scan flops, 64 tied-off spare flops left out, 0 plain flops
+   check_floorplan: PASS spare regions: 32 groups, 1 with tied targets, worst distance in x or y 38.41 um (spare_output_1_sdfrtp_1_1), limit 50 um + 50 um on a routed DEF
+   check_floorplan: PASS spare outputs: 736 of 736 outputs on no net
+
+The worst spare distance on the routed DEF, 38.41 um, is below the 50 um
+radius itself, so the routed tolerance was not needed on this layout.
+
+The planted faults were extended for the spare cells. ``spare_output_used``
+is new, and ``clock_net_overload`` and ``scan_enable_low`` had to move. Both
+took the first scan flop in file order, which in release 2.0 is a spare flop
+with its clock, SCE and SCD on a tie net. The checks then failed for a
+reason other than the planted one. Both faults now skip the flops named
+``spare_*`` and go on the first flop that is clocked and chained. The six
+faults passed 6 of 6 (see Planted faults).
 
 Limits of the checks
 --------------------
@@ -264,11 +310,12 @@ Planted faults
 --------------
 
 Each of the five checks, the floorplan check (``make check``) included, has
-a fault in ``signoff/batiste_fst.toml`` that it must catch. The sign-off run
-plants every fault in a throw-away copy of the project and its build. It runs
-the fault's command once on a clean copy, where the command must exit 0, and
-once after the fault's build step, where it must exit non-zero and print the
-expected line. You can run the faults alone:
+a fault in ``signoff/batiste_fst.toml`` that it must catch, and the
+floorplan check has a second one for the spare cells, six faults in all.
+The sign-off run plants every fault in a throw-away copy of the project and
+its build. It runs the fault's command once on a clean copy, where the
+command must exit 0, and once after the fault's build step, where it must
+exit non-zero and print the expected line. You can run the faults alone:
 
 .. code-block:: sh
 
@@ -289,16 +336,17 @@ rebuilt.
      - Damage
    * - ``clock_net_overload``
      - clock report
-     - 400 copies of the first rising-edge scan flop of the final DEF are
-       stacked on its place, and their clock pins alone are added to its clock
-       net.
+     - 400 copies of the first rising-edge scan flop of the final DEF that is
+       not a spare are stacked on its place, and their clock pins alone are
+       added to its clock net.
    * - ``hold_buffers_in_fill``
      - hold buffers
      - 6,000 ``fill_8`` cells of the final DEF become ``dlygate4sd3_1`` cells
        named ``hold`` and a number, connected to nothing.
    * - ``scan_enable_low``
      - scan shift
-     - ``SCE`` of the first scan flop of the final netlist is tied to 0.
+     - ``SCE`` of the first scan flop of the final netlist that is not a
+       spare is tied to 0.
    * - ``reset_lost_at_bvalid``
      - four-state
      - ``RESET_B`` is tied to 1 on every flop within eight cells of
@@ -307,11 +355,18 @@ rebuilt.
    * - ``macro_off_row``
      - floorplan
      - The first SRAM of the placed DEF is raised by 10 um.
+   * - ``spare_output_used``
+     - floorplan
+     - The output of the first spare ``nand2_1`` of the placed DEF is put on
+       the first net of the design between cells.
 
-That command, run on the release layout in ``build/flow``, planted all five
-and gave ``PASS faults 5 of 5 items passed, 75 s``. Each fault's build and
-command logs are in ``build/faults/signoff/faults/`` under the fault's name,
-and the clean runs are the ``clean-*.log`` files there.
+That command, run on the release 1.0 layout in ``build/flow``, planted all
+five faults of that release and gave ``PASS faults 5 of 5 items passed,
+75 s``. On the release 2.0 layout the run with ``--out
+build/signoff-faults20`` planted all six and passed 6 of 6 in 65 s. Each
+fault's build and command logs are in the ``faults/`` folder of the run
+under the fault's name, and the clean runs are the ``clean-*.log`` files
+there. The lines below are those of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +383,7 @@ and the clean runs are the ``clean-*.log`` files there.
    * - hold buffers
      - ``hold_buffers_in_fill``
      - ``make hold-buffers``
-     - ``hold_buffers: fail, hold buffers take 10.513 % of the standard-cell area, over 8.00 %``
+     - ``hold_buffers: fail, hold buffers take 10.042 % of the standard-cell area, over 8.00 %``
    * - scan shift
      - ``scan_enable_low``
      - ``make scan-shift``
@@ -341,11 +396,16 @@ and the clean runs are the ``clean-*.log`` files there.
      - ``macro_off_row``
      - ``make -o build/flow/keys/3_5_place_dp.done check``
      - ``check_floorplan: FAIL macro row: bottom edges at [261.12, 271.12] um``
+   * - floorplan
+     - ``spare_output_used``
+     - ``make -o build/flow/keys/3_5_place_dp.done check``
+     - ``check_floorplan: FAIL spare outputs: 735 of 736 outputs on no net; 1 on a net, such as ['spare_capture_0_nand2_1_0/Y on _0001_']``
 
-The same damage was first applied by hand in scratch copies under
-``build/faults/copy``, with the same commands, and gave the same lines. Those
-logs are in ``build/faults/by_hand/``. The figures on the clean and the
-damaged copy are:
+The first five were also applied by hand on the release 1.0 layout, in
+scratch copies under ``build/faults/copy``, with the same commands, and gave
+the same lines but for a hold buffer share of 10.513 %. Those logs are in
+``build/faults/by_hand/``. The figures on the clean and the damaged copy
+are:
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +440,9 @@ Notes on the faults
 ~~~~~~~~~~~~~~~~~~~
 
 The clean layout misses the insertion limit for tclk at ss_100C_1v60
-(5.963 ns in release 1.0, 4.933 ns in release 1.1), which is an open item. The clock fault therefore runs the report
-with ``INSERTION_LIMIT=7.0`` and is caught on skew, whose 0.6 ns limit stays as
+(5.963 ns in release 1.0, 4.933 ns in release 1.1, 4.742 ns in release 2.0),
+which is an open item. The clock fault therefore runs the report with
+``INSERTION_LIMIT=7.0`` and is caught on skew, whose 0.6 ns limit stays as
 it is.
 
 The clock report and the hold-buffer check extract the DEF, and the

@@ -111,7 +111,8 @@ are those of the RTL now in ``rtl/``. The release runs of releases 1.0 and
 in each) on the three-context RTL left three of them as survivors again:
 the ``d_read_count`` constant (line 424), the ``wait_count`` constant (line
 532) and the ``d_arm`` condition. The ``stage_count`` reset was not drawn
-there.
+there. The sign-off run of release 2.0, on the sources with FORMAT, caught
+29 of 30 and 18 of 20 and left the same three.
 
 ===============  ====================  ==============================================================  ===================
 Module           Line                  Change                                                          Outcome
@@ -187,14 +188,16 @@ Known weaknesses
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
 
-Release 1.2 (FORMAT)
---------------------
+Output format (FORMAT)
+----------------------
 
-Release 1.2 adds FORMAT.SYMMETRIC, and the changes to the models and the
-bench are kept as patches in ``eco/eco1/`` (see its README for how they are
-applied). Both models saturate to -127 .. 127 by default. The bench's model
-still gives each sample in the range -128 .. 127, and the output checker
-maps -128 to -127 in every word that must be symmetric.
+FORMAT.SYMMETRIC came in with release 1.2, whose model and bench changes
+were patches in ``eco/eco1/``. From release 2.0 they are part of
+``model/``, ``tb/`` and ``tests/cases/``, and the bench list in
+``design.json`` runs ``format`` with ``regs``. Both models saturate to
+-127 .. 127 by default. The bench's model still gives each sample in the
+range -128 .. 127, and the output checker maps -128 to -127 in every word
+that must be symmetric.
 
 The checker follows FORMAT from the pins. A full-strobe write changes the
 range from the dclk cycle after the one in which its ``axi_bvalid`` rises.
@@ -234,16 +237,39 @@ boundary, one on the first word after a gap, and one word with -128 inside
 a ``crst_n`` window and right after one. The bench may hold twelve runs,
 so ``format`` shares an entry with ``regs``.
 
-Nine hand mutants of the release 1.2 RTL are kept in ``eco/eco1/mutants/``.
-The ``format`` run fails on every one of them, and ``regs`` on the three
-that change the reset value, the read path or the write offset.
+Nine hand mutants of the FORMAT logic are kept in ``eco/eco1/mutants/``.
+They were written for the release 1.2 RTL and apply unchanged to the RTL
+in ``rtl/``. ``make format-mutants`` copies ``rtl/`` and ``tb/`` into
+``build/format-mutants/`` once for each mutant and once unchanged, and runs
+``+test=regs,format +seed=6`` on every copy. The unchanged copy must pass
+and every mutant must fail. On the release 2.0 sources the unchanged copy
+passed and all nine were caught. The ``format`` run fails on every mutant,
+and ``regs`` on the three that change the reset value, the read path or the
+write offset. The target prints the first error of each run:
+
+.. code-block:: text
+
+   format-mutants: unchanged copy passes
+   format-mutants: above_count caught: [54900000] ERROR lane 4 above det_count 4 reads 0x81
+   format-mutants: late_sample caught: [58950000] ERROR output word 153 in dclk cycle 4642 has the range -127 .. 127, expected -128 .. 127
+   format-mutants: map_when_zero caught: [54595000] ERROR output word 1 in dclk cycle 4299 has the range -128 .. 127, expected -127 .. 127 (l
+   format-mutants: one_lane caught: [54595000] ERROR output word 1 in dclk cycle 4299 has the range -128 .. 127, expected -127 .. 127 (l
+   format-mutants: read_zero caught: [1619000] ERROR register 0x020 reads 0x00000000, expected 0x00000001 (mask 0xffffffff)
+   format-mutants: reset_value_0 caught: [1619000] ERROR register 0x020 reads 0x00000000, expected 0x00000001 (mask 0xffffffff)
+   format-mutants: strobes_ignored caught: [45579000] ERROR register 0x020 reads 0x00000000, expected 0x00000001 (mask 0xffffffff)
+   format-mutants: write_offset caught: [10482000] ERROR register 0x020 reads 0x00000001, expected 0x00000000 (mask 0xffffffff)
+   format-mutants: wrong_bit caught: [54595000] ERROR output word 1 in dclk cycle 4299 has the range -128 .. 127, expected -127 .. 127 (l
+   format-mutants: 9 of 9 mutants caught
+
+CI ran the hand mutants for release 1.2 but no longer runs them, so you
+run ``make format-mutants`` yourself after a change to ``fst_regs``,
+``fst_output`` or the FORMAT checks of the bench. It takes a few seconds.
 
 The new checks have these limits:
 
 - The words inside a ``crst_n`` window are checked only for a single change,
-  since the interface allows either range there. The RTL of release 1.2
-  takes the reset at the first cfgclk edge, so the change shows right after
-  the window.
+  since the interface allows either range there. The RTL takes the reset
+  at the first cfgclk edge, so the change shows right after the window.
 - How many changes of range land on two probed words in a row depends on
   the seed and the simulator. With seed 6 it was 7 in the simulator and 10
   in the sign-off command's Verilator build, and 2 or 3 of the eight

@@ -191,3 +191,21 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - incremental route
      - 0 (drc PASS)
      - 581,119
+   * - release 2.0, first sign-off
+     - c4ce081
+     - ``make final`` (3 min 29 s at 8 threads), full sign-off in ``build/signoff/batiste_fst``; SIGNOFF FAIL on the faults and the record only, faults fixed in e7e5d3d (6 of 6) and record renewed with ``--record``
+     - +0.464 (sign-off slack)
+     - 0
+     - +0.111 (sign-off slack)
+     - 0 (global route)
+     - 0 (drc PASS)
+     - 587,714 (hold-buffer report)
+   * - release 2.0, fresh-clone CI
+     - 82dd0cd
+     - ``.ci/run``, HOME unset, 8 of 8 steps, 443 s
+     - +0.120 (dclk, placed, ideal clocks)
+     - 0
+     - not timed
+     - routable by estimate
+     - not run
+     - not recorded

@@ -1,6 +1,13 @@
 Release 1.2 model and testbench
 ===============================
 
+This folder is the record of release 1.2. Its commands and the make
+targets named here run from commit 21169d8 (``git checkout 21169d8 && make
+signoff``). From release 2.0 the FORMAT change is part of the base sources
+under ``rtl/``, ``model/``, ``tb/`` and ``tests/``, no patch is applied, and
+the mutants in ``mutants/`` run against the base RTL with ``make
+format-mutants``.
+
 Release 1.2 adds the FORMAT register at 0x020. Its bit SYMMETRIC resets to
 1 and saturates the output samples to -127 .. 127, and 0 gives the range
 -128 .. 127 of release 1.1. The files of release 1.1 under ``model/``,
