@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table release-compare clean-flow FORCE
 all: final check
 
 # Content keys
@@ -189,6 +189,15 @@ spare-picture: $(FINAL)/spare_groups.png
 $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare_picture.py
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
 	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
+
+# Before-and-after table against release 1.2
+# The release 1.2 folders are those that make signoff leaves in a checkout of commit 21169d8.
+BEFORE_SIGNOFF ?= build/signoff/batiste_fst_eco1
+BEFORE_OWN ?= build/eco1/own
+
+release-compare:
+	python3 scripts/release_compare.py --before "Release 1.2" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
+	  --after "Release 2.0" build/signoff/$(TOP) $(OWN) --out runs/all_layer_revision_compare.rst
 
 # Table of the spare groups for the integration notes
 spare-table:

@@ -542,7 +542,7 @@ Cell                            Count  Use
 ==============================  =====  ============================================
 
 A group covers 191.4 um2. The block has 32 groups, 768 cells in all, which
-is 1.7% of the 44,179 cells of the synthesized netlist and 6,126 um2, or
+is 1.7% of the 44,589 cells of the synthesized netlist and 6,126 um2, or
 0.1% of the core. The three groups at the output stage hold 6 of the 8
 4-input NANDs and NORs that a change like release 1.2's needs there, and
 the lane and joiner groups beside it hold the rest.
