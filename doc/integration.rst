@@ -9,25 +9,46 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds the register FORMAT at offset 0x020 (Batiste-FST
-interface, sections Registers and Output format). Its bit SYMMETRIC resets
-to 1, so the detector receives samples from -127 to +127. Software written
-for release 1.1 therefore gets the symmetric range after reset, and must
-write 0 to FORMAT to keep -128. Release 1.1 reads 0 at 0x020.
+Release 2.0 is an all-layer revision. The register FORMAT of release 1.2
+(offset 0x020, bit SYMMETRIC, reset 1; Batiste-FST interface, sections
+Registers and Output format) is now part of the block's own RTL, so the
+register map and the function are those of release 1.2. Software written
+for release 1.2 runs unchanged. The layout was built again from the RTL,
+so every view changes: use the release 2.0 views for timing, LVS and
+routing. The pins keep their names, layers, sides and order, and the die
+is the same 5,779.90 x 1,156.00 um.
 
-The change was made as an ECO on the routed release 1.1 layout (record
-``runs/eco1.rst``). Nothing changes at the pins: the die, the pin shapes,
-pin order, supplies and ports are those of release 1.1. The abstract is not
-byte-identical to release 1.1's, because it carries the block's routed
-metal as obstructions, and the ECO's wires change that section. One pin's
-antenna figures change as well (``scan_out[13]``, whose wire the router
-moved). The LEF comparison is given in the run record. Use the views of
-release 1.2 for timing, since the Liberty, SPEF, SDC and netlists were
-written again from the ECO layout. The FORMAT register sits on scan chain
-5, which is now 428 flops long.
+The block now carries 32 groups of spare cells for a later fix in metal
+only. Each group holds two ``sdfrtp_1`` flops, four ``nand2_1``, three
+``nor2_1``, two each of ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1`` and ``inv_2``, one ``xor2_1`` and one ``buf_8``, and a tie cell
+(``conb_1``) whose LO output holds every input of the group. No output is
+connected. The groups stand on the logic of the register slave, the output
+stage, the joiner and its lanes, the fragment setup, the descriptor table,
+the reader, the buffer's read side and capture. The cells are named
+``spare_<unit>_<n>_<cell>_<i>``, and the table Spare groups at the end of
+this guide gives each group's place. The specification's section Spare
+cells gives the mix, the count and how a spare flop is clocked and reset
+when it is put to use. A spare flop in use stays off the scan chains and is
+listed as unscanned.
+
+The abstract now obstructs every layer that the block uses over the whole
+die, with each pin shape cut out and grown by its layer's spacing (record
+``runs/abstract_style.rst``). It holds 1,434 obstruction rectangles in
+place of the routed metal, about 0.29 MB in place of 22.5 MB. A metal-only
+change that reroutes internal nets leaves the LEF identical. The pins'
+antenna figures are part of the LEF, so such a change must leave the port
+nets (every net that reaches a pin) as they are for the LEF to stay
+identical.
+
+The timing figures that moved are in the table Release 2.0 against release
+1.2 at the end of this guide.
+
+Release 1.2 made the FORMAT change by an ECO on the routed release 1.1
+layout (record ``runs/eco1.rst``) and is rebuilt from commit 21169d8.
 
 Operation
 ---------
@@ -61,7 +82,7 @@ File                                     Contents
 =======================================  =================================================================
 ``batiste_fst.gds``                      routed layout with the eight SRAM layouts merged in
 ``batiste_fst.def``                      routed layout
-``batiste_fst.lef``                      abstract with signal pins (layers and positions), obstructions and the supply pins on met4
+``batiste_fst.lef``                      abstract with signal pins (layers and positions), the supply pins on met4 and an obstruction over the die on every used layer
 ``batiste_fst_<corner>.lib``             timing model of function mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 ``batiste_fst.v``                        netlist without supplies, fill and tap cells, for timing and simulation
 ``batiste_fst.pg.v``                     netlist with supply connections and every cell, for LVS at the chip
@@ -244,7 +265,8 @@ Routing over the block
 ----------------------
 
 The block routes signals on met1 to met5 and its clock trunks on met4 and
-met5, so the abstract obstructs every layer where the block has metal. Do
+met5, so the abstract obstructs every layer that the block uses, over the
+whole die, except the pins. Do
 not plan chip routes across the block. Routes may enter the abstract only
 at its pins. Inside the block the SRAMs have a halo of 15 um at the sides
 and 12 um above and below, which is already part of the layout. No
@@ -263,15 +285,15 @@ lead their chain.
 Chains   Clock   Flops         Longest shift
 =======  ======  ============  ================================
 0 to 2   rclk    378 each      378 cycles
-3 to 6   cfgclk  426 to 428    428 cycles
+3 to 6   cfgclk  427 each      427 cycles
 7 to 15  dclk    563 to 564    564 cycles
 =======  ======  ============  ================================
 
 To shift, hold ``test_mode``, ``scan_en``, rrst_n, drst_n and crst_n at 1,
 and clock tclk at no more than its rated frequency. The tester drives the
 inputs and strobes the outputs 10 ns from each tclk edge. The shift
-simulation of the release 1.2 netlist (``make eco-scan-shift``) passed every chain
-with no wrong bit.
+simulation of the release 2.0 netlist (``make scan-shift``) passed every chain
+with no wrong bit. The 64 spare flops are on no chain.
 
 SRAM views
 ----------
@@ -287,3 +309,16 @@ at SRAM pins, the IR drop, and every arc of the timing models that passes
 an SRAM. The run record SRAM view figures lists each such figure.
 
 .. include:: integration_tables.rst
+
+Spare groups
+------------
+
+.. include:: spare_groups.rst
+
+Release 2.0 against release 1.2
+-------------------------------
+
+The release 1.2 column is its sign-off run and own checks on the ECO layout,
+the release 2.0 column the same on the release 2.0 layout.
+
+.. include:: ../runs/all_layer_revision_compare.rst
