@@ -27,6 +27,8 @@ Distance to the group's target  50 um in x and in y    21.76 um worst (placed DE
 Inputs tied                     every input            2,016 of 2,016 on the group's tie net
 Outputs                         none connected         736 of 736 on no net
 Placement status                fixed                  768 of 768 FIXED, in the final DEF too
+Moved by later stages           none                   0 (placed and final DEF, same places
+                                                       and orientations for all 768)
 Scan                            on no chain            64 spare flops left out, 7,916 on 16 chains
 ==============================  =====================  ==================================
 
@@ -53,8 +55,9 @@ Failures on the way
   joiner's other logic, the largest unit at about 15,700 cells. The plan
   was redrawn in proportion to the units' cells (one group a lane, eleven
   for the rest of the joiner), and the layout was built again from the
-  placement stage. Its placed timing at ss (``make place``) was
-  rclk +2.861, dclk +0.120 and cfgclk +4.544 ns on the first plan.
+  detailed placement stage. The spares are placed after detailed
+  placement and lie on no timed path, so the placed timing was the same
+  for both plans.
 - The layout tool's cover abstract lays one rectangle over the die on each
   layer, pins included. The views script now cuts each pin out (record
   Cover-style abstract).
@@ -62,8 +65,14 @@ Failures on the way
 Sign-off
 --------
 
-The layout (``make final``, 3 minutes 29 seconds at 8 threads) went
-straight through. The routed repair stage read +0.154 ns of setup and
+At placement (``make place``, ideal clocks, ss) the worst setup slack was
++0.120 ns on dclk, a joiner lane's product register, with rclk at +2.861
+and cfgclk at +4.544 ns, and the routability check was clean. Global route
+ended with no overflow. After its timing repair two gcells in the register
+slave's gated clock nets were at full use and one beside capture was a
+track short, which incremental routing cleared, and detailed routing ended
+with no violation. The layout (``make final``, 3 minutes 29 seconds at 8
+threads) thus went straight through. The routed repair stage read +0.154 ns of setup and
 +0.113 ns of hold on its own extraction, with no overflow at global route.
 The first whole sign-off run failed only two checks. The planted clock-load
 and scan-enable faults went on the first scan flop in the layout's files,
@@ -102,6 +111,31 @@ their tie nets; hold buffers take 0.849% of the cell area; scan shift
 passes 16 chains of 7,916 flops; the four-state check passes; and
 ``make floorplan-final`` passes. The views session reads +0.462 ns of
 setup at ss, against +0.464 ns at sign-off.
+
+Fresh clone
+-----------
+
+``make signoff`` from a fresh clone of commit d9829e7 with an empty
+``build/`` link took 35 minutes 29 seconds at 8 threads and exited with
+status 2, on the tclk rows of the clock report alone:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 57 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS batiste_fst: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   clock_report: 3 of 18 checks failed (insertion limit 3.500 ns, skew limit 0.600 ns)
+   hold_buffers: pass, hold buffers take 0.849 % of the standard-cell area, limit 8.00 %
+   scan_shift: all 16 chains pass
+   xcheck: pass, no control output was X or Z after the resets
+   check_floorplan: all checks passed
+   build/synth/batiste_fst.v: OK
+   build/flow/final/batiste_fst.def: OK
+
+The clock and hold-buffer reports equal the main tree's, and the clone's
+sign-off figures equal the recorded ones (setup +0.464 ns, hold +0.111
+ns). CI (``.ci/run`` in a fresh clone of d9829e7, HOME unset) passed 8 of
+8 steps in 411 s.
 
 Before and after
 ----------------
