@@ -142,8 +142,8 @@ Offset   Name          Access  Fields
 0x004    CTRL          RW      [0] FLUSH. Writing 1 starts a flush and disarms capture. The bit reads 1 while a flush runs.
 0x008    START_SECTOR  RW      [15:0] first sector after arming, reset 0. Any write starts a flush, sets the expected key to (START_SECTOR, 0) and arms capture when the flush ends.
 0x00C    STATUS        RO      [0] FLUSHING, [1] ARMED, [2] WAITING (the reader has a fragment and no released split state), [8:4] credits held and [20:16] descriptor entries in use.
-0x010    IRQ_STATUS    RW1C    [0] OVERFLOW (a word found its bank full), [1] TIMEOUT (WAITING lasted TIMEOUT cycles) and [2] SPLIT_DROPPED (a split state was a duplicate, was stale or found the table full).
-0x014    IRQ_ENABLE    RW      [2:0] one enable for each IRQ_STATUS bit, reset 0.
+0x010    IRQ_STATUS    RW1C    [0] OVERFLOW (a word found its bank full), [1] TIMEOUT (WAITING lasted TIMEOUT cycles), [2] SPLIT_DROPPED (a split state was a duplicate, was stale or found the table full) and, from release 2.1, [3] FULL_SCALE (an output word left with a sample at a limit of its range; see Full-scale status).
+0x014    IRQ_ENABLE    RW      [3:0] one enable for each IRQ_STATUS bit, reset 0 (bit 3 from release 2.1; release 2.0 and earlier read it as 0 and ignore it).
 0x018    TIMEOUT       RW      [15:0] dclk cycles, reset 1024. The value 0 disables the timeout.
 0x01C    EXPECTED      RO      [15:0] sector and [18:16] fragment index of the next fragment to be released.
 0x020    FORMAT        RW      [0] SYMMETRIC, reset 1. With 1 the output samples saturate to -127 .. 127, and with 0 to -128 .. 127 (see the specification, section Function, step 8, and Output format below).
@@ -184,6 +184,67 @@ there therefore means -128 .. 127 on either release, and 1 means
 -127 .. 127. Software written for release 1.1 gets -127 .. 127 from reset on
 this release, and must write 0 to FORMAT to keep -128.
 
+Full-scale status
+-----------------
+
+From release 2.1, IRQ_STATUS bit 3, FULL_SCALE, tells the detector's gain
+loop that samples clip, without reading them. This section gives its rule;
+the specification refers to it.
+
+Set. An output word sets FULL_SCALE when it leaves, that is when it is on
+``det_data`` with ``det_valid`` at 1, and at least one of its eight lanes
+holds a limit of the word's range:
+
+=====================================  ======================  ======================
+Lane value                             Word of -127 .. 127     Word of -128 .. 127
+=====================================  ======================  ======================
++127 (``0x7F``)                        sets                    sets
+-127 (``0x81``)                        sets                    does not set
+-128 (``0x80``)                        never sent              sets
+any other value                        does not set            does not set
+=====================================  ======================  ======================
+
+The range of a word is the one that it leaves with, as Output format gives
+it, so a FORMAT write during traffic neither sets the bit on a word nor
+misses one: each word is judged in its own range, also the words next to
+the switch. Lanes at and above ``det_count`` read 0 and never set it. A
+cycle with ``det_valid`` at 0 sets nothing, whatever ``det_data`` holds, and
+a word sets the bit once, however long it stays on the pins.
+
+Timing. Take D as the rising dclk edge after which a word is on
+``det_data`` with ``det_valid`` at 1. The bit is set at the first rising
+cfgclk edge after D, which is one or two dclk cycles after D, since cfgclk
+edges fall on every other dclk edge. ``irq`` rises at that same cfgclk edge
+when IRQ_ENABLE bit 3 is 1. A read of IRQ_STATUS whose address is taken at
+that edge returns the value before it, and one taken at a later edge returns
+bit 3 set.
+
+Clear. Writing 1 to bit 3 of IRQ_STATUS, with all four strobes set, clears
+it at the edge at which the write commits, as for the other bits. When a
+word would set the bit at that same edge, the bit stays set (Concurrent
+requests). Writing 0 leaves it. ``irq`` falls at the clearing edge unless
+another enabled bit is set.
+
+Enable. IRQ_ENABLE bit 3 is read and written like bits 0 to 2 and resets to
+0. FULL_SCALE is set whether or not it is enabled, and setting the enable
+while the bit is 1 raises ``irq`` at the edge at which the write commits.
+
+Resets. Each reset alone:
+
+- ``crst_n`` clears FULL_SCALE and its enable at every rising cfgclk edge at
+  which the register slave is in reset, as it does the other bits. Take R as
+  the first rising cfgclk edge at which the slave is out of reset; it is the
+  edge after the one at which ``axi_awready`` and ``axi_arready`` rise. A word
+  whose edge D is one of the two dclk edges before R sets the bit at R;
+  earlier words that left while the slave was in reset set nothing. An access at R completes as the first access after any other
+  ``crst_n`` reset.
+- ``drst_n`` leaves FULL_SCALE and its enable as they are. The block stops
+  sending words while it is low. A word that left less than one dclk cycle
+  before ``drst_n`` falls may set the bit or not, because the event that it
+  starts is held in dclk flops that the reset clears.
+- ``rrst_n`` and a flush leave the bit, its enable and the dclk side as they
+  are; words sent after them set the bit by the same rule.
+
 Concurrent requests
 -------------------
 
@@ -191,7 +252,7 @@ Concurrent requests
 Requests that meet                                            Outcome
 ============================================================  ================================================================
 AXI read and AXI write of one register in the same cycle      The read returns the value before the write.
-IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set.
+IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set. For FULL_SCALE the event is a word at a limit of its range, as given in Full-scale status.
 Write to COEF and a fragment release                          A fragment copies its coefficient row at its release, one tap at a time in no fixed order with respect to the write. Rewrite a row only while no fragment of that phase is released, or accept a row that mixes old and new taps.
 Write to FORMAT while words leave                             The switch falls exactly one dclk cycle after ``axi_bvalid`` rises, as given in Output format. All lanes of a word have one range.
 Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end and then once more. The arming of the last write wins.

@@ -120,6 +120,19 @@ compares the stream of valid lanes with the model, which takes the range of
 each word from the rule in the interface, section Output format, where
 FORMAT is written during traffic.
 
+Full-scale status
+-----------------
+
+From release 2.1 the output stage reports clipping: every word that leaves
+with a lane at +127 or at the low limit of its range (-127 in the symmetric
+range, -128 in the other) sets IRQ_STATUS bit 3, FULL_SCALE, which IRQ_ENABLE
+bit 3 passes to ``irq``. The interface, section Full-scale status, gives the
+rule, its cycles, the clear, the resets and a FORMAT write during traffic.
+The test reads each word as it is registered onto ``det_*``, after the
+symmetric map and with the same SYMMETRIC, and two dclk flops hold the event
+for one cfgclk cycle, as for the other dclk events. Release 2.1 builds this
+from spare cells in metal only (section Spare cells).
+
 Throughput
 ----------
 

@@ -41,3 +41,51 @@ format-mutants:
 	  fi; \
 	done; \
 	echo "format-mutants: $$caught of $(words $(FORMAT_MUTANTS)) mutants caught"
+
+# Hand mutants of the FULL_SCALE logic
+
+FULLSCALE_MUTANTS_DIR = build/fullscale-mutants
+FULLSCALE_MUTANTS = $(sort $(wildcard eco/eco2/mutants/*.patch))
+FULLSCALE_PATCHES = model testbench rtl design
+FULLSCALE_MUTANT_RUN = +test=regs,format,fullscale +seed=6 +period_ns=12.698
+
+.PHONY: fullscale-mutants
+
+# Run the regs, format and fullscale tests on each mutant
+# Each copy takes the four patches of release 2.1 in the build's order and then its mutant. The
+# unchanged copy must pass and every mutant must fail, and a patch that does not apply stops the
+# target instead of being counted as caught.
+fullscale-mutants:
+	rm -rf $(FULLSCALE_MUTANTS_DIR)
+	@test -n "$(FULLSCALE_MUTANTS)" || { echo "fullscale-mutants: no mutants in eco/eco2/mutants"; exit 1; }
+	@caught=0; \
+	for mutant in clean $(FULLSCALE_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  copy=$(FULLSCALE_MUTANTS_DIR)/$$name; \
+	  mkdir -p $$copy && cp -r rtl tb model tests design.json $$copy/ || exit 1; \
+	  for step in $(FULLSCALE_PATCHES); do \
+	    patch -s -d $$copy -p1 --no-backup-if-mismatch < eco/eco2/$$step.patch \
+	      || { echo "fullscale-mutants: eco/eco2/$$step.patch does not apply"; exit 1; }; \
+	  done; \
+	  if [ $$mutant != clean ]; then \
+	    patch -s -d $$copy -p1 --no-backup-if-mismatch < $$mutant || { echo "fullscale-mutants: $$name does not apply"; exit 1; }; \
+	  fi; \
+	  { echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; echo $(CELL_MODELS)/primitives.v; \
+	    echo $(CELL_MODELS)/sky130_fd_sc_hd.v; echo $$copy/tb/$(SRAM).v; ls $$copy/rtl/*.sv; \
+	    echo $$copy/tb/fst_model_pkg.sv; echo $$copy/tb/batiste_fst_tb.sv; } > $$copy/bench.f; \
+	  echo "fullscale-mutants: running $$name"; \
+	  passed=0; \
+	  if $(call SIM_RUN,$$copy/bench.f,batiste_fst_tb) $(FULLSCALE_MUTANT_RUN) > $$copy/run.log 2>&1 \
+	    && grep -q '^BENCH PASS' $$copy/run.log && ! grep -q 'BENCH FAIL' $$copy/run.log; then passed=1; fi; \
+	  if [ $$mutant = clean ]; then \
+	    [ $$passed = 1 ] || { echo "fullscale-mutants: the unchanged copy fails, see $$copy/run.log"; exit 1; }; \
+	    echo "fullscale-mutants: unchanged copy passes"; \
+	  elif [ $$passed = 1 ]; then \
+	    echo "fullscale-mutants: $$name survives, see $$copy/run.log"; exit 1; \
+	  else \
+	    caught=$$((caught + 1)); \
+	    first=$$(grep -m 1 -E 'ERROR|BENCH FAIL' $$copy/run.log | cut -c1-100); \
+	    echo "fullscale-mutants: $$name caught: $${first:-run failed, see $$copy/run.log}"; \
+	  fi; \
+	done; \
+	echo "fullscale-mutants: $$caught of $(words $(FULLSCALE_MUTANTS)) mutants caught"

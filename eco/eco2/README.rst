@@ -1,0 +1,138 @@
+Release 2.1 model and testbench
+===============================
+
+Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE, and its enable in IRQ_ENABLE
+bit 3. An output word sets the bit when one of its lanes holds a limit of the
+word's own range (+127 in either range, -127 in -127 .. 127 and -128 in
+-128 .. 127), and the interface, section Full-scale status, gives the cycles,
+the clear and the resets. The sources under ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` stay as release 2.0 has them, and the build applies the patches in
+this folder to a copy in the order model, testbench, RTL, design.
+
+Model
+-----
+
+``full_scale`` in ``model/fst_model.py`` takes the eight lanes of a word and
+its range and tells whether the word sets the bit. It refuses a word of
+-127 .. 127 that holds -128, because the block never sends one. The event
+model keeps a ``full_scale`` flag that the emitted samples set in their
+fragment's range, and the stream printout reports it.
+
+The self-test checks every row of the rule's table in both ranges: +127, -127
+and -128 in each of the eight lanes, every other value from -126 to 126, the
+zero lanes of a partial word, and three short streams at FORMAT 0 and 1. The
+vector files are unchanged, and ``python3 model/make_vectors.py --check``
+passes on the copy.
+
+Testbench
+---------
+
+A monitor follows FULL_SCALE, its enable and ``irq`` from the pins alone. It
+classifies each word on ``det_data`` in the range that the output checker
+gives it and charges the word to the first rising cfgclk edge after it leaves.
+At the sample point before the next cfgclk edge it settles the edge that has
+just passed:
+
+- The slave was in reset at that edge when it showed no ready signal since
+  ``crst_n`` fell. Such an edge clears the bit and the enable.
+- A write committed at that edge when ``axi_bvalid`` rose after it. Its
+  address, data and strobes are the ones taken on the AW and W channels.
+- The bit is set by a word at a limit, cleared by a full-strobe write of 1,
+  and stays set when both meet.
+
+The monitor then checks ``irq`` on every cfgclk edge, and every read of
+IRQ_STATUS and IRQ_ENABLE against the bits before the edge that took its
+address, so the bit and ``irq`` must rise at exactly the edge of the rule. A
+word that leaves less than one dclk cycle before ``drst_n`` falls makes the
+bit uncertain, and the next ``irq`` with the enable set decides it.
+
+The ``regs`` run reads the IRQ_ENABLE field as 4 bits (0xF after a write of
+all ones) and checks bit 3 alone. Other runs leave IRQ_ENABLE bit 3 at 0 and
+check only bits 2:0 of IRQ_STATUS, since their traffic may set bit 3.
+
+The run fails unless every case in the table below was reached, and unless
+each lane alone has set the bit at each of the four limits, seen on ``irq``
+with the bit clear before. It prints the count of each case at the end.
+
+Runs
+----
+
+The ``fullscale`` run shares an entry with ``regs`` and ``format`` because the
+bench may hold twelve runs at most. ``design.patch`` points the copy's
+``design.json`` at ``build/eco2/src`` and changes one line of the bench list::
+
+   "+test=regs,format,fullscale +seed=6",
+
+=========  ===================================================================
+Run        Checks
+=========  ===================================================================
+fullscale  Reset values and the fields of bit 3. Traffic with sparse lanes at
+           and near the limits at both FORMAT settings, with gaps, credit
+           stalls, partial words, and clears, reads and enable changes at
+           random points. Each lane alone at +127, -127 and -128 in both
+           ranges, and +126, -126 and -127 in -128 .. 127, which set nothing.
+           A word held on ``det_data`` with ``det_valid`` at 0 and a limit
+           word waiting for a credit, which set nothing. Clears by a write of
+           1, and writes of 0 and with partial strobes, which leave the bit.
+           Dense limits, so that sets and clears meet at one edge. The bit
+           set with the enable at 0, the enable raising ``irq`` at its commit
+           edge, and SPLIT_DROPPED keeping ``irq`` through a clear of bit 3.
+           FORMAT writes in traffic, and single words placed on
+           ``det_data`` in the response cycle of a FORMAT write and in the
+           cycle after it. ``crst_n``, ``drst_n`` and ``rrst_n`` each alone in
+           mid-traffic, twice, with a write and a read in the first cycle
+           after each and traffic after it. 20 releases of ``crst_n`` with one
+           word at dclk offsets across the slave's first edges.
+regs       IRQ_STATUS and IRQ_ENABLE reset values, and the 4-bit enable field.
+format     Unchanged. Its last check of ``irq`` fails if bit 3 reaches it.
+=========  ===================================================================
+
+With seed 6 the run reaches every case. Among them, 5 words at each side of a
+FORMAT switch, 4 words that set the bit at R after ``crst_n`` and 3 whose edge
+fell in the reset, and 13 edges at which a set met a clear. The entry takes
+about 1.2 s in the simulator. Seeds 1 to 10 of ``fullscale`` alone also pass. In
+the sign-off command's bench, which runs in Verilator, all 18 items pass.
+
+Mutants
+-------
+
+Each file in ``mutants/`` changes the release 2.1 RTL in one place, and it
+applies with ``patch -p1`` on top of the copy with all four patches. ``make
+fullscale-mutants`` builds the copies in ``build/fullscale-mutants``, runs
+the unchanged copy (which must pass) and each mutant (which must fail) with
+``+test=regs,format,fullscale +seed=6``, and prints one line for each. It
+stops with an error on a survivor, on a failing unchanged copy and on a patch
+that does not apply.
+
+======================  ========================================================  ======================
+Mutant                  Change                                                    Failed runs
+======================  ========================================================  ======================
+limit_126               The high limit is compared with 0x7E                      fullscale
+symmetric_inverted      The low limit is 0x80 in the symmetric range              fullscale
+lane_7_missed           The lane test skips lane 7                                fullscale
+before_map              The test reads the word before the symmetric map          fullscale
+take_ignored            The event is not qualified with the word's take           fullscale
+not_stretched           The event lasts one dclk cycle                            fullscale
+stretched_three         The event lasts three dclk cycles                         fullscale
+clear_any_strobe        A write with partial strobes clears bit 3                 fullscale
+clear_any_register      A write of 1 in bit 3 to any register clears it           fullscale
+set_loses_to_clear      A clear wins over a set at the same edge                  fullscale
+enable_ignored          ``irq`` follows bit 3 whatever its enable                 format, fullscale
+status_read_3bit        IRQ_STATUS reads bit 3 as 0                               fullscale
+enable_read_3bit        IRQ_ENABLE reads bit 3 as 0                               regs, fullscale
+enable_write_3bit       A write of 0 leaves IRQ_ENABLE bit 3 set                  fullscale
+enable_reset_1          IRQ_ENABLE bit 3 resets to 1                              regs, format, fullscale
+status_not_reset        ``crst_n`` does not clear bit 3                           regs, fullscale
+======================  ========================================================  ======================
+
+A survivor calls for a better test, never for a weaker mutant.
+
+RTL
+---
+
+To be written.
+
+Layout
+------
+
+To be written.

@@ -1,0 +1,11 @@
+--- a/rtl/fst_regs.sv
++++ b/rtl/fst_regs.sv
+@@ -132,7 +132,7 @@
+ 
+   // Keep an event that meets a clear of the same bit
+   assign irq_status_next = (irq_status & ~(write && aw_index == INDEX_IRQ_STATUS ? w_data[3:0] : 4'b0000)) | {d_full, d_event};
+-  assign irq_enable_next = write && aw_index == INDEX_IRQ_ENABLE ? w_data[3:0] : irq_enable;
++  assign irq_enable_next = write && aw_index == INDEX_IRQ_ENABLE ? {irq_enable[3] | w_data[3], w_data[2:0]} : irq_enable;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
