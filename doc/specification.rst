@@ -598,15 +598,20 @@ group's tie net can carry 47 inputs because the tie cell's output may drive
 1.92 pF at the slow corner.
 
 A metal-only change takes the cells it needs from the nearest groups,
-lifts their inputs off the tie net and wires them in. A spare flop used as
-a register takes its clock from the nearest leaf net of its domain's tree,
-a clock buffer output that already drives registers of that domain within
-the group's 50 um, and its reset from the RESET_B net of a register of the
-same domain next to it, so that it joins the same reset tree and keeps the
-rule of Resets. The flop then counts in the project's clock report, and
-the leaf's extra load must be checked there. It keeps SCE and SCD on the
-tie net and stays off the scan chains, so it is listed as unscanned in the
-change's record. Joining a chain is possible in metal (cut the chain
+lifts all their inputs off the tie net and wires them in, so that no input
+of a used cell stays on the tie net and none is left open. A spare flop used
+as a register takes its clock from the nearest leaf net of its domain's
+tree, a clock buffer output that already drives registers of that domain
+within 50 um of the flop. An asynchronous register takes its reset from the
+RESET_B net of a register of the same domain next to it, so that it joins
+the same reset tree. A register that the rule of Resets resets
+synchronously (one that the other clock domain reads, or that the register
+slave holds) takes the domain's reset into its D logic instead, and its
+RESET_B goes to the HI output of a group's tie cell. The flop then counts in
+the project's clock report, and the leaf's extra load must be checked
+there. Its SCD takes the same net as D and its SCE the HI output, so it
+loads its data in both modes and stays off the scan chains, and it is listed
+as unscanned in the change's record. Joining a chain is possible in metal (cut the chain
 between two flops of the same domain, SCD from the earlier flop's Q, SCE
 from the scan enable's tree), but it changes the chain's length and every
 test pattern, so it is not planned. The abstract stays identical where the

@@ -391,9 +391,12 @@ def check_scan(design, masters, settings):
         return source is not None and design.components[source[0]]["master"] == TIE
 
     spares = [flop for flop in flops if flop.startswith("spare_") and tied(flop, "SCE") and tied(flop, "SCD")]
-    flops = [flop for flop in flops if flop not in spares]
+    unscanned = [flop for flop in flops if flop in USED_SPARES and flop not in spares]
+    flops = [flop for flop in flops if flop not in spares and flop not in unscanned]
     report("scan flops", not plain and bool(flops),
-           f"{len(flops)} scan flops, {len(spares)} tied-off spare flops left out, {len(plain)} plain flops")
+           f"{len(flops)} scan flops, {len(spares)} tied-off spare flops left out, {len(plain)} plain flops"
+           + (f", {len(unscanned)} used spare flops listed as unscanned ({', '.join(sorted(unscanned))})"
+              if unscanned else ""))
     domains = {flop: domain_of(flop) for flop in flops}
     lost = [flop for flop, domain in domains.items() if domain is None]
     report("clock domains", not lost,
@@ -615,6 +618,9 @@ def spare_targets(design, masters, plan):
     return targets
 
 
+USED_SPARES = set()
+
+
 def check_spares(design, masters, plan):
     groups = spare_groups(plan)
     expected = {name: master for group in groups.values() for name, master in group["cells"].items()}
@@ -676,6 +682,7 @@ def check_spares(design, masters, plan):
     inputs = 0
     untied = []
     loose_inputs = 0
+    used_open = []
     for group_name, group in groups.items():
         tie = f"{group_name}_tie"
         tie_net = f"{group_name}_tie_lo"
@@ -686,6 +693,12 @@ def check_spares(design, masters, plan):
         for name in group["cells"]:
             if name == tie or name not in found:
                 continue
+            if name in USED_SPARES:
+                for pin in pins(name, "INPUT"):
+                    net = net_of.get((name, pin))
+                    if net is None or net.endswith("_tie_lo"):
+                        used_open.append(f"{name}/{pin} on {net or 'no net'}")
+                continue
             for pin in pins(name, "INPUT"):
                 inputs += 1
                 if net_of.get((name, pin)) != tie_net:
@@ -695,12 +708,31 @@ def check_spares(design, masters, plan):
            f"{inputs - loose_inputs} of {inputs} inputs on their own group's tie net, driven by the group's tie cell"
            + ("" if not untied else f"; {len(untied)} not, such as {untied[:2]}"))
 
+    # Used spares: every input driven off the tie net, every output on a net
+    if USED_SPARES:
+        missing_used = sorted(name for name in USED_SPARES if name not in found)
+        for name in USED_SPARES:
+            if name in found:
+                for pin in pins(name, "OUTPUT"):
+                    if (name, pin) not in net_of:
+                        used_open.append(f"{name}/{pin} open")
+        left = {}
+        for name, entry in found.items():
+            if name not in USED_SPARES and not name.endswith("_tie"):
+                short = entry["master"].removeprefix(CELL_PREFIX)
+                left[short] = left.get(short, 0) + 1
+        report("used spares", not used_open and not missing_used,
+               f"{len(USED_SPARES)} spares used by instance, every input driven off the tie nets and every"
+               f" output on a net; left unused: " + ", ".join(f"{count} {short}" for short, count in sorted(left.items()))
+               + ("" if not used_open else f"; {len(used_open)} faults, such as {used_open[:2]}")
+               + ("" if not missing_used else f"; not in the design: {missing_used[:2]}"))
+
     # Outputs left open
     outputs = 0
     used = []
     for group_name, group in groups.items():
         for name in group["cells"]:
-            if name == f"{group_name}_tie" or name not in found:
+            if name == f"{group_name}_tie" or name not in found or name in USED_SPARES:
                 continue
             for pin in pins(name, "OUTPUT"):
                 outputs += 1
@@ -725,7 +757,19 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--spare-plan", default="flow/spare_cells.plan")
     parser.add_argument("--sram-lef", default=os.environ.get("SRAM_LEF", f"build/sram/{SRAM}.lef"))
+    parser.add_argument("--used-spares", help="table of a metal-only change: the spares that it uses")
     args = parser.parse_args()
+    if args.used_spares:
+        if not Path(args.used_spares).exists():
+            stop(f"table of used spares {args.used_spares} is missing")
+        for line in open(args.used_spares):
+            words = line.rstrip("\n").split("\t")
+            if line.startswith("#") or len(words) < 3 or words[2] == "rewire":
+                continue
+            USED_SPARES.add(words[1])
+        if not USED_SPARES:
+            stop(f"no used spare in {args.used_spares}")
+        print(f"check_floorplan: {len(USED_SPARES)} used spares from {args.used_spares}", flush=True)
     if not args.floorplan or not args.placed:
         stop("give --floorplan and --placed, or FLOORPLAN_DEF and PLACED_DEF")
 

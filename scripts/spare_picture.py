@@ -32,7 +32,20 @@ def groups(path):
             for name, cells in places.items()}
 
 
-def main(gds, def_file, image):
+def used_groups(path):
+    """Return the groups that give spares to a change, from its table"""
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if not line.startswith("#") and len(words) > 2 and words[1].startswith("spare_"):
+                names.add(re.match(r"(spare_[a-z]+\d*_\d+)_", words[1]).group(1))
+    if not names:
+        raise SystemExit(f"spare_picture: no used spare in {path}")
+    return names
+
+
+def main(gds, def_file, image, used_table=None):
     centres = groups(def_file)
     if not centres:
         raise SystemExit("spare_picture: no spare cell in the DEF")
@@ -50,16 +63,21 @@ def main(gds, def_file, image):
             layer.visible = False
 
     # Mark each group with a square large enough to see
+    # Groups that give spares to a change are green, the others red.
+    used = used_groups(used_table) if used_table else set()
     half = MARK_UM / 2
-    index = layout.layer(252, 0)
-    for x, y in centres.values():
+    for name, (x, y) in centres.items():
+        index = layout.layer(253 if name in used else 252, 0)
         top.shapes(index).insert(pya.DBox(x - half, y - half, x + half, y + half))
-    properties = pya.LayerPropertiesNode()
-    properties.source = "252/0@1"
-    properties.fill_color = 0xff2020
-    properties.frame_color = 0xff2020
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
+    for source, color in (("252/0@1", 0xff2020), ("253/0@1", 0x20c020)):
+        properties = pya.LayerPropertiesNode()
+        properties.source = source
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    if used:
+        print(f"spare_picture: {len(used)} groups give spares to the change", flush=True)
 
     # Save the picture
     view.zoom_fit()
@@ -68,5 +86,5 @@ def main(gds, def_file, image):
     print(f"spare_picture: wrote {image}", flush=True)
 
 
-# gds, def_file and image come from klayout's -rd options
-main(gds, def_file, image)  # noqa: F821
+# gds, def_file, image and the optional used come from klayout's -rd options
+main(gds, def_file, image, globals().get("used"))  # noqa: F821

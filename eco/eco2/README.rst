@@ -1,5 +1,5 @@
-Release 2.1 model and testbench
-===============================
+Release 2.1
+===========
 
 Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE, and its enable in IRQ_ENABLE
 bit 3. An output word sets the bit when one of its lanes holds a limit of the
@@ -130,7 +130,17 @@ A survivor calls for a better test, never for a weaker mutant.
 RTL
 ---
 
-To be written.
+``rtl.patch`` widens IRQ_STATUS and IRQ_ENABLE of ``fst_regs`` to four bits
+and gives the slave the input ``d_full``. ``fst_output`` tests each word as it
+is registered onto ``det_*``, after the symmetric map and with the same
+SYMMETRIC, and two dclk flops, ``full_last`` and ``d_full``, hold the event for
+two dclk cycles, so that the cfgclk edge that follows sees it once. Both
+flops, and the two new bits of the slave, reset synchronously, as the rule of
+Resets in the specification asks for flops that the other domain reads.
+
+The patched RTL is synthesized with the release script (``make eco2-synth``)
+only as the reference of the sign-off equivalence check. The layout is not
+built from that netlist.
 
 Layout
 ------
