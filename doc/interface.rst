@@ -212,9 +212,10 @@ cycle with ``det_valid`` at 0 sets nothing, whatever ``det_data`` holds, and
 a word sets the bit once, however long it stays on the pins.
 
 Timing. Take D as the rising dclk edge after which a word is on
-``det_data`` with ``det_valid`` at 1. The bit is set at the first rising
-cfgclk edge after D, which is one or two dclk cycles after D, since cfgclk
-edges fall on every other dclk edge. ``irq`` rises at that same cfgclk edge
+``det_data`` with ``det_valid`` at 1. The block registers the event at edge
+D + 1, and the bit is set at the first rising cfgclk edge after D + 1, which
+is two or three dclk cycles after D, since cfgclk edges fall on every other
+dclk edge. ``irq`` rises at that same cfgclk edge
 when IRQ_ENABLE bit 3 is 1. A read of IRQ_STATUS whose address is taken at
 that edge returns the value before it, and one taken at a later edge returns
 bit 3 set.
@@ -235,11 +236,11 @@ Resets. Each reset alone:
   which the register slave is in reset, as it does the other bits. Take R as
   the first rising cfgclk edge at which the slave is out of reset; it is the
   edge after the one at which ``axi_awready`` and ``axi_arready`` rise. A word
-  whose edge D is one of the two dclk edges before R sets the bit at R;
+  whose edge D + 1 is one of the two dclk edges before R sets the bit at R;
   earlier words that left while the slave was in reset set nothing. An access at R completes as the first access after any other
   ``crst_n`` reset.
 - ``drst_n`` leaves FULL_SCALE and its enable as they are. The block stops
-  sending words while it is low. A word that left less than one dclk cycle
+  sending words while it is low. A word that left less than two dclk cycles
   before ``drst_n`` falls may set the bit or not, because the event that it
   starts is held in dclk flops that the reset clears.
 - ``rrst_n`` and a flush leave the bit, its enable and the dclk side as they

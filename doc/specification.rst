@@ -128,9 +128,9 @@ with a lane at +127 or at the low limit of its range (-127 in the symmetric
 range, -128 in the other) sets IRQ_STATUS bit 3, FULL_SCALE, which IRQ_ENABLE
 bit 3 passes to ``irq``. The interface, section Full-scale status, gives the
 rule, its cycles, the clear, the resets and a FORMAT write during traffic.
-The test reads each word as it is registered onto ``det_*``, after the
-symmetric map and with the same SYMMETRIC, and two dclk flops hold the event
-for one cfgclk cycle, as for the other dclk events. Release 2.1 builds this
+The test reads the word on ``det_*`` in the cycle that it leaves, with a
+dclk flop that holds the range each word was registered with, and two dclk
+flops hold the event for one cfgclk cycle, as for the other dclk events. Release 2.1 builds this
 from spare cells in metal only (section Spare cells).
 
 Throughput

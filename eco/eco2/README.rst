@@ -29,9 +29,10 @@ Testbench
 
 A monitor follows FULL_SCALE, its enable and ``irq`` from the pins alone. It
 classifies each word on ``det_data`` in the range that the output checker
-gives it and charges the word to the first rising cfgclk edge after it leaves.
-At the sample point before the next cfgclk edge it settles the edge that has
-just passed:
+gives it and holds the result for one dclk cycle, as the block's event flop
+does. The word is then charged to the first rising cfgclk edge after its edge
+D + 1. At the sample point before the next cfgclk edge the monitor settles the
+edge that has just passed:
 
 - The slave was in reset at that edge when it showed no ready signal since
   ``crst_n`` fell. Such an edge clears the bit and the enable.
@@ -43,8 +44,12 @@ just passed:
 The monitor then checks ``irq`` on every cfgclk edge, and every read of
 IRQ_STATUS and IRQ_ENABLE against the bits before the edge that took its
 address, so the bit and ``irq`` must rise at exactly the edge of the rule. A
-word that leaves less than one dclk cycle before ``drst_n`` falls makes the
-bit uncertain, and the next ``irq`` with the enable set decides it.
+word that leaves less than two dclk cycles before ``drst_n`` falls makes the
+bit uncertain, and the next ``irq`` with the enable set decides it. When
+``drst_n`` falls exactly on a dclk edge, a word that left exactly two dclk
+cycles before is treated as uncertain too, because the fall races the
+synchronous clear of the event flops in simulation. The run counts the uncertain edges that ``irq``
+settles each way.
 
 The ``regs`` run reads the IRQ_ENABLE field as 4 bits (0xF after a write of
 all ones) and checks bit 3 alone. Other runs leave IRQ_ENABLE bit 3 at 0 and
@@ -81,51 +86,71 @@ fullscale  Reset values and the fields of bit 3. Traffic with sparse lanes at
            ``det_data`` in the response cycle of a FORMAT write and in the
            cycle after it. ``crst_n``, ``drst_n`` and ``rrst_n`` each alone in
            mid-traffic, twice, with a write and a read in the first cycle
-           after each and traffic after it. 20 releases of ``crst_n`` with one
-           word at dclk offsets across the slave's first edges.
+           after each and traffic after it. 12 falls of ``drst_n`` with the
+           bit clear, from a sixth to eleven sixths of a dclk cycle after a
+           lone limit word, half of them after words whose edge D is a cfgclk
+           edge. 20 releases of ``crst_n``, half of them just after a cfgclk
+           edge, each with one word whose credit comes from two dclk edges
+           before the release to seven after it, so that edge D + 1 of the
+           word sweeps across the first edges of the slave.
 regs       IRQ_STATUS and IRQ_ENABLE reset values, and the 4-bit enable field.
 format     Unchanged. Its last check of ``irq`` fails if bit 3 reaches it.
 =========  ===================================================================
 
-With seed 6 the run reaches every case. Among them, 5 words at each side of a
-FORMAT switch, 4 words that set the bit at R after ``crst_n`` and 3 whose edge
-fell in the reset, and 13 edges at which a set met a clear. The entry takes
-about 1.2 s in the simulator. Seeds 1 to 10 of ``fullscale`` alone also pass. In
-the sign-off command's bench, which runs in Verilator, all 18 items pass.
+With seed 6 the run reaches every case. Among them are 5 words at each side
+of a FORMAT switch, 4 words that set the bit at R after ``crst_n``, 4 whose
+edge fell in the reset and 37 edges at which a set met a clear. Of the 12
+words just before a fall of ``drst_n``, 3 set the bit (the fall came in the
+second dclk cycle after D, and D + 2 was a cfgclk edge) and 9 did not.
+The entry takes about 1.2 s in the simulator, and seeds 1 to 10 of
+``fullscale`` alone also pass. The other eleven entries of the bench list pass
+on the patched copy. In the sign-off command's bench, which runs in
+Verilator, all 18 items pass.
 
 Mutants
 -------
 
-Each file in ``mutants/`` changes the release 2.1 RTL in one place, and it
+Each file in ``mutants/`` models one bug of the release 2.1 RTL, and it
 applies with ``patch -p1`` on top of the copy with all four patches. ``make
 fullscale-mutants`` builds the copies in ``build/fullscale-mutants``, runs
 the unchanged copy (which must pass) and each mutant (which must fail) with
 ``+test=regs,format,fullscale +seed=6``, and prints one line for each. It
 stops with an error on a survivor, on a failing unchanged copy and on a patch
-that does not apply.
+that does not apply. All 23 mutants are caught. The last column gives the
+tests that fail when each is run alone with seed 6.
 
-======================  ========================================================  ======================
-Mutant                  Change                                                    Failed runs
-======================  ========================================================  ======================
-limit_126               The high limit is compared with 0x7E                      fullscale
-symmetric_inverted      The low limit is 0x80 in the symmetric range              fullscale
-lane_7_missed           The lane test skips lane 7                                fullscale
-before_map              The test reads the word before the symmetric map          fullscale
-take_ignored            The event is not qualified with the word's take           fullscale
-not_stretched           The event lasts one dclk cycle                            fullscale
-stretched_three         The event lasts three dclk cycles                         fullscale
-clear_any_strobe        A write with partial strobes clears bit 3                 fullscale
-clear_any_register      A write of 1 in bit 3 to any register clears it           fullscale
-set_loses_to_clear      A clear wins over a set at the same edge                  fullscale
-enable_ignored          ``irq`` follows bit 3 whatever its enable                 format, fullscale
-status_read_3bit        IRQ_STATUS reads bit 3 as 0                               fullscale
-enable_read_3bit        IRQ_ENABLE reads bit 3 as 0                               regs, fullscale
-enable_write_3bit       A write of 0 leaves IRQ_ENABLE bit 3 set                  fullscale
-enable_reset_1          IRQ_ENABLE bit 3 resets to 1                              regs, format, fullscale
-status_not_reset        ``crst_n`` does not clear bit 3                           regs, fullscale
-======================  ========================================================  ======================
+=====================  =================================================================  =======================
+Mutant                 Change                                                             Failed runs
+=====================  =================================================================  =======================
+limit_126              The high limit is compared with 0x7E                               fullscale
+minus_128_missed       A lane at 0x80 does not count                                      fullscale
+minus_127_wide         A lane at 0x81 counts in -128 .. 127 as well                       fullscale
+lane_7_missed          The lane test skips lane 7                                         fullscale
+symmetric_inverted     The range flop stores SYMMETRIC inverted                           fullscale
+range_stuck_symmetric  The range flop keeps its reset value, -127 .. 127                  fullscale
+range_live             The test takes the range from FORMAT, not from the range flop      fullscale
+range_loads_on_valid   The range flop loads with ``det_valid`` instead of ``take``        fullscale
+valid_ignored          The event is not qualified with ``det_valid``                      fullscale
+take_for_valid         The event is qualified with ``take`` instead of ``det_valid``      fullscale
+event_early            The test reads the word as it is registered, one dclk cycle early  fullscale
+event_late             The event is registered one dclk edge late                         fullscale
+not_stretched          The event lasts one dclk cycle                                     fullscale
+stretched_three        The event lasts three dclk cycles                                  fullscale
+clear_any_strobe       A write with partial strobes clears bit 3                          fullscale
+clear_any_register     A write of 1 in bit 3 to any register clears it                    fullscale
+set_loses_to_clear     A clear wins over a set at the same edge                           fullscale
+enable_ignored         ``irq`` follows bit 3 whatever its enable                          format, fullscale
+status_read_3bit       IRQ_STATUS reads bit 3 as 0                                        fullscale
+enable_read_3bit       IRQ_ENABLE reads bit 3 as 0                                        regs, fullscale
+enable_write_3bit      A write of 0 leaves IRQ_ENABLE bit 3 set                           fullscale
+enable_reset_1         IRQ_ENABLE bit 3 resets to 1                                       regs, format, fullscale
+status_not_reset       ``crst_n`` does not clear bit 3                                    regs, fullscale
+=====================  =================================================================  =======================
 
-A survivor calls for a better test, never for a weaker mutant.
+A range flop that loads at every dclk edge, not only with ``take``, is not
+in the list because it cannot be told apart. ``det_valid`` is 1 only after
+an edge at which ``take`` was 1, and at that edge both versions load the
+same value. A survivor calls for a better test, never for a weaker mutant.
 
 RTL
 ---

@@ -68,7 +68,7 @@
    int      detector_credits = 0;
    int      block_credits = 0;
    int      edges_since_release = 0;
-@@ -997,16 +1032,418 @@
+@@ -997,16 +1032,462 @@
        case (credit_mode)
          CREDIT_EVERY_CYCLE: give = 1;
          CREDIT_RANDOM: give = chance(credit_percent);
@@ -87,11 +87,12 @@
  
 +  // ---------------------------------------------------------------------------
 +  // Full-scale status
-+  // A word sets IRQ_STATUS bit 3 at the first rising cfgclk edge after it leaves, when one of its
-+  // lanes holds a limit of the word's own range. The monitor settles each cfgclk edge at the sample
-+  // point before the next one, when the pins show whether a write committed at that edge (its
-+  // axi_bvalid rises) and whether the slave was in reset, and then checks irq and every read of
-+  // IRQ_STATUS and IRQ_ENABLE against the predicted bits.
++  // A word with a lane at a limit of its own range is registered as an event one dclk edge after it
++  // leaves, and sets IRQ_STATUS bit 3 at the first rising cfgclk edge after that. The monitor holds
++  // each dclk cycle's words for one cycle before it charges them to an edge. It settles each cfgclk
++  // edge at the sample point before the next one, when the pins show whether a write committed at
++  // that edge (its axi_bvalid rises) and whether the slave was in reset, and then checks irq and
++  // every read of IRQ_STATUS and IRQ_ENABLE against the predicted bits.
 +
 +  localparam int HIGH_SYMMETRIC = 0;
 +  localparam int HIGH_WIDE = 1;
@@ -123,7 +124,9 @@
 +  localparam int CRST_TRAFFIC = 22;
 +  localparam int DRST_TRAFFIC = 23;
 +  localparam int RRST_TRAFFIC = 24;
-+  localparam int FULL_CASES = 25;
++  localparam int DRST_WORD_SET = 25;
++  localparam int DRST_WORD_LOST = 26;
++  localparam int FULL_CASES = 27;
 +
 +  localparam logic [9:0] IRQ_STATUS_INDEX = IRQ_STATUS_ADDR[11:2];
 +  localparam logic [9:0] IRQ_ENABLE_INDEX = IRQ_ENABLE_ADDR[11:2];
@@ -165,11 +168,13 @@
 +  bit          set_at_r_open = 0;
 +  bit          lost_word_open = 0;
 +  bit          range_known = 1;
++  bit          drst_probe = 0;
 +  bit          word_symmetric = 1;
 +  int          full_rises = 0;
 +  int          full_resolved = 0;
 +  int          full_lanes[4][8];
 +  int          full_cases[FULL_CASES];
++  full_edge_t  full_cycle;
 +  full_edge_t  full_next;
 +  full_edge_t  full_edge;
 +
@@ -199,7 +204,9 @@
 +      RRST_KEEPS: return "rrst_n keeps the bit and its enable";
 +      CRST_TRAFFIC: return "a set after crst_n in mid-traffic";
 +      DRST_TRAFFIC: return "a set after drst_n in mid-traffic";
-+      default: return "a set after rrst_n in mid-traffic";
++      RRST_TRAFFIC: return "a set after rrst_n in mid-traffic";
++      DRST_WORD_SET: return "a word just before drst_n sets the bit, settled by irq";
++      default: return "a word just before drst_n sets nothing, settled by irq";
 +    endcase
 +  endfunction
 +
@@ -218,7 +225,32 @@
 +    full_next.stall_limit = 1;
 +  endfunction
 +
-+  // Classify the word on det_data, in its range, for the edge that it reaches
++  function automatic void full_clear_cycle();
++    full_cycle = '0;
++    full_cycle.idle_limit = 1;
++    full_cycle.stall_limit = 1;
++  endfunction
++
++  // Charge the cycle before to the next cfgclk edge, as the event flop does
++  function automatic void full_register_cycle();
++    if (full_cycle.setters > 0) begin
++      full_next.single = full_cycle.single;
++      full_next.kind = full_cycle.kind;
++      full_next.lane = full_cycle.lane;
++    end
++    full_next.set |= full_cycle.set;
++    full_next.maybe |= full_cycle.maybe;
++    full_next.setters += full_cycle.setters;
++    full_next.marked += full_cycle.marked;
++    full_next.close |= full_cycle.close;
++    full_next.switch_side |= full_cycle.switch_side;
++    full_next.words += full_cycle.words;
++    full_next.idle_limit &= full_cycle.idle_limit;
++    full_next.stall_limit &= full_cycle.stall_limit;
++    full_clear_cycle();
++  endfunction
++
++  // Classify the word on det_data in its own range
 +  function automatic void full_word(input logic [63:0] data, input bit symmetric, input bit known);
 +    int limits;
 +    int lane;
@@ -250,30 +282,30 @@
 +          lane = j;
 +          kind = LOW_SYMMETRIC;
 +        end else if (known)
-+          full_next.close[NEAR_127_WIDE] = 1;
++          full_cycle.close[NEAR_127_WIDE] = 1;
 +      end else if (value == 8'h7e)
-+        full_next.close[NEAR_PLUS_126] = 1;
++        full_cycle.close[NEAR_PLUS_126] = 1;
 +      else if (value == 8'h82)
-+        full_next.close[NEAR_MINUS_126] = 1;
++        full_cycle.close[NEAR_MINUS_126] = 1;
 +    end
-+    full_next.words++;
++    full_cycle.words++;
 +    if (marked)
-+      full_next.marked++;
++      full_cycle.marked++;
 +    if (limits > 0) begin
-+      full_next.set = 1;
-+      full_next.setters++;
-+      full_next.single = limits == 1;
-+      full_next.kind = 2'(kind);
-+      full_next.lane = 3'(lane);
++      full_cycle.set = 1;
++      full_cycle.setters++;
++      full_cycle.single = limits == 1;
++      full_cycle.kind = 2'(kind);
++      full_cycle.lane = 3'(lane);
 +    end else if (dependent && !known)
-+      full_next.maybe = 1;
++      full_cycle.maybe = 1;
 +
 +    // Words on both sides of a FORMAT switch whose outcome depends on the range
 +    if (response_changes && dependent && limits == (symmetric ? 1 : 0) && known) begin
 +      if (dclk_cycle == response_cycle)
-+        full_next.switch_side[0] = 1;
++        full_cycle.switch_side[0] = 1;
 +      if (dclk_cycle == response_cycle + 1)
-+        full_next.switch_side[1] = 1;
++        full_cycle.switch_side[1] = 1;
 +    end
 +  endfunction
 +
@@ -291,8 +323,8 @@
 +        if (expected_queue[j].sample == 8'h7f || expected_queue[j].sample == 8'h80 ||
 +            (expected_queue[j].sample == 8'h81 && symmetric_now))
 +          waiting = 1;
-+    full_next.idle_limit &= held;
-+    full_next.stall_limit &= waiting;
++    full_cycle.idle_limit &= held;
++    full_cycle.stall_limit &= waiting;
 +  endfunction
 +
 +  // Settle the cfgclk edge just passed, check irq and reads, and open the next edge
@@ -443,6 +475,8 @@
 +        full_status = irq;
 +        full_known = 1;
 +        full_resolved++;
++        if (drst_probe)
++          full_cases[irq ? DRST_WORD_SET : DRST_WORD_LOST]++;
 +      end
 +      if (full_known && irq !== (full_status & enable_model[3]))
 +        fail($sformatf("irq %b after cfgclk cycle %0d, expected %b (FULL_SCALE %b, enable %b)", irq, cfg_cycle,
@@ -480,15 +514,25 @@
 +      read_open = 0;
 +    end
 +
-+  // A word that left less than one dclk cycle before drst_n falls may set the bit or not
++  // Make the words of the last two dclk cycles uncertain when drst_n falls
++  // A fall exactly on a dclk edge races the synchronous clear of the event flops, so the word
++  // charged at the sample point just before is uncertain as well.
 +  always @(negedge pins.drst_n)
-+    if (full_monitor)
-+      full_next.maybe = 1;
++    if (full_monitor) begin
++      full_cycle.maybe = 1;
++      full_cycle.set = 0;
++      full_cycle.setters = 0;
++      if ($realtime == last_dclk_rise && full_next.set) begin
++        full_next.maybe = 1;
++        full_next.set = 0;
++        full_next.setters = 0;
++      end
++    end
 +
    class output_checker;
  
      // Decide the range of this word from its lanes that hold -128 before FORMAT
-@@ -1015,6 +1452,7 @@
+@@ -1015,6 +1496,7 @@
        bit seen;
        probed = wide + narrow > 0;
        seen = narrow > 0;
@@ -496,7 +540,7 @@
        if (wide > 0 && narrow > 0)
          fail($sformatf("output word %0d in dclk cycle %0d mixes ranges: %0d lanes at -128, %0d at -127",
                         words_seen, dclk_cycle, wide, narrow));
-@@ -1022,6 +1460,7 @@
+@@ -1022,6 +1504,7 @@
        // Within the window after crst_n either range may show, but only once changed
        if (reset_open && dclk_cycle >= reset_first_cycle) begin
          symmetric = reset_new_seen ? 1'b1 : reset_old;
@@ -504,7 +548,7 @@
          if (probed) begin
            if (!reset_probed)
              reset_windows++;
-@@ -1113,6 +1552,7 @@
+@@ -1113,6 +1596,7 @@
              narrow++;
          end
        word_range(wide, narrow, symmetric);
@@ -512,13 +556,14 @@
  
        abort_expected = 0;
        later_sector = 0;
-@@ -1198,6 +1638,16 @@
+@@ -1198,6 +1682,17 @@
          fail("det_valid while the block holds no credit");
        scoreboard.check_word();
      end
 +    // Classify the word here, not in the output checker, because Verilator can hand a module function that a
 +    // class method calls a stale copy of det_data
 +    if (full_monitor) begin
++      full_register_cycle();
 +      if (monitor_enable && pins.drst_n && det_valid === 1'b1)
 +        full_word(det_data, word_symmetric, range_known);
 +      else
@@ -529,7 +574,7 @@
      if (monitor_enable && !pins.drst_n && edges_in_reset >= 1 && det_valid === 1'b1)
        fail("det_valid while pins.drst_n is asserted");
      if (pins.drst_n && edges_since_release >= 2) begin
-@@ -2014,10 +2464,12 @@
+@@ -2014,10 +2509,12 @@
        $display("[%0t] read and write", $time);
        axi.write(TIMEOUT_ADDR, 32'hffff_1234);
        axi.expect_register(TIMEOUT_ADDR, 32'h0000_1234);
@@ -544,7 +589,7 @@
        axi.write(IRQ_ENABLE_ADDR, 32'h0);
        axi.write(ID_ADDR, 32'h0);
        axi.expect_register(ID_ADDR, 32'h4653_5400 | 32'(taps));
-@@ -3140,6 +3592,385 @@
+@@ -3140,6 +3637,433 @@
        check_irq_status(3'b000, 3'b000);
      endtask
  
@@ -649,7 +694,7 @@
 +      credit_mode = CREDIT_WITHHOLD;
 +      planner.limit_permille = 1000;
 +      planner.limit_values = 1;
-+      for (int n = 0; n < 4; n++) begin
++      for (int n = 0; n < 6; n++) begin
 +        plan_words[0] = 8;
 +        plan_phase[0] = random_range(0, 1023);
 +        plan_gain[0] = 512;
@@ -662,7 +707,7 @@
 +      wait_dclk(80);
 +      for (int trial = 0; trial < 20; trial++) begin
 +        int offset;
-+        offset = trial % 10;
++        offset = trial % 10 - 2;
 +        axi.write(IRQ_STATUS_ADDR, 32'h8);
 +        wait_dclk(4);
 +        crst_n = 0;
@@ -670,12 +715,18 @@
 +        #(pulse_length(2));
 +
 +        // Release at the falling dclk edge after a rising edge that is not a cfgclk edge, or after one that is
++        // A negative offset grants the credit up to two edges before that one, so that its word reaches
++        // an edge at which the slave is still in reset.
 +        @(cfg_sample);
 +        @(posedge dclk);
 +        if (trial < 10)
 +          @(posedge dclk);
-+        if (offset == 0)
-+          credit_grants = 1;
++        for (int edge_index = -2; edge_index <= 0; edge_index++) begin
++          if (edge_index > -2)
++            @(posedge dclk);
++          if (offset == edge_index)
++            credit_grants = 1;
++        end
 +        @(negedge dclk);
 +        crst_n = 1;
 +        -> drive_pins;
@@ -700,19 +751,57 @@
 +    endtask
 +
 +    // One reset alone in mid-traffic, then an access in the first cycle after it
-+    task full_reset(input int which, inout logic [15:0] sector);
++    // With probe at 0 or above, drst_n falls within two dclk cycles of a lone limit word, with the bit clear
++    // Six quiet cycles ahead of the word let the monitor settle every earlier word before the choice.
++    // Even probes take a word whose edge D is not a cfgclk edge, and probe / 2 places the fall in sixths of
++    // a dclk cycle after D, so that the set at edge D + 2 is both kept and lost.
++    task full_reset(input int which, inout logic [15:0] sector, input int probe = -1);
 +      logic [31:0] value;
 +      longint read_cycle;
 +      longint write_cycle;
 +      int rises;
 +      bit kept;
-+      $display("[%0t] FULL_SCALE across %s in mid-traffic", $time, reset_name(which));
-+      planner.limit_permille = 30;
-+      full_sectors(sector, 6, 1);
++      $display("[%0t] FULL_SCALE across %s in mid-traffic%s", $time, reset_name(which),
++               probe >= 0 ? $sformatf(", just after a limit word (probe %0d)", probe) : "");
++      planner.limit_permille = probe >= 0 ? 15 : 30;
++      full_sectors(sector, probe >= 0 ? 12 : 6, 1);
 +      while (det_valid !== 1'b1)
 +        @(posedge dclk);
-+      wait_dclk(random_range(4, 20));
-+      kept = full_known && full_status && enable_model[3];
++      if (probe >= 0) begin
++        int quiet;
++        bit found;
++        quiet = 0;
++        found = 0;
++        for (int refill = 0; !found && refill < 4; ) begin
++          bit limit;
++          if (!stream_busy()) begin
++            full_sectors(sector, 4, 1);
++            refill++;
++          end
++          if (full_known && full_status) begin
++            axi.write(IRQ_STATUS_ADDR, 32'h8);
++            quiet = 0;
++          end
++          @(posedge dclk);
++          #0.001;
++          limit = 0;
++          if (det_valid === 1'b1)
++            for (int j = 0; j < 8; j++)
++              if (det_data[8 * j +: 8] == 8'h7f || det_data[8 * j +: 8] == 8'h80 ||
++                  (det_data[8 * j +: 8] == 8'h81 && symmetric_now))
++                limit = 1;
++          found = limit && quiet >= 6 && cfgclk == bit'(probe % 2) && !(full_known && full_status);
++          quiet = limit ? 0 : quiet + 1;
++        end
++        #((probe / 2 + 0.5) * dclk_period / 3.0 - 0.001);
++        drst_probe = found;
++        if (!found)
++          $display("[%0t] no lone limit word found, drst_n falls anyway", $time);
++        kept = 0;
++      end else begin
++        wait_dclk(random_range(4, 20));
++        kept = full_known && full_status && enable_model[3];
++      end
 +      if (which == 0)
 +        rrst_n = 0;
 +      if (which == 1)
@@ -734,6 +823,7 @@
 +        axi.read_full(IRQ_STATUS_ADDR, value, read_cycle, 1);
 +      join
 +      credit_noise = 0;
++      drst_probe = 0;
 +      if (!axi_aborted)
 +        full_cases[which == 2 ? CRST_ACCESS : (which == 1 ? DRST_ACCESS : RRST_ACCESS)]++;
 +      kept &= full_known && full_status && enable_model[3];
@@ -903,6 +993,9 @@
 +      for (int n = 0; n < 2; n++)
 +        for (int which = 2; which >= 0; which--)
 +          full_reset(which, sector);
++      for (int probe = 0; probe < 12; probe++)
++        full_reset(1, sector, probe);
++      planner.limit_permille = 0;
 +      crst_release_sweep(sector);
 +      full_monitor = 0;
 +
@@ -930,7 +1023,7 @@
    endclass
  
    bench_tests tests = new();
-@@ -3210,6 +4041,8 @@
+@@ -3210,6 +4134,8 @@
        tests.test_short();
      else if (test_name == "format")
        tests.test_format();

@@ -1,11 +1,11 @@
 --- a/rtl/fst_output.sv
 +++ b/rtl/fst_output.sv
-@@ -62,7 +62,7 @@
-   always_comb begin
-     word_full = 1'b0;
-     for (int j = 0; j < 8; j++) begin
--      if (word_data[8*j +: 8] == 8'h7f || word_data[8*j +: 8] == (symmetric ? 8'h81 : 8'h80)) begin
-+      if (word_data[8*j +: 8] == 8'h7f || word_data[8*j +: 8] == (symmetric ? 8'h80 : 8'h81)) begin
-         word_full = 1'b1;
-       end
+@@ -87,7 +87,7 @@
+     if (!rst_n) begin
+       word_wide <= 1'b0;
+     end else if (take) begin
+-      word_wide <= !symmetric;
++      word_wide <= symmetric;
      end
+   end
+ 
