@@ -66,7 +66,7 @@ $(ECO2_KEYS)/layout.key: $(KEYS)/6_report.done FORCE
 $(ECO2_LAYOUT)/merged.def: $(ECO2_KEYS)/layout.key
 	sha256sum --check $(RELEASE_SUMS)
 	rm -rf $(ECO2_LAYOUT) $(ECO2_WORK)
-	mkdir -p $(ECO2_LAYOUT) $(ECO2_RESULTS) $(ECO2_WORK)/keys
+	mkdir -p $(ECO2_LAYOUT) $(ECO2_RESULTS) $(ECO2_WORK)/keys $(ECO2_WORK)/logs/sky130hd/$(TOP)/base
 	echo "read_db $(CURDIR)/$(RESULTS)/6_final.odb; source $(CURDIR)/eco/eco2/connect.tcl" > $(ECO2_LAYOUT)/connect_run.tcl
 	$(ECO2_ENV) $(PNR_RUN) $(ECO2_LAYOUT)/connect_run.tcl 2>&1 | tee $(ECO2_LAYOUT)/connect.log
 	$(ECO2_ENV) $(ECO2_ROUTE_RUN) eco/eco2/route.tcl 2>&1 | tee $(ECO2_LAYOUT)/route.log

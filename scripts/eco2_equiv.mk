@@ -3,7 +3,7 @@
 ECO2 ?= build/eco2
 ECO2_NETLIST ?= $(ECO2)/flow/results/sky130hd/$(TOP)/base/6_final.v
 RELEASE_NETLIST ?= $(RESULTS)/6_final.v
-ECO2_HELD ?= u_regs/irq_status[3] u_regs/irq_enable[3] u_output/full_last u_output/d_full
+ECO2_HELD ?= u_regs/irq_status[3] u_regs/irq_enable[3] u_output/word_wide u_output/full_last u_output/d_full
 ECO2_EQUIV = $(ECO2)/equiv
 ECO2_SPARE = spare_\w+_sdfrtp_1_\d+
 

@@ -61,6 +61,7 @@ def read_logic(path, lanes):
         copies = range(lanes) if "LANE" in line else [None]
         for lane in copies:
             text = line.replace("LANE", str(lane)) if lane is not None else line
+            text = re.sub(r"\{([0-9+*]+)\}", lambda match: str(eval(match.group(1))), text)
             words = text.split()
             tags = [w[1:] for w in words if w.startswith("@")]
             words = [w for w in words if not w.startswith("@")]
@@ -71,7 +72,7 @@ def read_logic(path, lanes):
 
 # Groups that each tag may take from
 # The descriptor table's groups are left out of the lanes' choice: they stand in its densest
-# logic, and a trial route could not reach their pins with every other wire held.
+# logic, and trial routes could not reach their pins with every other wire held.
 GROUP_TAGS = {
     "lanes": ("spare_output_", "spare_lane", "spare_joiner_1"),
     "output": ("spare_output_", "spare_lane", "spare_joiner_1"),
@@ -87,7 +88,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--avoid", help="spares that the router cannot reach")
-    parser.add_argument("--cap", type=int, default=6, help="most spares a group gives to gates outside the lanes")
+    parser.add_argument("--cap", type=int, default=6, help="most spares a lane's group gives to other gates")
+    parser.add_argument("--group-cap", type=int, default=8, help="most spares any other group gives")
+    parser.add_argument("--drive-skip", type=float, default=60.0,
+                        help="nearest group, in um, whose lane needs no drive buffer")
+    parser.add_argument("--lane-reach", type=float, default=750.0,
+                        help="farthest group, in um, that may take a lane; the output registers drive the taps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -164,6 +170,7 @@ def main():
 
     placed_outputs = {}
     used_groups = {}
+    other_use = {}
 
     # Take the clock leaf whose registers stand nearest
     def nearest_leaf(domain, x, y, check=False):
@@ -215,6 +222,7 @@ def main():
     while len(lane_group) < len(lane_gates):
         pairs = [(math.hypot(centres[g][0] - lane_points[l][0], centres[g][1] - lane_points[l][1]), l, g)
                  for l in lane_gates if l not in lane_group for g in centres if g.startswith(GROUP_TAGS["lanes"])
+                 and math.hypot(centres[g][0] - lane_points[l][0], centres[g][1] - lane_points[l][1]) <= args.lane_reach
                  if g not in lane_group.values() and fits(g, lane_gates[l])]
         if not pairs:
             sys.exit("eco_assign: no group can take a whole lane")
@@ -230,6 +238,22 @@ def main():
         others = [g for g in centres if f"{g}_tie" not in avoided and g != group]
         return min(others, key=lambda g: math.hypot(centres[g][0] - centres[group][0], centres[g][1] - centres[group][1]))
 
+    # Leave out the drive buffer of a lane whose group stands beside its result registers
+    # Its hit net is short, and the group's buffer then drives the event to the register slave.
+    aliases = {}
+    for lane, group in lane_group.items():
+        near = math.hypot(centres[group][0] - lane_points[lane][0], centres[group][1] - lane_points[lane][1]) < args.drive_skip
+        for gate in list(gates):
+            if near and gate["lane"] == lane and gate["type"] == "buf":
+                source = [w.split("=", 1)[1] for w in gate["words"] if w.startswith("A=")][0]
+                driven = [w.split("=", 1)[1] for w in gate["words"] if w.startswith("X=")][0]
+                aliases[driven] = source
+                gates.remove(gate)
+                print(f"eco_assign: lane {lane} needs no drive buffer, {driven} is {source}")
+    for gate in gates:
+        gate["words"] = [w if "=" not in w else w.split("=", 1)[0] + "=" + aliases.get(w.split("=", 1)[1], w.split("=", 1)[1])
+                         for w in gate["words"]]
+
     # Take the spare of each gate
     for gate in gates:
         if gate["type"] == "rewire":
@@ -244,8 +268,7 @@ def main():
         if gate["lane"] is not None:
             choices = [c for c in choices if c[1] == lane_group[gate["lane"]]]
         else:
-            choices = [c for c in choices if c[1] not in lane_group.values() and
-                       len(used_groups.get(c[1], [])) < args.cap]
+            choices = [c for c in choices if len(other_use.get(c[1], [])) < (args.cap if c[1] in lane_group.values() else args.group_cap)]
         leaves = [w.split("=", 1)[1][5:] for w in gate["words"] if w.split("=", 1)[1].startswith("LEAF:")]
         if leaves:
             choices = [c for c in choices if nearest_leaf(leaves[0], c[2], c[3], check=True)]
@@ -254,6 +277,8 @@ def main():
         best = min(choices, key=lambda c: math.hypot(c[2] - point[0], c[3] - point[1]))
         spares[gate["type"]].remove(best)
         used_groups.setdefault(best[1], []).append(best[0])
+        if gate["lane"] is None:
+            other_use.setdefault(best[1], []).append(best[0])
         placed[gate["name"]] = (best[2], best[3])
         placed_outputs[gate["name"]] = [w.split("=", 1)[1] for w in gate["words"] if w.split("=", 1)[0] in ("X", "Y", "Q")]
         distance = math.hypot(best[2] - point[0], best[3] - point[1])

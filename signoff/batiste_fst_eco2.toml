@@ -166,14 +166,14 @@ needs = ["build/flow/results/sky130hd/batiste_fst/base/3_place.odb", "build/flow
 # Metal-only change
 # Against release 2.0's final DEF: the same ports, pins, outline, cells and places, the base layers
 # and the clock tree, and no wire or via on via3 to met5, so that only the masks from mcon to met3
-# change. The new clock sinks are the four spare flops that the change uses as registers, each
+# change. The new clock sinks are the five spare flops that the change uses as registers, each
 # taken onto a leaf of its own domain (eco/eco2/mapping.tsv).
 [frozen]
 start = "build/flow/final/batiste_fst.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_joiner_1_sdfrtp_1_0", "spare_output_2_sdfrtp_1_1", "spare_regs_2_sdfrtp_1_0", "spare_regs_1_sdfrtp_1_0"]
-reason = "the spare flops that become u_output/full_last, u_output/d_full, u_regs/irq_status[3] and u_regs/irq_enable[3] are new sinks of existing clock leaves; no clock cell moves or changes"
+except = ["spare_output_0_sdfrtp_1_1", "spare_lane2_0_sdfrtp_1_0", "spare_output_1_sdfrtp_1_0", "spare_regs_2_sdfrtp_1_0", "spare_joiner_0_sdfrtp_1_0"]
+reason = "the spare flops that become u_output/word_wide, u_output/full_last, u_output/d_full, u_regs/irq_status[3] and u_regs/irq_enable[3] are new sinks of existing clock leaves; no clock cell moves or changes"
 
 [[goal]]
 figure = "cells_added"
@@ -191,9 +191,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets of the change, from eco/eco2/mapping.tsv: 93 new nets, 16 nets that lose pins (the tie
-# nets of the 14 groups that give spares, and the old D nets of irq and axi_rdata[3]) and 86
-# release nets that gain loads, 195 in all. Every other net is held while these are routed.
+# Nets of the change, from eco/eco2/mapping.tsv: 100 new nets, 15 nets that lose pins (the tie
+# nets of the 13 groups that give spares, and the old D nets of irq and axi_rdata[3]) and 88
+# release nets that gain loads, 203 in all. Every other net is held while these are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 195
+max = 203

@@ -170,4 +170,33 @@ built from that netlist.
 Layout
 ------
 
-To be written.
+The change is made on the routed release 2.0 database, in metal only, by
+``make eco2`` (``scripts/eco2.mk``):
+
+#. The release netlist and final DEF must equal ``runs/release_2.0.sha256``.
+#. ``logic.txt`` is the change written by hand as gates of the spare kinds.
+   ``scripts/eco_assign.py`` gives each lane a whole spare group and every
+   other gate the nearest free spare, leaves out the spares in
+   ``avoid.txt``, takes each new register's clock from the nearest leaf of
+   its domain and its HI tie from a group's tie cell, and writes
+   ``mapping.tsv`` (``make eco2-mapping``). The table is committed and
+   lists each spare used, its function and its nets.
+#. ``connect.tcl`` moves the used spares' inputs off their tie nets onto
+   the nets of the table, removes the wiring of the nets that lose pins and
+   writes the patched DEF and the lists of new, cut and tapped nets.
+#. ``route.tcl`` reads that DEF and holds every other net as special
+   wiring, with blockages while the global route makes its guides. Each
+   tapped net is joined by a branch net on one met2 or met3 segment of its
+   old wiring, so that the branch meets the old wiring in metal. The changed
+   nets are routed on met1 to met3, and the stage stops on any violation of
+   a routed net.
+#. ``scripts/def_splice.py`` writes the release DEF with the new and cut
+   nets' wiring and each branch added to its tapped net, and ``final.tcl``
+   writes the database, DEF and netlist, checks that every changed net has
+   wiring and reports the antenna ratios. The release rules stream the GDS.
+
+The last trial route left 33 violations among the new nets at the pins of
+the two farthest lane groups, so ``make eco2`` stops at the route, and there
+is no release 2.1 layout yet. The trials, the checks of the one trial
+layout that was finished, the causes and what was changed after each are in
+``runs/eco2.rst``.

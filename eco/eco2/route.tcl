@@ -8,16 +8,6 @@ read_lef $::env(SRAM_LEF)
 read_def $out/patched.def
 set block [ord::get_db_block]
 
-# Read the pins that are not taken as anchors
-set avoided {}
-set avoid [open $::env(ECO_AVOID)]
-while {[gets $avoid line] >= 0} {
-  if {[lindex $line 0] eq "anchor"} {
-    lappend avoided [lindex $line 1]
-  }
-}
-close $avoid
-
 # Read the changed nets
 set changed [dict create]
 set tapped [dict create]
@@ -35,11 +25,11 @@ puts "eco_route: [dict size $changed] changed nets"
 # Turn a net's wiring into special wiring and blockages
 # The router keeps special wiring in place and routes around it. Global routing does not count
 # special wiring of signal nets against its capacity, so each shape is also a blockage while the
-# guides are made, and the blockages are removed before detailed routing. Shapes over the
-# keep-out box (an anchor pin) are left out.
+# guides are made, and the blockages are removed before detailed routing. The one shape given
+# as left_out (a tap segment) is not held.
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
-proc hold_net {net {keep_out ""}} {
+proc hold_net {net {left_out ""}} {
   set block [ord::get_db_block]
   set wire [$net getWire]
   $net setSpecial
@@ -50,8 +40,8 @@ proc hold_net {net {keep_out ""}} {
   set count 0
   $::shapes begin $wire
   while {[$::shapes next $::shape]} {
-    if {$keep_out ne "" && [$::shape xMax] >= [lindex $keep_out 0] && [$::shape xMin] <= [lindex $keep_out 2] &&
-        [$::shape yMax] >= [lindex $keep_out 1] && [$::shape yMin] <= [lindex $keep_out 3]} {
+    if {$left_out ne "" && ![$::shape isVia] && [[$::shape getTechLayer] getName] eq [lindex $left_out 0] &&
+        [list [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]] eq [lrange $left_out 1 4]} {
       continue
     }
     if {[$::shape isVia]} {
@@ -93,11 +83,18 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $held nets held with $held_shapes shapes"
 
-# Split each tapped net at one of its old pins
-# A branch net joins the new pins to the old pin nearest to them. The old wiring is held as
-# above, less the shapes over that pin, which the router draws again. The other old pins stay
-# on the net, which is held without wiring. The branch's new wiring is added to the old wiring
-# afterwards.
+# Tap each tapped net on its own wiring
+# A branch net joins the new pins to the segment of the old wiring on met1 to met3 nearest to
+# them. That segment is a pin of the branch for this session and is left out of the held
+# shapes, so the branch meets the old wiring in metal. The old pins stay on the net, which is
+# held with the rest of its wiring. The branch's wiring is added to the old wiring afterwards.
+set tech [ord::get_db_tech]
+set on_track [dict create]
+foreach {layer axis} {met1 Y met2 X met3 Y} {
+  foreach value [[$block findTrackGrid [$tech findLayer $layer]] getGrid$axis] {
+    dict set on_track $layer,$value 1
+  }
+}
 set branches [open $out/branches.txt w]
 dict for {name pins} $tapped {
   set net [$block findNet $name]
@@ -107,43 +104,58 @@ dict for {name pins} $tapped {
   foreach pin $pins {
     set slash [string last "/" $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    lappend new_iterms $iterm
+    lappend new_iterms [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  set centre_x [expr {$sum_x / [llength $pins]}]
-  set centre_y [expr {$sum_y / [llength $pins]}]
-  set anchor ""
+  set near_x [expr {$sum_x / [llength $pins]}]
+  set near_y [expr {$sum_y / [llength $pins]}]
+  set tap ""
   set best 0
-  foreach iterm [$net getITerms] {
-    set pin_name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$iterm in $new_iterms || $pin_name in $avoided} {
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$anchor eq "" || $distance < $best} {
-      set anchor $iterm
+    set layer [[$shape getTechLayer] getName]
+    if {!($layer eq "met2" && [$shape getDY] >= 1000 && [$shape getDX] == 140) &&
+        !($layer eq "met3" && [$shape getDX] >= 1000 && [$shape getDY] == 300) &&
+        !($layer eq "met1" && [$shape getDX] >= 1000 && [$shape getDY] == 140)} {
+      continue
+    }
+    set track [expr {$layer eq "met2" ? ([$shape xMin] + [$shape xMax]) / 2 : ([$shape yMin] + [$shape yMax]) / 2}]
+    if {![dict exists $on_track $layer,$track]} {
+      continue
+    }
+    set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - $near_x) + abs(([$shape yMin] + [$shape yMax]) / 2 - $near_y)}]
+    if {$layer eq "met1"} {
+      set distance [expr {$distance + 1000000}]
+    }
+    if {$tap eq "" || $distance < $best} {
+      set tap [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       set best $distance
     }
   }
-  if {$anchor eq ""} {
-    error "eco_route: tapped net $name has no old pin"
+  if {$tap eq ""} {
+    error "eco_route: tapped net $name has no segment on met1 to met3"
   }
+  hold_net $net $tap
   set branch [odb::dbNet_create $block "${name}__branch"]
   $branch setSigType [$net getSigType]
-  set pin_box [$anchor getBBox]
-  hold_net $net [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
-  foreach iterm [concat [list $anchor] $new_iterms] {
+  foreach iterm $new_iterms {
     $iterm disconnect
     $iterm connect $branch
   }
-  puts $branches "$name\t${name}__branch\t[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+  set bterm [odb::dbBTerm_create $branch "${name}__tap"]
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  lassign $tap layer x1 y1 x2 y2
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+  puts $branches "$name\t${name}__branch\t$tap"
 }
 close $branches
-puts "eco_route: [dict size $tapped] tapped nets split"
 
 # Route on met1 to met3 only
 set_routing_layers -signal met1-met3 -clock met1-met3
@@ -156,6 +168,11 @@ detailed_route -output_drc $out/route_drc.rpt -or_seed 1 -droute_end_iter 64 -ve
 detailed_route -output_drc $out/route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer met1 -top_routing_layer met3 -skip_antennas -droute_time_limit 600
 # Keep only the changed nets' wiring for the splice
+foreach bterm [$block getBTerms] {
+  if {[string match "*__tap" [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -166,9 +183,8 @@ foreach net [$block getNets] {
 write_def $out/routed.def
 
 # Stop on any violation of a routed net
-# A violation among held shapes alone (the old wiring of a tapped net cut open at its anchor pin),
-# or between a tapped net and its own branch, is a mark of this session: the splice puts that
-# wiring back whole under one net.
+# A violation among held shapes alone is a mark of this session (a held shape that the DEF writer
+# rounds, for example) and is left to the sign-off check of the whole layout.
 set report [open $out/route_drc.rpt]
 set text [read $report]
 close $report

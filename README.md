@@ -19,6 +19,22 @@ the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
 edge.
 
+## Release 2.1, in progress
+
+Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE: every output word with a
+lane at +127 or at the low limit of its range sets it, and IRQ_ENABLE bit 3
+passes it to `irq` (interface, section Full-scale status). It is to be made
+in metal only on the release 2.0 layout, from the spare cells, and is
+**not released**: the patches of the model, testbench and RTL are in
+[eco/eco2](eco/eco2/README.rst) and pass (`make fullscale-mutants`: 23 of 23
+hand mutants caught; the sign-off command's lock, design and bench checks of
+[signoff/batiste_fst_eco2.toml](signoff/batiste_fst_eco2.toml) pass in CI),
+but the metal-only route of the change does not close yet. `make eco2` stops
+at the route, which left 33 violations among the new nets at the two
+farthest lane groups in its last trial. The trials and their causes are in
+[runs/eco2.rst](runs/eco2.rst). `make signoff` therefore still builds and
+judges release 2.0, as below.
+
 ## Release 2.0
 
 Release 2.0 is an all-layer revision of release 1.2. The FORMAT change,
