@@ -343,3 +343,58 @@ that release and part of ``tb/`` from release 2.0, and runs are records in
      - minor
      - None needed: blank lanes read 0, which the map leaves, the flush and the two resets leave FORMAT, and the slave commits one write at a time.
      - ``format`` and ``partial``
+
+Release 2.1 review (FULL_SCALE)
+-------------------------------
+
+The metal-only change that adds FULL_SCALE (IRQ_STATUS bit 3) and its enable
+was reviewed by one reviewer who had no part in it. The inputs were the
+requirements, the interface and specification sections on full-scale
+status, output format, concurrent requests, resets and spare cells, the RTL
+patch, the gate list, the spare assignment and the record of the trial
+routes. The reviewer worked the set and clear at each edge, each reset
+alone, a FORMAT write in traffic, the crossing to cfgclk, test mode and the
+new wiring through the gate list, and found these cases to agree with the
+patched RTL except where a row below says otherwise.
+
+The meanings of the tapped nets were checked in the release netlist by
+evaluating each net's cone from its flops and pins on random inputs. They
+hold as the gate list states them for ``net155`` (take), ``net10647``
+(``det_valid`` reset after the test mux), ``net1311`` (inverted SYMMETRIC),
+``net4928`` and ``u_regs/_1857_`` (full-strobe writes of IRQ_STATUS and
+IRQ_ENABLE), ``net9394`` (active-high slave reset), ``net4137`` (inverted
+read-address take) and the ten address copies, which all have true polarity.
+The old D nets that the gate list extends were checked the same way:
+``u_regs/_1916_`` is the release ``irq`` next state with reset, and
+``u_regs/_1104_`` holds ``axi_rdata[3]`` without a take and is 0 for a take
+at 0x010 and 0x014. The lane pins in the assignment match the ``det_data``
+bits of the gate list. The clock leaves were taken as given apart from their
+distance to the nearest sink (7 to 44 um). Wire loads are estimates from the
+release placement and extraction, which gives 0.18 to 0.28 fF per um on
+two-pin nets longer than 300 um. No simulation, equivalence run or route was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``lane_LANE_ones5`` is an ``a21oi``, so it gives b0..b3 AND NOT(b4 AND b5) where b0..b5 is meant. A word with one lane at +127 (0x7F) and ``det_valid`` at 1 sets nothing in either range, while a lane at 79, 95 or 111 (0x4F, 0x5F, 0x6F) sets the bit. Evaluated over all 256 lane values in both ranges, these four values are the only mismatches. The RTL testbench and mutants cannot see the gate list, and ``make eco2-equiv`` holds the new registers, so the error would first show at sign-off on a routed layout.
+     - serious
+     - Replace the ``a21oi`` with a ``nand2`` of b4 and b5 and a ``nor2`` of that and ``fs_lane_LANE_ones3_n`` (checked on all values). Every lane group still has the spares, spare_lane1_0 included with its avoided ``nand2``. This adds eight nets, so the bound of 195 rerouted nets must be set again. Prove the netlist written by ``connect.tcl`` equal to the patched RTL before the next trial route.
+     - ``fullscale`` on the change's netlist and sign-off equivalence with the patched RTL, not run yet
+   * - F2
+     - The new nets are driven by spares that are too weak for their lengths at ss. ``fs_lane_5_hit`` and ``fs_lane_7_hit`` leave an ``o21ai_1`` (47.6 fF limit) for ``none_4567`` in spare_lane2_0, about 490 and 300 um away, that is roughly 100 and 60 fF. The assignment drops their ``buf_8`` because their groups stand beside the output registers. ``fs_none_0123`` and ``fs_none_4567`` are ``nor4_1`` outputs (20 fF limit) over about 220 and 155 um, and ``fs_now`` (``a21oi_1``, 44.9 fF) runs to two groups about 160 and 200 um away. The far lanes also load ``sdfrtp_2`` output registers (207 fF limit) with long branches: ``det_data[18]``, ``[29]``, ``[33]`` and ``[39]`` carry 82 to 91 fF now and gain 705 to 915 um, about 230 to 265 fF in all.
+     - serious
+     - Put ``none_0123``, ``none_4567``, ``now``, ``hold_n``, ``event`` and the two event flops in the output groups. Keep a drive buffer for every lane whose hit net leaves its group. Either take lanes 2, 3 and 4 from groups nearer the output registers or repeat the four ``sdfrtp_2`` bits with spare ``inv_2`` pairs placed beside them. Run the electrical check on a finished trial layout before more route trials.
+     - sign-off electrical and slack checks of the change's layout (trial 3 failed them with 233 pins over the slew limit and setup at -6.311 ns), not run on trial 8
+   * - F3
+     - ``u_regs/irq`` and ``u_regs/axi_rdata[3]`` stay on their scan chains, and their D logic now reads ``irq_status[3]`` and ``irq_enable[3]``, which no chain can set. During shift every new flop loads from shifting data, and ``word_wide`` loads through its scan mux whenever ``take`` is 1. A capture that follows a shift leaving ``irq_enable[3]`` and ``irq_status[3]`` at 1 gives ``irq`` a 1 where the release logic gives ``_1916_``, so the capture of both flops is unknown to any pattern set. ``word_wide`` uses SCE as a hold enable (``net155``), while the specification's Spare cells rule puts SCE on HI.
+     - minor
+     - Mask the captures of ``irq`` and ``axi_rdata[3]`` in any pattern set. List the five new flops as unscanned in the change's record, and allow a hold enable on SCE in the specification's Spare cells rule.
+     - ``make scan-shift`` on the change's layout (shift only); capture is not covered

@@ -611,7 +611,11 @@ RESET_B goes to the HI output of a group's tie cell. The flop then counts in
 the project's clock report, and the leaf's extra load must be checked
 there. Its SCD takes the same net as D and its SCE the HI output, so it
 loads its data in both modes and stays off the scan chains, and it is listed
-as unscanned in the change's record. Joining a chain is possible in metal (cut the chain
+as unscanned in the change's record. A register with a load enable may use
+the scan mux as that enable instead: D takes the flop's own output, SCD the
+data and SCE the enable. The chains cannot set an unscanned register, so a
+scanned register whose next state reads one captures a value that a test
+pattern must mask. Joining a chain is possible in metal (cut the chain
 between two flops of the same domain, SCD from the earlier flop's Q, SCE
 from the scan enable's tree), but it changes the chain's length and every
 test pattern, so it is not planned. The abstract stays identical where the

@@ -8,7 +8,8 @@
 # Each lane's hit and the event leave through the group's buf_8, whose drain area keeps the
 # long met3 runs to the next gates within the antenna rule.
 lane_LANE_ones3_n   nand4  Y=fs_lane_LANE_ones3_n  A=Q:u_output/det_data[{8*LANE+0}]$_DFFE_PN0P_ B=Q:u_output/det_data[{8*LANE+1}]$_DFFE_PN0P_ C=Q:u_output/det_data[{8*LANE+2}]$_DFFE_PN0P_ D=Q:u_output/det_data[{8*LANE+3}]$_DFFE_PN0P_  @lanes
-lane_LANE_ones5     a21oi  Y=fs_lane_LANE_ones5  A1=Q:u_output/det_data[{8*LANE+4}]$_DFFE_PN0P_ A2=Q:u_output/det_data[{8*LANE+5}]$_DFFE_PN0P_ B1=fs_lane_LANE_ones3_n  @lanes
+lane_LANE_ones45_n  nand2  Y=fs_lane_LANE_ones45_n  A=Q:u_output/det_data[{8*LANE+4}]$_DFFE_PN0P_ B=Q:u_output/det_data[{8*LANE+5}]$_DFFE_PN0P_  @lanes
+lane_LANE_ones5     nor2   Y=fs_lane_LANE_ones5  A=fs_lane_LANE_ones3_n B=fs_lane_LANE_ones45_n  @lanes
 lane_LANE_ones6_n   nand2  Y=fs_lane_LANE_ones6_n  A=fs_lane_LANE_ones5 B=Q:u_output/det_data[{8*LANE+6}]$_DFFE_PN0P_  @lanes
 lane_LANE_zeros4    nor4   Y=fs_lane_LANE_zeros4  A=Q:u_output/det_data[{8*LANE+1}]$_DFFE_PN0P_ B=Q:u_output/det_data[{8*LANE+2}]$_DFFE_PN0P_ C=Q:u_output/det_data[{8*LANE+3}]$_DFFE_PN0P_ D=Q:u_output/det_data[{8*LANE+4}]$_DFFE_PN0P_  @lanes
 lane_LANE_zeros6    nor2   Y=fs_lane_LANE_zeros6  A=Q:u_output/det_data[{8*LANE+5}]$_DFFE_PN0P_ B=Q:u_output/det_data[{8*LANE+6}]$_DFFE_PN0P_  @lanes
@@ -20,16 +21,16 @@ lane_LANE_drive     buf    X=fs_lane_LANE_hit_far  A=fs_lane_LANE_hit  @lanes
 # Range of the word and event at the output stage, three dclk flops
 # The range flop loads the inverted SYMMETRIC (net1311) through its scan mux whenever a word is
 # taken (net155) and holds it otherwise; it resets with det_valid's reset net (net10647).
-none_0123           nor4   Y=fs_none_0123  A=fs_lane_0_hit_far B=fs_lane_1_hit_far C=fs_lane_2_hit_far D=fs_lane_3_hit_far  @lanes
-none_4567           nor4   Y=fs_none_4567  A=fs_lane_4_hit_far B=fs_lane_5_hit_far C=fs_lane_6_hit_far D=fs_lane_7_hit_far  @lanes
-valid_n             nand2  Y=fs_valid_n  A=Q:u_output/det_valid$_DFF_PN0_ B=net10647  @lanes
-now                 a21oi  Y=fs_now  A1=fs_none_0123 A2=fs_none_4567 B1=fs_valid_n  @lanes
-hold_n              a21oi  Y=fs_hold_n  A1=net10647 A2=u_output/full_last B1=fs_now  @lanes
-event               inv    Y=fs_event  A=fs_hold_n  @lanes
+none_0123           nor4   Y=fs_none_0123  A=fs_lane_0_hit_far B=fs_lane_1_hit_far C=fs_lane_2_hit_far D=fs_lane_3_hit_far  @event
+none_4567           nor4   Y=fs_none_4567  A=fs_lane_4_hit_far B=fs_lane_5_hit_far C=fs_lane_6_hit_far D=fs_lane_7_hit_far  @event
+valid_n             nand2  Y=fs_valid_n  A=Q:u_output/det_valid$_DFF_PN0_ B=net10647  @event
+now                 a21oi  Y=fs_now  A1=fs_none_0123 A2=fs_none_4567 B1=fs_valid_n  @event
+hold_n              a21oi  Y=fs_hold_n  A1=net10647 A2=u_output/full_last B1=fs_now  @event
+event               inv    Y=fs_event  A=fs_hold_n  @event
 word_wide           sdfrtp Q=u_output/word_wide  D=u_output/word_wide SCD=net1311 SCE=net155 RESET_B=net10647 CLK=LEAF:clk_d  @output
-full_last           sdfrtp Q=u_output/full_last  D=fs_now SCD=fs_now SCE=HI RESET_B=HI CLK=LEAF:clk_d  @output
-d_full              sdfrtp Q=u_output/d_full  D=fs_event SCD=fs_event SCE=HI RESET_B=HI CLK=LEAF:clk_d  @output
-full_drive          buf    X=fs_full_event  A=u_output/d_full  @output
+full_last           sdfrtp Q=u_output/full_last  D=fs_now SCD=fs_now SCE=HI RESET_B=HI CLK=LEAF:clk_d  @event
+d_full              sdfrtp Q=u_output/d_full  D=fs_event SCD=fs_event SCE=HI RESET_B=HI CLK=LEAF:clk_d  @event
+full_drive          buf    X=fs_full_event  A=u_output/d_full  @event
 
 # Status bit, enable and interrupt at the register slave
 status_clear_n      nand2  Y=fs_status_clear_n  A=u_regs/w_data[3] B=net4928  @regs
