@@ -71,11 +71,16 @@ def read_logic(path, lanes):
 
 
 # Groups that each tag may take from
-# The descriptor table's groups are left out of the lanes' choice: they stand in its densest
-# logic, and trial routes could not reach their pins with every other wire held.
+# Trial routes with every other wire held decided these lists. The descriptor table's groups and
+# spare_joiner_1 stand in dense logic, and the router could not reach their pins. A lane in
+# spare_lane0_0, spare_lane5_0 or spare_lane6_0 left shorts among its eight taps and eight gates,
+# and spare_lane1_0 has too few reachable 2-input NANDs for a lane. The event logic and its two
+# flops fit in one group, spare_lane1_0, between the lanes and the register slave.
 GROUP_TAGS = {
-    "lanes": ("spare_output_", "spare_lane", "spare_joiner_1"),
+    "lanes": ("spare_output_0", "spare_output_1", "spare_lane2_0", "spare_lane3_0", "spare_lane4_0",
+              "spare_lane7_0", "spare_joiner_2", "spare_setup_0"),
     "output": ("spare_output_", "spare_lane", "spare_joiner_1"),
+    "event": ("spare_lane1_0", "spare_lane5_0"),
     "regs": ("spare_regs_", "spare_joiner_0"),
     "regs_flop": ("spare_regs_", "spare_joiner_0"),
 }
@@ -89,10 +94,8 @@ def main():
     parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--avoid", help="spares that the router cannot reach")
     parser.add_argument("--cap", type=int, default=6, help="most spares a lane's group gives to other gates")
-    parser.add_argument("--group-cap", type=int, default=8, help="most spares any other group gives")
-    parser.add_argument("--drive-skip", type=float, default=60.0,
-                        help="nearest group, in um, whose lane needs no drive buffer")
-    parser.add_argument("--lane-reach", type=float, default=750.0,
+    parser.add_argument("--group-cap", type=int, default=9, help="most spares any other group gives")
+    parser.add_argument("--lane-reach", type=float, default=1400.0,
                         help="farthest group, in um, that may take a lane; the output registers drive the taps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -212,6 +215,16 @@ def main():
                     points.append(components[net[2:]][1:])
         lane_points[lane] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
+    # Lanes with a weak output register take the nearest groups first
+    weak_lanes = set()
+    for lane, members in lane_gates.items():
+        for gate in members:
+            for word in gate["words"]:
+                net = word.split("=", 1)[1]
+                if net.startswith("Q:") and not cells[net[2:]][0].endswith("_4"):
+                    weak_lanes.add(lane)
+    print(f"eco_assign: lanes with a weak output register: {sorted(weak_lanes)}")
+
     def fits(group, members):
         need = {}
         for gate in members:
@@ -226,7 +239,7 @@ def main():
                  if g not in lane_group.values() and fits(g, lane_gates[l])]
         if not pairs:
             sys.exit("eco_assign: no group can take a whole lane")
-        distance, lane, group = min(pairs)
+        distance, lane, group = min(pairs, key=lambda pair: (pair[1] not in weak_lanes, pair[0]))
         lane_group[lane] = group
         print(f"eco_assign: lane {lane} takes {group}, {distance:.0f} um from its result register")
 
@@ -237,22 +250,6 @@ def main():
             return group
         others = [g for g in centres if f"{g}_tie" not in avoided and g != group]
         return min(others, key=lambda g: math.hypot(centres[g][0] - centres[group][0], centres[g][1] - centres[group][1]))
-
-    # Leave out the drive buffer of a lane whose group stands beside its result registers
-    # Its hit net is short, and the group's buffer then drives the event to the register slave.
-    aliases = {}
-    for lane, group in lane_group.items():
-        near = math.hypot(centres[group][0] - lane_points[lane][0], centres[group][1] - lane_points[lane][1]) < args.drive_skip
-        for gate in list(gates):
-            if near and gate["lane"] == lane and gate["type"] == "buf":
-                source = [w.split("=", 1)[1] for w in gate["words"] if w.startswith("A=")][0]
-                driven = [w.split("=", 1)[1] for w in gate["words"] if w.startswith("X=")][0]
-                aliases[driven] = source
-                gates.remove(gate)
-                print(f"eco_assign: lane {lane} needs no drive buffer, {driven} is {source}")
-    for gate in gates:
-        gate["words"] = [w if "=" not in w else w.split("=", 1)[0] + "=" + aliases.get(w.split("=", 1)[1], w.split("=", 1)[1])
-                         for w in gate["words"]]
 
     # Take the spare of each gate
     for gate in gates:

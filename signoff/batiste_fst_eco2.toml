@@ -172,7 +172,7 @@ needs = ["build/flow/results/sky130hd/batiste_fst/base/3_place.odb", "build/flow
 start = "build/flow/final/batiste_fst.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_output_0_sdfrtp_1_1", "spare_lane2_0_sdfrtp_1_0", "spare_output_1_sdfrtp_1_0", "spare_regs_2_sdfrtp_1_0", "spare_joiner_0_sdfrtp_1_0"]
+except = ["spare_output_0_sdfrtp_1_1", "spare_lane1_0_sdfrtp_1_1", "spare_lane1_0_sdfrtp_1_0", "spare_joiner_0_sdfrtp_1_0", "spare_joiner_0_sdfrtp_1_1"]
 reason = "the spare flops that become u_output/word_wide, u_output/full_last, u_output/d_full, u_regs/irq_status[3] and u_regs/irq_enable[3] are new sinks of existing clock leaves; no clock cell moves or changes"
 
 [[goal]]
@@ -191,9 +191,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets of the change, from eco/eco2/mapping.tsv: 100 new nets, 15 nets that lose pins (the tie
-# nets of the 13 groups that give spares, and the old D nets of irq and axi_rdata[3]) and 88
-# release nets that gain loads, 203 in all. Every other net is held while these are routed.
+# Nets of the change, from eco/eco2/mapping.tsv as connected by eco/eco2/connect.tcl: 109 new nets
+# (the outputs of the 107 used spares and the HI nets of two tie cells), 15 nets that lose pins
+# (the tie nets of the 13 groups that give spares, and the old D nets of irq and axi_rdata[3]) and
+# 87 release nets that gain loads, 211 in all. Every other net is held while these are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 203
+max = 211

@@ -95,6 +95,15 @@ foreach {layer axis} {met1 Y met2 X met3 Y} {
     dict set on_track $layer,$value 1
   }
 }
+# Segments that a trial branch could not meet cleanly are left out of the choice
+set skipped_taps {}
+set avoid [open $::env(ECO_AVOID)]
+while {[gets $avoid line] >= 0} {
+  if {[lindex $line 0] eq "tap"} {
+    lappend skipped_taps [lrange $line 1 end]
+  }
+}
+close $avoid
 set branches [open $out/branches.txt w]
 dict for {name pins} $tapped {
   set net [$block findNet $name]
@@ -131,6 +140,14 @@ dict for {name pins} $tapped {
     set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - $near_x) + abs(([$shape yMin] + [$shape yMax]) / 2 - $near_y)}]
     if {$layer eq "met1"} {
       set distance [expr {$distance + 1000000}]
+    }
+    # A short segment leaves the branch little room between the vias at its ends: trial branches
+    # ran off such ends into a rail or a neighbouring net
+    if {max([$shape getDX], [$shape getDY]) < 4000} {
+      set distance [expr {$distance + 500000}]
+    }
+    if {[list $name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] in $skipped_taps} {
+      continue
     }
     if {$tap eq "" || $distance < $best} {
       set tap [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
