@@ -52,6 +52,9 @@ def read_netlist(path):
 
 
 # Expand the gate list
+ALIASES = {}
+
+
 def read_logic(path, lanes):
     gates = []
     for line in open(path):
@@ -63,6 +66,14 @@ def read_logic(path, lanes):
             text = line.replace("LANE", str(lane)) if lane is not None else line
             text = re.sub(r"\{([0-9+*]+)\}", lambda match: str(eval(match.group(1))), text)
             words = text.split()
+            if words[0] == "alias":
+                # 'alias NET=OTHER [lanes=A,B,..]': the lane gates (of the lanes named) take OTHER
+                # where the list names NET
+                only = None
+                if len(words) > 2 and words[2].startswith("lanes="):
+                    only = {int(l) for l in words[2][6:].split(",")}
+                ALIASES[words[1].split("=", 1)[0]] = (words[1].split("=", 1)[1], only)
+                continue
             tags = [w[1:] for w in words if w.startswith("@")]
             words = [w for w in words if not w.startswith("@")]
             gates.append({"name": words[0], "type": words[1], "words": words[2:], "lane": lane,
@@ -71,18 +82,47 @@ def read_logic(path, lanes):
 
 
 # Groups that each tag may take from
-# Trial routes with every other wire held decided these lists. The descriptor table's groups and
-# spare_joiner_1 stand in dense logic, and the router could not reach their pins. A lane in
-# spare_lane0_0, spare_lane5_0 or spare_lane6_0 left shorts among its eight taps and eight gates,
-# and spare_lane1_0 has too few reachable 2-input NANDs for a lane. The event logic and its two
-# flops fit in one group, spare_lane1_0, between the lanes and the register slave.
+# Trial routes with every other wire held, and the sign-off checks of the trial layouts, decided
+# these lists (runs/eco2.rst). The descriptor table's groups, spare_joiner_1 and spare_lane0_0
+# stand under dense wiring: a lane or the event logic there left hundreds of shorts, and the
+# buf_8 of spare_table_1 a short at its output, so they give single cells only. The event logic
+# and its two flops sit in spare_lane1_0. The range flop, the mux that relays it and the buf_8s
+# that drive it to the lanes, the relays of weak output registers and the buf_8s or inverter pairs
+# that end long nets (receive*) each have their group. Each tag with one group names gates that
+# must stand together or beside the net that they relieve.
 GROUP_TAGS = {
     "lanes": ("spare_output_0", "spare_output_1", "spare_lane2_0", "spare_lane3_0", "spare_lane4_0",
-              "spare_lane7_0", "spare_joiner_2", "spare_setup_0"),
-    "output": ("spare_output_", "spare_lane", "spare_joiner_1"),
-    "event": ("spare_lane1_0", "spare_lane5_0"),
+              "spare_lane6_0", "spare_lane7_0", "spare_setup_0"),
+    "event": ("spare_lane1_0",),
+    "wide": ("spare_table_0",),
+    "wide_relay": ("spare_table_1",),
+    "wide_east": ("spare_output_2",),
+    "receive_valid": ("spare_joiner_1",),
+    "receive3": ("spare_lane5_0",),
+    "output": ("spare_output_0",),
+    "relay18": ("spare_output_0",),
+    "relay29": ("spare_output_1",),
+    "relay0": ("spare_lane2_0", "spare_lane3_0"),
     "regs": ("spare_regs_", "spare_joiner_0"),
+    "regs2": ("spare_regs_2",),
+    "regs_west": ("spare_regs_0", "spare_regs_1", "spare_joiner_0"),
+    "receive": ("spare_joiner_0",),
+    "readback": ("spare_joiner_0",),
     "regs_flop": ("spare_regs_", "spare_joiner_0"),
+}
+
+# Group of each lane
+# An output register of drive 1, 2 or 4 carries at most 115, 207 or 365 fF at ss, and a lane's
+# branches add about 0.2 fF a micron. Lanes with weaker registers take the nearer groups: lane 5
+# (one sdfrtp_1) spare_output_0 at 10 um, lane 7 (six sdfrtp_2) spare_output_1 at 44 um, lane 6
+# (three) spare_lane2_0 at 139 um, lane 4 (two) spare_lane3_0 at 318 um. Lanes 2 and 3 have one
+# sdfrtp_2 each, which reaches its far group through an inverter pair near it (relay18,
+# relay29). Lanes 0 and 1 have only sdfrtp_4 registers and take groups 640 to 690 um away; two
+# lane 0 registers also go through inverter pairs (relay0), since their branches broke the slew
+# and capacitance limits.
+LANE_GROUPS = {
+    0: "spare_lane7_0", 1: "spare_lane6_0", 2: "spare_lane4_0", 3: "spare_setup_0",
+    4: "spare_lane3_0", 5: "spare_output_0", 6: "spare_lane2_0", 7: "spare_output_1",
 }
 
 
@@ -94,7 +134,7 @@ def main():
     parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--avoid", help="spares that the router cannot reach")
     parser.add_argument("--cap", type=int, default=6, help="most spares a lane's group gives to other gates")
-    parser.add_argument("--group-cap", type=int, default=9, help="most spares any other group gives")
+    parser.add_argument("--group-cap", type=int, default=14, help="most spares any other group gives")
     parser.add_argument("--lane-reach", type=float, default=1400.0,
                         help="farthest group, in um, that may take a lane; the output registers drive the taps")
     parser.add_argument("--out", required=True)
@@ -232,6 +272,13 @@ def main():
         return all(len([c for c in spares.get(k, []) if c[1] == group]) >= n for k, n in need.items())
 
     lane_group = {}
+    for lane, group in LANE_GROUPS.items():
+        if lane in lane_gates:
+            if not fits(group, lane_gates[lane]):
+                sys.exit(f"eco_assign: {group} cannot take lane {lane}")
+            lane_group[lane] = group
+            distance = math.hypot(centres[group][0] - lane_points[lane][0], centres[group][1] - lane_points[lane][1])
+            print(f"eco_assign: lane {lane} takes {group}, {distance:.0f} um from its output registers")
     while len(lane_group) < len(lane_gates):
         pairs = [(math.hypot(centres[g][0] - lane_points[l][0], centres[g][1] - lane_points[l][1]), l, g)
                  for l in lane_gates if l not in lane_group for g in centres if g.startswith(GROUP_TAGS["lanes"])
@@ -284,6 +331,8 @@ def main():
             pin, net = word.split("=", 1)
             if net.startswith("LEAF:"):
                 net = nearest_leaf(net[5:], best[2], best[3])
+            elif gate["lane"] is not None and net in ALIASES and (ALIASES[net][1] is None or gate["lane"] in ALIASES[net][1]):
+                net = ALIASES[net][0]
             elif net == "HI":
                 net = f"fs_{tie_group(best[1])}_hi"
             words.append(f"{pin}={release_net(net)}")

@@ -191,10 +191,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Nets of the change, from eco/eco2/mapping.tsv as connected by eco/eco2/connect.tcl: 109 new nets
-# (the outputs of the 107 used spares and the HI nets of two tie cells), 15 nets that lose pins
-# (the tie nets of the 13 groups that give spares, and the old D nets of irq and axi_rdata[3]) and
-# 87 release nets that gain loads, 211 in all. Every other net is held while these are routed.
+# Nets of the change, from eco/eco2/mapping.tsv as connected by eco/eco2/connect.tcl: 129 new nets
+# (the outputs of the 127 used spares and the HI nets of two tie cells), 19 nets that lose pins
+# (the tie nets of the 17 groups that give spares, u_regs/_1915_, which leaves input B2 of the irq
+# next-state gate, and the old D net of axi_rdata[3]) and 87 release nets that gain loads, 235 in
+# all. Every other net is held while these are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 211
+max = 235

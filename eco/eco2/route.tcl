@@ -104,6 +104,88 @@ while {[gets $avoid line] >= 0} {
   }
 }
 close $avoid
+# Shapes of a net on met3 and below that its driver reaches without a higher layer
+# A branch that ends on one of them is joined to the driver's drain by the time its met3 is made,
+# so the long met3 runs of the branch count against the drain's diode area and not against the
+# gates alone (antenna rule). The net's wiring is taken apart into boxes; boxes of one via, and boxes on one layer
+# that touch, are joined; the driver pin's box on li1 is the seed.
+proc driver_side {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getBBox]
+    }
+  }
+  if {$driver eq "" || [$net getWire] eq "NULL"} {
+    return {}
+  }
+  set low {li1 mcon met1 via met2 via2 met3}
+  set boxes {}
+  set via_of {}
+  set count 0
+  $::shapes begin [$net getWire]
+  while {[$::shapes next $::shape]} {
+    if {[$::shape isVia]} {
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$::shape getVia]
+      }
+      set origin [$via getBBox]
+      set x [expr {[$::shape xMin] - [$origin xMin]}]
+      set y [expr {[$::shape yMin] - [$origin yMin]}]
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $low} {
+          lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          lappend via_of $count
+        }
+      }
+    } else {
+      set layer [[$::shape getTechLayer] getName]
+      if {$layer in $low} {
+        lappend boxes [list $layer [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+        lappend via_of -1
+      }
+    }
+    incr count
+  }
+  set n [llength $boxes]
+  set reached [lrepeat $n 0]
+  set queue {}
+  for {set i 0} {$i < $n} {incr i} {
+    lassign [lindex $boxes $i] layer x1 y1 x2 y2
+    if {$layer eq "li1" && $x1 <= [$driver xMax] && $x2 >= [$driver xMin] && $y1 <= [$driver yMax] && $y2 >= [$driver yMin]} {
+      lset reached $i 1
+      lappend queue $i
+    }
+  }
+  while {[llength $queue] > 0} {
+    set i [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [lindex $boxes $i] layer x1 y1 x2 y2
+    set via [lindex $via_of $i]
+    for {set j 0} {$j < $n} {incr j} {
+      if {[lindex $reached $j]} {
+        continue
+      }
+      lassign [lindex $boxes $j] other u1 v1 u2 v2
+      if {($via >= 0 && [lindex $via_of $j] == $via) ||
+          ($other eq $layer && $u1 <= $x2 && $u2 >= $x1 && $v1 <= $y2 && $v2 >= $y1)} {
+        lset reached $j 1
+        lappend queue $j
+      }
+    }
+  }
+  set side {}
+  for {set i 0} {$i < $n} {incr i} {
+    if {[lindex $reached $i] && [lindex $via_of $i] < 0} {
+      lappend side [lindex $boxes $i]
+    }
+  }
+  return $side
+}
+
 set branches [open $out/branches.txt w]
 dict for {name pins} $tapped {
   set net [$block findNet $name]
@@ -122,6 +204,7 @@ dict for {name pins} $tapped {
   set near_y [expr {$sum_y / [llength $pins]}]
   set tap ""
   set best 0
+  set side [driver_side $net]
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
@@ -138,16 +221,25 @@ dict for {name pins} $tapped {
       continue
     }
     set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - $near_x) + abs(([$shape yMin] + [$shape yMax]) / 2 - $near_y)}]
-    if {$layer eq "met1"} {
+    # A short segment leaves the branch little room between the vias at its ends: trial branches
+    # ran off such ends into a rail or a neighbouring net, and met1 lies among the cells' pins. On
+    # the driver's side the antenna rule weighs more, and short segments or met1 are all that a
+    # register's output pin often has there.
+    set on_side [expr {[list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] in $side}]
+    if {!$on_side && $layer eq "met1"} {
       set distance [expr {$distance + 1000000}]
     }
-    # A short segment leaves the branch little room between the vias at its ends: trial branches
-    # ran off such ends into a rail or a neighbouring net
-    if {max([$shape getDX], [$shape getDY]) < 4000} {
+    if {!$on_side && max([$shape getDX], [$shape getDY]) < 4000} {
       set distance [expr {$distance + 500000}]
     }
     if {[list $name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] in $skipped_taps} {
       continue
+    }
+    # A segment on the driver's side wins over one up to 700 um nearer, so that long branches meet
+    # the drain; a driver much farther away (an input buffer at the die's edge) does not pull the
+    # branch across the block
+    if {!$on_side} {
+      set distance [expr {$distance + 700000}]
     }
     if {$tap eq "" || $distance < $best} {
       set tap [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
