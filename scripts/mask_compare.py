@@ -152,11 +152,16 @@ def main():
         label_count = sum(((before_labels - after_labels) + (after_labels - before_labels)).values())
 
         # Judge the layer
-        # A different shape count with an empty XOR still fails on a base layer, since the
-        # ECO leaves every cell as it was.
+        # A mask is the union of its layer's shapes, so a base layer passes when the XOR is empty
+        # and no label differs. A different shape count there is reported: the router's li1
+        # landing pads of vias on cell pins lie inside the pins' own li1 and add shapes, but
+        # no mask area.
         same = xor_count == 0 and label_count == 0 and before_count == after_count
+        same_mask = xor_count == 0 and label_count == 0
         if same:
             result = "same"
+        elif same_mask and not allowed:
+            result = f"same mask, {after_count - before_count:+} coincident shapes"
         elif allowed:
             result = "changed, allowed"
             changed.append(name)

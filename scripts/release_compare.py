@@ -69,6 +69,16 @@ def check_text(release, name, item=None):
     fail(f"no item {item} in check {name}")
 
 
+def nets_rerouted(release):
+    """Rerouted nets, where the release was judged against a frozen start"""
+    value = release["figures"].get("nets_rerouted")
+    if value is not None:
+        return f"{value:,.0f}"
+    if check_text(release, "frozen") == "n/a":
+        return "n/a (laid out from RTL)"
+    fail("no figure nets_rerouted, and the frozen check ran")
+
+
 def rows(before, after):
     table = []
 
@@ -95,6 +105,7 @@ def rows(before, after):
     add("Placed cells", lambda release: figure(release, "placed_cells", digits=0))
     add("Utilization (%)", lambda release: figure(release, "utilisation_pct", digits=2))
     add("Wire length (mm)", lambda release: figure(release, "wire_length_um", scale=0.001, digits=0))
+    add("Nets rerouted against the frozen start", nets_rerouted)
     add("DRC markers, router violations",
         lambda release: f"{figure(release, 'drc_violations', digits=0)}, {figure(release, 'router_violations', digits=0)}")
     add("Antennas", lambda release: check_text(release, "antenna", "nets"))
