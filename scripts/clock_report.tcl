@@ -126,6 +126,7 @@ set macro_pins [dict create r {} d {} c {}]
 set lost {}
 set spare_registers 0
 set spare_used {}
+set used_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
   set db_inst [$block findInst [get_full_name $inst]]
@@ -139,7 +140,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
   # Leave out the spare registers
   # A spare register's clock pin is on its group's tie net and reaches no tree. One whose clock
-  # pin is on another net has been put to use, so it stops the report until it is on a tree.
+  # pin is on another net has been put to use: it counts as a register of its tree, and it stops
+  # the report if it reaches no tree.
   set name [$db_inst getName]
   if {[string match spare_* $name]} {
     regsub {^sky130_fd_sc_hd__} [[$db_inst getMaster] getName] {} short
@@ -147,10 +149,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[regexp "^(spare_.+)_${short}_\[0-9\]+\$" $name -> group] && $net ne "NULL" \
         && [$net getName] eq "${group}_tie_lo"} {
       incr spare_registers
-    } else {
-      lappend spare_used [get_full_name $pin]
+      continue
     }
-    continue
+    if {[clock_tree_of [sta::sta_to_db_pin $pin]] eq ""} {
+      lappend spare_used [get_full_name $pin]
+      continue
+    }
+    incr used_spares
   }
 
   set tree [clock_tree_of [sta::sta_to_db_pin $pin]]
@@ -177,9 +182,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_report: $spare_registers spare registers left out, clock pins on their group's tie net"
+puts "clock_report: $used_spares spare registers in use, counted with their trees"
 if {[llength $spare_used] > 0} {
-  error "clock_report: [llength $spare_used] spare register clock pins are not on their group's tie net,\
-    such as [lindex $spare_used 0]"
+  error "clock_report: [llength $spare_used] spare register clock pins are neither on their group's tie net\
+    nor on a clock tree, such as [lindex $spare_used 0]"
 }
 if {[llength $lost] > 0} {
   error "clock_report: [llength $lost] clock pins reach no clock mux, such as [lindex $lost 0]"

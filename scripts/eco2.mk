@@ -111,7 +111,8 @@ eco2-masks: eco2
 	  --out $(ECO2)/own/mask_compare.rst
 
 # Project checks on the 2.1 layout
-ECO2_OWN = $(ECO2_MAKE) OWN=$(ECO2)/own SYNTH_DIR=$(ECO2)/synth OWN_RTL=$(ECO2_SRC)/rtl
+ECO2_OWN = $(ECO2_MAKE) OWN=$(ECO2)/own SYNTH_DIR=$(ECO2)/synth OWN_RTL=$(ECO2_SRC)/rtl \
+  SCAN_SHIFT_ARGS="--unscanned $(ECO2_MAPPING)"
 
 eco2-own-checks:
 	$(ECO2_OWN) own-checks

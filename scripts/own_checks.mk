@@ -4,6 +4,7 @@ OWN = build/own
 OWN_DEF = $(FINAL)/$(TOP).def
 OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
+SCAN_SHIFT_ARGS ?=
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
 .PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final
@@ -31,7 +32,7 @@ hold-buffers:
 
 # Shift through every chain of the final netlist
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan $(SCAN_SHIFT_ARGS)
 	$(call SIM_RUN,$(OWN)/scan/scan_shift.f,scan_shift_tb) 2>&1 | tee $(OWN)/scan_shift.log
 
 # Control outputs after reset, RTL and both netlists

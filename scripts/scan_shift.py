@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--testbench", default="tests/scan_shift_tb.sv")
     parser.add_argument("--out", required=True, help="folder for the chain table and the source list")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", ""))
+    parser.add_argument("--unscanned", help="spare assignment table whose spare flops are registers on no chain")
     args = parser.parse_args()
     if not os.path.isfile(args.netlist):
         sys.exit(f"scan_shift: missing netlist {args.netlist}")
@@ -199,8 +200,27 @@ def main():
     print(f"scan_shift: reading {args.netlist}")
     instances, assignments = read_netlist(args.netlist)
     spares = tied_spares(instances)
+    tied_count = len(spares)
+    if args.unscanned:
+        # Spare flops that a metal-only change put to use stay off the chains (specification,
+        # section Spare cells): each must be in the netlist, and is listed
+        if not os.path.isfile(args.unscanned):
+            sys.exit(f"scan_shift: missing table {args.unscanned}")
+        names = {name for _, name, _ in instances}
+        used = []
+        for line in open(args.unscanned):
+            words = line.rstrip("\n").split("\t")
+            if line.startswith("#") or len(words) < 3 or words[2] != "sdfrtp":
+                continue
+            if words[1] not in names:
+                sys.exit(f"scan_shift: unscanned flop {words[1]} of {args.unscanned} is not in the netlist")
+            used.append(words[1])
+        if not used:
+            sys.exit(f"scan_shift: {args.unscanned} lists no spare flop")
+        spares |= set(used)
+        print(f"scan_shift: {len(used)} spare flops in use listed as unscanned: {', '.join(sorted(used))}")
     loads, flops = build_graph(instances, assignments, spares)
-    print(f"scan_shift: {len(instances)} cells, {len(flops)} scan flops, {len(spares)} spare flops left out "
+    print(f"scan_shift: {len(instances)} cells, {len(flops)} scan flops, {tied_count} spare flops left out "
           f"with SCE and SCD tied off")
     if not flops:
         sys.exit("scan_shift: the netlist holds no scan flop")
