@@ -260,6 +260,49 @@ puts $report [format "limits: insertion %.3f ns, skew %.3f ns, %d of %d checks f
   $skew_limit $misses $checks]
 close $report
 
+# Report the leaves that took new sinks
+# LEAF_SINKS names registers that a metal-only change hung on existing leaves. For each, at every
+# mode and corner, the latency at its clock pin and the earliest and latest latency among the
+# other sinks of its leaf go to LEAF_FILE.
+if {[info exists ::env(LEAF_SINKS)] && [string trim $::env(LEAF_SINKS)] ne ""} {
+  set leaf_file [open $::env(LEAF_FILE) w]
+  puts $leaf_file [format "%-6s %-13s %-28s %-40s %6s %9s %9s %9s" mode corner register leaf sinks new_ns \
+    others_min others_max]
+  foreach mode $modes {
+    set_mode $mode
+    foreach {corner cell_lib sram_lib rules} $corners {
+      set scene ${mode}_$corner
+      foreach name $::env(LEAF_SINKS) {
+        set pin [get_pins -quiet $name/CLK]
+        if {[llength $pin] != 1} {
+          error "clock_report: no clock pin $name/CLK"
+        }
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+        set tree [clock_tree_of [sta::sta_to_db_pin $pin]]
+        if {$db_net eq "NULL" || $tree eq ""} {
+          error "clock_report: $name/CLK is on no clock tree"
+        }
+        set clock [expr {$mode eq "func" ? [dict get $functional_clock $tree] : "tclk"}]
+        set others {}
+        foreach sink [get_pins -of_objects [get_nets [$db_net getName]] -filter "direction == input"] {
+          if {[get_full_name $sink] ne "$name/CLK"} {
+            lappend others [clock_latency $scene $clock $sink]
+          }
+        }
+        if {[llength $others] == 0} {
+          error "clock_report: the leaf of $name has no other sink"
+        }
+        set line [format "%-6s %-13s %-28s %-40s %6d %9.3f %9.3f %9.3f" $mode $corner $name [$db_net getName] \
+          [expr {[llength $others] + 1}] [clock_latency $scene $clock $pin] [tcl::mathfunc::min {*}$others] \
+          [tcl::mathfunc::max {*}$others]]
+        puts "clock_report: leaf $line"
+        puts $leaf_file $line
+      }
+    }
+  }
+  close $leaf_file
+}
+
 # Report the verdict
 puts [format "clock_report: %d of %d checks failed (insertion limit %.3f ns, skew limit %.3f ns)" $misses $checks \
   $insertion_limit $skew_limit]

@@ -111,8 +111,11 @@ eco2-masks: eco2
 	  --out $(ECO2)/own/mask_compare.rst
 
 # Project checks on the 2.1 layout
+# Spare flops that the change uses as registers, from the assignment table
+ECO2_FLOPS = $(shell awk -F'\t' '$$3 == "sdfrtp" {print $$2}' $(ECO2_MAPPING))
 ECO2_OWN = $(ECO2_MAKE) OWN=$(ECO2)/own SYNTH_DIR=$(ECO2)/synth OWN_RTL=$(ECO2_SRC)/rtl \
-  SCAN_SHIFT_ARGS="--unscanned $(ECO2_MAPPING)"
+  SCAN_SHIFT_ARGS="--unscanned $(ECO2_MAPPING)" \
+  CLOCK_LEAF_SINKS="$(ECO2_FLOPS)"
 
 eco2-own-checks:
 	$(ECO2_OWN) own-checks

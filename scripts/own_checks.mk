@@ -5,6 +5,7 @@ OWN_DEF = $(FINAL)/$(TOP).def
 OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 SCAN_SHIFT_ARGS ?=
+CLOCK_LEAF_SINKS ?=
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
 .PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final
@@ -22,6 +23,7 @@ own-checks:
 clock-report:
 	mkdir -p $(OWN)
 	$(OWN_LAYOUT) WORK_DIR=$(CURDIR)/$(OWN)/clock REPORT_FILE=$(CURDIR)/$(OWN)/clock_report.txt \
+	  LEAF_SINKS="$(CLOCK_LEAF_SINKS)" LEAF_FILE=$(CURDIR)/$(OWN)/clock_leaves.txt \
 	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(OWN)/clock_report.log
 
 # Hold buffer area by clock pair
