@@ -387,14 +387,29 @@ made.
      - ``lane_LANE_ones5`` is an ``a21oi``, so it gives b0..b3 AND NOT(b4 AND b5) where b0..b5 is meant. A word with one lane at +127 (0x7F) and ``det_valid`` at 1 sets nothing in either range, while a lane at 79, 95 or 111 (0x4F, 0x5F, 0x6F) sets the bit. Evaluated over all 256 lane values in both ranges, these four values are the only mismatches. The RTL testbench and mutants cannot see the gate list, and ``make eco2-equiv`` holds the new registers, so the error would first show at sign-off on a routed layout.
      - serious
      - Replace the ``a21oi`` with a ``nand2`` of b4 and b5 and a ``nor2`` of that and ``fs_lane_LANE_ones3_n`` (checked on all values). Every lane group still has the spares, spare_lane1_0 included with its avoided ``nand2``. This adds eight nets, so the bound of 195 rerouted nets must be set again. Prove the netlist written by ``connect.tcl`` equal to the patched RTL before the next trial route.
-     - ``fullscale`` on the change's netlist and sign-off equivalence with the patched RTL, not run yet
+     - sign-off equivalence of the release 2.1 layout's netlist with the patched RTL (check ``equiv``, 6 of 6, ``runs/eco2.rst``); ``fullscale`` was not run on the netlist
    * - F2
      - The new nets are driven by spares that are too weak for their lengths at ss. ``fs_lane_5_hit`` and ``fs_lane_7_hit`` leave an ``o21ai_1`` (47.6 fF limit) for ``none_4567`` in spare_lane2_0, about 490 and 300 um away, that is roughly 100 and 60 fF. The assignment drops their ``buf_8`` because their groups stand beside the output registers. ``fs_none_0123`` and ``fs_none_4567`` are ``nor4_1`` outputs (20 fF limit) over about 220 and 155 um, and ``fs_now`` (``a21oi_1``, 44.9 fF) runs to two groups about 160 and 200 um away. The far lanes also load ``sdfrtp_2`` output registers (207 fF limit) with long branches: ``det_data[18]``, ``[29]``, ``[33]`` and ``[39]`` carry 82 to 91 fF now and gain 705 to 915 um, about 230 to 265 fF in all.
      - serious
      - Put ``none_0123``, ``none_4567``, ``now``, ``hold_n``, ``event`` and the two event flops in the output groups. Keep a drive buffer for every lane whose hit net leaves its group. Either take lanes 2, 3 and 4 from groups nearer the output registers or repeat the four ``sdfrtp_2`` bits with spare ``inv_2`` pairs placed beside them. Run the electrical check on a finished trial layout before more route trials.
-     - sign-off electrical and slack checks of the change's layout (trial 3 failed them with 233 pins over the slew limit and setup at -6.311 ns), not run on trial 8
+     - sign-off electrical, antenna and slack checks of the release 2.1 layout (``runs/eco2.rst``, table Trial layouts: five trial layouts failed them before the relays and receiving buffers were added; the released one passes)
    * - F3
      - ``u_regs/irq`` and ``u_regs/axi_rdata[3]`` stay on their scan chains, and their D logic now reads ``irq_status[3]`` and ``irq_enable[3]``, which no chain can set. During shift every new flop loads from shifting data, and ``word_wide`` loads through its scan mux whenever ``take`` is 1. A capture that follows a shift leaving ``irq_enable[3]`` and ``irq_status[3]`` at 1 gives ``irq`` a 1 where the release logic gives ``_1916_``, so the capture of both flops is unknown to any pattern set. ``word_wide`` uses SCE as a hold enable (``net155``), while the specification's Spare cells rule puts SCE on HI.
      - minor
      - Mask the captures of ``irq`` and ``axi_rdata[3]`` in any pattern set. List the five new flops as unscanned in the change's record, and allow a hold enable on SCE in the specification's Spare cells rule.
-     - ``make scan-shift`` on the change's layout (shift only); capture is not covered
+     - ``make eco2-scan-shift`` on the release 2.1 layout: 16 chains at their release 2.0 lengths and the five flops listed unscanned (shift only); capture is not covered
+
+After the review, the sign-off checks of trial layouts changed the gate list
+further than the fixes above (record ``runs/eco2.rst``, tables Trial routes
+and Trial layouts). The event logic and its flops went to spare_lane1_0, not
+to the output groups, whose pins the router could not reach for them; every
+lane keeps its drive buffer; four output registers (``det_data[2]``,
+``[5]``, ``[18]`` and ``[29]``) reach their lanes through inverter pairs;
+long nets between spares end on a ``buf_8`` or an inverter pair;
+``det_valid`` is taken from its inverted-twice copy ``net6688``; the range
+flop reaches the lanes through a mux and two ``buf_8``\ s; and the old
+``irq`` D net ``u_regs/_1916_`` keeps its gate and flop, with bit 3 joined
+at input B2 of ``u_regs/_3672_`` through ``_1915_``. These changes were not
+reviewed by a second person; the sign-off equivalence check proves the
+result equal to the patched RTL, and the F3 case applies to ``irq`` as
+before, since its next state still reads the two unscanned bits.

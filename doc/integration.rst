@@ -9,6 +9,46 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 2.1
+-----------
+
+Release 2.1 adds one status bit, made in metal only on the release 2.0
+layout. IRQ_STATUS bit 3, FULL_SCALE (RW1C), is set when an output word
+leaves with ``det_valid`` at 1 and any lane holds a limit of the range that
+FORMAT selects: +127, and -127 with SYMMETRIC at 1 or -128 with SYMMETRIC
+at 0. IRQ_ENABLE bit 3 (reset 0) passes it to ``irq``. The bit is set at
+the first cfgclk edge after dclk edge D + 1 of the word, and the cycles, a
+set meeting a write-1-to-clear, a FORMAT write during traffic and each reset
+alone are in the Batiste-FST interface, section Full-scale status. Nothing
+else in the register map changes; software that leaves IRQ_ENABLE bit 3 at
+0 sees release 2.0's ``irq``.
+
+Masks. Every cell keeps its master and place, and every layer below mcon is
+unchanged, so only mcon, met1, via, met2, via2 and met3 change; via3, met4,
+via4 and met5 are those of release 2.0 (the sign-off run's frozen check and
+the project's mask comparison, ``runs/eco2.rst``). The port nets are
+untouched, and the LEF is byte-identical to release 2.0's: a chip
+floorplan that holds the release 2.0 abstract needs no change. Use the
+release 2.1 netlist, timing views and GDS. The views' worst setup slack at
+ss is +0.440 ns (sign-off: +0.442 ns), hold at ff +0.110 ns; the table at
+the end gives the other figures against release 2.0. The mask comparison
+found mcon, met1, via, met2, via2 and met3 changed (+129, +3,684, +2,298,
++9,456, +2,704 and +4,959 shapes) and every other layer's mask unchanged.
+
+Spares. The change uses 127 of the 768 spare cells, in 17 of the 32 groups;
+five spare flops became registers (``u_output/word_wide``,
+``u_output/full_last``, ``u_output/d_full``, ``u_regs/irq_status[3]`` and
+``u_regs/irq_enable[3]``). They are clocked from leaves of their domain's
+tree and stay off the scan chains. ``irq`` and ``axi_rdata[3]`` remain on
+their chains, and their capture after a shift depends on the unscanned
+bits, so a test program masks both captures. Left for a later change, by
+kind: 59 ``sdfrtp_1``, 99 ``nand2_1``, 76 ``nor2_1``, 47 ``nand4_1``, 52
+``nor4_1``, 61 ``a21oi_1``, 56 ``o21ai_1``, 60 ``mux2_1``, 32 ``xor2_1``, 49
+``inv_2`` and 18 ``buf_8``; ``eco/eco2/mapping.tsv`` names every used cell.
+Spare groups near the output registers and the register slave are mostly
+used, and ``eco/eco2/avoid.txt`` lists cells that the router could not reach
+with the rest of the layout held.
+
 Release 2.0
 -----------
 
@@ -322,3 +362,12 @@ The release 1.2 column is its sign-off run and own checks on the ECO layout,
 the release 2.0 column the same on the release 2.0 layout.
 
 .. include:: ../runs/all_layer_revision_compare.rst
+
+Release 2.1 against release 2.0
+-------------------------------
+
+The release 2.0 column is its sign-off run and own checks, the release 2.1
+column its sign-off run with ``--record`` and the own checks on the
+release 2.1 layout (record ``runs/eco2.rst``).
+
+.. include:: ../runs/eco2_compare.rst

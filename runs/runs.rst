@@ -209,3 +209,39 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - routable by estimate
      - not run
      - not recorded
+   * - release 2.1 trial layout (``eco2``, eco2-partial)
+     - 6d7dbe2
+     - metal-only change routed, partial sign-off
+     - -1.962
+     - -1,306 (1,016 endpoints)
+     - +0.111
+     - route clean (changed nets)
+     - not run
+     - 587,714
+   * - release 2.1 record run (``eco2``)
+     - 05d2661
+     - metal-only change, whole sign-off with ``--record``: SIGNOFF PASS, 31 checks
+     - +0.442
+     - 0
+     - +0.111
+     - route clean (changed nets)
+     - 0 (drc PASS)
+     - 587,714 (unchanged)
+   * - release 2.1, fresh clone ``make signoff``
+     - 05d2661
+     - whole sign-off, 30 passed, record error (no row yet); 100 min 29 s
+     - +0.442
+     - 0
+     - +0.111
+     - route clean (changed nets)
+     - 0 (drc PASS)
+     - 587,714
+   * - release 2.1, fresh-clone CI
+     - df802df
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 695 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded

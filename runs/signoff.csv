@@ -31,3 +31,19 @@ batiste_fst_eco1,setup_slack_ns,0.462891
 batiste_fst_eco1,synth_cells,44589
 batiste_fst_eco1,timed_endpoints,35885
 batiste_fst_eco1,wire_length_um,4.60975e+06
+batiste_fst_eco2,bench_latency_cycles,19
+batiste_fst_eco2,bench_samples_per_cycle,8
+batiste_fst_eco2,bench_short_samples_per_cycle,8
+batiste_fst_eco2,cell_area_um2,587714
+batiste_fst_eco2,core_area_um2,6.22389e+06
+batiste_fst_eco2,die_area_um2,6.68156e+06
+batiste_fst_eco2,excepted_endpoints,1028
+batiste_fst_eco2,exceptions,14
+batiste_fst_eco2,hold_slack_ns,0.110604
+batiste_fst_eco2,max_delays_ns,12.698
+batiste_fst_eco2,period_ns,12.698
+batiste_fst_eco2,power_mw,114.319
+batiste_fst_eco2,setup_slack_ns,0.441635
+batiste_fst_eco2,synth_cells,44028
+batiste_fst_eco2,timed_endpoints,35697
+batiste_fst_eco2,wire_length_um,4.39409e+06

@@ -174,29 +174,32 @@ The change is made on the routed release 2.0 database, in metal only, by
 ``make eco2`` (``scripts/eco2.mk``):
 
 #. The release netlist and final DEF must equal ``runs/release_2.0.sha256``.
-#. ``logic.txt`` is the change written by hand as gates of the spare kinds.
-   ``scripts/eco_assign.py`` gives each lane a whole spare group and every
-   other gate the nearest free spare, leaves out the spares in
-   ``avoid.txt``, takes each new register's clock from the nearest leaf of
-   its domain and its HI tie from a group's tie cell, and writes
-   ``mapping.tsv`` (``make eco2-mapping``). The table is committed and
-   lists each spare used, its function and its nets.
+#. ``logic.txt`` is the change written by hand as gates of the spare kinds,
+   with the relays and receiving buffers that the sign-off checks of the
+   trial layouts asked for. ``scripts/eco_assign.py`` gives each lane the
+   group that its table names, every other gate the nearest free spare of
+   the groups that its tag allows, leaves out the spares in ``avoid.txt``,
+   takes each new register's clock from the nearest leaf of its domain and
+   its HI tie from a group's tie cell, and writes ``mapping.tsv`` (``make
+   eco2-mapping``). The table is committed and lists each spare used, its
+   function and its nets: 127 spares in 17 groups.
 #. ``connect.tcl`` moves the used spares' inputs off their tie nets onto
    the nets of the table, removes the wiring of the nets that lose pins and
-   writes the patched DEF and the lists of new, cut and tapped nets.
+   writes the patched DEF and the lists of new, cut and tapped nets (129,
+   19 and 87).
 #. ``route.tcl`` reads that DEF and holds every other net as special
    wiring, with blockages while the global route makes its guides. Each
-   tapped net is joined by a branch net on one met2 or met3 segment of its
-   old wiring, so that the branch meets the old wiring in metal. The changed
-   nets are routed on met1 to met3, and the stage stops on any violation of
-   a routed net.
+   tapped net is joined by a branch net on one segment of its old wiring,
+   on the driver's side of any met4 hop where that side lies within 700 um,
+   so that the branch meets the old wiring in metal and its met3 counts
+   against the driver's drain in the antenna rule. Segments that
+   ``avoid.txt`` lists are not taken. The changed nets are routed on met1
+   to met3, and the stage stops on any violation of a routed net.
 #. ``scripts/def_splice.py`` writes the release DEF with the new and cut
    nets' wiring and each branch added to its tapped net, and ``final.tcl``
    writes the database, DEF and netlist, checks that every changed net has
    wiring and reports the antenna ratios. The release rules stream the GDS.
 
-The last trial route left 33 violations among the new nets at the pins of
-the two farthest lane groups, so ``make eco2`` stops at the route, and there
-is no release 2.1 layout yet. The trials, the checks of the one trial
-layout that was finished, the causes and what was changed after each are in
-``runs/eco2.rst``.
+The route is clean, and the layout's sign-off run and own checks are in
+``runs/eco2.rst``, with the trial routes and trial layouts that led to the
+gate list and the exclusions.

@@ -19,21 +19,118 @@ the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
 edge.
 
-## Release 2.1, in progress
+## Release 2.1
 
-Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE: every output word with a
-lane at +127 or at the low limit of its range sets it, and IRQ_ENABLE bit 3
-passes it to `irq` (interface, section Full-scale status). It is to be made
-in metal only on the release 2.0 layout, from the spare cells, and is
-**not released**: the patches of the model, testbench and RTL are in
-[eco/eco2](eco/eco2/README.rst) and pass (`make fullscale-mutants`: 23 of 23
-hand mutants caught; the sign-off command's lock, design and bench checks of
-[signoff/batiste_fst_eco2.toml](signoff/batiste_fst_eco2.toml) pass in CI),
-but the metal-only route of the change does not close yet. `make eco2` stops
-at the route, which left 33 violations among the new nets at the two
-farthest lane groups in its last trial. The trials and their causes are in
-[runs/eco2.rst](runs/eco2.rst). `make signoff` therefore still builds and
-judges release 2.0, as below.
+Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE: every output word that
+leaves with a lane at +127 or at the low limit of its range (-127 with
+SYMMETRIC at 1, -128 with SYMMETRIC at 0) sets it, and IRQ_ENABLE bit 3
+passes it to `irq` (interface, section Full-scale status). It is made in
+metal only on the routed release 2.0 database, from the spare cells: every
+cell of release 2.0 keeps its master and place, every layer below mcon is
+unchanged, via3 to met5 are unchanged, and the LEF is byte-identical to
+release 2.0's. The patches of the model, testbench and RTL, their tests and
+the layout stage are in [eco/eco2](eco/eco2/README.rst); the run record
+with the mapping, the trial routes and layouts, the mask table and the
+comparison with release 2.0 is [runs/eco2.rst](runs/eco2.rst).
+
+![Release 2.1 layout with the spare groups marked: green gave cells to the change, red did not](runs/eco2/spare_groups.png)
+
+Release 2.1 is commit 05d2661: it holds the gate list, the assignment, the
+layout scripts and the sign-off configuration that built and judged the
+layout below. The commits after it add the clock report's table of leaves
+with new sinks (df802df) and documents. `make signoff` was run once from a
+fresh clone of 05d2661 with an empty `build/` link (section Fresh clone
+below); its rebuilt release 2.0 netlist and DEF matched the release sums,
+and its release 2.1 DEF and netlist equal the sums in
+[runs/release_2.1.sha256](runs/release_2.1.sha256).
+
+### Targets and results, release 2.1
+
+"2.1 run" is the sign-off run `signoff run signoff/batiste_fst_eco2.toml
+--record` of the main tree (folder `build/signoff/batiste_fst_eco2`,
+**SIGNOFF PASS**, 31 checks); the fresh clone's run of the same
+configuration gave the same figures. The `make` targets are the project's
+own checks on the same layout, in the main tree (identical DEF and netlist)
+and in the fresh clone.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.442 ns (func), +19.687 ns (shift) | 2.1 run |
+| Hold at ss, tt and ff, both modes | slack >= 0 | +0.111 ns worst (ff) | 2.1 run |
+| Port budgets | as written | met; port-register skew 0.218 ns at most | 2.1 run |
+| Metal-only change | cells added, removed, resized, moved 0; rerouted nets at most 235, set from the change's nets before the first whole run | 0, 0, 0, 0; 235 nets rerouted | 2.1 run (goals, frozen) |
+| Frozen layers | ports, pins, outline, placement, base layers, clock tree; via3 to met5 unchanged | 12 of 12; the five new clock sinks listed | 2.1 run (frozen) |
+| Masks below mcon | unchanged | empty XOR on every base layer; mcon, met1, via, met2, via2, met3 changed | `make eco2-masks` |
+| LEF | byte-identical to release 2.0's | identical; 361 of 361 pins in LEF, DEF and GDS | `make eco2-lef-check` |
+| Antennas on the new nets | the rule | 0 nets over | 2.1 run (antenna) |
+| Slew and capacitance | the library's limits | met at every corner | 2.1 run (electrical) |
+| Hold buffers | under 8% of cell area | 0.849% (984 buffers), unchanged | `make eco2-hold-buffers` |
+| Clock skew per domain, func | 0.6 ns | rclk 0.410, dclk 0.436, cfgclk 0.418 ns at ss | `make eco2-clock-report` |
+| Insertion delay, func | 3.5 ns | rclk 2.973, dclk 3.288, cfgclk 3.208 ns at ss | `make eco2-clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **4.797 ns at ss** on the dclk tree (open; release 2.0: 4.742); 2.580 at tt, 1.680 at ff | `make eco2-clock-report` |
+| New clock sinks | on existing leaves | 5 flops on 4 leaves, within 2 ps of their leaves' other sinks at every corner and mode | `make eco2-clock-report` (after df802df) |
+| Clock-pin slew at tt | 150 ps | 144 ps | 2.1 run |
+| Utilization of the final layout | (none) | 47.02%, unchanged | 2.1 run |
+| Static IR drop | 3% per rail | 0.109% on vccd1 (estimate) | 2.1 run |
+| Power | (recorded) | 114.3 mW | 2.1 run |
+| Throughput | 8 samples per dclk cycle | 8.000 (workload, short) | 2.1 run (testbench) |
+| Latency | 20 dclk cycles | 19 | 2.1 run |
+| FULL_SCALE tests | every case of the rule | `fullscale` run: every case reached, seed 6; 23 of 23 hand mutants caught | 2.1 run (bench); `make fullscale-mutants` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 2.1 run |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | 2.1 run |
+| Equivalence of the layout with the patched RTL | proved | 6 of 6; 812 of 24,466 compare points rest on 20,000 random cycles (release 2.0: 834) | 2.1 run (equiv, rtl) |
+| Equivalence with release 2.0 | EQUIVALENT held, difference only at irq and axi_rdata[3] free | held: EQUIVALENT; free: **INCONCLUSIVE** (the tool found no partner for the five new registers) | `make eco2-equiv` |
+| Scan shift | every chain | 16 chains at release 2.0's lengths, 7,916 flops, 0 wrong bits; 5 used spare flops listed unscanned | `make eco2-scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z; IRQ_STATUS 0 and irq 0 after reset | `make eco2-xcheck` |
+| Spare cells | used ones by instance, the rest tied and open | 127 used in 17 groups; 641 left (59 sdfrtp_1, 18 buf_8 and 564 gates) | `make eco2-floorplan` |
+| Views agree with sign-off | setup slack at ss | +0.440 ns in the views session, +0.442 ns at sign-off | `make eco2-views`, 2.1 run |
+
+### Fresh clone
+
+`make signoff` from a fresh clone of 05d2661 with an empty `build/` link
+took 100 minutes 29 seconds (layout stages at 8 threads; the sign-off
+command's DRC alone took 48 minutes). It rebuilt release 2.0, whose
+netlist and DEF matched `runs/release_2.0.sha256` (both OK), applied the
+change (route clean, the DEF and netlist of `runs/release_2.1.sha256`),
+and its sign-off run passed 30 checks with lock, rebuilt and levels not
+applicable, but ended **SIGNOFF FAIL** on one check, record: the figures
+file `runs/signoff.csv` had no row for `batiste_fst_eco2` yet. The row is
+written by a run with `--record`: the main tree then ran `signoff run
+signoff/batiste_fst_eco2.toml --record` on the same layout (identical DEF
+and netlist, 49 minutes), which ended **SIGNOFF PASS**, 31 checks passed,
+lock included, with rebuilt, levels and record not applicable (the record
+check only writes the row in such a run), and `runs/signoff.csv` holds its
+row. A later run compares its figures with that row. The own checks then gave
+the results above: the clock report failed its three tclk rows at ss, and
+`make eco2-equiv` failed on its free half (INCONCLUSIVE), so the make ended
+with status 2. CI (`.ci/run` in a fresh clone of df802df, HOME unset)
+passed 10 of 10 steps in 695 s.
+
+### Closed and open, release 2.1
+
+Closed: the FULL_SCALE bit and its enable in the sources, tests and
+mutants; the change in metal only, with no cell added, removed, resized or
+moved and via3 to met5 unchanged; the electrical, antenna, timing and
+equivalence checks of the sign-off run on the 2.1 layout; the LEF unchanged;
+the mask comparison, clock report with the new leaves, hold buffers, scan
+shift, four-state and floorplan checks; views from the 2.1 layout; and the
+fresh-clone run.
+
+Open in release 2.1:
+
+- tclk insertion at ss, 4.797 ns against 3.5 ns, as in release 2.0 (not
+  reopened; `signoff/pending`). The change added 55 ps on the dclk tree.
+- The free half of `make eco2-equiv` ends INCONCLUSIVE, so the check fails:
+  the held half proves that nothing but the new registers changed, and the
+  sign-off run proves the layout equal to the patched RTL, but the expected
+  difference at `irq` and `axi_rdata[3]` alone is not shown by it.
+- `irq` and `axi_rdata[3]` capture from unscanned bits after a shift, and
+  a test program must mask both (design review row F3). Capture mode is
+  not checked, as before.
+- The gate-level `fullscale` run, metal density and the SRAMs' insides are
+  not checked; the changes to the gate list after the design review were
+  not reviewed again (record [runs/eco2.rst](runs/eco2.rst), Unchecked).
+
 
 ## Release 2.0
 
@@ -87,7 +184,7 @@ release-check`, which `make signoff` runs, compares a rebuild with them
 (`sha256sum --check`). A rebuild that differs in any byte is not the
 released base.
 
-## Targets and results
+## Release 2.0 targets and results
 
 Every figure is from the release 2.0 layout in `build/flow/final`. "Release
 2.0 run" is the sign-off run of the main tree (`signoff run
@@ -128,7 +225,7 @@ figures). The throughput holds for streams that keep the specification's
 format rule: sectors of at least eight words and at most eight fragments,
 wedges at least eight words apart.
 
-## Closed and open
+## Release 2.0 closed and open
 
 Closed in release 2.0: the FORMAT change in the base sources with no other
 RTL change; main's build without the eco1 patches and CI without the two
@@ -157,10 +254,13 @@ Open in release 2.0:
 
 Each release is rebuilt from its own commit with an empty `build/` link:
 `git checkout COMMIT` and then `make signoff`. From release 2.0 on, main's
-`make signoff` builds release 2.0 and applies no patch of `eco/eco1`.
+build applies no patch of `eco/eco1`; from release 2.1 on, main's `make
+signoff` builds release 2.0, checks it against its sums and applies
+`eco/eco2`, and `make signoff-2.0` judges release 2.0 alone.
 
 | Release | Commit | `make signoff` there builds |
 |---|---|---|
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
 | 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
 | 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
 | 1.0 | f8e74f4 | release 1.0 |
@@ -235,7 +335,8 @@ Release 1.0 is commit f8e74f4. Its figures are in the record
 ## What the sign-off run leaves out
 
 The sign-off run passes with notes that narrow what it proves. The release
-2.0 run printed these:
+2.0 run printed these, and the release 2.1 run the same, with 812 of 24,466
+compare points on random cycles:
 
 - Its two equivalence checks, of the layout against the synthesized netlist
   and against the RTL, compare only with `scan_en` and `test_mode` at 0, and
@@ -278,7 +379,12 @@ Verilator, KLayout and Python 3.
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
-| `make signoff` | release 2.0 from a clean checkout to GDS, views and pictures, then `signoff run signoff/batiste_fst.toml`, the own checks, the floorplan check of the final layout and the comparison with the release sums |
+| `make signoff` | release 2.0 from a clean checkout to GDS and views, the comparison with the release sums, then release 2.1: the patched sources, their synthesis (the equivalence reference), the metal-only change, its views and picture, `signoff run signoff/batiste_fst_eco2.toml`, and the own checks of the 2.1 layout |
+| `make signoff-2.0` | release 2.0 alone, as its commit signs it off |
+| `make eco2` | the release 2.1 layout in `build/eco2/flow/final/`: release check, spares connected, changed nets routed with every other wire held, splice, final database and GDS (about 7 minutes at 8 threads) |
+| `make eco2-mapping` | the spare assignment `eco/eco2/mapping.tsv` again from the gate list and the avoid list |
+| `make eco2-own-checks`, `eco2-floorplan`, `eco2-masks`, `eco2-equiv`, `eco2-lef-check` | the own checks of the 2.1 layout: clock report, hold buffers, scan shift, four-state check; floorplan and used spares; mask comparison with release 2.0; equivalence with release 2.0; LEF against release 2.0's |
+| `make fullscale-mutants` | the 23 hand mutants of the FULL_SCALE logic on the patched copy |
 | `make own-checks` | clock insertion and skew, hold-buffer share, scan shift and four-state checks on the final layout |
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
 | `make release-check` | the rebuilt netlist and final DEF against [runs/release_2.0.sha256](runs/release_2.0.sha256) |
