@@ -12,7 +12,7 @@ output word can hold the end of one fragment, a whole short fragment and the
 start of the next. The register FORMAT selects the detector's symmetric range
 (-127 .. 127, the reset state) or -128 .. 127.
 
-![Routed layout of release 2.0](runs/all_layer_revision/layout_small.png)
+![Routed layout of release 2.1](runs/eco2/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
@@ -414,6 +414,8 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [eco/eco2/README.rst](eco/eco2/README.rst) | release 2.1: the patches, their tests, the mutants and the metal-only layout stage |
+| [runs/eco2.rst](runs/eco2.rst) | release 2.1: mapping, trial routes and layouts, sign-off, own checks, before and after, worst paths |
 | [runs/all_layer_revision.rst](runs/all_layer_revision.rst) | release 2.0: the run record, spare plan against placement, before and after |
 | [runs/abstract_style.rst](runs/abstract_style.rst) | release 2.0: the cover-style abstract |
 | [eco/eco1/README.rst](eco/eco1/README.rst) | release 1.2: the patches, their tests and how the ECO was built |
