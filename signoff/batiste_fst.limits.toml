@@ -13,9 +13,10 @@ ir_drop_pct = 3
 top_layer = "met5"
 top_supply_layer = "met5"
 
-# IR analysis assumes 5 mW for each SRAM
+# IR analysis assumes 5 mW for each SRAM; power is taken from the whole sustained workload run
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0 }
+workload = "test=workload,seed=1"
 
 # functional clocks, setup uncertainty 3% of the period
 [[timing.clock]]
@@ -87,3 +88,8 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 6681600
+
+# power of the sustained workload at the typical corner, the 5 mW per SRAM included
+[[goal]]
+figure = "power_mw"
+max = 85.0
