@@ -196,6 +196,7 @@ module batiste_fst #(
   logic [32*TAPS*10-1:0] c_coef;
   logic [31:0]           d_status;
   logic [2:0]            d_event;
+  logic                  d_full;
 
   fst_regs #(.TAPS(TAPS)) u_regs (
     .clk           (clk_c),
@@ -221,6 +222,7 @@ module batiste_fst #(
     .irq           (irq),
     .d_status      (d_status),
     .d_event       (d_event),
+    .d_full        (d_full),
     .c_live        (c_live),
     .c_flush_toggle(c_flush_toggle),
     .c_flush_arm   (c_flush_arm),
@@ -408,6 +410,7 @@ module batiste_fst #(
     .ow_abort        (ow_abort),
     .det_credit      (det_credit),
     .symmetric       (c_format),
+    .d_full          (d_full),
     .det_valid       (det_valid),
     .det_data        (det_data),
     .det_count       (det_count),

@@ -13,6 +13,7 @@ module fst_output (
   input  logic        ow_abort,
   input  logic        det_credit,
   input  logic        symmetric,
+  output logic        d_full,
   output logic        det_valid,
   output logic [63:0] det_data,
   output logic [3:0]  det_count,
@@ -72,6 +73,45 @@ module fst_output (
         det_sector       <= ow_sector;
         det_abort        <= ow_abort;
       end
+    end
+  end
+
+  // Find a sample at a limit of the word's range
+  // The test reads the word on det_* with the range it was registered with: +127 in either
+  // range, -127 in the symmetric one and -128 in the other (which the symmetric map never
+  // sends, so it counts in both).
+  logic word_wide;
+  logic word_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_wide <= 1'b0;
+    end else if (take) begin
+      word_wide <= !symmetric;
+    end
+  end
+
+  always_comb begin
+    word_full = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (det_data[8*j +: 8] == 8'h7f || det_data[8*j +: 8] == 8'h80 || (!word_wide && det_data[8*j +: 8] == 8'h81)) begin
+        word_full = 1'b1;
+      end
+    end
+  end
+
+  // Stretch the event to two cycles for the register slave
+  // d_full rises one dclk cycle after the word and lasts two, so that one cfgclk edge sees it.
+  // The register slave reads these flops, so they reset synchronously (specification, Resets).
+  logic full_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_last <= 1'b0;
+      d_full    <= 1'b0;
+    end else begin
+      full_last <= det_valid && word_full;
+      d_full    <= (det_valid && word_full) || full_last;
     end
   end
 

@@ -28,6 +28,7 @@ module fst_regs #(
 
   input  logic [31:0]           d_status,
   input  logic [2:0]            d_event,
+  input  logic                  d_full,
   output logic                  c_live,
   output logic                  c_flush_toggle,
   output logic                  c_flush_arm,
@@ -119,10 +120,10 @@ module fst_regs #(
   end
 
   // Control registers
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
-  logic [2:0] irq_status_next;
-  logic [2:0] irq_enable_next;
+  logic [3:0] irq_status;
+  logic [3:0] irq_enable;
+  logic [3:0] irq_status_next;
+  logic [3:0] irq_enable_next;
   logic       flush_write;
   logic       start_write;
 
@@ -130,8 +131,8 @@ module fst_regs #(
   assign start_write = write && aw_index == INDEX_START_SECTOR;
 
   // Keep an event that meets a clear of the same bit
-  assign irq_status_next = (irq_status & ~(write && aw_index == INDEX_IRQ_STATUS ? w_data[2:0] : 3'b000)) | d_event;
-  assign irq_enable_next = write && aw_index == INDEX_IRQ_ENABLE ? w_data[2:0] : irq_enable;
+  assign irq_status_next = (irq_status & ~(write && aw_index == INDEX_IRQ_STATUS ? w_data[3:0] : 4'b0000)) | {d_full, d_event};
+  assign irq_enable_next = write && aw_index == INDEX_IRQ_ENABLE ? w_data[3:0] : irq_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,8 +222,8 @@ module fst_regs #(
       INDEX_CTRL:         read_value = {31'd0, status_flushing};
       INDEX_START_SECTOR: read_value = {16'd0, c_start_sector};
       INDEX_STATUS:       read_value = {11'd0, status_entries, 7'd0, status_credits, 1'b0, status_waiting, status_armed, status_flushing};
-      INDEX_IRQ_STATUS:   read_value = {29'd0, irq_status};
-      INDEX_IRQ_ENABLE:   read_value = {29'd0, irq_enable};
+      INDEX_IRQ_STATUS:   read_value = {28'd0, irq_status};
+      INDEX_IRQ_ENABLE:   read_value = {28'd0, irq_enable};
       INDEX_TIMEOUT:      read_value = {16'd0, c_timeout};
       INDEX_EXPECTED:     read_value = {13'd0, status_frag, status_sector};
       INDEX_FORMAT:       read_value = {31'd0, c_format};
