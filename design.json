@@ -79,7 +79,7 @@
       "+test=vectors",
       "+test=credits +seed=4",
       "+test=order +seed=5",
-      "+test=regs,format +seed=6",
+      "+test=regs,format,fullscale +seed=6",
       "+test=resets,testmode +seed=7",
       "+test=partial +seed=8",
       "+test=table +seed=9",
