@@ -45,7 +45,3 @@ EQUIV_JOB = JOB_CLOCKS='$(EQUIV_CLOCKS)' JOB_CONSTANTS='$(EQUIV_CONSTANTS)' \
 # Words: job folder
 EQUIV_RUN = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 EQUIV_VERDICT = grep -h 'Verdict:' $(1)/eqcheck.log
-
-# Equivalence of two netlists
-# Words: work folder (a real path), golden netlist, candidate netlist, cell Liberty, SRAM Liberty
-EQUIV_NETLISTS = JOB_CLOCKS='$(EQUIV_CLOCKS)' JOB_CONSTANTS='$(subst :,=,$(EQUIV_CONSTANTS))' JOB_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' JOB_BUDGET_S=$(EQUIV_BUDGET_S) JOB_THREADS=$(EQUIV_THREADS) sh tools/eqcheck_netlists.sh
