@@ -20,91 +20,99 @@ module fst_buffer (
 
   // Place two macros a bank, named for the floorplan
   fst_sram u_bank0_lo (
-    .write_clk (write_clk),
-    .write_en  (write_en[0]),
-    .write_row (write_row),
-    .write_data(write_data[31:0]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[0]),
-    .read_row  (read_row[8:0]),
-    .read_data (macro_lo[0])
+    .write_clk  (write_clk),
+    .write_en   (write_en[0]),
+    .write_row  (write_row),
+    .write_data (write_data[31:0]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[0]),
+    .read_row   (read_row[8:0]),
+    .read_data  (macro_lo[0]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank0_hi (
-    .write_clk (write_clk),
-    .write_en  (write_en[0]),
-    .write_row (write_row),
-    .write_data(write_data[63:32]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[0]),
-    .read_row  (read_row[8:0]),
-    .read_data (macro_hi[0])
+    .write_clk  (write_clk),
+    .write_en   (write_en[0]),
+    .write_row  (write_row),
+    .write_data (write_data[63:32]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[0]),
+    .read_row   (read_row[8:0]),
+    .read_data  (macro_hi[0]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank1_lo (
-    .write_clk (write_clk),
-    .write_en  (write_en[1]),
-    .write_row (write_row),
-    .write_data(write_data[31:0]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[1]),
-    .read_row  (read_row[17:9]),
-    .read_data (macro_lo[1])
+    .write_clk  (write_clk),
+    .write_en   (write_en[1]),
+    .write_row  (write_row),
+    .write_data (write_data[31:0]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[1]),
+    .read_row   (read_row[17:9]),
+    .read_data  (macro_lo[1]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank1_hi (
-    .write_clk (write_clk),
-    .write_en  (write_en[1]),
-    .write_row (write_row),
-    .write_data(write_data[63:32]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[1]),
-    .read_row  (read_row[17:9]),
-    .read_data (macro_hi[1])
+    .write_clk  (write_clk),
+    .write_en   (write_en[1]),
+    .write_row  (write_row),
+    .write_data (write_data[63:32]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[1]),
+    .read_row   (read_row[17:9]),
+    .read_data  (macro_hi[1]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank2_lo (
-    .write_clk (write_clk),
-    .write_en  (write_en[2]),
-    .write_row (write_row),
-    .write_data(write_data[31:0]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[2]),
-    .read_row  (read_row[26:18]),
-    .read_data (macro_lo[2])
+    .write_clk  (write_clk),
+    .write_en   (write_en[2]),
+    .write_row  (write_row),
+    .write_data (write_data[31:0]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[2]),
+    .read_row   (read_row[26:18]),
+    .read_data  (macro_lo[2]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank2_hi (
-    .write_clk (write_clk),
-    .write_en  (write_en[2]),
-    .write_row (write_row),
-    .write_data(write_data[63:32]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[2]),
-    .read_row  (read_row[26:18]),
-    .read_data (macro_hi[2])
+    .write_clk  (write_clk),
+    .write_en   (write_en[2]),
+    .write_row  (write_row),
+    .write_data (write_data[63:32]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[2]),
+    .read_row   (read_row[26:18]),
+    .read_data  (macro_hi[2]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank3_lo (
-    .write_clk (write_clk),
-    .write_en  (write_en[3]),
-    .write_row (write_row),
-    .write_data(write_data[31:0]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[3]),
-    .read_row  (read_row[35:27]),
-    .read_data (macro_lo[3])
+    .write_clk  (write_clk),
+    .write_en   (write_en[3]),
+    .write_row  (write_row),
+    .write_data (write_data[31:0]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[3]),
+    .read_row   (read_row[35:27]),
+    .read_data  (macro_lo[3]),
+    .test_enable(scan_en)
   );
 
   fst_sram u_bank3_hi (
-    .write_clk (write_clk),
-    .write_en  (write_en[3]),
-    .write_row (write_row),
-    .write_data(write_data[63:32]),
-    .read_clk  (read_clk),
-    .read_en   (read_en[3]),
-    .read_row  (read_row[35:27]),
-    .read_data (macro_hi[3])
+    .write_clk  (write_clk),
+    .write_en   (write_en[3]),
+    .write_row  (write_row),
+    .write_data (write_data[63:32]),
+    .read_clk   (read_clk),
+    .read_en    (read_en[3]),
+    .read_row   (read_row[35:27]),
+    .read_data  (macro_hi[3]),
+    .test_enable(scan_en)
   );
 
   // Track reads one cycle after the macros sample them
