@@ -57,6 +57,8 @@ module fst_joiner #(
 
   // Word queue, entry 0 first
   logic [63:0]           queue_data [DEPTH];
+  logic                  queue_enable;
+  logic                  queue_clk;
   logic [DEPTH-1:0]      queue_last;
   logic [DEPTH-1:0]      queue_abort;
   logic [3:0]            fill;
@@ -166,7 +168,8 @@ module fst_joiner #(
   logic [SPAN*8-1:0]     c_samples;
 
   // Pipeline
-  logic                  gclk;
+  logic [4:0]            stage_enable;
+  logic [4:0]            stage_clk;
   logic                  s1_valid;
   logic                  s2_valid;
   logic                  s3_valid;
@@ -648,7 +651,20 @@ module fst_joiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the queue's data only when words arrive or leave
+  // Words are popped only on emit, so the held entries keep their words in
+  // every other cycle without arrivals. Entries at or above the fill count are
+  // never read, and an entry joins the fill only in a cycle with arrivals.
+  assign queue_enable = emit || jw_count != '0;
+
+  fst_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (e + int'(pop) < DEPTH) begin
         queue_data[e] <= stream_data[e + int'(pop)];
@@ -703,13 +719,20 @@ module fst_joiner #(
     .samples   (c_samples)
   );
 
-  // Gate the datapath while the output stage holds a word
-  fst_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
+  // Clock each pipeline stage only when it takes a word
+  // A stage loads when the word ahead of it is valid and the pipeline moves.
+  // Its registers hold otherwise, and nothing reads a stage's data while its
+  // valid flag is clear.
+  assign stage_enable = {advance && s4_valid, advance && s3_valid, advance && s2_valid, advance && s1_valid, emit};
+
+  for (genvar k = 0; k < 5; k++) begin : g_stage
+    fst_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
 
   // Stage valid flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -735,7 +758,7 @@ module fst_joiner #(
   end
 
   // Stage 1: windows and word fields
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s1_a_samples    <= a_samples;
     s1_b_samples    <= b_samples;
     s1_c_samples    <= c_samples[SPAN*8-1:16];
@@ -782,8 +805,8 @@ module fst_joiner #(
     end
   end
 
-  // Stages 2 to 4: word fields follow the lanes
-  always_ff @(posedge gclk) begin
+  // Stages 2 to 5: word fields follow the lanes
+  always_ff @(posedge stage_clk[1]) begin
     s2_a_factor     <= s1_a_factor;
     s2_b_factor     <= s1_b_factor;
     s2_c_factor     <= s1_c_factor;
@@ -794,6 +817,9 @@ module fst_joiner #(
     s2_sector_start <= s1_sector_start;
     s2_sector       <= s1_sector;
     s2_abort        <= s1_abort;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     s3_a_factor     <= s2_a_factor;
     s3_b_factor     <= s2_b_factor;
     s3_c_factor     <= s2_c_factor;
@@ -804,11 +830,17 @@ module fst_joiner #(
     s3_sector_start <= s2_sector_start;
     s3_sector       <= s2_sector;
     s3_abort        <= s2_abort;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     s4_count        <= s3_count;
     s4_frag_start   <= s3_frag_start;
     s4_sector_start <= s3_sector_start;
     s4_sector       <= s3_sector;
     s4_abort        <= s3_abort;
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
     ow_count        <= s4_count;
     ow_frag_start   <= s4_frag_start;
     ow_sector_start <= s4_sector_start;
@@ -837,12 +869,15 @@ module fst_joiner #(
     fst_lane #(
       .TAPS (TAPS)
     ) u_lane (
-      .clk     (gclk),
-      .samples (lane_samples[j]),
-      .coefs   (lane_coefs[j]),
-      .factor  (lane_factor[j]),
-      .keep    (4'(j) < s4_count),
-      .result  (ow_data[8*j +: 8])
+      .product_clk (stage_clk[1]),
+      .sum_clk     (stage_clk[2]),
+      .gain_clk    (stage_clk[3]),
+      .result_clk  (stage_clk[4]),
+      .samples     (lane_samples[j]),
+      .coefs       (lane_coefs[j]),
+      .factor      (lane_factor[j]),
+      .keep        (4'(j) < s4_count),
+      .result      (ow_data[8*j +: 8])
     );
   end
 

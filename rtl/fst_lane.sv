@@ -3,7 +3,10 @@
 module fst_lane #(
   parameter int TAPS = 4
 ) (
-  input  logic                 clk,
+  input  logic                 product_clk,
+  input  logic                 sum_clk,
+  input  logic                 gain_clk,
+  input  logic                 result_clk,
   input  logic [TAPS*8-1:0]    samples,
   input  logic [TAPS*10-1:0]   coefs,
   input  logic [11:0]          factor,
@@ -28,7 +31,7 @@ module fst_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int t = 0; t < TAPS; t++) begin
       product[t] <= coef_tap[t] * sample_tap[t];
     end
@@ -42,21 +45,21 @@ module fst_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     rounded <= sum[19:8];
   end
 
   // Stage 4: gain
   assign gain = {1'b0, factor};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clk) begin
     scaled <= rounded * gain;
   end
 
   // Stage 5: round, saturate and blank unused lanes
   assign shifted = (scaled + 24'sd512) >>> 10;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (!keep) begin
       result <= '0;
     end else if (shifted > 24'sd127) begin
