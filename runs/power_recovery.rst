@@ -19,16 +19,19 @@ The figures come from release 2.1's sign-off run
 Group                                            mW        Share
 ===============================================  ========  ==========
 SRAM allowance, 8 x 5 mW (fixed)                 40.000    35.0%
-SRAM Liberty power, write ports (clk0)           15.061    13.2%
-SRAM Liberty power, read ports (clk1)            17.398    15.2%
-SRAM Liberty power, other pins                   0.147     0.1%
-clock network (trees, gates, muxes)              20.418    17.9%
+SRAM Liberty power, write ports (``clk0``)       15.061    13.2%
+SRAM Liberty power, read ports (``clk1``)        17.399    15.2%
+SRAM Liberty power, output nets and leakage      0.146     0.1%
+clock network (trees, gates, muxes)              20.433    17.9%
 sequential                                       16.136    14.1%
-combinational                                    5.159     4.5%
+combinational                                    5.144     4.5%
 total                                            114.319   100%
 ===============================================  ========  ==========
 
-Leakage is 0.142 mW of the total, spread over the groups above. The SRAM
+The clock network here counts every cell of a clock type, repair buffers of
+that type on data paths included, so it reads 0.39 mW above the sign-off
+run's own clock figure (20.041 mW), and the combinational figure reads as
+much below it. Leakage is 0.142 mW of the total, spread over the groups above. The SRAM
 figures are estimates, since they rest on the macro's typical Liberty model,
 which gives 13.81 pJ on every edge of ``clk0`` and ``clk1``, selected or
 not. Every macro's clocks run in every cycle, so each macro draws 4.06 mW of
@@ -47,8 +50,8 @@ Each bank serves a quarter of the traffic, and the workload's traffic fills
 about an eighth of the cycles (``s1_valid`` is set in 12.9% of them), so all
 four banks together are written in 14% of the rclk cycles and read in 12% of
 the dclk cycles. A port clock that runs only in
-its enabled cycles would draw 0.13 mW a macro, 1.1 mW in all, so gating the
-macro clocks bounds the saving at 31.5 mW.
+its enabled cycles would draw 0.15 mW a macro, 1.2 mW in all, so gating the
+macro clocks bounds the saving at 31.4 mW (82.9 mW in all).
 
 The logic draws 41.7 mW, of which the joiner's registers are the largest
 share:
@@ -67,8 +70,8 @@ registers are clocked in every cycle while ``s1_valid`` is set in 12.9% of
 them. The queue shifts only when words arrive from the reader or leave
 on an emitted word, which are the same 13% of cycles. Each such register
 costs about 3.4 uW of its own clock pin energy and about 1.9 uW of clock
-network power (the clock network's 20.4 mW spread over 7,980 registers,
-trunks left out).
+network power (the tree below the taps and gates, about 15 mW, spread over
+7,980 registers).
 
 Plan
 ----
@@ -76,7 +79,7 @@ Plan
 =====  ===============================================  ===============  ==================================================
 Step   Measure                                          Estimate         Cost
 =====  ===============================================  ===============  ==================================================
-1      a clock gate per SRAM port in ``fst_sram``,      -31.2 mW         16 ``sdlclkp_4`` (360 um2); the gate's
+1      a clock gate per SRAM port in ``fst_sram``,      -31.1 mW         16 ``sdlclkp_4`` (360 um2); the gate's
        enabled by the port's registered enable                           enable must meet its setup at the gate; the gate
                                                                          replaces a leaf buffer in the macro's branch
 2      a clock gate per joiner pipeline stage,          -6 to -8 mW      5 gates (copies split by the tree stage); the
@@ -88,7 +91,7 @@ Step   Measure                                          Estimate         Cost
 =====  ===============================================  ===============  ==================================================
 
 Steps 1 to 3 give an estimated 74 to 77 mW, which leaves 8 to 11 mW of
-margin under the goal. Step 1 alone would leave about 83 mW, too close to
+margin under the goal. Step 1 alone would leave about 83.2 mW, too close to
 the goal for a figure that rests on the SRAM model. The 40 mW allowance is
 not recoverable and is kept apart in every table.
 
