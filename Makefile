@@ -208,5 +208,3 @@ include scripts/own_checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
 include scripts/mutants.mk
-include scripts/eco2.mk
-include scripts/eco2_equiv.mk

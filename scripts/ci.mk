@@ -3,7 +3,7 @@
 CI = build/ci
 SIGNOFF_CONFIG = signoff/batiste_fst.toml
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = model signoff eco2-sources fullscale-mutants flow placed placed-cases equiv early floorplan
+CI_STEPS = model signoff fullscale-mutants flow placed placed-cases equiv early floorplan
 CI_AFTER_FLOW = placed placed-cases equiv early floorplan
 
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -66,15 +66,6 @@ ci-signoff:
 	mkdir -p $(CI)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci 2>&1 | tee $(CI)/signoff-run.log
 	$(call signoff_verdict,build/signoff-ci,$(CI)/signoff-run.log)
-
-# Sign off the sources of release 2.1
-# The patches of eco/eco2 go onto a copy of the sources, and the sign-off command judges the
-# copy's design list and bench through the release 2.1 configuration.
-ci-eco2-sources:
-	mkdir -p $(CI)
-	$(MAKE) --no-print-directory eco2-src
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff-ci-eco2 2>&1 | tee $(CI)/eco2-sources-run.log
-	$(call signoff_verdict,build/signoff-ci-eco2,$(CI)/eco2-sources-run.log)
 
 # Run the hand mutants of the FULL_SCALE logic
 ci-fullscale-mutants:

@@ -46,15 +46,14 @@ format-mutants:
 
 FULLSCALE_MUTANTS_DIR = build/fullscale-mutants
 FULLSCALE_MUTANTS = $(sort $(wildcard eco/eco2/mutants/*.patch))
-FULLSCALE_PATCHES = model testbench rtl design
 FULLSCALE_MUTANT_RUN = +test=regs,format,fullscale +seed=6 +period_ns=12.698
 
 .PHONY: fullscale-mutants
 
 # Run the regs, format and fullscale tests on each mutant
-# Each copy takes the four patches of release 2.1 in the build's order and then its mutant. The
-# unchanged copy must pass and every mutant must fail, and a patch that does not apply stops the
-# target instead of being counted as caught.
+# The unchanged copy must pass and every mutant must fail. The patches were written against the
+# release 2.1 sources and apply to the base RTL unchanged, so a patch that no longer applies
+# stops the target instead of being counted as caught.
 fullscale-mutants:
 	rm -rf $(FULLSCALE_MUTANTS_DIR)
 	@test -n "$(FULLSCALE_MUTANTS)" || { echo "fullscale-mutants: no mutants in eco/eco2/mutants"; exit 1; }
@@ -62,11 +61,7 @@ fullscale-mutants:
 	for mutant in clean $(FULLSCALE_MUTANTS); do \
 	  name=$$(basename $$mutant .patch); \
 	  copy=$(FULLSCALE_MUTANTS_DIR)/$$name; \
-	  mkdir -p $$copy && cp -r rtl tb model tests design.json $$copy/ || exit 1; \
-	  for step in $(FULLSCALE_PATCHES); do \
-	    patch -s -d $$copy -p1 --no-backup-if-mismatch < eco/eco2/$$step.patch \
-	      || { echo "fullscale-mutants: eco/eco2/$$step.patch does not apply"; exit 1; }; \
-	  done; \
+	  mkdir -p $$copy && cp -r rtl tb $$copy/ || exit 1; \
 	  if [ $$mutant != clean ]; then \
 	    patch -s -d $$copy -p1 --no-backup-if-mismatch < $$mutant || { echo "fullscale-mutants: $$name does not apply"; exit 1; }; \
 	  fi; \

@@ -4,8 +4,6 @@ OWN = build/own
 OWN_DEF = $(FINAL)/$(TOP).def
 OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
-SCAN_SHIFT_ARGS ?=
-CLOCK_LEAF_SINKS ?=
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
 .PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final
@@ -23,7 +21,6 @@ own-checks:
 clock-report:
 	mkdir -p $(OWN)
 	$(OWN_LAYOUT) WORK_DIR=$(CURDIR)/$(OWN)/clock REPORT_FILE=$(CURDIR)/$(OWN)/clock_report.txt \
-	  LEAF_SINKS="$(CLOCK_LEAF_SINKS)" LEAF_FILE=$(CURDIR)/$(OWN)/clock_leaves.txt \
 	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(OWN)/clock_report.log
 
 # Hold buffer area by clock pair
@@ -34,7 +31,7 @@ hold-buffers:
 
 # Shift through every chain of the final netlist
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan $(SCAN_SHIFT_ARGS)
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --out $(OWN)/scan
 	$(call SIM_RUN,$(OWN)/scan/scan_shift.f,scan_shift_tb) 2>&1 | tee $(OWN)/scan_shift.log
 
 # Control outputs after reset, RTL and both netlists
