@@ -208,3 +208,4 @@ include scripts/own_checks.mk
 include scripts/ci.mk
 include scripts/signoff.mk
 include scripts/mutants.mk
+include scripts/gating.mk

@@ -274,3 +274,90 @@ The new checks have these limits:
   the seed and the simulator. With seed 6 it was 7 in the simulator and 10
   in the sign-off command's Verilator build, and 2 or 3 of the eight
   ``crst_n`` windows held a word with -128.
+
+Clock gating checks
+-------------------
+
+The testbench sees only the pins, and a clock gate that stays open gives
+the same output words as one that works, so the bench runs alone cannot
+tell a working gate from a dead one. A second top, ``fst_gating_bench``
+(``bench/fst_gating_bench.sv``), therefore instantiates the testbench
+unchanged beside the checker ``bench/fst_gating_checker.sv``, which reads
+the gates' clocks and enables by hierarchical reference.
+
+On every rising edge of a gate's source clock while ``scan_en`` is 0, the
+checker samples the enable that the specification gives (section Clock
+gating). The gated clock must rise exactly once in that cycle when the
+enable holds and not at all otherwise, and it must fall before the next
+rising edge of the source clock. The SRAM ports are observed at the macro
+pins.
+
+========================  =============  ==============  ==================================================
+Gates                     Source clock   Observed at     Enable
+========================  =============  ==============  ==================================================
+SRAM write port, 8        rclk           ``clk0``        ``csb0`` asserted
+SRAM read port, 8         dclk           ``clk1``        ``csb1`` asserted
+read register, 4          dclk           gate output     the bank read in the cycle before (cleared in
+                                                         read reset)
+joiner stage 1            dclk           gate output     ``emit``
+joiner stages 2 to 5      dclk           gate output     ``advance`` and the valid flag of the stage ahead
+joiner word queue         dclk           gate output     ``emit`` or ``jw_count`` not 0
+========================  =============  ==============  ==================================================
+
+The checker prints one ``GATING gate`` line for each gate, the open
+fraction of each group (``GATING sram_write_open_fraction 0.0336``) and
+then ``GATING PASS``, or ``GATING FAIL`` with the first failing gate, the
+time and the enable. Cycles before the first reset, in which the enable is
+unknown, are counted but not checked. A gate that is never checked or
+never opens fails the run, and a path that no longer resolves stops the
+elaboration, so that run has no verdict and fails as well.
+
+``make gating-check`` runs the three runs below and passes only when each
+prints both ``BENCH PASS`` and ``GATING PASS``. Each run takes about a
+second. The open fractions are written to ``build/gating/fractions.txt``,
+and on the release 3.0 RTL they were as follows:
+
+======================  ========  ===============  =======
+Group                   workload  resets,testmode  partial
+======================  ========  ===============  =======
+SRAM write port         0.0336    0.0300           0.0127
+SRAM read port          0.0291    0.0187           0.0119
+read register           0.0291    0.0186           0.0119
+joiner stage 1          0.1266    0.0773           0.0588
+joiner stage 2          0.1266    0.0761           0.0588
+joiner stage 3          0.1266    0.0753           0.0588
+joiner stage 4          0.1266    0.0743           0.0588
+joiner stage 5          0.1266    0.0737           0.0588
+joiner word queue       0.1366    0.0851           0.0671
+======================  ========  ===============  =======
+
+The runs are ``+test=workload +seed=1``, ``+test=resets,testmode +seed=7``
+and ``+test=partial +seed=8``, each with ``+period_ns=12.698``. The
+fraction counts the checked cycles of the gate's source clock, including
+idle stretches between tests.
+
+``make gating-mutants`` applies each patch in ``bench/mutants/`` to a copy
+of ``rtl/`` in ``build/gating/mutants/`` and runs the workload. The
+unchanged copy must pass, and the checker must print ``GATING FAIL`` on
+every mutant. A mutant that stops the run in some other way is not counted
+as caught. The testbench passes on all three, and the checker catches each
+one in the first cycle after reset:
+
+.. code-block:: text
+
+   gating-mutants: unchanged copy passes in 1 s
+   gating-mutants: joiner_queue_enable_tied caught in 0 s, BENCH PASS: [13000] GATING ERROR u_queue_gate: clock edge in a cycle without enable (opens on emit or a word arriving)
+   gating-mutants: joiner_stage3_valid_dropped caught in 1 s, BENCH PASS: [13000] GATING ERROR g_stage[2].u_gate: clock edge in a cycle without enable (opens on advance and s2_valid)
+   gating-mutants: sram_write_enable_tied caught in 1 s, BENCH PASS: [10000] GATING ERROR u_bank0_lo.u_write_gate: clock edge in a cycle without enable (opens on csb0 asserted)
+   gating-mutants: 3 of 3 mutants caught
+
+The CI step ``gating`` runs both targets. The checks have these limits:
+
+- The joiner's enables are formed from its own ``emit`` and valid flags,
+  and ``advance`` from ``ow_valid`` and ``ow_ready``, so a fault in those
+  signals is left to the testbench.
+- The bench never raises ``scan_en``, so the test enable of the gates is
+  not exercised.
+- The simulation has no cell delays, so a glitch or a late enable at the
+  gate is not seen here. Those are covered by the timing of the gate's
+  latch.

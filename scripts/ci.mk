@@ -3,7 +3,7 @@
 CI = build/ci
 SIGNOFF_CONFIG = signoff/batiste_fst.toml
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = model signoff fullscale-mutants flow placed placed-cases equiv early floorplan
+CI_STEPS = model signoff fullscale-mutants gating flow placed placed-cases equiv early floorplan
 CI_AFTER_FLOW = placed placed-cases equiv early floorplan
 
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -70,6 +70,11 @@ ci-signoff:
 # Run the hand mutants of the FULL_SCALE logic
 ci-fullscale-mutants:
 	$(MAKE) --no-print-directory fullscale-mutants
+
+# Check the clock gates and their mutants
+ci-gating:
+	$(MAKE) --no-print-directory gating-check
+	$(MAKE) --no-print-directory gating-mutants
 
 # Run the flow through placement
 ci-flow:
