@@ -38,7 +38,7 @@ fst_sync           #(WIDTH = 1, STAGES = 2) clk, rst_n, d[WIDTH], q[WIDTH]. Flop
 fst_reset_sync     clk, rst_n_in (asynchronous), test_mode, rst_n_out. Two flops; in test mode the output is ``rst_n_in``.
 fst_clock_mux      clk_func, clk_test, select, clk_out (``select`` = 1 takes ``clk_test``).
 fst_clock_gate     clk, enable, test_enable, gclk. Latch-based, ``sky130_fd_sc_hd__sdlclkp``.
-fst_sram           write_clk, write_en, write_row[9], write_data[32], read_clk, read_en, read_row[9], read_data[32]. Read data is valid after the falling edge of ``read_clk`` that follows the rising edge which sampled ``read_en``.
+fst_sram           write_clk, write_en, write_row[9], write_data[32], read_clk, read_en, read_row[9], read_data[32], test_enable. Each port's clock passes a clock gate enabled by the port's enable. Read data is valid after the falling edge of ``read_clk`` that follows the rising edge which sampled ``read_en``, and holds until the next selected read.
 =================  ==================================================================================
 
 Ingress to dclk logic
@@ -256,6 +256,14 @@ Latency
 The joiner keeps its five stages: window and decision register (stage 1),
 lane select and tap products (stage 2), sum (stage 3), gain (stage 4) and
 the output register. The third context adds no stage.
+
+Each stage has a clock gate of its own. Stage 1 is clocked on ``emit``, and
+stages 2 to 5 when ``advance`` is set and the stage ahead holds a valid word.
+The lanes take the clocks of stages 2 to 5 (``product_clk``, ``sum_clk``,
+``gain_clk``, ``result_clk``). The queue's data words are clocked on
+``emit`` or on an arriving word, because a pop needs ``emit`` and an entry
+joins the fill only when a word arrives. The valid flags, the queue's
+last-word and abort flags and the selects stay on the free clock.
 
 Joiner to output
 ----------------

@@ -382,6 +382,45 @@ clkinv_16 stages, 1,450 um apart, to the middle of the south edge, where the
 rclk mux takes it. The dclk mux takes it from the same point through the
 central channel, and the cfgclk mux from a buffer of its own at the pin.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold in most cycles, and the SRAM ports, are clocked through
+latch-based gates (``fst_clock_gate``). Each gate latches its enable while
+its clock is low, and its test enable (``scan_en``) opens it in scan shift,
+so every flop and every macro port sees ``tclk`` in shift as before.
+
+=========================  ====================  ========================================  ==================
+Gate                       Clock                 Enable                                    Clocks
+=========================  ====================  ========================================  ==================
+SRAM write port, 8         rclk                  the bank's ``write_en`` (a flop)          one macro's ``clk0``
+SRAM read port, 8          dclk                  the bank's ``d_rd_en`` (a flop)           one macro's ``clk1``
+read register, 4           dclk                  the bank's read of the cycle before       a bank's 64-bit read register
+joiner stage 1             dclk                  ``emit``                                  stage 1 registers
+joiner stages 2 to 5, 4    dclk                  ``advance`` and the stage's input valid    the stage's word fields and lane registers
+joiner word queue          dclk                  ``emit`` or a word arriving                the queue's data words
+descriptor table, FIFOs,   dclk, cfgclk, rclk    their load enables                        as before release 3.0
+register slave, capture
+=========================  ====================  ========================================  ==================
+
+A macro port is clocked only in a cycle in which its chip select is
+asserted, and it sees exactly the rising and falling edge of that cycle. Its
+read data therefore changes only after the falling edge of a selected read
+cycle and holds through the cycles in between. Note that the port does not
+return to its idle state between selected cycles. Its word line stays on,
+with precharge off, until its next rising edge, so a write of another word
+in the same row can meet a read word line held from an earlier read. A
+one-cell circuit simulation still wrote the cell in under 2.5 ns at the
+slow corner. A joiner stage, and the queue, hold their
+data in the cycles in which they take nothing, and nothing reads a stage's
+data while its valid flag is clear. Nothing changes at the pins.
+
+The gates count as part of the tree. The tree stage places each SRAM gate
+beside its macro's clock pin, hangs it on a gate driver at its clock's fan
+node, and pads it with delay cells to its clock's mean register arrival, so
+that the macro pin arrives with its registers. The insertion delay and skew limits above hold with the gates in,
+and the SRAM clock pins count to the insertion delay.
+
 Line drivers
 ~~~~~~~~~~~~
 
