@@ -413,3 +413,58 @@ at input B2 of ``u_regs/_3672_`` through ``_1915_``. These changes were not
 reviewed by a second person; the sign-off equivalence check proves the
 result equal to the patched RTL, and the F3 case applies to ``irq`` as
 before, since its next state still reads the two unscanned bits.
+
+In release 3.0 the FULL_SCALE registers are ordinary flops of the base RTL,
+synthesized and stitched like every other register, so the F3 case no
+longer applies. The masking of ``irq`` and ``axi_rdata[3]`` falls away, and
+the scan shift check of the release 3.0 layout puts every register on a
+chain (record ``runs/power_recovery.rst``, section Own checks).
+
+Release 3.0 review (clock gating for power)
+-------------------------------------------
+
+One reviewer who had no part in the plan took the requirements, the
+specification's section Clock gating, the microarchitecture's changed rows
+and the power recovery plan (``runs/power_recovery.rst``), read the RTL as
+changed, and ran the twelve bench runs and a copy of the RTL with the new
+enables forced on. The cases worked without a fault were resets of each
+domain at either clock phase, scan shift and capture, a flush, the
+enables' setup at ss and hold at ff, read data while the macro clock is
+stopped, throughput and latency, holding stage data, and the queue gate
+(an ungated copy of the queue matched every held entry over all twelve
+runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bench cannot tell a working gate from a dead one. With every new enable forced to 1 (``queue_enable``, all five stage enables at ``advance``, both SRAM gate enables), which is release 2.1's clocking, the workload, table, partial, backlog, resets and flush runs all pass with 8.000 samples a cycle and 19 cycles of latency. A later change that stops the gating, or a sign-off mutant drawn in these enables, would pass every run.
+     - minor
+     - Add a checker outside the locked bench that follows every gated clock from the specification's rules and fails on a missing or extra edge, and mutants with each enable tied to 1 that the checker must catch.
+     - ``make gating-check`` and ``make gating-mutants`` (``doc/verification.rst``, section Clock gating checks)
+   * - P2
+     - The specification said a stopped macro port behaves as with a free-running clock and its chip select deasserted. Inside the macro the word line of a selected port stays on while its clock is held low after the selected edge, with precharge off, until its next edge. A write of another word of the same row can meet a read word line held from an earlier read. A one-cell SPICE run at 1.6 V and 100 C (60 fF bit lines) still wrote the opposite value in 2.2 to 2.4 ns at tt, ss and fs.
+     - note
+     - Reword the specification to say what the port does while its clock is stopped. No logic change. A trailing deselected edge per port (gate enable ``en`` or its delayed copy) would end the held word line at a cost of about 1 mW, and was not taken.
+     - The one-cell run (not kept in the repository); the macro itself was not simulated
+   * - P3
+     - Back-to-back reads of one bank (40 of 522 reads on the workload): the macro's ``dout1`` is held only until the rising edge of the next selected read, the edge on which the read register takes the previous word. The derated SRAM views carry only the falling-edge arc, so no hold check covers it. This predates release 3.0, where it applied after every read.
+     - note
+     - None in this release. Recorded as open in the README.
+     - Not covered
+   * - P4
+     - The first tree-stage plan hung each SRAM gate one level above the leaf nearest to its pin. Eleven of the sixteen macro pins have no leaf near them, so their gate went on the tap net, one gate delay (0.37 ns at ss) late, which costs read setup and the macro inputs' hold margin.
+     - note
+     - The SRAM gates now hang on the fan node's gate drivers like the other gates, and the tree stage pads each one with delay cells to its clock's mean register arrival.
+     - ``make clock-report`` on the release 3.0 layout (SRAM pins counted in insertion)
+   * - P5
+     - The plan's range of 74 to 77 mW does not follow from its own table, which gives 72.1 to 75.1 mW. The queue's enable is open in 13.7% of the cycles (emits 12.7%, arrivals 8.5%, both 7.5%), not in the same 13% as the stages.
+     - note
+     - Range corrected in the plan. The savings scale with the workload's traffic, and the goal is defined on that run.
+     - Sign-off power on the release 3.0 layout

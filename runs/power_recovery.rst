@@ -68,7 +68,7 @@ The pipeline sits behind one clock gate that stops only while the output
 stage holds a word, which almost never happens on the workload, so its
 registers are clocked in every cycle while ``s1_valid`` is set in 12.9% of
 them. The queue shifts only when words arrive from the reader or leave
-on an emitted word, which are the same 13% of cycles. Each such register
+on an emitted word, in 13.7% of the cycles. Each such register
 costs about 3.4 uW of its own clock pin energy and about 1.9 uW of clock
 network power (the tree below the taps and gates, about 15 mW, spread over
 7,980 registers).
@@ -90,7 +90,7 @@ Step   Measure                                          Estimate         Cost
 4      the flow's power recovery on positive slack      not counted      held back unless steps 1 to 3 fall short
 =====  ===============================================  ===============  ==================================================
 
-Steps 1 to 3 give an estimated 74 to 77 mW, which leaves 8 to 11 mW of
+Steps 1 to 3 give an estimated 72 to 75 mW, which leaves 10 to 13 mW of
 margin under the goal. Step 1 alone would leave about 83.2 mW, too close to
 the goal for a figure that rests on the SRAM model. The 40 mW allowance is
 not recoverable and is kept apart in every table.
@@ -111,8 +111,8 @@ its filled entries unchanged when nothing arrives and nothing is popped, and
 an entry enters the fill only in a cycle with arrivals.
 
 The tree is built with the new gates in place. Each SRAM gate stands beside
-its macro's clock pin and joins its tap's tree one level above the leaf
-nearest to the pin, so that the gate takes the place of a leaf buffer and
-the macro pin keeps its arrival within the insertion limit of 3.5 ns. The
-joiner's stage gates hang on the fan node's gate drivers as the existing
-gates do.
+its macro's clock pin and hangs on a gate driver at its clock's fan node, as
+the other gates do, and the tree stage pads it with delay cells to its
+clock's mean register arrival. The joiner's stage gates and the queue gate
+are split into copies by the tree stage, as the existing gates are, each
+copy clocking up to 32 registers.
