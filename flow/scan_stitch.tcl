@@ -91,10 +91,26 @@ if {$total > $chain_count} {
   utl::error FLW 921 "$total chains are needed for the $chain_limit flop limit, but only $chain_count ports exist"
 }
 
+# Find the middle of the macro row
+# A chain link between the bands runs through a channel between the macros, where it detours.
+set row_sum 0
+set row_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    incr row_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr row_count
+  }
+}
+if {$row_count == 0} {
+  utl::error FLW 924 "no macros to split the chains at"
+}
+set row_middle [expr {$row_sum / $row_count}]
+
 # Order each chain by location
-# A domain's flops are cut into chains by x, and each chain runs east along its lower half and
-# back west along its upper half, so that both ends lie at the west side of its stretch.
-# Falling-edge flops lead their chain.
+# A domain's flops are cut into chains by x, and each chain runs east through its flops south of
+# the macro row and back west through those north of it, so that both ends lie at the west side
+# of its stretch and the chain crosses the row once. Falling-edge flops lead their chain.
 set chains {}
 foreach domain {r c d} {
   set count [dict get $chains_of $domain]
@@ -105,10 +121,17 @@ foreach domain {r c d} {
   set size [llength $sorted]
   for {set k 0} {$k < $count} {incr k} {
     set part [lrange $sorted [expr {$k * $size / $count}] [expr {($k + 1) * $size / $count - 1}]]
-    set by_y [lsort -integer -index 2 $part]
-    set half [expr {[llength $by_y] / 2}]
-    set lower [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
+    set south {}
+    set north {}
+    foreach entry $part {
+      if {[lindex $entry 2] < $row_middle} {
+        lappend south $entry
+      } else {
+        lappend north $entry
+      }
+    }
+    set lower [lsort -integer -index 1 $south]
+    set upper [lsort -integer -decreasing -index 1 $north]
     set order [concat $lower $upper]
     set order [concat [lsearch -all -inline -index 3 $order 1] [lsearch -all -inline -index 3 $order 0]]
 
