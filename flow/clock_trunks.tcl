@@ -32,17 +32,39 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 puts [format "clock_trunks: %d macros, row from y %.2f to %.2f um, trunks rooted at x %.2f um" \
   [llength $srams] $macro_y0 $macro_y1 $centre_x]
 
-# Take the SRAM clock pins off the roots
-# They go back on a leaf of their tap's register tree once the tree is built, so that each SRAM
-# is clocked with its registers instead of on a macro tree of its own.
+# Place the SRAM port gates at their pins
+# Each SRAM clock pin has a gate of its own, which stands beside the pin so that the gated net is a
+# short wire. The gates hang on the fan nodes' gate drivers as the other gates do, away from the
+# lines that feed the register taps, and delay cells bring each macro pin to its registers once
+# the tree is built.
 set ::clock_sram_pins {}
+set ::clock_sram_gates {}
 foreach inst $srams {
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
-    lappend ::clock_sram_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set gate [$candidate getInst]
+      }
+    }
+    if {$gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
+      utl::error FLW 931 "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    lappend ::clock_sram_pins [list [$inst getName] $pin [$gate getName]]
+    lappend ::clock_sram_gates [$gate getName]
+    set pin_box [$iterm getBBox]
+    set inst_box [$inst getBBox]
+    set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
+    if {[$pin_box yCenter] - [$inst_box yMin] < [$inst_box yMax] - [$pin_box yCenter]} {
+      set gate_y [expr {[$inst_box yMin] / double($dbu) - 4.0}]
+    } else {
+      set gate_y [expr {[$inst_box yMax] / double($dbu) + 2.0}]
+    }
+    ::clock_place $gate $pin_x $gate_y
   }
 }
+puts "clock_trunks: [llength $::clock_sram_gates] SRAM port gates placed at their pins"
 
 # Size up the clock gates
 # Synthesis picks the smallest gate, which then drives the wire to the first buffer of its tree
@@ -71,9 +93,11 @@ puts "clock_trunks: clock muxes sized to [$mux_master getName]"
 # own, which arrives later than the free registers. Each such gate is copied so that every copy
 # drives one stretch of its registers, taken in order along the row. A stretch ends at its share
 # of the registers or at the span limit, whichever comes first, so that a few registers far from
-# the rest get a copy of their own instead of a long tree.
+# the rest get a copy of their own instead of a long tree. Registers on either side of the macro
+# row are cut apart first, since a net between them detours through a channel.
 set group_size $::env(CLOCK_GATE_GROUP)
 set group_span $::env(CLOCK_GATE_SPAN)
+set row_middle [expr {($macro_y0 + $macro_y1) / 2.0}]
 foreach inst [$block getInsts] {
   if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
     continue
@@ -86,24 +110,34 @@ foreach inst [$block getInsts] {
     continue
   }
   set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
-  set copies [expr {max(int(ceil([llength $loads] / double($group_size))), int(ceil($span / $group_span)))}]
-  set copies [expr {min($copies, [llength $loads] / 3)}]
-  if {$copies < 2} {
-    continue
-  }
-  set share [expr {int(ceil([llength $loads] / double($copies)))}]
 
   # Cut the registers into stretches
   set groups {}
-  set group {}
-  foreach load $loads {
-    if {[llength $group] >= $share || ([llength $group] > 0 && [lindex $load 0] - [lindex $group 0 0] > $group_span)} {
-      lappend groups $group
-      set group {}
+  foreach side {south north} {
+    set part [lsearch -all -inline -not -exact [lmap load $loads {
+      expr {([::clock_y [lindex $load 1]] < $row_middle) == ($side eq "south") ? $load : ""}
+    }] ""]
+    if {[llength $part] == 0} {
+      continue
     }
-    lappend group $load
+    set part_span [expr {[lindex $part end 0] - [lindex $part 0 0]}]
+    set copies [expr {max(int(ceil([llength $part] / double($group_size))), int(ceil($part_span / $group_span)))}]
+    set copies [expr {max(1, min($copies, [llength $part] / 3))}]
+    set share [expr {int(ceil([llength $part] / double($copies)))}]
+    set group {}
+    foreach load $part {
+      if {[llength $group] >= $share || ([llength $group] > 0 && [lindex $load 0] - [lindex $group 0 0] > $group_span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
   }
-  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set share [tcl::mathfunc::max {*}[lmap group $groups {llength $group}]]
 
   # Give each stretch after the first a copy of the gate
   for {set k 1} {$k < [llength $groups]} {incr k} {
@@ -154,9 +188,8 @@ foreach x $macro_x {
   lappend sites [expr {$x - $quarter}] [expr {$x + $quarter}]
 }
 set ::clock_tap_nets {}
-set ::clock_macro_taps [dict create]
 set ::clock_gated_nets {}
-foreach domain {r d} pin {clk0 clk1} band {0 1} {
+foreach domain {r d} band {0 1} {
   set mux [$block findInst u_clock_mux_$domain/u_mux]
   if {[::clock_mux_mode]} {
     lassign [::clock_mux_detach $domain] root sinks
@@ -168,20 +201,9 @@ foreach domain {r d} pin {clk0 clk1} band {0 1} {
   }
   set node [::clock_buffer clk_${domain}_root $centre_x $edge_y($domain) $root]
 
-  # Sort the macro pins onto taps too
-  # A far macro then gets a tap of its own. The pin comes off again here and joins a leaf of that
-  # tap once the tree is built.
-  foreach inst $srams {
-    lappend sinks [$inst findITerm $pin]
-  }
   set fan_x [::clock_fan_centre $sinks $sites $centre_x]
   puts [format "clock_trunks: clk_%s fan node at x %.2f um" $domain $fan_x]
   set taps [::clock_fan clk_$domain $node $fan_x [lindex $band_y $band] $sinks $sites $band_split $band_y]
-  foreach inst $srams {
-    set iterm [$inst findITerm $pin]
-    dict set ::clock_macro_taps [$inst getName] $domain [[$iterm getNet] getName]
-    $iterm disconnect
-  }
   foreach tap $taps {
     lappend ::clock_tap_nets [$tap getName]
   }
@@ -191,7 +213,7 @@ foreach domain {r d} pin {clk0 clk1} band {0 1} {
 # Collect the nets behind clock gates
 # The tree is built only on the nets listed to it, so every gated net is listed too.
 foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [$inst getName] ni $::clock_sram_gates} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
       lappend ::clock_gated_nets [$net getName]

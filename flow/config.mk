@@ -79,7 +79,9 @@ export MAX_ROUTING_LAYER = met5
 # across the trees and repairs timing once the constraints are read again. The clock muxes stay at
 # the tree roots (CLOCK_MUX_SITE = tap puts a copy at every tap instead, which the record Test clock
 # delivery measured and did not keep). The tclk line is made of single clkinv_16 stages in even
-# numbers, a third faster per millimetre than clkbuf_16 stages.
+# numbers, a third faster per millimetre than clkbuf_16 stages. The SRAM port gates are padded to
+# CLOCK_SRAM_LEAD ahead of their clock's mean register arrival on the tree stage's estimate, which
+# prices their long gate-driver lines low, and to the register branches on the routed wires.
 export PRE_CTS_TCL = $(HOOK_DIR)/clock_trunks.tcl
 export POST_CTS_TCL = $(HOOK_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -97,6 +99,7 @@ export CLOCK_PAD_LIMIT = 3.3
 export CLOCK_MUX_CELL = sky130_fd_sc_hd__mux2_4
 export CLOCK_MUX_SITE = root
 export CLOCK_TAP_LIMIT = 300
+export CLOCK_SRAM_LEAD = 0.3
 export CLOCK_FAN_REACH = 2400
 export CLOCK_TEST_SPACING = 1450
 export CLOCK_TEST_CELLS = sky130_fd_sc_hd__clkinv_16
@@ -120,8 +123,10 @@ export USE_FILL = 1
 export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Routed design repair
-# The repair stage times the routed design on sign-off's extraction, so its margins are small.
-export ECO_SLEW_MARGIN = 10
+# The repair stage times the routed design on sign-off's extraction, so its margins are small. The
+# slew margin is 20%, because on nets that cross the macro row through a channel sign-off read up to
+# 1.674 ns where this stage had repaired to under 1.35 ns.
+export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.05

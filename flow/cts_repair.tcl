@@ -5,64 +5,6 @@ source $::env(HOOK_DIR)/scan_domains.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Walk down through buffers and return the nets that reach register clock pins
-proc ::clock_leaf_nets {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    set reaches_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {__(clk)?buf_} [$master getName]]} {
-        lappend queue [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[$master isSequential]} {
-        set reaches_register 1
-      }
-    }
-    if {$reaches_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Hang the SRAM clock pins on the register trees
-# Each pin joins the leaf net under its own macro's tap whose driver stands nearest to it, or the
-# tap net itself where that tap has no registers.
-foreach entry $::clock_sram_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set domain [expr {$pin_name eq "clk0" ? "r" : "d"}]
-  set tap [$block findNet [dict get $::clock_macro_taps $inst_name $domain]]
-  set leaves [::clock_leaf_nets $tap]
-  if {[llength $leaves] == 0} {
-    set leaves [list $tap]
-  }
-  set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance 1e12
-  foreach net $leaves {
-    foreach candidate [$net getITerms] {
-      if {![$candidate isOutputSignal]} {
-        continue
-      }
-      set box [[$candidate getInst] getBBox]
-      set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $best
-  puts [format "cts_repair: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
-}
-
 # Time the built tree with the constraints again
 # The port budgets follow the mean register arrival once the tree is built.
 set ::clock_tree_built 1
@@ -99,6 +41,24 @@ foreach clock {rclk dclk cfgclk} {
     $padded [dict size $branch_times]]
 }
 puts "cts_repair: $::clock_pad_count delay cells on early branches"
+estimate_parasitics -placement
+
+# Pad the SRAM port gates
+# Delay cells at each gate's clock input bring its macro pin to CLOCK_SRAM_LEAD before its clock's
+# mean register arrival. The gate drivers' long lines gain more delay once routed than the
+# register taps, and the routed repair stage pads the macro pins again on the extracted wires.
+foreach entry $::clock_sram_pins {
+  lassign $entry inst_name pin_name gate_name
+  set clock [expr {$pin_name eq "clk0" ? "rclk" : "dclk"}]
+  set aim [expr {[mean_clock_arrival $clock $scene] - $::env(CLOCK_SRAM_LEAD)}]
+  set arrival [::clock_arrival_at $inst_name/$pin_name $clock]
+  if {$arrival eq ""} {
+    utl::error FLW 932 "no $clock arrival at $inst_name/$pin_name"
+  }
+  set added [::clock_pad $gate_name/CLK [expr {$aim - $arrival}]]
+  puts [format "cts_repair: %s/%s at %.3f ns against an aim of %.3f ns, %d delay cells" $inst_name $pin_name \
+    $arrival $aim $added]
+}
 estimate_parasitics -placement
 
 # Balance cfgclk against dclk

@@ -147,10 +147,12 @@ remove_fillers
 ::eco_snapshot
 global_route -start_incremental
 set ::clock_pad_count 0
+set aims [dict create]
 foreach clock {rclk dclk cfgclk} {
   set means [::eco_branch_means $clock]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set aim [expr {min($latest, $::env(ECO_CLOCK_PAD_LIMIT)) - $::env(ECO_CLOCK_SPREAD)}]
+  dict set aims $clock $aim
   set padded 0
   set cells_before $::clock_pad_count
   dict for {pin mean} $means {
@@ -160,6 +162,35 @@ foreach clock {rclk dclk cfgclk} {
   }
   puts [format "eco: %s latest branch at %.3f ns, %d of %d branches padded with %d cells" $clock $latest \
     $padded [dict size $means] [expr {$::clock_pad_count - $cells_before}]]
+}
+
+# Balance the SRAM clock pins on the routed wires
+# Each SRAM port gate gets delay cells at its clock input, so that its macro pin arrives at the
+# aim of its clock's register branches. The clock report counts these pins to the insertion delay.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {clk0 clk1} clock {rclk dclk} {
+    set net [[$inst findITerm $pin_name] getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set arrival [::clock_arrival_at [$inst getName]/$pin_name $clock]
+    if {$arrival eq ""} {
+      utl::error FLW 934 "no $clock arrival at [$inst getName]/$pin_name"
+    }
+    set location [lmap value [$gate getLocation] {expr {$value / $dbu}}]
+    set added [::clock_pad [$gate getName]/CLK [expr {[dict get $aims $clock] - $arrival}] eco_clock_pad $location]
+    puts [format "eco: %s/%s at %.3f ns against %.3f ns, %d delay cells" [$inst getName] $pin_name $arrival \
+      [dict get $aims $clock] $added]
+  }
 }
 
 # Balance tclk across the tap muxes
