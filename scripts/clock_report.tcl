@@ -225,6 +225,7 @@ puts $report [format "%-6s %-7s %-5s %-13s %9s %6s %10s %10s %8s %8s  %s" mode c
 set functional_clock {r rclk d dclk c cfgclk}
 set checks 0
 set misses 0
+set register_range [dict create]
 foreach mode $modes {
   set_mode $mode
   foreach tree {r d c} {
@@ -253,12 +254,55 @@ foreach mode $modes {
       puts "clock_report: $line"
       puts "clock_report: latest pin [get_full_name $latest]"
       puts $report $line
+      dict set register_range $scene $tree [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
     }
   }
 }
 puts $report [format "limits: insertion %.3f ns, skew %.3f ns, %d of %d checks failed" $insertion_limit \
   $skew_limit $misses $checks]
 close $report
+
+# Report the SRAM port gates
+# Each SRAM clock pin is driven by a clock gate of its own. For every pin, mode and corner, the
+# latency at the gate's clock input and at the macro pin go to GATE_FILE, with the earliest and
+# latest register of the pin's tree.
+if {[info exists ::env(GATE_FILE)] && $::env(GATE_FILE) ne ""} {
+  set gate_file [open $::env(GATE_FILE) w]
+  puts $gate_file [format "%-6s %-13s %-42s %-5s %9s %9s %9s %9s" mode corner pin tree gate_ns pin_ns \
+    reg_min reg_max]
+  set gates 0
+  foreach mode $modes {
+    set_mode $mode
+    foreach {corner cell_lib sram_lib rules} $corners {
+      set scene ${mode}_$corner
+      foreach tree {r d} {
+        set clock [expr {$mode eq "func" ? [dict get $functional_clock $tree] : "tclk"}]
+        foreach pin [dict get $macro_pins $tree] {
+          set driver ""
+          foreach candidate [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+          if {$driver eq "" || ![string match *sdlclkp* [[$driver getMaster] getName]]} {
+            error "clock_report: [get_full_name $pin] is not driven by a clock gate"
+          }
+          set gate_pin [get_pins [$driver getName]/CLK]
+          lassign [dict get $register_range $scene $tree] low high
+          set line [format "%-6s %-13s %-42s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner [get_full_name $pin] $tree \
+            [clock_latency $scene $clock $gate_pin] [clock_latency $scene $clock $pin] $low $high]
+          puts "clock_report: gate $line"
+          puts $gate_file $line
+          incr gates
+        }
+      }
+    }
+  }
+  close $gate_file
+  if {$gates == 0} {
+    error "clock_report: no SRAM clock pins to report"
+  }
+}
 
 # Report the leaves that took new sinks
 # LEAF_SINKS names registers that a metal-only change hung on existing leaves. For each, at every

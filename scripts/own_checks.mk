@@ -21,6 +21,7 @@ own-checks:
 clock-report:
 	mkdir -p $(OWN)
 	$(OWN_LAYOUT) WORK_DIR=$(CURDIR)/$(OWN)/clock REPORT_FILE=$(CURDIR)/$(OWN)/clock_report.txt \
+	  GATE_FILE=$(CURDIR)/$(OWN)/clock_gates.txt \
 	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(OWN)/clock_report.log
 
 # Hold buffer area by clock pair
