@@ -190,14 +190,18 @@ $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
 	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
 
-# Before-and-after table against release 1.2
-# The release 1.2 folders are those that make signoff leaves in a checkout of commit 21169d8.
-BEFORE_SIGNOFF ?= build/signoff/batiste_fst_eco1
-BEFORE_OWN ?= build/eco1/own
+# Before-and-after tables against release 2.1
+# The release 2.1 folders are those that make signoff leaves in a checkout of commit 05d2661.
+BEFORE_SIGNOFF ?= build/signoff/batiste_fst_eco2
+BEFORE_OWN ?= build/eco2/own
 
 release-compare:
-	python3 scripts/release_compare.py --before "Release 1.2" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
-	  --after "Release 2.0" build/signoff/$(TOP) $(OWN) --out runs/all_layer_revision_compare.rst
+	python3 scripts/release_compare.py --before "Release 2.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
+	  --after "Release 3.0" build/signoff/$(TOP) $(OWN) --out runs/power_recovery_compare.rst
+	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_3.0.rst \
+	  --title 'Power of release 3.0 on the workload run'
+	python3 scripts/power_report.py --compare $(BEFORE_SIGNOFF) build/signoff/$(TOP) \
+	  -o runs/power_compare.rst --title 'Power of release 3.0 against release 2.1'
 
 # Table of the spare groups for the integration notes
 spare-table:
