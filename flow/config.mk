@@ -56,6 +56,7 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 700
 export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)/pins.tcl
 export PIN_CENTRE_SPAN = 800
+export PIN_TABLE = $(PROJECT_DIR)/flow/pins.tsv
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.50
