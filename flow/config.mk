@@ -129,6 +129,9 @@ export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # 1.674 ns where this stage had repaired to under 1.35 ns.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
+export ECO_REPAIR_ROUNDS = 6
+export ECO_SLEW_TARGET = 1.35
+export ECO_STRONG_BUFFER = sky130_fd_sc_hd__buf_16
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.05
 export ECO_CLOCK_SPREAD = 0.25

@@ -225,6 +225,95 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::eco_place_and_route $route_args
 
+# Repair again what the routed wires broke
+# The repair places its buffers on wires estimated from the placement, and a net that then detours
+# round the macro row, where the channel between two macros is full, can end far over its slew
+# limit once routed (2.147 ns on one such net at sign-off). Each round extracts the routed design
+# again, and where a limit is broken it repairs on wires estimated from the global routes, which
+# follow the detours. The rounds hold the slew to ECO_SLEW_TARGET, below the constraints' limit,
+# because sign-off's extraction read such nets up to 4% slower than this stage's.
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+set halfway 0
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  ::eco_extract
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: repair round $round, $violations slew and load violations on the routed wires"
+  if {$violations == 0} {
+    break
+  }
+  ::eco_snapshot
+
+  # Size up the buffers that drive the nets over a limit
+  # The repair below sees such a net on its estimated wires and may leave it as it is.
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -verbose}
+  set sized 0
+  set handled [dict create]
+  foreach {line pin_name} [regexp -all -inline -line {^Pin (\S+) } $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $handled [$net getName]]} {
+      continue
+    }
+    dict set handled [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[regexp {__(clk)?buf_([0-9]+)$} [[$driver getMaster] getName] -> kind size] && $size < 16} {
+      $driver swapMaster [[ord::get_db] findMaster $::env(ECO_STRONG_BUFFER)]
+      incr sized
+      continue
+    }
+
+    # Put a buffer halfway along the route of a net whose driver is already the strongest
+    # Halfway is the global route guide farthest from both the driver and the loads.
+    set ends [list [$driver getBBox]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend ends [[$iterm getInst] getBBox]
+      }
+    }
+    set middle ""
+    set best -1
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set nearest 1e12
+      foreach end $ends {
+        set nearest [expr {min($nearest, abs([$box xCenter] - [$end xCenter]) + abs([$box yCenter] - [$end yCenter]))}]
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set middle [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
+      }
+    }
+    if {$middle ne ""} {
+      set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? "" : [sta::db_to_sta_pin $iterm]}
+      }]
+      insert_buffer -buffer_cell $::env(ECO_STRONG_BUFFER) -load_pins [lsearch -all -inline -not -exact $loads ""] \
+        -location $middle -buffer_name eco_halfway_$halfway -net_name eco_halfway_$halfway
+      puts [format "eco: %s split at (%.1f, %.1f) um" [$net getName] {*}$middle]
+      incr halfway
+    }
+  }
+  puts "eco: repair round $round, $sized buffers sized up to $::env(ECO_STRONG_BUFFER)"
+
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  ::eco_place_and_route $route_args
+}
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Repair antennas on the new wires
 # No ratio margin here, because with one every long net of the routed design counts again and
 # gets jumpers.
