@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table release-compare clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table release-compare lef-compare clean-flow FORCE
 all: final check
 
 # Content keys
@@ -194,6 +194,13 @@ $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare
 # The release 2.1 folders are those that make signoff leaves in a checkout of commit 05d2661.
 BEFORE_SIGNOFF ?= build/signoff/batiste_fst_eco2
 BEFORE_OWN ?= build/eco2/own
+
+# Compare the abstract with release 2.1's
+# The release 2.1 abstract is the one that make signoff leaves in a checkout of commit 05d2661.
+LEF_BEFORE ?= build/eco2/handoff/$(TOP).lef
+
+lef-compare: build/handoff/$(TOP).lef
+	python3 scripts/lef_compare.py $(LEF_BEFORE) build/handoff/$(TOP).lef
 
 release-compare:
 	python3 scripts/release_compare.py --before "Release 2.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
