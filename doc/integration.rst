@@ -9,6 +9,30 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 3.0
+-----------
+
+Release 3.0 is an all-layer revision of release 2.1 that cuts the block's
+power on the workload run from 114.3 mW to 69.6 mW, the 5 mW allowance for
+each SRAM included. Inside, every SRAM port, the joiner's five pipeline
+stages and its word queue are clocked through clock gates that open only
+when the port is selected or a word moves (specification, section Clock
+gating). The FULL_SCALE bit of release 2.1 is now built from the RTL like
+the rest of the block, and its registers are on the scan chains, so a test
+program no longer masks the captures of ``irq`` and ``axi_rdata[3]``.
+Nothing changes at the pins, in the register map or in the timing that the
+pins see: the interface is release 2.1's.
+
+Use the release 3.0 netlist, timing views, LEF and GDS. The abstract has
+release 2.1's outline, pins (every one of the 361 at the same place, on the
+same layer, with the same shape) and obstructions; only the antenna figures
+of 306 pins differ, since they follow the block's own routing (``make
+lef-compare``). A chip floorplan that holds the release 2.1 abstract needs
+no change, but the chip's antenna check must read the new figures. The
+views' worst setup slack at ss is +0.480 ns (sign-off:
++0.481 ns). The table at the end of this guide compares the release 3.0
+layout with release 2.1's.
+
 Release 2.1
 -----------
 
@@ -295,8 +319,9 @@ the ends. The static IR drop below was analysed with the block fed at these
 ends.
 
 With the workload's activity and 5 mW added for each SRAM, the static IR
-drop of the block is 0.11% on vccd1 and 0.08% on vssd1. This is 3.7% and
-2.7% of the 3% limit per rail (see the run record Static IR drop). The rest
+drop of the block is 0.06% on vccd1 and 0.05% on vssd1 in release 3.0.
+This is 2.0% and 1.7% of the 3% limit per rail (see the run record Static
+IR drop). The rest
 of the limit is yours for the chip grid, since the drops of the two levels
 add. These figures are estimates, because the SRAM power comes from the
 typical-only macro model.
@@ -316,24 +341,27 @@ Scan
 ----
 
 The block has 16 scan chains with the ports ``scan_in[i]`` and
-``scan_out[i]``. No chain crosses a clock domain. Each chain runs east along
-the lower half of its stretch of the block and back west along the upper
-half, so both of its ends lie towards the west edge. Falling-edge flops
-lead their chain.
+``scan_out[i]``. No chain crosses a clock domain. Each chain runs east
+through its flops south of the macro row and back west through those north
+of it, so both of its ends lie towards the west edge and the chain crosses
+the macro row once. Falling-edge flops lead their chain. Every clock gate
+is open while ``scan_en`` is 1, so every flop and every SRAM port shifts on
+tclk.
 
 =======  ======  ============  ================================
 Chains   Clock   Flops         Longest shift
 =======  ======  ============  ================================
 0 to 2   rclk    378 each      378 cycles
-3 to 6   cfgclk  427 each      427 cycles
-7 to 15  dclk    563 to 564    564 cycles
+3 to 6   cfgclk  427 or 428    428 cycles
+7 to 15  dclk    564 or 565    565 cycles
 =======  ======  ============  ================================
 
 To shift, hold ``test_mode``, ``scan_en``, rrst_n, drst_n and crst_n at 1,
 and clock tclk at no more than its rated frequency. The tester drives the
 inputs and strobes the outputs 10 ns from each tclk edge. The shift
-simulation of the release 2.0 netlist (``make scan-shift``) passed every chain
-with no wrong bit. The 64 spare flops are on no chain.
+simulation of the release 3.0 netlist (``make scan-shift``) passed every chain
+with no wrong bit, and every register of the design is on a chain. The 64
+spare flops are on no chain.
 
 SRAM views
 ----------
@@ -371,3 +399,13 @@ column its sign-off run with ``--record`` and the own checks on the
 release 2.1 layout (record ``runs/eco2.rst``).
 
 .. include:: ../runs/eco2_compare.rst
+
+Release 3.0 against release 2.1
+-------------------------------
+
+The release 2.1 column is its sign-off run with ``--record`` and the own
+checks on the release 2.1 layout, the release 3.0 column the same on the
+release 3.0 layout (record ``runs/power_recovery.rst``).
+
+.. include:: ../runs/power_recovery_compare.rst
+

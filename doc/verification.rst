@@ -112,7 +112,11 @@ in each) on the three-context RTL left three of them as survivors again:
 the ``d_read_count`` constant (line 424), the ``wait_count`` constant (line
 532) and the ``d_arm`` condition. The ``stage_count`` reset was not drawn
 there. The sign-off run of release 2.0, on the sources with FORMAT, caught
-29 of 30 and 18 of 20 and left the same three.
+29 of 30 and 18 of 20 and left the same three. The run of release 3.0's
+gated RTL (``signoff run signoff/batiste_fst.toml --only coverage,mutants``)
+caught 28 of 30 and 18 of 20, and its four survivors are the last four rows
+below. None was drawn in a clock gate's enable; the gating checker covers
+those (section Clock gating checks).
 
 ===============  ====================  ==============================================================  ===================
 Module           Line                  Change                                                          Outcome

@@ -245,3 +245,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 3.0 trial layouts a to m (``power_recovery``), sign-off --only power, slack, clocks, electrical
+     - 06299c0 to d2c449b (working tree)
+     - routed, partial sign-off; power 69.0 to 70.6 mW
+     - -0.655 to +0.481
+     - 0 except run f
+     - +0.113 to +0.116
+     - route clean; run o overflowed at global route
+     - not run
+     - not recorded
+   * - release 3.0 record run (``power_recovery``)
+     - 28fe559
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; power 69.569 mW
+     - +0.481
+     - 0
+     - +0.114
+     - route clean
+     - 0 (drc PASS)
+     - 606,477
+   * - release 3.0, fresh-clone CI
+     - 34399c8
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 623 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
