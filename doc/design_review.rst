@@ -397,7 +397,7 @@ made.
      - ``u_regs/irq`` and ``u_regs/axi_rdata[3]`` stay on their scan chains, and their D logic now reads ``irq_status[3]`` and ``irq_enable[3]``, which no chain can set. During shift every new flop loads from shifting data, and ``word_wide`` loads through its scan mux whenever ``take`` is 1. A capture that follows a shift leaving ``irq_enable[3]`` and ``irq_status[3]`` at 1 gives ``irq`` a 1 where the release logic gives ``_1916_``, so the capture of both flops is unknown to any pattern set. ``word_wide`` uses SCE as a hold enable (``net155``), while the specification's Spare cells rule puts SCE on HI.
      - minor
      - Mask the captures of ``irq`` and ``axi_rdata[3]`` in any pattern set. List the five new flops as unscanned in the change's record, and allow a hold enable on SCE in the specification's Spare cells rule.
-     - ``make eco2-scan-shift`` on the release 2.1 layout: 16 chains at their release 2.0 lengths and the five flops listed unscanned (shift only); capture is not covered
+     - ``make eco2-scan-shift`` (commit 05d2661) on the release 2.1 layout: 16 chains at their release 2.0 lengths and the five flops listed unscanned (shift only); capture is not covered
 
 After the review, the sign-off checks of trial layouts changed the gate list
 further than the fixes above (record ``runs/eco2.rst``, tables Trial routes

@@ -231,7 +231,8 @@ Before that change it failed on any routed DEF, release 1.1's included
 (chains 3, 4, 6 to 11 and 15 open), and it only ever ran on the placed DEF,
 where the chains have no delay cells.
 
-Three more checks served the ECO:
+Three more checks served the release 1.2 ECO. They are targets of commit 21169d8, from which
+release 1.2 is rebuilt, and are not in the current build:
 
 =================  ==============================  =======================================================
 Target             Script                          Checks

@@ -1,6 +1,10 @@
 Release 2.1
 ===========
 
+Release 3.0 carries this change in the base sources (model, testbench and
+RTL), and main's build no longer applies these patches. They stay here as
+the record of release 2.1, which commit 05d2661 rebuilds.
+
 Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE, and its enable in IRQ_ENABLE
 bit 3. An output word sets the bit when one of its lanes holds a limit of the
 word's own range (+127 in either range, -127 in -127 .. 127 and -128 in
