@@ -25,6 +25,13 @@ that it reaches (see the specification, section Resets). Every input below
 is sampled on the rising edge of its clock, and every output changes only
 after the rising edge of its clock.
 
+Inside the block the SRAM ports, the joiner's pipeline stages and its word
+queue run on gated clocks (specification, section Clock gating). The
+gating changes nothing that you see at the ports: every output has the
+same value in every cycle as with free-running clocks, and the timing at
+the pins is unchanged. With ``scan_en`` at 1 every gate is open, so every
+flop shifts on tclk.
+
 Front end (rclk)
 ----------------
 
