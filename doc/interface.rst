@@ -27,9 +27,11 @@ after the rising edge of its clock.
 
 Inside the block the SRAM ports, the joiner's pipeline stages and its word
 queue run on gated clocks (specification, section Clock gating). The
-gating changes nothing that you see at the ports: every output has the
-same value in every cycle as with free-running clocks, and the timing at
-the pins is unchanged. With ``scan_en`` at 1 every gate is open, so every
+gating changes nothing that you see at the functional ports: every output
+but ``scan_out`` has the same value in every cycle as with free-running
+clocks, and the timing at the pins is unchanged. A ``scan_out`` port shows
+the last flop of its chain, which can hold where a free-running clock
+would have loaded it, and is defined only in scan shift. With ``scan_en`` at 1 every gate is open, so every
 flop shifts on tclk.
 
 Front end (rclk)
