@@ -243,6 +243,13 @@ against the goal of 85.0 (goals 4 of 4). Excerpt
    figures: ... power_mw=69.569 period_ns=12.698 setup_slack_ns=0.48138 hold_slack_ns=0.11414 ...
    SIGNOFF PASS batiste_fst: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+``make signoff`` from a fresh clone of 28fe559 with an empty ``build/``
+link took 2,715 s, rebuilt the netlist and DEF equal to the release sums,
+and its sign-off run ended SIGNOFF PASS with 30 checks, the record check
+within its bounds and the lock check not applicable in the clone; its own
+checks failed only the three tclk rows at ss
+(``runs/power_recovery/signoff_fresh_clone.txt``).
+
 Power by group, against release 2.1's sign-off run (``make
 release-compare``, generated tables in ``runs/power_compare.rst`` and
 ``runs/power_3.0.rst``). The SRAM figures rest on the macro's typical

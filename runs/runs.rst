@@ -272,3 +272,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 3.0, fresh clone ``make signoff``
+     - 28fe559
+     - whole sign-off: SIGNOFF PASS, 30 checks, record within its bounds; sums OK; 2,715 s
+     - +0.481
+     - 0
+     - +0.114
+     - route clean
+     - 0 (drc PASS)
+     - 606,477

@@ -10,16 +10,154 @@ and sends one continuous 64-bit stream to the detector, eight samples a
 detector cycle at 78.75 MHz. Eight 512 x 32 SRAMs hold 16,384 samples, and an
 output word can hold the end of one fragment, a whole short fragment and the
 start of the next. The register FORMAT selects the detector's symmetric range
-(-127 .. 127, the reset state) or -128 .. 127.
+(-127 .. 127, the reset state) or -128 .. 127, and IRQ_STATUS bit 3,
+FULL_SCALE, flags a word that reaches a limit of its range.
 
-![Routed layout of release 2.1](runs/eco2/layout_small.png)
+![Routed layout of release 3.0](runs/power_recovery/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
-edge.
+edge. Every pin stands where release 2.1's abstract has it.
 
-## Release 2.1
+## Release 3.0
+
+Release 3.0 is an all-layer revision that brings the block's power on the
+testbench's workload run from 114.3 mW (release 2.1) to 69.6 mW, against
+a goal of 85 mW, and carries release 2.1's FULL_SCALE bit in the base
+sources. Nothing changes at the pins or in the register map.
+
+- Every SRAM port is clocked through a clock gate of its own, enabled by the
+  port's registered enable, so a macro's clock runs only in the cycles in
+  which it is written or read (3.4% and 2.9% of them on the workload). The
+  macros' Liberty power, 32.6 mW in release 2.1, is now 1.2 mW (estimates
+  from the macro's typical model).
+- The joiner's five pipeline stages and its word queue have clock gates of
+  their own, opened when a word moves (12.7% and 13.7% of the cycles).
+- The FULL_SCALE change, made in metal only in release 2.1, is now in the
+  model, the testbench and the RTL, and its registers are ordinary scanned
+  flops, so the capture masking of release 2.1 falls away.
+- The layout keeps the outline, floorplan, 32 spare groups and pins of
+  release 2.0. The tree stage places each SRAM gate beside its macro's
+  clock pin and pads it to its registers, the scan chains cross the macro
+  row once, and the routed repair stage repeats its repair on the extracted
+  wires until no limit is broken.
+
+The plan, the trials and what each measure gained are in
+[runs/power_recovery.rst](runs/power_recovery.rst), the generated power
+tables in [runs/power_3.0.rst](runs/power_3.0.rst) and
+[runs/power_compare.rst](runs/power_compare.rst), and the specification's
+section Clock gating says where the clocks are gated.
+
+Release 3.0 is commit 28fe559, and the commits after it change only
+documents. Its synthesized netlist and final DEF have the sums in
+[runs/release_3.0.sha256](runs/release_3.0.sha256), which `make
+release-check` compares with a rebuild.
+
+### Targets and results, release 3.0
+
+"3.0 run" is the sign-off run `signoff run signoff/batiste_fst.toml
+--record` of the main tree on the release layout (folder
+`build/signoff/batiste_fst`, **SIGNOFF PASS**, 30 checks passed, with
+frozen, rebuilt, levels and record not applicable). The `make` targets are
+the project's own checks on the same layout. Excerpts are in
+[runs/power_recovery/](runs/power_recovery/signoff_main_tree.txt).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Power on the workload run, typical corner, 5 mW a macro included | at most 85 mW | **69.569 mW** (release 2.1: 114.319 mW) | 3.0 run (power, goals) |
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.481 ns (func), +19.672 ns (shift) | 3.0 run |
+| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.114 ns worst (ff) | 3.0 run |
+| Clock-gating checks | slack >= 0 | met | 3.0 run (slack) |
+| Port budgets | as written | met | 3.0 run (constrained, sdc) |
+| Slew and capacitance | the library's limits | met at every corner | 3.0 run (electrical) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, 0 nets over | 3.0 run |
+| Equivalence with the synthesized netlist and the RTL | proved | equiv 6 of 6, rtl 7 of 7; 809 of 24,482 compare points rest on 20,000 random cycles | 3.0 run (equiv, rtl) |
+| Hold buffers | under 8% of cell area | 0.953% (1,082 buffers) | `make hold-buffers` |
+| Clock skew per domain, func | 0.6 ns | rclk 0.392, dclk 0.411, cfgclk 0.398 ns at ss | `make clock-report` |
+| Insertion delay, func, SRAM pins counted | 3.5 ns | rclk 2.679, dclk 3.346, cfgclk 3.090 ns at ss | `make clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **4.838 ns at ss** on the dclk tree (open; release 2.1: 4.797); 2.625 at tt, 1.730 at ff | `make clock-report` |
+| SRAM port gates | macro pins with their registers | dclk pins inside the registers' range; two far rclk write ports 0.20 and 0.25 ns after the latest rclk register | `make clock-report` (gate table) |
+| Static IR drop | 3% per rail | 0.062% on vccd1, 0.046% on vssd1 (estimate) | 3.0 run (ir) |
+| Throughput | 8 samples per dclk cycle | 8.000 (workload, short) | 3.0 run (bench) |
+| Latency | 20 dclk cycles | 19 | 3.0 run (bench) |
+| Bench on RTL and both netlists | every run passes | 12 of 12 on the RTL; gate-level runs 24 of 24, `fullscale` included | 3.0 run (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 3.0 run |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | 3.0 run |
+| Clock gating | every gate opens exactly in its enabled cycles | 26 gates on three runs; 3 of 3 mutants caught | `make gating-check`, `make gating-mutants` |
+| Scan shift | every register on a chain | 7,921 flops on 16 chains, 0 wrong bits | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | `make xcheck` |
+| Floorplan and spare cells | the plan | pass, 768 spares tied and open | `make floorplan-final` |
+| Pins and abstract | as release 2.1 | outline, 361 pins and obstructions equal; antenna figures of 306 pins differ | `make lef-compare` |
+| Utilization of the final layout | (none) | 47.32% (release 2.1: 47.02%) | 3.0 run |
+| Views agree with sign-off | setup slack at ss | +0.480 ns in the views session, +0.481 ns at sign-off | `make views` |
+
+### Fresh clone
+
+`make signoff` from a fresh clone of 28fe559 with an empty `build/` link
+took 45 minutes 15 seconds (2,715 s, layout stages at 8 threads). It
+rebuilt the synthesized netlist and the final DEF equal to
+[runs/release_3.0.sha256](runs/release_3.0.sha256) (`make release-check`:
+both OK), and its sign-off run ended **SIGNOFF PASS**, 30 checks passed,
+the record check comparing 18 figures with the row of the main tree's run
+within its bounds, and the lock check not applicable, since the clone has
+no lock folder beside it. Its own checks gave the main tree's results: the
+clock report failed only its three tclk rows at ss, hold buffers 0.953%, all
+16 chains and the four-state check passed, and the floorplan check passed,
+so the make exited with status 2 on the listed miss. Excerpt:
+[runs/power_recovery/signoff_fresh_clone.txt](runs/power_recovery/signoff_fresh_clone.txt).
+
+CI: `.ci/run` in a fresh clone of commit 34399c8 with HOME unset passed 10
+of 10 steps in 623 s.
+
+### Closed and open, release 3.0
+
+Closed: the power goal (69.569 mW against 85 mW); the FULL_SCALE change in
+the model, testbench and RTL, with the locked testbench equal to the
+repository's; every register on a scan chain; the analysis and plan, its
+review (rows P1 to P5) and the gating checker that row P1 asked for; the
+layout in the frozen outline with release 2.1's pins and abstract; the
+sign-off run and the own checks above; views, release sums and integration
+notes.
+
+Open in release 3.0:
+
+- tclk insertion at ss, 4.838 ns against 3.5 ns (release 2.1: 4.797 ns),
+  the listed miss in [signoff/pending](signoff/pending), not reopened. The
+  dclk tree's latest register arrives 58 ps later than in release 2.1.
+- The macro's word line stays on while a gated port's clock is stopped
+  after a selected edge (review row P2), checked only by a one-cell circuit
+  simulation; the read data's hold after back-to-back reads of one bank
+  (row P3) is not covered by any check.
+- The descriptor table and part of the reader sit south of the macro row,
+  so more nets cross it than in release 2.1; the routed repair's extra
+  rounds carry them. A placement region that held them north overflowed
+  the global route and was not kept.
+- The gates' test enable is not exercised by any bench run, capture mode is
+  not timed, and metal density and the SRAMs' insides are not checked.
+## Earlier releases
+
+Each release is rebuilt from its own commit with an empty `build/` link:
+`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
+judged against the sign-off limits of its own commit, but its sign-off
+run's lock check compares them with the locked limits of the newest
+release, so that check fails there. From release 3.0 on, main's build
+applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
+whose `make signoff` builds release 2.0, checks it against its sums,
+applies the metal-only change and judges it.
+
+| Release | Commit | `make signoff` there builds |
+|---|---|---|
+| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
+| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
+| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
+| 1.0 | f8e74f4 | release 1.0 |
+
+### Release 2.1
+
+The make targets that this section names are those of commit 05d2661,
+from which release 2.1 is rebuilt.
 
 Release 2.1 adds IRQ_STATUS bit 3, FULL_SCALE: every output word that
 leaves with a lane at +127 or at the low limit of its range (-127 with
@@ -44,7 +182,7 @@ below); its rebuilt release 2.0 netlist and DEF matched the release sums,
 and its release 2.1 DEF and netlist equal the sums in
 [runs/release_2.1.sha256](runs/release_2.1.sha256).
 
-### Targets and results, release 2.1
+#### Targets and results, release 2.1
 
 "2.1 run" is the sign-off run `signoff run signoff/batiste_fst_eco2.toml
 --record` of the main tree (folder `build/signoff/batiste_fst_eco2`,
@@ -85,7 +223,7 @@ and in the fresh clone.
 | Spare cells | used ones by instance, the rest tied and open | 127 used in 17 groups; 641 left (59 sdfrtp_1, 18 buf_8 and 564 gates) | `make eco2-floorplan` |
 | Views agree with sign-off | setup slack at ss | +0.440 ns in the views session, +0.442 ns at sign-off | `make eco2-views`, 2.1 run |
 
-### Fresh clone
+#### Fresh clone, release 2.1
 
 `make signoff` from a fresh clone of 05d2661 with an empty `build/` link
 took 100 minutes 29 seconds (layout stages at 8 threads; the sign-off
@@ -106,7 +244,7 @@ the results above: the clock report failed its three tclk rows at ss, and
 with status 2. CI (`.ci/run` in a fresh clone of df802df, HOME unset)
 passed 10 of 10 steps in 695 s.
 
-### Closed and open, release 2.1
+#### Closed and open, release 2.1
 
 Closed: the FULL_SCALE bit and its enable in the sources, tests and
 mutants; the change in metal only, with no cell added, removed, resized or
@@ -132,7 +270,7 @@ Open in release 2.1:
   not reviewed again (record [runs/eco2.rst](runs/eco2.rst), Unchecked).
 
 
-## Release 2.0
+### Release 2.0
 
 Release 2.0 is an all-layer revision of release 1.2. The FORMAT change,
 which release 1.2 made by an ECO, is now in the model, the testbench and
@@ -184,7 +322,7 @@ release-check`, which `make signoff` runs, compares a rebuild with them
 (`sha256sum --check`). A rebuild that differs in any byte is not the
 released base.
 
-## Release 2.0 targets and results
+#### Release 2.0 targets and results
 
 Every figure is from the release 2.0 layout in `build/flow/final`. "Release
 2.0 run" is the sign-off run of the main tree (`signoff run
@@ -225,7 +363,7 @@ figures). The throughput holds for streams that keep the specification's
 format rule: sectors of at least eight words and at most eight fragments,
 wedges at least eight words apart.
 
-## Release 2.0 closed and open
+#### Release 2.0 closed and open
 
 Closed in release 2.0: the FORMAT change in the base sources with no other
 RTL change; main's build without the eco1 patches and CI without the two
@@ -249,21 +387,6 @@ Open in release 2.0:
   no chip-level route into the cover abstract was tried.
 - Unchecked, as before: metal density, capture mode and the inside of the
   SRAMs.
-
-## Earlier releases
-
-Each release is rebuilt from its own commit with an empty `build/` link:
-`git checkout COMMIT` and then `make signoff`. From release 2.0 on, main's
-build applies no patch of `eco/eco1`; from release 2.1 on, main's `make
-signoff` builds release 2.0, checks it against its sums and applies
-`eco/eco2`, and `make signoff-2.0` judges release 2.0 alone.
-
-| Release | Commit | `make signoff` there builds |
-|---|---|---|
-| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
-| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
-| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
-| 1.0 | f8e74f4 | release 1.0 |
 
 ### Release 1.2
 
@@ -335,8 +458,8 @@ Release 1.0 is commit f8e74f4. Its figures are in the record
 ## What the sign-off run leaves out
 
 The sign-off run passes with notes that narrow what it proves. The release
-2.0 run printed these, and the release 2.1 run the same, with 812 of 24,466
-compare points on random cycles:
+3.0 run printed these, as the release 2.0 and 2.1 runs did, with 809 of
+24,482 compare points on random cycles (release 2.1: 812 of 24,466):
 
 - Its two equivalence checks, of the layout against the synthesized netlist
   and against the RTL, compare only with `scan_en` and `test_mode` at 0, and
@@ -351,6 +474,9 @@ compare points on random cycles:
 - DRC and LVS treat the eight SRAMs as black boxes, so nothing inside
   `sky130_sram_2kbyte_1rw1r_32x512_8` is checked.
 - Metal density is not checked.
+- Power comes from a simulation without cell delays, so glitch power is
+  left out, and the SRAMs' power is what their typical Liberty model and
+  the 5 mW allowance state, so the power figure is an estimate.
 
 The spare cells needed no entry in the sign-off configuration. The run
 passed them in every check: their outputs are open, so no net has a
@@ -374,21 +500,19 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (8 steps, 411 s in a fresh clone of commit d9829e7 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
-| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 3 minutes 30 seconds at 8 threads) |
+| `make ci` | the test command (10 steps, 623 s in a fresh clone of commit 34399c8 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
+| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 6 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
+| `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the floorplan check and the comparison with the release sums |
+| `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout |
+| `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
+| `make release-check` | the rebuilt netlist and final DEF against [runs/release_3.0.sha256](runs/release_3.0.sha256) |
+| `make gating-check`, `make gating-mutants` | the clock gating checker on three bench runs, and its three mutants |
+| `make lef-compare` | the abstract against release 2.1's (outline, pins, obstructions) |
+| `make release-compare` | the tables of release 3.0 against release 2.1, power by group and unit included |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
-| `make signoff` | release 2.0 from a clean checkout to GDS and views, the comparison with the release sums, then release 2.1: the patched sources, their synthesis (the equivalence reference), the metal-only change, its views and picture, `signoff run signoff/batiste_fst_eco2.toml`, and the own checks of the 2.1 layout |
-| `make signoff-2.0` | release 2.0 alone, as its commit signs it off |
-| `make eco2` | the release 2.1 layout in `build/eco2/flow/final/`: release check, spares connected, changed nets routed with every other wire held, splice, final database and GDS (about 7 minutes at 8 threads) |
-| `make eco2-mapping` | the spare assignment `eco/eco2/mapping.tsv` again from the gate list and the avoid list |
-| `make eco2-own-checks`, `eco2-floorplan`, `eco2-masks`, `eco2-equiv`, `eco2-lef-check` | the own checks of the 2.1 layout: clock report, hold buffers, scan shift, four-state check; floorplan and used spares; mask comparison with release 2.0; equivalence with release 2.0; LEF against release 2.0's |
-| `make fullscale-mutants` | the 23 hand mutants of the FULL_SCALE logic on the patched copy |
-| `make own-checks` | clock insertion and skew, hold-buffer share, scan shift and four-state checks on the final layout |
-| `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
-| `make release-check` | the rebuilt netlist and final DEF against [runs/release_2.0.sha256](runs/release_2.0.sha256) |
-| `make format-mutants` | the nine hand mutants of the FORMAT logic against the base RTL (outside CI) |
+| `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic (in CI) and the nine of the FORMAT logic (outside CI) against the base RTL |
 | `make model` | the protocol model of the fragment order and flush (outside CI) |
 
 Make `build/` a link to a folder on a large disk before the first run. A stage
@@ -408,12 +532,15 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 | [doc/interface.rst](doc/interface.rst) | ports, registers and concurrent requests |
 | [doc/integration.rst](doc/integration.rst) | integration notes: views, pins, clocks, resets, power, routing over the block, scan, spare groups |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | contracts between the units |
-| [doc/verification.rst](doc/verification.rst) | testbench runs, surviving mutants, known weaknesses |
+| [doc/verification.rst](doc/verification.rst) | testbench runs, the clock gating checks, surviving mutants, known weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and their fixes |
 | [doc/protocol_model.rst](doc/protocol_model.rst) | the model check of the ordering protocol |
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [runs/power_recovery.rst](runs/power_recovery.rst) | release 3.0: power analysis of release 2.1, the plan, the trials, results and before and after |
+| [runs/power_3.0.rst](runs/power_3.0.rst), [runs/power_compare.rst](runs/power_compare.rst), [runs/power_2.1.rst](runs/power_2.1.rst) | release 3.0: generated power tables by group, unit, macro port and register group |
+| [runs/power_recovery_compare.rst](runs/power_recovery_compare.rst) | release 3.0 against release 2.1: timing, clocks, hold buffers, IR drop, wire, DRC, antennas, area |
 | [eco/eco2/README.rst](eco/eco2/README.rst) | release 2.1: the patches, their tests, the mutants and the metal-only layout stage |
 | [runs/eco2.rst](runs/eco2.rst) | release 2.1: mapping, trial routes and layouts, sign-off, own checks, before and after, worst paths |
 | [runs/all_layer_revision.rst](runs/all_layer_revision.rst) | release 2.0: the run record, spare plan against placement, before and after |
