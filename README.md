@@ -135,6 +135,7 @@ Open in release 3.0:
   the global route and was not kept.
 - The gates' test enable is not exercised by any bench run, capture mode is
   not timed, and metal density and the SRAMs' insides are not checked.
+
 ## Earlier releases
 
 Each release is rebuilt from its own commit with an empty `build/` link:
