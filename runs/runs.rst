@@ -281,3 +281,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - 0 (drc PASS)
      - 606,477
+   * - release 3.0, fresh-clone CI after the release
+     - 9f5fec8
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 478 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded

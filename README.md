@@ -107,8 +107,8 @@ clock report failed only its three tclk rows at ss, hold buffers 0.953%, all
 so the make exited with status 2 on the listed miss. Excerpt:
 [runs/power_recovery/signoff_fresh_clone.txt](runs/power_recovery/signoff_fresh_clone.txt).
 
-CI: `.ci/run` in a fresh clone of commit 34399c8 with HOME unset passed 10
-of 10 steps in 623 s.
+CI: `.ci/run` in a fresh clone of commit 9f5fec8 with HOME unset passed 10
+of 10 steps in 478 s (commit 34399c8: 10 of 10 in 623 s).
 
 ### Closed and open, release 3.0
 
@@ -501,7 +501,7 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 steps, 623 s in a fresh clone of commit 34399c8 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
+| `make ci` | the test command (10 steps, 478 s in a fresh clone of commit 9f5fec8 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
 | `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 6 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
 | `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the floorplan check and the comparison with the release sums |
