@@ -393,8 +393,8 @@ so every flop and every macro port sees ``tclk`` in shift as before.
 =========================  ====================  ========================================  ==================
 Gate                       Clock                 Enable                                    Clocks
 =========================  ====================  ========================================  ==================
-SRAM write port, 8         rclk                  the bank's ``write_en`` (a flop)          one macro's ``clk0``
-SRAM read port, 8          dclk                  the bank's ``d_rd_en`` (a flop)           one macro's ``clk1``
+SRAM write port, 8         rclk                  ``write_en`` or the bank's write trail    one macro's ``clk0``
+SRAM read port, 8          dclk                  ``d_rd_en`` or the bank's read trail      one macro's ``clk1``
 read register, 4           dclk                  the bank's read of the cycle before       a bank's 64-bit read register
 joiner stage 1             dclk                  ``emit``                                  stage 1 registers
 joiner stages 2 to 5, 4    dclk                  ``advance`` and the stage's input valid    the stage's word fields and lane registers
@@ -403,17 +403,91 @@ descriptor table, FIFOs,   dclk, cfgclk, rclk    their load enables             
 register slave, capture
 =========================  ====================  ========================================  ==================
 
-A macro port is clocked only in a cycle in which its chip select is
-asserted, and it sees exactly the rising and falling edge of that cycle. Its
-read data therefore changes only after the falling edge of a selected read
-cycle and holds through the cycles in between. Note that the port does not
-return to its idle state between selected cycles. Its word line stays on,
-with precharge off, until its next rising edge, so a write of another word
-in the same row can meet a read word line held from an earlier read. A
-one-cell circuit simulation still wrote the cell in under 2.5 ns at the
-slow corner. A joiner stage, and the queue, hold their
-data in the cycles in which they take nothing, and nothing reads a stage's
-data while its valid flag is clear. Nothing changes at the pins.
+SRAM ports
+^^^^^^^^^^
+
+A macro port is clocked in every cycle in which its chip select is asserted
+and in the cycle after it, and in no other cycle outside reset and scan
+shift. The edge after a selected one is the port's trailing edge. It is
+deselected unless the port is selected again. The gate's enable is the
+port's enable ORed with a trailing flag, which is the enable of the cycle
+before (``write_trail`` and ``read_trail`` in ``fst_buffer``, one for each
+bank and port). A port's clock therefore stops only after a deselected edge.
+The macro only ever sees the clock and select sequences that a free-running
+clock would give it, and it rests with no word line on.
+
+The rule exists because of the macro's timing. After a selected rising edge
+the port's word line stays on, with precharge off, until the port's next
+rising edge. If the clock stopped straight after a selected edge, a read
+word line would stay on for as long as the clock stayed stopped, and a write
+of another word in the same row would have to overpower the read bit lines
+that it holds. No circuit simulation of that state is kept with the project,
+so the design does not rely on one.
+
+The trailing edges cost power. They add one deselected edge to each run of
+selected cycles on each port. The power report counts the edges that each
+port clock passes, and ``runs/power_3.1.rst`` gives the cost.
+
+The rule holds in these cases:
+
+- A reset of either clock domain alone, in a write or a read cycle. A reset
+  clears the enables at once, but it sets the trailing flags of its own
+  side: ``rrst_n`` and ``drst_n`` through the capture reset for the write
+  ports, and through the reader's reset for the read ports. The edge after a
+  selected one therefore still reaches the port, deselected. While the reset
+  is asserted each port of its side is clocked on every edge, deselected.
+  The first edge after the release clears the flag, and the port rests
+  after it. A write or read that the macro sampled before the reset
+  completes inside the macro. Its result is then lost with the rest of the
+  buffer, since the reset flushes both sides (section Resets). The reset of
+  the other side follows through its synchronizer and does the same there.
+- A flush. A flush does not touch the trailing flags. Each port takes its
+  trailing edge after its last selected cycle, as in any other cycle.
+- Scan shift. ``scan_en`` opens every gate and holds every chip select off,
+  so that each port is clocked on every ``tclk`` edge, deselected. The macros
+  keep their contents through shift, and each port has last seen a
+  deselected edge when ``scan_en`` falls. In a capture cycle (``scan_en``
+  low) the selects follow the shifted enable flops and can write or read a
+  word. The shift edge after it is deselected. Capture mode is not checked.
+- rclk stopping. The front end does not promise a running rclk. A word is
+  written at the falling edge after the rclk edge that registers its
+  address, and its fill count is published on that rising edge. If rclk
+  stops in its low phase after that edge and before the trailing edge, the
+  word is written. The write port then holds that word's row line on, with
+  its write drivers holding the word's own data, until the next rising edge
+  of rclk, which is deselected and returns the port to rest. Nothing is
+  written through the port while rclk stands, and the read port reads
+  through bit lines of its own. The integration notes ask the front end to
+  stop rclk only in its low phase, and to give it two rising edges after the
+  edge that registers its last word (the write and the trailing edge) before
+  it stops. If rclk stopped in its high phase after a write edge, the fill
+  count would be published before the word is written.
+- dclk stopping. dclk comes from the chip's clock divider and runs while the
+  block works. A read port left by a stopped dclk behaves as the write port
+  above, and the read port's next edge returns it to rest.
+
+Read data
+^^^^^^^^^
+
+The macro's read data may change after every rising edge of its read
+clock, selected or not: the kit's behavioural model of the macro drives
+``dout1`` unknown 1 ns after each rising edge, and calls that figure
+arbitrary. A bank's read register takes the data on the rising edge after
+the read, which is the port's trailing edge or its next selected one. The
+data must therefore hold at the register past that same edge. The SRAM
+timing views carry a rising-edge arc from each read clock to its read data
+of 0 ns, so that sign-off's hold check at every corner covers the paths from
+the macro to the read registers (``doc/sram_views.rst``). No document gives
+a larger figure, so 0 ns is the arc, and hold slack on these paths is an
+estimate. The tree makes the hold at the layout (section Clock gating,
+the paragraph on the gates in the tree).
+
+Registers
+^^^^^^^^^
+
+A joiner stage, and the queue, hold their data in the cycles in which they
+take nothing, and nothing reads a stage's data while its valid flag is
+clear. Nothing changes at the pins.
 
 The gates count as part of the tree. The tree stage places each SRAM gate
 beside its macro's clock pin, hangs it on a gate driver at its clock's fan

@@ -2,6 +2,7 @@
 
 module fst_buffer (
   input  logic         write_clk,
+  input  logic         write_rst_n,
   input  logic [3:0]   write_en,
   input  logic [8:0]   write_row,
   input  logic [63:0]  write_data,
@@ -17,15 +18,19 @@ module fst_buffer (
   logic [31:0] macro_lo [4];
   logic [31:0] macro_hi [4];
   logic [3:0]  read_pending;
+  logic [3:0]  write_trail;
+  logic [3:0]  read_trail;
 
   // Place two macros a bank, named for the floorplan
   fst_sram u_bank0_lo (
     .write_clk  (write_clk),
     .write_en   (write_en[0]),
+    .write_trail(write_trail[0]),
     .write_row  (write_row),
     .write_data (write_data[31:0]),
     .read_clk   (read_clk),
     .read_en    (read_en[0]),
+    .read_trail (read_trail[0]),
     .read_row   (read_row[8:0]),
     .read_data  (macro_lo[0]),
     .test_enable(scan_en)
@@ -34,10 +39,12 @@ module fst_buffer (
   fst_sram u_bank0_hi (
     .write_clk  (write_clk),
     .write_en   (write_en[0]),
+    .write_trail(write_trail[0]),
     .write_row  (write_row),
     .write_data (write_data[63:32]),
     .read_clk   (read_clk),
     .read_en    (read_en[0]),
+    .read_trail (read_trail[0]),
     .read_row   (read_row[8:0]),
     .read_data  (macro_hi[0]),
     .test_enable(scan_en)
@@ -46,10 +53,12 @@ module fst_buffer (
   fst_sram u_bank1_lo (
     .write_clk  (write_clk),
     .write_en   (write_en[1]),
+    .write_trail(write_trail[1]),
     .write_row  (write_row),
     .write_data (write_data[31:0]),
     .read_clk   (read_clk),
     .read_en    (read_en[1]),
+    .read_trail (read_trail[1]),
     .read_row   (read_row[17:9]),
     .read_data  (macro_lo[1]),
     .test_enable(scan_en)
@@ -58,10 +67,12 @@ module fst_buffer (
   fst_sram u_bank1_hi (
     .write_clk  (write_clk),
     .write_en   (write_en[1]),
+    .write_trail(write_trail[1]),
     .write_row  (write_row),
     .write_data (write_data[63:32]),
     .read_clk   (read_clk),
     .read_en    (read_en[1]),
+    .read_trail (read_trail[1]),
     .read_row   (read_row[17:9]),
     .read_data  (macro_hi[1]),
     .test_enable(scan_en)
@@ -70,10 +81,12 @@ module fst_buffer (
   fst_sram u_bank2_lo (
     .write_clk  (write_clk),
     .write_en   (write_en[2]),
+    .write_trail(write_trail[2]),
     .write_row  (write_row),
     .write_data (write_data[31:0]),
     .read_clk   (read_clk),
     .read_en    (read_en[2]),
+    .read_trail (read_trail[2]),
     .read_row   (read_row[26:18]),
     .read_data  (macro_lo[2]),
     .test_enable(scan_en)
@@ -82,10 +95,12 @@ module fst_buffer (
   fst_sram u_bank2_hi (
     .write_clk  (write_clk),
     .write_en   (write_en[2]),
+    .write_trail(write_trail[2]),
     .write_row  (write_row),
     .write_data (write_data[63:32]),
     .read_clk   (read_clk),
     .read_en    (read_en[2]),
+    .read_trail (read_trail[2]),
     .read_row   (read_row[26:18]),
     .read_data  (macro_hi[2]),
     .test_enable(scan_en)
@@ -94,10 +109,12 @@ module fst_buffer (
   fst_sram u_bank3_lo (
     .write_clk  (write_clk),
     .write_en   (write_en[3]),
+    .write_trail(write_trail[3]),
     .write_row  (write_row),
     .write_data (write_data[31:0]),
     .read_clk   (read_clk),
     .read_en    (read_en[3]),
+    .read_trail (read_trail[3]),
     .read_row   (read_row[35:27]),
     .read_data  (macro_lo[3]),
     .test_enable(scan_en)
@@ -106,14 +123,36 @@ module fst_buffer (
   fst_sram u_bank3_hi (
     .write_clk  (write_clk),
     .write_en   (write_en[3]),
+    .write_trail(write_trail[3]),
     .write_row  (write_row),
     .write_data (write_data[63:32]),
     .read_clk   (read_clk),
     .read_en    (read_en[3]),
+    .read_trail (read_trail[3]),
     .read_row   (read_row[35:27]),
     .read_data  (macro_hi[3]),
     .test_enable(scan_en)
   );
+
+  // Mark each port's cycle after a selected one, so that its clock gate passes one trailing
+  // deselected edge (review row P2). A reset sets the marks, so a reset in the cycle of a write or
+  // read still lets the port's next edge through; each port then rests after the first edge that
+  // follows the reset's release.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_trail <= '1;
+    end else begin
+      write_trail <= write_en;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_trail <= '1;
+    end else begin
+      read_trail <= read_en;
+    end
+  end
 
   // Track reads one cycle after the macros sample them
   always_ff @(posedge read_clk or negedge read_rst_n) begin

@@ -92,6 +92,7 @@ module fst_ingress (
 
   fst_buffer u_buffer (
     .write_clk (rclk),
+    .write_rst_n(r_rst_n),
     .write_en  (write_en),
     .write_row (write_row),
     .write_data(write_data),

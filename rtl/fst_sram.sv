@@ -3,10 +3,12 @@
 module fst_sram (
   input  logic        write_clk,
   input  logic        write_en,
+  input  logic        write_trail,
   input  logic [8:0]  write_row,
   input  logic [31:0] write_data,
   input  logic        read_clk,
   input  logic        read_en,
+  input  logic        read_trail,
   input  logic [8:0]  read_row,
   output logic [31:0] read_data,
   input  logic        test_enable
@@ -14,35 +16,49 @@ module fst_sram (
 
   logic write_gclk;
   logic read_gclk;
+  logic write_select;
+  logic read_select;
 
-  // Clock each port only in the cycles it is selected
+  // Clock each port in the cycles it is selected and in the cycle after
   // The macro draws its clock energy on every edge, selected or not. The
   // enables are registered, and the gate latches them in the low phase ahead
-  // of the edge that the macro samples them on.
+  // of the edge that the macro samples them on. After a selected edge the
+  // port's word line stays on, with precharge off, until the port's next
+  // rising edge, so the gate stays open for one more edge, which is
+  // deselected, and a port clock only ever stops after a deselected edge
+  // (review row P2). The trailing flag is the enable of the edge before; a
+  // reset sets it, so a reset that clears the enable after a selected edge
+  // still lets the next edge through.
+  // In scan shift the test enable opens the gates, and the chip selects are
+  // held off, so that every shift edge is deselected, the macro keeps its
+  // contents and the port rests idle when the shift ends.
+  assign write_select = write_en && !test_enable;
+  assign read_select  = read_en && !test_enable;
+
   fst_clock_gate u_write_gate (
     .clk        (write_clk),
-    .enable     (write_en),
+    .enable     (write_en || write_trail),
     .test_enable(test_enable),
     .gclk       (write_gclk)
   );
 
   fst_clock_gate u_read_gate (
     .clk        (read_clk),
-    .enable     (read_en),
+    .enable     (read_en || read_trail),
     .test_enable(test_enable),
     .gclk       (read_gclk)
   );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0  (write_gclk),
-    .csb0  (!write_en),
+    .csb0  (!write_select),
     .web0  (1'b0),
     .wmask0(4'hf),
     .addr0 (write_row),
     .din0  (write_data),
     .dout0 (),
     .clk1  (read_gclk),
-    .csb1  (!read_en),
+    .csb1  (!read_select),
     .addr1 (read_row),
     .dout1 (read_data)
   );
