@@ -4,10 +4,11 @@ SRAM timing views
 The fragment buffer uses eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 The PDK ships only a typical Liberty view of this macro
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``), but setup is signed
-off at ss_100C_1v60 and hold at ff_n40C_1v95. The slow and fast views in
-``views/sram/`` are therefore scaled from the typical view by
-``scripts/make_sram_views.py``. The views are generated, so you should
-edit the script and run it again rather than edit the views:
+off at ss_100C_1v60 and hold at ff_n40C_1v95. The views in ``views/sram/``
+are therefore written by ``scripts/make_sram_views.py``: the typical view is
+the kit's with one change (section Read data change), and the slow and fast
+views are scaled from it. The views are generated, so you should edit the
+script and run it again rather than edit the views:
 
 .. code-block:: sh
 
@@ -55,6 +56,29 @@ ff_n40C_1v95   transition  964     0.542    0.719   0.944
 
 This gives a factor k of 2.50 for the slow view and 0.41 for the fast view.
 
+Read data change
+----------------
+
+The kit's Liberty gives ``dout0`` and ``dout1`` only a ``falling_edge`` arc
+from ``clk0`` and ``clk1``, which times the read data's arrival. Its
+behavioural model also drives the read data unknown 1 ns after every rising
+edge of the port's clock, selected or not, and calls that figure arbitrary.
+The read registers take the data on a rising edge of the same clock, so the
+data's change after that edge is a hold hazard that the kit's view does not
+time (Batiste-FST specification, section Clock gating).
+
+Each view therefore carries a second arc on each read data pin, of type
+``rising_edge`` from the port's clock, with its delay tables set to 0 ns and
+its transition tables copied from the falling-edge arc. The kit's model
+gives 1 ns and calls it arbitrary, and no other document gives a figure. The
+data cannot change before the clock reaches the pin, so 0 ns needs no figure
+from the macro and can only make the hold check harder. Hold slack on the
+paths from these pins is therefore a pessimistic estimate.
+Scaling leaves the 0 ns tables at 0 ns. Each view's comment says how the arc
+was set. Sign-off's typical view is the generated
+``sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib``, so that the arc is
+timed at all three corners.
+
 Scaling
 -------
 
@@ -66,7 +90,7 @@ A positive value is multiplied by s, and a negative value is divided by s.
 Setup and hold requirements thus grow at both corners, at the cost of some
 pessimism on the side that the corner does not sign off.
 
-Each view also gets its own library name
+The slow and fast views also get their own library names
 (``sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60`` and ``..._ff_n40C_1v95``),
 operating conditions, nominal voltage and temperature, and supply voltage
 (1.60 V and 1.95 V). Pin capacitances, power and leakage are kept from the
@@ -76,6 +100,7 @@ typical view.
 Figure (ns)                                 TT (kit)        SS (scaled)     FF (scaled)
 ==========================================  ==============  ==============  ==============
 clock to read data, 1.7 fF to 27.6 fF load  0.383 to 0.529  0.958 to 1.323  0.157 to 0.217
+read data change after the rising edge      0               0               0
 read data transition                        0.002 to 0.016  0.005 to 0.040  0.001 to 0.007
 setup of inputs                             0.103           0.258           0.251
 hold of inputs                              -0.056          -0.022          -0.023
@@ -102,7 +127,7 @@ and are never committed.
 File                                                            Change from its source
 ==============================================================  ==================================================
 ``sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib``          the slow view without the address and mask slew limit
-``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``           the kit's view without that limit
+``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``           the typical view without that limit
 ``sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib``          the fast view without that limit
 ``sky130_sram_2kbyte_1rw1r_32x512_8.lef``                       ``ANTENNAGATEAREA 0.06 ;`` on each of the 59 input pins
 ==============================================================  ==================================================

@@ -38,7 +38,7 @@ output_ns = [0.0, 10.0]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = { slow = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
+lib = { slow = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", fast = "views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
