@@ -6,7 +6,7 @@ OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final
+.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final read-hold
 
 # Run all four and name those that fail
 own-checks:
@@ -48,3 +48,21 @@ xcheck:
 floorplan-final:
 	python3 scripts/check_floorplan.py --settings flow/config.mk --sram-lef $(SRAM_DIR)/$(SRAM).lef \
 	  --floorplan $(FLOW_WORK)/$(TOP).floorplan.def --placed $(FINAL)/$(TOP).def
+
+# Read register hold against the SRAM read data change, on a sign-off run's extraction
+# Each corner lists the five worst paths from the read ports into the read registers.
+READ_HOLD_RUN ?= build/signoff/$(TOP)
+READ_HOLD_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+read-hold:
+	mkdir -p $(OWN)/read_hold
+	@status=0; \
+	for corner in $(READ_HOLD_CORNERS); do \
+	  ODB=$(READ_HOLD_RUN)/layout/final.odb SPEF=$(READ_HOLD_RUN)/parasitics/$$corner.spef \
+	  LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib views/sram/$(SRAM)_$$corner.lib" \
+	  SDC=constraints/func.sdc CORNER=$$corner OUT=$(OWN)/read_hold/$$corner.txt \
+	  $(OPENROAD_EXE) -no_splash -no_init -threads 4 -exit scripts/read_hold.tcl > $(OWN)/read_hold/$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^read_hold:' $(OWN)/read_hold/$$corner.log || { echo "read_hold: $$corner gave no verdict"; status=1; }; \
+	done; \
+	exit $$status
+

@@ -11,7 +11,7 @@ signoff:
 	$(MAKE) --no-print-directory final place views picture spare-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/batiste_fst || status=1; \
-	for check in own-checks floorplan-final release-check; do \
+	for check in own-checks read-hold floorplan-final release-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "signoff: sign-off run and own checks pass"; else echo "signoff: failures above"; fi; \
