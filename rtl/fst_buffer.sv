@@ -134,10 +134,9 @@ module fst_buffer (
     .test_enable(scan_en)
   );
 
-  // Mark each port's cycle after a selected one, so that its clock gate passes one trailing
-  // deselected edge (review row P2). A reset sets the marks, so a reset in the cycle of a write or
-  // read still lets the port's next edge through; each port then rests after the first edge that
-  // follows the reset's release.
+  // Mark each port's cycle after a selected one
+  // A reset sets the marks, so that a port selected in the cycle of the reset still gets its next
+  // edge (review row P2).
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_trail <= '1;

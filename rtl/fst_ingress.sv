@@ -91,17 +91,17 @@ module fst_ingress (
   );
 
   fst_buffer u_buffer (
-    .write_clk (rclk),
+    .write_clk  (rclk),
     .write_rst_n(r_rst_n),
-    .write_en  (write_en),
-    .write_row (write_row),
-    .write_data(write_data),
-    .read_clk  (dclk),
-    .read_rst_n(d_rst_n),
-    .scan_en   (scan_en),
-    .read_en   (d_rd_en),
-    .read_row  (d_rd_row),
-    .read_data (d_rd_data)
+    .write_en   (write_en),
+    .write_row  (write_row),
+    .write_data (write_data),
+    .read_clk   (dclk),
+    .read_rst_n (d_rst_n),
+    .scan_en    (scan_en),
+    .read_en    (d_rd_en),
+    .read_row   (d_rd_row),
+    .read_data  (d_rd_data)
   );
 
   // Clear the read side inside the flush handshake

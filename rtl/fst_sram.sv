@@ -19,19 +19,10 @@ module fst_sram (
   logic write_select;
   logic read_select;
 
-  // Clock each port in the cycles it is selected and in the cycle after
-  // The macro draws its clock energy on every edge, selected or not. The
-  // enables are registered, and the gate latches them in the low phase ahead
-  // of the edge that the macro samples them on. After a selected edge the
-  // port's word line stays on, with precharge off, until the port's next
-  // rising edge, so the gate stays open for one more edge, which is
-  // deselected, and a port clock only ever stops after a deselected edge
-  // (review row P2). The trailing flag is the enable of the edge before; a
-  // reset sets it, so a reset that clears the enable after a selected edge
-  // still lets the next edge through.
-  // In scan shift the test enable opens the gates, and the chip selects are
-  // held off, so that every shift edge is deselected, the macro keeps its
-  // contents and the port rests idle when the shift ends.
+  // Clock each port in its selected cycles and the cycle after
+  // A port's word line stays on after a selected edge until its next rising edge, so the gate
+  // passes one more, deselected edge and the port clock stops only at rest (review row P2). In
+  // scan shift the test enable opens the gates and the selects are held off.
   assign write_select = write_en && !test_enable;
   assign read_select  = read_en && !test_enable;
 
