@@ -136,6 +136,7 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.05
 export ECO_CLOCK_SPREAD = 0.25
 export ECO_CLOCK_PAD_LIMIT = 3.35
+export ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
 
 # Final report

@@ -146,6 +146,55 @@ remove_fillers
 ::eco_branch_report "routed"
 ::eco_snapshot
 global_route -start_incremental
+
+# Speed up the late branches
+# A branch whose registers are spread over a wide area gets a local tree of three or four levels
+# of small buffers with slow edges, and it can arrive well after the others once routed. Every
+# buffer of such a branch's local tree is sized up to the strongest clock buffer, which takes its
+# latest registers earlier, before the other branches are padded towards it.
+set strong_clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+foreach clock {rclk dclk cfgclk} {
+  set sized 0
+  set branches 0
+  dict for {pin mean} [::eco_branch_means $clock] {
+    if {$mean <= $::env(ECO_CLOCK_PAD_LIMIT)} {
+      continue
+    }
+    set root [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set root_master [[$root getMaster] getName]
+    if {[string match *sdlclkp* $root_master]} {
+      set nets [list [[$root findITerm GCLK] getNet]]
+    } elseif {[string match *clkbuf* $root_master]} {
+      set nets [list [[$root findITerm X] getNet]]
+    } else {
+      continue
+    }
+    incr branches
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__clkbuf_([0-9]+)$} $master -> size] || [string match *clock_pad* [$inst getName]]} {
+          continue
+        }
+        if {$size < 16} {
+          $inst swapMaster $strong_clock_buffer
+          incr sized
+        }
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  puts [format "eco: %s, %d branches over %.2f ns, %d tree buffers sized up" $clock $branches \
+    $::env(ECO_CLOCK_PAD_LIMIT) $sized]
+}
+::eco_branch_report "sized"
+
 set ::clock_pad_count 0
 set aims [dict create]
 foreach clock {rclk dclk cfgclk} {
