@@ -38,7 +38,7 @@ fst_sync           #(WIDTH = 1, STAGES = 2) clk, rst_n, d[WIDTH], q[WIDTH]. Flop
 fst_reset_sync     clk, rst_n_in (asynchronous), test_mode, rst_n_out. Two flops; in test mode the output is ``rst_n_in``.
 fst_clock_mux      clk_func, clk_test, select, clk_out (``select`` = 1 takes ``clk_test``).
 fst_clock_gate     clk, enable, test_enable, gclk. Latch-based, ``sky130_fd_sc_hd__sdlclkp``.
-fst_sram           write_clk, write_en, write_row[9], write_data[32], read_clk, read_en, read_row[9], read_data[32], test_enable. Each port's clock passes a clock gate enabled by the port's enable. Read data is valid after the falling edge of ``read_clk`` that follows the rising edge which sampled ``read_en``, and holds until the next selected read.
+fst_sram           write_clk, write_en, write_trail, write_row[9], write_data[32], read_clk, read_en, read_trail, read_row[9], read_data[32], test_enable. Each port's clock passes a clock gate enabled by the port's enable or its trailing flag, so the port sees one deselected edge after each selected one. ``test_enable`` opens both gates and holds both chip selects off. Read data is valid after the falling edge of ``read_clk`` that follows the rising edge which sampled ``read_en``, and can change after any later rising edge of the port's clock.
 =================  ==================================================================================
 
 Ingress to dclk logic
@@ -73,6 +73,12 @@ d_rd_en             4      in   Per bank read enable, from a dclk register.
 d_rd_row            36     in   Per bank row, from a dclk register.
 d_rd_data           256    out  Per bank 64-bit word, in a register beside the macros.
 ==================  =====  ===  =============================================================
+
+``fst_buffer`` keeps a write trail and a read trail flag for each bank, on
+rclk and dclk. Each flag is the bank's enable of the cycle before, and its
+side's reset sets it. The flags keep each port gate open for one edge after
+a selected one (specification, section Clock gating). The write side's
+reset is the capture reset ``r_rst_n``.
 
 If ``d_rd_en[b]`` is 1 in cycle c, the macros sample it at the edge that
 ends cycle c, and ``d_rd_data[b]`` holds the word throughout cycle c + 2 and

@@ -407,8 +407,9 @@ SRAM ports
 ^^^^^^^^^^
 
 A macro port is clocked in every cycle in which its chip select is asserted
-and in the cycle after it, and in no other cycle outside reset and scan
-shift. The edge after a selected one is the port's trailing edge. It is
+and in the cycle after it. Outside these it is clocked only while a stream
+reset is asserted, at the first edge after the reset's release and at the
+first edge after scan shift ends. The edge after a selected one is the port's trailing edge. It is
 deselected unless the port is selected again. The gate's enable is the
 port's enable ORed with a trailing flag, which is the enable of the cycle
 before (``write_trail`` and ``read_trail`` in ``fst_buffer``, one for each
@@ -430,17 +431,18 @@ port clock passes, and ``runs/power_3.1.rst`` gives the cost.
 
 The rule holds in these cases:
 
-- A reset of either clock domain alone, in a write or a read cycle. A reset
-  clears the enables at once, but it sets the trailing flags of its own
-  side: ``rrst_n`` and ``drst_n`` through the capture reset for the write
-  ports, and through the reader's reset for the read ports. The edge after a
-  selected one therefore still reaches the port, deselected. While the reset
-  is asserted each port of its side is clocked on every edge, deselected.
-  The first edge after the release clears the flag, and the port rests
-  after it. A write or read that the macro sampled before the reset
-  completes inside the macro. Its result is then lost with the rest of the
-  buffer, since the reset flushes both sides (section Resets). The reset of
-  the other side follows through its synchronizer and does the same there.
+- A reset of either clock domain alone, in a write or a read cycle. Either
+  of ``rrst_n`` and ``drst_n`` resets both sides of the buffer at once, the
+  write side through the capture reset and the read side through the
+  reader's reset, and each side is released on its own clock (section
+  Resets). A reset clears the enables at once, but it sets the trailing
+  flags, so the edge after a selected one still reaches the port,
+  deselected. While the reset is asserted all 16 ports are clocked on every
+  edge of their clocks, deselected. The first edge after a side's release
+  clears its flags, and its ports rest after it. A write or read that the
+  macro sampled before the reset completes inside the macro. Its result is
+  then lost with the rest of the buffer, since the reset flushes both
+  sides.
 - A flush. A flush does not touch the trailing flags. Each port takes its
   trailing edge after its last selected cycle, as in any other cycle.
 - Scan shift. ``scan_en`` opens every gate and holds every chip select off,
@@ -448,23 +450,38 @@ The rule holds in these cases:
   keep their contents through shift, and each port has last seen a
   deselected edge when ``scan_en`` falls. In a capture cycle (``scan_en``
   low) the selects follow the shifted enable flops and can write or read a
-  word. The shift edge after it is deselected. Capture mode is not checked.
-- rclk stopping. The front end does not promise a running rclk. A word is
-  written at the falling edge after the rclk edge that registers its
-  address, and its fill count is published on that rising edge. If rclk
-  stops in its low phase after that edge and before the trailing edge, the
-  word is written. The write port then holds that word's row line on, with
-  its write drivers holding the word's own data, until the next rising edge
-  of rclk, which is deselected and returns the port to rest. Nothing is
-  written through the port while rclk stands, and the read port reads
-  through bit lines of its own. The integration notes ask the front end to
-  stop rclk only in its low phase, and to give it two rising edges after the
-  edge that registers its last word (the write and the trailing edge) before
-  it stops. If rclk stopped in its high phase after a write edge, the fill
-  count would be published before the word is written.
-- dclk stopping. dclk comes from the chip's clock divider and runs while the
-  block works. A read port left by a stopped dclk behaves as the write port
-  above, and the read port's next edge returns it to rest.
+  word. The shift edge after it is deselected, provided ``scan_en`` changes
+  only while ``tclk`` is low (integration notes, section Release 3.1).
+  Capture mode is not checked.
+
+Stopping a clock
+^^^^^^^^^^^^^^^^
+
+The rule needs the port's next edge, so it cannot hold when a clock stops
+straight after a selected cycle. The front end does not promise a running
+rclk, and the integration notes (section Release 3.1) therefore give the
+rules for stopping the block's clocks:
+
+- rclk may stop only in its low phase, and only after the two rising edges
+  that follow the edge that registers the last valid word (the write edge
+  and the trailing edge). A word is written at the falling edge after the
+  rclk edge that registers its address, and its fill count is published on
+  that rising edge. If rclk stopped in its high phase after a write edge,
+  the reader could read the row before the word is written. If it stopped
+  low before the trailing edge, the word would be written, but the write
+  port would hold the row line on until rclk's next rising edge while the
+  read port reads through bit lines of its own. No circuit simulation of
+  that state is kept, so the design does not rely on it.
+- dclk may stop only while ``drst_n`` or ``rrst_n`` is asserted, and after at
+  least one rising edge of dclk in the reset. That edge is the read ports'
+  trailing edge, and the reset holds capture, so no write can reach a row
+  whose read word line is held. A read port left by a dclk that stopped
+  after a selected read edge would keep its word line on while capture went
+  on writing, which is the hazard that the rule exists to remove.
+- To park a channel, assert its stream resets, give each clock at least one
+  rising edge, and stop the clocks. A held reset opens all 16 port gates, so
+  a channel kept in reset with running clocks draws the SRAM clock power of
+  ungated ports (integration notes, section Release 3.1).
 
 Read data
 ^^^^^^^^^
@@ -477,10 +494,19 @@ the read, which is the port's trailing edge or its next selected one. The
 data must therefore hold at the register past that same edge. The SRAM
 timing views carry a rising-edge arc from each read clock to its read data
 of 0 ns, so that sign-off's hold check at every corner covers the paths from
-the macro to the read registers (``doc/sram_views.rst``). No document gives
-a larger figure, so 0 ns is the arc, and hold slack on these paths is an
-estimate. The tree makes the hold at the layout (section Clock gating,
-the paragraph on the gates in the tree).
+the macro to the read registers (``doc/sram_views.rst``). The kit's model
+gives 1 ns and calls it arbitrary. The data cannot change before the clock
+reaches the pin, so 0 ns needs no figure from the macro and is pessimistic,
+and hold slack on these paths is an estimate.
+
+In the layout the read registers' clocks arrive after their macro's read
+clock pin. Each SRAM gate is padded to lead its clock's mean register
+arrival by 0.3 ns on the tree stage's estimate (``CLOCK_SRAM_LEAD``), and
+each read register sits behind its bank's own gate and a local tree below
+it. The hold on the read data is therefore met by delay cells that the hold
+repair puts on the read data nets. A later read clock would have to arrive
+after the read registers, which are among the latest dclk sinks, and would
+take the SRAM pins over the insertion limit.
 
 Registers
 ^^^^^^^^^
@@ -489,11 +515,18 @@ A joiner stage, and the queue, hold their data in the cycles in which they
 take nothing, and nothing reads a stage's data while its valid flag is
 clear. Nothing changes at the pins.
 
+Gates in the tree
+^^^^^^^^^^^^^^^^^
+
 The gates count as part of the tree. The tree stage places each SRAM gate
 beside its macro's clock pin, hangs it on a gate driver at its clock's fan
-node, and pads it with delay cells to its clock's mean register arrival, so
-that the macro pin arrives with its registers. The insertion delay and skew limits above hold with the gates in,
-and the SRAM clock pins count to the insertion delay.
+node, and pads it with delay cells to 0.3 ns ahead of its clock's mean
+register arrival (``CLOCK_SRAM_LEAD``), and the routed repair pads it again
+to its clock's register branches. The insertion delay and skew limits above
+apply with the gates in, and the SRAM clock pins count to the insertion
+delay. Where the routed repair finds a branch arriving after its pad limit,
+it sizes up every buffer of that branch's local tree before it pads the
+others.
 
 Line drivers
 ~~~~~~~~~~~~

@@ -291,16 +291,17 @@ the gates' clocks and enables by hierarchical reference.
 
 On every rising edge of a gate's source clock while ``scan_en`` is 0, the
 checker samples the enable that the specification gives (section Clock
-gating). The gated clock must rise exactly once in that cycle when the
-enable holds and not at all otherwise, and it must fall before the next
-rising edge of the source clock. The SRAM ports are observed at the macro
-pins.
+gating). The register and joiner gates must pass exactly one edge in a
+cycle whose enable holds and none otherwise, and the gated clock must fall
+before the next rising edge of the source clock. The SRAM ports are
+observed at the macro pins, and each follows the port rule of release 3.1.
 
 ========================  =============  ==============  ==================================================
 Gates                     Source clock   Observed at     Enable
 ========================  =============  ==============  ==================================================
-SRAM write port, 8        rclk           ``clk0``        ``csb0`` asserted
-SRAM read port, 8         dclk           ``clk1``        ``csb1`` asserted
+SRAM write port, 8        rclk           ``clk0``        ``csb0`` asserted at this edge or the one before,
+                                                         or the write side in reset or just released
+SRAM read port, 8         dclk           ``clk1``        the same with ``csb1`` and the read side
 read register, 4          dclk           gate output     the bank read in the cycle before (cleared in
                                                          read reset)
 joiner stage 1            dclk           gate output     ``emit``
@@ -308,60 +309,107 @@ joiner stages 2 to 5      dclk           gate output     ``advance`` and the val
 joiner word queue         dclk           gate output     ``emit`` or ``jw_count`` not 0
 ========================  =============  ==============  ==================================================
 
-The checker prints one ``GATING gate`` line for each gate, the open
-fraction of each group (``GATING sram_write_open_fraction 0.0336``) and
-then ``GATING PASS``, or ``GATING FAIL`` with the first failing gate, the
-time and the enable. Cycles before the first reset, in which the enable is
-unknown, are counted but not checked. A gate that is never checked or
-never opens fails the run, and a path that no longer resolves stops the
-elaboration, so that run has no verdict and fails as well.
+A port fails on any of these rules, each counted by name in the
+``GATING FAIL`` line:
 
-``make gating-check`` runs the three runs below and passes only when each
-prints both ``BENCH PASS`` and ``GATING PASS``. Each run takes about a
-second. The open fractions are written to ``build/gating/fractions.txt``,
-and on the release 3.0 RTL they were as follows:
+====================  ==================================================================================
+Rule                  Fails when
+====================  ==================================================================================
+no_trailing_edge      a selected port edge is not followed by a port edge at the next source edge
+no_reset_edge         a port has no edge while its side is in reset or at the first edge after release
+stray_edge            a port edge comes with neither this cycle nor the one before selected, outside reset
+selected_in_shift     a port edge is selected while ``scan_en`` is 1, or a shift cycle has no port edge
+held_word_line        a selected edge on one port of a macro while its other port is held, that is, its
+                      last edge was selected and no edge has followed for 1.5 periods of its clock
+====================  ==================================================================================
 
-======================  ========  ===============  =======
-Group                   workload  resets,testmode  partial
-======================  ========  ===============  =======
-SRAM write port         0.0336    0.0300           0.0127
-SRAM read port          0.0291    0.0187           0.0119
-read register           0.0291    0.0186           0.0119
-joiner stage 1          0.1266    0.0773           0.0588
-joiner stage 2          0.1266    0.0761           0.0588
-joiner stage 3          0.1266    0.0753           0.0588
-joiner stage 4          0.1266    0.0743           0.0588
-joiner stage 5          0.1266    0.0737           0.0588
-joiner word queue       0.1366    0.0851           0.0671
-======================  ========  ===============  =======
+The runs use a copy of the testbench's macro model, ``bench/fst_sram_model.v``,
+that also drives ``dout0`` and ``dout1`` unknown at every rising edge of
+their port clocks, as the kit's model does 1 ns later. A read register
+that took the data one edge late would then load unknown samples, which
+the testbench's own model hides.
 
-The runs are ``+test=workload +seed=1``, ``+test=resets,testmode +seed=7``
-and ``+test=partial +seed=8``, each with ``+period_ns=12.698``. The
-fraction counts the checked cycles of the gate's source clock, including
-idle stretches between tests.
+``make gating-check`` runs the nine runs below and passes only when each
+prints ``BENCH PASS`` and ``GATING PASS``, and a scenario run also
+``SCENARIO PASS``. A scenario that does not happen (a reset that misses its
+cycle, a stop that no read follows) fails its run. Each run takes under
+three seconds.
+
+=================  ============================  =================================================================
+Run                Top and arguments             Scenario
+=================  ============================  =================================================================
+workload           bench, ``workload``, seed 1   the locked testbench's run
+resets_testmode    bench, ``resets,testmode``    the locked testbench's runs, seed 7
+partial            bench, ``partial``, seed 8    the locked testbench's run
+fullscale_resets   bench, ``fullscale``, seed 1  counts resets of one pin that land in selected write and read cycles
+reset_sides        ``fst_traffic_bench``         each pin alone asserted in a selected write and a selected read cycle, in the high phase, the low phase and 0.3 ns before the next edge (12 cases), then a new sector
+flush              ``fst_traffic_bench``         a flush while words are written and read, then a new sector
+scan_shift         bench, ``partial``, seed 8    300 ``tclk`` cycles of shift after traffic with the port enables forced at random: no selected port edge, no macro word changed, every port at rest afterwards
+rclk_stop          bench, ``workload``, seed 1   rclk held low for 3 us after a write's trailing edge while dclk reads the stopped words
+dclk_stop          ``fst_traffic_bench``         ``drst_n`` asserted after a selected read, one dclk edge, dclk held low for 3 us while rclk runs, then a new sector
+=================  ============================  =================================================================
+
+The locked testbench cannot flush while words are written and read, and it
+pulses its resets in the time step of a dclk edge, so the ``reset_sides``,
+``flush`` and ``dclk_stop`` runs use ``bench/fst_traffic_bench.sv``, a small
+bench around the block with its own register accesses, credits and an exact
+sample scoreboard (unity coefficients and gain, one phase per sector).
+
+The fractions of every run are written to ``build/gating/fractions.txt``.
+On the release 3.1 RTL the workload gave these:
+
+======================  ==========  ==========  ==========
+Group                   selected    any edge    trailing
+======================  ==========  ==========  ==========
+SRAM write port         0.0336      0.0698      0.0336
+SRAM read port          0.0291      0.0582      0.0269
+======================  ==========  ==========  ==========
+
+A write port takes a trailing edge after every selected cycle, because the
+banks rotate on every word. A read port takes one after most, because back
+to back reads of one bank are rare.
 
 ``make gating-mutants`` applies each patch in ``bench/mutants/`` to a copy
-of ``rtl/`` in ``build/gating/mutants/`` and runs the workload. The
-unchanged copy must pass, and the checker must print ``GATING FAIL`` on
-every mutant. A mutant that stops the run in some other way is not counted
-as caught. The testbench passes on all three, and the checker catches each
-one in the first cycle after reset:
+of ``rtl/`` in ``build/gating/mutants/`` and runs it on one run. The
+unchanged copy must pass every run that a mutant uses, and the checker must
+print ``GATING FAIL`` on every mutant, except ``read_register_late``, which
+counts as caught only when the testbench fails on unknown samples. A mutant
+that stops the run in some other way is not counted as caught.
 
 .. code-block:: text
 
-   gating-mutants: unchanged copy passes in 1 s
-   gating-mutants: joiner_queue_enable_tied caught in 0 s, BENCH PASS: [13000] GATING ERROR u_queue_gate: clock edge in a cycle without enable (opens on emit or a word arriving)
-   gating-mutants: joiner_stage3_valid_dropped caught in 1 s, BENCH PASS: [13000] GATING ERROR g_stage[2].u_gate: clock edge in a cycle without enable (opens on advance and s2_valid)
-   gating-mutants: sram_write_enable_tied caught in 1 s, BENCH PASS: [10000] GATING ERROR u_bank0_lo.u_write_gate: clock edge in a cycle without enable (opens on csb0 asserted)
-   gating-mutants: 3 of 3 mutants caught
+   gating-mutants: joiner_queue_enable_tied caught on workload, BENCH PASS, errors by rule: stray_edge 3874
+   gating-mutants: joiner_stage3_valid_dropped caught on workload, BENCH PASS, errors by rule: stray_edge 3919
+   gating-mutants: read_register_late caught by the scoreboard on partial, BENCH FAIL 200 errors in test partial, run stopped
+   gating-mutants: sram_scan_select_kept caught on scan_shift, BENCH PASS, errors by rule: selected_in_shift 1110
+   gating-mutants: sram_trailing_edge_dropped caught on workload, BENCH PASS, errors by rule: no_trailing_edge 964, no_reset_edge 72, held_word_line 944
+   gating-mutants: sram_write_enable_tied caught on workload, BENCH PASS, errors by rule: stray_edge 28904
+   gating-mutants: sram_write_trail_reset_cleared caught on reset_sides, BENCH FAIL 30 errors, errors by rule: no_trailing_edge 24, no_reset_edge 1278
+   gating-mutants: sram_write_trailing_edge_dropped caught on workload, BENCH PASS, errors by rule: no_trailing_edge 1044, no_reset_edge 72, held_word_line 824
+   gating-mutants: 8 of 8 mutants caught
+
+``read_register_late`` loads each bank's read register on the falling edge
+of its gated clock, one dclk edge late. With the testbench's own macro
+model it passes every run, which shows that the bench model is what catches
+it.
 
 The CI step ``gating`` runs both targets. The checks have these limits:
 
 - The joiner's enables are formed from its own ``emit`` and valid flags,
   and ``advance`` from ``ow_valid`` and ``ow_ready``, so a fault in those
   signals is left to the testbench.
-- The bench never raises ``scan_en``, so the test enable of the gates is
-  not exercised.
+- The scan shift run raises ``scan_en`` in RTL, which has no scan chains:
+  the port enables are forced at random, and every other flop clocks its
+  functional input on ``tclk``. The shift reloads the registers behind the
+  gates, so it comes after the last check of the stream, and capture cycles
+  and resets during shift are not run.
+- rclk is stopped once, low, after a trailing edge, and dclk once, in reset.
+  A stop in rclk's high phase, which the integration rules forbid, is not
+  run. The held word line rule fires only when the other port makes a
+  selected edge.
+- The fullscale_resets, scan_shift and rclk_stop runs depend on their seeds
+  and trigger times, and a run fails if its scenario does not happen.
 - The simulation has no cell delays, so a glitch or a late enable at the
   gate is not seen here. Those are covered by the timing of the gate's
-  latch.
+  latch. The unknown read data lands in the time step of the edge, so the
+  runs check how the read data is used, not its hold, which sign-off times.

@@ -195,6 +195,7 @@ stamp $handoff/batiste_fst_$corner.lib /* */ $source
 # State the estimate in the view's comment
 set sram_source [expr {$corner eq "tt_025C_1v80" ? "the PDK's typical model of the macro" : \
   "a derated copy of the PDK's typical-only model of the macro"}]
+append sram_source " with a 0 ns rising-edge arc on its read data"
 set note "Function mode at $corner, delays without on-chip variation derate. Arcs through the\
   SRAM macros are estimates, because their timing comes from $sram_source."
 set handle [open $handoff/batiste_fst_$corner.lib r]

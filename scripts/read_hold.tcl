@@ -34,10 +34,14 @@ if {!$count} {
   exit 1
 }
 set worst [get_property [lindex $paths 0] slack]
-puts $out [format "read_hold: %s, %d read register inputs timed from the read ports, %d below zero, worst %.3f ns" \
-  $::env(CORNER) $count $failing $worst]
-puts [format "read_hold: %s, %d read register inputs timed from the read ports, %d below zero, worst %.3f ns" \
-  $::env(CORNER) $count $failing $worst]
+
+# Give the setup slack of the same paths
+# The read data leaves the macro after the falling edge of clk1, so setup has half a period.
+set setup [get_property [lindex [find_timing_paths -path_delay max -from $sources -to $ends] 0] slack]
+set summary [format "read_hold: %s, %d read register inputs timed from the read ports, %d below zero, worst %.3f ns, setup %.3f ns" \
+  $::env(CORNER) $count $failing $worst $setup]
+puts $out $summary
+puts $summary
 close $out
 report_checks -path_delay min -from $sources -to $ends -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded -digits 3 >> $::env(OUT)
