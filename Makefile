@@ -114,13 +114,37 @@ $(eval $(call stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 # Routed design repair
 # The repair reads the router's database and writes the one that fill and the final report read.
 $(KEYS)/5_4_eco.key: $(KEYS)/5_3_fillcell.done FORCE
-	$(call write_key,$@,$(KEYS)/5_3_fillcell.key flow/eco.tcl $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
+	$(call write_key,$@,$(KEYS)/5_3_fillcell.key flow/eco.tcl flow/eco_procs.tcl $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
 
 $(KEYS)/5_4_eco.done: $(KEYS)/5_4_eco.key
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $< $@
 
-$(eval $(call stage,6_1_fill,5_4_eco,,do-6_1_fill.sdc do-6_final.sdc))
+# Antenna repair from the open checker
+# The layout tool credits a driver's diffusion to a wire that only a higher metal joins to it, so
+# it can pass a net into a macro pin that the open tool's check_antennas, which sign-off runs,
+# finds over a ratio (release 3.1: one net at 404 against 400 on met3). The open tool checks the
+# repaired design from its DEF, and each net that it lists gets a repeater ahead of its macro pins.
+ANTENNA_WORK = $(FLOW_WORK)/antenna
+ANTENNA_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CURDIR)/$(SRAM_DIR)/$(SRAM).lef
+
+$(KEYS)/5_5_antenna.key: $(KEYS)/5_4_eco.done FORCE
+	$(call write_key,$@,$(KEYS)/5_4_eco.key flow/antenna_eco.tcl flow/eco_procs.tcl flow/write_routed_def.tcl scripts/antenna_nets.tcl $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
+
+$(KEYS)/5_5_antenna.done: $(KEYS)/5_5_antenna.key
+	mkdir -p $(ANTENNA_WORK)
+	ODB_FILE=$(CURDIR)/$(RESULTS)/5_4_eco.odb OUTPUT_DEF=$(CURDIR)/$(ANTENNA_WORK)/5_4_eco.def \
+	  $(PNR_RUN) flow/write_routed_def.tcl > $(ANTENNA_WORK)/write_def.log 2>&1
+	LEF_FILES='$(ANTENNA_LEFS)' DEF_FILE=$(CURDIR)/$(ANTENNA_WORK)/5_4_eco.def \
+	  REPORT_FILE=$(CURDIR)/$(ANTENNA_WORK)/antenna.rpt NETS_FILE=$(CURDIR)/$(ANTENNA_WORK)/nets.txt \
+	  $(OPENROAD_EXE) -no_splash -no_init -threads 4 -exit scripts/antenna_nets.tcl 2>&1 | tee $(ANTENNA_WORK)/check.log
+	grep -q '^antenna_nets: [0-9]* nets' $(ANTENNA_WORK)/check.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=5_5_antenna \
+	  ANTENNA_NETS=$(CURDIR)/$(ANTENNA_WORK)/nets.txt
+	cp $< $@
+
+$(eval $(call stage,6_1_fill,5_5_antenna,,do-6_1_fill.sdc do-6_final.sdc))
 $(eval $(call stage,6_report,6_1_fill,flow/final_clocks.tcl flow/clock_cells.tcl,,$(LOGS)/6_report.log))
 
 floorplan: $(KEYS)/2_4_floorplan_pdn.done
@@ -140,7 +164,7 @@ $(FLOW_WORK)/$(TOP).placed.def: $(KEYS)/3_5_place_dp.done flow/report_placed.tcl
 # Clock trees and routing
 cts: $(KEYS)/4_1_cts.done
 route: $(KEYS)/5_3_fillcell.done
-repair: $(KEYS)/5_4_eco.done
+repair: $(KEYS)/5_5_antenna.done
 report: $(KEYS)/6_report.done
 
 # Final layout
@@ -190,25 +214,25 @@ $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
 	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
 
-# Before-and-after tables against release 2.1
-# The release 2.1 folders are those that make signoff leaves in a checkout of commit 05d2661.
-BEFORE_SIGNOFF ?= build/signoff/batiste_fst_eco2
-BEFORE_OWN ?= build/eco2/own
+# Before-and-after tables against release 3.0
+# The release 3.0 folders are those that make signoff leaves in a checkout of commit 28fe559
+# (build/signoff/batiste_fst, build/own and build/handoff), copied under build/release_3.0.
+BEFORE_SIGNOFF ?= build/release_3.0/signoff
+BEFORE_OWN ?= build/release_3.0/own
 
-# Compare the abstract with release 2.1's
-# The release 2.1 abstract is the one that make signoff leaves in a checkout of commit 05d2661.
-LEF_BEFORE ?= build/eco2/handoff/$(TOP).lef
+# Compare the abstract with release 3.0's
+LEF_BEFORE ?= build/release_3.0/handoff/$(TOP).lef
 
 lef-compare: build/handoff/$(TOP).lef
 	python3 scripts/lef_compare.py $(LEF_BEFORE) build/handoff/$(TOP).lef
 
 release-compare:
-	python3 scripts/release_compare.py --before "Release 2.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
-	  --after "Release 3.0" build/signoff/$(TOP) $(OWN) --out runs/power_recovery_compare.rst
-	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_3.0.rst \
-	  --title 'Power of release 3.0 on the workload run'
+	python3 scripts/release_compare.py --before "Release 3.0" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
+	  --after "Release 3.1" build/signoff/$(TOP) $(OWN) --out runs/sram_port_rest_compare.rst
+	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_3.1.rst \
+	  --title 'Power of release 3.1 on the workload run'
 	python3 scripts/power_report.py --compare $(BEFORE_SIGNOFF) build/signoff/$(TOP) \
-	  -o runs/power_compare.rst --title 'Power of release 3.0 against release 2.1'
+	  -o runs/power_compare_3.1.rst --title 'Power of release 3.1 against release 3.0'
 
 # Table of the spare groups for the integration notes
 spare-table:
