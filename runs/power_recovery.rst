@@ -251,7 +251,7 @@ checks failed only the three tclk rows at ss
 (``runs/power_recovery/signoff_fresh_clone.txt``).
 
 Power by group, against release 2.1's sign-off run (``make
-release-compare``, generated tables in ``runs/power_compare.rst`` and
+release-compare``, generated tables in ``runs/power_compare_3.0.rst`` and
 ``runs/power_3.0.rst``). The SRAM figures rest on the macro's typical
 Liberty model and are estimates.
 
@@ -298,7 +298,7 @@ result leaves 15.4 mW under the goal.
 
 The enable fractions of the macro ports on the release layout's workload
 run are 3.4% (write) and 2.9% (read), and each port now draws 0.064 mW
-(``runs/power_compare.rst``, Macro ports).
+(``runs/power_compare_3.0.rst``, Macro ports).
 
 Before and after
 ----------------

@@ -46,7 +46,7 @@ sources. Nothing changes at the pins or in the register map.
 The plan, the trials and what each measure gained are in
 [runs/power_recovery.rst](runs/power_recovery.rst), the generated power
 tables in [runs/power_3.0.rst](runs/power_3.0.rst) and
-[runs/power_compare.rst](runs/power_compare.rst), and the specification's
+[runs/power_compare_3.0.rst](runs/power_compare_3.0.rst), and the specification's
 section Clock gating says where the clocks are gated.
 
 Release 3.0 is commit 28fe559, and the commits after it change only
@@ -540,7 +540,7 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
 | [runs/power_recovery.rst](runs/power_recovery.rst) | release 3.0: power analysis of release 2.1, the plan, the trials, results and before and after |
-| [runs/power_3.0.rst](runs/power_3.0.rst), [runs/power_compare.rst](runs/power_compare.rst), [runs/power_2.1.rst](runs/power_2.1.rst) | release 3.0: generated power tables by group, unit, macro port and register group |
+| [runs/power_3.0.rst](runs/power_3.0.rst), [runs/power_compare_3.0.rst](runs/power_compare_3.0.rst), [runs/power_2.1.rst](runs/power_2.1.rst) | release 3.0: generated power tables by group, unit, macro port and register group |
 | [runs/power_recovery_compare.rst](runs/power_recovery_compare.rst) | release 3.0 against release 2.1: timing, clocks, hold buffers, IR drop, wire, DRC, antennas, area |
 | [eco/eco2/README.rst](eco/eco2/README.rst) | release 2.1: the patches, their tests, the mutants and the metal-only layout stage |
 | [runs/eco2.rst](runs/eco2.rst) | release 2.1: mapping, trial routes and layouts, sign-off, own checks, before and after, worst paths |
