@@ -385,17 +385,32 @@ def main():
 
     # SRAM view figures
     sram_rows = [
-        ["Setup at ss_100C_1v60, func", f"{figures['setup_slack_func_ss_100C_1v60_ns']:+.3f} ns", "sign-off run",
-         "estimate where the path starts or ends at an SRAM pin"],
-        ["Hold at ff_n40C_1v95", f"{figures['hold_slack_ns']:+.3f} ns", "sign-off run",
+        ["Setup at ss_100C_1v60, func, every clock", f"{figures['setup_slack_func_ss_100C_1v60_ns']:+.3f} ns",
+         "sign-off run", "estimate where the path starts or ends at an SRAM pin"],
+        ["Hold, both modes, every corner and clock", f"{figures['hold_slack_ns']:+.3f} ns", "sign-off run",
          "estimate at SRAM pins"],
-        ["Insertion delay at ss, SRAM pins", max(r[8] for r in clock_rows if r[8] != "-") + " ns", "clock report",
-         "estimate"],
-        ["Static IR drop, vccd1", f"{figures['ir_drop_pct']:.3f}%", "sign-off run", "estimate (macro power)"],
-        ["SRAM power", f"{figures['macro_power_mw']:.1f} mW of {figures['power_mw']:.1f} mW", "sign-off run",
-         "typical model only"],
-        ["Hold buffers", f"{hold_total[3]}%", "hold-buffer report", "estimate for the buffers at SRAM pins"],
-        ["Timing views ss and ff", "every arc through an SRAM", "make views", "estimate, stated in each view's comment"],
+    ]
+    for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
+        path = os.path.join(args.own, "read_hold", f"{corner}.txt")
+        if not os.path.exists(path):
+            sys.exit(f"handoff_tables: {path} is missing; run make read-hold")
+        found = re.search(r"worst (-?[0-9.]+) ns, setup (-?[0-9.]+) ns", open(path).readline())
+        if not found:
+            sys.exit(f"handoff_tables: {path} has no read_hold summary")
+        sram_rows.append([f"Read data hold at {corner}, dclk, read ports to read registers", f"{float(found.group(1)):+.3f} ns",
+                          "read-hold report", "estimate (0 ns rising-edge arc)"])
+    for r in clock_rows:
+        if r[3] == "ss_100C_1v60" and r[8] != "-":
+            sram_rows.append([f"Insertion delay at ss, SRAM pins, {r[0]} {r[1]} on the {r[2]} tree", r[8] + " ns",
+                              "clock report", "estimate"])
+    sram_rows += [
+        ["Static IR drop, vccd1, workload", f"{figures['ir_drop_pct']:.3f}%", "sign-off run", "estimate (macro power)"],
+        ["SRAM power, func, workload", f"{figures['macro_power_mw']:.1f} mW of {figures['power_mw']:.1f} mW",
+         "sign-off run", "typical model only"],
+        ["Hold buffers, every clock pair", f"{hold_total[3]}%", "hold-buffer report",
+         "estimate for the buffers at SRAM pins"],
+        ["Timing views ss, tt and ff, func", "every arc through an SRAM", "make views",
+         "estimate, stated in each view's comment"],
     ]
     sram_text = [stamp(f"the sign-off run, the project's own checks and the hand-off views of {layout}"),
                  "SRAM view figures\n=================\n",

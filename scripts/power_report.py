@@ -701,7 +701,9 @@ def write_report(model, path, title):
                                                                     else f"{mw(goal - total)} mW under the goal"))
     headline += [f"SRAM allowance {mw(model['allowance'])} mW, fixed",
                  f"SRAM Liberty power {mw(sram)} mW; with each port clocked only in its enabled cycles "
-                 f"{mw(bound)} mW, {mw(sram - bound)} mW less, total {mw(total - sram + bound)} mW",
+                 f"{mw(bound)} mW, {mw(sram - bound)} mW less, total {mw(total - sram + bound)} mW. The "
+                 f"difference is the cost of the port clocks' edges outside enabled cycles, such as each "
+                 f"port's trailing edge after a selected cycle",
                  f"clock network {mw(model['groups']['clock'])} mW, sequential {mw(model['groups']['sequential'])} mW, "
                  f"combinational {mw(model['groups']['combinational'])} mW"]
     lines += [f"- {item}" for item in headline] + [""]
