@@ -12,6 +12,7 @@ OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "COUT", "SUM", "HI", "LO", "GCLK")
 CLOCK_PINS = ("CLK", "CLK_N", "GATE")
 RESET_PINS = ("RESET_B", "SET_B")
 CONE_DEPTH = 8
+REPEATER = re.compile(r"__(buf|inv|clkbuf|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$")
 
 
 def net_name(text):
@@ -65,15 +66,21 @@ def reset_lost(statements, cells, port):
     front = [port]
     for _ in range(CONE_DEPTH):
         following = []
-        for net in front:
+        while front:
+            net = front.pop()
             if net in seen or net not in driver:
                 continue
             seen.add(net)
             index = driver[net]
-            pins = cells[index][2]
+            master, _, pins = cells[index]
+            inputs = [net for pin, net in pins.items() if pin not in OUTPUT_PINS + CLOCK_PINS + RESET_PINS]
+            # Buffers and inverters that repair adds do not count to the depth
+            if REPEATER.search(master):
+                front += inputs
+                continue
             if any(pin in pins for pin in RESET_PINS):
                 flops.add(index)
-            following += [net for pin, net in pins.items() if pin not in OUTPUT_PINS + CLOCK_PINS + RESET_PINS]
+            following += inputs
         front = following
     if not flops:
         sys.exit(f"damage_netlist: no flop with an asynchronous reset drives {port} within {CONE_DEPTH} cells")
