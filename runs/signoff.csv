@@ -2,19 +2,19 @@ name,figure,value
 batiste_fst,bench_latency_cycles,19
 batiste_fst,bench_samples_per_cycle,8
 batiste_fst,bench_short_samples_per_cycle,8
-batiste_fst,cell_area_um2,606477
+batiste_fst,cell_area_um2,613825
 batiste_fst,core_area_um2,6.22389e+06
 batiste_fst,die_area_um2,6.68156e+06
-batiste_fst,excepted_endpoints,1024
+batiste_fst,excepted_endpoints,1026
 batiste_fst,exceptions,14
-batiste_fst,hold_slack_ns,0.114142
+batiste_fst,hold_slack_ns,0.112003
 batiste_fst,max_delays_ns,12.698
 batiste_fst,period_ns,12.698
-batiste_fst,power_mw,69.5693
-batiste_fst,setup_slack_ns,0.481381
-batiste_fst,synth_cells,44754
-batiste_fst,timed_endpoints,35873
-batiste_fst,wire_length_um,4.69531e+06
+batiste_fst,power_mw,72.3949
+batiste_fst,setup_slack_ns,0.199148
+batiste_fst,synth_cells,44985
+batiste_fst,timed_endpoints,35926
+batiste_fst,wire_length_um,5.06799e+06
 batiste_fst_eco1,bench_latency_cycles,19
 batiste_fst_eco1,bench_samples_per_cycle,8
 batiste_fst_eco1,bench_short_samples_per_cycle,8
