@@ -290,3 +290,48 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 3.1, hold check of release 3.0's layout with the read data arcs (``sram_port_rest``)
+     - 964e60f
+     - sign-off slack only: FAIL, hold at ss -0.249, tt -0.171, ff -0.134 ns on read registers
+     - +0.481
+     - 0
+     - -0.249
+     - route clean
+     - not run
+     - 606,477
+   * - release 3.1, north region for the table and reader (``sram_port_rest``, trial 1)
+     - not kept
+     - global route: overflow, 1,435 nets across the south band's edge against 1,131 tracks
+     - not timed
+     - not timed
+     - not timed
+     - 33% of the die over
+     - not run
+     - not recorded
+   * - release 3.1, north and south regions (``sram_port_rest``, trial 2)
+     - not kept
+     - global route: overflow, 2,326 nets across the south band's edge, 1321% at the central channel
+     - not timed
+     - not timed
+     - not timed
+     - 37% of the die over
+     - not run
+     - not recorded
+   * - release 3.1, run a: first full flow of the release 3.1 RTL (``sram_port_rest``)
+     - 030f785
+     - final; clock report: dclk 3.536 and cfgclk 3.728 ns (skew 0.734) over the limits
+     - +0.069 (layout stage)
+     - 0
+     - +0.116 (layout stage)
+     - route clean
+     - 0
+     - not recorded
+   * - release 3.1, run b: late branches sized up (``sram_port_rest``)
+     - c2260bb
+     - sign-off slack and electrical: PASS; antenna FAIL (one net, 404 against 400)
+     - +0.199
+     - 0
+     - +0.112
+     - route clean
+     - 0
+     - not recorded
