@@ -9,6 +9,55 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 3.1
+-----------
+
+Release 3.1 is an all-layer revision of release 3.0 that brings every SRAM
+port to rest after use and times the read data's hold against the macro's
+output change. Nothing changes at the pins, in the register map or in the
+timing that the pins see.
+
+Each SRAM port's clock gate now stays open for one more edge after every
+selected cycle, so a port clock stops only after a deselected edge and the
+macro rests with no word line on (specification, section Clock gating). A
+stream reset opens every port gate, and scan shift opens them with the
+chip selects held off, so the macros keep their contents through shift.
+The SRAM timing views carry a 0 ns rising-edge arc from each read clock to
+its read data, and the layout's hold repair puts delay cells on the read
+data nets where that arc needs them. The trailing edges cost
+1.07 mW of SRAM clock power on the workload run, and the block draws
+72.4 mW in all (release 3.0: 69.569 mW).
+
+The port rule needs the port's next edge, so the clocks may stop only as
+follows:
+
+- rclk: only in its low phase, and only after the two rising edges that
+  follow the edge that registers the last valid word on ``fe_*`` (the write
+  edge and the trailing edge). If rclk stopped in its high phase after a
+  write edge, the word's fill count would be published before the word is
+  written, and the detector could receive the row's old contents.
+- dclk: only while ``drst_n`` or ``rrst_n`` is asserted, and after at least
+  one rising edge of dclk in the reset.
+- To park a channel, assert its stream resets, give rclk and dclk at least
+  one rising edge each, and stop them. A held reset opens all 16 port
+  gates, so a channel kept in reset with its clocks running draws the SRAM
+  clock power of ungated ports, about 4.1 mW a macro by the macro's typical
+  Liberty figures (release 2.1's figure, when every port clock ran).
+
+In test, change ``scan_en`` only while tclk is low, switch ``test_mode``
+only with rclk, dclk and tclk stopped low, and assert the stream resets
+when ``test_mode`` falls, so that the function starts with every port at
+rest.
+
+Use the release 3.1 netlist, timing views, LEF and GDS. The abstract has
+release 3.0's outline, pins and obstructions; only the antenna figures of
+335 pins differ, since they follow the block's own routing (``make
+lef-compare``). A chip floorplan that holds the release 3.0 abstract needs
+no change, but the chip's antenna check must read the new figures. The
+views' worst setup slack at ss is +0.201 ns (sign-off: +0.199 ns). The table
+at the end of this guide compares the release 3.1 layout with release
+3.0's.
+
 Release 3.0
 -----------
 
@@ -267,9 +316,8 @@ you must take any skew that the chip's trees leave there from the chip's
 own uncertainty budget.
 
 The section Clock trees below lists the trees inside the block by mode and
-corner. Four rows miss the specification's limits, all of them at
-ss_100C_1v60. They are the dclk tree in function mode and all three trees
-on tclk in shift. The shift clock is slow enough that the longer tclk
+corner. Three rows miss the specification's limits, all of them at
+ss_100C_1v60: the three trees on tclk in shift. The shift clock is slow enough that the longer tclk
 insertion costs no timing inside the block, but you must count it when you
 balance tclk against the chip's own test logic.
 
@@ -319,7 +367,7 @@ the ends. The static IR drop below was analysed with the block fed at these
 ends.
 
 With the workload's activity and 5 mW added for each SRAM, the static IR
-drop of the block is 0.06% on vccd1 and 0.05% on vssd1 in release 3.0.
+drop of the block is 0.06% on vccd1 and 0.05% on vssd1 in release 3.1.
 This is 2.0% and 1.7% of the 3% limit per rail (see the run record Static
 IR drop). The rest
 of the limit is yours for the chip grid, since the drops of the two levels
@@ -346,12 +394,13 @@ through its flops south of the macro row and back west through those north
 of it, so both of its ends lie towards the west edge and the chain crosses
 the macro row once. Falling-edge flops lead their chain. Every clock gate
 is open while ``scan_en`` is 1, so every flop and every SRAM port shifts on
-tclk.
+tclk, and the SRAM chip selects are held off, so the macros keep their
+contents through shift.
 
 =======  ======  ============  ================================
 Chains   Clock   Flops         Longest shift
 =======  ======  ============  ================================
-0 to 2   rclk    378 each      378 cycles
+0 to 2   rclk    379 or 380    380 cycles
 3 to 6   cfgclk  427 or 428    428 cycles
 7 to 15  dclk    564 or 565    565 cycles
 =======  ======  ============  ================================
@@ -359,8 +408,9 @@ Chains   Clock   Flops         Longest shift
 To shift, hold ``test_mode``, ``scan_en``, rrst_n, drst_n and crst_n at 1,
 and clock tclk at no more than its rated frequency. The tester drives the
 inputs and strobes the outputs 10 ns from each tclk edge. The shift
-simulation of the release 3.0 netlist (``make scan-shift``) passed every chain
-with no wrong bit, and every register of the design is on a chain. The 64
+simulation of the release 3.1 netlist (``make scan-shift``) passed every chain
+with no wrong bit, and every register of the design (7,929 flops) is on a
+chain. The 64
 spare flops are on no chain.
 
 SRAM views
@@ -370,7 +420,9 @@ The PDK has only a typical timing model of the SRAM. The slow and fast
 views are that model scaled by the largest and smallest speed ratio of the
 kit's own gates between the corners, and the constraints add an early and
 late derate of their own on the macro's delays (see SRAM timing views,
-sections Derivation and Scaling). Every figure that times or powers an SRAM
+sections Derivation and Scaling). Every view also times the read data's
+change after each rising edge of its read clock with a 0 ns arc (section
+Read data change there). Every figure that times or powers an SRAM
 pin is therefore an estimate. This covers the timing of paths into and out
 of the SRAMs at ss and ff, the SRAM column of the clock trees, hold buffers
 at SRAM pins, the IR drop, and every arc of the timing models that passes
@@ -409,3 +461,11 @@ release 3.0 layout (record ``runs/power_recovery.rst``).
 
 .. include:: ../runs/power_recovery_compare.rst
 
+Release 3.1 against release 3.0
+-------------------------------
+
+The release 3.0 column is its record run and own checks, the release 3.1
+column the same on the release 3.1 layout (record
+``runs/sram_port_rest.rst``).
+
+.. include:: ../runs/sram_port_rest_compare.rst

@@ -121,6 +121,24 @@ falling edge of cfgclk. The run fails on the first X or Z on any of them,
 when an AXI handshake does not complete within 32 cycles, or when no check
 was made.
 
+Read data hold
+--------------
+
+``make read-hold`` times the paths from each SRAM read port's clock pin
+into its bank's read register at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, on the layout and extraction of a sign-off run
+(``READ_HOLD_RUN``, by default ``build/signoff/batiste_fst``), with the
+function mode constraints and the SRAM views. The views time the read
+data's change after every rising edge of ``clk1`` with a 0 ns arc, so these
+paths are the read registers' hold against that change. For each corner
+``scripts/read_hold.tcl`` writes the count of read register inputs timed,
+the worst hold slack, the worst setup slack of the same half-cycle paths
+and the five worst hold paths to ``build/own/read_hold/<corner>.txt``. It
+fails when a path is below zero or when it finds other than 256 read
+register inputs. Run on release 3.0's layout with the new views, it failed
+at every corner (``runs/sram_port_rest.rst``), and on release 3.1's layout
+it passes.
+
 Floorplan and spare cells
 -------------------------
 

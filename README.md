@@ -13,14 +13,145 @@ start of the next. The register FORMAT selects the detector's symmetric range
 (-127 .. 127, the reset state) or -128 .. 127, and IRQ_STATUS bit 3,
 FULL_SCALE, flags a word that reaches a limit of its range.
 
-![Routed layout of release 3.0](runs/power_recovery/layout_small.png)
+![Routed layout of release 3.1](runs/sram_port_rest/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
-edge. Every pin stands where release 2.1's abstract has it.
+edge. Every pin stands where release 2.1's and release 3.0's abstracts have it.
 
-## Release 3.0
+## Release 3.1
+
+Release 3.1 is an all-layer revision of release 3.0 that brings every SRAM
+port to rest after use and times the read data's hold against the macro's
+output change, with every target of release 3.0 kept. Nothing changes at
+the pins or in the register map.
+
+- Each SRAM port's clock gate passes one more, deselected edge after every
+  selected cycle, so a port clock stops only at rest and the macro never
+  holds a word line on while its clock stands (design review row P2). A
+  stream reset opens the gates, and scan shift opens them with the chip
+  selects held off, so the macros keep their contents through shift. The
+  trailing edges cost 1.07 mW on the workload run.
+- The SRAM views give each read port's data a 0 ns rising-edge arc, so that
+  sign-off's hold check covers the read registers against the macro's
+  output change at every corner (row P3). The layout's hold repair delays
+  the read data where the arc needs it: 60 hold cells on 50 of the 256 read
+  register inputs.
+- The integration notes, section Release 3.1, give the rules for stopping
+  rclk and dclk, for parking a channel in reset and for switching the test
+  controls.
+- The layout keeps release 3.0's outline, floorplan, 32 spare groups and
+  pins. The routed repair now sizes up the local tree of any clock branch
+  that arrives after its pad limit, and a new stage puts a repeater ahead
+  of the macro pins of every net that the open tool's antenna check lists.
+
+The record with the hold check of release 3.0's layout, the choice of fix,
+the layout runs and the placement region trials is
+[runs/sram_port_rest.rst](runs/sram_port_rest.rst), the power tables are
+[runs/power_3.1.rst](runs/power_3.1.rst) and
+[runs/power_compare_3.1.rst](runs/power_compare_3.1.rst), and the
+comparison with release 3.0 is
+[runs/sram_port_rest_compare.rst](runs/sram_port_rest_compare.rst).
+
+Release 3.1 is commit a059c41, and the commits after it change only
+documents and records and add the placement region script of the trials.
+Its synthesized netlist and final DEF have the sums in
+[runs/release_3.1.sha256](runs/release_3.1.sha256), which `make
+release-check` compares with a rebuild.
+
+### Targets and results, release 3.1
+
+"3.1 run" is the sign-off run `signoff run signoff/batiste_fst.toml
+--record` of the main tree on the release layout (folder
+`build/signoff/batiste_fst`, **SIGNOFF PASS**, 30 checks passed, with
+frozen, rebuilt, levels and record not applicable). The `make` targets are
+the project's own checks on the same layout. Excerpts are in
+[runs/sram_port_rest/](runs/sram_port_rest/signoff_main_tree.txt).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Power on the workload run, typical corner, 5 mW a macro included | at most 85 mW | **72.395 mW** (release 3.0: 69.569 mW) | 3.1 run (power, goals) |
+| Setup at ss_100C_1v60, 5% OCV, func and shift | slack >= 0 | +0.199 ns (func), +19.322 ns (shift) | 3.1 run |
+| Hold at ss, tt and ff, both modes, SRAM pins included | slack >= 0 | +0.112 ns worst (ff) | 3.1 run |
+| Read data hold, read ports to read registers (estimate, 0 ns arc) | slack >= 0 | +0.541 (ss), +0.275 (tt), +0.141 ns (ff); release 3.0's layout: -0.249, -0.171, -0.134 ns | `make read-hold` on the 3.1 run |
+| Clock-gating checks | slack >= 0 | met | 3.1 run (slack) |
+| Port budgets | as written | met | 3.1 run (constrained, sdc) |
+| Slew and capacitance | the library's limits | met at every corner | 3.1 run (electrical) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, 0 nets over | 3.1 run |
+| Equivalence with the synthesized netlist and the RTL | proved | equiv 6 of 6, rtl 7 of 7; 830 of 24,506 compare points rest on 20,000 random cycles | 3.1 run (equiv, rtl) |
+| Hold buffers | under 8% of cell area | 0.824% (1,000 buffers) | `make hold-buffers` |
+| Clock skew per domain, func | 0.6 ns | rclk 0.297, dclk 0.487, cfgclk 0.397 ns at ss | `make clock-report` |
+| Insertion delay, func, SRAM pins counted | 3.5 ns | rclk 2.680, dclk 3.437, cfgclk 3.393 ns at ss | `make clock-report` |
+| Insertion delay, tclk in shift | 3.5 ns | **4.945 ns at ss** on the dclk tree (open; release 3.0: 4.838); 2.664 at tt, 1.745 at ff | `make clock-report` |
+| Static IR drop | 3% per rail | 0.063% on vccd1, 0.05% on vssd1 (estimate) | 3.1 run (ir) |
+| Throughput | 8 samples per dclk cycle | 8.000 (workload, short) | 3.1 run (bench) |
+| Latency | 20 dclk cycles | 19 | 3.1 run (bench) |
+| Bench on RTL and both netlists | every run passes | 12 of 12 on the RTL; gate-level runs 24 of 24 | 3.1 run (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 3.1 run |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | 3.1 run |
+| SRAM ports at rest, clock gating | a port clock stops only after a deselected edge; every gate opens in its cycles | 26 gates on nine runs (resets of either pin in selected cycles, flush, scan shift, rclk stopped, dclk stopped in reset); 8 of 8 mutants caught | `make gating-check`, `make gating-mutants` |
+| Scan shift | every register on a chain | 7,929 flops on 16 chains, 0 wrong bits | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | `make xcheck` |
+| Floorplan and spare cells | the plan | pass, 768 spares tied and open | `make floorplan-final` |
+| Pins and abstract | as release 3.0 | outline, 361 pins and obstructions equal; antenna figures of 335 pins differ | `make lef-compare` |
+| Utilization of the final layout | (none) | 47.44% (release 3.0: 47.32%) | 3.1 run |
+| Views agree with sign-off | setup slack at ss | +0.201 ns in the views session, +0.199 ns at sign-off | `make views` |
+
+### Fresh clone
+
+@FRESH@
+
+### Closed and open, release 3.1
+
+Closed: the port rule (RTL, specification, checker, runs and mutants, review
+rows R1 to R15 with their fixes); the read data arc in every view and the
+hold check of release 3.0's layout, seen to fail; the fix by delay on the
+read data nets; the layout in the frozen outline with release 3.0's pins
+and abstract; the sign-off run and the own checks above; views, release
+sums and integration notes. The placement region for the descriptor table
+was tried twice more and not kept (both trials overflowed the global route).
+
+Open in release 3.1:
+
+- tclk insertion at ss, 4.945 ns against 3.5 ns (release 3.0: 4.838 ns),
+  the listed miss in [signoff/pending](signoff/pending), not reopened. The
+  dclk tree's latest register, a bank 2 read register, arrives 91 ps later
+  than in release 3.0.
+- The held word line and the port's rest state rest on no circuit
+  simulation, and none is kept; the design no longer relies on one. The
+  read data's change after a rising edge is timed with a 0 ns arc, an
+  estimate that no measurement of the macro supports or refutes.
+- The descriptor table and part of the reader still sit south of the macro
+  row.
+- A stop of rclk in its high phase, capture mode, resets during scan shift
+  and the switching of `test_mode` are covered by integration rules, not by
+  a run; metal density and the SRAMs' insides are not checked.
+
+## Earlier releases
+
+Each release is rebuilt from its own commit with an empty `build/` link:
+`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
+judged against the sign-off limits of its own commit, but its sign-off
+run's lock check compares them with the locked limits of the newest
+release, so that check fails there. From release 3.0 on, main's build
+applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
+whose `make signoff` builds release 2.0, checks it against its sums,
+applies the metal-only change and judges it.
+
+| Release | Commit | `make signoff` there builds |
+|---|---|---|
+| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
+| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
+| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
+| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
+| 1.0 | f8e74f4 | release 1.0 |
+
+### Release 3.0
+
+The make targets that this section names are those of commit 28fe559,
+from which release 3.0 is rebuilt.
 
 Release 3.0 is an all-layer revision that brings the block's power on the
 testbench's workload run from 114.3 mW (release 2.1) to 69.6 mW, against
@@ -54,7 +185,7 @@ documents. Its synthesized netlist and final DEF have the sums in
 [runs/release_3.0.sha256](runs/release_3.0.sha256), which `make
 release-check` compares with a rebuild.
 
-### Targets and results, release 3.0
+#### Targets and results, release 3.0
 
 "3.0 run" is the sign-off run `signoff run signoff/batiste_fst.toml
 --record` of the main tree on the release layout (folder
@@ -92,7 +223,7 @@ the project's own checks on the same layout. Excerpts are in
 | Utilization of the final layout | (none) | 47.32% (release 2.1: 47.02%) | 3.0 run |
 | Views agree with sign-off | setup slack at ss | +0.480 ns in the views session, +0.481 ns at sign-off | `make views` |
 
-### Fresh clone
+#### Fresh clone, release 3.0
 
 `make signoff` from a fresh clone of 28fe559 with an empty `build/` link
 took 45 minutes 15 seconds (2,715 s, layout stages at 8 threads). It
@@ -110,7 +241,7 @@ so the make exited with status 2 on the listed miss. Excerpt:
 CI: `.ci/run` in a fresh clone of commit 9f5fec8 with HOME unset passed 10
 of 10 steps in 478 s (commit 34399c8: 10 of 10 in 623 s).
 
-### Closed and open, release 3.0
+#### Closed and open, release 3.0
 
 Closed: the power goal (69.569 mW against 85 mW); the FULL_SCALE change in
 the model, testbench and RTL, with the locked testbench equal to the
@@ -135,25 +266,6 @@ Open in release 3.0:
   the global route and was not kept.
 - The gates' test enable is not exercised by any bench run, capture mode is
   not timed, and metal density and the SRAMs' insides are not checked.
-
-## Earlier releases
-
-Each release is rebuilt from its own commit with an empty `build/` link:
-`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
-judged against the sign-off limits of its own commit, but its sign-off
-run's lock check compares them with the locked limits of the newest
-release, so that check fails there. From release 3.0 on, main's build
-applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
-whose `make signoff` builds release 2.0, checks it against its sums,
-applies the metal-only change and judges it.
-
-| Release | Commit | `make signoff` there builds |
-|---|---|---|
-| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
-| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
-| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
-| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
-| 1.0 | f8e74f4 | release 1.0 |
 
 ### Release 2.1
 
@@ -459,8 +571,8 @@ Release 1.0 is commit f8e74f4. Its figures are in the record
 ## What the sign-off run leaves out
 
 The sign-off run passes with notes that narrow what it proves. The release
-3.0 run printed these, as the release 2.0 and 2.1 runs did, with 809 of
-24,482 compare points on random cycles (release 2.1: 812 of 24,466):
+3.1 run printed these, as the release 2.0, 2.1 and 3.0 runs did, with 830
+of 24,506 compare points on random cycles (release 3.0: 809 of 24,482):
 
 - Its two equivalence checks, of the layout against the synthesized netlist
   and against the RTL, compare only with `scan_en` and `test_mode` at 0, and
@@ -502,15 +614,16 @@ Verilator, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (10 steps, 478 s in a fresh clone of commit 9f5fec8 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
-| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, fill and GDS into `build/flow/final/` (about 6 minutes at 8 threads) |
+| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/` (about 9 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
-| `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the floorplan check and the comparison with the release sums |
+| `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the read data hold check, the floorplan check and the comparison with the release sums |
 | `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout |
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
-| `make release-check` | the rebuilt netlist and final DEF against [runs/release_3.0.sha256](runs/release_3.0.sha256) |
-| `make gating-check`, `make gating-mutants` | the clock gating checker on three bench runs, and its three mutants |
-| `make lef-compare` | the abstract against release 2.1's (outline, pins, obstructions) |
-| `make release-compare` | the tables of release 3.0 against release 2.1, power by group and unit included |
+| `make release-check` | the rebuilt netlist and final DEF against [runs/release_3.1.sha256](runs/release_3.1.sha256) |
+| `make read-hold` | the read registers' hold and half-cycle setup from the SRAM read ports at three corners, on a sign-off run's extraction |
+| `make gating-check`, `make gating-mutants` | the clock gating checker with the SRAM port rule on nine bench runs, and its eight mutants |
+| `make lef-compare` | the abstract against release 3.0's (outline, pins, obstructions) |
+| `make release-compare` | the tables of release 3.1 against release 3.0, power by group and unit included |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
 | `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic (in CI) and the nine of the FORMAT logic (outside CI) against the base RTL |
@@ -539,6 +652,9 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [runs/sram_port_rest.rst](runs/sram_port_rest.rst) | release 3.1: the read data hold before and after, the choice of fix, the layout runs, the placement region trials |
+| [runs/power_3.1.rst](runs/power_3.1.rst), [runs/power_compare_3.1.rst](runs/power_compare_3.1.rst) | release 3.1: generated power tables, and the comparison with release 3.0 |
+| [runs/sram_port_rest_compare.rst](runs/sram_port_rest_compare.rst) | release 3.1 against release 3.0: timing, clocks, hold buffers, IR drop, wire, DRC, antennas, area |
 | [runs/power_recovery.rst](runs/power_recovery.rst) | release 3.0: power analysis of release 2.1, the plan, the trials, results and before and after |
 | [runs/power_3.0.rst](runs/power_3.0.rst), [runs/power_compare_3.0.rst](runs/power_compare_3.0.rst), [runs/power_2.1.rst](runs/power_2.1.rst) | release 3.0: generated power tables by group, unit, macro port and register group |
 | [runs/power_recovery_compare.rst](runs/power_recovery_compare.rst) | release 3.0 against release 2.1: timing, clocks, hold buffers, IR drop, wire, DRC, antennas, area |
