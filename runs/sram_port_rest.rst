@@ -154,7 +154,40 @@ of the script that made the north region only, with the same sizes.
 Release 3.1
 -----------
 
-@RELEASE@
+The release layout is run b with the antenna stage, commit a059c41. Its
+sign-off run (``signoff run signoff/batiste_fst.toml --record``, folder
+``build/signoff/batiste_fst``) ended **SIGNOFF PASS**, 30 checks passed
+(frozen, rebuilt, levels and record not applicable), power_mw 72.395
+against the goal of 85 (``runs/sram_port_rest/signoff_main_tree.txt``).
+The run before it, on the same layout, failed only the fault check
+``reset_lost_at_bvalid``: one more buffer between ``axi_bvalid`` and the
+register slave's reset synchronizer kept the planted fault's cone of eight
+cells from reaching the first stage, so the fault did nothing. Buffers and
+inverters no longer count to that depth (commit 1448e0c), and the fault
+check then passed.
+
+===========================================  =====================  =====================
+Figure                                       Release 3.0            Release 3.1
+===========================================  =====================  =====================
+Power on the workload run (mW)               69.569                 72.395
+SRAM Liberty power, write / read ports (mW)  0.510 / 0.510          1.059 / 1.027
+Clock network (mW)                           14.355                 15.845
+Setup at ss, func (ns)                       +0.481                 +0.199
+Hold at ff (ns)                              +0.114                 +0.112
+Hold buffers                                 0.953% (1,082)         0.824% (1,000)
+Insertion at ss: rclk, dclk, cfgclk (ns)     2.679, 3.346, 3.090    2.680, 3.437, 3.393
+tclk insertion at ss, d tree (ns)            4.838                  4.945
+Cell area (um2)                              606,477                613,825
+Wire (mm)                                    4,695                  5,068
+===========================================  =====================  =====================
+
+The trailing edges cost 1.07 mW in the SRAMs' Liberty power, about what the
+review foresaw. The clock network rose by 1.49 mW, from the new placement's
+trees and the local trees that the routed repair sized up. Setup at ss is
+now set by the stream reset's recovery into the joiner (+0.199 ns), a
+fanout of about 20 buffers from ``u_reset_sync_stream`` across the die. The
+full comparison is ``runs/sram_port_rest_compare.rst`` and the five worst
+setup and hold paths of each mode are ``runs/sram_port_rest/worst_paths.rst``.
 
 Not checked
 -----------
