@@ -335,3 +335,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - 0
      - not recorded
+   * - release 3.1, record run of the release layout (``sram_port_rest``)
+     - a059c41
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 72.395 mW
+     - +0.199
+     - 0
+     - +0.112
+     - route clean
+     - 0 (drc PASS)
+     - 613,825
+   * - release 3.1, fresh clone ``make signoff``
+     - a059c41
+     - whole sign-off: SIGNOFF PASS, 30 checks, record within its bounds; sums OK; 4,132 s
+     - +0.199
+     - 0
+     - +0.112
+     - route clean
+     - 0 (drc PASS)
+     - 613,825
+   * - release 3.1, fresh-clone CI
+     - 7b769b5
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 587 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded

@@ -189,6 +189,15 @@ fanout of about 20 buffers from ``u_reset_sync_stream`` across the die. The
 full comparison is ``runs/sram_port_rest_compare.rst`` and the five worst
 setup and hold paths of each mode are ``runs/sram_port_rest/worst_paths.rst``.
 
+``make signoff`` in a fresh clone of a059c41 with an empty ``build/`` link
+took 4,132 s while the record run and CI shared the machine. It rebuilt the
+netlist and final DEF equal to ``runs/release_3.1.sha256``, its sign-off
+run ended SIGNOFF PASS with 30 checks (record 18 of 18 within bounds, lock
+not applicable in the clone), and its own checks failed only the three
+tclk rows of the clock report, so the make exited with status 2
+(``runs/sram_port_rest/signoff_fresh_clone.txt``). ``.ci/run`` in a fresh
+clone of 7b769b5 with HOME unset passed 10 of 10 steps in 587 s.
+
 Not checked
 -----------
 

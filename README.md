@@ -100,7 +100,23 @@ the project's own checks on the same layout. Excerpts are in
 
 ### Fresh clone
 
-@FRESH@
+`make signoff` from a fresh clone of a059c41 with an empty `build/` link
+took 68 minutes 52 seconds (4,132 s, layout stages at 8 threads, while the
+main tree's record run and CI shared the machine). It rebuilt the
+synthesized netlist and the final DEF equal to
+[runs/release_3.1.sha256](runs/release_3.1.sha256) (`make release-check`:
+both OK), and its sign-off run ended **SIGNOFF PASS**, 30 checks passed,
+the record check comparing 18 figures with the main tree's run within its
+bounds, and the lock check not applicable, since the clone has no lock
+folder beside it. Its own checks gave the main tree's results: the clock
+report failed only its three tclk rows at ss, hold buffers 0.824%, all 16
+chains, the four-state check, the read data hold at three corners and the
+floorplan check passed, so the make exited with status 2 on the listed
+miss. Excerpt:
+[runs/sram_port_rest/signoff_fresh_clone.txt](runs/sram_port_rest/signoff_fresh_clone.txt).
+
+CI: `.ci/run` in a fresh clone of commit 7b769b5 with HOME unset passed 10
+of 10 steps in 587 s.
 
 ### Closed and open, release 3.1
 
@@ -613,7 +629,7 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 steps, 478 s in a fresh clone of commit 9f5fec8 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
+| `make ci` | the test command (10 steps, 587 s in a fresh clone of commit 7b769b5 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
 | `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/` (about 9 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` and their read-back |
 | `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the read data hold check, the floorplan check and the comparison with the release sums |
