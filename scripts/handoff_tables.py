@@ -415,7 +415,8 @@ def main():
     sram_text = [stamp(f"the sign-off run, the project's own checks and the hand-off views of {layout}"),
                  "SRAM view figures\n=================\n",
                  "The slow and fast SRAM views are the PDK's typical model scaled by the SRAM timing views script,\n"
-                 "so every figure that times or powers an SRAM pin rests on an estimate. This table lists the\n"
+                 "and every view carries a 0 ns rising-edge arc on the read data, so every figure that times or\n"
+                 "powers an SRAM pin rests on an estimate. This table lists the\n"
                  "figures of the final layout that do, and how each must be marked where it is quoted.\n",
                  table(["Figure", "Value", "From", "Marking"], sram_rows) + "\n",
                  "\nThe README rows for setup, hold, port budgets, clock insertion delay, IR drop and hold buffers\n"
