@@ -181,8 +181,9 @@ Cell area (um2)                              606,477                613,825
 Wire (mm)                                    4,695                  5,068
 ===========================================  =====================  =====================
 
-The trailing edges cost 1.07 mW in the SRAMs' Liberty power, about what the
-review foresaw. The clock network rose by 1.49 mW, from the new placement's
+The trailing edges cost 1.07 mW in the SRAMs' Liberty power against release
+3.0, about what the review foresaw. The power report puts the cost of all
+port edges outside enabled cycles at 1.035 mW (``runs/power_3.1.rst``). The clock network rose by 1.49 mW, from the new placement's
 trees and the local trees that the routed repair sized up. Setup at ss is
 now set by the stream reset's recovery into the joiner (+0.199 ns), a
 fanout of about 20 buffers from ``u_reset_sync_stream`` across the die. The

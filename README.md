@@ -55,7 +55,8 @@ comparison with release 3.0 is
 [runs/sram_port_rest_compare.rst](runs/sram_port_rest_compare.rst).
 
 Release 3.1 is commit a059c41, and the commits after it change only
-documents and records and add the placement region script of the trials.
+documents, records and the records' generator, and add the placement region
+script of the trials.
 Its synthesized netlist and final DEF have the sums in
 [runs/release_3.1.sha256](runs/release_3.1.sha256), which `make
 release-check` compares with a rebuild.
