@@ -115,8 +115,9 @@ there. The sign-off run of release 2.0, on the sources with FORMAT, caught
 29 of 30 and 18 of 20 and left the same three. The run of release 3.0's
 gated RTL (``signoff run signoff/batiste_fst.toml --only coverage,mutants``)
 caught 28 of 30 and 18 of 20, and its four survivors are the last four rows
-below. None was drawn in a clock gate's enable; the gating checker covers
-those (section Clock gating checks).
+below. The record run of release 3.1 caught 28 of 30 and 18 of 20 with the
+same four survivors. None was drawn in a clock gate's enable; the gating
+checker covers those (section Clock gating checks).
 
 ===============  ====================  ==============================================================  ===================
 Module           Line                  Change                                                          Outcome
