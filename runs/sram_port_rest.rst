@@ -189,6 +189,9 @@ now set by the stream reset's recovery into the joiner (+0.199 ns), a
 fanout of about 20 buffers from ``u_reset_sync_stream`` across the die. The
 full comparison is ``runs/sram_port_rest_compare.rst`` and the five worst
 setup and hold paths of each mode are ``runs/sram_port_rest/worst_paths.rst``.
+The clock report's SRAM gate table of the release layout is
+``runs/sram_port_rest/clock_gates.txt`` (release 3.0's is
+``runs/power_recovery/clock_gates.txt``).
 
 ``make signoff`` in a fresh clone of a059c41 with an empty ``build/`` link
 took 4,132 s while the record run and CI shared the machine. It rebuilt the
