@@ -11,6 +11,12 @@ FLOW_SDC = constraints/flow.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
+# Speed grade
+# The layout is built and repaired against the fast grade (specification, section Speed grades);
+# the constraints read GRADE in constraints/grade.sdc. Sign-off judges the one layout in both grades.
+GRADE ?= fast
+export GRADE
+
 # Open tools
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
@@ -18,7 +24,7 @@ PYTHON_EXE ?= python3
 # Build folders
 # An experiment runs in its own folder: make place VARIANT=name FLOW_SETTINGS='NAME=value ..'
 SRAM_DIR = build/sram
-SYNTH_DIR = build/synth
+SYNTH_DIR ?= build/synth
 VARIANT ?=
 FLOW_SETTINGS ?=
 FLOW_WORK = build/flow$(if $(VARIANT),-$(VARIANT))
@@ -59,7 +65,7 @@ SRAM_FILES = $(SRAM_DIR)/$(SRAM).lef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_KEYS)/synth.key: $(SRAM_FILES) FORCE
-	$(call write_key,$@,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_DIR)/views.key,synth)
+	$(call write_key,$@,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_DIR)/views.key,synth grade=$(GRADE))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_KEYS)/synth.key
 	@echo "synth: full RTL, $(words $(RTL)) files"
@@ -78,7 +84,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_KEYS)/synth.key
 FLOW_KEY_FILES = flow/config.mk tools/tools.mk
 
 $(KEYS)/1_synth.key: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call write_key,$@,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(SRAM_DIR)/views.key $(FLOW_KEY_FILES),$(FLOW_SETTINGS))
+	$(call write_key,$@,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(SRAM_DIR)/views.key $(FLOW_KEY_FILES),$(FLOW_SETTINGS) grade=$(GRADE))
 
 $(KEYS)/1_synth.done: $(KEYS)/1_synth.key
 	mkdir -p $(RESULTS)
@@ -244,3 +250,4 @@ include scripts/ci.mk
 include scripts/signoff.mk
 include scripts/mutants.mk
 include scripts/gating.mk
+include scripts/grade_bench.mk

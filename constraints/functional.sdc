@@ -1,13 +1,15 @@
 # Batiste-FST functional clocks and interfaces
 
 # Clocks
-create_clock -name rclk -period 13.333 [get_ports rclk]
-create_clock -name dclk -period 12.698 [get_ports dclk]
-create_clock -name cfgclk -period 25.396 -waveform {0 12.698} [get_ports cfgclk]
+# The grade's periods and setup uncertainties come from grade.sdc.
+source [file join [file dirname [info script]] grade.sdc]
+create_clock -name rclk -period $rclk_period [get_ports rclk]
+create_clock -name dclk -period $dclk_period [get_ports dclk]
+create_clock -name cfgclk -period $cfgclk_period -waveform [list 0 $dclk_period] [get_ports cfgclk]
 
-set_clock_uncertainty -setup 0.400 [get_clocks rclk]
-set_clock_uncertainty -setup 0.381 [get_clocks dclk]
-set_clock_uncertainty -setup 0.762 [get_clocks cfgclk]
+set_clock_uncertainty -setup $rclk_setup_uncertainty [get_clocks rclk]
+set_clock_uncertainty -setup $dclk_setup_uncertainty [get_clocks dclk]
+set_clock_uncertainty -setup $cfgclk_setup_uncertainty [get_clocks cfgclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {rclk dclk cfgclk}]
 
 source /opt/signoff/sdc.tcl
@@ -42,9 +44,9 @@ set_output_delay {*}$cfgclk_arrival -min 0.0 $axi_outputs
 # synchronizer or in FIFO storage that a synchronized pointer qualifies.
 # Bound each one to a dclk period, which the record and fill-count ordering
 # relies on, and drop its hold check, which has no meaning between them.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks {dclk cfgclk}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks {dclk cfgclk}]
 # Bound the return crossings the same way
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
 # Remove hold between the asynchronous clocks, forwards
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks {dclk cfgclk}]
 # Remove hold between the asynchronous clocks, backwards
@@ -55,6 +57,6 @@ set_false_path -hold -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
 # synchronizers, so they have no clock. Bound them to a dclk period so that a
 # release reaches every first stage together, and drop the removal check.
 set resets [get_ports {rrst_n drst_n crst_n}]
-set_max_delay 12.698 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # Reset release is asynchronous, so it has no hold requirement
 set_false_path -hold -from $resets

@@ -2,7 +2,10 @@
 
 CI = build/ci
 SIGNOFF_CONFIG = signoff/batiste_fst.toml
+SIGNOFF_FAST_CONFIG = signoff/batiste_fst_fast.toml
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
+# Coverage and mutants do not depend on the grade, so the fast configuration runs the rest
+SIGNOFF_FAST_CI_CHECKS = lock,design,bench
 CI_STEPS = model signoff fullscale-mutants gating flow placed placed-cases equiv early floorplan
 CI_AFTER_FLOW = placed placed-cases equiv early floorplan
 
@@ -66,6 +69,9 @@ ci-signoff:
 	mkdir -p $(CI)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci 2>&1 | tee $(CI)/signoff-run.log
 	$(call signoff_verdict,build/signoff-ci,$(CI)/signoff-run.log)
+	signoff run $(SIGNOFF_FAST_CONFIG) --only $(SIGNOFF_FAST_CI_CHECKS) --out build/signoff-ci-fast 2>&1 \
+	  | tee $(CI)/signoff-fast-run.log
+	$(call signoff_verdict,build/signoff-ci-fast,$(CI)/signoff-fast-run.log)
 
 # Run the hand mutants of the FULL_SCALE logic
 ci-fullscale-mutants:
@@ -144,6 +150,9 @@ ci-early:
 	mkdir -p $(CI)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early 2>&1 | tee $(CI)/early-run.log
 	$(call signoff_verdict,build/signoff-early,$(CI)/early-run.log)
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-fast 2>&1 \
+	  | tee $(CI)/early-fast-run.log
+	$(call signoff_verdict,build/signoff-early-fast,$(CI)/early-fast-run.log)
 
 # Check the floorplan
 ci-floorplan:

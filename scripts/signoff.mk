@@ -2,15 +2,17 @@
 
 .PHONY: signoff release-check model
 
-RELEASE_SUMS = runs/release_3.1.sha256
+RELEASE_SUMS = runs/release_4.0.sha256
 
-# Build the layout and its views, then judge them
-# The sign-off run empties its own folder, and the project's checks run even when it fails, so
-# that every miss of a run is listed.
+# Build the layout and its views, then judge them in both grades
+# Each sign-off run empties its own folder, and the project's checks run even when one fails, so
+# that every miss of a run is listed. The runs go one after the other, since two at once need
+# more memory than the machine has.
 signoff:
 	$(MAKE) --no-print-directory final place views picture spare-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/batiste_fst || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) --out build/signoff/batiste_fst_fast || status=1; \
 	for check in own-checks read-hold floorplan-final release-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
