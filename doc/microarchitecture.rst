@@ -198,7 +198,13 @@ ends before lane 7, since a fourth fragment is never started. A word retires
 up to three contexts, and the contexts behind them move up.
 
 Each window's base carries the lanes ahead of its fragment, so lane j reads
-samples j to j + TAPS - 1 of whichever window it takes. Stage 1 registers
+samples j to j + TAPS - 1 of whichever window it takes. A window shifts its
+words down by its base first, and only then puts the fragment's last sample
+in place of samples that lie past the fragment's end or past the window.
+The base comes from the context registers, early in the cycle, while the
+last-word flags come from the queue and the decision, late, so the flags
+pass a word select and a 2:1 multiplexer instead of the six levels of the
+shifter. Stage 1 registers
 the three windows and two flags a lane (past A, past B), and the lane select
 before the tap products is two levels of 2:1 muxes with no decode. The flags
 follow the word to stage 3, where they pick the gain factor.
@@ -246,6 +252,19 @@ rule-abiding stream takes 8L / (8L - 15k) input words per output word,
 
 Context supply
 ~~~~~~~~~~~~~~
+
+The fragment setup works out each context in two dclk stages after it
+takes the release: the phase difference and the reciprocal of the gain
+(stage 1), then the gain factor (stage 2). Fragment 0 is its own
+reference, so its phase difference is zero, and the subtraction from the
+held reference runs beside the decode of ``jc_frag``, which only picks the
+result. As a context enters the four-entry store, its coefficient row is
+looked up from the fraction of its phase and stored with it (40 bits at
+TAPS = 4, 50 at TAPS = 5), so that a context leaves the store through a
+4:1 multiplexer and not through the 32-row table. The row is thus copied
+two cycles after the release, while the interface promises that it is
+copied at the release, one tap at a time in no fixed order with respect to
+a write to COEF.
 
 The fragment setup presents one context a cycle from its four-entry store,
 and the joiner takes it into the first free slot. A word that retires two

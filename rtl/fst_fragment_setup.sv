@@ -27,7 +27,6 @@ module fst_fragment_setup #(
   logic        accept;
   logic [9:0]  ref_phase;
   logic [9:0]  ref_gain;
-  logic [9:0]  base_phase;
   logic [9:0]  base_gain;
   logic [10:0] recip;
 
@@ -45,7 +44,8 @@ module fst_fragment_setup #(
   logic        factor_first;
   logic [21:0] factor_product;
 
-  logic [9:0]  store_phase  [DEPTH];
+  logic [4:0]  store_shift  [DEPTH];
+  logic [TAPS*10-1:0] store_row [DEPTH];
   logic [11:0] store_factor [DEPTH];
   logic [15:0] store_sector [DEPTH];
   logic        store_first  [DEPTH];
@@ -54,7 +54,6 @@ module fst_fragment_setup #(
   logic [2:0]  stored;
   logic [3:0]  committed;
   logic        room;
-  logic [4:0]  fraction;
 
   // Accept while every context in flight still has a slot
   // The reader takes a release on jc_ready, so the flag comes from a
@@ -75,7 +74,8 @@ module fst_fragment_setup #(
   end
 
   // Fragment 0 is its own reference
-  assign base_phase = (jc_frag == 3'd0) ? jc_phase : ref_phase;
+  // Its phase difference is zero. The subtraction from the held reference runs beside the
+  // fragment number's decode, which only picks the result.
   assign base_gain  = (jc_frag == 3'd0) ? jc_gain : ref_gain;
 
   fst_recip_rom u_recip (
@@ -110,7 +110,7 @@ module fst_fragment_setup #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      diff_phase    <= jc_phase - base_phase;
+      diff_phase    <= (jc_frag == 3'd0) ? 10'd0 : jc_phase - ref_phase;
       diff_recip    <= recip;
       diff_ref_gain <= (base_gain < 10'd256) ? 10'd256 : base_gain;
       diff_sector   <= jc_sector;
@@ -141,6 +141,8 @@ module fst_fragment_setup #(
   end
 
   // Queue the finished contexts
+  // Each entry keeps its coefficient row, looked up from the phase's fraction as it is stored,
+  // so that the joiner's context registers read the row through the store's own multiplexer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer  <= '0;
@@ -163,7 +165,8 @@ module fst_fragment_setup #(
 
   always_ff @(posedge clk) begin
     if (factor_valid) begin
-      store_phase[write_pointer]  <= factor_phase;
+      store_shift[write_pointer]  <= factor_phase[9:5];
+      store_row[write_pointer]    <= coef[factor_phase[4:0]*TAPS*10 +: TAPS*10];
       store_factor[write_pointer] <= factor_value;
       store_sector[write_pointer] <= factor_sector;
       store_first[write_pointer]  <= factor_first;
@@ -172,11 +175,10 @@ module fst_fragment_setup #(
 
   // Present the oldest context with its coefficient row
   assign ctx_valid  = stored != 3'd0;
-  assign ctx_shift  = store_phase[read_pointer][9:5];
-  assign fraction   = store_phase[read_pointer][4:0];
+  assign ctx_shift  = store_shift[read_pointer];
   assign ctx_factor = store_factor[read_pointer];
   assign ctx_sector = store_sector[read_pointer];
   assign ctx_first  = store_first[read_pointer];
-  assign ctx_row    = coef[fraction*TAPS*10 +: TAPS*10];
+  assign ctx_row    = store_row[read_pointer];
 
 endmodule
