@@ -479,7 +479,9 @@ cases edge by edge through the RTL and the kit's macro model without
 running anything. The rule that a port clock stops only after a deselected
 edge held for resets of either pin in either clock phase, reset release, a
 flush, scan shift and the gate's enable timing. The rows below are the
-reviewer's, with what was done.
+reviewer's, with what was done. They carried the ids R1 to R15 until
+release 4.0, which gave them ids of their own (Q1 to Q15), since the first
+review's rows are R1 to R14.
 
 .. list-table::
    :header-rows: 1
@@ -490,77 +492,77 @@ reviewer's, with what was done.
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - Q1
      - The specification listed rclk stopping among the cases where the rule holds, but with no next edge nothing ends the access. Stopped high after a write edge, the fill count is already published while the word is not yet written, so the reader can read the row's old contents. Stopped low before the trailing edge, the write row line stays on while the reader reads that row, a state that no circuit simulation covers. The integration rule the specification cited was not written. Publishing the fill count later would break the latency budget at 37.5 MHz (1.05 dclk against 0.7 left).
      - serious
      - The specification now gives clock stopping as a rule on the front end (section Stopping a clock), and the integration notes, section Release 3.1, state it: stop rclk only low, after the write edge and the trailing edge of the last word.
      - ``rclk_stop`` run (stop after the trailing edge, stopped words read); the held word line rule fires on a stop before the trailing edge (run by hand, 6 errors). A stop in the high phase is not run.
-   * - R2
+   * - Q2
      - A dclk stopped after a selected read leaves the read word line on while capture writes on, and after 512 more words into the bank it writes the held row, which is the hazard of row P2. The specification said the read port behaves as the write port.
      - serious
      - Integration rule: stop dclk only with a stream reset asserted and after at least one dclk edge in the reset. Specification corrected.
      - ``dclk_stop`` run; the held word line rule of the checker
-   * - R3
+   * - Q3
      - The specification said the clock tree makes the read data hold. The tree stage puts every macro pin 0.3 ns ahead of the mean register arrival, and the read registers arrive later still, so the tree works against the hold.
      - serious
      - The specification says what the layout does: delay cells from the hold repair on the read data nets, and why a later read clock was not taken.
      - ``make read-hold`` and sign-off's slack check on the release 3.1 layout
-   * - R4
+   * - Q4
      - Delay on 256 data nets against a later clk1 on 8 pins. Proposed a trial of the lead at 0.3, 0 and negative.
      - moderate
      - No trial was run: the read registers are among the latest dclk sinks (3.26 to 3.54 ns at ss), so a read clock after them would set a new insertion maximum over 3.5 ns and lengthen the tclk miss. The half-cycle read path keeps several ns of setup slack with the delay cells (``runs/sram_port_rest.rst``).
      - Setup slack at ss and hold buffer share in the release 3.1 records
-   * - R5
+   * - Q5
      - The testbench's macro model never changes ``dout1`` at a rising edge, so no simulation can see the read data change.
      - moderate
      - The gating runs use a bench copy of the model that drives the read data unknown at every rising edge, and a mutant that loads the read register one edge late is caught with it and missed with the testbench's model. The locked testbench is unchanged.
      - ``make gating-mutants`` (``read_register_late``)
-   * - R6
+   * - Q6
      - A held reset opens all 16 port gates, about 32 mW by the Liberty figures for a channel kept in reset with running clocks. The power record that the specification cited did not exist yet.
      - moderate
      - Stated in the integration notes with the way to park a channel (assert the resets, one edge, stop the clocks). The cost in traffic is in the release 3.1 power record. No gate closing inside reset was added, because it would need a flag that samples the asynchronous reset.
      - Power record ``runs/power_3.1.rst``
-   * - R7
+   * - Q7
      - The rule holds for a reset in either phase. A reset that lands near a clock edge is an untimed race, which the asynchronous set of the trailing flags recovers from.
      - minor
      - Kept the asynchronous set. The bench asserts each pin at three offsets.
      - ``reset_sides`` run (12 cases)
-   * - R8
+   * - Q8
      - Three sentences of the specification were inexact: the edge after release, which ports a reset clocks, and how the other side's reset follows.
      - minor
      - Reworded.
      - Text
-   * - R9
+   * - Q9
      - A flush holds the rule.
      - minor
      - None.
      - ``flush`` run
-   * - R10
+   * - Q10
      - Shift holds the rule. The ``scan_en`` transitions around a capture are untimed, and leaving test mode without a reset starts with the pattern's selects.
      - minor
      - Integration notes: change ``scan_en`` only with ``tclk`` low, and assert the stream resets when ``test_mode`` falls.
      - Not run (capture mode is not checked)
-   * - R11
+   * - Q11
      - With a reset held every port gate is open, so a glitch of the root clock muxes when ``test_mode`` switches reaches all 16 macro clocks.
      - minor
      - Integration notes: switch ``test_mode`` only with the clocks stopped low.
      - Not run
-   * - R12
+   * - Q12
      - No glitch reaches a macro clock in function, and the gates' enable timing holds.
      - minor
      - None.
      - Sign-off's gating checks at every corner
-   * - R13
+   * - Q13
      - The 0 ns figure is right and covers every rising edge, but the documents gave the wrong reason, and the typical view kept the kit's library name.
      - minor
      - Reason reworded in the specification, the views' comment and the views document. The typical view has its own library name.
      - Text
-   * - R14
+   * - Q14
      - The hold script passed with failing paths and with fewer than 256 endpoints.
      - minor
      - ``make read-hold`` fails on a negative slack or a count other than 256, and was seen to fail on the release 3.0 layout.
      - ``runs/sram_port_rest.rst``
-   * - R15
+   * - Q15
      - Rows P2 and P3 and the README were stale, the specification claimed the insertion limits hold, and some comments broke the team's style.
      - minor
      - Rows P2 and P3 rewritten, the limits sentence qualified and moved under a heading of its own, comments cut.

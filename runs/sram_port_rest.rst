@@ -185,8 +185,12 @@ The trailing edges cost 1.07 mW in the SRAMs' Liberty power against release
 3.0, about what the review foresaw. The power report puts the cost of all
 port edges outside enabled cycles at 1.035 mW (``runs/power_3.1.rst``). The clock network rose by 1.49 mW, from the new placement's
 trees and the local trees that the routed repair sized up. Setup at ss is
-now set by the stream reset's recovery into the joiner (+0.199 ns), a
-fanout of about 20 buffers from ``u_reset_sync_stream`` across the die. The
+now set by the fragment setup's phase difference, from ``u_reader/jc_frag[0]``
+to ``u_joiner/u_setup/diff_phase[7]`` (+0.199 ns, dclk group of
+``timing/func/ss_100C_1v60/setup.rpt``). An earlier text of this record named
+the stream reset's recovery into the joiner, which is the first path of that
+report but sits in the asynchronous group at +4.675 ns (see
+``runs/fast_grade.rst``). The
 full comparison is ``runs/sram_port_rest_compare.rst`` and the five worst
 setup and hold paths of each mode are ``runs/sram_port_rest/worst_paths.rst``.
 The clock report's SRAM gate table of the release layout is

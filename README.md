@@ -122,7 +122,7 @@ of 10 steps in 587 s.
 ### Closed and open, release 3.1
 
 Closed: the port rule (RTL, specification, checker, runs and mutants, review
-rows R1 to R15 with their fixes); the read data arc in every view and the
+rows Q1 to Q15 with their fixes); the read data arc in every view and the
 hold check of release 3.0's layout, seen to fail; the fix by delay on the
 read data nets; the layout in the frozen outline with release 3.0's pins
 and abstract; the sign-off run and the own checks above; views, release
