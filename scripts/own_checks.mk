@@ -6,7 +6,7 @@ OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final read-hold
+.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final read-hold latency-crossing
 
 # Run all four and name those that fail
 own-checks:
@@ -66,3 +66,20 @@ read-hold:
 	done; \
 	exit $$status
 
+
+# Fill count crossing against the latency bound of each grade, on a sign-off run's extraction
+# The 37.5 MHz zone's three rclk cycles and the crossing into the fill count's synchronizer must
+# fit in seven dclk cycles of the grade, at every corner.
+LATENCY_RUN ?= $(READ_HOLD_RUN)
+latency-crossing:
+	mkdir -p $(OWN)/latency_crossing
+	@status=0; \
+	for corner in $(READ_HOLD_CORNERS); do \
+	  ODB=$(LATENCY_RUN)/layout/final.odb SPEF=$(LATENCY_RUN)/parasitics/$$corner.spef \
+	  LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib views/sram/$(SRAM)_$$corner.lib" \
+	  CORNER=$$corner OUT=$(OWN)/latency_crossing/$$corner.txt \
+	  $(OPENROAD_EXE) -no_splash -no_init -threads 4 -exit scripts/latency_crossing.tcl \
+	    > $(OWN)/latency_crossing/$$corner.log 2>&1 || status=1; \
+	  grep '^latency_crossing:' $(OWN)/latency_crossing/$$corner.log || { echo "latency_crossing: $$corner gave no verdict"; status=1; }; \
+	done; \
+	exit $$status

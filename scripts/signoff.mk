@@ -13,7 +13,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/batiste_fst || status=1; \
 	signoff run $(SIGNOFF_FAST_CONFIG) --out build/signoff/batiste_fst_fast || status=1; \
-	for check in own-checks read-hold floorplan-final release-check; do \
+	for check in own-checks read-hold latency-crossing floorplan-final release-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "signoff: sign-off run and own checks pass"; else echo "signoff: failures above"; fi; \
