@@ -17,6 +17,16 @@ set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_cloc
 # tclk and cfgclk share the cfgclk tree behind its mux
 set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks cfgclk]
 
+# Synchronizer inputs under tclk
+# A synchronizer's first stage takes its D input only in function, where the path is a crossing
+# without a hold check, and sign-off's shift mode drops the D pin's hold as well (shift.sdc). Drop
+# it here too, so that hold repair puts no delay cell on the crossings.
+set sync_inputs [get_pins -hierarchical {*_sync/stage?0?*/D *_to_*/stage?0?*/D}]
+if {[llength $sync_inputs] == 0} {
+  error "flow.sdc: no synchronizer first stage found"
+}
+set_false_path -hold -from [get_clocks tclk] -to $sync_inputs
+
 # Test pins (tclk)
 set tclk_arrival [at_mean_arrival tclk]
 set test_inputs [get_ports {scan_in* scan_en test_mode}]

@@ -10,6 +10,19 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds every reset pin high during shift, so no flop is cleared
 set_case_analysis 1 [get_ports {rrst_n drst_n crst_n}]
 
+# Synchronizer inputs
+# With scan_en at 1 every scan flop stores its scan input (Q = SCE ? SCD : D), so the D input of a
+# synchronizer's first stage is never sampled in shift, and the hold of that D pin against tclk
+# is no requirement. The check is dropped there because it conflicts with the fill count's
+# latency: the dclk tree reaches these flops after the rclk tree, and a delay cell that holds
+# them in shift adds 1.2 ns to the crossing at ss in function (specification, section Speed
+# grades). The pattern stage?0? stands for stage[0], the first of the synchronizer's stages.
+set sync_inputs [get_pins -hierarchical {*_sync/stage?0?*/D *_to_*/stage?0?*/D}]
+if {[llength $sync_inputs] == 0} {
+  error "shift.sdc: no synchronizer first stage found"
+}
+set_false_path -hold -to $sync_inputs
+
 # Test clock
 create_clock -name tclk -period 50.0 [get_ports tclk]
 set_clock_uncertainty -setup 1.5 [get_clocks tclk]

@@ -108,7 +108,10 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130
 export CTS_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 250
+# Local trees get a buffer every 400 um at most. At 250 um a tap whose 96 registers spread over
+# 355 x 420 um got six levels and was the latest dclk branch (3.27 ns on the tree stage's estimate,
+# 3.60 ns routed); at 400 um the latest dclk branch came to 2.92 ns and 3.29 ns.
+export CTS_BUF_DISTANCE = 400
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.15
@@ -137,7 +140,13 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_CLOCK_SPREAD = 0.25
 export ECO_CLOCK_PAD_LIMIT = 3.35
 export ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export ECO_PAD_BYPASS = sky130_fd_sc_hd__clkbuf_4
+# Each delay cell with its delay in ns at ss into a leaf of up to seven first stages. The
+# clkdlybuf4s15_1, listed at 0.45 ns, took one leaf to 3.58 ns in the clock report.
+export ECO_SYNC_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s15_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.30
+export ECO_SYNC_LIMIT = 3.45
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
+export ECO_FREE_WINDOW = 12
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/final_clocks.tcl

@@ -64,8 +64,10 @@ global_route -start_incremental
 # buffer of such a branch's local tree is sized up to the strongest clock buffer, which takes its
 # latest registers earlier, before the other branches are padded towards it.
 set strong_clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set bypass_buffer [[ord::get_db] findMaster $::env(ECO_PAD_BYPASS)]
 foreach clock {rclk dclk cfgclk} {
   set sized 0
+  set unpadded 0
   set branches 0
   dict for {pin mean} [::eco_branch_means $clock] {
     if {$mean <= $::env(ECO_CLOCK_PAD_LIMIT)} {
@@ -81,6 +83,31 @@ foreach clock {rclk dclk cfgclk} {
       continue
     }
     incr branches
+
+    # Take back the delay cells ahead of the branch
+    # The tree stage pads branches that look early on its estimate. One that turns out late on the
+    # routed wires keeps its pad, so each delay cell in front of a late branch becomes a small
+    # clock buffer, whose input loads the fan line no more than the delay cell did. The branch
+    # then counts as early, and the padding below aims it again on the routed wires.
+    set input [expr {[string match *sdlclkp* $root_master] ? "CLK" : "A"}]
+    set upstream [[$root findITerm $input] getNet]
+    while {$upstream ne "NULL"} {
+      set driver ""
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match *clock_pad* [$driver getName]]} {
+        break
+      }
+      if {[$driver getMaster] ne $bypass_buffer} {
+        $driver swapMaster $bypass_buffer
+        incr unpadded
+      }
+      set upstream [[$driver findITerm A] getNet]
+    }
+
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
@@ -101,8 +128,8 @@ foreach clock {rclk dclk cfgclk} {
       }
     }
   }
-  puts [format "eco: %s, %d branches over %.2f ns, %d tree buffers sized up" $clock $branches \
-    $::env(ECO_CLOCK_PAD_LIMIT) $sized]
+  puts [format "eco: %s, %d branches over %.2f ns, %d tree buffers and %d delay cells sized up" $clock \
+    $branches $::env(ECO_CLOCK_PAD_LIMIT) $sized $unpadded]
 }
 ::eco_branch_report "sized"
 
@@ -172,6 +199,58 @@ if {[::clock_mux_mode]} {
     [dict size $means] [expr {$::clock_pad_count - $cells_before}]]
   unset_case_analysis [get_ports test_mode]
 }
+
+# Clock the latency crossings' first synchronizer stages later
+# At the fast grade the fill count's crossing into its synchronizer may take 0.81 ns in all,
+# clock latencies included, and the rclk tree's tap of the counts can arrive within 0.5 ns of
+# the dclk tree's leaf of the synchronizer. One delay cell ahead of the first-stage flops on each
+# leaf, the longest of ECO_SYNC_DELAY_CELLS (cell and its delay in ns at ss) that fits, gives
+# the crossing that much more, and takes it from the 11 ns that the first stage has to resolve.
+# No first stage is taken past ECO_SYNC_LIMIT, inside the 3.5 ns insertion limit. make
+# latency-crossing judges the result.
+set leaves [dict create]
+foreach pin [get_pins -hierarchical {u_ingress/u_fill_sync/stage?0?*/CLK u_ingress/u_record_fifo/u_write_to_read/stage?0?*/CLK}] {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+if {[dict size $leaves] == 0} {
+  utl::error FLW 935 "no first synchronizer stage of the fill counts or the record pointer"
+}
+set delayed 0
+dict for {leaf pins} $leaves {
+  set arrivals [lmap pin $pins {::clock_arrival_at [get_full_name $pin] dclk}]
+  if {"" in $arrivals} {
+    utl::error FLW 936 "no dclk arrival at a first synchronizer stage on $leaf"
+  }
+  set arrival [tcl::mathfunc::max {*}$arrivals]
+
+  # Take the longest delay cell that keeps the leaf inside the limit
+  set cell ""
+  foreach {candidate delay} $::env(ECO_SYNC_DELAY_CELLS) {
+    if {$arrival + $delay <= $::env(ECO_SYNC_LIMIT)} {
+      set cell $candidate
+      break
+    }
+  }
+  if {$cell eq ""} {
+    puts [format "eco: leaf %s at %.3f ns left as it is, every delay cell would take it past %.2f ns" $leaf \
+      $arrival $::env(ECO_SYNC_LIMIT)]
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x / $dbu}]
+    set y_sum [expr {$y_sum + $y / $dbu}]
+  }
+  set name eco_sync_delay_$delayed
+  insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name \
+    -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]]
+  incr delayed
+  puts [format "eco: leaf %s at %.3f ns, %d first stages behind %s (%s)" $leaf $arrival [llength $pins] $name \
+    [regsub {sky130_fd_sc_hd__} $cell {}]]
+}
+puts "eco: $delayed delay cells ahead of first synchronizer stages"
 ::eco_place_and_route $route_args
 ::eco_extract
 ::eco_branch_report "balanced"

@@ -51,19 +51,57 @@ proc ::eco_snapshot {} {
 }
 
 # Legalize the new and resized cells, clear the wires of changed nets and route them
-# The other cells are locked while the placer runs and freed again after it.
+# The other cells are locked while the placer runs and freed again after it. Cells within
+# ECO_FREE_WINDOW um of a new or resized cell, in its row and the rows next to it, stay free as
+# well: with all neighbours locked, a clock buffer sized up to clkbuf_16 in a full row was moved
+# 39 um away and took its branch 0.29 ns later.
 proc ::eco_place_and_route {route_args} {
   set block [ord::get_db_block]
-  set locked {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set window [expr {int($::env(ECO_FREE_WINDOW) * $dbu)}]
+  set row_height [expr {int(2.72 * $dbu)}]
+
+  # Find the new and resized cells and bin every placed cell by row and window
+  set changed_cells {}
+  set bins [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_masters $name]
-        && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend bins [expr {$x / $window}],[expr {$y / $row_height}] $inst
+    if {![dict exists $::eco_masters $name] || [dict get $::eco_masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed_cells $inst
+    }
+  }
+
+  # Free the neighbours of each changed cell
+  set free [dict create]
+  foreach inst $changed_cells {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $window}]
+    set row [expr {$y / $row_height}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {[dict exists $bins $key]} {
+          foreach neighbour [dict get $bins $key] {
+            dict set free $neighbour 1
+          }
+        }
+      }
+    }
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [dict size $::eco_masters]}] added"
+  puts "eco: [llength $locked] cells locked, [llength $changed_cells] new or resized, [expr {[dict size $free] - [llength $changed_cells]}] neighbours free"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
