@@ -220,25 +220,36 @@ $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd gds=$< -rd def_file=$(FINAL)/$(TOP).def -rd image=$@
 	@test -s $@ || { echo "spare_picture: no image written"; exit 1; }
 
-# Before-and-after tables against release 3.0
-# The release 3.0 folders are those that make signoff leaves in a checkout of commit 28fe559
-# (build/signoff/batiste_fst, build/own and build/handoff), copied under build/release_3.0.
-BEFORE_SIGNOFF ?= build/release_3.0/signoff
-BEFORE_OWN ?= build/release_3.0/own
+# Before-and-after tables against release 3.1
+# The release 3.1 folders are those that make signoff leaves in a checkout of commit a059c41
+# (build/signoff/batiste_fst, build/own and build/handoff), copied under build/release_3.1. The
+# release 3.1 layout judged in the fast grade is a run of the fast configuration on that layout:
+#   signoff run signoff/batiste_fst_fast.toml -D layout=<release 3.1 final folder> --out <folder>
+#     --only corners,parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna
+BEFORE_SIGNOFF ?= build/release_3.1/signoff
+BEFORE_FAST_SIGNOFF ?= build/release_3.1/signoff_fast
+BEFORE_OWN ?= build/release_3.1/own
 
-# Compare the abstract with release 3.0's
-LEF_BEFORE ?= build/release_3.0/handoff/$(TOP).lef
+# Compare the abstract with release 3.1's
+LEF_BEFORE ?= build/release_3.1/handoff/$(TOP).lef
 
 lef-compare: build/handoff/$(TOP).lef
 	python3 scripts/lef_compare.py $(LEF_BEFORE) build/handoff/$(TOP).lef
 
 release-compare:
-	python3 scripts/release_compare.py --before "Release 3.0" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
-	  --after "Release 3.1" build/signoff/$(TOP) $(OWN) --out runs/sram_port_rest_compare.rst
-	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_3.1.rst \
-	  --title 'Power of release 3.1 on the workload run'
+	python3 scripts/release_compare.py --before "Release 3.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
+	  --after "Release 4.0" build/signoff/$(TOP) $(OWN) --out runs/fast_grade_compare_standard.rst
+	python3 scripts/release_compare.py --before "Release 3.1" $(BEFORE_FAST_SIGNOFF) $(BEFORE_OWN) \
+	  --after "Release 4.0" build/signoff/$(TOP)_fast $(OWN) --out runs/fast_grade_compare_fast.rst
+	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_4.0.rst \
+	  --title 'Power of release 4.0 on the workload run, standard grade'
+	python3 scripts/power_report.py build/signoff/$(TOP)_fast -o runs/power_4.0_fast.rst \
+	  --title 'Power of release 4.0 on the workload run, fast grade'
 	python3 scripts/power_report.py --compare $(BEFORE_SIGNOFF) build/signoff/$(TOP) \
-	  -o runs/power_compare_3.1.rst --title 'Power of release 3.1 against release 3.0'
+	  -o runs/power_compare_4.0.rst --title 'Power of release 4.0 against release 3.1, standard grade'
+	python3 scripts/power_report.py --compare $(BEFORE_FAST_SIGNOFF) build/signoff/$(TOP)_fast \
+	  -o runs/power_compare_4.0_fast.rst --title 'Power of release 4.0 against release 3.1, fast grade'
+	python3 scripts/power_domains.py build/signoff/$(TOP)_fast -o runs/power_domains_4.0_fast.rst
 
 # Table of the spare groups for the integration notes
 spare-table:

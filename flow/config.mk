@@ -145,6 +145,7 @@ export ECO_PAD_BYPASS = sky130_fd_sc_hd__clkbuf_4
 # clkdlybuf4s15_1, listed at 0.45 ns, took one leaf to 3.58 ns in the clock report.
 export ECO_SYNC_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s15_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.30
 export ECO_SYNC_LIMIT = 3.45
+export ECO_SYNC_FANOUT = 3
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
 export ECO_FREE_WINDOW = 12
 

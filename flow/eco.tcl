@@ -208,9 +208,16 @@ if {[::clock_mux_mode]} {
 # the crossing that much more, and takes it from the 11 ns that the first stage has to resolve.
 # No first stage is taken past ECO_SYNC_LIMIT, inside the 3.5 ns insertion limit. make
 # latency-crossing judges the result.
+# Each delay cell drives at most ECO_SYNC_FANOUT first stages: a clkbuf_2 on seven of them gave
+# their clock pins a 156 ps edge at tt, over sign-off's 150 ps.
 set leaves [dict create]
 foreach pin [get_pins -hierarchical {u_ingress/u_fill_sync/stage?0?*/CLK u_ingress/u_record_fifo/u_write_to_read/stage?0?*/CLK}] {
-  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  set leaf [get_full_name [get_nets -of_objects $pin]]
+  set group 0
+  while {[dict exists $leaves $leaf/$group] && [llength [dict get $leaves $leaf/$group]] >= $::env(ECO_SYNC_FANOUT)} {
+    incr group
+  }
+  dict lappend leaves $leaf/$group $pin
 }
 if {[dict size $leaves] == 0} {
   utl::error FLW 935 "no first synchronizer stage of the fill counts or the record pointer"

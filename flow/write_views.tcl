@@ -209,7 +209,8 @@ puts -nonewline $handle [string map [list {comment : "";} "comment : \"$note\";"
 close $handle
 puts "write_views: wrote $handoff/batiste_fst_$corner.lib"
 
-if {$corner ne "ss_100C_1v60"} {
+# Write the netlists and the abstract once, with the slow corner of the main grade
+if {$corner ne "ss_100C_1v60" || [info exists ::env(VIEW_TIMING_ONLY)]} {
   exit 0
 }
 

@@ -226,6 +226,8 @@ def main():
     for option in ("handoff", "work", "def", "signoff", "own", "scan", "sram-views", "doc", "runs"):
         parser.add_argument(f"--{option}", required=True)
     parser.add_argument("--layout", default="build/flow/final", help="folder of the final layout")
+    parser.add_argument("--views", action="append", default=[], metavar="GRADE:WORK:SIGNOFF",
+                        help="a grade's views work folder and sign-off run; by default --work and --signoff")
     args = parser.parse_args()
     layout = f"the final layout ({args.layout})"
 
@@ -262,19 +264,24 @@ def main():
     if len(sdc_checks) != 24:
         sys.exit(f"handoff_tables: {len(sdc_checks)} of 24 constraint checks found in the logs")
 
-    # Views timing against sign-off
     signoff_name = run_name(args.signoff)
+
+    # Views timing against sign-off, for each grade
+    grades = [entry.split(":") for entry in args.views] or [["", args.work, args.signoff]]
     view_rows = []
-    for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
-        log = open(need(os.path.join(args.work, f"views_{corner}.log"))).read()
-        worst = dict(re.findall(r"^worst slack (max|min) (\S+)$", log, re.M))
-        if set(worst) != {"max", "min"}:
-            sys.exit(f"handoff_tables: views_{corner}.log has no worst setup and hold slack")
-        setup, hold = (figures.get(f"{kind}_slack_func_{corner}_ns") for kind in ("setup", "hold"))
-        if setup is None or hold is None:
-            sys.exit(f"handoff_tables: report.json has no function mode slack at {corner}")
-        view_rows.append([corner, f"{float(worst['max']):+.3f}", f"{setup:+.3f}", f"{float(worst['min']):+.3f}",
-                          f"{hold:+.3f}", f"{float(worst['max']) - setup:+.3f}"])
+    for grade, work, signoff in grades:
+        grade_figures = json.load(open(need(os.path.join(signoff, "report.json")))).get("figures", {})
+        for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
+            log = open(need(os.path.join(work, f"views_{corner}.log"))).read()
+            worst = dict(re.findall(r"^worst slack (max|min) (\S+)$", log, re.M))
+            if set(worst) != {"max", "min"}:
+                sys.exit(f"handoff_tables: {work}/views_{corner}.log has no worst setup and hold slack")
+            setup, hold = (grade_figures.get(f"{kind}_slack_func_{corner}_ns") for kind in ("setup", "hold"))
+            if setup is None or hold is None:
+                sys.exit(f"handoff_tables: {signoff}/report.json has no function mode slack at {corner}")
+            view_rows.append([grade or "-", corner, f"{float(worst['max']):+.3f}", f"{setup:+.3f}",
+                              f"{float(worst['min']):+.3f}", f"{hold:+.3f}", f"{float(worst['max']) - setup:+.3f}"])
+    view_sources = ", ".join(f"{grade or 'views'}: {work} against {run_name(signoff)}" for grade, work, signoff in grades)
 
     # Integration tables
     out = [stamp(f"{layout}, the hand-off views in {args.handoff}, the project's own checks and the sign-off run "
@@ -294,9 +301,9 @@ def main():
     out.append(table(["Mode", "Corner", "Ports", "Check", "Source slack", "Hand-off slack", "Result"], sdc_checks) + "\n")
     out.append("\nViews timing\n------------\n")
     out.append("Worst function mode slack in ns of the session that writes the timing views (``make views``, log\n"
-               f"``views_<corner>.log`` in {args.work}) and of the sign-off run ({signoff_name}/report.json).\n")
-    out.append(table(["Corner", "Views setup", "Sign-off setup", "Views hold", "Sign-off hold", "Setup difference"],
-                     view_rows) + "\n")
+               f"``views_<corner>.log``) and of the sign-off run's report.json ({view_sources}).\n")
+    out.append(table(["Grade", "Corner", "Views setup", "Sign-off setup", "Views hold", "Sign-off hold",
+                      "Setup difference"], view_rows) + "\n")
     out.append("\nRead-back\n---------\n")
     out.append("From ``make readback``, a fresh session that reads the abstract, the ss timing view and the netlist::\n")
     out.append("\n".join("   " + line for line in readback) + "\n")
