@@ -422,7 +422,7 @@ def check_scan(design, masters, settings):
     # Follow each chain from its scan_in port
     # Repair builds its trees of buffers and of inverter pairs, and hold repair puts delay cells
     # into the routed chains, so all of them are passed through.
-    buffers = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|bufinv)_")
+    buffers = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv|bufinv)_")
 
     def through(inst):
         """Output pin and inversion of a buffer or inverter"""
