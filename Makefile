@@ -223,7 +223,8 @@ $(FINAL)/spare_groups.png: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def scripts/spare
 # Before-and-after tables against release 3.1
 # The release 3.1 folders are those that make signoff leaves in a checkout of commit a059c41
 # (build/signoff/batiste_fst, build/own and build/handoff), copied under build/release_3.1. The
-# release 3.1 layout judged in the fast grade is a run of the fast configuration on that layout:
+# release 3.1 layout judged in the fast grade is a run of the fast configuration on that layout,
+# whose timing and power figures replace the standard grade's in the fast table:
 #   signoff run signoff/batiste_fst_fast.toml -D layout=<release 3.1 final folder> --out <folder>
 #     --only corners,parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna
 BEFORE_SIGNOFF ?= build/release_3.1/signoff
@@ -239,7 +240,8 @@ lef-compare: build/handoff/$(TOP).lef
 release-compare:
 	python3 scripts/release_compare.py --before "Release 3.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
 	  --after "Release 4.0" build/signoff/$(TOP) $(OWN) --out runs/fast_grade_compare_standard.rst
-	python3 scripts/release_compare.py --before "Release 3.1" $(BEFORE_FAST_SIGNOFF) $(BEFORE_OWN) \
+	python3 scripts/release_compare.py --before "Release 3.1" $(BEFORE_SIGNOFF) $(BEFORE_OWN) \
+	  --before-grade $(BEFORE_FAST_SIGNOFF) \
 	  --after "Release 4.0" build/signoff/$(TOP)_fast $(OWN) --out runs/fast_grade_compare_fast.rst
 	python3 scripts/power_report.py build/signoff/$(TOP) -o runs/power_4.0.rst \
 	  --title 'Power of release 4.0 on the workload run, standard grade'

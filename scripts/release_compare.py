@@ -30,7 +30,7 @@ def read_release(signoff, own):
         words = line.split()
         if len(words) == 11:
             mode, clock, tree, corner = words[:4]
-            clocks[(mode, tree, corner)] = (float(words[7]), float(words[9]))
+            clocks[(mode, tree, corner)] = (float(words[7]), float(words[9]), int(words[4]))
         elif not line.startswith("limits:"):
             fail(f"cannot read line '{line}' of {clock_path}")
     if len(clocks) != 18:
@@ -99,6 +99,9 @@ def rows(before, after):
                 lambda release, mode=mode, tree=tree: " / ".join(
                     f"{release['clocks'][(mode, tree, corner)][0]:.3f}" for corner in CORNERS)
                 + " ; " + " / ".join(f"{release['clocks'][(mode, tree, corner)][1]:.3f}" for corner in CORNERS))
+    add("Registers on the functional trees",
+        lambda release: f"{sum(release['clocks'][('func', tree, 'ss_100C_1v60')][2] for tree in 'rdc'):,}")
+    add("Latency, testbench (dclk cycles)", lambda release: figure(release, "bench_latency_cycles", digits=0))
     add("Power (mW)", lambda release: figure(release, "power_mw", digits=1))
     add("Static IR drop, vccd1 (%)", lambda release: figure(release, "ir_drop_pct"))
     add("Cell area (um2)", lambda release: figure(release, "cell_area_um2", digits=0))
@@ -127,14 +130,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", nargs=3, metavar=("NAME", "SIGNOFF", "OWN"), required=True)
     parser.add_argument("--after", nargs=3, metavar=("NAME", "SIGNOFF", "OWN"), required=True)
+    parser.add_argument("--before-grade", metavar="SIGNOFF",
+                        help="a run of another grade's configuration on the before layout, whose figures and "
+                             "checks replace those of --before where it has them (timing and power)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     print(f"release_compare: reading {args.before[1]} and {args.after[1]}")
     before = read_release(args.before[1], args.before[2])
+    if args.before_grade:
+        grade_path = Path(args.before_grade) / "report.json"
+        if not grade_path.is_file():
+            fail(f"missing {grade_path}")
+        grade = json.loads(grade_path.read_text())
+        before["figures"].update(grade.get("figures", {}))
+        before["checks"].update(grade.get("checks", {}))
     after = read_release(args.after[1], args.after[2])
     table = rows(before, after)
-    command = " ".join(["--before", *args.before, "--after", *args.after])
+    command = " ".join(["--before", *args.before] + (["--before-grade", args.before_grade] if args.before_grade else [])
+                       + ["--after", *args.after])
     write_table(args.out, (args.before[0], args.after[0]), table, command)
     print(f"release_compare: {len(table)} rows written to {args.out}")
 
