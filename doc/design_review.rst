@@ -567,3 +567,92 @@ review's rows are R1 to R14.
      - minor
      - Rows P2 and P3 rewritten, the limits sentence qualified and moved under a heading of its own, comments cut.
      - Text
+
+Release 4.0 review (fast speed grade)
+-------------------------------------
+
+One reviewer who had no part in the change took the requirements, the
+draft of the specification's section Speed grades, the changed
+microarchitecture and the three RTL changes, and worked through the
+latency at the 37.5 and 82.5 MHz zones, a flush and each reset in
+mid-traffic, the descriptor release and the crossings at the fast grade's
+clock ratio. The reviewer ran the locked testbench in both configurations,
+proofs of changes 1 and 3 against the old logic, latency sweeps over the
+phase of rclk against dclk, a test that rewrites a coefficient row after a
+release, two row mutants and timing of the release 3.1 layout, all outside
+the repository. The rows below are the reviewer's, with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At the fast grade the 37.5 MHz zone meets the latency bound only with zero delay: the worst phase comes to 19.93 dclk cycles, which leaves 7 x 11.544 - 3 x 26.667 = 0.807 ns for the fill count's crossing into its synchronizer, both trees' latencies, clock-to-output and setup included. On the release 3.1 layout the crossing takes 2.24 ns at ss (a 1.2 ns hold cell on each bit) and 1.04 ns at tt, so about 12% of the phases at ss give 21 cycles. Neither timing nor the zero-delay testbench shows it.
+     - serious
+     - The crossing's data path is bounded to 1.6 ns, the hold of a synchronizer's first D input is dropped in shift (where the flop stores its scan input) and in the layout constraints, so no hold cell sits on it, and the routed repair clocks the first stages one small delay cell later. Specification, section Speed grades.
+     - ``make latency-crossing`` on sign-off's extraction at every corner, in ``make signoff``; it fails on the release 3.1 layout (``runs/fast_grade/latency_crossing_3.1.txt``) and passes on the release layout (``runs/fast_grade.rst``).
+   * - G2
+     - No change adds a cycle. A context still leaves the fragment setup three cycles after it is taken, one ahead of its words, and the windows stay ahead of stage 1. Old and new RTL give the same latencies in a sweep of 96 phases and 8 seeds.
+     - note
+     - None.
+     - The locked runs in both configurations (19 and 20 cycles).
+   * - G3
+     - The testbench's eight alignment offsets shift the samples, not the phase of rclk against dclk, so its latency figure is not the worst case: 20 cycles at 37.5 MHz in the standard grade (reported as 19) and 17 at a ratio of 1.05 (reported as 16), both within the bound.
+     - minor
+     - The specification gives the worst case as 3 Tr / Td + 13 cycles rounded up and calls the bench's figures what they are (sections Latency and Speed grades). No phase sweep was added to a project bench.
+     - Not covered by a project run; the reviewer's sweep was run outside the repository.
+   * - G4
+     - A write to COEF after a fragment's release still reaches that fragment, in the old and the new RTL: the row is copied when the fragment setup stores the context, and the reader can take a release any number of cycles after the table gives it. The interface promised the copy at the release.
+     - serious
+     - The interface now gives the real copy point and the rule for software: rewrite a row only while no fragment is between its release and its last output word, or accept a row that mixes old and new taps. The microarchitecture says the same.
+     - The reviewer's top-level test (38 to 44 samples per sector from the rewritten row, in both RTLs) shows the behaviour that the interface now states; the locked runs that write random rows before traffic (vectors, credits) cover the rule's safe case. No project run writes a row during traffic.
+   * - G5
+     - A ``crst_n`` reset in mid-traffic with rows other than the default is neither specified nor tested, and the change moves its outcome: contexts already in the store keep their rows.
+     - minor
+     - The interface states that a ``crst_n`` reset acts as a write of every row to its reset value, under G4's rule.
+     - Not tested: the locked resets run uses the default rows.
+   * - G6
+     - Nothing reads the store rows, which have no reset, without a qualifier after a flush or reset, and the four-state check passes. The flush and reset runs use the default rows, so they cannot see a wrong row: a mutant that reads entry 0's row survives 5 of the 12 runs, and one that keeps a stale row after a flush survives 10 (the vectors and credits runs catch both).
+     - minor
+     - No RTL change.
+     - The vectors and credits runs; flush and reset runs with random rows were not added.
+   * - G7
+     - The change does not move the descriptor release, which on the release 3.1 layout missed the fast grade by 0.632 ns (29 ends). A synthesis at 11.544 ns alone meets it by 0.93 ns.
+     - minor
+     - None needed: the fast-grade synthesis and repair meet it.
+     - Sign-off of the release layout in the fast grade (``runs/fast_grade.rst``).
+   * - G8
+     - Change 3 shortens window A's late path only. For B and C, A's end flags still choose the words and base ahead of the shifter, so the microarchitecture's sentence was wrong for them.
+     - minor
+     - The sentence now says so.
+     - Sign-off of the release layout in the fast grade.
+   * - G9
+     - Changes 1 and 3 equal the old logic for every input (the window proved for TAPS 3 to 6 and WORDS 3 and 4, the setup for TAPS 4 and 5); change 2 differs only on the row.
+     - note
+     - None.
+     - The reviewer's proofs; sign-off's equivalence and RTL checks of the release netlists.
+   * - G10
+     - Change 2 adds 180 flops (4 x 50 row bits for 4 x 5 phase bits) and about 10,100 um2 of cell area at synthesis, and the store entries are not clock gated (about 0.2 mW by estimate).
+     - note
+     - Recorded with the release figures.
+     - Sign-off's size and power figures of the release.
+   * - G11
+     - The argument that function depends on the clock ratio alone holds for the zero-delay RTL only, and the testbench's stimulus has parts fixed in ns.
+     - minor
+     - The specification limits the claim to RTL function, lists what it leaves out and names the configuration that runs each ratio.
+     - The runs of both configurations and ``make grade-bench``.
+   * - G12
+     - A record stays ahead of its words when the record pointer's crossing is not later than the fill count's by more than a dclk period; the draft rested it on the one-period bound instead. On the release 3.1 layout the crossings take 2.06 and 2.25 ns at ss.
+     - note
+     - The specification states the condition.
+     - ``make latency-crossing`` reports the record pointer's lead at every corner and fails below zero.
+   * - G13
+     - The interface gave only the standard grade's clocks, and the reset lengths in ns are the standard grade's (``crst_n`` needs 92.4 ns at the fast grade, inside the 102 ns given).
+     - minor
+     - The interface lists both grades' clocks.
+     - Document change only.

@@ -9,6 +9,49 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 4.0
+-----------
+
+Release 4.0 is one layout sold in two speed grades. The standard grade is
+release 3.1's: dclk 78.75 MHz, rclk up to 75 MHz, cfgclk dclk / 2. The fast
+grade runs dclk at 86.625 MHz (11.544 ns), rclk up to 82.5 MHz (12.121 ns)
+and cfgclk at 23.088 ns, edge-aligned with dclk. Nothing changes at the
+pins or in the register map, and the port budgets stay in ns in both
+grades, so a neighbour that meets release 3.1's budgets meets both.
+
+Time the block with the constraints of the grade that you run it at. The
+hand-off folder holds the fast grade's constraints and timing views beside
+the abstract, netlists and layout (``build/handoff``), and the standard
+grade's constraints and timing views in ``build/handoff/standard``. The
+source constraints take the grade from ``GRADE`` (``standard`` or
+``fast``) in ``constraints/grade.sdc``; the sign-off configurations are
+``signoff/batiste_fst.toml`` and ``signoff/batiste_fst_fast.toml``.
+
+Both grades meet setup and hold in both modes at every corner on the
+release layout, with the clock-gating checks. The views' worst setup slack
+at ss is +0.049 ns in both grades (sign-off: +0.048 ns), on the fill
+count's crossing, whose 1.6 ns bound does not depend on the grade; the
+dclk paths keep +1.298 ns at the standard grade and +0.179 at the fast
+one. The block draws 71.839 mW at the standard grade and 73.648 mW at the
+fast grade on the workload run, with rclk at 75 MHz in both, the 5 mW
+allowance for each SRAM included; with the rclk domain scaled to 82.5 MHz
+the fast grade comes to 74.130 mW (specification, section Speed
+grades).
+
+At the fast grade, TIMEOUT's reset value of 1,024 dclk cycles lasts
+11.8 us; write a larger value if you want release 3.1's 13 us. A write to
+COEF while fragments are between their release and their last output word
+can reach them (interface, section Concurrent requests): rewrite rows
+after a flush and before the next START_SECTOR write. The rules for
+stopping rclk and dclk and for parking a channel are release 3.1's and
+hold in both grades.
+
+Use the release 4.0 netlist, timing views, LEF and GDS. The abstract has
+release 3.1's outline, pins and obstructions; only the antenna figures of
+334 pins differ (``make lef-compare``), so a chip floorplan that holds the
+release 3.1 abstract needs no change, but the chip's antenna check must
+read the new figures.
+
 Release 3.1
 -----------
 

@@ -11,9 +11,9 @@ Clocks and resets
 =========  ===  ==================================================================
 Port       Dir  Description
 =========  ===  ==================================================================
-rclk       in   Read clock from the front end, 37.5 to 75 MHz, asynchronous to the others.
+rclk       in   Read clock from the front end, 37.5 to 75 MHz (standard grade) or to 82.5 MHz (fast grade), asynchronous to the others.
 rrst_n     in   Reset of the rclk domain, active low and asserted asynchronously.
-dclk       in   Detector clock, 78.75 MHz.
+dclk       in   Detector clock, 78.75 MHz (standard grade) or 86.625 MHz (fast grade).
 drst_n     in   Reset of the dclk domain, active low and asserted asynchronously.
 cfgclk     in   Register clock at dclk / 2. Its rising edges are aligned with every other rising edge of dclk.
 crst_n     in   Reset of the cfgclk domain, active low and asserted asynchronously.
@@ -263,7 +263,7 @@ Requests that meet                                            Outcome
 ============================================================  ================================================================
 AXI read and AXI write of one register in the same cycle      The read returns the value before the write.
 IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set. For FULL_SCALE the event is a word at a limit of its range, as given in Full-scale status.
-Write to COEF and a fragment release                          A fragment copies its coefficient row at its release, one tap at a time in no fixed order with respect to the write. Rewrite a row only while no fragment of that phase is released, or accept a row that mixes old and new taps.
+Write to COEF and a fragment release                          A fragment copies its coefficient row when the fragment setup stores its context, two dclk cycles after the reader takes its release, which can be any number of cycles after the descriptor table releases it. The copy takes the taps as they are in that cycle, in no fixed order with respect to a write. Rewrite a row only while no fragment is between its release and its last output word, for example after a flush and before the next START_SECTOR write, or accept a row that mixes old and new taps. A ``crst_n`` reset acts as a write of every row to its reset value under the same rule.
 Write to FORMAT while words leave                             The switch falls exactly one dclk cycle after ``axi_bvalid`` rises, as given in Output format. All lanes of a word have one range.
 Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end and then once more. The arming of the last write wins.
 Flush and traffic                                             Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.

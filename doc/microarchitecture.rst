@@ -201,10 +201,12 @@ Each window's base carries the lanes ahead of its fragment, so lane j reads
 samples j to j + TAPS - 1 of whichever window it takes. A window shifts its
 words down by its base first, and only then puts the fragment's last sample
 in place of samples that lie past the fragment's end or past the window.
-The base comes from the context registers, early in the cycle, while the
-last-word flags come from the queue and the decision, late, so the flags
-pass a word select and a 2:1 multiplexer instead of the six levels of the
-shifter. Stage 1 registers
+For window A the base comes from the context registers, early in the
+cycle, while the last-word flags come from the queue and the decision,
+late, so the flags pass a word select and a 2:1 multiplexer instead of the
+six levels of the shifter. For windows B and C, A's end flags still choose
+their words and base ahead of the shifter, so only the fill itself moves
+behind it. Stage 1 registers
 the three windows and two flags a lane (past A, past B), and the lane select
 before the tap products is two levels of 2:1 muxes with no decode. The flags
 follow the word to stage 3, where they pick the gain factor.
@@ -262,9 +264,8 @@ result. As a context enters the four-entry store, its coefficient row is
 looked up from the fraction of its phase and stored with it (40 bits at
 TAPS = 4, 50 at TAPS = 5), so that a context leaves the store through a
 4:1 multiplexer and not through the 32-row table. The row is thus copied
-two cycles after the release, while the interface promises that it is
-copied at the release, one tap at a time in no fixed order with respect to
-a write to COEF.
+two cycles after the reader takes the release, and the interface gives the
+rule for COEF writes from that point.
 
 The fragment setup presents one context a cycle from its four-entry store,
 and the joiner takes it into the first free slot. A word that retires two

@@ -139,6 +139,45 @@ register inputs. Run on release 3.0's layout with the new views, it failed
 at every corner (``runs/sram_port_rest.rst``), and on release 3.1's layout
 it passes.
 
+The constraints take the grade from ``GRADE``, which the Makefile sets to
+the fast grade, so the half-cycle setup figure is the fast grade's.
+
+Latency crossing
+----------------
+
+``make latency-crossing`` times, on the layout and extraction of a
+sign-off run (``LATENCY_RUN``, by default ``READ_HOLD_RUN``) at each of the
+three corners, the whole crossing of every fill count bit from
+``u_ingress/u_capture/fill_gray`` into the first stage of
+``u_ingress/u_fill_sync``: the rclk tree's latency, clock-to-output, wire
+and setup, less the dclk tree's latency at the first stage. It puts one
+clock on the rclk and dclk pins, so that each path's slack against the
+clock's period gives the crossing. Each grade passes when the worst bit is
+within seven dclk periods less three rclk periods of the 37.5 MHz zone
+(8.885 ns standard, 0.807 ns fast; specification, section Speed grades),
+and when the record pointer's crossing into
+``u_ingress/u_record_fifo/u_write_to_read`` stays within the earliest
+fill count bit's plus one dclk period, so that records lead their words.
+``scripts/latency_crossing.tcl`` writes one line per grade to
+``build/own/latency_crossing/<corner>.txt``, and fails on fewer than 40
+fill count bits, on a bit without a timed path and on a missing input. On
+release 3.1's layout it fails the fast grade at ss (2.236 ns) and tt
+(1.037 ns) (``runs/fast_grade/latency_crossing_3.1.txt``).
+
+Speed grade bench
+-----------------
+
+``make grade-bench`` runs the locked testbench's twelve runs at the fast
+grade's dclk of 11.544 ns with the fastest rclk zone at 12.121 ns, the
+product's ratio of 1.05, which no sign-off run applies.
+``bench/fst_grade_bench.sv`` wraps the testbench and sets its rclk period
+from outside whenever the testbench sets the 75 MHz zone, and leaves the
+37.5 MHz zone alone. It times every rclk cycle and fails the run when no
+cycle is within 1% of the requested period; with ``+rclk_override_off``
+every run fails that way. A run passes when the simulator exits with 0, its
+last line is BENCH PASS and no line reports a failure. The target prints
+the workload's latency in each zone.
+
 Floorplan and spare cells
 -------------------------
 

@@ -330,16 +330,29 @@ read address register, SRAM read, read register         2 dclk
 transport into the joiner's queue                       1 dclk
 window, lane select and interpolation, gain, saturate   5 dclk
 output register                                         1 dclk
-total at 75 MHz                                         3.2 + 13 = 16.2 dclk
-total at 37.5 MHz                                       6.3 + 13 = 19.3 dclk
 ======================================================  =============
 
-The slowest zone sets the bound, and closure may add no dclk stage to this
-path. The testbench measures the latency in both zones at all eight
-alignment offsets.
+The three rclk cycles count as more dclk cycles the slower the zone and
+the faster dclk:
+
+============  ==================  ==================
+Zone          standard grade      fast grade
+============  ==================  ==================
+82.5 MHz      not a zone          3.2 + 13 = 16.2
+75 MHz        3.2 + 13 = 16.2     3.5 + 13 = 16.5
+37.5 MHz      6.3 + 13 = 19.3     6.9 + 13 = 19.9
+============  ==================  ==================
+
+The slowest zone sets the bound, and at the fast grade it leaves no whole
+cycle in hand, so closure may add no dclk stage to this path in either
+grade. The testbench measures the latency in both of its zones at all
+eight alignment offsets (section Speed grades gives the figures).
 
 Clocks and modes
 ----------------
+
+The table gives the standard grade. The fast grade's clocks are in section
+Speed grades.
 
 =======  ==========  ==================  ===========================================
 Clock    Period      Setup uncertainty   Relation
@@ -625,6 +638,202 @@ routing. In the runs with single-inverter spines routing added 0.55 to
 so this plan would also end near 4.4 ns. tclk therefore misses the limit
 at ss_100C_1v60 (4.865 ns in the release layout) and meets it at
 tt_025C_1v80 and ff_n40C_1v95, and the miss is listed as open.
+
+Speed grades
+------------
+
+The block is sold in two speed grades from one layout. The standard grade
+serves front ends whose fastest zone is 75 MHz, the fast grade front ends
+up to 82.5 MHz. In both, dclk runs 5% above the fastest zone so that the
+buffer drains, and cfgclk is dclk divided by two with its rising edges on
+dclk's.
+
+=======  =======================  ========================  ==================
+Clock    Standard grade           Fast grade                Fast setup
+                                                            uncertainty
+=======  =======================  ========================  ==================
+rclk     13.333 ns (75 MHz)       12.121 ns (82.5 MHz)      0.364 ns
+dclk     12.698 ns (78.75 MHz)    11.544 ns (86.625 MHz)    0.346 ns
+cfgclk   25.396 ns                23.088 ns                 0.693 ns
+tclk     50.0 ns                  50.0 ns                   1.5 ns
+=======  =======================  ========================  ==================
+
+The setup uncertainty of each functional clock is 3% of its period. Hold
+uncertainty (0.05 ns), the 5% derates, the tree targets, the latency in
+dclk cycles, the throughput, the test clock and the power goal are the same
+in both grades. The constraints take the grade from the variable ``GRADE``
+(``constraints/grade.sdc``). The layout is built and repaired against the
+fast grade, and ``signoff/batiste_fst.toml`` and
+``signoff/batiste_fst_fast.toml`` judge the same final layout.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay in ns in both grades, because they stand for the
+neighbours' own logic and wires, whose delays do not shrink with the
+block's clock. The time left inside the block therefore falls by the whole
+change of period:
+
+==================  ======================  =================  =================
+Ports               Budget                  Left, standard     Left, fast
+==================  ======================  =================  =================
+``fe_*``, ``ts_*``  6.0 ns after rclk       6.933 ns           5.757 ns
+``det_credit``      6.3 ns after dclk       6.017 ns           4.898 ns
+``det_*`` outputs   5.7 ns before dclk      6.617 ns           5.498 ns
+``axi_*``, ``irq``  10.2 ns against cfgclk  14.434 ns          12.195 ns
+==================  ======================  =================  =================
+
+Each port has its register next to its pin, so the port paths keep several
+ns in both grades.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Paths between rclk and the dclk side, and the reset pins' paths to their
+synchronizers, are bounded to one dclk period of the grade (12.698 or
+11.544 ns) by ``set_max_delay -ignore_clock_latency``. A read never
+overtakes its write: the reader sees a fill count two dclk edges after it
+is published (23.1 ns at the fast grade), while the SRAM writes on the
+falling rclk edge, at most 13.3 ns after it.
+
+The latency bound sets a much tighter limit on one crossing. In the
+37.5 MHz zone the three rclk cycles of the path take 80.0 ns, and 20 dclk
+cycles leave seven for them and the fill count's crossing: 8.885 ns at the
+standard grade, but only 7 x 11.544 - 80.0 = 0.807 ns at the fast grade.
+The crossing counts from the rclk edge at the pin to the setup of the
+synchronizer's first flop at the dclk edge, so it takes in both trees'
+latencies, clock-to-output, wire and setup. A crossing longer than
+0.807 ns gives 21 cycles for some phases of rclk against dclk, a share of
+(crossing - 0.807 ns) / 11.544 ns of them, which neither timing nor the
+zero-delay testbench shows. Three rules keep it short:
+
+- the fill counts' and the record pointer's data paths into their
+  synchronizers are bounded to 1.6 ns at ss, setup included, so that the
+  layout puts no delay cell on them,
+- the hold of a synchronizer's first D input is not checked in shift,
+  where the flop stores its scan input, because a delay cell that held it
+  added 1.2 ns to the crossing at ss in release 3.1,
+- the dclk tree reaches the synchronizers about 0.7 ns after the rclk tree
+  reaches the counts at ss, which the crossing gains.
+
+``make latency-crossing`` measures the whole crossing of every fill count
+bit at each corner on sign-off's extraction and fails above the grade's
+limit. It also checks that the record pointer, which crosses on one flop
+fewer, still leads the fill counts, so that a record arrives ahead of its
+words.
+
+TIMEOUT counts dclk cycles, so its reset value of 1,024 cycles lasts
+11.8 us at the fast grade against 13 us at the standard one. The buffer
+fills in 2,048 rclk cycles, 24.8 us at 82.5 MHz, so the reset value still
+fires well inside it.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Each signal that crosses between rclk and dclk passes two ``sdfrtp``
+flops on its receiving clock (three for the fill counts), and each reset
+is released through two flops on every clock that it clears. A circuit
+simulation of the flop's layout with its parasitic capacitance gives the
+master latch a resolution time constant of 184 ps at ss_100C_1v60 and
+77 ps at tt_025C_1v80 (``scripts/mtbf.py``). The resolution time of a bit
+is the receiving clock's period for each flop after the first, less the
+flops' delay and setup and the wire between them, taken from sign-off's
+stage-to-stage slack where that is smaller. With each of the 104
+synchronized bits taken to change on every edge of its source clock,
+which overstates the rate of every bit, the block's MTBF is:
+
+=========  ==================  ==================
+Grade      ss_100C_1v60        tt_025C_1v80
+=========  ==================  ==================
+standard   2.4e11 years        2.3e51 years
+fast       3.6e8 years         6.1e44 years
+=========  ==================  ==================
+
+These figures are from the release 3.1 netlist and its standard-grade
+sign-off, the fast grade's taken as the period difference less for each
+stage after the first. The worst synchronizer is the flush acknowledge and
+overflow toggle (``u_event_sync``): at the fast grade its resolution time
+is 9.19 ns at ss (3.9e8 years), because its two stages of the overflow
+toggle were placed 600 um apart. The release 4.0 layout clocks the first
+stages of the fill count and record pointer synchronizers up to 0.2 ns
+later at ss, which takes that much from their resolution time (10 to 20 ns).
+A run of ``scripts/mtbf.py`` on the release 4.0 layout stopped on its own
+fit check (a residual of 26 ps, over 5% of tau, at the heavier load that
+the new layout gives one stage), so no figure of the release 4.0 layout is
+given.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The macro views set a minimum period of 4.890 ns and a minimum pulse width
+of 2.445 ns on both ports at ss (1.956 and 0.978 ns at tt, 4.771 and
+2.385 ns at ff). At the fast grade the write port (rclk, 12.121 ns) keeps
+7.23 ns of period and 3.62 ns of each phase, and the read port (dclk,
+11.544 ns) 6.65 ns and 3.33 ns, before the clock gate and tree take a
+little of each phase (sign-off's pulse width check covers that). The read
+data leaves the macro at most 1.455 ns after the falling edge of ``clk1``
+at ss (the view's 1.323 ns with the 10% derate), and the read register
+takes it half a dclk period later: 5.772 ns at the fast grade leaves
+4.317 ns for the wire, the hold cells, setup and uncertainty, against
+4.894 ns at the standard grade.
+
+
+Testbench and clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench takes dclk's period from ``+period_ns``: 12.698 ns in
+the standard configuration and 11.544 ns in the fast one. It runs rclk
+only at 13.333 and 26.667 ns. In the standard configuration the fastest
+zone therefore has the product's dclk to rclk ratio of 1.05, while in the
+fast configuration it has 13.333 / 11.544 = 1.155.
+
+The RTL's function depends on that ratio alone. Every register is
+clocked by one of the block's clocks, the crossings pass Gray-coded
+pointers, levels and toggles through synchronizers, and no logic measures
+time other than by counting its own clock's cycles. Scaling every period
+by one factor gives each domain the same sequence of edges, and so the
+same behaviour cycle by cycle. The fast grade's 12.121 and 11.544 ns are
+the standard grade's 13.333 and 12.698 ns scaled by 0.909, so the standard
+configuration's runs cover the fast grade's 1.05 ratio in the fastest zone
+on the same RTL. The argument holds for the zero-delay RTL only. It does
+not cover the delay of the fill count's crossing (above), the timed paths
+between cfgclk and dclk, the synchronizers' MTBF or the SRAM's timing,
+which the layout checks at each grade's periods. The testbench's stimulus
+also has parts fixed in ns, so a scaled run is not an edge-for-edge image.
+The 37.5 MHz zone's ratio at the fast grade (2.31) is run only by the fast
+configuration, and 2.10 only by the standard one.
+
+``make grade-bench`` also runs the fast grade's own ratio: the locked
+testbench's twelve runs at dclk 11.544 ns with the fastest zone at
+12.121 ns (``bench/fst_grade_bench.sv`` sets rclk's period from outside
+the testbench). Sign-off's fast configuration does not run that ratio, and
+its bench check stays open on rclk's period (``signoff/pending``).
+
+==========================  =========  ================  ==========  ========
+Runs                        dclk (ns)  rclk zones (ns)   37.5 MHz    fastest
+==========================  =========  ================  ==========  ========
+standard configuration      12.698     13.333, 26.667    19          16
+fast configuration          11.544     13.333, 26.667    20          17
+``make grade-bench``        11.544     12.121, 26.667    20          16
+==========================  =========  ================  ==========  ========
+
+Latency is in dclk cycles, worst over the eight alignment offsets of the
+workload run. The offsets shift the samples, not the phase of rclk against
+dclk, so the runs do not reach the worst phase: by the table of section
+Latency the worst case is 3 Tr / Td + 13 cycles rounded up, 20 at 37.5 MHz
+in both grades (19.3 and 19.9 before rounding) and 17 in the fastest zone,
+with the fill count's crossing inside the limit above.
+
+Power
+~~~~~
+
+Sign-off measures power on the workload run at the configuration's dclk
+period, with rclk at 75 MHz in both configurations, since the testbench
+runs no faster rclk. On the release 4.0 layout the standard grade draws
+71.839 mW and the fast grade 73.648 mW, the 5 mW allowance for each
+SRAM included, against a goal of 85 mW. ``scripts/power_domains.py`` puts
+4.888 mW of the fast grade's figure in the rclk domain; scaled to
+82.5 MHz, that part takes 5.369 mW and the whole 74.130 mW.
 
 Floorplan
 ---------

@@ -190,6 +190,18 @@ Known weaknesses
   ``det_valid`` is 0, since the interface leaves them undefined.
 - The latency bound is met with little margin (19 or 20 dclk cycles,
   depending on the seed), and only the seeds in ``design.json`` are run.
+  The eight alignment offsets of the latency test shift the samples, not
+  the phase of rclk against dclk, so no run reaches the worst phase, which
+  gives 20 cycles at 37.5 MHz in both grades (specification, section Speed
+  grades).
+- The speed grades: the standard configuration runs dclk at 12.698 ns and
+  the fast one at 11.544 ns, and both run rclk at 13.333 and 26.667 ns
+  only, as the testbench fixes them. The fast grade's fastest zone,
+  12.121 ns, is run only by ``make grade-bench``, outside sign-off.
+- No run writes a coefficient row while fragments are between their release
+  and their last output word, or resets ``crst_n`` with rows other than the
+  default, and the flush and reset runs use the default rows, so they cannot
+  see a row that a context kept from before (design review, rows G4 to G6).
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
 

@@ -362,3 +362,75 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 4.0, release 3.1's layout timed against the fast grade (``fast_grade``)
+     - 8705233
+     - sign-off timing checks: slack FAIL, 751 endpoints, -141.6 ns
+     - -0.920
+     - -141.6
+     - +0.112
+     - route clean
+     - 0
+     - 613,825
+   * - release 4.0, run fast0: release 3.1 RTL synthesized for the fast grade, placed (``fast_grade``)
+     - d57795b
+     - placement, fast grade
+     - -0.137 (placed)
+     - -0.232
+     - +0.110 (placed)
+     - not routed
+     - not run
+     - not recorded
+   * - release 4.0, run a: new RTL, full flow (``fast_grade``)
+     - c40bebc
+     - sign-off slack PASS in the fast grade; dclk insertion 3.853 ns, cfgclk 3.561 ns
+     - +0.141
+     - 0
+     - +0.120
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.0, runs b to f: clock tree trials (``fast_grade``)
+     - c40bebc
+     - tree stage and routed branch spread; CTS_BUF_DISTANCE 400 kept (run e)
+     - not timed
+     - not timed
+     - not timed
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.0, run g: crossing bound 1.0 ns (``fast_grade``)
+     - c40bebc
+     - sign-off slack FAIL: bound -0.488 ns, shift hold -0.015 ns
+     - -0.488
+     - -20.16
+     - -0.015
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.0, run h: bound 1.6 ns, shift D hold dropped (``fast_grade``)
+     - c40bebc
+     - sign-off timing PASS in both grades; latency crossing 0.937 ns at ss, FAIL
+     - +0.064
+     - 0
+     - +0.109
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.0, runs j to l: first synchronizer stages clocked later (``fast_grade``)
+     - a0703d9
+     - sign-off timing PASS in both grades; crossing 0.766 ns; clock slew 156 ps at tt (run l)
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.0, record run, standard grade (``fast_grade``)
+     - cf042c5
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 71.839 mW
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - 0 (drc PASS)
+     - 611,077

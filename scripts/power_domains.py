@@ -11,6 +11,7 @@ import power_report
 
 SUM_TOLERANCE = 0.001
 SCALED_CLOCK = "rclk"
+TESTBENCH_RCLK_NS = 13.333
 
 # SRAM clock pins, the data outputs they launch, and the clock each must be on
 MACRO_PORTS = {"clk0": ("dout0", "rclk"), "clk1": ("dout1", "dclk")}
@@ -393,7 +394,8 @@ def write_tables(run, report, limits, libraries, periods, factor, order, rows, t
     lines += table(["Part", "Cells"] + order + ["Total"], body, numeric=1)
 
     # Scale the rclk domain
-    frequency = 1e3 / periods[SCALED_CLOCK]
+    # The testbench runs rclk's fastest zone at its own period, whatever the constraints give
+    frequency = 1e3 / TESTBENCH_RCLK_NS
     dynamic, leakage = totals[SCALED_CLOCK][1], totals[SCALED_CLOCK][2]
     extra = dynamic * (factor - 1)
     body = [(f"{SCALED_CLOCK} dynamic", mw(dynamic), mw(dynamic * factor)),
@@ -406,7 +408,9 @@ def write_tables(run, report, limits, libraries, periods, factor, order, rows, t
                    body, numeric=1)
     lost_power = sum(lost.values())
     lines += paragraph(
-        f"The workload runs {SCALED_CLOCK} at {frequency:.1f} MHz (period {periods[SCALED_CLOCK]:.3f} ns). The "
+        f"The workload runs {SCALED_CLOCK}'s fastest zone at {frequency:.1f} MHz ({TESTBENCH_RCLK_NS:.3f} ns) "
+        f"in every configuration, since the testbench fixes it (the constraints of this run give "
+        f"{periods[SCALED_CLOCK]:.3f} ns). The "
         f"scaled column multiplies the {SCALED_CLOCK} domain's dynamic power by {factor:g}, its half of the SRAM "
         "rest included. Leakage, the other domains and the SRAM allowance are unchanged. Logic whose cone holds "
         f"{SCALED_CLOCK} launch points but that went to another clock ({len(lost):,} cells) has "
