@@ -29,7 +29,7 @@ source constraints take the grade from ``GRADE`` (``standard`` or
 
 Both grades meet setup and hold in both modes at every corner on the
 release layout, with the clock-gating checks. The views' worst setup slack
-at ss is +0.049 ns in both grades (sign-off: +0.048 ns), on the fill
+at ss is +0.048 ns in both grades, as at sign-off, on the fill
 count's crossing, whose 1.6 ns bound does not depend on the grade; the
 dclk paths keep +1.298 ns at the standard grade and +0.179 at the fast
 one. The block draws 71.839 mW at the standard grade and 73.648 mW at the

@@ -683,8 +683,10 @@ Ports               Budget                  Left, standard     Left, fast
 ``axi_*``, ``irq``  10.2 ns against cfgclk  14.434 ns          12.195 ns
 ==================  ======================  =================  =================
 
-Each port has its register next to its pin, so the port paths keep several
-ns in both grades.
+On the release 4.0 layout at ss the fast grade leaves the front-end inputs
++0.624 ns (into the record FIFO's entry gates), ``det_credit`` +1.364 ns,
+the detector outputs +2.281 ns and the AXI inputs +3.683 ns
+(``runs/fast_grade/classes_4.0.rst``).
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

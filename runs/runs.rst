@@ -434,3 +434,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - 0 (drc PASS)
      - 611,077
+   * - release 4.0, release 3.1's layout in the fast grade with release 4.0's constraints (``fast_grade``)
+     - d859f7f
+     - sign-off timing, power and layout checks: slack FAIL (the 1.6 ns crossing bound); power 74.234 mW
+     - -1.274
+     - not recorded
+     - +0.112
+     - route clean
+     - not run
+     - 613,825
+   * - release 4.0, record run, fast grade (``fast_grade``)
+     - a4346aa
+     - whole sign-off: SIGNOFF OPEN, 29 checks, bench open on rclk's period (listed); power 73.648 mW
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - 0 (drc PASS)
+     - 611,077
+   * - release 4.0, fresh-clone CI
+     - a4346aa
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 770 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
