@@ -435,7 +435,7 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - 0 (drc PASS)
      - 611,077
    * - release 4.0, release 3.1's layout in the fast grade with release 4.0's constraints (``fast_grade``)
-     - d859f7f
+     - a0703d9
      - sign-off timing, power and layout checks: slack FAIL (the 1.6 ns crossing bound); power 74.234 mW
      - -1.274
      - not recorded
