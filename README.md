@@ -7,20 +7,175 @@ clock, releases them in sector order with their split states, shifts each one
 by its phase difference to the sector's first fragment, interpolates the
 fraction with a five-tap filter, corrects the gain through a reciprocal table
 and sends one continuous 64-bit stream to the detector, eight samples a
-detector cycle at 78.75 MHz. Eight 512 x 32 SRAMs hold 16,384 samples, and an
+detector cycle at 78.75 MHz, or at 86.625 MHz in the fast speed grade. Eight 512 x 32 SRAMs hold 16,384 samples, and an
 output word can hold the end of one fragment, a whole short fragment and the
 start of the next. The register FORMAT selects the detector's symmetric range
 (-127 .. 127, the reset state) or -128 .. 127, and IRQ_STATUS bit 3,
 FULL_SCALE, flags a word that reaches a limit of its range.
 
-![Routed layout of release 3.1](runs/sram_port_rest/layout_small.png)
+![Routed layout of release 4.0](runs/fast_grade/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
-edge. Every pin stands where release 2.1's and release 3.0's abstracts have it.
+edge. Every pin stands where the abstracts of releases 2.1 to 3.1 have it.
 
-## Release 3.1
+## Release 4.0
+
+Release 4.0 is one layout sold in two speed grades. The standard grade is
+release 3.1's (dclk 78.75 MHz, rclk up to 75 MHz). The fast grade runs dclk
+at 86.625 MHz (11.544 ns), rclk up to 82.5 MHz (12.121 ns) and cfgclk at
+dclk / 2, for a front end whose fastest zone is 82.5 MHz. Both grades are
+signed off on the same final layout, and nothing changes at the pins or in
+the register map.
+
+- The constraints take the grade from `GRADE` (`constraints/grade.sdc`),
+  and `signoff/batiste_fst.toml` and `signoff/batiste_fst_fast.toml`
+  include their grade's limits and one shared settings file
+  (`signoff/batiste_fst_shared.toml`). The layout is synthesized, placed
+  and repaired against the fast grade.
+- Timed against the fast grade, the release 3.1 layout missed setup at ss
+  by 0.920 ns on 751 endpoints. Most of that came from a netlist built for
+  the standard clock. Three RTL changes shorten the worst path classes at
+  their cause, with no stage added: the fragment setup's phase difference,
+  its context store (each entry now keeps its coefficient row), and the
+  joiner's windows (the fill after the shift).
+- The local clock trees take a buffer every 400 um at most, and the
+  functional trees end earlier than in release 3.1 (dclk 3.384 against
+  3.437 ns at ss).
+- The fill count's crossing into its synchronizer now fits the 0.807 ns that
+  the 37.5 MHz zone leaves of the latency bound at the fast grade, and `make
+  latency-crossing` measures it (design review row G1).
+- `make grade-bench` runs the locked testbench at the fast grade's own clock
+  ratio, which no sign-off run applies.
+
+The record of the starting point, the path classes, the RTL changes, the
+layout runs and the latency crossing is
+[runs/fast_grade.rst](runs/fast_grade.rst); the specification's section
+Speed grades gives the clocks, budgets, bounds, MTBF and SRAM margins of
+both grades, and the integration notes' section Release 4.0 says which
+constraints to use for each.
+
+Release 4.0 is commit d859f7f. Its synthesized netlist and final DEF have
+the sums in [runs/release_4.0.sha256](runs/release_4.0.sha256), which `make
+release-check` compares with a rebuild. Release 3.1 is rebuilt from commit
+a059c41 (section Earlier releases).
+
+### Targets and results, release 4.0
+
+"Standard run" and "fast run" are the sign-off runs `signoff run
+signoff/batiste_fst.toml --record` and `signoff run
+signoff/batiste_fst_fast.toml --record` of the main tree on the release
+layout (folders `build/signoff/batiste_fst` and
+`build/signoff/batiste_fst_fast`). The standard run ended **SIGNOFF PASS**
+(30 checks passed; frozen, rebuilt, levels and record not applicable).
+The fast run ended **SIGNOFF OPEN**: 29 checks passed, and the bench check is open on its one listed item, the check of rclk's period, which the locked testbench cannot apply (frozen, rebuilt, levels and record not applicable). The `make` targets are the project's
+own checks on the same layout. Excerpts are in
+[runs/fast_grade/](runs/fast_grade/signoff_main_tree.txt).
+
+| Target | Limit | Standard grade | Fast grade | Run |
+|---|---|---|---|---|
+| Setup at ss, 5% OCV, func, worst path | slack >= 0 | +0.048 ns | +0.048 ns | standard and fast runs (slack) |
+| Setup at ss, dclk paths | slack >= 0 | +1.298 ns (release 3.1: +0.199) | +0.179 ns (release 3.1 layout: -0.920) | same runs, `timing/func/ss_100C_1v60/setup.rpt` |
+| Setup in shift at ss | slack >= 0 | +19.480 ns | +19.480 ns | same runs |
+| Hold at ss, tt and ff, both modes | slack >= 0 | +0.109 ns (ff) | +0.109 ns (ff) | same runs |
+| Latency crossing, fill count into its synchronizer, 37.5 MHz zone | 8.885 ns standard, 0.807 ns fast | 0.766 ns at ss (worst bit) | 0.766 ns at ss, 0.314 at tt, 0.168 at ff (release 3.1: 2.236 ns at ss) | `make latency-crossing` |
+| Read data hold (estimate, 0 ns arc) | slack >= 0 | +0.494 (ss), +0.261 (tt), +0.140 ns (ff) | the same | `make read-hold` |
+| Half-cycle SRAM read setup at ss | slack >= 0 | covered by setup above | +1.259 ns | `make read-hold` |
+| Clock-gating checks, port budgets, slew and capacitance | as written | met | met | runs (slack, constrained, sdc, electrical) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, 0 nets over | 0 markers, LVS match, 0 nets over | runs |
+| Equivalence with the synthesized netlist and the RTL | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | runs |
+| Hold buffers | under 8% of cell area | 0.852% (1,129) | the same layout | `make hold-buffers` |
+| Skew per functional tree at ss | 0.6 ns | rclk 0.291, dclk 0.496, cfgclk 0.413 ns | the same | `make clock-report` |
+| Insertion per functional tree at ss, SRAM pins counted | 3.5 ns | rclk 2.608, dclk 3.384, cfgclk 3.043 ns (release 3.1: 2.680, 3.437, 3.393) | the same | `make clock-report` |
+| Insertion, tclk in shift | 3.5 ns | **4.899 ns at ss** on the dclk tree (open; release 3.1: 4.945); 2.667 at tt, 1.762 at ff | the same | `make clock-report` |
+| Power on the workload run, 5 mW a macro included | at most 85 mW | 71.839 mW (release 3.1: 72.395) | 73.648 mW with rclk at 75 MHz (release 3.1 layout: 74.234); 74.130 mW with the rclk domain scaled to 82.5 MHz | runs (power, goals) |
+| Static IR drop | 3% | 0.063% on vccd1 | 0.063% on vccd1 | runs (ir) |
+| Throughput | 8 samples a dclk cycle | 8.000 | 8.000 | runs (bench) |
+| Latency | 20 dclk cycles | 19 (testbench) | 20 (testbench, rclk at 13.333 ns); 20 at 37.5 and 16 at 82.5 MHz in `make grade-bench` | runs (bench), `make grade-bench` |
+| Testbench on RTL and both netlists | every run passes | 12 of 12, gate-level 24 of 24 | 12 of 12, gate-level 24 of 24; the clock check open on rclk's period (listed) | runs (bench, gatesim) |
+| The fast grade's own clock ratio, 1.05 | every run passes | - | 12 of 12 at 11.544 / 12.121 ns | `make grade-bench` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | runs (mutants) |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | 99.7% of lines, 98.3% of branches | runs (coverage) |
+| Clock gating rules | as in release 3.1 | 9 runs, 8 of 8 mutants caught | RTL-level, grade-independent | `make gating-check gating-mutants` (CI) |
+| Scan shift | every register on a chain | 8,109 flops on 16 chains, 0 wrong bits | the same | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | the same | `make xcheck` |
+| Floorplan and spare cells | the plan | pass, 768 spares tied | the same | `make floorplan-final` |
+| Pins and abstract | as release 3.1 | outline, 361 pins and obstructions equal; antenna figures of 334 pins differ | the same | `make lef-compare` |
+| Views agree with sign-off | setup at ss | +0.048 ns in the views, +0.048 ns at sign-off | +0.048 ns in the views, +0.048 ns at sign-off | `make views` |
+| Placed setup at ss (ideal clocks) | about 5% of the fast period | - | -0.234 ns (2.0% of 11.544 ns) | `make place` |
+
+### Fresh clone
+
+@@FRESH@@
+
+### Closed and open, release 4.0
+
+Closed: the fast grade's limits copied beside the standard grade's (only
+that file differed from the lock), two configurations that share one
+settings file; the release 3.1 layout timed against the fast grade and its
+failing paths sorted into classes (and the release 3.1 record's wrong worst
+path corrected); the specification's section Speed grades; constraints that
+take the grade from one file; three RTL changes, each for a path class,
+with no stage added (placed setup at ss -0.234 ns, 2.0% of the fast
+period); a review by one reviewer with no part in the change (rows G1 to
+G13, two serious, both answered); the layout in the frozen outline with the
+32 spare groups and release 3.1's pins; both grades' timing met in both
+modes at every corner with the clock-gating checks; the tree targets; the
+latency crossing that the review found, now inside the fast grade's limit
+and checked; views of both grades, release sums, the integration notes and
+the before-and-after tables ([runs/fast_grade_compare_standard.rst](runs/fast_grade_compare_standard.rst),
+[runs/fast_grade_compare_fast.rst](runs/fast_grade_compare_fast.rst)).
+
+Open in release 4.0:
+
+- tclk insertion at ss, 4.899 ns against 3.5 ns on the dclk tree (release
+  3.1: 4.945 ns), the listed miss in [signoff/pending](signoff/pending), not
+  reopened.
+- The fast configuration's verdict is SIGNOFF OPEN, not PASS: its bench
+  check is open on rclk's period, listed in signoff/pending, because the
+  locked testbench runs rclk only at 13.333 and 26.667 ns. The fast grade's
+  own ratio of 1.05 (dclk 11.544, rclk 12.121 ns) is run only by `make
+  grade-bench`, outside sign-off; sign-off's fast runs see 1.155, and the
+  standard runs see 1.05 on the same RTL.
+- The fill count's crossing keeps 0.041 ns of the fast grade's 0.807 ns at
+  ss on its worst bit. `make latency-crossing` fails a layout that takes
+  more.
+- The synchronizers' MTBF is given from the release 3.1 netlist; the
+  script's run on the release 4.0 layout stopped on its own fit check.
+- No project run sweeps the phase of rclk against dclk for the latency, or
+  writes a coefficient row or resets `crst_n` during traffic with rows other
+  than the default (review rows G3 to G6).
+- The context store's entries are not clock gated (about 0.2 mW by
+  estimate), and the held word line, the 0 ns read data arc, a stop of
+  rclk in its high phase, capture mode and metal density remain as in
+  release 3.1.
+
+## Earlier releases
+
+Each release is rebuilt from its own commit with an empty `build/` link:
+`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
+judged against the sign-off limits of its own commit, but its sign-off
+run's lock check compares them with the locked limits of the newest
+release, so that check fails there. From release 3.0 on, main's build
+applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
+whose `make signoff` builds release 2.0, checks it against its sums,
+applies the metal-only change and judges it.
+
+| Release | Commit | `make signoff` there builds |
+|---|---|---|
+| 3.1 | a059c41 | release 3.1 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.1.sha256` |
+| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
+| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
+| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
+| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
+| 1.0 | f8e74f4 | release 1.0 |
+
+### Release 3.1
+
+The make targets that this section names are those of commit a059c41,
+from which release 3.1 is rebuilt.
 
 Release 3.1 is an all-layer revision of release 3.0 that brings every SRAM
 port to rest after use and times the read data's hold against the macro's
@@ -61,7 +216,7 @@ Its synthesized netlist and final DEF have the sums in
 [runs/release_3.1.sha256](runs/release_3.1.sha256), which `make
 release-check` compares with a rebuild.
 
-### Targets and results, release 3.1
+#### Targets and results, release 3.1
 
 "3.1 run" is the sign-off run `signoff run signoff/batiste_fst.toml
 --record` of the main tree on the release layout (folder
@@ -99,7 +254,7 @@ the project's own checks on the same layout. Excerpts are in
 | Utilization of the final layout | (none) | 47.44% (release 3.0: 47.32%) | 3.1 run |
 | Views agree with sign-off | setup slack at ss | +0.201 ns in the views session, +0.199 ns at sign-off | `make views` |
 
-### Fresh clone
+#### Fresh clone, release 3.1
 
 `make signoff` from a fresh clone of a059c41 with an empty `build/` link
 took 68 minutes 52 seconds (4,132 s, layout stages at 8 threads, while the
@@ -119,7 +274,7 @@ miss. Excerpt:
 CI: `.ci/run` in a fresh clone of commit 7b769b5 with HOME unset passed 10
 of 10 steps in 587 s.
 
-### Closed and open, release 3.1
+#### Closed and open, release 3.1
 
 Closed: the port rule (RTL, specification, checker, runs and mutants, review
 rows Q1 to Q15 with their fixes); the read data arc in every view and the
@@ -144,26 +299,6 @@ Open in release 3.1:
 - A stop of rclk in its high phase, capture mode, resets during scan shift
   and the switching of `test_mode` are covered by integration rules, not by
   a run; metal density and the SRAMs' insides are not checked.
-
-## Earlier releases
-
-Each release is rebuilt from its own commit with an empty `build/` link:
-`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
-judged against the sign-off limits of its own commit, but its sign-off
-run's lock check compares them with the locked limits of the newest
-release, so that check fails there. From release 3.0 on, main's build
-applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
-whose `make signoff` builds release 2.0, checks it against its sums,
-applies the metal-only change and judges it.
-
-| Release | Commit | `make signoff` there builds |
-|---|---|---|
-| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
-| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
-| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
-| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
-| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
-| 1.0 | f8e74f4 | release 1.0 |
 
 ### Release 3.0
 
@@ -630,17 +765,19 @@ Verilator, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 steps, 587 s in a fresh clone of commit 7b769b5 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check with the spare cells |
-| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/` (about 9 minutes at 8 threads) |
-| `make views` | the hand-off views into `build/handoff/` and their read-back |
-| `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml`, the own checks, the read data hold check, the floorplan check and the comparison with the release sums |
+| `make ci` | the test command (10 steps, 770 s in a fresh clone of commit a4346aa with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants in the standard configuration and of lock, design and bench in the fast one, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off of both configurations and the floorplan check with the spare cells |
+| `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/`, all against the fast grade (`GRADE=fast`; about 5 minutes at 8 threads) |
+| `make views` | the hand-off views into `build/handoff/` (fast grade) and `build/handoff/standard/` (the standard grade's constraints and timing views), and their read-back |
+| `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml` and `signoff run signoff/batiste_fst_fast.toml`, the own checks, the read data hold check, the latency crossing check, the floorplan check and the comparison with the release sums |
 | `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout |
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
-| `make release-check` | the rebuilt netlist and final DEF against [runs/release_3.1.sha256](runs/release_3.1.sha256) |
+| `make release-check` | the rebuilt netlist and final DEF against [runs/release_4.0.sha256](runs/release_4.0.sha256) |
+| `make latency-crossing` | the fill count's crossing into its synchronizer against each grade's latency limit at three corners, on a sign-off run's extraction |
+| `make grade-bench` | the locked testbench's twelve runs at the fast grade's clocks, dclk 11.544 ns and rclk 12.121 ns |
 | `make read-hold` | the read registers' hold and half-cycle setup from the SRAM read ports at three corners, on a sign-off run's extraction |
 | `make gating-check`, `make gating-mutants` | the clock gating checker with the SRAM port rule on nine bench runs, and its eight mutants |
-| `make lef-compare` | the abstract against release 3.0's (outline, pins, obstructions) |
-| `make release-compare` | the tables of release 3.1 against release 3.0, power by group and unit included |
+| `make lef-compare` | the abstract against release 3.1's (outline, pins, obstructions) |
+| `make release-compare` | the tables of release 4.0 against release 3.1 in both grades, power by group, unit and clock domain included |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
 | `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic (in CI) and the nine of the FORMAT logic (outside CI) against the base RTL |
@@ -653,7 +790,8 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 `batiste_fst.def`, `batiste_fst.lef` (cover style), `batiste_fst_<corner>.lib` and
 `batiste_fst_<corner>.spef` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
 `batiste_fst.v` (no supplies), `batiste_fst.pg.v` (vccd1 and vssd1), and
-`batiste_fst_<mode>_<corner>.sdc` for func and shift.
+`batiste_fst_<mode>_<corner>.sdc` for func and shift, all of the fast grade; the
+standard grade's `.lib` and `.sdc` files are in `build/handoff/standard/`.
 
 ## Documents
 
@@ -669,6 +807,9 @@ Hand-off views in `build/handoff/`: `batiste_fst.gds` (SRAM layouts merged),
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [runs/fast_grade.rst](runs/fast_grade.rst) | release 4.0: the release 3.1 layout against the fast grade, the path classes, the RTL changes, the layout runs, the latency crossing, the release figures |
+| [runs/fast_grade_compare_standard.rst](runs/fast_grade_compare_standard.rst), [runs/fast_grade_compare_fast.rst](runs/fast_grade_compare_fast.rst) | release 4.0 against release 3.1 in each grade |
+| [runs/power_4.0.rst](runs/power_4.0.rst), [runs/power_4.0_fast.rst](runs/power_4.0_fast.rst), [runs/power_compare_4.0.rst](runs/power_compare_4.0.rst), [runs/power_compare_4.0_fast.rst](runs/power_compare_4.0_fast.rst), [runs/power_domains_4.0_fast.rst](runs/power_domains_4.0_fast.rst) | release 4.0: generated power tables of both grades, the comparison with release 3.1, and the fast grade's power by clock domain |
 | [runs/sram_port_rest.rst](runs/sram_port_rest.rst) | release 3.1: the read data hold before and after, the choice of fix, the layout runs, the placement region trials |
 | [runs/power_3.1.rst](runs/power_3.1.rst), [runs/power_compare_3.1.rst](runs/power_compare_3.1.rst) | release 3.1: generated power tables, and the comparison with release 3.0 |
 | [runs/sram_port_rest_compare.rst](runs/sram_port_rest_compare.rst) | release 3.1 against release 3.0: timing, clocks, hold buffers, IR drop, wire, DRC, antennas, area |
