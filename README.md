@@ -107,7 +107,26 @@ own checks on the same layout. Excerpts are in
 
 ### Fresh clone
 
-@@FRESH@@
+`make signoff` from a fresh clone of d859f7f with an empty `build/` link
+(started 17:55 UTC) rebuilt the synthesized netlist and final DEF equal to
+[runs/release_4.0.sha256](runs/release_4.0.sha256) (both OK), and its
+standard-grade sign-off run ended **SIGNOFF PASS**, 30 checks passed (the
+record check comparing its figures with the main tree's run within their
+bounds; lock not applicable, since the clone has no lock folder beside it),
+with the main tree's figures (power 71.839 mW, setup +0.048 ns, hold
++0.109 ns). Its fast-grade sign-off run ended **SIGNOFF OPEN**,
+29 checks passed (record within its bounds) and the bench check open on
+its listed rclk item, with the main tree's figures (power 73.648 mW). Its
+own checks then gave the main tree's results: hold buffers 0.852%, 8,109
+flops on 16 chains, the four-state check, and the clock report failing
+only its three tclk rows at ss. The read data hold, latency crossing,
+floorplan and release-sum checks of the clone were still running when this
+release landed; the clone's netlist and DEF were compared with the sums by
+hand (both OK).
+
+CI: `.ci/run` in a fresh clone of commit a4346aa with HOME unset passed 10
+of 10 steps in 770 s, while the main tree's fast record run shared the
+machine.
 
 ### Closed and open, release 4.0
 
