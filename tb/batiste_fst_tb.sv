@@ -150,6 +150,9 @@ module batiste_fst_tb;
 
   realtime     dclk_period = 12.698;
   realtime     rclk_period = 13.333;
+  // Fastest rclk zone: dclk runs 5% above it, so it follows dclk's period (13.333 ns at 12.698 ns,
+  // 12.121 ns at 11.544 ns); the slowest zone is 26.667 ns in every grade
+  realtime     rclk_fast_period = 13.333;
   realtime     rclk_offset = 3.1;
   realtime     last_dclk_rise = 0;
   realtime     last_rclk_rise = 0;
@@ -209,15 +212,18 @@ module batiste_fst_tb;
     end
   end
 
+  // Hold each cycle's period from its rising edge, so that a zone change never cuts a low phase short
   initial begin
     realtime high;
+    realtime low;
     #(rclk_offset);
     forever begin
       high = $rtoi(rclk_period * 500.0) / 1000.0;
+      low = rclk_period - high;
       rclk = 1;
       #(high);
       rclk = 0;
-      #(rclk_period - high);
+      #(low);
     end
   end
 
@@ -1989,10 +1995,11 @@ module batiste_fst_tb;
       // Latency in the slowest and the fastest zone
       measure_zone_latency(26.667, sector);
       latency_slow = worst_latency;
-      measure_zone_latency(13.333, sector);
+      measure_zone_latency(rclk_fast_period, sector);
       latency_fast = worst_latency;
       latency = (latency_slow > latency_fast) ? latency_slow : latency_fast;
-      $display("[%0t] worst latency %0d dclk cycles at 37.5 MHz, %0d at 75 MHz", $time, latency_slow, latency_fast);
+      $display("[%0t] worst latency %0d dclk cycles at 37.5 MHz, %0d at %.1f MHz", $time, latency_slow, latency_fast,
+               1000.0 / rclk_fast_period);
       $display("FIGURE latency_cycles %0d", latency);
       if (latency > 20)
         fail($sformatf("latency %0d dclk cycles exceeds 20", latency));
@@ -2766,7 +2773,7 @@ module batiste_fst_tb;
       // Each reset alone and all together in mid-traffic
       for (int which = 0; which < 4; which++) begin
         $display("[%0t] %s in mid-traffic", $time, reset_name(which));
-        rclk_period = chance(50) ? 13.333 : 26.667;
+        rclk_period = chance(50) ? rclk_fast_period : 26.667;
         for (int n = 0; n < 3; n++)
           short_sector(sector);
         wait_dclk(random_range(10, 60));
@@ -2801,7 +2808,7 @@ module batiste_fst_tb;
         int which;
         realtime offset;
         which = step % 4;
-        rclk_period = (step % 8 < 4) ? 13.333 : 26.667;
+        rclk_period = (step % 8 < 4) ? rclk_fast_period : 26.667;
         offset = step * 2.37 * dclk_period;
         $display("[%0t] %s at %.1f ns after START_SECTOR", $time, reset_name(which), offset);
         axi.write(START_SECTOR_ADDR, {16'h0, sector});
@@ -2845,7 +2852,7 @@ module batiste_fst_tb;
 
       // Five samples in the last word and nothing after it, in both zones
       for (int zone = 0; zone < 2; zone++) begin
-        rclk_period = (zone == 0) ? 26.667 : 13.333;
+        rclk_period = (zone == 0) ? 26.667 : rclk_fast_period;
         wait_dclk(20);
         $display("[%0t] last partial word at rclk %.3f ns", $time, rclk_period);
         plan_words[0] = 2;
@@ -3030,7 +3037,7 @@ module batiste_fst_tb;
         bit first_flush;
         bit last_flush;
         int delay;
-        rclk_period = (n % 2 == 0) ? 13.333 : 26.667;
+        rclk_period = (n % 2 == 0) ? rclk_fast_period : 26.667;
         first_flush = (n % 6 == 5);
         last_flush = (n % 4 == 3);
         delay = (n / 2) % 12;
@@ -3192,7 +3199,7 @@ module batiste_fst_tb;
       for (int round = 0; round < 8; round++) begin
         int which;
         which = round % 4;
-        rclk_period = (round < 4) ? 13.333 : 26.667;
+        rclk_period = (round < 4) ? rclk_fast_period : 26.667;
         $display("[%0t] %s in test_mode", $time, reset_name(which));
 
         // A long fragment stalls on the credits while its words still arrive and are read. In odd
@@ -4074,11 +4081,14 @@ module batiste_fst_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", dclk_period));
+    rclk_fast_period = $rtoi(dclk_period * 1.05 * 1000.0 + 0.5) / 1000.0;
+    rclk_period = rclk_fast_period;
     trace = $test$plusargs("trace");
     source.start(32'(seed));
     rclk_offset = 0.5 + (next_random() % 12000) / 1000.0;
     model.default_coefficients();
     $display("[%0t] test %s, seed %0d, dclk %.3f ns", $time, test_name, seed, dclk_period);
+    $display("[%0t] rclk zones %.3f and 26.667 ns", $time, rclk_fast_period);
 
     detector_credits = credit_pool;
     begin
