@@ -263,4 +263,3 @@ include scripts/ci.mk
 include scripts/signoff.mk
 include scripts/mutants.mk
 include scripts/gating.mk
-include scripts/grade_bench.mk

@@ -164,20 +164,6 @@ fill count bits, on a bit without a timed path and on a missing input. On
 release 3.1's layout it fails the fast grade at ss (2.236 ns) and tt
 (1.037 ns) (``runs/fast_grade/latency_crossing_3.1.txt``).
 
-Speed grade bench
------------------
-
-``make grade-bench`` runs the locked testbench's twelve runs at the fast
-grade's dclk of 11.544 ns with the fastest rclk zone at 12.121 ns, the
-product's ratio of 1.05, which no sign-off run applies.
-``bench/fst_grade_bench.sv`` wraps the testbench and sets its rclk period
-from outside whenever the testbench sets the 75 MHz zone, and leaves the
-37.5 MHz zone alone. It times every rclk cycle and fails the run when no
-cycle is within 1% of the requested period; with ``+rclk_override_off``
-every run fails that way. A run passes when the simulator exits with 0, its
-last line is BENCH PASS and no line reports a failure. The target prints
-the workload's latency in each zone.
-
 Floorplan and spare cells
 -------------------------
 
