@@ -37,6 +37,11 @@ module batiste_fst_tb;
   // Format rule: words in a sector and between consecutive wedges, at the least
   localparam int FORMAT_WORDS = 8;
 
+  // Steps of rclk's phase across one dclk period in the latency sweep
+  // The narrowest window of the worst latency is 0.15 of a dclk period (the fastest zone), so a step
+  // of 1/12 puts at least one point in every window.
+  localparam int SWEEP_STEPS = 12;
+
   // Ports
   // Resets start high and fall when the first test begins, so that their falling edge clears
   // every flop from whatever state it starts in.
@@ -153,6 +158,8 @@ module batiste_fst_tb;
   // Fastest rclk zone: dclk runs 5% above it, so it follows dclk's period (13.333 ns at 12.698 ns,
   // 12.121 ns at 11.544 ns); the slowest zone is 26.667 ns in every grade
   realtime     rclk_fast_period = 13.333;
+  // Extra low time for one rclk cycle, taken at its falling edge and then cleared
+  realtime     rclk_stretch = 0;
   realtime     rclk_offset = 3.1;
   realtime     last_dclk_rise = 0;
   realtime     last_rclk_rise = 0;
@@ -223,6 +230,8 @@ module batiste_fst_tb;
       rclk = 1;
       #(high);
       rclk = 0;
+      low = low + rclk_stretch;
+      rclk_stretch = 0;
       #(low);
     end
   end
@@ -1946,11 +1955,79 @@ module batiste_fst_tb;
       worst_latency = zone_worst;
     endtask
 
+    // Sweep the phase of rclk against dclk in one zone
+    // The fifth word opens a fragment shifted by 7 samples, so the output word that starts there reads
+    // into the seventh word and has three rclk cycles in its path. Each step stretches one low phase
+    // of rclk to register the fifth word at the step's offset after a dclk edge. The offsets sit
+    // mid-step to keep rclk and dclk edges apart.
+    task sweep_zone_latency(input realtime period, inout logic [15:0] sector, inout int sweep_worst);
+      int zone_worst;
+      int formula;
+      zone_worst = 0;
+      rclk_period = period;
+      wait_dclk(20);
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        realtime offset;
+        realtime reference;
+        realtime late;
+        realtime placed;
+        int measured_word;
+        offset = (step + 0.5) * dclk_period / SWEEP_STEPS;
+        plan_words[0] = 4;
+        plan_words[1] = 4;
+        plan_words[2] = 3;
+        plan_phase[0] = random_range(0, 1023);
+        plan_phase[1] = (plan_phase[0] + 32 * 7 + random_range(0, 31)) & 1023;
+        plan_phase[2] = (plan_phase[0] + random_range(0, 31)) & 1023;
+        for (int f = 0; f < 3; f++)
+          plan_gain[f] = random_range(256, 1023);
+
+        // Send the split states ahead
+        for (int f = 0; f < 3; f++)
+          front.push_split(plan_phase[f], plan_gain[f], sector, f, 0);
+        front.wait_inputs_sent();
+        wait_dclk(12);
+
+        // Stretch the coming low phase, then queue the words back to back
+        @(posedge rclk);
+        reference = last_dclk_rise;
+        late = $realtime + 5.0 * period - reference - offset;
+        rclk_stretch = dclk_period * $ceil(late / dclk_period) - late;
+        measured_word = word_store.size() + 4;
+        worst_latency = 0;
+        measure_latency = 1;
+        planner.queue_sector(sector, 3, SPLIT_WITHHELD, 0, 0);
+        planner.discard_withheld();
+        drain();
+        measure_latency = 0;
+
+        // Check the placement and the bound
+        placed = word_time[measured_word] - reference;
+        placed = placed - dclk_period * $floor(placed / dclk_period);
+        $display("[%0t] latency at rclk %.3f ns, edge %.3f ns after dclk: %0d dclk cycles", $time, period, placed,
+                 worst_latency);
+        if (placed < offset - 0.002 || placed > offset + 0.002)
+          fail($sformatf("fifth word registered %.3f ns after dclk, not %.3f ns", placed, offset));
+        if (worst_latency > 20)
+          fail($sformatf("latency %0d dclk cycles at rclk %.3f ns, edge %.3f ns after dclk, exceeds 20",
+                         worst_latency, period, placed));
+        if (worst_latency > zone_worst)
+          zone_worst = worst_latency;
+        sector++;
+      end
+      formula = $rtoi($ceil(3.0 * period / dclk_period + 13.0));
+      $display("[%0t] phase sweep at rclk %.3f ns: worst latency %0d dclk cycles, ceil(3 Tr / Td + 13) = %0d", $time,
+               period, zone_worst, formula);
+      if (zone_worst > sweep_worst)
+        sweep_worst = zone_worst;
+    endtask
+
     task test_workload();
       logic [15:0] sector;
       int latency_slow;
       int latency_fast;
       int latency;
+      int sweep_worst;
       int gap;
       int shorts;
       real rate;
@@ -2000,6 +2077,13 @@ module batiste_fst_tb;
       latency = (latency_slow > latency_fast) ? latency_slow : latency_fast;
       $display("[%0t] worst latency %0d dclk cycles at 37.5 MHz, %0d at %.1f MHz", $time, latency_slow, latency_fast,
                1000.0 / rclk_fast_period);
+
+      // Sweep rclk's phase in both zones, after the power window
+      $display("FIGURE sweep_start_ns %0d", $rtoi($realtime));
+      sweep_worst = 0;
+      sweep_zone_latency(26.667, sector, sweep_worst);
+      sweep_zone_latency(rclk_fast_period, sector, sweep_worst);
+      latency = (sweep_worst > latency) ? sweep_worst : latency;
       $display("FIGURE latency_cycles %0d", latency);
       if (latency > 20)
         fail($sformatf("latency %0d dclk cycles exceeds 20", latency));
