@@ -17,6 +17,11 @@ synth = "build/synth/batiste_fst.v"
 def = "$layout/batiste_fst.def"
 gds = "$layout/batiste_fst.gds"
 
+# Power window: the workload run up to the start of its latency sweep, whose light traffic would
+# otherwise dilute the sustained workload's figure
+[power]
+to_ns = "sweep_start_ns"
+
 # Tester pins in shift, a fifth of the tclk period on each side
 [[timing.port]]
 name = "*"
