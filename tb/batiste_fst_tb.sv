@@ -1000,6 +1000,7 @@ module batiste_fst_tb;
   expected_t observed_queue[$];
   bit      observed_abort[$];
   bit      observed_symmetric[$];
+  longint  observed_cycle[$];
   longint  words_seen = 0;
   longint  samples_seen = 0;
 
@@ -1639,6 +1640,7 @@ module batiste_fst_tb;
           observed_queue.push_back(seen);
           observed_abort.push_back(det_abort);
           observed_symmetric.push_back(symmetric);
+          observed_cycle.push_back(dclk_cycle);
           continue;
         end
         if (expected_queue.size() == 0) begin
@@ -1718,6 +1720,27 @@ module batiste_fst_tb;
   end
 
   logic [127:0] vectors[VECTOR_DEPTH];
+
+  // Fragments of a row round and the rows they may take
+  localparam int ROW_BEFORE = 0;
+  localparam int ROW_AFTER = 1;
+  localparam int ROW_EITHER = 2;
+
+  typedef struct {
+    int          first_word;
+    int          words;
+    int          phase;
+    int          gain;
+    int          reference_phase;
+    int          reference_gain;
+    logic [15:0] sector;
+    int          fragment;
+    int          rows;
+  } row_fragment_t;
+
+  row_fragment_t row_fragments[$];
+  int            rows_before[32][8];
+  int            rows_after[32][8];
 
   class bench_tests;
 
@@ -2923,6 +2946,9 @@ module batiste_fst_tb;
       end
       axi.read(IRQ_STATUS_ADDR, value);
       $display("[%0t] IRQ_STATUS 0x%0h at the end", $time, value[2:0]);
+
+      // Resets again with random rows
+      resets_with_rows(sector);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3152,6 +3178,9 @@ module batiste_fst_tb;
         drain();
       end
       check_irq_status(3'b000, 3'b000);
+
+      // The flushes again with random rows
+      flushes_with_rows(sector);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3225,6 +3254,579 @@ module batiste_fst_tb;
       end
       check_irq_status(3'b000, 3'b000);
       axi.write(TIMEOUT_ADDR, 32'd1024);
+
+      // Coefficient rows rewritten in traffic and between sectors
+      rows_during_traffic(sector);
+      rows_between_sectors(sector);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Coefficient rows rewritten around traffic, in the backlog, flushes and resets runs
+
+    int row_set[$];
+    int rows_ended_before = 0;
+    int rows_released_after = 0;
+    int rows_in_flight = 0;
+    int rows_mixed = 0;
+    int held_back_flushes = 0;
+    int window_probes = 0;
+    bit window_switched = 0;
+    longint window_wide_cycle = -1;
+    bit feeding = 0;
+
+    // Pick row 0, which every fragment 0 takes, and others at random
+    function void pick_rows(input int count);
+      row_set.delete();
+      row_set.push_back(0);
+      while (row_set.size() < count) begin
+        int row;
+        bit known;
+        row = random_range(1, 31);
+        known = 0;
+        foreach (row_set[i])
+          if (row_set[i] == row)
+            known = 1;
+        if (!known)
+          row_set.push_back(row);
+      end
+    endfunction
+
+    // Write random taps to the picked rows, one tap a write in random order
+    task write_rows();
+      int order[$];
+      int swap;
+      int temp;
+      foreach (row_set[i])
+        for (int t = 0; t < taps; t++)
+          order.push_back(8 * row_set[i] + t);
+      for (int i = order.size() - 1; i > 0; i--) begin
+        swap = random_range(0, i);
+        temp = order[i];
+        order[i] = order[swap];
+        order[swap] = temp;
+      end
+      foreach (order[i]) begin
+        int row;
+        int tap;
+        int value;
+        row = order[i] / 8;
+        tap = order[i] % 8;
+        value = (tap == lead) ? random_range(128, 320) : random_range(-96, 96);
+        axi.write(COEF_ADDR + 12'(32 * row + 4 * tap), 32'(value) & 32'h3ff);
+        coef_table[row][tap] = value;
+      end
+    endtask
+
+    // Queue a sector whose fragments take the picked rows
+    // While the stream is captured the fragments go on the round's list, not on the expected stream.
+    task queue_row_sector(inout logic [15:0] sector, input int fragments, input int split_mode, input int rows,
+                          input int min_words = 1, input int max_words = 4);
+      planner.random_plan(fragments, min_words, max_words, 15);
+      for (int f = 1; f < fragments; f++)
+        plan_phase[f] = (plan_phase[0] + 32 * random_range(-16, 15) + row_set[random_range(0, row_set.size() - 1)])
+                        & 1023;
+      expect_enable = !capture_output;
+      planner.queue_sector(sector, fragments, split_mode, chance(30) ? 1 : 0, random_range(0, 3));
+      expect_enable = 1;
+      if (capture_output)
+        for (int f = 0; f < fragments; f++) begin
+          row_fragment_t item;
+          item.first_word = plan_first_word[f];
+          item.words = plan_words[f];
+          item.phase = plan_phase[f];
+          item.gain = plan_gain[f];
+          item.reference_phase = plan_phase[0];
+          item.reference_gain = plan_gain[0];
+          item.sector = sector;
+          item.fragment = f;
+          item.rows = rows;
+          row_fragments.push_back(item);
+        end
+      sector++;
+    endtask
+
+    function int row_samples(input row_fragment_t item);
+      return output_length(8 * item.words, integer_shift(phase_difference(item.phase, item.reference_phase)));
+    endfunction
+
+    function int row_of(input row_fragment_t item);
+      return fraction(phase_difference(item.phase, item.reference_phase));
+    endfunction
+
+    // Capture the stream for one round
+    task open_rows_round();
+      observed_queue.delete();
+      observed_abort.delete();
+      observed_symmetric.delete();
+      observed_cycle.delete();
+      row_fragments.delete();
+      rows_before = coef_table;
+      capture_output = 1;
+    endtask
+
+    task wait_first_sample();
+      int guard;
+      guard = 0;
+      while (observed_queue.size() == 0 && guard < 2000) begin
+        @(posedge dclk);
+        guard++;
+      end
+    endtask
+
+    // Wait for every sample of the round, then for stray ones
+    task close_rows_round();
+      int total;
+      int waited;
+      total = 0;
+      foreach (row_fragments[i])
+        total += row_samples(row_fragments[i]);
+      front.wait_inputs_sent();
+      waited = 0;
+      while (observed_queue.size() < total && waited < 4000) begin
+        @(posedge dclk);
+        waited++;
+      end
+      wait_dclk(40);
+      capture_output = 0;
+      if (observed_queue.size() != total)
+        fail($sformatf("%0d samples left during the round, expected %0d", observed_queue.size(), total));
+    endtask
+
+    // Compare a fragment's samples with a row that takes tap t from the new row where bit t of mask is set
+    // Inside the crst_n window a sample of -128 may leave in either range, but the range changes only once.
+    task match_row(input row_fragment_t item, input int position, input int mask, input longint window_first,
+                   input longint window_last, input bit final_pass, output bit same);
+      int row;
+      int saved[8];
+      row = row_of(item);
+      for (int t = 0; t < 8; t++) begin
+        saved[t] = coef_table[row][t];
+        coef_table[row][t] = mask[t] ? rows_after[row][t] : rows_before[row][t];
+      end
+      expected_queue.delete();
+      model.expect_fragment(item.first_word, item.words, item.phase, item.gain, item.reference_phase,
+                            item.reference_gain, item.sector, item.fragment, 0);
+      for (int t = 0; t < 8; t++)
+        coef_table[row][t] = saved[t];
+      same = 1;
+      foreach (expected_queue[k]) begin
+        expected_t want;
+        expected_t seen;
+        bit window;
+        bit probe;
+        if (position + k >= observed_queue.size()) begin
+          same = 0;
+          break;
+        end
+        want = expected_queue[k];
+        seen = observed_queue[position + k];
+        window = observed_cycle[position + k] >= window_first && observed_cycle[position + k] <= window_last;
+        probe = window && want.sample == 8'h80 && (seen.sample == 8'h80 || seen.sample == 8'h81);
+        if (probe)
+          want.sample = seen.sample;
+        else
+          want.sample = apply_format(want.sample, observed_symmetric[position + k]);
+        if (seen.sample !== want.sample || seen.frag_start !== want.frag_start ||
+            seen.sector_start !== want.sector_start || seen.sector !== want.sector ||
+            observed_abort[position + k] !== 1'b0) begin
+          if (final_pass)
+            fail($sformatf("sample %0d of sector 0x%04h fragment %0d: 0x%02h start %b/%b sector 0x%04h abort %b, expected 0x%02h start %b/%b sector 0x%04h with taps mask 0x%0h",
+                           k, item.sector, item.fragment, seen.sample, seen.frag_start, seen.sector_start,
+                           seen.sector, observed_abort[position + k], want.sample, want.frag_start,
+                           want.sector_start, want.sector, mask));
+          same = 0;
+          break;
+        end
+        if (final_pass && probe) begin
+          window_probes++;
+          if (seen.sample == 8'h81) begin
+            if (!window_switched && observed_cycle[position + k] == window_wide_cycle)
+              fail($sformatf("the word of sample %0d of sector 0x%04h fragment %0d mixes ranges inside the crst_n window",
+                             k, item.sector, item.fragment));
+            window_switched = 1;
+          end else if (window_switched)
+            fail($sformatf("sample %0d of sector 0x%04h fragment %0d returns to -128 .. 127 inside the crst_n window",
+                           k, item.sector, item.fragment));
+          else
+            window_wide_cycle = observed_cycle[position + k];
+        end
+      end
+      expected_queue.delete();
+    endtask
+
+    // Match each fragment of the round to one row, the same for all of its samples
+    // A fragment that ended before the change must show the old row, and one whose split state came after it
+    // the new row. Any other fragment may take each tap from either row.
+    task check_rows_round(input string label, input longint change_first, input longint window_first,
+                          input longint window_last);
+      int position;
+      int full;
+      int failures;
+      int ended_before;
+      int released_after;
+      int older;
+      int newer;
+      int mixed;
+      full = (1 << taps) - 1;
+      position = 0;
+      failures = 0;
+      ended_before = 0;
+      released_after = 0;
+      older = 0;
+      newer = 0;
+      mixed = 0;
+      window_switched = 0;
+      window_wide_cycle = -1;
+      foreach (row_fragments[i]) begin
+        row_fragment_t item;
+        int length;
+        int rows;
+        int found;
+        int masks[$];
+        bit same;
+        item = row_fragments[i];
+        length = row_samples(item);
+        if (position + length > observed_queue.size()) begin
+          fail($sformatf("%s: sector 0x%04h fragment %0d is missing samples", label, item.sector, item.fragment));
+          break;
+        end
+        rows = item.rows;
+        if (rows == ROW_EITHER && observed_cycle[position + length - 1] < change_first)
+          rows = ROW_BEFORE;
+        if (rows != ROW_AFTER)
+          masks.push_back(0);
+        if (rows != ROW_BEFORE)
+          masks.push_back(full);
+        if (rows == ROW_EITHER)
+          for (int mask = 1; mask < full; mask++)
+            masks.push_back(mask);
+        found = -1;
+        foreach (masks[m])
+          if (found < 0) begin
+            match_row(item, position, masks[m], window_first, window_last, 0, same);
+            if (same)
+              found = masks[m];
+          end
+
+        // Report the first difference from the row the fragment must show, or from the old row
+        if (found < 0) begin
+          string outcome;
+          if (rows == ROW_BEFORE)
+            outcome = "does not match the old row";
+          else if (rows == ROW_AFTER)
+            outcome = "does not match the new row";
+          else
+            outcome = "matches no mix of the old and new taps";
+          fail($sformatf("%s: sector 0x%04h fragment %0d (row %0d) %s", label, item.sector, item.fragment,
+                         row_of(item), outcome));
+          match_row(item, position, masks[0], window_first, window_last, 1, same);
+          failures++;
+        end else begin
+          bit as_old;
+          bit as_new;
+          match_row(item, position, found, window_first, window_last, 1, same);
+          as_old = 1;
+          as_new = 1;
+          for (int t = 0; t < taps; t++) begin
+            int value;
+            value = found[t] ? rows_after[row_of(item)][t] : rows_before[row_of(item)][t];
+            as_old &= value == rows_before[row_of(item)][t];
+            as_new &= value == rows_after[row_of(item)][t];
+          end
+          if (rows == ROW_BEFORE)
+            ended_before++;
+          else if (rows == ROW_AFTER)
+            released_after++;
+          else if (as_old)
+            older++;
+          else if (as_new)
+            newer++;
+          else
+            mixed++;
+        end
+        position += length;
+        if (failures >= 3)
+          break;
+      end
+      $display("[%0t] %s: %0d fragments, %0d ended before the change, %0d released after it, %0d in flight (%0d old, %0d new, %0d mixed rows)",
+               $time, label, row_fragments.size(), ended_before, released_after, older + newer + mixed, older, newer,
+               mixed);
+      rows_ended_before += ended_before;
+      rows_released_after += released_after;
+      rows_in_flight += older + newer + mixed;
+      rows_mixed += mixed;
+    endtask
+
+    function void clear_row_counts();
+      rows_ended_before = 0;
+      rows_released_after = 0;
+      rows_in_flight = 0;
+      rows_mixed = 0;
+    endfunction
+
+    // Fail unless each kind of fragment came up
+    task require_row_counts(input string label);
+      $display("[%0t] %s: %0d fragments ended before a change, %0d released after one, %0d in flight (%0d mixed rows)",
+               $time, label, rows_ended_before, rows_released_after, rows_in_flight, rows_mixed);
+      if (rows_ended_before == 0 || rows_released_after == 0 || rows_in_flight == 0)
+        fail($sformatf("%s: a kind of fragment never came up", label));
+    endtask
+
+    // Keep sectors coming while feeding is set, so that words leave all the while
+    task feed_rows(inout logic [15:0] sector);
+      while (feeding) begin
+        if (input_queue.size() < 3)
+          queue_row_sector(sector, random_range(1, 3), SPLIT_BEFORE, ROW_EITHER, 2, 6);
+        @(posedge rclk);
+      end
+    endtask
+
+    // Rewrite rows while fragments that take them are in flight
+    // In even rounds sectors keep coming during the writes, and the sectors after them are queued once
+    // the writes are done. In odd rounds the words of the later sectors are buffered first and only
+    // their split states wait for the writes, which stop the stream behind them; the joiner is stalled
+    // and its credits return at a random point of the writes.
+    task rows_during_traffic(inout logic [15:0] sector);
+      clear_row_counts();
+      axi.write(TIMEOUT_ADDR, 32'd0);
+      for (int round = 0; round < 6; round++) begin
+        longint change_first;
+        $display("[%0t] rows rewritten during traffic, round %0d", $time, round);
+        rclk_period = (round % 4 < 2) ? rclk_fast_period : 26.667;
+        pick_rows(2 + round % 2);
+        open_rows_round();
+        credit_mode = (round % 4 == 2) ? CREDIT_RANDOM : CREDIT_EVERY_CYCLE;
+        credit_percent = 50;
+        for (int n = 0; n < 2; n++)
+          queue_row_sector(sector, random_range(1, 4), chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, ROW_EITHER, 1, 5);
+        if (round % 2 == 1)
+          for (int n = 0; n < 2; n++)
+            queue_row_sector(sector, random_range(1, 3), SPLIT_WITHHELD, ROW_AFTER);
+        wait_first_sample();
+        wait_dclk(random_range(0, 30));
+        if (round % 2 == 1) begin
+          credit_mode = CREDIT_WITHHOLD;
+          wait_dclk(random_range(10, 40));
+        end
+        change_first = dclk_cycle;
+        feeding = round % 2 == 0;
+        fork
+          begin
+            write_rows();
+            feeding = 0;
+          end
+          feed_rows(sector);
+          begin
+            wait_dclk(random_range(0, 80));
+            credit_mode = CREDIT_EVERY_CYCLE;
+          end
+        join
+        rows_after = coef_table;
+        if (round % 2 == 1)
+          planner.release_withheld();
+        else
+          for (int n = 0; n < 2; n++)
+            queue_row_sector(sector, random_range(1, 3), SPLIT_SHUFFLED, ROW_AFTER);
+        close_rows_round();
+        check_rows_round("rows during traffic", change_first, -1, -2);
+      end
+      require_row_counts("rows during traffic");
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // Rewrite rows with no fragment in flight, then check the traffic through them exactly
+    task rows_between_sectors(inout logic [15:0] sector);
+      for (int round = 0; round < 2; round++) begin
+        if (round == 0)
+          $display("[%0t] rows rewritten after a drain", $time);
+        else
+          $display("[%0t] rows rewritten after a drain and a flush", $time);
+        pick_rows(3);
+        if (round == 1) begin
+          axi.write(CTRL_ADDR, 32'h1);
+          wait_flush_end();
+        end
+        write_rows();
+        if (round == 1)
+          start_sector(sector);
+        for (int n = 0; n < 4; n++)
+          queue_row_sector(sector, random_range(1, 4), chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, ROW_AFTER);
+        drain();
+      end
+    endtask
+
+    // Flush while the rest of two sectors waits behind withheld credits
+    // Nothing can leave once the block holds no credit, so the flush discards whole contexts in the store.
+    task flush_held_back(inout logic [15:0] sector);
+      int guard;
+      int held;
+      credit_mode = CREDIT_WITHHOLD;
+      for (int n = 0; n < 2; n++)
+        queue_row_sector(sector, 4, SPLIT_BEFORE, ROW_AFTER, 3, 6);
+      front.wait_inputs_sent();
+      guard = 0;
+      while ((block_credits > 0 || det_valid === 1'b1) && guard < 2000) begin
+        @(posedge dclk);
+        guard++;
+      end
+      wait_dclk(30);
+      held = expected_queue.size();
+      $display("[%0t] flush with %0d samples held back", $time, held);
+      if (held > 0)
+        held_back_flushes++;
+      axi.write(START_SECTOR_ADDR, {16'h0, sector});
+      wait_armed();
+      expected_queue.delete();
+      credit_mode = CREDIT_EVERY_CYCLE;
+      wait_dclk(60);
+    endtask
+
+    // Flushes with random rows
+    // Each flush follows an odd count of contexts, so that the store's pointers stand off entry 0 when it
+    // comes, and a row kept from before the flush shows in the next sector.
+    task flushes_with_rows(inout logic [15:0] sector);
+      $display("[%0t] flushes with random rows", $time);
+      pick_rows(4);
+      write_rows();
+      held_back_flushes = 0;
+      for (int n = 0; n < 6; n++) begin
+        rclk_period = (n % 2 == 0) ? rclk_fast_period : 26.667;
+        $display("[%0t] flush %0d with random rows", $time, n);
+        if (n % 3 == 2)
+          flush_held_back(sector);
+        queue_row_sector(sector, 2 * random_range(0, 1) + 1, chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, ROW_AFTER);
+        drain();
+        if (n % 2 == 1) begin
+          axi.write(CTRL_ADDR, 32'h1);
+          wait_flush_end();
+        end
+        start_sector(sector);
+      end
+      for (int n = 0; n < 2; n++)
+        queue_row_sector(sector, random_range(1, 4), SPLIT_BEFORE, ROW_AFTER);
+      drain();
+      if (held_back_flushes == 0)
+        fail("no flush found samples held back");
+      check_irq_status(3'b000, 3'b000);
+    endtask
+
+    // crst_n in mid-traffic with random rows and FORMAT at 0
+    // Fragments released after the slave leaves reset must take the reset rows, and the range returns
+    // to -127 .. 127 within the window that the output checker keeps. Rounds 0 and 1 keep sectors
+    // coming across the reset. Round 2 stalls the joiner and buffers the words of the later sectors,
+    // whose split states come after the reset.
+    task crst_rows_round(inout logic [15:0] sector, input int round);
+      longint change_first;
+      longint window_first;
+      longint window_last;
+      int guard;
+      $display("[%0t] crst_n in mid-traffic with random rows, round %0d", $time, round);
+      rclk_period = (round % 2 == 0) ? rclk_fast_period : 26.667;
+      pick_rows(3);
+      write_rows();
+      axi.write(FORMAT_ADDR, 32'h0);
+      axi.write(TIMEOUT_ADDR, 32'd3000);
+      range_words = 1;
+      open_rows_round();
+      credit_mode = (round == 1) ? CREDIT_RANDOM : CREDIT_EVERY_CYCLE;
+      credit_percent = 50;
+      for (int n = 0; n < 2; n++)
+        queue_row_sector(sector, random_range(1, 4), chance(50) ? SPLIT_SHUFFLED : SPLIT_BEFORE, ROW_EITHER, 1, 5);
+      if (round == 2)
+        for (int n = 0; n < 2; n++)
+          queue_row_sector(sector, random_range(1, 3), SPLIT_WITHHELD, ROW_AFTER);
+      feeding = round < 2;
+      fork
+        feed_rows(sector);
+        begin
+          wait_first_sample();
+          wait_dclk(random_range(0, 30) + ((round < 2) ? 20 : 0));
+          if (round == 2) begin
+            credit_mode = CREDIT_WITHHOLD;
+            wait_dclk(random_range(10, 40));
+          end
+          change_first = dclk_cycle;
+          fork
+            pulse_reset(2, pulse_length(2));
+            begin
+              wait_dclk(random_range(0, 10));
+              credit_mode = CREDIT_EVERY_CYCLE;
+            end
+          join
+          credit_noise = 0;
+          window_first = reset_first_cycle;
+          window_last = reset_last_cycle;
+
+          // Wait until the slave is out of reset
+          guard = 0;
+          while (axi_awready !== 1'b1 && guard < 100) begin
+            @(cfg_sample);
+            guard++;
+          end
+          repeat (2) @(cfg_sample);
+          feeding = 0;
+        end
+      join
+      model.default_coefficients();
+      rows_after = coef_table;
+      if (round == 2)
+        planner.release_withheld();
+      else
+        for (int n = 0; n < 2; n++)
+          queue_row_sector(sector, random_range(1, 3), SPLIT_SHUFFLED, ROW_AFTER);
+      close_rows_round();
+      range_words = 0;
+      check_rows_round("crst_n with random rows", change_first, window_first, window_last);
+
+      // Registers after the reset
+      axi.expect_register(FORMAT_ADDR, 32'h1);
+      axi.expect_register(TIMEOUT_ADDR, 32'd1024);
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'h0);
+      axi.expect_register(START_SECTOR_ADDR, 32'h0);
+      foreach (row_set[i])
+        for (int t = 0; t < taps; t++)
+          axi.expect_register(COEF_ADDR + 12'(32 * row_set[i] + 4 * t), (t == lead) ? 32'd256 : 32'd0);
+    endtask
+
+    // Resets with random rows
+    task resets_with_rows(inout logic [15:0] sector);
+      pick_rows(4);
+      write_rows();
+
+      // rrst_n and drst_n in mid-traffic, then the stream restarted through the same rows
+      for (int which = 0; which < 2; which++) begin
+        $display("[%0t] %s in mid-traffic with random rows", $time, reset_name(which));
+        rclk_period = chance(50) ? rclk_fast_period : 26.667;
+        for (int n = 0; n < 3; n++)
+          queue_row_sector(sector, 2, SPLIT_BEFORE, ROW_AFTER, 2, 3);
+        wait_dclk(random_range(10, 60));
+        pulse_reset(which, pulse_length(which));
+        input_queue.delete();
+        restart_stream(sector);
+        for (int n = 0; n < 2; n++)
+          queue_row_sector(sector, 3, SPLIT_SHUFFLED, ROW_AFTER);
+        drain();
+      end
+
+      // crst_n in mid-traffic
+      clear_row_counts();
+      window_probes = 0;
+      for (int round = 0; round < 3; round++)
+        crst_rows_round(sector, round);
+      require_row_counts("crst_n with random rows");
+      $display("[%0t] %0d samples of -128 left inside a crst_n window", $time, window_probes);
+
+      // New rows after a drain, then two flushes around an odd count of contexts
+      $display("[%0t] flushes after crst_n with random rows", $time);
+      write_rows();
+      start_sector(sector);
+      queue_row_sector(sector, 3, SPLIT_BEFORE, ROW_AFTER);
+      drain();
+      start_sector(sector);
+      for (int n = 0; n < 2; n++)
+        queue_row_sector(sector, 2, SPLIT_SHUFFLED, ROW_AFTER);
+      drain();
+      check_credits_held();
     endtask
 
     // ---------------------------------------------------------------------------
