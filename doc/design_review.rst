@@ -604,23 +604,23 @@ the repository. The rows below are the reviewer's, with what was done.
    * - G3
      - The testbench's eight alignment offsets shift the samples, not the phase of rclk against dclk, so its latency figure is not the worst case: 20 cycles at 37.5 MHz in the standard grade (reported as 19) and 17 at a ratio of 1.05 (reported as 16), both within the bound.
      - minor
-     - The specification gives the worst case as 3 Tr / Td + 13 cycles rounded up and calls the bench's figures what they are (sections Latency and Speed grades). No phase sweep was added to a project bench.
-     - Not covered by a project run; the reviewer's sweep was run outside the repository.
+     - The specification gives the worst case as 3 Tr / Td + 13 cycles rounded up (sections Latency and Speed grades). Release 4.1: the workload run sweeps rclk's phase in twelve steps of a dclk period in both zones and fails above 20 cycles; it finds 20 at 37.5 MHz and 17 in the fastest zone in both grades.
+     - The workload run of both configurations (``sweep_zone_latency``); a fill count crossing delayed by 2 ns fails the fast configuration's sweep while the eight offsets pass (``runs/testbench_4.1.rst``).
    * - G4
      - A write to COEF after a fragment's release still reaches that fragment, in the old and the new RTL: the row is copied when the fragment setup stores the context, and the reader can take a release any number of cycles after the table gives it. The interface promised the copy at the release.
      - serious
      - The interface now gives the real copy point and the rule for software: rewrite a row only while no fragment is between its release and its last output word, or accept a row that mixes old and new taps. The microarchitecture says the same.
-     - The reviewer's top-level test (38 to 44 samples per sector from the rewritten row, in both RTLs) shows the behaviour that the interface now states; the locked runs that write random rows before traffic (vectors, credits) cover the rule's safe case. No project run writes a row during traffic.
+     - The backlog run (release 4.1): six rounds rewrite rows during traffic and each fragment is matched against one fixed mix of old and new taps, with the old or new row exactly where the copy rule fixes it; rows rewritten after a drain and after a flush are checked exactly. A row read live from the table for every word fails it (``runs/testbench_4.1.rst``). The interface's copy point was corrected in release 4.1 to the third dclk edge after the setup accepts the release.
    * - G5
      - A ``crst_n`` reset in mid-traffic with rows other than the default is neither specified nor tested, and the change moves its outcome: contexts already in the store keep their rows.
      - minor
      - The interface states that a ``crst_n`` reset acts as a write of every row to its reset value, under G4's rule.
-     - Not tested: the locked resets run uses the default rows.
+     - The resets run (release 4.1): three ``crst_n`` resets in mid-traffic with random rows, checked by the rule of G4 with the reset rows as the new ones, and every tap read back. A reset that restores only the lead tap fails it.
    * - G6
      - Nothing reads the store rows, which have no reset, without a qualifier after a flush or reset, and the four-state check passes. The flush and reset runs use the default rows, so they cannot see a wrong row: a mutant that reads entry 0's row survives 5 of the 12 runs, and one that keeps a stale row after a flush survives 10 (the vectors and credits runs catch both).
      - minor
      - No RTL change.
-     - The vectors and credits runs; flush and reset runs with random rows were not added.
+     - The vectors and credits runs, and since release 4.1 the flushes and resets runs with random rows: the entry 0 fault now fails 9 of 12 runs and the stale row 4 of 12 (backlog, flushes, resets and vectors).
    * - G7
      - The change does not move the descriptor release, which on the release 3.1 layout missed the fast grade by 0.632 ns (29 ends). A synthesis at 11.544 ns alone meets it by 0.93 ns.
      - minor

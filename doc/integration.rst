@@ -9,6 +9,32 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 4.1
+-----------
+
+Release 4.1 keeps release 4.0's layout, netlist, constraints and views
+byte for byte and signs off the fast grade as well: the testbench now runs
+each grade's own clocks, so the fast configuration's runs apply rclk at
+12.121 ns beside dclk at 11.544 ns. Nothing changes for integration
+except the figures below.
+
+The block draws 71.896 mW at the standard grade and 75.010 mW at the fast
+grade on the workload run, each with its grade's fastest rclk zone (75 and
+82.5 MHz), the 5 mW allowance for each SRAM included. The fast grade's
+figure replaces release 4.0's 73.648 mW, which was measured with rclk at
+75 MHz, and the 74.130 mW estimate. Budget the fast grade's supply on
+75.010 mW.
+
+The latency of both grades is 20 dclk cycles at worst, in the 37.5 MHz
+zone, as the interface states. A phase sweep in the testbench now reaches
+that worst case (17 cycles in the fastest zone).
+
+A fragment copies its coefficient row on the third dclk edge after the
+fragment setup accepts it, which the context store can hold back while it
+is full (interface, section Concurrent requests). The rule for software is
+unchanged: rewrite rows after a flush and before the next START_SECTOR
+write.
+
 Release 4.0
 -----------
 

@@ -263,7 +263,7 @@ Requests that meet                                            Outcome
 ============================================================  ================================================================
 AXI read and AXI write of one register in the same cycle      The read returns the value before the write.
 IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set. For FULL_SCALE the event is a word at a limit of its range, as given in Full-scale status.
-Write to COEF and a fragment release                          A fragment copies its coefficient row when the fragment setup stores its context, two dclk cycles after the reader takes its release, which can be any number of cycles after the descriptor table releases it. The copy takes the taps as they are in that cycle, in no fixed order with respect to a write. Rewrite a row only while no fragment is between its release and its last output word, for example after a flush and before the next START_SECTOR write, or accept a row that mixes old and new taps. A ``crst_n`` reset acts as a write of every row to its reset value under the same rule.
+Write to COEF and a fragment release                          A fragment copies its coefficient row when the fragment setup stores its context, on the third dclk edge after the setup accepts the release from the reader. The reader can hold a release that it has taken while the context store is full, and can take it any number of cycles after the descriptor table releases it. The copy takes the taps as they are in that cycle, in no fixed order with respect to a write. Rewrite a row only while no fragment is between its release and its last output word, for example after a flush and before the next START_SECTOR write, or accept a row that mixes old and new taps. A ``crst_n`` reset acts as a write of every row to its reset value under the same rule.
 Write to FORMAT while words leave                             The switch falls exactly one dclk cycle after ``axi_bvalid`` rises, as given in Output format. All lanes of a word have one range.
 Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end and then once more. The arming of the last write wins.
 Flush and traffic                                             Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.

@@ -345,8 +345,9 @@ Zone          standard grade      fast grade
 
 The slowest zone sets the bound, and at the fast grade it leaves no whole
 cycle in hand, so closure may add no dclk stage to this path in either
-grade. The testbench measures the latency in both of its zones at all
-eight alignment offsets (section Speed grades gives the figures).
+grade. The testbench measures the latency in both of its zones at eight
+alignment offsets and in a sweep of rclk's phase against dclk (section
+Speed grades gives the figures).
 
 Clocks and modes
 ----------------
@@ -783,59 +784,54 @@ takes it half a dclk period later: 5.772 ns at the fast grade leaves
 Testbench and clock ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench takes dclk's period from ``+period_ns``: 12.698 ns in
-the standard configuration and 11.544 ns in the fast one. It runs rclk
-only at 13.333 and 26.667 ns. In the standard configuration the fastest
-zone therefore has the product's dclk to rclk ratio of 1.05, while in the
-fast configuration it has 13.333 / 11.544 = 1.155.
+The testbench takes dclk's period from ``+period_ns`` and sets its fastest
+rclk zone 5% slower, rounded to the picosecond: 13.333 ns in the standard
+configuration (dclk 12.698 ns) and 12.121 ns in the fast one (dclk
+11.544 ns). The slow zone is 26.667 ns in both. Every run of either
+configuration therefore applies its grade's own clocks, with the product's
+dclk to rclk ratio of 1.05 in the fastest zone and 2.10 or 2.31 in the
+37.5 MHz zone.
 
-The RTL's function depends on that ratio alone. Every register is
-clocked by one of the block's clocks, the crossings pass Gray-coded
-pointers, levels and toggles through synchronizers, and no logic measures
-time other than by counting its own clock's cycles. Scaling every period
-by one factor gives each domain the same sequence of edges, and so the
-same behaviour cycle by cycle. The fast grade's 12.121 and 11.544 ns are
-the standard grade's 13.333 and 12.698 ns scaled by 0.909, so the standard
-configuration's runs cover the fast grade's 1.05 ratio in the fastest zone
-on the same RTL. The argument holds for the zero-delay RTL only. It does
-not cover the delay of the fill count's crossing (above), the timed paths
-between cfgclk and dclk, the synchronizers' MTBF or the SRAM's timing,
-which the layout checks at each grade's periods. The testbench's stimulus
-also has parts fixed in ns, so a scaled run is not an edge-for-edge image.
-The 37.5 MHz zone's ratio at the fast grade (2.31) is run only by the fast
-configuration, and 2.10 only by the standard one.
+The workload run measures the latency twice in each zone. It first sends
+sectors at eight alignment offsets of the samples, which leave the phase of
+rclk against dclk where it happens to be. It then sweeps that phase in
+twelve steps of a dclk period: each step stretches one low phase of rclk
+so that the edge that registers the measured word falls at the step's
+offset after a dclk edge. The phases that give the worst latency span
+frac(3 Tr / Td) of a dclk period, 0.15 of it in the fastest zone, so a step
+of 1/12 reaches the worst case in every zone. The run fails above 20
+cycles, prints each zone's worst beside 3 Tr / Td + 13 rounded up, and
+reports the worst of all as its latency figure.
 
-``make grade-bench`` also runs the fast grade's own ratio: the locked
-testbench's twelve runs at dclk 11.544 ns with the fastest zone at
-12.121 ns (``bench/fst_grade_bench.sv`` sets rclk's period from outside
-the testbench). Sign-off's fast configuration does not run that ratio, and
-its bench check stays open on rclk's period (``signoff/pending``).
+==========================  =========  ================  ============  ============
+Runs                        dclk (ns)  rclk zones (ns)   37.5 MHz      fastest
+==========================  =========  ================  ============  ============
+standard configuration      12.698     13.333, 26.667    19, sweep 20  16, sweep 17
+fast configuration          11.544     12.121, 26.667    20, sweep 20  16, sweep 17
+worst case by the formula   -          -                 20            17
+==========================  =========  ================  ============  ============
 
-==========================  =========  ================  ==========  ========
-Runs                        dclk (ns)  rclk zones (ns)   37.5 MHz    fastest
-==========================  =========  ================  ==========  ========
-standard configuration      12.698     13.333, 26.667    19          16
-fast configuration          11.544     13.333, 26.667    20          17
-``make grade-bench``        11.544     12.121, 26.667    20          16
-==========================  =========  ================  ==========  ========
-
-Latency is in dclk cycles, worst over the eight alignment offsets of the
-workload run. The offsets shift the samples, not the phase of rclk against
-dclk, so the runs do not reach the worst phase: by the table of section
-Latency the worst case is 3 Tr / Td + 13 cycles rounded up, 20 at 37.5 MHz
-in both grades (19.3 and 19.9 before rounding) and 17 in the fastest zone,
-with the fill count's crossing inside the limit above.
+Both grades thus reach the bound of 20 cycles in the 37.5 MHz zone, where
+no cycle is left in hand. The sweep complements ``make latency-crossing``
+and does not replace it: its step of 0.962 ns at the fast grade catches a
+fill count crossing for certain only when it is longer than 1.77 ns. The
+zero-delay runs do not cover the timed paths between cfgclk and dclk, the
+synchronizers' MTBF or the SRAM's timing, which the layout checks at each
+grade's periods.
 
 Power
 ~~~~~
 
-Sign-off measures power on the workload run at the configuration's dclk
-period, with rclk at 75 MHz in both configurations, since the testbench
-runs no faster rclk. On the release 4.0 layout the standard grade draws
-71.839 mW and the fast grade 73.648 mW, the 5 mW allowance for each
-SRAM included, against a goal of 85 mW. ``scripts/power_domains.py`` puts
-4.888 mW of the fast grade's figure in the rclk domain; scaled to
-82.5 MHz, that part takes 5.369 mW and the whole 74.130 mW.
+Sign-off measures power on the workload run at each configuration's own
+clocks, rclk at 75 MHz in the standard configuration and at 82.5 MHz in the
+fast one, up to the start of the run's latency sweep. On the release 4.0
+layout the standard grade draws 71.896 mW and the fast grade 75.010 mW,
+the 5 mW allowance for each SRAM included, against a goal of 85 mW. The
+fast grade's figure measured with rclk at 75 MHz was 73.648 mW, and the
+estimate that scaled only the rclk domain to 82.5 MHz (74.130 mW) fell
+0.880 mW short. Against the 75 MHz figure, the measured one adds 0.373 mW
+in the clock network, 0.302 mW in sequential cells, 0.492 mW in
+combinational cells and 0.195 mW in the SRAMs.
 
 Floorplan
 ---------

@@ -40,8 +40,8 @@ Run                       What it checks                                        
 ========================  ====================================================================  =============================
 workload                  Sustained traffic of random sectors, then a backlog of five sectors   ``samples_per_cycle``,
                           within the format rule, short fragments included, drained with a      ``latency_cycles``
-                          credit every cycle. Latency in both zones at all eight offsets,
-                          at most 20 dclk cycles.
+                          credit every cycle. Latency in both zones at eight offsets and in
+                          a sweep of rclk's phase, at most 20 dclk cycles.
 shifts                    Every integer shift and fraction with random coefficients, and long
                           fragments at shifts 0, -16 and +15.
 vectors                   The three files of ``tests/cases/``, sample for sample.
@@ -52,14 +52,21 @@ order                     Duplicate, stale, late and missing split states, a ful
 regs                      Register map, reset values, strobes, channel order, a read and a
                           write of one register together, arming, status and interrupts.
 resets,testmode           Each reset at its minimum length from a random state, in mid-traffic
-                          and across a flush. Then the resets of ``test_mode`` with every
-                          clock stopped, while the stream is stalled and while reads are on
-                          their way to the joiner.
+                          and across a flush. Then ``rrst_n`` and ``drst_n`` in mid-traffic
+                          and three ``crst_n`` resets in mid-traffic, all with random
+                          coefficient rows, and flushes around an odd count of contexts.
+                          Then the resets of ``test_mode`` with every clock stopped, while
+                          the stream is stalled and while reads are on their way to the
+                          joiner.
 partial                   The last partial word in both zones, one-word fragments between
                           others, shifts past the end of a fragment.
 table                     Entries that fall behind in every slot, a full record FIFO.
 flushes                   A second flush command across the first, arming by the last one.
+                          Then random rows and six flushes, each after an odd count of
+                          contexts, two of them with sectors held back by withheld credits.
 backlog                   A stalled joiner with two credits, every shift, one-word fragments.
+                          Then six rounds that rewrite two or three coefficient rows during
+                          traffic, and rows rewritten after a drain and after a flush.
 short                     Short fragments at sector ends and wedges at full rate (below).       ``short_samples_per_cycle``
 ========================  ====================================================================  =============================
 
@@ -101,6 +108,41 @@ since such a stream may leave partial words.
 The workload prints the same count for its own backlog as
 ``samples_per_cycle`` and leaves the verdict on the rate to the ``short``
 run.
+
+Coefficient rows in traffic
+---------------------------
+
+The interface lets a fragment copy its coefficient row at any time between
+its release and its first output, so a row written during traffic can reach
+a fragment in flight with each tap old or new. The backlog, flushes and
+resets runs check that rule in rounds. During a round the output words are
+captured rather than compared, with every per-word check still on. The
+round then matches each fragment, in order, against a row whose taps are
+each taken from the old or the new table, with one choice for all of the
+fragment's samples:
+
+- a fragment whose last sample left before the first write takes the old
+  row exactly,
+- a fragment whose split state was sent after the last write, or after the
+  register slave left a ``crst_n`` reset, takes the new or the reset row
+  exactly,
+- any other fragment may take any fixed mix of the two.
+
+A wrong sample, flag, sector or ``det_abort``, a mix that changes between
+samples of one fragment, and a missing or extra sample all fail the run. So
+does a round in which one of the three kinds of fragment never occurs. On
+the fixed seeds the backlog run's rounds see 12 fragments that ended
+before a write, 24 released after one and 70 in flight, 28 of which took a
+genuine mix. After each ``crst_n`` reset the run reads back FORMAT,
+TIMEOUT, IRQ_ENABLE, START_SECTOR and every tap of the rows used.
+
+The flushes and resets runs also write random rows before their flushes, so
+that a context can only pass with the row of its own fragment. On planted
+faults, a store that reads entry 0's row for every entry now fails 9 of the
+12 runs (7 before), one that keeps a stale row after a flush 4 (1 before),
+a row read live from the table for every word 2 (none before), and a
+``crst_n`` that restores only the lead tap 2 (1 before)
+(``runs/testbench_4.1.rst``).
 
 Mutants that survived
 ---------------------
@@ -188,20 +230,19 @@ Known weaknesses
   than dclk.
 - ``det_*`` outputs other than ``det_valid`` are not checked while
   ``det_valid`` is 0, since the interface leaves them undefined.
-- The latency bound is met with little margin (19 or 20 dclk cycles,
-  depending on the seed), and only the seeds in ``design.json`` are run.
-  The eight alignment offsets of the latency test shift the samples, not
-  the phase of rclk against dclk, so no run reaches the worst phase, which
-  gives 20 cycles at 37.5 MHz in both grades (specification, section Speed
-  grades).
-- The speed grades: the standard configuration runs dclk at 12.698 ns and
-  the fast one at 11.544 ns, and both run rclk at 13.333 and 26.667 ns
-  only, as the testbench fixes them. The fast grade's fastest zone,
-  12.121 ns, is run only by ``make grade-bench``, outside sign-off.
-- No run writes a coefficient row while fragments are between their release
-  and their last output word, or resets ``crst_n`` with rows other than the
-  default, and the flush and reset runs use the default rows, so they cannot
-  see a row that a context kept from before (design review, rows G4 to G6).
+- The latency bound is met with no margin: the phase sweep finds 20 dclk
+  cycles at 37.5 MHz in both grades. The sweep fails only above 20 cycles,
+  so a fault that adds a cycle in the fastest zone alone (18 against the
+  formula's 17) is printed but passes. Its step of 1/12 of a dclk period
+  catches a late fill count crossing for certain only above 1.77 ns at the
+  fast grade, and ``make latency-crossing`` covers shorter ones.
+- Each configuration runs its own dclk period and fastest rclk zone
+  (12.698 and 13.333 ns, 11.544 and 12.121 ns) and the 26.667 ns zone.
+  Zones between them are not run.
+- A fragment whose first sample left before a row write is accepted with
+  any fixed mix of old and new taps, although the copy rule gives it the old
+  row. The range of FORMAT seen around a ``crst_n`` reset is checked only
+  where the seed puts a -128 sample in the window (two or three per run).
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
 
