@@ -1,7 +1,8 @@
 name,figure,value
-batiste_fst,bench_latency_cycles,19
+batiste_fst,bench_latency_cycles,20
 batiste_fst,bench_samples_per_cycle,8
 batiste_fst,bench_short_samples_per_cycle,8
+batiste_fst,bench_sweep_start_ns,56614
 batiste_fst,cell_area_um2,611077
 batiste_fst,core_area_um2,6.22389e+06
 batiste_fst,die_area_um2,6.68156e+06
@@ -10,7 +11,7 @@ batiste_fst,exceptions,16
 batiste_fst,hold_slack_ns,0.109463
 batiste_fst,max_delays_ns,14.298
 batiste_fst,period_ns,12.698
-batiste_fst,power_mw,71.8394
+batiste_fst,power_mw,71.8964
 batiste_fst,setup_slack_ns,0.04809
 batiste_fst,synth_cells,46029
 batiste_fst,timed_endpoints,37005
@@ -50,6 +51,7 @@ batiste_fst_eco2,wire_length_um,4.39409e+06
 batiste_fst_fast,bench_latency_cycles,20
 batiste_fst_fast,bench_samples_per_cycle,8
 batiste_fst_fast,bench_short_samples_per_cycle,8
+batiste_fst_fast,bench_sweep_start_ns,52081
 batiste_fst_fast,cell_area_um2,611077
 batiste_fst_fast,core_area_um2,6.22389e+06
 batiste_fst_fast,die_area_um2,6.68156e+06
@@ -58,7 +60,7 @@ batiste_fst_fast,exceptions,16
 batiste_fst_fast,hold_slack_ns,0.109463
 batiste_fst_fast,max_delays_ns,13.144
 batiste_fst_fast,period_ns,11.544
-batiste_fst_fast,power_mw,73.6485
+batiste_fst_fast,power_mw,75.0105
 batiste_fst_fast,setup_slack_ns,0.04809
 batiste_fst_fast,synth_cells,46029
 batiste_fst_fast,timed_endpoints,37005
