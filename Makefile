@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) $(FLOW_SETTINGS)
 
-.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table release-compare lef-compare clean-flow FORCE
+.PHONY: all synth floorplan place check cts route repair report final views picture spare-picture spare-table release-compare release-compare-4.1 lef-compare clean-flow FORCE
 all: final check
 
 # Content keys
@@ -252,6 +252,20 @@ release-compare:
 	python3 scripts/power_report.py --compare $(BEFORE_FAST_SIGNOFF) build/signoff/$(TOP)_fast \
 	  -o runs/power_compare_4.0_fast.rst --title 'Power of release 4.0 against release 3.1, fast grade'
 	python3 scripts/power_domains.py build/signoff/$(TOP)_fast -o runs/power_domains_4.0_fast.rst
+
+# Compare the power of release 4.1 with release 4.0's record runs, in both grades
+# Release 4.1 keeps release 4.0's layout and changes the testbench's clocks, so only power moves.
+# The release 4.0 runs are the record runs of commit d859f7f, copied under build/release_4.0.
+BEFORE_40_SIGNOFF ?= build/release_4.0/signoff
+BEFORE_40_FAST_SIGNOFF ?= build/release_4.0/signoff_fast
+
+release-compare-4.1:
+	python3 scripts/power_report.py --compare $(BEFORE_40_SIGNOFF) build/signoff/$(TOP) \
+	  -o runs/power_compare_4.1.rst --title 'Power of release 4.1 against release 4.0, standard grade'
+	python3 scripts/power_report.py --compare $(BEFORE_40_FAST_SIGNOFF) build/signoff/$(TOP)_fast \
+	  --limits signoff/batiste_fst_fast.limits.toml \
+	  -o runs/power_compare_4.1_fast.rst --title 'Power of release 4.1 against release 4.0, fast grade'
+	python3 scripts/power_domains.py build/signoff/$(TOP)_fast -o runs/power_domains_4.1_fast.rst
 
 # Table of the spare groups for the integration notes
 spare-table:
