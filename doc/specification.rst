@@ -829,9 +829,10 @@ layout the standard grade draws 71.896 mW and the fast grade 75.010 mW,
 the 5 mW allowance for each SRAM included, against a goal of 85 mW. The
 fast grade's figure measured with rclk at 75 MHz was 73.648 mW, and the
 estimate that scaled only the rclk domain to 82.5 MHz (74.130 mW) fell
-0.880 mW short. Against the 75 MHz figure, the measured one adds 0.373 mW
-in the clock network, 0.302 mW in sequential cells, 0.492 mW in
-combinational cells and 0.195 mW in the SRAMs.
+0.880 mW short. ``scripts/power_domains.py`` puts 0.456 mW of the rise in
+the rclk domain, close to the estimate's 0.481 mW, and 0.905 mW in the
+dclk domain, which the estimate left unchanged. The cause of the dclk
+domain's rise was not analysed.
 
 Floorplan
 ---------
