@@ -6,6 +6,7 @@ and the tables to standard output.
 """
 
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -69,6 +70,12 @@ WINDOW = 8.0e-9
 GRID = [-1.0e-9 + 0.25e-9 * step for step in range(13)]
 FIT_LARGEST = 1.5e-14
 SWEEP_EXPONENTS = [12 + 0.5 * step for step in range(16)]
+
+# Keep the simulator's step at 0.5 ps. At 1 ps, where the data edge fell on the time grid
+# moved the latch's start by up to 1e-17 s from one offset to the next, which bent the fit.
+# The decks set minbreak, because at 0.5 ps a time point can miss a clock corner by 1e-24 s and
+# the run then stops with a timestep too small.
+TIME_STEP = 0.5e-12
 
 
 class Failure(Exception):
@@ -318,6 +325,9 @@ def kit_netlist(cell, folder):
     return path
 
 
+CAPACITOR = re.compile(r"^C\d+ ")
+
+
 def extracted_netlist(cell, folder):
     layout = require(PDK / f"libs.ref/sky130_fd_sc_hd/mag/{cell}.mag")
     settings = require(PDK / "libs.tech/magic/sky130A.magicrc")
@@ -341,7 +351,17 @@ quit -noprompt
     text = path.read_text()
     if not re.search(r"^C\d+ ", text, re.M) or " ad=" not in text:
         raise Failure(f"{path} has no parasitic capacitance")
+
+    # Sort the capacitors, because magic writes them in a new order on every run
+    lines = text.splitlines()
+    capacitors = iter(f"C{index} {body}" for index, body in
+                      enumerate(sorted(line.split(None, 1)[1] for line in lines if CAPACITOR.match(line))))
+    path.write_text("\n".join(next(capacitors) if CAPACITOR.match(line) else line for line in lines) + "\n")
     return path
+
+
+def digest(path):
+    return hashlib.sha1(Path(path).read_bytes()).hexdigest()[:16]
 
 
 def ramp(start, level_from, level_to, slew):
@@ -364,10 +384,11 @@ def deck(setting, event, offset):
     sign = EVENTS[event]
     end = TEST_EDGE + WINDOW
     return f"""* {setting['cell']} metastability, {setting['corner']}, {event}, offset {offset!r} s
+* netlist sha1 {setting['digest']}
 .lib "{PDK}/libs.tech/combined/sky130.lib.spice" {setting['model']}
 .include "{setting['netlist']}"
 .temp {setting['temperature']}
-.option reltol=1e-6 abstol=1e-15 vntol=1e-9
+.option reltol=1e-6 abstol=1e-15 vntol=1e-9 minbreak=1e-21
 
 vpwr vpwr 0 {supply}
 vclock clk 0 pwl({clock})
@@ -377,7 +398,7 @@ xflop clk d reset_b 0 0 0 0 vpwr vpwr q {setting['cell']}
 cload q 0 {setting['load']!r}
 bmaster master 0 v=v(xflop.{MASTER_NODES[0]})-v(xflop.{MASTER_NODES[1]})
 
-.tran 1p {end!r} 0 1p
+.tran {TIME_STEP!r} {end!r} 0 {TIME_STEP!r}
 .meas tran output trig at={TEST_EDGE!r} targ v(q) val={supply / 2} cross=last
 .meas tran captured trig at={TEST_EDGE!r} targ v(master) val={sign * supply / 2} cross=last
 .meas tran missed trig at={TEST_EDGE!r} targ v(master) val={-sign * supply / 2} cross=last
@@ -490,7 +511,7 @@ def characterize(pool, setting, liberty, event, rising=None):
         raise Failure(f"{label}: outcome on the wrong side of the balance point at {wrong[0]:+.1e} s")
 
     # Fit the master latch on both sides
-    deep = [point for point in points if abs(point["distance"]) <= FIT_LARGEST]
+    deep = [point for point in points if abs(point["distance"]) <= setting["fit_largest"]]
     capture = [point for point in deep if point["distance"] > 0 and "captured" in point]
     miss = [point for point in deep if point["distance"] < 0 and "missed" in point]
     for name, group in (("capture", capture), ("miss", miss)):
@@ -502,8 +523,18 @@ def characterize(pool, setting, liberty, event, rising=None):
     ])
     if tau <= 0:
         raise Failure(f"{label}: resolution time does not grow towards the balance point")
+
+    def deviation(point):
+        if point["distance"] > 0:
+            return point["captured"] - intercept_capture + tau * math.log(point["distance"])
+        return point["missed"] - intercept_miss + tau * math.log(-point["distance"])
+
+    worst = max(capture + miss, key=lambda point: abs(deviation(point)))["distance"]
+    span = sorted(abs(point["distance"]) for point in capture + miss)
+    fit_text = (f"residual {residual * 1e12:.2f} ps at {worst:+.1e} s, "
+                f"{len(capture)} + {len(miss)} points from {span[0]:.1e} to {span[-1]:.1e} s")
     if residual > 0.05 * tau:
-        raise Failure(f"{label}: fit residual {residual * 1e12:.2f} ps is over 5% of tau")
+        raise Failure(f"{label}: tau {tau * 1e12:.2f} ps, {fit_text}: the residual is over 5% of tau")
 
     # Take the delay from the latch to the output of a reset release from the rising data edge
     # After a late release the output already sits above mid level in its load while the latch
@@ -536,8 +567,8 @@ def characterize(pool, setting, liberty, event, rising=None):
     else:
         constraint = timing_check(liberty, setting["cell"], "D", setting["slew"], setting["slew"])
     output_text = f" (output {tau_output * 1e12:.2f} ps)" if tau_output else ""
-    say(f"{label}: tau {tau * 1e12:.2f} ps{output_text}, T0 {window:.3e} s, "
-        f"Liberty check {constraint * 1e12:.1f} ps")
+    say(f"{label}: tau {tau * 1e12:.2f} ps{output_text}, {fit_text}")
+    say(f"{label}: T0 {window:.3e} s, Liberty check {constraint * 1e12:.1f} ps")
     return {
         "balance": balance, "precision": precision, "tau": tau, "tau_output": tau_output,
         "window": window, "delay": delay, "reference": reference, "constraint": constraint,
@@ -597,7 +628,10 @@ def combine(log_rates):
 
 def scientific(log_value):
     exponent = math.floor(log_value)
-    return f"{10 ** (log_value - exponent):.1f}e{exponent}"
+    mantissa = round(10 ** (log_value - exponent), 1)
+    if mantissa >= 10:
+        mantissa, exponent = mantissa / 10, exponent + 1
+    return f"{mantissa:.1f}e{exponent}"
 
 
 def main():
@@ -609,6 +643,8 @@ def main():
     parser.add_argument("--jobs", default=4, type=int, choices=range(1, 5))
     parser.add_argument("--parasitics", default=True, action=argparse.BooleanOptionalAction,
                         help="extract the flop from its layout with magic (default), or use the kit's netlist")
+    parser.add_argument("--fit-largest", default=FIT_LARGEST, type=float,
+                        help="largest distance from the balance point, in seconds, that the fit takes")
     arguments = parser.parse_args()
 
     if not os.environ.get("PDK_ROOT"):
@@ -652,6 +688,13 @@ def main():
     if not all(node in netlist.read_text() for node in MASTER_NODES):
         raise Failure(f"{netlist} has no master latch nodes {MASTER_NODES}")
 
+    # Load the deck like the heaviest stage that a drive-1 flop drives
+    # The larger drives carry the heavier loads (u_fill_sync has 82 fF of scan wire on an sdfrtp_4),
+    # which would slow a drive-1 output far beyond anything that it drives in the layout.
+    own_nets = {flop["pins"]["Q"] for synchronizer in synchronizers
+                for bits in synchronizer["flops"].values() for flop in bits.values()
+                if flop["cell"] == cell and flop["pins"]["Q"] in stage_nets}
+
     results = {"netlist": str(arguments.netlist), "cell": cell, "cells": cells, "variant": variant,
                "corners": {}}
     pool = ThreadPoolExecutor(max_workers=arguments.jobs)
@@ -663,10 +706,13 @@ def main():
                  for net in stage_nets}
         flop_names = [flop["name"] for synchronizer in synchronizers
                       for bits in synchronizer["flops"].values() for flop in bits.values()]
-        setting = dict(conditions, corner=corner, cell=cell, netlist=netlist, folder=folder,
+        heaviest = max(own_nets, key=loads.get)
+        setting = dict(conditions, corner=corner, cell=cell, netlist=netlist, digest=digest(netlist),
+                       folder=folder, step=TIME_STEP, fit_largest=arguments.fit_largest,
                        slew=max(timing["clock_slew"][name + "/CLK"] for name in flop_names),
-                       load=max(loads.values()))
-        say(f"{corner}: deck slew {setting['slew'] * 1e12:.0f} ps, load {setting['load'] * 1e15:.1f} fF")
+                       load=loads[heaviest])
+        say(f"{corner}: deck slew {setting['slew'] * 1e12:.0f} ps, load {setting['load'] * 1e15:.1f} fF "
+            f"({heaviest}; {max(loads.values()) * 1e15:.1f} fF on any drive)")
 
         fits = {}
         for event in EVENTS:
@@ -704,11 +750,12 @@ def main():
 
     # Print the tables
     say("")
-    say(f"{'corner':14} {'event':14} {'tau ps':>8} {'T0 s':>10} {'balance ps':>11} {'Liberty ps':>10}")
+    say(f"{'corner':14} {'event':14} {'tau ps':>8} {'residual ps':>11} {'T0 s':>10} {'balance ps':>11} "
+        f"{'Liberty ps':>10}")
     for corner, data in results["corners"].items():
         for event, fit in data["fits"].items():
-            say(f"{corner:14} {event:14} {fit['tau'] * 1e12:8.2f} {fit['window']:10.3e} "
-                f"{fit['balance'] * 1e12:11.2f} {fit['constraint'] * 1e12:10.1f}")
+            say(f"{corner:14} {event:14} {fit['tau'] * 1e12:8.2f} {fit['residual'] * 1e12:11.2f} "
+                f"{fit['window']:10.3e} {fit['balance'] * 1e12:11.2f} {fit['constraint'] * 1e12:10.1f}")
     for corner, data in results["corners"].items():
         say("")
         say(f"{corner}: resolution time (ns, Liberty / sign-off) and MTBF (years) or failure per release")
