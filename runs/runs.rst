@@ -461,3 +461,39 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 4.1, function checks with the new testbench, both configurations (``testbench_4.1``)
+     - fc7b581
+     - design, bench, gatesim, coverage, mutants: PASS in both; mutants 28 of 30 and 18 of 20, coverage 99.8% and 98.5% in both
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+   * - release 4.1, record run, standard grade (``testbench_4.1``)
+     - 1e5ceb0
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 71.896 mW; latency 20
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - 0 (drc PASS)
+     - 611,077
+   * - release 4.1, record run, fast grade (``testbench_4.1``)
+     - 1e5ceb0
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 75.010 mW with rclk at 82.5 MHz; latency 20
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - 0 (drc PASS)
+     - 611,077
+   * - release 4.1, fresh-clone CI
+     - 51ffd66
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 923 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
