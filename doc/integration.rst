@@ -29,6 +29,11 @@ The latency of both grades is 20 dclk cycles at worst, in the 37.5 MHz
 zone, as the interface states. A phase sweep in the testbench now reaches
 that worst case (17 cycles in the fastest zone).
 
+The synchronizers' MTBF on the release layout at ss is 3.6e11 years at
+the standard grade and 5.4e8 years at the fast grade, with every bit taken
+to change on every edge of its source clock (specification, section Speed
+grades).
+
 A fragment copies its coefficient row on the third dclk edge after the
 fragment setup accepts it, which the context store can hold back while it
 is full (interface, section Concurrent requests). The rule for software is

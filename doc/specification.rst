@@ -741,29 +741,49 @@ master latch a resolution time constant of 184 ps at ss_100C_1v60 and
 77 ps at tt_025C_1v80 (``scripts/mtbf.py``). The resolution time of a bit
 is the receiving clock's period for each flop after the first, less the
 flops' delay and setup and the wire between them, taken from sign-off's
-stage-to-stage slack where that is smaller. With each of the 104
-synchronized bits taken to change on every edge of its source clock,
-which overstates the rate of every bit, the block's MTBF is:
+stage-to-stage slack where that is smaller. Each synchronized bit is taken
+to change on every edge of its source clock, which overstates the rate of
+every bit. A reset synchronizer's figure is its chance to fail at one
+release. On the release 4.0 layout:
 
-=========  ==================  ==================
-Grade      ss_100C_1v60        tt_025C_1v80
-=========  ==================  ==================
-standard   2.4e11 years        2.3e51 years
-fast       3.6e8 years         6.1e44 years
-=========  ==================  ==================
+============================================  ======  ==============  ==============  ==============  ==============
+Synchronizer                                  Bits    Standard, ss    Fast, ss        Standard, tt    Fast, tt
+============================================  ======  ==============  ==============  ==============  ==============
+record FIFO write pointer (to dclk)           6 x 2   4.5e11 years    6.9e8 years     9.0e51 years    2.4e45 years
+record FIFO read pointer (to rclk)            6 x 2   8.5e13 years    9.5e10 years    4.0e56 years    5.1e49 years
+split FIFO write pointer (to dclk)            4 x 2   3.0e12 years    4.6e9 years     4.4e52 years    1.2e46 years
+split FIFO read pointer (to rclk)             4 x 2   5.7e14 years    6.4e11 years    2.9e57 years    3.7e50 years
+fill counts (to dclk)                         40 x 3  2.4e34 years    6.8e28 years    1.0e115 years   8.7e101 years
+read counts (to rclk)                         40 x 2  5.6e12 years    6.3e9 years     1.9e55 years    2.4e48 years
+flush acknowledge, overflow toggle (to dclk)  2 x 2   4.2e13 years    6.4e10 years    2.0e54 years    5.3e47 years
+flush request, arm (to rclk)                  2 x 2   9.8e14 years    1.1e12 years    4.4e57 years    5.6e50 years
+``rrst_n`` and ``drst_n`` release, rclk       1 x 2   1.3e-30         1.1e-27         4.4e-73         3.3e-66
+``rrst_n`` and ``drst_n`` release, dclk       1 x 2   5.6e-29         3.3e-26         2.6e-69         8.9e-63
+``drst_n`` release                            1 x 2   9.3e-29         5.4e-26         5.2e-69         1.8e-62
+``crst_n`` release                            1 x 2   4.3e-59         1.3e-53         6.2e-141        6.8e-128
+block, 104 bits                               -       3.6e11 years    5.4e8 years     7.4e51 years    2.0e45 years
+============================================  ======  ==============  ==============  ==============  ==============
 
-These figures are from the release 3.1 netlist and its standard-grade
-sign-off, the fast grade's taken as the period difference less for each
-stage after the first. The worst synchronizer is the flush acknowledge and
-overflow toggle (``u_event_sync``): at the fast grade its resolution time
-is 9.19 ns at ss (3.9e8 years), because its two stages of the overflow
-toggle were placed 600 um apart. The release 4.0 layout clocks the first
-stages of the fill count and record pointer synchronizers up to 0.2 ns
-later at ss, which takes that much from their resolution time (10 to 20 ns).
-A run of ``scripts/mtbf.py`` on the release 4.0 layout stopped on its own
-fit check (a residual of 26 ps, over 5% of tau, at the heavier load that
-the new layout gives one stage), so no figure of the release 4.0 layout is
-given.
+The fast grade's resolution times are the standard sign-off's less the
+period difference for each stage after the first. The worst synchronizer
+is the record FIFO's write pointer, with 9.48 ns at the fast grade at ss:
+its first stages are clocked through the routed repair's delay cells, and
+the two stages of one bit stand 157 um apart. The flush acknowledge and
+overflow toggle, whose two stages stood 600 um apart on release 3.1, now
+has them 9 um apart.
+
+``scripts/sync_distance.py`` measures the distance between the stages of
+every synchronizer on the final layout (``runs/mtbf_4.1.rst``). Five have
+stages over 50 um apart: the record FIFO's write pointer (157 um) and read
+pointer (72 um), the split FIFO's write pointer (62 um), the fill counts
+(132 um between the first two stages and 234 um between the last two)
+and the read counts (95 um). The next layout release must hold them
+together with a placement region per synchronizer, made before global
+placement as the regions beside the macro row are: one for each pointer
+(about 28 um square for a record pointer, 22 um for the split pointer)
+and one for each bit of the fill and read counts (about 14 and 11 um),
+since one region for all 40 bits would still let a bit's stages stand
+140 to 170 um apart.
 
 SRAM clocks
 ~~~~~~~~~~~
