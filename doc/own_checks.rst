@@ -164,6 +164,21 @@ fill count bits, on a bit without a timed path and on a missing input. On
 release 3.1's layout it fails the fast grade at ss (2.236 ns) and tt
 (1.037 ns) (``runs/fast_grade/latency_crossing_3.1.txt``).
 
+Synchronizer MTBF and stage distances
+-------------------------------------
+
+``python3 scripts/mtbf.py --jobs 4`` extracts the synchronizer flop's
+layout, sweeps the data edge against the clock edge in circuit
+simulation at ss and tt, fits the master latch's time constant and prints
+each synchronizer's resolution time and MTBF at both grades (about 37
+minutes on four cores; outside CI). A fit whose largest residual is over
+5% of the time constant stops the run, as does a failed simulation or a
+missing file. ``python3 scripts/sync_distance.py`` reads the final DEF and
+prints, for every synchronizer, the largest and typical distance between
+its stages and the cells on each hop, and stops on a missing file or a
+stage flop that it cannot find. Release 4.1's figures and the runs that
+showed each check failing are in ``runs/mtbf_4.1.rst``.
+
 Floorplan and spare cells
 -------------------------
 
