@@ -644,8 +644,8 @@ the repository. The rows below are the reviewer's, with what was done.
    * - G11
      - The argument that function depends on the clock ratio alone holds for the zero-delay RTL only, and the testbench's stimulus has parts fixed in ns.
      - minor
-     - The specification limits the claim to RTL function, lists what it leaves out and names the configuration that runs each ratio.
-     - The runs of both configurations and ``make grade-bench``.
+     - The specification limits the claim to RTL function, lists what it leaves out and names the configuration that runs each ratio. Since release 4.1 each configuration runs its own grade's clocks, so the claim is no longer needed for sign-off.
+     - The runs of both configurations (``make grade-bench`` in release 4.0, retired in release 4.1).
    * - G12
      - A record stays ahead of its words when the record pointer's crossing is not later than the fill count's by more than a dclk period; the draft rested it on the one-period bound instead. On the release 3.1 layout the crossings take 2.06 and 2.25 ns at ss.
      - note
