@@ -13,14 +13,170 @@ start of the next. The register FORMAT selects the detector's symmetric range
 (-127 .. 127, the reset state) or -128 .. 127, and IRQ_STATUS bit 3,
 FULL_SCALE, flags a word that reaches a limit of its range.
 
-![Routed layout of release 4.0](runs/fast_grade/layout_small.png)
+![Routed layout of releases 4.0 and 4.1](runs/fast_grade/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
-edge. Every pin stands where the abstracts of releases 2.1 to 3.1 have it.
+edge. Every pin stands where the abstracts of releases 2.1 to 4.0 have it.
 
-## Release 4.0
+## Release 4.1
+
+Release 4.1 signs off both speed grades on release 4.0's layout. The RTL,
+the constraints, the netlist and the final layout are release 4.0's, byte
+for byte (`make release-check` against
+[runs/release_4.0.sha256](runs/release_4.0.sha256)). What changed is the
+testbench:
+
+- Every run applies its configuration's own clocks. The fastest rclk zone
+  follows dclk's period (13.333 ns at the standard grade's 12.698 ns,
+  12.121 ns at the fast grade's 11.544 ns), and the slow zone stays at
+  26.667 ns, so each configuration runs the product's ratio of 1.05 and
+  the fast configuration's bench check applies 12.121 ns. `make
+  grade-bench`, which forced that zone from outside, is retired.
+- The workload run sweeps rclk's phase against dclk in both zones and
+  reports the worst latency that it saw: 20 dclk cycles at 37.5 MHz and
+  17 in the fastest zone in both grades, as the specification's formula
+  gives (review row G3).
+- The backlog, flushes and resets runs rewrite coefficient rows during
+  traffic, reset `crst_n` in mid-traffic with random rows and flush with
+  random rows, each checked against the interface's copy rule (review
+  rows G4 to G6).
+- Sign-off measures power on the workload run up to the sweep, so the
+  fast grade's power is now measured with rclk at 82.5 MHz.
+
+The synchronizers' MTBF is now given from the release layout for both
+grades (specification, section Speed grades), with the distance between
+the stages of each synchronizer: the MTBF script's fit had stopped on a
+time step too coarse for its deepest points, not on the layout
+([runs/mtbf_4.1.rst](runs/mtbf_4.1.rst)).
+
+The record of the testbench change, with the faults that each new check
+caught once, is [runs/testbench_4.1.rst](runs/testbench_4.1.rst).
+
+Release 4.1 is commit 51ffd66. Release 4.0 is rebuilt from commit
+d859f7f (section Earlier releases).
+
+### Targets and results, release 4.1
+
+"Standard run" and "fast run" are the sign-off runs `signoff run
+signoff/batiste_fst.toml --record` and `signoff run
+signoff/batiste_fst_fast.toml --record` of the main tree on the release
+layout (folders `build/signoff/batiste_fst` and
+`build/signoff/batiste_fst_fast`). Both ended **SIGNOFF PASS**, 30 checks
+passed (frozen, rebuilt, levels and record not applicable). The `make`
+targets are the project's own checks on the same layout, run in the main
+tree after the record runs. Excerpts are in
+[runs/testbench_4.1/](runs/testbench_4.1/signoff_main_tree.txt).
+
+| Target | Limit | Standard grade | Fast grade | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (release 4.0: OPEN on the bench's rclk period) | standard and fast runs |
+| Setup at ss, 5% OCV, func, worst path | slack >= 0 | +0.048 ns | +0.048 ns | standard and fast runs (slack) |
+| Setup at ss, dclk paths | slack >= 0 | +1.298 ns | +0.179 ns | same runs, `timing/func/ss_100C_1v60/setup.rpt` |
+| Hold at ss, tt and ff, both modes | slack >= 0 | +0.109 ns (ff) | +0.109 ns (ff) | same runs |
+| Power on the workload run, 5 mW a macro included | at most 85 mW | 71.896 mW (release 4.0: 71.839) | 75.010 mW with rclk at 82.5 MHz (release 4.0: 73.648 with rclk at 75 MHz, 74.130 estimated) | runs (power, goals) |
+| Latency | 20 dclk cycles | 20 at 37.5 MHz, 17 at 75 MHz (phase sweep) | 20 at 37.5 MHz, 17 at 82.5 MHz (phase sweep) | runs (bench, workload) |
+| Throughput | 8 samples a dclk cycle | 8.000 | 8.000 | runs (bench) |
+| Testbench on RTL and both netlists, each grade's clocks | every run passes | 12 of 12 at 12.698 / 13.333 ns, gate-level 24 of 24 | 12 of 12 at 11.544 / 12.121 ns, gate-level 24 of 24 | runs (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | runs (mutants) |
+| Coverage | 90% | 99.8% of lines, 98.5% of branches | 99.8% of lines, 98.5% of branches | runs (coverage) |
+| Layout equal to release 4.0 | the release sums | netlist and final DEF OK | the same | `make release-check` |
+| Latency crossing, fill count into its synchronizer | 8.885 ns standard, 0.807 ns fast | 0.766 ns at ss on the worst bit, 0.314 at tt, 0.168 at ff | the same, against 0.807 ns | `make latency-crossing` |
+| Read data hold (estimate, 0 ns arc) | slack >= 0 | +0.494 (ss), +0.261 (tt), +0.140 ns (ff); half-cycle read setup at ss +1.259 ns at the fast grade | the same | `make read-hold` |
+| Insertion per functional tree at ss, SRAM pins counted | 3.5 ns | rclk 2.608, dclk 3.384, cfgclk 3.043 ns | the same | `make clock-report` |
+| Skew per functional tree at ss | 0.6 ns | rclk 0.291, dclk 0.496, cfgclk 0.413 ns | the same | `make clock-report` |
+| Insertion, tclk in shift | 3.5 ns | **4.899 ns at ss** on the dclk tree (open); 2.667 at tt, 1.762 at ff | the same | `make clock-report` |
+| Hold buffers | under 8% of cell area | 0.852% | the same | `make hold-buffers` |
+| Scan shift | every register on a chain | 8,109 flops on 16 chains, 0 wrong bits | the same | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | the same | `make xcheck` |
+| Floorplan and spare cells | the plan | pass, 768 spares FIXED and tied | the same | `make floorplan-final` |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, 0 nets over | the same | runs |
+| Synchronizer MTBF | - | block 3.6e11 years at ss, 7.4e51 at tt | block 5.4e8 years at ss, 2.0e45 at tt | `scripts/mtbf.py` |
+
+### Fresh clone
+
+The first timed `make signoff` from a fresh clone of 51ffd66 with an
+empty `build/` link (21:42 to 23:22 UTC, 5,978 s) rebuilt the layout in
+7 minutes (synthesis to GDS) and its views and pictures in 6 more. Its
+standard-grade sign-off run ended **SIGNOFF PASS**, 30 checks passed (the
+record check 19 of 19 within the main tree's figures; lock not applicable,
+since a clone has no lock folder beside it), in 40 minutes. Its fast-grade
+sign-off run passed 29 checks and failed one, faults, whose six copies of
+the project stopped on "No space left on device": the machine's disk had
+filled with the build folders of earlier releases, so the run was not a
+verdict on the design. Its own checks then gave the main tree's results
+(clock report failing only its three tclk rows at ss, hold buffers
+0.852%, scan shift and four-state pass, read hold and latency crossing
+pass, floorplan pass, release sums OK), and make exited 2
+([runs/testbench_4.1/signoff_fresh_clone_first.txt](runs/testbench_4.1/signoff_fresh_clone_first.txt)).
+After the old folders were removed, a second clone's run was started at
+23:29 UTC.
+
+CI: `.ci/run` in a fresh clone of commit 51ffd66 with HOME unset passed 10
+of 10 steps in 923 s, while the fresh clone's `make signoff` shared the
+machine ([runs/testbench_4.1/ci.txt](runs/testbench_4.1/ci.txt)).
+
+### Closed and open, release 4.1
+
+Closed: the lock holds the two limits files, both unchanged, and the
+testbench is the project's; every run applies its configuration's clocks,
+so both configurations end SIGNOFF PASS on release 4.0's layout (the fast
+configuration's pending row is gone); the fast grade's power measured with
+rclk at 82.5 MHz; the phase sweep (G3), the row checks during traffic, in
+`crst_n` resets and in flushes (G4 to G6), each seen to fail on planted
+faults; the synchronizers' MTBF and stage distances from the release
+layout; the layout, netlist and views unchanged (`make release-check`).
+
+Open in release 4.1:
+
+- tclk insertion at ss, 4.899 ns against 3.5 ns on the dclk tree, the
+  listed miss in [signoff/pending](signoff/pending), not reopened.
+- The fill count's crossing keeps 0.041 ns of the fast grade's 0.807 ns at
+  ss on its worst bit (`make latency-crossing`), and the latency of both
+  grades equals its bound of 20 cycles at 37.5 MHz. The phase sweep
+  catches a late crossing for certain only above 1.77 ns, and fails only
+  above 20 cycles, so one more cycle in the fastest zone alone would pass.
+- The row checks accept any fixed mix for a fragment whose first sample
+  left before a write, and see the FORMAT range around a `crst_n` reset
+  only where the seed puts a -128 sample (runs/testbench_4.1.rst).
+- The MTBF takes every synchronized bit as changing on every source edge,
+  and the fast grade's resolution times from the standard run less the
+  period difference. Five synchronizers have stages more than 50 um apart
+  (up to 234 um on the fill counts), which the next layout release must
+  hold together with a placement region each
+  ([runs/mtbf_4.1.rst](runs/mtbf_4.1.rst)).
+- The context store's entries are not clock gated (about 0.2 mW by
+  estimate), and the held word line, the 0 ns read data arc, a stop of
+  rclk in its high phase, capture mode and metal density remain as in
+  release 3.1.
+
+## Earlier releases
+
+Each release is rebuilt from its own commit with an empty `build/` link:
+`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
+judged against the sign-off limits of its own commit, but its sign-off
+run's lock check compares them with the locked limits of the newest
+release, so that check fails there. From release 3.0 on, main's build
+applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
+whose `make signoff` builds release 2.0, checks it against its sums,
+applies the metal-only change and judges it.
+
+| Release | Commit | `make signoff` there builds |
+|---|---|---|
+| 4.0 | d859f7f | release 4.0 from the RTL, with both grades' sign-off runs (standard PASS, fast OPEN on its bench item), own checks and the comparison with `runs/release_4.0.sha256` |
+| 3.1 | a059c41 | release 3.1 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.1.sha256` |
+| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
+| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
+| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
+| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
+| 1.0 | f8e74f4 | release 1.0 |
+
+### Release 4.0
+
+The make targets that this section names are those of commit d859f7f,
+from which release 4.0 is rebuilt.
 
 Release 4.0 is one layout sold in two speed grades. The standard grade is
 release 3.1's (dclk 78.75 MHz, rclk up to 75 MHz). The fast grade runs dclk
@@ -61,7 +217,7 @@ the sums in [runs/release_4.0.sha256](runs/release_4.0.sha256), which `make
 release-check` compares with a rebuild. Release 3.1 is rebuilt from commit
 a059c41 (section Earlier releases).
 
-### Targets and results, release 4.0
+#### Targets and results, release 4.0
 
 "Standard run" and "fast run" are the sign-off runs `signoff run
 signoff/batiste_fst.toml --record` and `signoff run
@@ -105,7 +261,7 @@ own checks on the same layout. Excerpts are in
 | Views agree with sign-off | setup at ss | +0.048 ns in the views, +0.048 ns at sign-off | +0.048 ns in the views, +0.048 ns at sign-off | `make views` |
 | Placed setup at ss (ideal clocks) | about 5% of the fast period | - | -0.234 ns (2.0% of 11.544 ns) | `make place` |
 
-### Fresh clone
+#### Fresh clone, release 4.0
 
 `make signoff` from a fresh clone of d859f7f with an empty `build/` link
 (started 17:55 UTC) rebuilt the synthesized netlist and final DEF equal to
@@ -128,7 +284,7 @@ CI: `.ci/run` in a fresh clone of commit a4346aa with HOME unset passed 10
 of 10 steps in 770 s, while the main tree's fast record run shared the
 machine.
 
-### Closed and open, release 4.0
+#### Closed and open, release 4.0
 
 Closed: the fast grade's limits copied beside the standard grade's (only
 that file differed from the lock), two configurations that share one
@@ -169,27 +325,6 @@ Open in release 4.0:
   estimate), and the held word line, the 0 ns read data arc, a stop of
   rclk in its high phase, capture mode and metal density remain as in
   release 3.1.
-
-## Earlier releases
-
-Each release is rebuilt from its own commit with an empty `build/` link:
-`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
-judged against the sign-off limits of its own commit, but its sign-off
-run's lock check compares them with the locked limits of the newest
-release, so that check fails there. From release 3.0 on, main's build
-applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
-whose `make signoff` builds release 2.0, checks it against its sums,
-applies the metal-only change and judges it.
-
-| Release | Commit | `make signoff` there builds |
-|---|---|---|
-| 3.1 | a059c41 | release 3.1 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.1.sha256` |
-| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
-| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
-| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
-| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
-| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
-| 1.0 | f8e74f4 | release 1.0 |
 
 ### Release 3.1
 
@@ -780,11 +915,11 @@ You need the installed tools of the design machine: the sign-off command
 `signoff`, which is the project's sign-off, the synthesis, layout, simulation
 and equivalence tools listed with their versions in [tools/](tools/README.rst),
 OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A PDK in `$PDK_ROOT`,
-Verilator, KLayout and Python 3.
+Verilator, KLayout and Python 3 (and ngspice and Magic for `scripts/mtbf.py`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 steps, 770 s in a fresh clone of commit a4346aa with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants in the standard configuration and of lock, design and bench in the fast one, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off of both configurations and the floorplan check with the spare cells |
+| `make ci` | the test command (10 steps, 923 s in a fresh clone of commit 51ffd66 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants in the standard configuration and of lock, design and bench in the fast one, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off of both configurations and the floorplan check with the spare cells |
 | `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/`, all against the fast grade (`GRADE=fast`; about 5 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` (fast grade) and `build/handoff/standard/` (the standard grade's constraints and timing views), and their read-back |
 | `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml` and `signoff run signoff/batiste_fst_fast.toml`, the own checks, the read data hold check, the latency crossing check, the floorplan check and the comparison with the release sums |
@@ -792,11 +927,11 @@ Verilator, KLayout and Python 3.
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
 | `make release-check` | the rebuilt netlist and final DEF against [runs/release_4.0.sha256](runs/release_4.0.sha256) |
 | `make latency-crossing` | the fill count's crossing into its synchronizer against each grade's latency limit at three corners, on a sign-off run's extraction |
-| `make grade-bench` | the locked testbench's twelve runs at the fast grade's clocks, dclk 11.544 ns and rclk 12.121 ns |
 | `make read-hold` | the read registers' hold and half-cycle setup from the SRAM read ports at three corners, on a sign-off run's extraction |
 | `make gating-check`, `make gating-mutants` | the clock gating checker with the SRAM port rule on nine bench runs, and its eight mutants |
 | `make lef-compare` | the abstract against release 3.1's (outline, pins, obstructions) |
 | `make release-compare` | the tables of release 4.0 against release 3.1 in both grades, power by group, unit and clock domain included |
+| `make release-compare-4.1` | the power tables of release 4.1 against release 4.0's record runs in both grades, and the fast grade's power by clock domain |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
 | `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic (in CI) and the nine of the FORMAT logic (outside CI) against the base RTL |
