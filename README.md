@@ -126,7 +126,7 @@ configuration's pending row is gone); the fast grade's power measured with
 rclk at 82.5 MHz; the phase sweep (G3), the row checks during traffic, in
 `crst_n` resets and in flushes (G4 to G6), each seen to fail on planted
 faults; the synchronizers' MTBF and stage distances from the release
-layout; the layout, netlist and views unchanged (`make release-check`).
+layout; the netlist and final layout unchanged (`make release-check`).
 
 Open in release 4.1:
 
