@@ -497,3 +497,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 4.1, fresh-clone ``make signoff`` (second run, after disk space was freed)
+     - 51ffd66
+     - layout rebuilt equal to the release sums; both sign-off runs SIGNOFF PASS, 30 checks; own checks fail only the three tclk rows; make exit 2 after 6,918 s
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - 0 (drc PASS)
+     - 611,077

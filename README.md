@@ -110,8 +110,19 @@ verdict on the design. Its own checks then gave the main tree's results
 0.852%, scan shift and four-state pass, read hold and latency crossing
 pass, floorplan pass, release sums OK), and make exited 2
 ([runs/testbench_4.1/signoff_fresh_clone_first.txt](runs/testbench_4.1/signoff_fresh_clone_first.txt)).
-After the old folders were removed, a second clone's run was started at
-23:29 UTC.
+After the old folders were removed, a second fresh clone of 51ffd66 ran
+`make signoff` to its end (23:29 to 01:25 UTC, 6,918 s): layout from
+synthesis to GDS 5 minutes, views and pictures 6, standard-grade sign-off
+46 minutes, fast-grade sign-off 51, own checks 1, read hold 2, latency
+crossing 2, floorplan and release sums 1. Both sign-off runs ended
+**SIGNOFF PASS**, 30 checks each, every check with the main tree's verdict
+and figures (power 71.896 and 75.010 mW, setup +0.048 ns, hold +0.109 ns,
+latency 20; record 19 of 19 within bounds; lock not applicable in a
+clone). The own checks gave the main tree's results, the clock report
+failing only its three tclk rows at ss, and the netlist and final DEF
+matched the release sums. make exited 2, on the clock report's listed
+tclk miss alone
+([runs/testbench_4.1/signoff_fresh_clone.txt](runs/testbench_4.1/signoff_fresh_clone.txt)).
 
 CI: `.ci/run` in a fresh clone of commit 51ffd66 with HOME unset passed 10
 of 10 steps in 923 s, while the fresh clone's `make signoff` shared the
