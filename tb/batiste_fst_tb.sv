@@ -1003,6 +1003,7 @@ module batiste_fst_tb;
   longint  observed_cycle[$];
   longint  words_seen = 0;
   longint  samples_seen = 0;
+  longint  fragments_seen = 0;
 
   bit      measure_latency = 0;
   int      worst_latency = 0;
@@ -1626,6 +1627,8 @@ module batiste_fst_tb;
         seen.abort = det_abort;
         seen.source_word = '0;
         samples_seen++;
+        if (seen.frag_start)
+          fragments_seen++;
         if (measure_throughput) begin
           throughput_samples++;
           if (throughput_first < 0)
@@ -4757,6 +4760,359 @@ module batiste_fst_tb;
       check_irq_status(3'b000, 3'b000);
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Compare the captured stream with the model, det_abort word by word
+
+    task check_captured(input string label);
+      int index;
+      index = 0;
+      while (index < observed_queue.size()) begin
+        longint cycle;
+        bit abort_expected;
+        int first;
+        first = index;
+        cycle = observed_cycle[index];
+        abort_expected = 0;
+        while (index < observed_queue.size() && observed_cycle[index] == cycle) begin
+          expected_t want;
+          if (expected_queue.size() == 0) begin
+            fail($sformatf("%s: unexpected sample %0d, 0x%02h", label, index, observed_queue[index].sample));
+            expected_queue.delete();
+            return;
+          end
+          want = expected_queue.pop_front();
+          want.sample = apply_format(want.sample, observed_symmetric[index]);
+          if (observed_queue[index].sample !== want.sample || observed_queue[index].frag_start !== want.frag_start ||
+              observed_queue[index].sector_start !== want.sector_start || observed_queue[index].sector !== want.sector)
+            fail($sformatf("%s: sample %0d is 0x%02h start %b/%b sector 0x%04h, expected 0x%02h start %b/%b sector 0x%04h",
+                           label, index, observed_queue[index].sample, observed_queue[index].frag_start,
+                           observed_queue[index].sector_start, observed_queue[index].sector, want.sample,
+                           want.frag_start, want.sector_start, want.sector));
+          abort_expected |= want.abort;
+          index++;
+        end
+        if (observed_abort[first] !== abort_expected)
+          fail($sformatf("%s: det_abort %b on the word with samples %0d to %0d, expected %b", label,
+                         observed_abort[first], first, index - 1, abort_expected));
+      end
+      if (expected_queue.size() > 0)
+        fail($sformatf("%s: %0d expected samples never left (next sector 0x%04h)", label, expected_queue.size(),
+                       expected_queue[0].sector));
+      expected_queue.delete();
+    endtask
+
+    // Wait until an input word has been registered
+    task wait_word_sent(input int word_id);
+      int guard;
+      guard = 0;
+      while (word_time[word_id] == 0 && guard < 20000) begin
+        @(posedge rclk);
+        guard++;
+      end
+      if (word_time[word_id] == 0)
+        fail($sformatf("input word %0d never sent", word_id));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // long: fragments of the buffer's size and longer, split states after their words
+
+    int buffer_address = 0;
+
+    // Send one fragment as a sector of its own, its split state after its last word, then a short sector
+    task long_fragment(inout logic [15:0] sector, input int words);
+      int kept;
+      int delay;
+      kept = (words > 2048) ? 2048 : words;
+      delay = random_range(5, 200);
+      $display("[%0t] %0d-word fragment at address %0d, rclk %.3f ns, split state %0d rclk cycles after its last word",
+               $time, words, buffer_address, rclk_period, delay);
+      planner.random_plan(1, words, words, 0);
+      expect_enable = 0;
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      expect_enable = 1;
+      model.expect_fragment(plan_first_word[0], kept, plan_phase[0], plan_gain[0], plan_phase[0], plan_gain[0],
+                            sector, 0, words > 2048);
+      front.push_split(plan_phase[0], plan_gain[0], sector, 0, delay - 1);
+      buffer_address = (buffer_address + kept) % 2048;
+      sector++;
+
+      // Hold the next sector back until the reader has freed the first rows
+      front.push_idle(100);
+      planner.random_plan(1, 3, 40, 0);
+      planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+      buffer_address = (buffer_address + plan_words[0]) % 2048;
+      sector++;
+      drain(4000);
+      check_irq_status((words > 2048) ? 3'b001 : 3'b000, 3'b001);
+      if (words > 2048)
+        axi.write(IRQ_STATUS_ADDR, 32'h1);
+    endtask
+
+    task test_long();
+      logic [15:0] sector;
+      sector = 16'(random_range(0, 65535));
+      bring_up(sector, 0);
+      write_coefficients(1);
+      axi.write(TIMEOUT_ADDR, 32'd0);
+      axi.write(IRQ_ENABLE_ADDR, 32'h1);
+
+      // Start at address 0 and after a short sector, in both zones
+      for (int zone = 0; zone < 2; zone++) begin
+        rclk_period = (zone == 0) ? rclk_fast_period : 26.667;
+        wait_dclk(20);
+        start_sector(sector);
+        buffer_address = 0;
+        long_fragment(sector, 2048);
+        long_fragment(sector, random_range(2049, 2400));
+        start_sector(sector);
+        buffer_address = 0;
+        long_fragment(sector, random_range(2049, 2400));
+        long_fragment(sector, 2048);
+      end
+      check_irq_status(3'b000, 3'b001);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // cut: the words of a fragment after the first one that found its bank full
+
+    // Queue a sector of two fragments of 8 to 40 words, split states ahead
+    task queue_pair(inout logic [15:0] sector, output int samples);
+      planner.random_plan(2, 8, 40, 8);
+      planner.queue_sector(sector, 2, SPLIT_BEFORE, 0, random_range(0, 2));
+      samples = planner.plan_samples(2);
+      sector++;
+    endtask
+
+    // Send A with its split state after its 2,300th word, credits every cycle
+    task cut_late_split(inout logic [15:0] sector);
+      int words;
+      int first_word;
+      int position;
+      int later_samples;
+      words = random_range(4900, 5100);
+      $display("[%0t] %0d-word fragment, split state after word 2300, credits every cycle", $time, words);
+      planner.random_plan(1, words, words, 0);
+      expect_enable = 0;
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      expect_enable = 1;
+      first_word = plan_first_word[0];
+      position = input_queue.size() - words + 2300;
+      input_queue[position].split_valid = 1;
+      input_queue[position].phase = 10'(plan_phase[0]);
+      input_queue[position].gain = 10'(plan_gain[0]);
+      input_queue[position].sector = sector;
+      input_queue[position].fragment = 3'd0;
+      model.expect_fragment(first_word, 2048, plan_phase[0], plan_gain[0], plan_phase[0], plan_gain[0],
+                            sector, 0, 1);
+      sector++;
+      queue_pair(sector, later_samples);
+
+      // Check that the reader has read every kept word when the last word of A arrives
+      // Only the last output word of A may still wait, since its taps need A's end record.
+      wait_word_sent(first_word + words - 1);
+      if (expected_queue.size() > later_samples + 8)
+        fail($sformatf("%0d samples of the cut fragment still waiting at its last word",
+                       expected_queue.size() - later_samples));
+      drain(3000);
+      check_irq_status(3'b001, 3'b001);
+      axi.write(IRQ_STATUS_ADDR, 32'h1);
+
+      // Check that the stream goes on
+      short_sector(sector);
+      drain();
+      check_irq_status(3'b000, 3'b001);
+    endtask
+
+    // Send every split state ahead, then A with no credit while 2,400 of its words arrive
+    task cut_withheld_credits(inout logic [15:0] sector);
+      int words;
+      int first_word;
+      int phase;
+      int gain;
+      int pair_words[2];
+      int pair_phase[2];
+      int pair_gain[2];
+      int pair_first[2];
+      int length;
+      int kept;
+      int guard;
+      words = random_range(4900, 5100);
+      $display("[%0t] %0d-word fragment, split states ahead, no credit for 2400 rclk cycles", $time, words);
+      planner.random_plan(2, 8, 40, 8);
+      for (int f = 0; f < 2; f++) begin
+        pair_words[f] = plan_words[f];
+        pair_phase[f] = plan_phase[f];
+        pair_gain[f] = plan_gain[f];
+      end
+      phase = random_range(0, 1023);
+      gain = planner.random_gain();
+      front.push_split(phase, gain, sector, 0, 0);
+      for (int f = 0; f < 2; f++)
+        front.push_split(pair_phase[f], pair_gain[f], sector + 16'd1, f, 0);
+
+      // Queue the words and capture the output, since A's length is known only after it leaves
+      observed_queue.delete();
+      observed_abort.delete();
+      observed_symmetric.delete();
+      observed_cycle.delete();
+      capture_output = 1;
+      credit_mode = CREDIT_WITHHOLD;
+      expect_enable = 0;
+      plan_words[0] = words;
+      plan_phase[0] = phase;
+      plan_gain[0] = gain;
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      first_word = plan_first_word[0];
+      for (int f = 0; f < 2; f++) begin
+        plan_words[f] = pair_words[f];
+        plan_phase[f] = pair_phase[f];
+        plan_gain[f] = pair_gain[f];
+      end
+      planner.queue_sector(sector + 16'd1, 2, SPLIT_WITHHELD, 0, random_range(0, 2));
+      planner.discard_withheld();
+      expect_enable = 1;
+      for (int f = 0; f < 2; f++)
+        pair_first[f] = plan_first_word[f];
+
+      // Return credits after 2,400 rclk cycles of A
+      wait_word_sent(first_word);
+      repeat (2400) @(posedge rclk);
+      credit_mode = CREDIT_EVERY_CYCLE;
+      front.wait_inputs_sent();
+      guard = 0;
+      while (dclk_cycle - last_output_cycle < 200 && guard < 8000) begin
+        @(posedge dclk);
+        guard++;
+      end
+      capture_output = 0;
+
+      // Match A up to its kept words, then B and C
+      length = observed_queue.size();
+      for (int i = 1; i < observed_queue.size(); i++)
+        if (observed_queue[i].frag_start) begin
+          length = i;
+          break;
+        end
+      kept = length / 8;
+      $display("[%0t] %0d samples of the cut fragment left, %0d words kept", $time, length, kept);
+      if (length % 8 != 0 || kept < 2048 || kept >= words)
+        fail($sformatf("cut fragment of %0d words left %0d samples", words, length));
+      model.expect_fragment(first_word, clamp(kept, 1, words), phase, gain, phase, gain, sector, 0, 1);
+      for (int f = 0; f < 2; f++)
+        model.expect_fragment(pair_first[f], pair_words[f], pair_phase[f], pair_gain[f], pair_phase[0], pair_gain[0],
+                              sector + 16'd1, f, 0);
+      check_captured("cut fragment");
+      sector += 16'd2;
+      check_irq_status(3'b001, 3'b001);
+      axi.write(IRQ_STATUS_ADDR, 32'h1);
+
+      // Check that the stream goes on
+      short_sector(sector);
+      drain();
+      check_irq_status(3'b000, 3'b001);
+    endtask
+
+    task test_cut();
+      logic [15:0] sector;
+      sector = 16'(random_range(0, 65535));
+      rclk_period = rclk_fast_period;
+      bring_up(sector);
+      write_coefficients(1);
+      axi.write(TIMEOUT_ADDR, 32'd0);
+      axi.write(IRQ_ENABLE_ADDR, 32'h1);
+      cut_late_split(sector);
+      cut_withheld_credits(sector);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // stall: credits withheld while one-fragment sectors arrive back to back
+
+    // Send one-fragment sectors back to back while credits are withheld
+    // Each split state rides on a word of the sector before, a few cycles ahead of its own words.
+    task stall_round(inout logic [15:0] sector, input int stall_cycles, input int words, input int fragments);
+      int phase[$];
+      int gain[$];
+      int first_word;
+      int guard;
+      longint fragments_before;
+      logic [31:0] value;
+      $display("[%0t] %0d sectors of %0d words back to back, no credit for %0d rclk cycles", $time, fragments, words,
+               stall_cycles);
+      for (int n = 0; n < fragments; n++) begin
+        phase.push_back(random_range(0, 1023));
+        gain.push_back(planner.random_gain());
+      end
+      credit_mode = CREDIT_WITHHOLD;
+      fragments_before = fragments_seen;
+      front.push_split(phase[0], gain[0], sector, 0, 0);
+      first_word = -1;
+      for (int n = 0; n < fragments; n++) begin
+        int first;
+        int position;
+        first = front.new_word(planner.random_word());
+        for (int w = 1; w < words; w++)
+          void'(front.new_word(planner.random_word()));
+        if (n == 0)
+          first_word = first;
+        model.expect_fragment(first, words, phase[n], gain[n], phase[n], gain[n], sector + 16'(n), 0, 0);
+        for (int w = 0; w < words; w++)
+          front.push_word(first + w, w == 0, w == words - 1, 0, (n == 0 && w == 0) ? 2 : 0);
+        if (n < fragments - 1) begin
+          position = input_queue.size() - random_range(2, 5);
+          if (position < input_queue.size() - words)
+            position = input_queue.size() - words;
+          input_queue[position].split_valid = 1;
+          input_queue[position].phase = 10'(phase[n + 1]);
+          input_queue[position].gain = 10'(gain[n + 1]);
+          input_queue[position].sector = sector + 16'(n + 1);
+          input_queue[position].fragment = 3'd0;
+        end
+      end
+
+      // Withhold credits from the first word on, then return one every cycle
+      wait_word_sent(first_word);
+      repeat (stall_cycles) @(posedge rclk);
+      credit_mode = CREDIT_EVERY_CYCLE;
+      front.wait_inputs_sent();
+      guard = 0;
+      while (expected_queue.size() > 0 && guard < 5000) begin
+        @(posedge dclk);
+        guard++;
+      end
+      wait_dclk(40);
+      axi.read(IRQ_STATUS_ADDR, value);
+      $display("[%0t] stall of %0d rclk cycles: %0d fragments sent, %0d out, IRQ_STATUS 0x%0h", $time, stall_cycles,
+               fragments, fragments_seen - fragments_before, value[3:0]);
+      if (fragments_seen - fragments_before != fragments || expected_queue.size() > 0)
+        fail($sformatf("stall of %0d rclk cycles: %0d of %0d fragments left, %0d expected samples missing",
+                       stall_cycles, fragments_seen - fragments_before, fragments, expected_queue.size()));
+      if (value[OVERFLOW_BIT] !== 1'b0 || value[SPLIT_DROPPED_BIT] !== 1'b0)
+        fail($sformatf("stall of %0d rclk cycles: IRQ_STATUS 0x%0h", stall_cycles, value[3:0]));
+      expected_queue.delete();
+      axi.write(IRQ_STATUS_ADDR, 32'h7);
+      sector += 16'(fragments);
+
+      // Send a further sector after the drain
+      short_sector(sector);
+      drain();
+      check_irq_status(3'b000, 3'b101);
+    endtask
+
+    task test_stall();
+      logic [15:0] sector;
+      sector = 16'(random_range(0, 65535));
+      rclk_period = rclk_fast_period;
+      bring_up(sector);
+      write_coefficients(1);
+      axi.write(IRQ_ENABLE_ADDR, 32'h5);
+      stall_round(sector, 400, FORMAT_WORDS, 80);
+    endtask
+
   endclass
 
   bench_tests tests = new();
@@ -4832,6 +5188,12 @@ module batiste_fst_tb;
       tests.test_format();
     else if (test_name == "fullscale")
       tests.test_fullscale();
+    else if (test_name == "long")
+      tests.test_long();
+    else if (test_name == "cut")
+      tests.test_cut();
+    else if (test_name == "stall")
+      tests.test_stall();
     else
       fail($sformatf("unknown test %s", test_name));
   endtask
