@@ -85,12 +85,19 @@ module batiste_fst #(
   );
 
   // Resets
-  // Either stream reset stops both sides of the buffer at once.
+  // Either stream reset stops both sides of the buffer. rclk takes it at once,
+  // since rclk may be stopped. Inside the dclk and cfgclk domains every reset
+  // asserts and releases on a clock edge. Only the port signals that must
+  // drop at once (det_valid and the AXI ready and valid outputs) also take
+  // an immediate copy.
   logic stream_rst_n;
   logic r_rst_n;
   logic d_stream_rst_n;
+  logic d_front_rst_n;
   logic d_rst_n;
+  logic d_port_rst_n;
   logic c_rst_n;
+  logic c_port_rst_n;
 
   assign stream_rst_n = rrst_n & drst_n;
 
@@ -101,23 +108,40 @@ module batiste_fst #(
     .rst_n_out(r_rst_n)
   );
 
-  fst_reset_sync u_reset_sync_stream (
+  fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_front (
     .clk      (clk_d),
-    .rst_n_in (stream_rst_n),
+    .rst_n_in (rrst_n),
     .test_mode(test_mode),
-    .rst_n_out(d_stream_rst_n)
+    .rst_n_out(d_front_rst_n)
   );
 
-  fst_reset_sync u_reset_sync_d (
+  fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_d (
     .clk      (clk_d),
     .rst_n_in (drst_n),
     .test_mode(test_mode),
     .rst_n_out(d_rst_n)
   );
 
-  fst_reset_sync u_reset_sync_c (
+  assign d_stream_rst_n = d_front_rst_n & d_rst_n;
+
+  fst_reset_sync u_reset_sync_d_port (
+    .clk      (clk_d),
+    .rst_n_in (drst_n),
+    .test_mode(test_mode),
+    .rst_n_out(d_port_rst_n)
+  );
+
+  fst_reset_sync u_reset_sync_c_port (
     .clk      (clk_c),
     .rst_n_in (crst_n),
+    .test_mode(test_mode),
+    .rst_n_out(c_port_rst_n)
+  );
+
+  // Follow the port copy, so that the flops never leave reset before the ready outputs
+  fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_c (
+    .clk      (clk_c),
+    .rst_n_in (c_port_rst_n),
     .test_mode(test_mode),
     .rst_n_out(c_rst_n)
   );
@@ -128,9 +152,12 @@ module batiste_fst #(
   logic         d_wr_clear;
   logic         d_arm;
   logic         d_overflow;
+  logic         d_split_lost;
   logic         d_rec_valid;
   logic         d_rec_ready;
   logic         d_rec_end;
+  logic         d_rec_close;
+  logic         d_rec_advance;
   logic [10:0]  d_rec_addr;
   logic         d_rec_wedge;
   logic         d_rec_abort;
@@ -167,8 +194,11 @@ module batiste_fst #(
     .d_flush_ack   (d_flush_ack),
     .d_wr_clear    (d_wr_clear),
     .d_overflow    (d_overflow),
+    .d_split_lost  (d_split_lost),
     .d_rec_valid   (d_rec_valid),
     .d_rec_end     (d_rec_end),
+    .d_rec_close   (d_rec_close),
+    .d_rec_advance (d_rec_advance),
     .d_rec_wedge   (d_rec_wedge),
     .d_rec_abort   (d_rec_abort),
     .d_rec_ready   (d_rec_ready),
@@ -201,6 +231,7 @@ module batiste_fst #(
   fst_regs #(.TAPS(TAPS)) u_regs (
     .clk           (clk_c),
     .rst_n         (c_rst_n),
+    .port_rst_n    (c_port_rst_n),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
@@ -237,6 +268,7 @@ module batiste_fst #(
   logic        waiting;
   logic        timeout_event;
   logic        dropped;
+  logic        table_dropped;
   logic [4:0]  entries;
   logic [15:0] expected_sector;
   logic [2:0]  expected_frag;
@@ -300,8 +332,10 @@ module batiste_fst #(
     .release_sector (release_sector),
     .release_frag   (release_frag),
     .entries        (entries),
-    .dropped        (dropped)
+    .dropped        (table_dropped)
   );
+
+  assign dropped = table_dropped || d_split_lost;
 
   // Reader
   logic         jc_valid;
@@ -326,6 +360,8 @@ module batiste_fst #(
     .d_rec_valid   (d_rec_valid),
     .d_rec_ready   (d_rec_ready),
     .d_rec_end     (d_rec_end),
+    .d_rec_close   (d_rec_close),
+    .d_rec_advance (d_rec_advance),
     .d_rec_addr    (d_rec_addr),
     .d_rec_wedge   (d_rec_wedge),
     .d_rec_abort   (d_rec_abort),
@@ -400,6 +436,7 @@ module batiste_fst #(
   fst_output u_output (
     .clk             (clk_d),
     .rst_n           (d_rst_n),
+    .port_rst_n      (d_port_rst_n),
     .ow_valid        (ow_valid),
     .ow_ready        (ow_ready),
     .ow_data         (ow_data),

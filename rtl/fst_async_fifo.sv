@@ -90,21 +90,34 @@ module fst_async_fifo #(
   // Read the head entry
   // The head is read straight from the write-clock flops. Its pointer reaches
   // the read side two flops after the entry settles, within the crossing bound.
+  // A one-hot copy of the read pointer selects it, so that the head needs no
+  // address decode.
+  logic [DEPTH-1:0] read_select;
+
   assign read_valid     = read_gray != write_gray_seen;
   assign read_peer_zero = write_gray_seen == '0;
   assign pop            = read_en && read_valid;
-  assign read_data      = entries[read_ptr[ADDR_WIDTH-1:0]];
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_data = read_data | (entries[i] & {WIDTH{read_select[i]}});
+    end
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_ptr  <= '0;
-      read_gray <= '0;
+      read_ptr    <= '0;
+      read_gray   <= '0;
+      read_select <= DEPTH'(1);
     end else if (read_clear) begin
-      read_ptr  <= '0;
-      read_gray <= '0;
+      read_ptr    <= '0;
+      read_gray   <= '0;
+      read_select <= DEPTH'(1);
     end else if (pop) begin
-      read_ptr  <= read_ptr + 1'b1;
-      read_gray <= to_gray(read_ptr + 1'b1);
+      read_ptr    <= read_ptr + 1'b1;
+      read_gray   <= to_gray(read_ptr + 1'b1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 

@@ -22,6 +22,7 @@ module fst_capture (
   input  logic [39:0]  read_count_gray,
   output logic         flush_ack,
   output logic         overflow_toggle,
+  output logic         split_lost_toggle,
   output logic [39:0]  fill_gray,
 
   output logic [3:0]   write_en,
@@ -31,12 +32,13 @@ module fst_capture (
   output logic         record_push,
   output logic [14:0]  record_data,
   output logic         record_clear,
-  input  logic [5:0]   record_level,
+  input  logic [7:0]   record_level,
   input  logic         record_read_zero,
 
   output logic         split_push,
   output logic [38:0]  split_data,
   output logic         split_clear,
+  input  logic         split_full,
   input  logic         split_read_zero
 );
 
@@ -130,9 +132,11 @@ module fst_capture (
   // Frame fragments
   // A fragment that finds no room for its records is dropped, and capture
   // then halts until a flush, because the reader would pair every later
-  // fragment with the split state of the dropped one.
+  // fragment with the split state of the dropped one. Room is kept for three
+  // records, since a fragment cut by a full bank takes one more.
   logic active;
   logic aborted;
+  logic closed;
   logic halted;
   logic record_room;
   logic opening;
@@ -140,21 +144,26 @@ module fst_capture (
   logic member;
   logic take;
   logic lost;
+  logic first_loss;
+  logic cut;
   logic refused;
 
-  assign record_room = record_level <= (fe_last ? 6'd31 : 6'd30);
+  assign record_room = record_level <= (fe_last ? 8'd127 : 8'd125);
   assign opening     = fe_valid && fe_first && armed && !halted && !stop;
   assign start       = opening && record_room;
   assign refused     = opening && !record_room;
   assign member      = start || (fe_valid && !fe_first && active && !stop);
   assign take        = member && !bank_full && !(aborted && !start);
   assign lost        = member && !take;
+  assign first_loss  = lost && !(aborted && !start);
+  assign cut         = first_loss && !start && !fe_last;
 
   always_ff @(posedge rclk or negedge r_rst_n) begin
     if (!r_rst_n) begin
       address         <= '0;
       active          <= 1'b0;
       aborted         <= 1'b0;
+      closed          <= 1'b0;
       halted          <= 1'b0;
       overflow_toggle <= 1'b0;
     end else begin
@@ -162,6 +171,7 @@ module fst_capture (
         address <= '0;
         active  <= 1'b0;
         aborted <= 1'b0;
+        closed  <= 1'b0;
         halted  <= 1'b0;
       end else begin
         if (refused) begin
@@ -173,9 +183,10 @@ module fst_capture (
         if (fe_valid && (fe_first || active)) begin
           active  <= member && !fe_last;
           aborted <= lost && !fe_last;
+          closed  <= (cut || (closed && !start)) && !fe_last;
         end
       end
-      if ((lost && !(aborted && !start)) || refused) begin
+      if (first_loss || refused) begin
         overflow_toggle <= !overflow_toggle;
       end
     end
@@ -184,14 +195,39 @@ module fst_capture (
   // Push records ahead of the write
   // Records leave from the pins on the edge that loads the input register, a
   // full rclk before the buffer write, so that each record reaches dclk before
-  // the fill count that exposes its word. A one-word fragment pushes a single
-  // entry with both flags. The entry holds the next free address, and an end
-  // record with abort set stands for the address before it.
-  logic end_record;
+  // the fill count that exposes its word. The entry holds the next free
+  // address, and an end record with abort set stands for the address before it.
+  //
+  // A fragment cut by a full bank is closed at once, so that the reader ends
+  // it after its kept words even if it has read them all before the front
+  // end's last word. That last word then pushes an entry that only advances
+  // the expected key and carries the wedge flag. A fragment whose first word
+  // is lost keeps no word, and its start record carries the abort flag.
+  //
+  // Kind  Entry
+  // 0     start, abort when the first word is lost
+  // 1     start and end of a one-word fragment
+  // 2     end, closing the fragment and advancing the key
+  // 3     with abort, closing a cut fragment; without, advancing the key
+  logic       end_record;
+  logic       advance_only;
+  logic [1:0] record_kind;
 
-  assign end_record  = member && fe_last;
-  assign record_push = start || end_record;
-  assign record_data = {start, end_record, address, fe_wedge, lost};
+  assign end_record   = member && fe_last;
+  assign advance_only = end_record && closed && !start;
+  assign record_push  = start || end_record || cut;
+
+  always_comb begin
+    if (start) begin
+      record_kind = end_record ? 2'd1 : 2'd0;
+    end else if (cut || advance_only) begin
+      record_kind = 2'd3;
+    end else begin
+      record_kind = 2'd2;
+    end
+  end
+
+  assign record_data = {record_kind, address, fe_wedge && end_record, lost && !advance_only};
 
   // Register the word
   logic       word_clk;
@@ -235,31 +271,18 @@ module fst_capture (
     end
   end
 
-  // Register and push split states
-  // A split state is dropped if its FIFO is full, which cannot happen while
-  // the descriptor table takes one every dclk cycle.
-  logic state_clk;
-  logic state_valid;
-
-  fst_clock_gate u_state_gate (
-    .clk        (rclk),
-    .enable     (ts_valid),
-    .test_enable(scan_en),
-    .gclk       (state_clk)
-  );
-
-  always_ff @(posedge state_clk) begin
-    split_data <= {ts_phase, ts_gain, ts_sector, ts_frag};
-  end
+  // Push split states
+  // A split state goes from the pins into its FIFO on the edge that would
+  // register it, and one that finds the FIFO full is dropped and reported.
+  assign split_push = ts_valid && !stop;
+  assign split_data = {ts_phase, ts_gain, ts_sector, ts_frag};
 
   always_ff @(posedge rclk or negedge r_rst_n) begin
     if (!r_rst_n) begin
-      state_valid <= 1'b0;
-    end else begin
-      state_valid <= ts_valid;
+      split_lost_toggle <= 1'b0;
+    end else if (split_push && split_full) begin
+      split_lost_toggle <= !split_lost_toggle;
     end
   end
-
-  assign split_push = state_valid && !stop;
 
 endmodule

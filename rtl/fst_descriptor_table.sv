@@ -35,26 +35,31 @@ module fst_descriptor_table (
 
   // Stage one split state a cycle
   // The stage decouples the FIFO head mux from the sixteen key comparisons.
+  // While the table is full the staged split state waits there, and the
+  // split FIFO holds the ones behind it.
+  logic [DEPTH-1:0] valid;
   logic        stage_valid;
+  logic        stage_wait;
   logic [9:0]  stage_phase;
   logic [9:0]  stage_gain;
   logic [15:0] stage_sector;
   logic [2:0]  stage_frag;
 
-  assign split_ready = !hold;
+  assign stage_wait  = stage_valid && &valid;
+  assign split_ready = !hold && !stage_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else if (clear) begin
       stage_valid <= 1'b0;
-    end else begin
+    end else if (!stage_wait) begin
       stage_valid <= split_valid && !hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (split_valid && !hold) begin
+    if (split_valid && split_ready) begin
       stage_phase  <= split_phase;
       stage_gain   <= split_gain;
       stage_sector <= split_sector;
@@ -63,7 +68,6 @@ module fst_descriptor_table (
   end
 
   // Entries
-  logic [DEPTH-1:0] valid;
   logic [15:0]      entry_sector [DEPTH];
   logic [2:0]       entry_frag   [DEPTH];
   logic [9:0]       entry_phase  [DEPTH];
@@ -116,7 +120,7 @@ module fst_descriptor_table (
   assign free_select  = ~valid & (valid + 1'b1);
   assign write_enable = accept ? free_select : '0;
 
-  assign dropped = !clear && ((stage_valid && !accept) || |entry_behind);
+  assign dropped = !clear && ((stage_valid && !stage_wait && !accept) || |entry_behind);
 
   // Write entries through their own clock gates
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -11,8 +11,8 @@ module fst_ingress (
   input  logic [15:0]  ts_sector,
   input  logic [2:0]   ts_frag,
   input  logic         d_flush_req, d_arm,
-  output logic         d_flush_ack, d_wr_clear, d_overflow,
-  output logic         d_rec_valid, d_rec_end, d_rec_wedge, d_rec_abort,
+  output logic         d_flush_ack, d_wr_clear, d_overflow, d_split_lost,
+  output logic         d_rec_valid, d_rec_end, d_rec_close, d_rec_advance, d_rec_wedge, d_rec_abort,
   input  logic         d_rec_ready,
   output logic [10:0]  d_rec_addr,
   output logic         d_split_valid,
@@ -41,6 +41,7 @@ module fst_ingress (
 
   logic        flush_ack;
   logic        overflow_toggle;
+  logic        split_lost_toggle;
   logic [39:0] fill_gray;
   logic [39:0] read_count_gray;
   logic [3:0]  write_en;
@@ -49,11 +50,12 @@ module fst_ingress (
   logic        record_push;
   logic [14:0] record_data;
   logic        record_clear;
-  logic [5:0]  record_level;
+  logic [7:0]  record_level;
   logic        record_read_zero;
   logic        split_push;
   logic [38:0] split_data;
   logic        split_clear;
+  logic [5:0]  split_level;
   logic        split_read_zero;
 
   fst_capture u_capture (
@@ -75,6 +77,7 @@ module fst_ingress (
     .read_count_gray (read_count_gray),
     .flush_ack       (flush_ack),
     .overflow_toggle (overflow_toggle),
+    .split_lost_toggle(split_lost_toggle),
     .fill_gray       (fill_gray),
     .write_en        (write_en),
     .write_row       (write_row),
@@ -87,6 +90,7 @@ module fst_ingress (
     .split_push      (split_push),
     .split_data      (split_data),
     .split_clear     (split_clear),
+    .split_full      (split_level[5]),
     .split_read_zero (split_read_zero)
   );
 
@@ -110,12 +114,13 @@ module fst_ingress (
   assign read_clear = d_flush_req && d_flush_ack && d_wr_clear;
 
   // Cross fragment records
+  // A fragment takes two entries, or three when a full bank cuts it.
   logic        record_valid;
   logic        record_pop;
   logic [14:0] record_head;
   logic        record_write_zero;
 
-  fst_async_fifo #(.WIDTH(15), .ADDR_WIDTH(5)) u_record_fifo (
+  fst_async_fifo #(.WIDTH(15), .ADDR_WIDTH(7)) u_record_fifo (
     .scan_en        (scan_en),
     .write_clk      (rclk),
     .write_rst_n    (r_rst_n),
@@ -134,15 +139,20 @@ module fst_ingress (
   );
 
   // Present records
-  // A one-word fragment leaves capture as a single entry with both flags,
-  // which is shown here as its start record and then its end record.
+  // A one-word fragment leaves capture as a single entry of kind 1, which is
+  // shown here as its start record and then its end record.
+  logic [1:0]  head_kind;
   logic        head_start;
   logic        head_end;
   logic [10:0] head_address;
   logic        head_abort;
   logic        second_half;
 
-  assign {head_start, head_end, head_address, d_rec_wedge, head_abort} = record_head;
+  assign {head_kind, head_address, d_rec_wedge, head_abort} = record_head;
+  assign head_start    = !head_kind[1];
+  assign head_end      = head_kind != 2'd0;
+  assign d_rec_close   = head_kind != 2'd3 || head_abort;
+  assign d_rec_advance = head_kind != 2'd3 || !head_abort;
 
   assign d_rec_valid = record_valid && !d_flush_req;
   assign d_rec_end   = head_end && (!head_start || second_half);
@@ -165,14 +175,14 @@ module fst_ingress (
   logic [38:0] split_head;
   logic        split_write_zero;
 
-  fst_async_fifo #(.WIDTH(39), .ADDR_WIDTH(3)) u_split_fifo (
+  fst_async_fifo #(.WIDTH(39), .ADDR_WIDTH(5)) u_split_fifo (
     .scan_en        (scan_en),
     .write_clk      (rclk),
     .write_rst_n    (r_rst_n),
     .write_en       (split_push),
     .write_data     (split_data),
     .write_clear    (split_clear),
-    .write_level    (),
+    .write_level    (split_level),
     .write_peer_zero(split_read_zero),
     .read_clk       (dclk),
     .read_rst_n     (d_rst_n),
@@ -213,25 +223,36 @@ module fst_ingress (
 
   assign d_wr_clear = fill_gray_seen == '0 && record_write_zero && split_write_zero;
 
-  // Return acknowledge and overflow events
-  logic overflow_seen;
-  logic overflow_last;
-
-  fst_sync #(.WIDTH(2), .STAGES(2)) u_event_sync (
+  // Return the acknowledge
+  fst_sync #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk  (dclk),
     .rst_n(d_rst_n),
-    .d    ({flush_ack, overflow_toggle}),
-    .q    ({d_flush_ack, overflow_seen})
+    .d    (flush_ack),
+    .q    (d_flush_ack)
+  );
+
+  // Return overflow and lost split state events
+  // A stream reset clears the toggles on rclk at once and this side on a
+  // later dclk edge. The third stage keeps that clear from reaching the
+  // event outputs before this side is cleared too.
+  logic [1:0] event_seen;
+  logic [1:0] event_last;
+
+  fst_sync #(.WIDTH(2), .STAGES(3)) u_event_sync (
+    .clk  (dclk),
+    .rst_n(d_rst_n),
+    .d    ({split_lost_toggle, overflow_toggle}),
+    .q    (event_seen)
   );
 
   always_ff @(posedge dclk or negedge d_rst_n) begin
     if (!d_rst_n) begin
-      overflow_last <= 1'b0;
+      event_last <= '0;
     end else begin
-      overflow_last <= overflow_seen;
+      event_last <= event_seen;
     end
   end
 
-  assign d_overflow = overflow_seen ^ overflow_last;
+  assign {d_split_lost, d_overflow} = event_seen ^ event_last;
 
 endmodule

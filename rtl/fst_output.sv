@@ -3,6 +3,7 @@
 module fst_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        ow_valid,
   output logic        ow_ready,
   input  logic [63:0] ow_data,
@@ -25,19 +26,25 @@ module fst_output (
 );
 
   logic        take;
+  logic        word_valid;
   logic [63:0] word_data;
 
   // Take a word only if a credit is left after the word now on det_*.
   // det_credit is kept out of this path so that the input has a whole cycle.
-  assign ow_ready = credits > {4'd0, det_valid};
+  assign ow_ready = credits > {4'd0, word_valid};
   assign take = ow_valid && ow_ready;
+
+  // Drop det_valid at once in reset
+  // The flops reset on a dclk edge, two edges after drst_n falls, and the
+  // port shows no word from the fall on.
+  assign det_valid = word_valid && port_rst_n;
 
   // Count credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= '0;
     end else begin
-      credits <= credits - {4'd0, det_valid} + {4'd0, det_credit};
+      credits <= credits - {4'd0, word_valid} + {4'd0, det_credit};
     end
   end
 
@@ -56,7 +63,7 @@ module fst_output (
   // Register the word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_valid        <= 1'b0;
+      word_valid       <= 1'b0;
       det_data         <= '0;
       det_count        <= '0;
       det_frag_start   <= '0;
@@ -64,7 +71,7 @@ module fst_output (
       det_sector       <= '0;
       det_abort        <= 1'b0;
     end else begin
-      det_valid <= take;
+      word_valid <= take;
       if (take) begin
         det_data         <= word_data;
         det_count        <= ow_count;
@@ -102,17 +109,21 @@ module fst_output (
 
   // Stretch the event to two cycles for the register slave
   // d_full rises one dclk cycle after the word and lasts two, so that one cfgclk edge sees it.
-  // The register slave reads these flops, so they reset synchronously (specification, Resets).
+  // Only a word that the port shows counts. det_valid drops between edges when drst_n falls,
+  // so a single flop takes the event, and no second flop can see that change in another cycle.
+  logic full_seen;
   logic full_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      full_seen <= 1'b0;
       full_last <= 1'b0;
-      d_full    <= 1'b0;
     end else begin
-      full_last <= det_valid && word_full;
-      d_full    <= (det_valid && word_full) || full_last;
+      full_seen <= det_valid && word_full;
+      full_last <= full_seen;
     end
   end
+
+  assign d_full = full_seen || full_last;
 
 endmodule

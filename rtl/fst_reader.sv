@@ -10,6 +10,8 @@ module fst_reader (
   input  logic         d_rec_valid,
   output logic         d_rec_ready,
   input  logic         d_rec_end,
+  input  logic         d_rec_close,
+  input  logic         d_rec_advance,
   input  logic [10:0]  d_rec_addr,
   input  logic         d_rec_wedge,
   input  logic         d_rec_abort,
@@ -53,10 +55,12 @@ module fst_reader (
   // Current fragment (A) and the one after it (B)
   logic        a_busy;
   logic        a_first;
+  logic        a_void;
   logic        a_end_known;
   logic [10:0] a_end;
   logic        a_abort;
   logic        b_busy;
+  logic        b_void;
   logic        b_end_known;
   logic [10:0] b_end;
   logic        b_abort;
@@ -106,7 +110,7 @@ module fst_reader (
   logic record_seen;
   logic end_stale;
 
-  assign end_stale = d_rec_valid && d_rec_end && record_seen;
+  assign end_stale = d_rec_valid && d_rec_end && d_rec_close && record_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,6 +134,9 @@ module fst_reader (
   assign b_ready = b_busy && !newest_held && !end_stale;
 
   // Place fragment ends in the group
+  // A fragment keeps no word only when its first word was lost, which its
+  // start record tells. Its addresses cannot: a last address one before the
+  // first stands for no words or for 2,048.
   logic [10:0] a_offset;
   logic        a_empty;
   logic        b_empty;
@@ -139,8 +146,8 @@ module fst_reader (
   logic [3:0]  past_b;
 
   assign a_offset = a_end - word_address;
-  assign a_empty  = a_end_known && a_first && a_offset == 11'h7ff;
-  assign b_empty  = b_end_known && b_last_offset == 11'h7ff;
+  assign a_empty  = a_end_known && a_void;
+  assign b_empty  = b_end_known && b_void;
 
   for (genvar k = 0; k < 4; k++) begin : g_last
     assign a_last[k] = a_end_known && a_offset == 11'(k);
@@ -238,27 +245,33 @@ module fst_reader (
   // A start record is taken without waiting for its split state, which is
   // paired with it in a later cycle. A backlog then starts its drain with
   // the first start record already taken, and the end record can go in
-  // the cycle of the release. The end record must never go before the
-  // release, because its advance would move the table past the key.
+  // the cycle of the release. A record that advances must never go before
+  // the release, because the advance would move the table past the key.
+  // An end record of a cut fragment closes it without an advance, so it
+  // goes at once.
   logic release_ok;
   logic start_pop;
   logic end_pop;
+  logic close_pop;
 
   assign release_ok    = release_valid && (!jc_valid || jc_ready) && !hold && !stopped;
   assign start_pop     = d_rec_valid && !d_rec_end && !hold && !stopped && !b_busy && !split_pending;
   assign release_take  = release_ok && (split_pending || start_pop);
-  assign end_pop       = d_rec_valid && d_rec_end && !hold && (!split_pending || release_ok);
+  assign end_pop       = d_rec_valid && d_rec_end && !hold && (!d_rec_advance || !split_pending || release_ok);
+  assign close_pop     = end_pop && d_rec_close;
   assign d_rec_ready   = end_pop || start_pop;
-  assign advance       = end_pop;
+  assign advance       = end_pop && d_rec_advance;
   assign advance_wedge = d_rec_wedge;
 
   // Next fragment state
   logic        a_busy_next;
   logic        a_first_next;
+  logic        a_void_next;
   logic        a_end_known_next;
   logic [10:0] a_end_next;
   logic        a_abort_next;
   logic        b_busy_next;
+  logic        b_void_next;
   logic        b_end_known_next;
   logic [10:0] b_end_next;
   logic        b_abort_next;
@@ -267,10 +280,12 @@ module fst_reader (
   always_comb begin
     a_busy_next        = a_busy;
     a_first_next       = a_first && !issue[0];
+    a_void_next        = a_void;
     a_end_known_next   = a_end_known;
     a_end_next         = a_end;
     a_abort_next       = a_abort;
     b_busy_next        = b_busy;
+    b_void_next        = b_void;
     b_end_known_next   = b_end_known;
     b_end_next         = b_end;
     b_abort_next       = b_abort;
@@ -280,6 +295,7 @@ module fst_reader (
     if (a_done) begin
       a_busy_next      = b_busy && !b_done;
       a_first_next     = !b_started;
+      a_void_next      = b_void;
       a_end_known_next = b_end_known;
       a_end_next       = b_end;
       a_abort_next     = b_abort;
@@ -288,12 +304,12 @@ module fst_reader (
     end
 
     // Close the newest fragment
-    if (end_pop && b_busy_next) begin
+    if (close_pop && b_busy_next) begin
       b_end_known_next   = 1'b1;
       b_end_next         = d_rec_addr;
       b_abort_next       = d_rec_abort;
       b_last_offset_next = d_rec_addr - a_end - 11'd1;
-    end else if (end_pop) begin
+    end else if (close_pop) begin
       a_end_known_next = 1'b1;
       a_end_next       = d_rec_addr;
       a_abort_next     = d_rec_abort;
@@ -302,10 +318,12 @@ module fst_reader (
     // Open a fragment
     if (start_pop && a_busy_next) begin
       b_busy_next      = 1'b1;
+      b_void_next      = d_rec_abort;
       b_end_known_next = 1'b0;
     end else if (start_pop) begin
       a_busy_next      = 1'b1;
       a_first_next     = 1'b1;
+      a_void_next      = d_rec_abort;
       a_end_known_next = 1'b0;
     end
   end
@@ -314,10 +332,12 @@ module fst_reader (
     if (!rst_n) begin
       a_busy        <= 1'b0;
       a_first       <= 1'b0;
+      a_void        <= 1'b0;
       a_end_known   <= 1'b0;
       a_end         <= '0;
       a_abort       <= 1'b0;
       b_busy        <= 1'b0;
+      b_void        <= 1'b0;
       b_end_known   <= 1'b0;
       b_end         <= '0;
       b_abort       <= 1'b0;
@@ -325,10 +345,12 @@ module fst_reader (
     end else if (clear) begin
       a_busy        <= 1'b0;
       a_first       <= 1'b0;
+      a_void        <= 1'b0;
       a_end_known   <= 1'b0;
       a_end         <= '0;
       a_abort       <= 1'b0;
       b_busy        <= 1'b0;
+      b_void        <= 1'b0;
       b_end_known   <= 1'b0;
       b_end         <= '0;
       b_abort       <= 1'b0;
@@ -336,10 +358,12 @@ module fst_reader (
     end else begin
       a_busy        <= a_busy_next;
       a_first       <= a_first_next;
+      a_void        <= a_void_next;
       a_end_known   <= a_end_known_next;
       a_end         <= a_end_next;
       a_abort       <= a_abort_next;
       b_busy        <= b_busy_next;
+      b_void        <= b_void_next;
       b_end_known   <= b_end_known_next;
       b_end         <= b_end_next;
       b_abort       <= b_abort_next;

@@ -5,6 +5,7 @@ module fst_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  axi_awvalid,
@@ -78,12 +79,19 @@ module fst_regs #(
   logic [15:0] w_data;
   logic       w_whole;
   logic       b_pending;
+  logic       aw_open;
+  logic       w_open;
   logic       commit;
   logic       write;
 
-  assign axi_awready = rst_n && !aw_full;
-  assign axi_wready  = rst_n && !w_full;
-  assign axi_bvalid  = rst_n && b_pending;
+  // Drop the handshakes at once in reset
+  // The flops take the handshakes without the immediate copy of the reset,
+  // which asserts between edges, so that they all see one edge.
+  assign aw_open     = rst_n && !aw_full;
+  assign w_open      = rst_n && !w_full;
+  assign axi_awready = port_rst_n && aw_open;
+  assign axi_wready  = port_rst_n && w_open;
+  assign axi_bvalid  = port_rst_n && rst_n && b_pending;
   assign axi_bresp   = 2'b00;
 
   assign commit = aw_full && w_full && !b_pending;
@@ -98,13 +106,13 @@ module fst_regs #(
       w_whole   <= 1'b0;
       b_pending <= 1'b0;
     end else begin
-      if (axi_awvalid && axi_awready) begin
+      if (axi_awvalid && aw_open) begin
         aw_full  <= 1'b1;
         aw_index <= axi_awaddr[11:2];
       end else if (commit) begin
         aw_full <= 1'b0;
       end
-      if (axi_wvalid && axi_wready) begin
+      if (axi_wvalid && w_open) begin
         w_full  <= 1'b1;
         w_data  <= axi_wdata[15:0];
         w_whole <= &axi_wstrb;
@@ -209,10 +217,12 @@ module fst_regs #(
   logic [9:0]  ar_index;
   logic [31:0] read_value;
   logic        r_pending;
+  logic        ar_open;
 
   assign ar_index    = axi_araddr[11:2];
-  assign axi_arready = rst_n && !r_pending;
-  assign axi_rvalid  = rst_n && r_pending;
+  assign ar_open     = rst_n && !r_pending;
+  assign axi_arready = port_rst_n && ar_open;
+  assign axi_rvalid  = port_rst_n && rst_n && r_pending;
   assign axi_rresp   = 2'b00;
 
   always_comb begin
@@ -240,7 +250,7 @@ module fst_regs #(
       r_pending <= 1'b0;
       axi_rdata <= '0;
     end else begin
-      if (axi_arvalid && axi_arready) begin
+      if (axi_arvalid && ar_open) begin
         r_pending <= 1'b1;
         axi_rdata <= read_value;
       end else if (axi_rready) begin

@@ -1,6 +1,8 @@
 // Reset synchronizer
 
-module fst_reset_sync (
+module fst_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -10,13 +12,23 @@ module fst_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async
+    // Assert at once, release after two edges
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync
+    // Assert and release after two edges
+    // Every flop behind this output sees the assertion on the same edge, so
+    // flops that read each other never take it in different cycles.
+    always_ff @(posedge clk) begin
+      stage1 <= rst_n_in;
       stage2 <= stage1;
     end
   end
