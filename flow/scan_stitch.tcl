@@ -7,8 +7,10 @@ set chain_count $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
 # Sort the scan flops by domain
-# A flop is kept off the end of a chain where its D comes straight from another domain, a port
-# or a tie cell, as the first stage of a synchronizer does.
+# A flop is kept off the end of a chain where its D comes straight from another domain, a reset
+# pin or a tie cell, as the first stage of a synchronizer does. The other inputs are timed
+# against their own clock, so the flops that they feed are ordinary.
+set reset_pins {rrst_n drst_n crst_n}
 set members [dict create r {} d {} c {}]
 set first_stages [dict create]
 set unknown {}
@@ -30,8 +32,10 @@ foreach inst [$block getInsts] {
   set source ""
   set d_net [[$inst findITerm D] getNet]
   if {$d_net ne "NULL"} {
-    if {[llength [$d_net getBTerms]] > 0} {
-      set source port
+    foreach bterm [$d_net getBTerms] {
+      if {[lsearch -exact $reset_pins [$bterm getName]] >= 0} {
+        set source port
+      }
     }
     foreach iterm [$d_net getITerms] {
       if {![$iterm isOutputSignal]} {
