@@ -6,16 +6,16 @@ OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: own-checks clock-report hold-buffers scan-shift xcheck floorplan-final read-hold latency-crossing
+.PHONY: own-checks clock-report hold-buffers scan-shift xcheck reset-edges floorplan-final read-hold latency-crossing
 
-# Run all four and name those that fail
+# Run all five and name those that fail
 own-checks:
 	@failed=""; \
-	for check in clock-report hold-buffers scan-shift xcheck; do \
+	for check in clock-report hold-buffers scan-shift xcheck reset-edges; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
-	echo "own-checks: all four pass"
+	echo "own-checks: all five pass"
 
 # Clock insertion delay and skew, both modes, three corners
 clock-report:
@@ -43,6 +43,13 @@ xcheck:
 	$(call SIM_RUN,$(OWN)/xcheck/synth.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_synth.log
 	python3 scripts/xcheck.py --netlist $(OWN_NETLIST) --out $(OWN)/xcheck/final.f
 	$(call SIM_RUN,$(OWN)/xcheck/final.f,xcheck_tb) 2>&1 | tee $(OWN)/xcheck_final.log
+
+# Reset edges of the dclk and cfgclk domains, on the RTL
+# Every reset that flops of these domains take must change on a rising edge of its clock.
+reset-edges:
+	python3 scripts/xcheck.py --rtl $(OWN_RTL) --testbench tests/reset_edges_tb.sv --out $(OWN)/reset_edges/rtl.f
+	$(call SIM_RUN,$(OWN)/reset_edges/rtl.f,reset_edges_tb) 2>&1 | tee $(OWN)/reset_edges.log
+	grep -q '^reset_edges: PASS' $(OWN)/reset_edges.log
 
 # Floorplan, scan and spare cell rules on the final DEF
 floorplan-final:
