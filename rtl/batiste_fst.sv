@@ -104,6 +104,7 @@ module batiste_fst #(
   fst_reset_sync u_reset_sync_r (
     .clk      (clk_r),
     .rst_n_in (stream_rst_n),
+    .rst_n_pin(stream_rst_n),
     .test_mode(test_mode),
     .rst_n_out(r_rst_n)
   );
@@ -111,6 +112,7 @@ module batiste_fst #(
   fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_front (
     .clk      (clk_d),
     .rst_n_in (rrst_n),
+    .rst_n_pin(rrst_n),
     .test_mode(test_mode),
     .rst_n_out(d_front_rst_n)
   );
@@ -118,6 +120,7 @@ module batiste_fst #(
   fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_d (
     .clk      (clk_d),
     .rst_n_in (drst_n),
+    .rst_n_pin(drst_n),
     .test_mode(test_mode),
     .rst_n_out(d_rst_n)
   );
@@ -127,6 +130,7 @@ module batiste_fst #(
   fst_reset_sync u_reset_sync_d_port (
     .clk      (clk_d),
     .rst_n_in (drst_n),
+    .rst_n_pin(drst_n),
     .test_mode(test_mode),
     .rst_n_out(d_port_rst_n)
   );
@@ -134,6 +138,7 @@ module batiste_fst #(
   fst_reset_sync u_reset_sync_c_port (
     .clk      (clk_c),
     .rst_n_in (crst_n),
+    .rst_n_pin(crst_n),
     .test_mode(test_mode),
     .rst_n_out(c_port_rst_n)
   );
@@ -142,6 +147,7 @@ module batiste_fst #(
   fst_reset_sync #(.ASYNC_ASSERT(1'b0)) u_reset_sync_c (
     .clk      (clk_c),
     .rst_n_in (c_port_rst_n),
+    .rst_n_pin(crst_n),
     .test_mode(test_mode),
     .rst_n_out(c_rst_n)
   );
