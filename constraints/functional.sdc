@@ -10,7 +10,7 @@ create_clock -name cfgclk -period $cfgclk_period -waveform [list 0 $dclk_period]
 set_clock_uncertainty -setup $rclk_setup_uncertainty [get_clocks rclk]
 set_clock_uncertainty -setup $dclk_setup_uncertainty [get_clocks dclk]
 set_clock_uncertainty -setup $cfgclk_setup_uncertainty [get_clocks cfgclk]
-set_clock_uncertainty -hold 0.05 [get_clocks {rclk dclk cfgclk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {rclk dclk cfgclk}]
 
 source /opt/signoff/sdc.tcl
 

@@ -2,7 +2,7 @@
 #
 # The block is sold in two grades from one layout (specification, section Speed grades).
 # GRADE, a Tcl or environment variable, chooses the grade's clock figures here, and every
-# other constraint file takes its periods and setup uncertainties from these variables.
+# other constraint file takes its periods and uncertainties from these variables.
 # The port budgets in ns, the hold uncertainty and the test clock are the same in both grades.
 #
 #   grade      rclk (fastest zone)   dclk               cfgclk = dclk/2
@@ -44,3 +44,6 @@ set cfgclk_period [expr {2 * $dclk_period}]
 
 # The crossing and reset bounds are one dclk period of the grade
 set crossing_bound $dclk_period
+
+# Hold uncertainty of the functional clocks
+set hold_uncertainty 0.05
