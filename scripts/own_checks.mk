@@ -76,12 +76,14 @@ read-hold:
 
 # Fill count crossing against the latency bound of each grade, on a sign-off run's extraction
 # The 37.5 MHz zone's three rclk cycles and the crossing into the fill count's synchronizer must
-# fit in seven dclk cycles of the grade, at every corner.
+# fit in seven dclk cycles of the grade, at every corner, timed with the sign-off derates and the
+# grade's dclk uncertainty.
 LATENCY_RUN ?= $(READ_HOLD_RUN)
 latency-crossing:
 	mkdir -p $(OWN)/latency_crossing
 	@status=0; \
 	for corner in $(READ_HOLD_CORNERS); do \
+	  echo "latency-crossing: timing $$corner on $(LATENCY_RUN)"; \
 	  ODB=$(LATENCY_RUN)/layout/final.odb SPEF=$(LATENCY_RUN)/parasitics/$$corner.spef \
 	  LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib views/sram/$(SRAM)_$$corner.lib" \
 	  CORNER=$$corner OUT=$(OWN)/latency_crossing/$$corner.txt \
