@@ -6,7 +6,8 @@ OWN_NETLIST = $(RESULTS)/6_final.v
 OWN_RTL = rtl
 OWN_LAYOUT = DEF_FILE=$(CURDIR)/$(OWN_DEF) SRAM_DIR=$(CURDIR)/$(SRAM_DIR) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: own-checks clock-report hold-buffers scan-shift xcheck reset-edges floorplan-final read-hold latency-crossing
+.PHONY: own-checks clock-report hold-buffers scan-shift xcheck reset-edges floorplan-final read-hold latency-crossing \
+  latency-crossing-faults
 
 # Run all five and name those that fail
 own-checks:
@@ -92,3 +93,7 @@ latency-crossing:
 	  grep '^latency_crossing:' $(OWN)/latency_crossing/$$corner.log || { echo "latency_crossing: $$corner gave no verdict"; status=1; }; \
 	done; \
 	exit $$status
+
+# Faults that the latency crossing check must catch, at ss on the same run
+latency-crossing-faults:
+	sh tests/latency_crossing_faults.sh $(LATENCY_RUN) $(OWN)/latency_crossing_faults
