@@ -506,3 +506,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - 0 (drc PASS)
      - 611,077
+   * - release 4.1, latency crossing with sign-off's derates and dclk's uncertainty (``latency_crossing_4.1``)
+     - 3e6d5cf
+     - ``make latency-crossing`` on the fast run's extraction: fast grade FAIL at ss (1.423 ns, 0.616 over) and tt (0.022 over), pass at ff; standard grade pass; four faults caught
+     - +0.048
+     - 0
+     - +0.109
+     - route clean
+     - not run
+     - not recorded
