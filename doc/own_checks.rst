@@ -145,24 +145,70 @@ the fast grade, so the half-cycle setup figure is the fast grade's.
 Latency crossing
 ----------------
 
-``make latency-crossing`` times, on the layout and extraction of a
-sign-off run (``LATENCY_RUN``, by default ``READ_HOLD_RUN``) at each of the
-three corners, the whole crossing of every fill count bit from
+``make latency-crossing`` times the fill count's crossing from
 ``u_ingress/u_capture/fill_gray`` into the first stage of
-``u_ingress/u_fill_sync``: the rclk tree's latency, clock-to-output, wire
-and setup, less the dclk tree's latency at the first stage. It puts one
-clock on the rclk and dclk pins, so that each path's slack against the
-clock's period gives the crossing. Each grade passes when the worst bit is
-within seven dclk periods less three rclk periods of the 37.5 MHz zone
-(8.885 ns standard, 0.807 ns fast; specification, section Speed grades),
-and when the record pointer's crossing into
-``u_ingress/u_record_fifo/u_write_to_read`` stays within the earliest
-fill count bit's plus one dclk period, so that records lead their words.
-``scripts/latency_crossing.tcl`` writes one line per grade to
-``build/own/latency_crossing/<corner>.txt``, and fails on fewer than 40
-fill count bits, on a bit without a timed path and on a missing input. On
-release 3.1's layout it fails the fast grade at ss (2.236 ns) and tt
-(1.037 ns) (``runs/fast_grade/latency_crossing_3.1.txt``).
+``u_ingress/u_fill_sync`` on the layout and extraction of a sign-off run
+(``LATENCY_RUN``, by default ``READ_HOLD_RUN``), at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95. The crossing counts from rclk's edge at
+its pin to the dclk edge at which the first stage's setup is met.
+
+``scripts/latency_crossing.tcl`` times it as sign-off times setup. It
+gives rclk and dclk one period and waveform, so that each path's setup
+check runs from rclk's edge at 0 to dclk's edge one period later, and the
+period less the slack is the crossing. The clocks are propagated, the
+derates of ``common.sdc`` apply (late on the rclk tree and the data path,
+early on the dclk tree), and dclk takes each grade's setup uncertainty
+from ``grade.sdc``. For the worst bit of each grade the check prints these
+figures in ns:
+
+===========  ==============================================================
+Figure       Meaning
+===========  ==============================================================
+launch       rclk's late arrival at the count's flop
+data         the count's clock-to-output and wire, late
+capture      dclk's early arrival at the first stage
+setup        the first stage's library setup time
+uncertainty  the grade's dclk setup uncertainty
+crossing     launch + data - capture + setup + uncertainty
+===========  ==============================================================
+
+A grade passes when two conditions hold:
+
+- the worst bit is within seven dclk periods less three periods of the
+  37.5 MHz zone (8.885 ns standard, 0.807 ns fast; specification, section
+  Speed grades),
+- the record pointer's latest crossing into
+  ``u_ingress/u_record_fifo/u_write_to_read`` is no later than the
+  earliest fill count bit's plus one dclk period, so that records lead
+  their words.
+
+The earliest bit comes from a hold timing of the same paths: early derates
+on the rclk tree and the data, late on the dclk tree, less the hold time
+and the hold uncertainty. It is the first dclk edge that can take the
+bit's new value.
+
+Each corner writes every bit's figures and the verdict lines to
+``build/own/latency_crossing/<corner>.txt``, and the target fails when a
+grade misses. The script stops with an error on a missing input, on other
+than 40 fill count or 6 record pointer bits, on a bit without a timed path,
+on a net of a path or of its clock paths without parasitics, on a figure
+that is not a number, and on a path whose uncertainty is not the grade's.
+The release 4.1 figures are in ``runs/latency_crossing_4.1.rst``.
+
+``make latency-crossing-faults`` runs ``tests/latency_crossing_faults.sh``
+on the same sign-off run at ss_100C_1v60, with four faults that must each
+fail:
+
+====================  ==========================================================
+Fault                 Input
+====================  ==========================================================
+``budget_cut``        ``LATENCY_BUDGET_CUT_NS=8.0`` takes 8 ns off both budgets
+``unparsed_cut``      ``LATENCY_BUDGET_CUT_NS=8,0``, which is not a number
+``no_extraction``     a run folder without the extraction
+``short_extraction``  an extraction that holds its first net only
+====================  ==========================================================
+
+Only these tests set ``LATENCY_BUDGET_CUT_NS``.
 
 Synchronizer MTBF and stage distances
 -------------------------------------

@@ -705,8 +705,10 @@ cycles leave seven for them and the fill count's crossing: 8.885 ns at the
 standard grade, but only 7 x 11.544 - 80.0 = 0.807 ns at the fast grade.
 The crossing counts from the rclk edge at the pin to the setup of the
 synchronizer's first flop at the dclk edge, so it takes in both trees'
-latencies, clock-to-output, wire and setup. A crossing longer than
-0.807 ns gives 21 cycles for some phases of rclk against dclk, a share of
+latencies, clock-to-output, wire, setup and dclk's setup uncertainty, with
+the 5% derates of the timing runs (late on the rclk tree and the data,
+early on the dclk tree). A crossing longer than 0.807 ns gives 21 cycles
+for some phases of rclk against dclk, a share of
 (crossing - 0.807 ns) / 11.544 ns of them, which neither timing nor the
 zero-delay testbench shows. Three rules keep it short:
 
@@ -724,6 +726,13 @@ bit at each corner on sign-off's extraction and fails above the grade's
 limit. It also checks that the record pointer, which crosses on one flop
 fewer, still leads the fill counts, so that a record arrives ahead of its
 words.
+
+On the release 4.1 layout the worst bit takes 1.423 ns at ss_100C_1v60
+and 0.829 ns at tt_025C_1v80 with the fast grade's uncertainty, so the
+fast grade misses this limit by 0.616 and 0.022 ns, and the miss is open.
+Without the derates and the uncertainty the same bit takes 0.762 ns at
+ss. The standard grade keeps 7.4 ns or more, and the record pointer leads
+by 9.8 ns or more (``runs/latency_crossing_4.1.rst``).
 
 TIMEOUT counts dclk cycles, so its reset value of 1,024 cycles lasts
 11.8 us at the fast grade against 13 us at the standard one. The buffer

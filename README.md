@@ -82,7 +82,7 @@ tree after the record runs. Excerpts are in
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | runs (mutants) |
 | Coverage | 90% | 99.8% of lines, 98.5% of branches | 99.8% of lines, 98.5% of branches | runs (coverage) |
 | Layout equal to release 4.0 | the release sums | netlist and final DEF OK | the same | `make release-check` |
-| Latency crossing, fill count into its synchronizer | 8.885 ns standard, 0.807 ns fast | 0.766 ns at ss on the worst bit, 0.314 at tt, 0.168 at ff | the same, against 0.807 ns | `make latency-crossing` |
+| Latency crossing, fill count into its synchronizer, with the 5% derates and dclk's setup uncertainty | 8.885 ns standard, 0.807 ns fast | 1.458 ns at ss on the worst bit, 0.864 at tt, 0.661 at ff | **1.423 ns at ss (0.616 ns over), 0.829 at tt (0.022 over)**, 0.626 at ff; 0.766 ns at ss before derates and uncertainty were read | `make latency-crossing`, [runs/latency_crossing_4.1.rst](runs/latency_crossing_4.1.rst) |
 | Read data hold (estimate, 0 ns arc) | slack >= 0 | +0.494 (ss), +0.261 (tt), +0.140 ns (ff); half-cycle read setup at ss +1.259 ns at the fast grade | the same | `make read-hold` |
 | Insertion per functional tree at ss, SRAM pins counted | 3.5 ns | rclk 2.608, dclk 3.384, cfgclk 3.043 ns | the same | `make clock-report` |
 | Skew per functional tree at ss | 0.6 ns | rclk 0.291, dclk 0.496, cfgclk 0.413 ns | the same | `make clock-report` |
@@ -143,11 +143,18 @@ Open in release 4.1:
 
 - tclk insertion at ss, 4.899 ns against 3.5 ns on the dclk tree, the
   listed miss in [signoff/pending](signoff/pending), not reopened.
-- The fill count's crossing keeps 0.041 ns of the fast grade's 0.807 ns at
-  ss on its worst bit (`make latency-crossing`), and the latency of both
-  grades equals its bound of 20 cycles at 37.5 MHz. The phase sweep
-  catches a late crossing for certain only above 1.77 ns, and fails only
-  above 20 cycles, so one more cycle in the fastest zone alone would pass.
+- Timed as sign-off times setup, with the 5% derates and dclk's setup
+  uncertainty, the fill count's crossing misses the fast grade's 0.807 ns
+  by 0.616 ns at ss and 0.022 ns at tt on its worst bit (`make
+  latency-crossing`). The wire between the count and its first stage takes
+  1 ps. The two clock tree changes that the record weighs give about
+  0.52 ns within the present insertion and skew limits, so the clock trees
+  alone do not close ss
+  ([runs/latency_crossing_4.1.rst](runs/latency_crossing_4.1.rst)). The
+  latency of both grades equals its bound of 20 cycles at 37.5 MHz in the
+  zero-delay testbench. The phase sweep catches a late crossing for
+  certain only above 1.77 ns, and fails only above 20 cycles, so one more
+  cycle in the fastest zone alone would pass.
 - The row checks accept any fixed mix for a fragment whose first sample
   left before a write, and see the FORMAT range around a `crst_n` reset
   only where the seed puts a -128 sample (runs/testbench_4.1.rst).
@@ -937,7 +944,7 @@ Verilator, KLayout and Python 3 (and ngspice and Magic for `scripts/mtbf.py`).
 | `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout |
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
 | `make release-check` | the rebuilt netlist and final DEF against [runs/release_4.0.sha256](runs/release_4.0.sha256) |
-| `make latency-crossing` | the fill count's crossing into its synchronizer against each grade's latency limit at three corners, on a sign-off run's extraction |
+| `make latency-crossing` | the fill count's crossing into its synchronizer against each grade's latency limit at three corners, on a sign-off run's extraction, with the derates and each grade's uncertainty (`make latency-crossing-faults` runs it on four faults) |
 | `make read-hold` | the read registers' hold and half-cycle setup from the SRAM read ports at three corners, on a sign-off run's extraction |
 | `make gating-check`, `make gating-mutants` | the clock gating checker with the SRAM port rule on nine bench runs, and its eight mutants |
 | `make lef-compare` | the abstract against release 3.1's (outline, pins, obstructions) |
@@ -972,6 +979,7 @@ standard grade's `.lib` and `.sdc` files are in `build/handoff/standard/`.
 | [doc/sram_views.rst](doc/sram_views.rst) | the derated SRAM views |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own sign-off checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
+| [runs/latency_crossing_4.1.rst](runs/latency_crossing_4.1.rst) | release 4.1: the latency crossing timed with sign-off's derates and uncertainty, before and after, where the time goes |
 | [runs/fast_grade.rst](runs/fast_grade.rst) | release 4.0: the release 3.1 layout against the fast grade, the path classes, the RTL changes, the layout runs, the latency crossing, the release figures |
 | [runs/fast_grade_compare_standard.rst](runs/fast_grade_compare_standard.rst), [runs/fast_grade_compare_fast.rst](runs/fast_grade_compare_fast.rst) | release 4.0 against release 3.1 in each grade |
 | [runs/power_4.0.rst](runs/power_4.0.rst), [runs/power_4.0_fast.rst](runs/power_4.0_fast.rst), [runs/power_compare_4.0.rst](runs/power_compare_4.0.rst), [runs/power_compare_4.0_fast.rst](runs/power_compare_4.0_fast.rst), [runs/power_domains_4.0_fast.rst](runs/power_domains_4.0_fast.rst) | release 4.0: generated power tables of both grades, the comparison with release 3.1, and the fast grade's power by clock domain |
