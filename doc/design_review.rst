@@ -595,7 +595,7 @@ the repository. The rows below are the reviewer's, with what was done.
      - At the fast grade the 37.5 MHz zone meets the latency bound only with zero delay: the worst phase comes to 19.93 dclk cycles, which leaves 7 x 11.544 - 3 x 26.667 = 0.807 ns for the fill count's crossing into its synchronizer, both trees' latencies, clock-to-output and setup included. On the release 3.1 layout the crossing takes 2.24 ns at ss (a 1.2 ns hold cell on each bit) and 1.04 ns at tt, so about 12% of the phases at ss give 21 cycles. Neither timing nor the zero-delay testbench shows it.
      - serious
      - The crossing's data path is bounded to 1.6 ns, the hold of a synchronizer's first D input is dropped in shift (where the flop stores its scan input) and in the layout constraints, so no hold cell sits on it, and the routed repair clocks the first stages one small delay cell later. Specification, section Speed grades.
-     - ``make latency-crossing`` on sign-off's extraction at every corner, in ``make signoff``; it fails on the release 3.1 layout (``runs/fast_grade/latency_crossing_3.1.txt``) and passes on the release layout (``runs/fast_grade.rst``).
+     - ``make latency-crossing`` on sign-off's extraction at every corner, in ``make signoff``; it fails on the release 3.1 layout (``runs/fast_grade/latency_crossing_3.1.txt``) and passed on the release 4.0 layout (``runs/fast_grade.rst``). Since it reads the derates and dclk's setup uncertainty, it fails the same layout at ss and tt in the fast grade (``runs/latency_crossing_4.1.rst``).
    * - G2
      - No change adds a cycle. A context still leaves the fragment setup three cycles after it is taken, one ahead of its words, and the windows stay ahead of stage 1. Old and new RTL give the same latencies in a sweep of 96 phases and 8 seeds.
      - note
