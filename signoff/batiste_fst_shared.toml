@@ -62,8 +62,14 @@ reason = "Gray-coded read counts, two flops on rclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_capture*flush_ack", "*u_capture*overflow_toggle"]
-reason = "flush acknowledge level and overflow toggle, two flops on dclk"
+from = ["*u_capture*flush_ack"]
+reason = "flush acknowledge level, two flops on dclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_capture*overflow_toggle", "*u_capture*split_lost_toggle"]
+stages = 3
+reason = "overflow and lost split state toggles, three flops on dclk so that a toggle cleared by a stream reset on rclk is not taken for an event before the dclk side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
