@@ -255,17 +255,30 @@ module fst_capture (
     end
   end
 
-  // Publish fill counts on the write edge
+  // Count written words
   for (genvar b = 0; b < 4; b++) begin : g_fill
     always_ff @(posedge rclk or negedge r_rst_n) begin
       if (!r_rst_n) begin
-        fill_count[b]         <= '0;
+        fill_count[b] <= '0;
+      end else if (stop) begin
+        fill_count[b] <= '0;
+      end else if (write_en[b]) begin
+        fill_count[b] <= fill_count[b] + 1'b1;
+      end
+    end
+
+    // Publish the count half a cycle early
+    // The Gray copy changes on the falling edge within the cycle in which
+    // write_en is set, half an rclk before the macro takes the address and
+    // a whole rclk before it writes. The reader's read of the word comes at
+    // least four dclk edges after the change, later than the write in every
+    // zone, and the half cycle comes off the latency in the slow zones.
+    always_ff @(negedge rclk or negedge r_rst_n) begin
+      if (!r_rst_n) begin
         fill_gray[10*b +: 10] <= '0;
       end else if (stop) begin
-        fill_count[b]         <= '0;
         fill_gray[10*b +: 10] <= '0;
       end else if (write_en[b]) begin
-        fill_count[b]         <= fill_count[b] + 1'b1;
         fill_gray[10*b +: 10] <= to_gray(fill_count[b] + 1'b1);
       end
     end
