@@ -69,9 +69,9 @@ sta::set_path_divider /
 
 # Name the crossings
 # The pattern stage?0? stands for stage[0], the first of the synchronizer's stages.
-set fill_from {u_ingress/u_capture/fill_gray*/CLK}
+set fill_from {u_ingress/u_capture/fill_gray*/CLK*}
 set fill_to {u_ingress/u_fill_sync/stage?0?*/D}
-set record_from {u_ingress/u_record_fifo/write_gray*/CLK}
+set record_from {u_ingress/u_record_fifo/write_gray*/CLK*}
 set record_to {u_ingress/u_record_fifo/u_write_to_read/stage?0?*/D}
 set fill_bits 40
 set record_bits 6
@@ -116,25 +116,38 @@ proc time_bits {from to bits delay} {
     }
 
     # Split the path
-    # The launch latency is the arrival of rclk's rising edge at the launching flop's clock pin.
+    # A flop with a CLK_N pin launches on rclk's falling edge, half a period after the rising one,
+    # and its crossing counts from that edge. The launch latency is the arrival of the launching
+    # edge at the flop's clock pin.
     set start [get_property $path startpoint]
-    set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
-    set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $delay]
-    set launch [figure [ns [$clock_path arrival]] "launch latency into $end"]
-    set arrival [figure [ns [$path data_arrival_time]] "arrival at $end"]
+    set cell [get_cells -of_objects $start]
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set edge rise
+    set offset 0.0
+    if {[llength $clock_pin] == 0} {
+      set clock_pin [get_pins -of_objects $cell -filter "name == CLK_N"]
+      set edge fall
+      set offset [expr {$::period / 2.0}]
+    }
+    if {[llength $clock_pin] != 1} {
+      stop "no clock pin on [get_full_name $cell], which launches into $end"
+    }
+    set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] $edge $delay]
+    set launch [figure [expr {[ns [$clock_path arrival]] - $offset}] "launch latency into $end"]
+    set arrival [figure [expr {[ns [$path data_arrival_time]] - $offset}] "arrival at $end"]
     set required [figure [ns [$path data_required_time]] "required time at $end"]
     set capture [figure [ns [$path target_clk_delay]] "capture latency at $end"]
     set check [figure [ns [$path margin]] "library check at $end"]
     set slack [figure [ns [$path slack]] "slack at $end"]
     if {$delay eq "max"} {
       set uncertainty [expr {$::period + $capture - $check - $required}]
-      set crossing [expr {$::period - $slack}]
+      set crossing [expr {$::period - $slack - $offset}]
     } else {
       set uncertainty [expr {$required - $capture - $check}]
-      set crossing $slack
+      set crossing [expr {$slack - $offset}]
     }
     dict set records $end [list crossing $crossing launch $launch data [expr {$arrival - $launch}] \
-      capture $capture check $check uncertainty $uncertainty]
+      capture $capture check $check uncertainty $uncertainty edge $edge]
   }
   if {[dict size $records] != $bits} {
     stop "[dict size $records] of $bits bits into $to have a timed $delay path"
@@ -166,8 +179,8 @@ set failed 0
 set checks 0
 
 # Judge each grade
-# The 37.5 MHz zone's three rclk cycles and the fill count's crossing must fit in seven dclk cycles of
-# the grade. The record pointer crosses on one flop fewer, so it must cross no later than the earliest
+# The 37.5 MHz zone's rclk cycles and the fill count's crossing must fit in seven dclk cycles of the
+# grade. The record pointer crosses on one flop fewer, so it must cross no later than the earliest
 # fill count bit plus one dclk period for a record to reach the reader ahead of its words. The
 # 37.5 MHz zone's period is the testbench's, since the constraints time only the fastest zone.
 set slowest_zone_period 26.667
@@ -176,7 +189,6 @@ foreach grade {standard fast} {
   source [file join $constraints grade.sdc]
   set dclk_setup [figure $dclk_setup_uncertainty "dclk setup uncertainty of the $grade grade"]
   set dclk_hold [figure $hold_uncertainty "hold uncertainty of the $grade grade"]
-  set budget [expr {7 * [figure $dclk_period "dclk period of the $grade grade"] - 3 * $slowest_zone_period - $budget_cut}]
   set_clock_uncertainty -setup $dclk_setup [get_clocks dclk]
   set_clock_uncertainty -hold $dclk_hold [get_clocks dclk]
 
@@ -185,6 +197,16 @@ foreach grade {standard fast} {
   set fill_late [time_bits $fill_from $fill_to $fill_bits max]
   set fill_early [time_bits $fill_from $fill_to $fill_bits min]
   set record_late [time_bits $record_from $record_to $record_bits max]
+
+  # Count the rclk cycles ahead of the crossing
+  # Two more input words take two cycles, and the count is published one cycle after the word's
+  # edge, or half a cycle where it changes on the falling edge.
+  set edges [lsort -unique [lmap record [dict values $fill_late] {dict get $record edge}]]
+  if {[llength $edges] != 1} {
+    stop "the fill count bits launch on both edges of rclk"
+  }
+  set rclk_cycles [expr {$edges eq "fall" ? 2.5 : 3.0}]
+  set budget [expr {7 * [figure $dclk_period "dclk period of the $grade grade"] - $rclk_cycles * $slowest_zone_period - $budget_cut}]
 
   # Check that the grade's uncertainties were applied
   foreach {records expected} [list $fill_late $dclk_setup $fill_early $dclk_hold $record_late $dclk_setup] {
@@ -218,8 +240,8 @@ foreach grade {standard fast} {
   set worst [dict get $fill_late $worst_end]
   set margin [expr {$budget - [dict get $worst crossing]}]
   set verdict [expr {$margin >= 0 ? "pass" : "fail"}]
-  set line [format "latency_crossing: %s %-8s fill count %.3f ns (%s) against %.3f ns, margin %+.3f ns; launch %.3f + data %.3f - capture %.3f + setup %.3f + uncertainty %.3f: %s" \
-    $corner $grade [dict get $worst crossing] [bit_name $worst_end] $budget $margin \
+  set line [format "latency_crossing: %s %-8s fill count %.3f ns (%s) against %.3f ns after %.1f rclk cycles, margin %+.3f ns; launch %.3f + data %.3f - capture %.3f + setup %.3f + uncertainty %.3f: %s" \
+    $corner $grade [dict get $worst crossing] [bit_name $worst_end] $budget $rclk_cycles $margin \
     [dict get $worst launch] [dict get $worst data] [dict get $worst capture] [dict get $worst check] [dict get $worst uncertainty] $verdict]
   puts $line
   puts $out $line

@@ -76,9 +76,9 @@ read-hold:
 
 
 # Fill count crossing against the latency bound of each grade, on a sign-off run's extraction
-# The 37.5 MHz zone's three rclk cycles and the crossing into the fill count's synchronizer must
-# fit in seven dclk cycles of the grade, at every corner, timed with the sign-off derates and the
-# grade's dclk uncertainty.
+# The 37.5 MHz zone's two and a half rclk cycles and the crossing into the fill count's
+# synchronizer must fit in seven dclk cycles of the grade, at every corner, timed with the sign-off
+# derates and the grade's dclk uncertainty.
 LATENCY_RUN ?= $(READ_HOLD_RUN)
 latency-crossing:
 	mkdir -p $(OWN)/latency_crossing

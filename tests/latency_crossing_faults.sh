@@ -34,7 +34,7 @@ mkdir -p "$work/no_extraction/layout" "$work/short_extraction/layout" "$work/sho
 test -f "$run/layout/final.odb" && test -f "$spef" || { echo "latency_crossing_faults: no sign-off run in $run"; exit 1; }
 
 # Tighten both budgets past the standard grade's margin
-expect budget_cut "$corner standard fill count .*: fail" "$run" LATENCY_BUDGET_CUT_NS=8.0
+expect budget_cut "$corner standard fill count .*: fail" "$run" LATENCY_BUDGET_CUT_NS=24.0
 
 # Give a budget cut that is not a number
 expect unparsed_cut "error, LATENCY_BUDGET_CUT_NS is not a figure" "$run" LATENCY_BUDGET_CUT_NS=8,0
