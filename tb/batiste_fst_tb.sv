@@ -5107,6 +5107,9 @@ module batiste_fst_tb;
       logic [15:0] sector;
       sector = 16'(random_range(0, 65535));
       rclk_period = rclk_fast_period;
+
+      // Take the full pool again, since the backlog test before it in a run leaves two credits
+      credit_pool = 16;
       bring_up(sector);
       write_coefficients(1);
       axi.write(IRQ_ENABLE_ADDR, 32'h5);
