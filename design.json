@@ -81,10 +81,10 @@
       "+test=order +seed=5",
       "+test=regs,format,fullscale +seed=6",
       "+test=resets,testmode +seed=7",
-      "+test=partial +seed=8",
-      "+test=table +seed=9",
+      "+test=partial,long +seed=8",
+      "+test=table,cut +seed=9",
       "+test=flushes +seed=10",
-      "+test=backlog +seed=11",
+      "+test=backlog,stall +seed=11",
       "+test=short +seed=12"
     ]
   },
