@@ -247,9 +247,10 @@ module batiste_fst_tb;
   // Output range
   // The range of each output word follows FORMAT.SYMMETRIC by the interface's rule. A word on
   // det_data in the dclk cycle in which the write response rises has the old range, and every
-  // word from the next cycle on has the new one. After crst_n falls the bit returns to 1 on a
-  // cfgclk edge at most one cfgclk cycle later, so the words up to that edge may have either
-  // range, but the range can only change once.
+  // word from the next cycle on has the new one. After crst_n falls the bit returns to 1 at
+  // cfgclk edge E + 2 or E + 3, where E is the first cfgclk edge with crst_n low. The words of
+  // the dclk cycles up to the one that begins at E + 2 keep the old range, the next two may have
+  // either, but the range can only change once.
 
   bit      format_write_open = 0;
   bit      format_write_value = 1;
@@ -263,6 +264,7 @@ module batiste_fst_tb;
   bit      response_probed = 0;
   bit      response_followed = 1;
   bit      reset_open = 0;
+  longint  reset_edge_cycle = 0;
   longint  reset_first_cycle = 0;
   longint  reset_last_cycle = 0;
   bit      reset_old = 1;
@@ -282,20 +284,25 @@ module batiste_fst_tb;
   localparam int ON_MINUS_128 = 2;
   localparam int ON_MINUS_127 = 3;
 
+  // Place the window from edge E, which is the cfgclk edge that crst_n falls on, if any
+  // A switch already due from a write response still takes place ahead of the window.
   always @(negedge pins.crst_n) begin
-    bit at_edge;
-    at_edge = $realtime == last_dclk_rise;
+    longint first_edge;
+    if ($realtime == last_dclk_rise && cfgclk)
+      first_edge = dclk_cycle;
+    else
+      first_edge = cfgclk ? dclk_cycle + 2 : dclk_cycle + 1;
     if (!reset_open)
-      reset_old = symmetric_now;
+      reset_old = symmetric_pending ? symmetric_next : symmetric_now;
     else if (reset_new_seen)
       reset_old = 1;
     reset_open = 1;
     reset_new_seen = 0;
     reset_probed = 0;
     reset_followed = 0;
-    reset_first_cycle = at_edge ? dclk_cycle : dclk_cycle + 1;
-    reset_last_cycle = cfgclk ? dclk_cycle + 2 : dclk_cycle + 1;
-    symmetric_pending = 0;
+    reset_edge_cycle = first_edge + 4;
+    reset_first_cycle = first_edge + 5;
+    reset_last_cycle = first_edge + 6;
     format_write_open = 0;
   end
 
@@ -1142,6 +1149,7 @@ module batiste_fst_tb;
   bit          after_reset = 0;
   bit          reset_edge_set = 0;
   bit          set_at_r_open = 0;
+  longint      crst_irq_last = -1;
   bit          lost_word_open = 0;
   bit          range_known = 1;
   bit          drst_probe = 0;
@@ -1314,6 +1322,7 @@ module batiste_fst_tb;
     bit enable_before;
     bit quiet;
     bit exact;
+    bit irq_settled;
     logic [2:0] low_before;
 
     if (!full_started) begin
@@ -1446,7 +1455,10 @@ module batiste_fst_tb;
     end
 
     // irq follows the enabled bits
-    if (enable_model[2:0] == 0) begin
+    // From edge E of a crst_n reset to E + 2 the slave may not have taken the reset yet, so irq
+    // may still show the bits from before it.
+    irq_settled = cfg_cycle < crst_irq_last - 2 || cfg_cycle > crst_irq_last;
+    if (irq_settled && enable_model[2:0] == 0) begin
       if (!full_known && enable_model[3] && (irq === 1'b0 || irq === 1'b1)) begin
         full_status = irq;
         full_known = 1;
@@ -1457,7 +1469,8 @@ module batiste_fst_tb;
       if (full_known && irq !== (full_status & enable_model[3]))
         fail($sformatf("irq %b after cfgclk cycle %0d, expected %b (FULL_SCALE %b, enable %b)", irq, cfg_cycle,
                        full_status & enable_model[3], full_status, enable_model[3]));
-    end else if (((other_set & enable_model[2:0]) != 0 || (full_known && full_status && enable_model[3])) &&
+    end else if (irq_settled &&
+                 ((other_set & enable_model[2:0]) != 0 || (full_known && full_status && enable_model[3])) &&
                  irq !== 1'b1)
       fail($sformatf("irq %b after cfgclk cycle %0d with an enabled bit set", irq, cfg_cycle));
 
@@ -1488,6 +1501,7 @@ module batiste_fst_tb;
     if (full_monitor) begin
       slave_live = 0;
       read_open = 0;
+      crst_irq_last = ($realtime == last_dclk_rise && cfgclk) ? cfg_cycle + 2 : cfg_cycle + 3;
     end
 
   // Make the words of the last two dclk cycles uncertain when drst_n falls
@@ -3715,9 +3729,10 @@ module batiste_fst_tb;
 
     // crst_n in mid-traffic with random rows and FORMAT at 0
     // Fragments released after the slave leaves reset must take the reset rows, and the range returns
-    // to -127 .. 127 within the window that the output checker keeps. Rounds 0 and 1 keep sectors
-    // coming across the reset. Round 2 stalls the joiner and buffers the words of the later sectors,
-    // whose split states come after the reset.
+    // to -127 .. 127 within the window that the output checker keeps. The rows change at edge E + 2 at
+    // the earliest, so a fragment that ended before that edge must show the old rows. Rounds 0 and 1
+    // keep sectors coming across the reset. Round 2 stalls the joiner and buffers the words of the
+    // later sectors, whose split states come after the reset.
     task crst_rows_round(inout logic [15:0] sector, input int round);
       longint change_first;
       longint window_first;
@@ -3748,7 +3763,6 @@ module batiste_fst_tb;
             credit_mode = CREDIT_WITHHOLD;
             wait_dclk(random_range(10, 40));
           end
-          change_first = dclk_cycle;
           fork
             pulse_reset(2, pulse_length(2));
             begin
@@ -3757,6 +3771,7 @@ module batiste_fst_tb;
             end
           join
           credit_noise = 0;
+          change_first = reset_edge_cycle;
           window_first = reset_first_cycle;
           window_last = reset_last_cycle;
 
