@@ -2487,11 +2487,14 @@ module batiste_fst_tb;
       drain();
       sector++;
 
-      // Full table: sixteen held, the seventeenth dropped
+      // Full table: sixteen held, the seventeenth waits in the split FIFO
       $display("[%0t] full descriptor table", $time);
       begin
         int phases[16];
         int gains[16];
+        int waiting_phase;
+        int waiting_gain;
+        int offset;
         for (int s = 0; s < 2; s++) begin
           planner.random_plan(8, 1, 2, 8);
           for (int f = 0; f < 8; f++) begin
@@ -2500,14 +2503,13 @@ module batiste_fst_tb;
             front.push_split(plan_phase[f], plan_gain[f], sector + 16'(s), f, 0);
           end
         end
-        front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'd2, 0, 0);
+        waiting_phase = random_range(0, 1023);
+        waiting_gain = planner.random_gain();
+        front.push_split(waiting_phase, waiting_gain, sector + 16'd2, 0, 0);
         front.wait_inputs_sent();
         wait_dclk(12);
-        axi.read(STATUS_ADDR, value);
-        if (value[20:16] !== 5'd16)
-          fail($sformatf("STATUS shows %0d descriptor entries, expected 16", value[20:16]));
-        check_irq_status(3'b100, 3'b111);
-        axi.write(IRQ_STATUS_ADDR, 32'h4);
+        check_entries(16);
+        check_irq_status(3'b000, 3'b111);
 
         // Words for both sectors use the held entries
         for (int s = 0; s < 2; s++) begin
@@ -2519,17 +2521,57 @@ module batiste_fst_tb;
           planner.queue_sector(sector + 16'(s), 8, SPLIT_WITHHELD, 0, 1);
           planner.discard_withheld();
         end
-      end
-      drain();
-      check_irq_status(3'b000, 3'b111);
-      sector += 2;
+        drain();
+        check_irq_status(3'b000, 3'b111);
 
-      // The dropped key is taken when it comes again
-      planner.random_plan(2, 2, 3, 8);
-      planner.queue_sector(sector, 2, SPLIT_SHUFFLED, 0, 1);
-      drain();
+        // The seventeenth has entered the table in the meantime
+        check_entries(1);
+        sector += 2;
+
+        // The seventeenth is released for its own sector, whose second split state comes after the words
+        planner.random_plan(2, 2, 3, 8);
+        offset = plan_phase[1] - plan_phase[0];
+        plan_phase[0] = waiting_phase;
+        plan_phase[1] = (waiting_phase + offset) & 1023;
+        plan_gain[0] = waiting_gain;
+        planner.queue_sector(sector, 2, SPLIT_WITHHELD, 0, 1);
+        planner.discard_withheld();
+        front.push_split(plan_phase[1], plan_gain[1], sector, 1, random_range(0, 4));
+        drain();
+        check_irq_status(3'b000, 3'b111);
+        sector++;
+      end
+
+      // Split FIFO full while the reader waits for a missing split state
+      // The table takes sixteen later keys and the split FIFO 32 more, so the first 48 are all kept.
+      $display("[%0t] split FIFO full", $time);
+      axi.write(TIMEOUT_ADDR, 32'd0);
+      plan_words[0] = 2;
+      plan_phase[0] = 0;
+      plan_gain[0] = 512;
+      expect_enable = 0;
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      planner.discard_withheld();
+      expect_enable = 1;
+      for (int k = 0; k < 48; k++)
+        front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'(1 + k / 8), k % 8, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      axi.read(STATUS_ADDR, value);
+      if (value[2] !== 1'b1 || value[20:16] !== 5'd16)
+        fail($sformatf("STATUS 0x%08h with 48 split states waiting, expected WAITING and 16 entries", value));
       check_irq_status(3'b000, 3'b111);
-      sector++;
+      for (int f = 0; f < 8; f++)
+        front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'd7, f, 0);
+      front.wait_inputs_sent();
+      wait_dclk(12);
+      check_irq_status(3'b100, 3'b111);
+      axi.write(IRQ_STATUS_ADDR, 32'h4);
+      sector += 8;
+      start_sector(sector);
+      check_entries(0);
+      check_irq_status(3'b000, 3'b111);
+      axi.write(TIMEOUT_ADDR, 32'd1024);
 
       // Wedge on a sector boundary
       $display("[%0t] wedge on a sector boundary", $time);
