@@ -3150,15 +3150,21 @@ module batiste_fst_tb;
       check_irq_status(3'b000, 3'b111);
 
       // One-word fragments wait behind a missing split state until capture refuses one
+      // Each takes one of the 128 entries of the record FIFO, so 128 fit and four more must overflow.
       $display("[%0t] record FIFO full", $time);
       axi.write(TIMEOUT_ADDR, 32'd0);
       expect_enable = 0;
-      for (int n = 0; n < 36; n++) begin
+      for (int n = 0; n < 132; n++) begin
         plan_words[0] = 1;
         plan_phase[0] = 0;
         plan_gain[0] = 512;
         planner.queue_sector(sector + 16'(n), 1, SPLIT_WITHHELD, 0, random_range(0, 2));
         planner.discard_withheld();
+        if (n == 127) begin
+          front.wait_inputs_sent();
+          wait_dclk(20);
+          check_irq_status(3'b000, 3'b111);
+        end
       end
       expect_enable = 1;
       front.wait_inputs_sent();
@@ -3173,7 +3179,7 @@ module batiste_fst_tb;
       // A stream reset clears the pile without raising OVERFLOW again
       pulse_reset(0, pulse_length(0));
       input_queue.delete();
-      sector += 16'd40;
+      sector += 16'd136;
       restart_stream(sector);
       check_irq_status(3'b000, 3'b111);
       axi.write(TIMEOUT_ADDR, 32'd1024);
