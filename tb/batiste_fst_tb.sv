@@ -5177,6 +5177,9 @@ module batiste_fst_tb;
       write_coefficients(1);
       axi.write(IRQ_ENABLE_ADDR, 32'h5);
       stall_round(sector, 400, FORMAT_WORDS, 80);
+
+      // Stay at 90 % of the longest stall that passed, 419 rclk cycles, in which 53 fragments begin
+      stall_round(sector, 377, FORMAT_WORDS, 80);
     endtask
 
   endclass
