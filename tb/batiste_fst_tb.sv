@@ -284,8 +284,9 @@ module batiste_fst_tb;
   localparam int ON_MINUS_128 = 2;
   localparam int ON_MINUS_127 = 3;
 
-  // Place the window from edge E, which is the cfgclk edge that crst_n falls on, if any
-  // A switch already due from a write response still takes place ahead of the window.
+  // Place the window from edge E
+  // A fall on a rising cfgclk edge takes that edge as E. A switch already due from a write
+  // response still takes place ahead of the window.
   always @(negedge pins.crst_n) begin
     longint first_edge;
     if ($realtime == last_dclk_rise && cfgclk)
