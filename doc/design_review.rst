@@ -28,7 +28,7 @@ First review
    * - R2
      - ``rrst_n`` alone clears a published Gray pointer while dclk samples it, so the reader sees 728 words in a 512-word bank and the split FIFO shows phantom entries.
      - serious
-     - A reset of rclk or dclk stops both sides at once through a second synchronizer, so no side acts on a pointer while it is cleared. A flush clears each side's pointers while the other side waits, and each side resumes only when it sees the other's pointers at 0.
+     - A reset of rclk or dclk stops both sides through a second synchronizer, the rclk side at once and the dclk side on its second or third edge. What the dclk side does with a pointer that is being cleared in between is cleared before it reaches a port, and events cross on one flop more than that reset takes. A flush clears each side's pointers while the other side waits, and each side resumes only when it sees the other's pointers at 0.
      - ``resets`` (each reset alone in mid-traffic, swept over the phases of a transfer)
    * - R3
      - A duplicate split state stays in the table, a retry then matches two entries and joins the retry with the old phase and gain. Stale entries fill the table.

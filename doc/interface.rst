@@ -65,7 +65,9 @@ ts_frag     3      Fragment index within the sector, 0 for the first.
 ==========  =====  ===============================================================
 
 A split state may arrive before, during or after the words of its
-fragment, and split states may arrive in any order.
+fragment. Split states may arrive in any order, provided that a fragment's
+split state arrives before 16 split states of later fragments are held;
+otherwise the reader waits until TIMEOUT fires.
 
 Detector (dclk)
 ---------------
@@ -85,7 +87,9 @@ det_credit        1      One credit is returned for each cycle in which it is 1.
 
 The detector owns a pool of at most 31 credits. After ``drst_n`` is
 released the block holds no credit, and the detector must return its whole
-pool with ``det_credit`` pulses. You must reset the detector's credit side
+pool with ``det_credit`` pulses. The block counts ``det_credit`` from the
+third rising dclk edge after ``drst_n`` rises (the fourth where the release
+meets an edge), so return the pool after that. You must reset the detector's credit side
 with ``drst_n``. ``det_valid`` is 1 only in a cycle in which the block holds
 at least one credit. All ``det_*`` outputs except ``det_valid`` are
 don't-care while ``det_valid`` is 0.
@@ -150,11 +154,11 @@ Offset   Name          Access  Fields
 0x000    ID            RO      [31:8] 0x465354 and [7:0] the number of taps per lane (``TAPS``).
 0x004    CTRL          RW      [0] FLUSH. Writing 1 starts a flush and disarms capture. The bit reads 1 while a flush runs.
 0x008    START_SECTOR  RW      [15:0] first sector after arming, reset 0. Any write starts a flush, sets the expected key to (START_SECTOR, 0) and arms capture when the flush ends.
-0x00C    STATUS        RO      [0] FLUSHING, [1] ARMED, [2] WAITING (the reader has a fragment and no released split state), [8:4] credits held and [20:16] descriptor entries in use.
-0x010    IRQ_STATUS    RW1C    [0] OVERFLOW (a word found its bank full), [1] TIMEOUT (WAITING lasted TIMEOUT cycles), [2] SPLIT_DROPPED (a split state was a duplicate, was stale or found the table full) and, from release 2.1, [3] FULL_SCALE (an output word left with a sample at a limit of its range; see Full-scale status).
+0x00C    STATUS        RO      [0] FLUSHING, [1] ARMED, [2] WAITING (the reader has a fragment and no released split state), [8:4] credits held and [20:16] descriptor entries in use. While FLUSHING reads 1, EXPECTED shows the old key or (START_SECTOR, 0); after a START_SECTOR write ARMED reads 1 from the read that first shows FLUSHING at 0.
+0x010    IRQ_STATUS    RW1C    [0] OVERFLOW (a word found its bank full), [1] TIMEOUT (WAITING lasted TIMEOUT cycles), [2] SPLIT_DROPPED (a split state was a duplicate, was stale or found the split FIFO full) and, from release 2.1, [3] FULL_SCALE (an output word left with a sample at a limit of its range; see Full-scale status).
 0x014    IRQ_ENABLE    RW      [3:0] one enable for each IRQ_STATUS bit, reset 0 (bit 3 from release 2.1; release 2.0 and earlier read it as 0 and ignore it).
 0x018    TIMEOUT       RW      [15:0] dclk cycles, reset 1024. The value 0 disables the timeout.
-0x01C    EXPECTED      RO      [15:0] sector and [18:16] fragment index of the next fragment to be released.
+0x01C    EXPECTED      RO      [15:0] sector and [18:16] fragment index of the next fragment to be released. Reads (0, 0) after rrst_n or drst_n until the next flush sets (START_SECTOR, 0).
 0x020    FORMAT        RW      [0] SYMMETRIC, reset 1. With 1 the output samples saturate to -127 .. 127, and with 0 to -128 .. 127 (see the specification, section Function, step 8, and Output format below).
 0x400    COEF          RW      32 rows of 8 words, with COEF[u][t] at 0x400 + 32u + 4t. Bits [9:0] hold a signed coefficient with 256 as unity for taps t < TAPS, and other taps read 0. The reset value is 256 at tap LEAD (see the specification, section Function) and 0 elsewhere.
 =======  ============  ======  ================================================================
@@ -182,10 +186,12 @@ of the next. To give whole sectors one range, write FORMAT while the stream
 is stopped, before the START_SECTOR write that arms capture.
 
 A ``crst_n`` reset sets SYMMETRIC to 1. Take E as the first rising cfgclk
-edge at which ``crst_n`` is low. Words on ``det_data`` in the dclk cycle that
-begins at E, or earlier, keep the old range. The words of the next two dclk
-cycles may have either range, because ``crst_n`` is asynchronous to cfgclk,
-and every later word has -127 .. 127. The range switches once. ``drst_n``,
+edge at which ``crst_n`` is low. The register slave enters reset two or
+three cfgclk edges later (specification, section Resets). Words on
+``det_data`` in the dclk cycle that begins at the second cfgclk edge after
+E, or earlier, keep the old range. The words of the next two dclk cycles
+may have either range, because ``crst_n`` is asynchronous to cfgclk, and
+every later word has -127 .. 127. The range switches once. ``drst_n``,
 ``rrst_n`` and a flush leave FORMAT as it is.
 
 Release 1.1 reads 0 at offset 0x020, where it has no register. A value of 0
@@ -249,9 +255,9 @@ Resets. Each reset alone:
   earlier words that left while the slave was in reset set nothing. An access at R completes as the first access after any other
   ``crst_n`` reset.
 - ``drst_n`` leaves FULL_SCALE and its enable as they are. The block stops
-  sending words while it is low. A word that left less than two dclk cycles
-  before ``drst_n`` falls may set the bit or not, because the event that it
-  starts is held in dclk flops that the reset clears.
+  sending words when it falls. A word whose edge D + 1 comes before
+  ``drst_n`` falls sets the bit, the word on ``det_data`` when it falls may
+  set it or not, and later words set nothing.
 - ``rrst_n`` and a flush leave the bit, its enable and the dclk side as they
   are; words sent after them set the bit by the same rule.
 

@@ -10,23 +10,29 @@ bank 0 in the low bits.
 Clocks and resets at the top
 ----------------------------
 
-=================  ===========================================  =======================================
-Net                Made by                                      Clears
-=================  ===========================================  =======================================
-clk_r              fst_clock_mux (rclk, tclk, test_mode)        rclk tree
-clk_d              fst_clock_mux (dclk, tclk, test_mode)        dclk tree
-clk_c              fst_clock_mux (cfgclk, tclk, test_mode)      cfgclk tree
-r_rst_n            fst_reset_sync on clk_r of rrst_n & drst_n    capture, FIFO write sides, buffer write side
-d_stream_rst_n     fst_reset_sync on clk_d of rrst_n & drst_n    FIFO read sides, descriptor table, reader, joiner, flush control
-d_rst_n            fst_reset_sync on clk_d of drst_n             output stage, credit counter, event stretchers
-c_rst_n            fst_reset_sync on clk_c of crst_n             register slave, as a synchronous reset
-=================  ===========================================  =======================================
+=================  ==============================================================  =======================================
+Net                Made by                                                         Clears
+=================  ==============================================================  =======================================
+clk_r              fst_clock_mux (rclk, tclk, test_mode)                           rclk tree
+clk_d              fst_clock_mux (dclk, tclk, test_mode)                           dclk tree
+clk_c              fst_clock_mux (cfgclk, tclk, test_mode)                         cfgclk tree
+r_rst_n            fst_reset_sync on clk_r of rrst_n & drst_n, asserted at once    capture, FIFO write sides, buffer write side
+d_front_rst_n      fst_reset_sync on clk_d of rrst_n, asserted on an edge           (through d_stream_rst_n)
+d_rst_n            fst_reset_sync on clk_d of drst_n, asserted on an edge           output stage, credit counter, event stretchers
+d_stream_rst_n     d_front_rst_n & d_rst_n                                         FIFO read sides, descriptor table, reader, joiner, flush control
+d_port_rst_n       fst_reset_sync on clk_d of drst_n, asserted at once             ``det_valid`` at the port only
+c_port_rst_n       fst_reset_sync on clk_c of crst_n, asserted at once             AXI ready and valid at the ports only
+c_rst_n            fst_reset_sync on clk_c of c_port_rst_n, asserted on an edge    register slave, as a synchronous reset
+=================  ==============================================================  =======================================
 
-``c_rst_n`` is used as data (synchronous reset) inside ``fst_regs``, and it
-gates the AXI ready and valid outputs directly so that they fall at once
-when ``crst_n`` asserts. The dclk flops that ``fst_regs`` reads (status,
-expected key, credits) take ``d_rst_n`` or ``d_stream_rst_n`` as a
-synchronous reset.
+Every flop of the dclk and cfgclk domains takes ``d_rst_n``,
+``d_stream_rst_n`` or ``c_rst_n``, which change only on an edge of their
+clock, whether as a clear or as a synchronous reset. ``d_port_rst_n`` and
+``c_port_rst_n`` reach only output ports, except that FULL_SCALE's event
+flop in ``fst_output`` takes ``det_valid`` as the port shows it.
+``fst_regs`` takes AXI handshakes with ``c_rst_n`` alone, and ``c_rst_n``
+follows ``c_port_rst_n``, so the slave's flops never leave reset before its
+ready outputs rise.
 
 Wrappers
 --------
@@ -35,7 +41,7 @@ Wrappers
 Module             Ports
 =================  ==================================================================================
 fst_sync           #(WIDTH = 1, STAGES = 2) clk, rst_n, d[WIDTH], q[WIDTH]. Flops reset to 0.
-fst_reset_sync     clk, rst_n_in (asynchronous), test_mode, rst_n_out. Two flops; in test mode the output is ``rst_n_in``.
+fst_reset_sync     #(ASYNC_ASSERT = 1) clk, rst_n_in, rst_n_pin, test_mode, rst_n_out. Two flops. With ASYNC_ASSERT at 1, ``rst_n_in`` clears them at once; at 0 they sample it, so the output asserts on an edge too, and ``rst_n_pin`` clears them only while ``test_mode`` is 1. In test mode the output is ``rst_n_pin``.
 fst_clock_mux      clk_func, clk_test, select, clk_out (``select`` = 1 takes ``clk_test``).
 fst_clock_gate     clk, enable, test_enable, gclk. Latch-based, ``sky130_fd_sc_hd__sdlclkp``.
 fst_sram           write_clk, write_en, write_trail, write_row[9], write_data[32], read_clk, read_en, read_trail, read_row[9], read_data[32], test_enable. Each port's clock passes a clock gate enabled by the port's enable or its trailing flag, so the port sees one deselected edge after each selected one. ``test_enable`` opens both gates and holds both chip selects off. Read data is valid after the falling edge of ``read_clk`` that follows the rising edge which sampled ``read_en``, and can change after any later rising edge of the port's clock.
@@ -55,12 +61,15 @@ d_flush_ack         1      out  Capture has stopped and cleared its side. Synchr
 d_wr_clear          1      out  Every write-side pointer, as seen on dclk, reads 0 (fill counts, both FIFO write pointers).
 d_arm               1      in   Arm level. Synchronized into rclk inside.
 d_overflow          1      out  One-cycle pulse for each overflow event.
+d_split_lost        1      out  One-cycle pulse for each split state that found the split FIFO full.
 d_rec_valid         1      out  A fragment record is at the head of the record FIFO.
 d_rec_ready         1      in   Pops it.
 d_rec_end           1      out  0: start record, 1: end record.
+d_rec_close         1      out  End record: it gives the fragment's last word address. 0 for the entry that only advances the key after a cut fragment.
+d_rec_advance       1      out  End record: it advances the expected key. 0 for the end record of a cut fragment, which comes at the cut.
 d_rec_addr          11     out  First word address (start) or last word address (end).
-d_rec_wedge         1      out  End record: ``fe_wedge`` of the last word.
-d_rec_abort         1      out  End record: the fragment lost words.
+d_rec_wedge         1      out  Advancing end record: ``fe_wedge`` of the last word.
+d_rec_abort         1      out  Start record: the first word was lost, so the fragment has no words. End record: the fragment lost words.
 d_split_valid       1      out  A split state is at the head of its FIFO.
 d_split_ready       1      in   Pops it.
 d_split_phase       10     out
@@ -123,9 +132,10 @@ most two fragments. A start record is taken as soon as a fragment slot is
 free, whether or not its split state has been released. The release is
 taken with it if it is present, or in a later cycle, and it loads ``jc_*``
 when ``jc_*`` is empty or the joiner takes the context held there. An end
-record is taken only when its fragment's release has been taken, at the
-latest in the same cycle, because its advance moves the expected key past
-the fragment. The reader is WAITING while it holds a start record, taken or
+record that advances is taken only when its fragment's release has been
+taken, at the latest in the same cycle, because its advance moves the
+expected key past the fragment. The end record of a cut fragment does not
+advance and is taken at once. The reader is WAITING while it holds a start record, taken or
 at the head of the FIFO, whose release has not come.
 
 Only the newest fragment can be without its release or have its context in

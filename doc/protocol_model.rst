@@ -89,6 +89,14 @@ ARM_WITH_REQUEST    Capture drops its armed state when it stops for a flush and 
 EARLY_START         An assumption on software. START_SECTOR (S) is written, and its flush has ended, before the first word and before the split state of (S, 0).
 ==================  ===========================================================
 
+The model keeps the capture and table rules that it was built with, and
+leaves out three rules that the RTL follows from release 4.2: a fragment
+cut by a full bank is closed by an end record at the cut and advances the
+key with a further entry at its last word, capture needs room for three
+records to start a fragment, and a split state that finds the table full
+waits in the split FIFO instead of being dropped. The testbench's cut,
+stall and order runs test those rules.
+
 Further choices that no constant selects:
 
 - The reader reads a word only when no record is visible at the head of

@@ -144,6 +144,13 @@ stream that keeps this format rule:
 - consecutive wedges are at least eight words apart in the stream, counted
   across sector boundaries.
 
+A negative shift adds -s samples to its fragment (Function), while dclk
+carries only 5% more samples than the fastest zone delivers, in both
+grades (75 MHz against 78.75 MHz, and 82.5 MHz against 86.625 MHz). In the
+fastest zone the samples that negative shifts add must therefore stay
+under 5% of the input over any stretch longer than the buffer holds (at a
+shift of -16, fragments of 40 words or more); otherwise the buffer fills.
+
 The rule follows from the output word, the window, the largest shift and
 the rate at which fragments reach the joiner. A fragment of three words or
 more yields at least 24 - 15 = 9 samples, and a first fragment has no
@@ -187,13 +194,15 @@ Fragment order
 The expected key (sector, fragment) starts at (START_SECTOR, 0). The
 fragment index has three bits, so a sector holds at most eight fragments. A split
 state enters the lowest free entry of the descriptor table, unless its key
-is already held, is behind the expected key, or the table is full. In those
-cases it is dropped and SPLIT_DROPPED is set. "Behind" compares sectors
+is already held or is behind the expected key. In those cases it is
+dropped and SPLIT_DROPPED is set. "Behind" compares sectors
 modulo 2^16 as a signed difference, then fragment indexes. An entry that
 falls behind the expected key after the key has moved is discarded the same
 way. Once the expected key's split state has been released, a later split
 state with the same key is dropped too, until the key moves, so that no
-key is released twice.
+key is released twice. A split state that finds the table full waits in
+the split FIFO, which holds 32, and enters when an entry frees. One that
+finds the split FIFO full is dropped and sets SPLIT_DROPPED.
 
 In each dclk cycle the table compares every valid entry with the expected
 key and releases the match, in one cycle. The reader pairs the release
@@ -206,13 +215,15 @@ is WAITING. After TIMEOUT cycles of waiting it sets TIMEOUT and stays
 stopped. Capture keeps writing until the buffer is full. Software then
 flushes and writes START_SECTOR.
 
-The record FIFO holds 32 entries, and a one-word fragment takes one entry
-with both flags, so at least 16 fragments can wait for their split states
-behind the reader. Capture takes a fragment only if both of its records fit.
-If they do not (the reader has stopped while short fragments keep coming),
-capture drops the fragment, sets OVERFLOW and takes no further fragment
-until a flush, because a fragment without records would pair every later
-fragment with the wrong split state.
+The record FIFO holds 128 entries. A fragment takes two, a one-word
+fragment one and a fragment cut by a full bank three, and capture takes a
+fragment only while three entries are free (one for a one-word fragment).
+At least 63 fragments in all, the one that the reader holds included, can
+therefore wait for their split states. If a fragment does not fit (the
+reader has stopped while short fragments keep coming), capture drops it,
+sets OVERFLOW and takes no further fragment until a flush, because a
+fragment without records would pair every later fragment with the wrong
+split state.
 
 Buffer and fill pointers
 ------------------------
@@ -220,35 +231,55 @@ Buffer and fill pointers
 Word address a (11 bits) lives in bank a mod 4, row a / 4. Capture writes
 the words of accepted fragments at consecutive addresses, wrapping at
 2,048. Each bank has a 10-bit fill count (row and wrap bit), Gray coded and
-published on the rclk edge that writes the word. The reader's 10-bit read
+published on the falling rclk edge after the edge that registers the word. The reader's 10-bit read
 count of each bank returns to rclk the same way. A word that finds its bank
 full is dropped, and every later word of the fragment is dropped too. Its
 end record then carries the abort flag, OVERFLOW is set and the output
-word that ends the fragment carries ``det_abort``. A fragment whose first
-word already finds its bank full still sends its start and end records,
-with the abort flag and no words. The reader pairs it with its split
+word that ends the fragment carries ``det_abort``. The words kept before
+the cut form the fragment (Function, with N_f eight times the kept words).
+A fragment whose first word already finds its bank full keeps no word. Its
+start record carries the abort flag, the reader pairs it with its split
 state and advances the expected key as usual, and the joiner takes it as a
 one-word fragment whose samples are undefined. The output word that ends
-it carries ``det_abort``, so the detector can discard them.
+it carries ``det_abort``, so the detector can discard them. The reader
+takes a fragment's emptiness from its start record, since its addresses
+cannot tell: a last address one before the first stands for no words or
+for all 2,048.
 
 Capture pushes a start record (first word address) with the first word of
 a fragment and an end record (last word address, ``fe_wedge``, abort) with
-the last, from the input register, one rclk before the write. The record
-FIFO's write pointer crosses to dclk through two flops, and the fill
-counts through three. A record is therefore visible on dclk at least one
-dclk cycle before any word that follows it. The reader relies on this:
-when it reads a word of a fragment whose end record it has not seen, that
-word is not the last. The testbench checks this with an assertion on the
-ports: no output ever holds samples past a fragment's end.
+the last, from the input register, one rclk before the write. A fragment
+cut by a full bank gets its end record at the first word that is dropped,
+and the front end's last word then pushes an entry that only advances the
+expected key and carries ``fe_wedge``. The record FIFO's write pointer
+crosses to dclk through two flops, and the fill counts through three. A
+record is therefore visible on dclk at least one dclk cycle before any word
+that follows it, in a cut fragment too. The reader relies on this: when it
+reads a word of a fragment whose end record it has not seen, that word is
+not the last. The testbench checks this with an assertion on the ports: no
+output ever holds samples past a fragment's end.
 
-The SRAM writes on the falling edge after the rclk edge that registers its
-address. The fill count is published on that rising edge, and the reader
-sees it after at least two dclk edges (25.4 ns), later than the falling
-edge in every zone (at most 13.3 ns), so a read never overtakes its write.
+The SRAM takes a word's address on the rclk edge after the one that
+registers the word, and writes on the falling edge after that. The fill
+count is published half an rclk before the address is taken, and the
+reader's read samples at least four dclk periods after it (46.2 ns at the
+fast grade), later than the write in every zone (at most one and a half
+rclk, 40.0 ns in the 37.5 MHz zone), so a read never overtakes its write.
 
 The longest stall that the detector may make while words arrive is the
-time to fill the buffer: 2,048 rclk cycles, 27.3 us at 75 MHz. TIMEOUT's
-reset value, 1,024 dclk cycles (13 us), fires well inside it.
+time to fill the buffer, 2,048 rclk cycles (27.3 us at 75 MHz), and it
+must end before more than 49 fragments whose split states came first are
+waiting: their split states then fill the split FIFO (32), the table's
+input stage and the table (16). With sectors of eight words in the
+fastest zone that is a stall of about 420 rclk cycles, and of about 820
+with sectors of 16 words. Fragments whose split states come after their
+words are bounded by the record FIFO instead, at 63. A stall of the whole
+2,048 cycles with the shortest fragments that the format rule allows
+brings about 500 fragments, whose split states and records would take
+about 34,500 flops beside the block's 10,649. The block's 16 scan chains
+of at most 700 flops hold 11,200, and the scan ports are fixed, so the
+stall is bounded by fragments as well as by cycles. TIMEOUT's reset value,
+1,024 dclk cycles (13 us), fires well inside the stall.
 
 Flush and arming
 ----------------
@@ -264,7 +295,8 @@ acknowledge when it sees the request fall, and the flush ends when dclk sees
 the acknowledge low. This four-phase handshake keeps a second flush from
 ending on the first one's acknowledge. Each side clears its published pointers while the
 other ignores them, so no side ever samples a pointer that is being
-cleared.
+cleared. A flush ends only while rclk runs, so keep rclk running from
+the write until FLUSHING reads 0.
 
 Capture takes a fragment only while it is armed, and only from its first
 word. It is disarmed by a reset of rclk or dclk and by every flush, and it
@@ -279,9 +311,17 @@ words.
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released on two flops
-of its own clock. In ``test_mode`` the reset comes straight from the pin,
-through a mux after the synchronizer.
+The reset pins are asserted asynchronously. The rclk domain takes a
+stream reset at once, since rclk may be stopped, and releases it on two
+flops of rclk. The dclk and cfgclk domains take each reset through two
+flops of their own clock, at its assertion as well as its release, so that
+all their flops take it on the same edge, the second or third rising edge
+after the pin changes. No flop of these domains takes a reset that changes
+between edges, so flops that read each other never see the reset in
+different cycles. Only ``det_valid`` and the AXI ready and valid outputs
+also follow an immediate copy, so that they drop when the pin falls. In
+``test_mode`` each reset comes straight from its pin, through a mux after
+its synchronizer.
 
 =======  ===================================================================  ==================================
 Reset    What it clears                                                       Minimum length
@@ -297,18 +337,26 @@ crst_n   The register slave: registers, coefficients, interrupt status and     4
          enables return to their reset values. The stream is not stopped.
 =======  ===================================================================  ==================================
 
-A reset of rclk or dclk thus flushes both sides of the buffer at once, as
-an asynchronous stop on each side, released on each side's own clock. The
-pointers that cross between the domains are cleared while both sides are
-stopped, so neither samples a pointer that is being cleared. The register
-slave's flops, which dclk logic reads, and the dclk flops that the slave
-reads, are reset synchronously, since their timed paths do not cover an
-asynchronous reset edge.
+A reset of rclk or dclk thus flushes both sides of the buffer. The rclk
+side stops at once and the dclk side two or three dclk edges later, and
+each is released on its own clock. In between, the dclk side may sample
+rclk pointers that are being cleared. Nothing that it does then reaches a
+port, because it is cleared before a word could pass the joiner, and the
+overflow and lost split state toggles cross on three flops, one more than
+the dclk side's reset takes, so that a toggle cleared on rclk is never
+taken for an event. The register slave's reset follows the immediate copy
+of ``crst_n`` through its two flops, so that its flops never leave reset
+before the ready outputs rise.
 
 While a domain is in reset its ports accept nothing: ``det_valid`` is 0,
 ``det_credit`` is ignored, ``fe_valid`` and ``ts_valid`` are ignored, and the
-AXI ready signals are 0. The first AXI access after ``crst_n`` is released
-completes normally.
+AXI ready signals are 0. The front-end and detector ports accept transfers
+from the third rising edge of their clock after the last reset that reaches
+them rises, and the AXI ports from the fifth, one edge later where the
+release meets an edge. Return the credit pool after that. The first AXI
+access after ``crst_n`` is released completes normally. A ``crst_n`` that
+meets the flush of a START_SECTOR write may end it disarmed with the key
+(0, 0); write START_SECTOR again after it.
 
 Latency
 -------
@@ -317,13 +365,14 @@ With the buffer empty, the split state present and credits available, an
 output word leaves at most 20 dclk cycles after the rclk edge that
 registers the input word holding its lane 0 sample. The joiner needs up to
 two more input words for the taps and the shift (a shift of 7 with
-TAPS = 4 or 5 reads into the third word), so three rclk cycles are in the
-path.
+TAPS = 4 or 5 reads into the third word), and each word's fill count is
+published on the falling rclk edge after the edge that registers it, so
+two and a half rclk cycles are in the path.
 
 ======================================================  =============
 Step                                                    Cycles
 ======================================================  =============
-input register to write, fill count published           1 rclk
+input register to fill count published                  0.5 rclk
 two more input words for the window                     2 rclk
 fill count synchronized (three flops and phase)         4 dclk at most
 read address register, SRAM read, read register         2 dclk
@@ -332,20 +381,20 @@ window, lane select and interpolation, gain, saturate   5 dclk
 output register                                         1 dclk
 ======================================================  =============
 
-The three rclk cycles count as more dclk cycles the slower the zone and
-the faster dclk:
+The rclk cycles count as more dclk cycles the slower the zone and the
+faster dclk:
 
 ============  ==================  ==================
 Zone          standard grade      fast grade
 ============  ==================  ==================
-82.5 MHz      not a zone          3.2 + 13 = 16.2
-75 MHz        3.2 + 13 = 16.2     3.5 + 13 = 16.5
-37.5 MHz      6.3 + 13 = 19.3     6.9 + 13 = 19.9
+82.5 MHz      not a zone          2.6 + 13 = 15.6
+75 MHz        2.6 + 13 = 15.6     2.9 + 13 = 15.9
+37.5 MHz      5.3 + 13 = 18.3     5.8 + 13 = 18.8
 ============  ==================  ==================
 
-The slowest zone sets the bound, and at the fast grade it leaves no whole
-cycle in hand, so closure may add no dclk stage to this path in either
-grade. The testbench measures the latency in both of its zones at eight
+The slowest zone sets the bound, and at the fast grade it leaves one
+cycle in hand for the fill count's crossing, so closure may add no dclk
+stage to this path in either grade. The testbench measures the latency in both of its zones at eight
 alignment offsets and in a sweep of rclk's phase against dclk (section
 Speed grades gives the figures).
 
