@@ -38,8 +38,8 @@ module batiste_fst_tb;
   localparam int FORMAT_WORDS = 8;
 
   // Steps of rclk's phase across one dclk period in the latency sweep
-  // The narrowest window of the worst latency is 0.15 of a dclk period (the fastest zone), so a step
-  // of 1/12 puts at least one point in every window.
+  // The narrowest window of the worst latency is 0.25 of a dclk period (the 37.5 MHz zone of the
+  // standard grade), so a step of 1/12 puts at least two points in every window.
   localparam int SWEEP_STEPS = 12;
 
   // Ports
@@ -1998,7 +1998,7 @@ module batiste_fst_tb;
 
     // Sweep the phase of rclk against dclk in one zone
     // The fifth word opens a fragment shifted by 7 samples, so the output word that starts there reads
-    // into the seventh word and has three rclk cycles in its path. Each step stretches one low phase
+    // into the seventh word and has two and a half rclk cycles in its path. Each step stretches one low phase
     // of rclk to register the fifth word at the step's offset after a dclk edge. The offsets sit
     // mid-step to keep rclk and dclk edges apart.
     task sweep_zone_latency(input realtime period, inout logic [15:0] sector, inout int sweep_worst);
@@ -2056,9 +2056,13 @@ module batiste_fst_tb;
           zone_worst = worst_latency;
         sector++;
       end
-      formula = $rtoi($ceil(3.0 * period / dclk_period + 13.0));
-      $display("[%0t] phase sweep at rclk %.3f ns: worst latency %0d dclk cycles, ceil(3 Tr / Td + 13) = %0d", $time,
+      // Check that the sweep reaches the worst phase
+      formula = $rtoi($ceil(2.5 * period / dclk_period + 13.0));
+      $display("[%0t] phase sweep at rclk %.3f ns: worst latency %0d dclk cycles, ceil(2.5 Tr / Td + 13) = %0d", $time,
                period, zone_worst, formula);
+      if (zone_worst < formula)
+        fail($sformatf("case not reached: sweep at rclk %.3f ns stops at %0d dclk cycles, below the worst case of %0d",
+                       period, zone_worst, formula));
       if (zone_worst > sweep_worst)
         sweep_worst = zone_worst;
     endtask
