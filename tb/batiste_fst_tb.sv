@@ -1241,11 +1241,13 @@ module batiste_fst_tb;
     int lane;
     int kind;
     bit dependent;
+    int narrow;
     bit marked;
     limits = 0;
     lane = 0;
     kind = 0;
     dependent = 0;
+    narrow = 0;
     marked = 0;
     for (int j = 0; j < 8; j++) begin
       logic [7:0] value;
@@ -1262,6 +1264,7 @@ module batiste_fst_tb;
         kind = LOW_WIDE;
       end else if (value == 8'h81) begin
         dependent = 1;
+        narrow++;
         if (known && symmetric) begin
           limits++;
           lane = j;
@@ -1286,7 +1289,8 @@ module batiste_fst_tb;
       full_cycle.maybe = 1;
 
     // Words on both sides of a FORMAT switch whose outcome depends on the range
-    if (response_changes && dependent && limits == (symmetric ? 1 : 0) && known) begin
+    // Such a word has -127 lanes and no other limit, and sets the bit in -127 .. 127 only.
+    if (response_changes && dependent && limits == (symmetric ? narrow : 0) && known) begin
       if (dclk_cycle == response_cycle)
         full_cycle.switch_side[0] = 1;
       if (dclk_cycle == response_cycle + 1)
@@ -4759,10 +4763,16 @@ module batiste_fst_tb;
         format_value = symmetric_now;
         credit_mode = CREDIT_WITHHOLD;
         planner.limit_permille = 1000;
-        for (int n = 0; n < 3; n++)
+
+        // Queue sectors until 17 words wait for credits
+        // The block first spends the credits that it holds, up to the whole pool, and each switch then
+        // takes one word.
+        do begin
           full_sectors(sector, 1, 1);
-        front.wait_inputs_sent();
-        wait_dclk(80);
+          front.wait_inputs_sent();
+          wait_dclk(80);
+        end while (expected_queue.size() < 8 * 17);
+        $display("[%0t] %0d samples wait for the switches", $time, expected_queue.size());
         for (int n = 0; n < 16; n++)
           switch_word(n % 4 >= 2, format_value);
         credit_mode = CREDIT_EVERY_CYCLE;
