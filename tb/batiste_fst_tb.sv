@@ -4612,6 +4612,10 @@ module batiste_fst_tb;
         kept = 0;
       end else begin
         wait_dclk(random_range(4, 20));
+
+        // Wait for a set, so that the reset meets the bit at 1
+        for (int guard = 0; guard < 2000 && stream_busy() && !(full_known && full_status); guard++)
+          @(posedge dclk);
         kept = full_known && full_status && enable_model[3];
       end
       if (which == 0)
@@ -4800,6 +4804,9 @@ module batiste_fst_tb;
       if (value[SPLIT_DROPPED_BIT] !== 1'b1)
         fail("a stale split state does not set SPLIT_DROPPED");
       axi.write(IRQ_ENABLE_ADDR, 32'hc);
+
+      // Set the bit for certain ahead of the clear, with every lane at a limit
+      planner.limit_permille = 1000;
       full_sectors(sector, 1, 1);
       drain();
       axi.write(IRQ_STATUS_ADDR, 32'h8);
