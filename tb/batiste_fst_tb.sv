@@ -4365,8 +4365,22 @@ module batiste_fst_tb;
       for (int n = 0; n < 8; n++) begin
         $display("[%0t] crst_n in mid-traffic with FORMAT 0, round %0d", $time, n);
         axi.write(FORMAT_ADDR, 32'h0);
-        range_sectors(sector, 4, n % 2 == 0);
-        if (n % 2 == 1) begin
+
+        // Build a backlog of 32 words in even rounds, so that a word leaves in every cycle of the window
+        // The block first spends the credits that it holds. Sectors of one fragment and 8 words or more
+        // keep the format rule, so the backlog leaves without gaps.
+        if (n % 2 == 0) begin
+          credit_mode = CREDIT_WITHHOLD;
+          do begin
+            planner.random_plan(1, 8, 12, 15);
+            planner.queue_sector(sector, 1, SPLIT_BEFORE, 0, 0);
+            sector++;
+            front.wait_inputs_sent();
+            wait_dclk(40);
+          end while (expected_queue.size() < 8 * 32);
+          credit_mode = CREDIT_EVERY_CYCLE;
+        end else begin
+          range_sectors(sector, 4);
           credit_mode = CREDIT_RANDOM;
           credit_percent = 50;
         end
