@@ -1867,6 +1867,12 @@ module batiste_fst_tb;
 
     task check_credits_held();
       logic [31:0] status;
+
+      // Let the detector return its credits first
+      // After a stall it can hold the whole pool, which takes one cycle a credit, and STATUS would
+      // then be read while the count still rises.
+      for (int guard = 0; guard < 64 && credit_mode == CREDIT_EVERY_CYCLE && detector_credits > 0; guard++)
+        @(posedge dclk);
       wait_dclk(8);
       axi.read(STATUS_ADDR, status);
       if (int'(status[8:4]) != block_credits)
