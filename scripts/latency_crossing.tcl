@@ -74,7 +74,7 @@ set fill_to {u_ingress/u_fill_sync/stage?0?*/D}
 set record_from {u_ingress/u_record_fifo/write_gray*/CLK*}
 set record_to {u_ingress/u_record_fifo/u_write_to_read/stage?0?*/D}
 set fill_bits 40
-set record_bits 6
+set record_bits 8
 
 # Convert the timer's seconds
 proc ns {seconds} {
