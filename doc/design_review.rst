@@ -68,7 +68,7 @@ First review
    * - R10
      - The latency table converted rclk steps at 75 MHz only and left out the look-ahead word.
      - serious
-     - The zone range is 37.5 to 75 MHz, and the budget counts three rclk cycles and 13 dclk cycles (see the second review, case 4).
+     - The zone range is 37.5 to 75 MHz, and the budget counts the rclk cycles of the path (two and a half, since the fill counts are published on the falling edge) and 13 dclk cycles (see the second review, case 4).
      - ``workload`` (figure ``latency_cycles``, both zones)
    * - R11
      - With steady input at 75 MHz the output cannot exceed 7.62 samples a cycle.
@@ -121,7 +121,7 @@ Second review
    * - S4
      - A shift of 7 with TAPS = 4 reads into the third input word, so at 37.5 MHz the path takes 3 x 2.1 + 14 = 20.3 dclk cycles.
      - serious
-     - The budget counts three rclk cycles and at most 13 dclk cycles, with five joiner stages and no spare stage. Latency is measured at all eight alignment offsets in both zones.
+     - The budget counts two and a half rclk cycles and at most 13 dclk cycles, with five joiner stages and no spare stage. Latency is measured at all eight alignment offsets in both zones.
      - ``workload`` (figure ``latency_cycles``)
    * - S5
      - A one-word fragment puts three fragments into one output word while the joiner holds two contexts, and a shift beyond a fragment's length is undefined.
@@ -594,7 +594,7 @@ the repository. The rows below are the reviewer's, with what was done.
    * - G1
      - At the fast grade the 37.5 MHz zone meets the latency bound only with zero delay: the worst phase comes to 19.93 dclk cycles, which leaves 7 x 11.544 - 3 x 26.667 = 0.807 ns for the fill count's crossing into its synchronizer, both trees' latencies, clock-to-output and setup included. On the release 3.1 layout the crossing takes 2.24 ns at ss (a 1.2 ns hold cell on each bit) and 1.04 ns at tt, so about 12% of the phases at ss give 21 cycles. Neither timing nor the zero-delay testbench shows it.
      - serious
-     - The crossing's data path is bounded to 1.6 ns, the hold of a synchronizer's first D input is dropped in shift (where the flop stores its scan input) and in the layout constraints, so no hold cell sits on it, and the routed repair clocks the first stages one small delay cell later. Specification, section Speed grades.
+     - The crossing's data path is bounded to 1.6 ns, and the hold of a synchronizer's first D input is dropped in shift (where the flop stores its scan input) and in the layout constraints, so no hold cell sits on it. The fill counts are published on rclk's falling edge, half an rclk earlier, which leaves 14.14 ns for the crossing at the fast grade. Specification, section Speed grades.
      - ``make latency-crossing`` on sign-off's extraction at every corner, in ``make signoff``; it fails on the release 3.1 layout (``runs/fast_grade/latency_crossing_3.1.txt``) and passed on the release 4.0 layout (``runs/fast_grade.rst``). Since it reads the derates and dclk's setup uncertainty, it fails the same layout at ss and tt in the fast grade (``runs/latency_crossing_4.1.rst``).
    * - G2
      - No change adds a cycle. A context still leaves the fragment setup three cycles after it is taken, one ahead of its words, and the windows stay ahead of stage 1. Old and new RTL give the same latencies in a sweep of 96 phases and 8 seeds.
@@ -604,8 +604,8 @@ the repository. The rows below are the reviewer's, with what was done.
    * - G3
      - The testbench's eight alignment offsets shift the samples, not the phase of rclk against dclk, so its latency figure is not the worst case: 20 cycles at 37.5 MHz in the standard grade (reported as 19) and 17 at a ratio of 1.05 (reported as 16), both within the bound.
      - minor
-     - The specification gives the worst case as 3 Tr / Td + 13 cycles rounded up (sections Latency and Speed grades). Release 4.1: the workload run sweeps rclk's phase in twelve steps of a dclk period in both zones and fails above 20 cycles; it finds 20 at 37.5 MHz and 17 in the fastest zone in both grades.
-     - The workload run of both configurations (``sweep_zone_latency``); a fill count crossing delayed by 2 ns fails the fast configuration's sweep while the eight offsets pass (``runs/testbench_4.1.rst``).
+     - The specification gives the worst case as 2.5 Tr / Td + 13 cycles rounded up (sections Latency and Speed grades). The workload run sweeps rclk's phase in twelve steps of a dclk period in both zones, fails above 20 cycles and below the formula's worst case, and finds 19 at 37.5 MHz and 16 in the fastest zone in both grades.
+     - The workload run of both configurations (``sweep_zone_latency``); on the release 4.1 RTL a fill count crossing delayed by 2 ns failed the fast configuration's sweep while the eight offsets passed (``runs/testbench_4.1.rst``).
    * - G4
      - A write to COEF after a fragment's release still reaches that fragment, in the old and the new RTL: the row is copied when the fragment setup stores the context, and the reader can take a release any number of cycles after the table gives it. The interface promised the copy at the release.
      - serious

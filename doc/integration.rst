@@ -248,13 +248,20 @@ Start the stream in this order:
    on ``fe_*``.
 3. Wait until STATUS.FLUSHING reads 0 before that fragment's first word and
    before its split state, because both are discarded during a flush.
+   Keep rclk running until then, since a flush ends only while rclk runs.
    Capture starts at the next ``fe_first`` after the flush, and that
    fragment must be (START_SECTOR, 0).
 
 Capture is disarmed after rrst_n or drst_n and after a CTRL.FLUSH write.
 Software must then write START_SECTOR to resume. While words arrive, the
 detector may withhold credits for at most 2,048 rclk cycles (27.3 us at
-75 MHz), or the buffer overflows.
+75 MHz), or the buffer overflows, and only until 49 fragments whose split
+states came first are waiting (about 420 rclk cycles of 8-word sectors in
+the fastest zone; specification, section Buffer and fill pointers). In
+the fastest zone the samples that negative shifts add must stay under 5%
+of the input over any stretch longer than the buffer holds (at a shift of
+-16, fragments of 40 words or more), in both grades; otherwise the buffer
+fills.
 
 Views
 -----

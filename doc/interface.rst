@@ -272,7 +272,7 @@ IRQ_STATUS write of 1 and a hardware event on the same bit    The bit stays set.
 Write to COEF and a fragment release                          A fragment copies its coefficient row when the fragment setup stores its context, on the third dclk edge after the setup accepts the release from the reader. The reader can hold a release that it has taken while the context store is full, and can take it any number of cycles after the descriptor table releases it. The copy takes the taps as they are in that cycle, in no fixed order with respect to a write. Rewrite a row only while no fragment is between its release and its last output word, for example after a flush and before the next START_SECTOR write, or accept a row that mixes old and new taps. A ``crst_n`` reset acts as a write of every row to its reset value under the same rule.
 Write to FORMAT while words leave                             The switch falls exactly one dclk cycle after ``axi_bvalid`` rises, as given in Output format. All lanes of a word have one range.
 Write to START_SECTOR or CTRL.FLUSH while a flush runs        The flush runs to its end and then once more. The arming of the last write wins.
-Flush and traffic                                             Every word, record and split state held when the flush starts is discarded, and so is every one that arrives until the flush ends. A word on ``det_data`` in the cycle that the flush starts still leaves.
+Flush and traffic                                             Words held when the flush is written keep leaving until the flush clears the joiner, at most 16 dclk cycles (standard grade) or 17 (fast grade) after ``axi_bvalid`` of the write rises, with rclk in the 37.5 MHz zone; after that nothing of the old stream leaves. Every record and split state held when the flush starts is discarded, and so is every word, record and split state that arrives until the flush ends.
 Split state and release of the same key in one cycle          The split state is stored first and released in a later cycle.
 Two split states with the same key                            The second is dropped and SPLIT_DROPPED is set, whether the first is still held or was released.
 A split state of the expected key after its release           The split state is dropped and SPLIT_DROPPED is set, because a key is released only once.

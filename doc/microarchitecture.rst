@@ -293,21 +293,21 @@ The joiner keeps its five stages: window and decision register (stage 1),
 lane select and tap products (stage 2), sum (stage 3), gain (stage 4) and
 the output register. The third context adds no stage, and neither do the
 changes of release 4.0. The word path from the input register to the
-output register is three rclk cycles and 13 dclk cycles (specification,
-section Latency), which gives, rounded up to whole dclk cycles at the worst
-phase of rclk against dclk:
+output register is two and a half rclk cycles and 13 dclk cycles
+(specification, section Latency), which gives, rounded up to whole dclk
+cycles at the worst phase of rclk against dclk:
 
 ==========  ==============  ==============
 Zone        Standard grade  Fast grade
 ==========  ==============  ==============
-37.5 MHz    20 (19.3)       20 (19.9)
-75 MHz      17 (16.2)       17 (16.5)
-82.5 MHz    -               17 (16.2)
+37.5 MHz    19 (18.3)       19 (18.8)
+75 MHz      16 (15.6)       16 (15.9)
+82.5 MHz    -               16 (15.6)
 ==========  ==============  ==============
 
-At the fast grade the 37.5 MHz zone leaves 0.807 ns for the fill count's
-crossing into its synchronizer, which the layout keeps inside (section
-Speed grades of the specification).
+At the fast grade the 37.5 MHz zone leaves 14.14 ns of the bound of 20
+cycles for the fill count's crossing into its synchronizer (section Speed
+grades of the specification).
 
 Each stage has a clock gate of its own. Stage 1 is clocked on ``emit``, and
 stages 2 to 5 when ``advance`` is set and the stage ahead holds a valid word.

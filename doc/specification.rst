@@ -273,7 +273,8 @@ waiting: their split states then fill the split FIFO (32), the table's
 input stage and the table (16). With sectors of eight words in the
 fastest zone that is a stall of about 420 rclk cycles, and of about 820
 with sectors of 16 words. Fragments whose split states come after their
-words are bounded by the record FIFO instead, at 63. A stall of the whole
+words are bounded by the record FIFO instead, at 63, as long as the split
+states do not come in a burst of more than 49. A stall of the whole
 2,048 cycles with the shortest fragments that the format rule allows
 brings about 500 fragments, whose split states and records would take
 about 34,500 flops beside the block's 10,649. The block's 16 scan chains
@@ -744,44 +745,35 @@ Crossings and resets
 Paths between rclk and the dclk side, and the reset pins' paths to their
 synchronizers, are bounded to one dclk period of the grade (12.698 or
 11.544 ns) by ``set_max_delay -ignore_clock_latency``. A read never
-overtakes its write: the reader sees a fill count two dclk edges after it
-is published (23.1 ns at the fast grade), while the SRAM writes on the
-falling rclk edge, at most 13.3 ns after it.
+overtakes its write (section Buffer and fill pointers): the reader reads a
+word at least four dclk periods after its fill count is published
+(46.2 ns at the fast grade), and the SRAM has written it at most one and a
+half rclk periods after (40.0 ns in the 37.5 MHz zone).
 
-The latency bound sets a much tighter limit on one crossing. In the
-37.5 MHz zone the three rclk cycles of the path take 80.0 ns, and 20 dclk
-cycles leave seven for them and the fill count's crossing: 8.885 ns at the
-standard grade, but only 7 x 11.544 - 80.0 = 0.807 ns at the fast grade.
-The crossing counts from the rclk edge at the pin to the setup of the
+The latency bound sets a tighter limit on one crossing. In the 37.5 MHz
+zone the two and a half rclk cycles of the path take 66.7 ns, and 20 dclk
+cycles leave seven for them and the fill count's crossing: 22.22 ns at the
+standard grade and 7 x 11.544 - 66.67 = 14.14 ns at the fast grade. The
+crossing counts from the falling rclk edge at the pin to the setup of the
 synchronizer's first flop at the dclk edge, so it takes in both trees'
 latencies, clock-to-output, wire, setup and dclk's setup uncertainty, with
 the 5% derates of the timing runs (late on the rclk tree and the data,
-early on the dclk tree). A crossing longer than 0.807 ns gives 21 cycles
-for some phases of rclk against dclk, a share of
-(crossing - 0.807 ns) / 11.544 ns of them, which neither timing nor the
-zero-delay testbench shows. Three rules keep it short:
+early on the dclk tree). A longer crossing gives 21 cycles for some phases
+of rclk against dclk, which neither timing nor the zero-delay testbench
+shows. Two rules keep it short:
 
 - the fill counts' and the record pointer's data paths into their
   synchronizers are bounded to 1.6 ns at ss, setup included, so that the
   layout puts no delay cell on them,
 - the hold of a synchronizer's first D input is not checked in shift,
   where the flop stores its scan input, because a delay cell that held it
-  added 1.2 ns to the crossing at ss in release 3.1,
-- the dclk tree reaches the synchronizers about 0.7 ns after the rclk tree
-  reaches the counts at ss, which the crossing gains.
+  added 1.2 ns to the crossing at ss in release 3.1.
 
 ``make latency-crossing`` measures the whole crossing of every fill count
 bit at each corner on sign-off's extraction and fails above the grade's
 limit. It also checks that the record pointer, which crosses on one flop
-fewer, still leads the fill counts, so that a record arrives ahead of its
-words.
-
-On the release 4.1 layout the worst bit takes 1.423 ns at ss_100C_1v60
-and 0.829 ns at tt_025C_1v80 with the fast grade's uncertainty, so the
-fast grade misses this limit by 0.616 and 0.022 ns, and the miss is open.
-Without the derates and the uncertainty the same bit takes 0.762 ns at
-ss. The standard grade keeps 7.4 ns or more, and the record pointer leads
-by 9.8 ns or more (``runs/latency_crossing_4.1.rst``).
+fewer and half an rclk earlier, still leads the fill counts, so that a
+record arrives ahead of its words.
 
 TIMEOUT counts dclk cycles, so its reset value of 1,024 cycles lasts
 11.8 us at the fast grade against 13 us at the standard one. The buffer
@@ -876,24 +868,23 @@ rclk against dclk where it happens to be. It then sweeps that phase in
 twelve steps of a dclk period: each step stretches one low phase of rclk
 so that the edge that registers the measured word falls at the step's
 offset after a dclk edge. The phases that give the worst latency span
-frac(3 Tr / Td) of a dclk period, 0.15 of it in the fastest zone, so a step
-of 1/12 reaches the worst case in every zone. The run fails above 20
-cycles, prints each zone's worst beside 3 Tr / Td + 13 rounded up, and
-reports the worst of all as its latency figure.
+frac(2.5 Tr / Td) of a dclk period, at least 0.25 of it (the standard
+grade's 37.5 MHz zone), so a step of 1/12 reaches the worst case in every
+zone. The run fails above 20 cycles, and below the worst case of
+2.5 Tr / Td + 13 rounded up in either zone, prints each zone's worst beside
+it, and reports the worst of all as its latency figure.
 
 ==========================  =========  ================  ============  ============
 Runs                        dclk (ns)  rclk zones (ns)   37.5 MHz      fastest
 ==========================  =========  ================  ============  ============
-standard configuration      12.698     13.333, 26.667    19, sweep 20  16, sweep 17
-fast configuration          11.544     12.121, 26.667    20, sweep 20  16, sweep 17
-worst case by the formula   -          -                 20            17
+standard configuration      12.698     13.333, 26.667    19, sweep 19  16, sweep 16
+fast configuration          11.544     12.121, 26.667    19, sweep 19  16, sweep 16
+worst case by the formula   -          -                 19            16
 ==========================  =========  ================  ============  ============
 
-Both grades thus reach the bound of 20 cycles in the 37.5 MHz zone, where
-no cycle is left in hand. The sweep complements ``make latency-crossing``
-and does not replace it: its step of 0.962 ns at the fast grade catches a
-fill count crossing for certain only when it is longer than 1.77 ns. The
-zero-delay runs do not cover the timed paths between cfgclk and dclk, the
+Both grades thus keep one cycle in hand in the 37.5 MHz zone. The sweep
+complements ``make latency-crossing`` and does not replace it, since it
+runs without delays. The zero-delay runs do not cover the timed paths between cfgclk and dclk, the
 synchronizers' MTBF or the SRAM's timing, which the layout checks at each
 grade's periods.
 

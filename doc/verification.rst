@@ -230,19 +230,19 @@ Known weaknesses
   than dclk.
 - ``det_*`` outputs other than ``det_valid`` are not checked while
   ``det_valid`` is 0, since the interface leaves them undefined.
-- The latency bound is met with no margin: the phase sweep finds 20 dclk
-  cycles at 37.5 MHz in both grades. The sweep fails only above 20 cycles,
-  so a fault that adds a cycle in the fastest zone alone (18 against the
-  formula's 17) is printed but passes. Its step of 1/12 of a dclk period
-  catches a late fill count crossing for certain only above 1.77 ns at the
-  fast grade, and ``make latency-crossing`` covers shorter ones.
+- The phase sweep finds 19 dclk cycles at 37.5 MHz and 16 in the fastest
+  zone in both grades, the formula's worst cases. It fails above the bound
+  of 20 and below the formula, so a fault that adds one cycle in either
+  zone (20 at 37.5 MHz, 17 in the fastest zone) is printed but passes.
+  ``make latency-crossing`` covers the crossing's timing.
 - Each configuration runs its own dclk period and fastest rclk zone
   (12.698 and 13.333 ns, 11.544 and 12.121 ns) and the 26.667 ns zone.
   Zones between them are not run.
 - A fragment whose first sample left before a row write is accepted with
   any fixed mix of old and new taps, although the copy rule gives it the old
   row. The range of FORMAT seen around a ``crst_n`` reset is checked only
-  where the seed puts a -128 sample in the window (two or three per run).
+  where the seed puts a -128 sample in the window (four to eight of the
+  format test's eight windows).
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
 

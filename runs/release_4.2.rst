@@ -1,0 +1,104 @@
+Release 4.2: five functional faults mended in one new layout
+=============================================================
+
+Release 4.1's RTL lost or corrupted data under input that the documents
+allow in five ways. Each was mended at its cause, each has a test of the
+project that fails on the release 4.1 RTL and passes on this one, and the
+mended RTL went through one new layout run from synthesis, signed off in
+both grades. The same layout carries the change that the latency crossing
+check needed once it was timed as sign-off times setup.
+
+Faults, causes and fixes
+------------------------
+
+1. A fragment of exactly 2,048 words was lost. The reader took a fragment
+   as empty when its last address was one before its first, which is also
+   what 2,048 words look like. A fragment has no words exactly when its
+   first word was lost, which its start record's abort flag says, so the
+   reader now takes emptiness from that flag for both fragments that it
+   follows.
+2. A fragment cut by a full bank ran on into the next fragments and the
+   stream stopped. Capture pushed the abort end record only with the front
+   end's last word, so the reader could read every kept word first, and it
+   can only end a fragment at an address at or ahead of its read position.
+   Capture now closes the fragment with an end record at the first dropped
+   word, and the last word pushes an entry that only advances the key and
+   carries the wedge flag. Record entries carry a two-bit kind (15 bits),
+   and capture starts a fragment only while three entries are free.
+3. A detector stall far inside the documented limit lost fragments and
+   halted capture. Records and split states of the waiting fragments
+   piled up in a 32-entry record FIFO and the 16-entry table, which dropped
+   split states when full. The record FIFO now has 128 entries, the split
+   FIFO 32, and a split state that finds the table full waits in the split
+   FIFO. A split state that finds its FIFO full is dropped and sets
+   SPLIT_DROPPED. The FIFO heads are read through a one-hot copy of the
+   read pointer, and the split FIFO is written from the ``ts_*`` pins,
+   which keeps the rclk flops within five scan chains of 700.
+4. A ``crst_n`` alone could start a flush. The register slave took the
+   reset, asserted between cfgclk edges, as data, so ``c_live`` and the
+   flush toggle could take it at different edges. The slave's reset now
+   asserts and releases on two cfgclk flops behind an immediate copy that
+   gates only the AXI ready and valid outputs.
+5. An ``rrst_n`` alone could send a torn word. The stream reset cleared
+   the joiner at once while the output stage, on ``drst_n``'s reset, kept
+   taking words. The stream reset and the dclk reset now assert and release
+   on dclk edges, and only ``det_valid`` keeps an immediate copy. The
+   overflow and lost split state events cross on three flops, so that a
+   toggle cleared on rclk is not seen as an event before the dclk side is
+   in reset.
+
+Tests and what they gave on the release 4.1 RTL
+-----------------------------------------------
+
+``long``, ``cut`` and ``stall`` were written from the documents by an
+engineer who did not write the RTL, and run first on the release 4.1 RTL
+(``release_4.2/tests_on_4.1.txt``)::
+
+   long  ERROR lane 0 of output word 1: sample 0xxx start 1/1 sector 0xeeaf, expected 0x3a ...
+   cut   ERROR det_abort 0 on output word 2048, expected 1
+         ERROR ... sample past the end of a fragment in lane 0, sector 0x7302
+   stall ERROR stall of 400 rclk cycles: 22 of 80 fragments left, 3712 expected samples missing
+         ERROR stall of 400 rclk cycles: IRQ_STATUS 0xd
+
+Faults 4 and 5 do not show in a zero-delay simulation. ``make
+reset-edges`` asserts and releases each reset between clock edges and
+requires every reset that a flop of the dclk and cfgclk domains takes to
+change within 1 ns after a rising edge of its own clock. On the release
+4.1 RTL it fails on the register slave's, the control's, the output
+stage's, the joiner's, the reader's, the table's and the FIFOs' dclk
+resets (42 of 95 changes off an edge); on this RTL all 100 changes fall on
+an edge (``release_4.2/reset_edges.txt``).
+
+The order, table and stall runs changed where a rule changed: the
+seventeenth split state behind a full table now waits, a split FIFO
+overflow sets SPLIT_DROPPED, the record FIFO overflows after 128 entries,
+and a 377-cycle stall runs beside the 400-cycle one. The ``crst_n``
+windows of FORMAT and of the coefficient rows moved two cfgclk edges
+later, as the interface now states. The three new tests run inside
+existing bench lines (``partial,long``, ``table,cut``,
+``backlog,stall``), since sign-off takes at most twelve runs.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cause and next step
+   * - first run of the mended RTL
+     - stopped at global placement: 19 scan chains needed for 700 flops each, 16 ports
+     - the FIFO storage took the rclk domain to 4,912 flops. The split FIFO went from 64 to 32 entries and is written from the pins, and record entries lost a bit: 3,492 rclk flops, five chains.
+   * - second run
+     - stopped at global placement: a chain of the rclk domain held only first stages
+     - the stitcher counted every flop fed from an input pin as a synchronizer's first stage; now only reset pins count.
+   * - third run
+     - routed; setup -0.31 ns on ``crst_n`` to ``axi_arready`` in the flow's constraints, where ``test_mode`` is free
+     - the slave's reset chain follows the port copy, so in test mode the pin passed two bypass muxes. Each bypass now takes its pin. A test-mode reset pulse with stopped clocks also left the edge-asserted chains out of reset (the testmode run caught it), so the pin clears them in test mode.
+   * - fourth run
+     - routed; the repair stage's setup -0.181 ns at ss
+     - superseded by the fill count change below before it was analysed further.
+   * - fifth run (release layout)
+     - routed, repair stage -0.035 ns; sign-off slack of the fast grade +0.052 ns setup, +0.113 ns hold
+     - the fill counts publish on rclk's falling edge.
