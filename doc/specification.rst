@@ -299,6 +299,15 @@ other ignores them, so no side ever samples a pointer that is being
 cleared. A flush ends only while rclk runs, so keep rclk running from
 the write until FLUSHING reads 0.
 
+Words held when the flush is written keep leaving until the dclk side is
+cleared. From the edge at which the write commits, the request takes one
+dclk cycle, its synchronizer up to three rclk cycles, capture's stop and
+acknowledge two more, the acknowledge's synchronizer up to three dclk
+cycles and the clear one, 5 Tr + 5 Td in all. In the 37.5 MHz zone that is
+at most 16 dclk cycles at the standard grade and 17 at the fast grade
+after ``axi_bvalid`` rises; the testbench saw at most 12 and 13 over 180
+phases of rclk each.
+
 Capture takes a fragment only while it is armed, and only from its first
 word. It is disarmed by a reset of rclk or dclk and by every flush, and it
 samples the arm level only when it sees the flush request fall. A

@@ -2,7 +2,7 @@
 
 .PHONY: signoff release-check model
 
-RELEASE_SUMS = runs/release_4.0.sha256
+RELEASE_SUMS = runs/release_4.2.sha256
 
 # Build the layout and its views, then judge them in both grades
 # Each sign-off run empties its own folder, and the project's checks run even when one fails, so
