@@ -195,8 +195,9 @@ module fst_capture (
   // Push records ahead of the write
   // Records leave from the pins on the edge that loads the input register, a
   // full rclk before the buffer write, so that each record reaches dclk before
-  // the fill count that exposes its word. The entry holds the next free
-  // address, and an end record with abort set stands for the address before it.
+  // the fill count that exposes its word. An end record holds the fragment's
+  // last kept address, the one before the next free address where its word is
+  // lost, and the reader's path from the FIFO head then needs no decrement.
   //
   // A fragment cut by a full bank is closed at once, so that the reader ends
   // it after its kept words even if it has read them all before the front
@@ -227,7 +228,7 @@ module fst_capture (
     end
   end
 
-  assign record_data = {record_kind, address, fe_wedge && end_record, lost && !advance_only};
+  assign record_data = {record_kind, lost ? address - 11'd1 : address, fe_wedge && end_record, lost && !advance_only};
 
   // Register the word
   logic       word_clk;

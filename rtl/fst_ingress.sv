@@ -157,7 +157,7 @@ module fst_ingress (
   assign d_rec_valid = record_valid && !d_flush_req;
   assign d_rec_end   = head_end && (!head_start || second_half);
   assign d_rec_abort = head_abort;
-  assign d_rec_addr  = d_rec_end && head_abort ? head_address - 11'd1 : head_address;
+  assign d_rec_addr  = head_address;
   assign record_pop  = d_rec_valid && d_rec_ready && (d_rec_end || !head_end);
 
   always_ff @(posedge dclk or negedge d_rst_n) begin
