@@ -25,10 +25,10 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # Floorplan
-# The die and core are worked out from the synthesized cell area by the pre-floorplan hook.
+# The core is worked out from the synthesized cell area by the pre-floorplan hook, inside the die
+# fixed at RTL freeze.
 export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan_size.tcl
 export FLOORPLAN_DIE = 0 0 5779.900 1156.000
-export FLOORPLAN_CORE = 22.540 35.360 5757.360 1120.640
 export FLOORPLAN_UTILIZATION = 0.45
 export FLOORPLAN_ASPECT = 5.0
 export MACRO_ROW_CHANNEL = 30

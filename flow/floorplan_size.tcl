@@ -79,19 +79,28 @@ puts [format "floorplan: die %.2f x %.2f um, aspect %.3f, margins %.2f um (x) an
   $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_y]
 
 # Hand the areas to the floorplan step
-# The outline was fixed at RTL freeze. Where FLOORPLAN_DIE and FLOORPLAN_CORE hold it, the step
-# keeps it and reports the utilization of the fixed core instead of the sized one.
+# The die was fixed at RTL freeze. Where FLOORPLAN_DIE holds it, the step keeps it and centres the
+# sized core in it, with the north and south margins on the row grid, so that later logic goes
+# into the margins and the utilization stays at its target. A core that leaves less than the
+# least margin stops the step.
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
   set ::env(DIE_AREA) $::env(FLOORPLAN_DIE)
-  set ::env(CORE_AREA) $::env(FLOORPLAN_CORE)
-  lassign $::env(CORE_AREA) x0 y0 x1 y1
-  set fixed_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  set fixed_taps [expr {$tap_share * ($fixed_area - $rowless_area)}]
-  puts [format "floorplan: outline fixed, core %.2f x %.2f um, utilization %.2f%%" [expr {$x1 - $x0}] \
-    [expr {$y1 - $y0}] [expr {100.0 * ($cell_area + $fixed_taps + $macro_area) / $fixed_area}]]
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+  set fixed_width [expr {$die_x1 - $die_x0}]
+  set fixed_height [expr {$die_y1 - $die_y0}]
+  set margin_x [expr {round(($fixed_width - $core_width) / 2.0 / $site_width) * $site_width}]
+  set margin_y [expr {floor(($fixed_height - $core_height) / 2.0 / $row_height + 1e-6) * $row_height}]
+  if {$margin_x < $least_margin || $margin_y < $least_margin} {
+    utl::error FLW 901 [format "the fixed die leaves margins of %.2f and %.2f um around the sized core, %.1f um needed" \
+      $margin_x $margin_y $least_margin]
+  }
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  puts [format "floorplan: die fixed at %.2f x %.2f um, core margins %.2f um (x) and %.2f um (y)" \
+    $fixed_width $fixed_height $margin_x $margin_y]
 }
 puts "floorplan: DIE_AREA $::env(DIE_AREA)"
 puts "floorplan: CORE_AREA $::env(CORE_AREA)"
