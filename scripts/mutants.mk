@@ -45,18 +45,19 @@ format-mutants:
 # Hand mutants of the FULL_SCALE logic
 
 FULLSCALE_MUTANTS_DIR = build/fullscale-mutants
-FULLSCALE_MUTANTS = $(sort $(wildcard eco/eco2/mutants/*.patch))
+FULLSCALE_MUTANTS = $(sort $(wildcard tests/mutants/fullscale/*.patch))
 FULLSCALE_MUTANT_RUN = +test=regs,format,fullscale +seed=6 +period_ns=12.698
 
 .PHONY: fullscale-mutants
 
 # Run the regs, format and fullscale tests on each mutant
-# The unchanged copy must pass and every mutant must fail. The patches were written against the
-# release 2.1 sources and apply to the base RTL unchanged, so a patch that no longer applies
-# stops the target instead of being counted as caught.
+# The unchanged copy must pass and every mutant must fail. The patches are release 2.1's, with the
+# six on the event flops written again for release 4.2's output stage, and each applies to the
+# base RTL unchanged, so a patch that no longer applies stops the target instead of being counted
+# as caught.
 fullscale-mutants:
 	rm -rf $(FULLSCALE_MUTANTS_DIR)
-	@test -n "$(FULLSCALE_MUTANTS)" || { echo "fullscale-mutants: no mutants in eco/eco2/mutants"; exit 1; }
+	@test -n "$(FULLSCALE_MUTANTS)" || { echo "fullscale-mutants: no mutants in tests/mutants/fullscale"; exit 1; }
 	@caught=0; \
 	for mutant in clean $(FULLSCALE_MUTANTS); do \
 	  name=$$(basename $$mutant .patch); \
