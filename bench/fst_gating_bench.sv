@@ -299,7 +299,7 @@ module fst_gating_bench;
 
   function automatic bit front_end_quiet();
     return `FST_BUFFER.write_en === 4'h0 && bench.input_queue.size() == 0 && bench.fe_valid === 1'b0 &&
-           bench.ts_valid === 1'b0 && bench.dut.u_ingress.u_capture.state_valid === 1'b0;
+           bench.ts_valid === 1'b0;
   endfunction
 
   task automatic rclk_stop(input realtime after, input realtime length, input bit before_trailing);

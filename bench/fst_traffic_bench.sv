@@ -657,8 +657,9 @@ module fst_traffic_bench;
   // ---------------------------------------------------------------------------
   // dclk stopped in reset
   // drst_n falls 2 ns after a selected read edge, and dclk stops low after the
-  // given number of rising edges in reset while rclk runs on. With no edge in
-  // reset (+dclk_edges_in_reset=0), or with drst_n left high
+  // given number of rising edges in reset (four by the integration rule, since
+  // the dclk side takes the reset on its second or third edge) while rclk runs
+  // on. With no edge in reset (+dclk_edges_in_reset=0), or with drst_n left high
   // (+dclk_stop_outside_reset), the integration rule is broken on purpose and
   // the checks below must fail.
 
@@ -679,7 +680,7 @@ module fst_traffic_bench;
     int          stopped_after;
     int          restart_samples;
 
-    edges_in_reset = 1;
+    edges_in_reset = 4;
     length         = 3000.0;
     void'($value$plusargs("dclk_edges_in_reset=%d", edges_in_reset));
     void'($value$plusargs("dclk_stop_ns=%f", length));

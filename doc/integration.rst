@@ -9,6 +9,33 @@ The figures come from the final layout, and ``make handoff-docs`` writes
 them into the tables included at the end. Every table names the run or
 file that it was taken from.
 
+Release 4.2
+-----------
+
+Release 4.2 mends five faults of the RTL that lost or corrupted data, in a
+new layout with release 4.1's outline, pins, supplies and views. What
+changes for integration:
+
+- Resets. Inside the block, the dclk and cfgclk domains now take
+  ``drst_n``, ``rrst_n`` and ``crst_n`` on the second or third rising edge
+  of their clock. ``det_valid`` and the AXI ready and valid outputs still
+  drop when the pin falls. The AXI ports accept from the fifth rising
+  cfgclk edge after ``crst_n`` rises (the third before), and FORMAT and
+  the coefficient rows take their reset values two cfgclk edges later than
+  before (Batiste-FST interface, sections Output format and Full-scale
+  status).
+- Latency. Each bank's fill count is published on rclk's falling edge, so
+  the latency is at most 19 dclk cycles in both grades (20 before), 16 in
+  the fastest zone.
+- Stalls and order. The record FIFO holds 128 entries and the split FIFO
+  32, and a split state that finds the descriptor table full waits in the
+  split FIFO. The detector may withhold credits for at most 2,048 rclk
+  cycles and only until 49 fragments whose split states came first are
+  waiting (section Operation below).
+- A fragment of exactly 2,048 words, and a fragment cut by a full bank,
+  leave with their kept words; the cut one carries ``det_abort`` on its
+  last word.
+
 Release 4.1
 -----------
 
@@ -111,9 +138,10 @@ follows:
   write edge, the word's fill count would be published before the word is
   written, and the detector could receive the row's old contents.
 - dclk: only while ``drst_n`` or ``rrst_n`` is asserted, and after at least
-  one rising edge of dclk in the reset.
-- To park a channel, assert its stream resets, give rclk and dclk at least
-  one rising edge each, and stop them. A held reset opens all 16 port
+  four rising edges of dclk in the reset (one before release 4.2, whose
+  dclk side takes the reset on its second or third edge).
+- To park a channel, assert its stream resets, give rclk at least one
+  rising edge and dclk at least four, and stop them. A held reset opens all 16 port
   gates, so a channel kept in reset with its clocks running draws the SRAM
   clock power of ungated ports, about 4.1 mW a macro by the macro's typical
   Liberty figures (release 2.1's figure, when every port clock ran).
