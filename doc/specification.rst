@@ -926,18 +926,21 @@ separate the end macros from the core edge. The row is
 8 x 683.1 + 9 x 30 = 5,735 um wide, which sets the core width.
 
 The core area is (cell area + tap area + 2,276,308 um2 of macros) / 0.45.
-At RTL freeze (commit d951060) synthesis gives 459,493 um2 of cells with
-every flop counted as its scan twin, which fixes the outline below.
+At RTL freeze (commit d951060) synthesis gave 459,493 um2 of cells with
+every flop counted as its scan twin, which fixed the die below. The core
+keeps the row's width and takes its height from the cell area of the
+release inside that die, with its north and south margins on the row grid
+and at least 10 um. Release 4.2 has 582,959 um2 of cells.
 
 ===========  ==========================  ============
 Outline      Size (um)                   Area (um2)
 ===========  ==========================  ============
 die          5,779.90 x 1,156.00 (5:1)   6,681,564
-core         5,734.82 x 1,085.28         6,223,885
+core         5,734.82 x 1,134.24         6,504,662
 ===========  ==========================  ============
 
-The core holds 399 rows, and cells, taps and macros fill 44.94% of it at
-the floorplan.
+The core holds 417 rows with 10.88 um margins north and south, and cells,
+taps and macros fill 44.95% of it at the floorplan (make check).
 The spare height goes to the bands north and south of the row: capture and
 the write bus in the south band, the read registers, the descriptor table,
 the reader, the joiner and the output in the north band, and the register
