@@ -2,14 +2,14 @@ Project checks
 ==============
 
 The sign-off command does not measure clock insertion delay, hold repair
-cost, scan shift or unknown values on the control outputs, so the project
-checks these itself. Each check reads the layout or a netlist that the flow
+cost, scan shift, unknown values on the control outputs or the edges on
+which resets reach their flops, so the project checks these itself. Each check reads the layout or a netlist that the flow
 has already written, prints its progress and its figures, and exits non-zero
 on a miss. A missing tool, input file or report section counts as a
 failure, never as a pass or a skip.
 
-Run ``make final`` first and then ``make own-checks``, which runs the four
-checks on the final layout and names those that fail. The output goes to
+Run ``make final`` first and then ``make own-checks``, which runs the five
+checks on the final layout and the RTL and names those that fail. The output goes to
 ``build/own/``. The floorplan check runs with ``make check`` on the placed
 design, and CI runs it too. The tools page in ``tools/`` lists which tool runs
 each step.
@@ -21,6 +21,7 @@ Target            Script                          Reads
 ``hold-buffers``  ``scripts/hold_buffers.tcl``    final DEF, SRAM views, ``func.sdc`` and ``shift.sdc``
 ``scan-shift``    ``scripts/scan_shift.py``       final netlist, ``tests/scan_shift_tb.sv``
 ``xcheck``        ``scripts/xcheck.py``           RTL, synthesized and final netlists, ``tests/xcheck_tb.sv``
+``reset-edges``   ``scripts/xcheck.py``           RTL, ``tests/reset_edges_tb.sv``
 ================  ==============================  =======================================================
 
 The two Tcl scripts run in the layout tool and take their inputs from the
@@ -120,6 +121,24 @@ edge of dclk, and ``irq``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
 falling edge of cfgclk. The run fails on the first X or Z on any of them,
 when an AXI handshake does not complete within 32 cycles, or when no check
 was made.
+
+Reset edges
+-----------
+
+``tests/reset_edges_tb.sv`` runs the RTL with free-running clocks, releases
+the power-on reset and then asserts and releases each reset pin alone, and
+all three together, eight rounds in all, each change between 3.1 and
+9.6 ns after a dclk edge, so away from every dclk and cfgclk edge. It
+watches the resets that the register slave, the control, the output
+stage, the joiner, the reader, the descriptor table and the FIFOs' dclk
+side take, and fails when one of them changes more than 1 ns after the
+last rising edge of its own clock, or when fewer than 40 changes were
+seen. A reset that changes between edges can reach two flops that read
+each other on different edges. The check reads the RTL's names, so it does
+not run on the netlists, and it leaves out the rclk side, which takes the
+stream reset at once by design, and the immediate copies that drive
+``det_valid`` and the AXI ready and valid outputs. On the release 4.1 RTL
+it fails on 42 of 95 changes (``runs/release_4.2/reset_edges.txt``).
 
 Read data hold
 --------------

@@ -41,14 +41,17 @@ Run                       What it checks                                        
 workload                  Sustained traffic of random sectors, then a backlog of five sectors   ``samples_per_cycle``,
                           within the format rule, short fragments included, drained with a      ``latency_cycles``
                           credit every cycle. Latency in both zones at eight offsets and in
-                          a sweep of rclk's phase, at most 20 dclk cycles.
+                          a sweep of rclk's phase, at most 20 dclk cycles and no less than
+                          the formula's worst case.
 shifts                    Every integer shift and fraction with random coefficients, and long
                           fragments at shifts 0, -16 and +15.
 vectors                   The three files of ``tests/cases/``, sample for sample.
 credits                   Random credit stalls, pools of 1 and 31 credits, an overflow with
                           OVERFLOW and ``det_abort``, and traffic after it.
-order                     Duplicate, stale, late and missing split states, a full table,
-                          TIMEOUT and the recovery by a flush.
+order                     Duplicate, stale, late and missing split states, a full table whose
+                          next split state waits and is released in turn, a split FIFO that
+                          overflows behind a waiting reader (SPLIT_DROPPED), TIMEOUT and the
+                          recovery by a flush.
 regs                      Register map, reset values, strobes, channel order, a read and a
                           write of one register together, arming, status and interrupts.
 resets,testmode           Each reset at its minimum length from a random state, in mid-traffic
@@ -58,15 +61,27 @@ resets,testmode           Each reset at its minimum length from a random state, 
                           Then the resets of ``test_mode`` with every clock stopped, while
                           the stream is stalled and while reads are on their way to the
                           joiner.
-partial                   The last partial word in both zones, one-word fragments between
-                          others, shifts past the end of a fragment.
-table                     Entries that fall behind in every slot, a full record FIFO.
+partial,long              The last partial word in both zones, one-word fragments between
+                          others, shifts past the end of a fragment. Then fragments of
+                          exactly 2,048 words and of 2,049 to 2,400, each a sector of its
+                          own with its split state 5 to 200 rclk cycles after its last word,
+                          from address 0 and from a later one, in both zones. Only the longer
+                          ones keep 2,048 words and end with ``det_abort`` and OVERFLOW.
+table,cut                 Entries that fall behind in every slot, a record FIFO filled with
+                          128 one-word fragments and overflowed with four more. Then a
+                          fragment of about 5,000 words whose split state comes after 2,300
+                          words, and one sent while credits are withheld for 2,400 rclk
+                          cycles. Each must end after its kept words with ``det_abort``, and
+                          the next sector must follow whole.
 flushes                   A second flush command across the first, arming by the last one.
                           Then random rows and six flushes, each after an odd count of
                           contexts, two of them with sectors held back by withheld credits.
-backlog                   A stalled joiner with two credits, every shift, one-word fragments.
+backlog,stall             A stalled joiner with two credits, every shift, one-word fragments.
                           Then six rounds that rewrite two or three coefficient rows during
-                          traffic, and rows rewritten after a drain and after a flush.
+                          traffic, and rows rewritten after a drain and after a flush. Then
+                          credits withheld for 400 and for 377 rclk cycles while 80 sectors of
+                          eight words arrive back to back. Every fragment leaves, without
+                          OVERFLOW or SPLIT_DROPPED.
 short                     Short fragments at sector ends and wedges at full rate (below).       ``short_samples_per_cycle``
 ========================  ====================================================================  =============================
 
@@ -245,6 +260,15 @@ Known weaknesses
   format test's eight windows).
 - The bench's model and the Python model are separate code. They agree on
   the three vector files, not on every stream that the random runs send.
+- The two simulators evaluate several random draws in one call in
+  opposite orders, so eight of the twelve runs send other traffic in
+  sign-off's simulator than in the project's, the workload run among them
+  (``sweep_start_ns`` 56106 against 56410 ns at the standard grade). Both
+  pass.
+- A reset that reaches two flops between their edges cannot show in a
+  zero-delay run. ``make reset-edges`` checks that every reset of the dclk
+  and cfgclk domains changes on an edge of its clock instead (Project
+  checks).
 
 Output format (FORMAT)
 ----------------------

@@ -20,7 +20,37 @@ the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
 edge. Every pin stands where the abstracts of releases 2.1 to 4.0 have it.
 
-## Release 4.1
+## Release 4.2
+
+@@RELEASE42@@
+
+## Earlier releases
+
+Each release is rebuilt from its own commit with an empty `build/` link:
+`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
+judged against the sign-off limits of its own commit, but its sign-off
+run's lock check compares them with the locked limits of the newest
+release, so that check fails there. From release 3.0 on, main's build
+applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
+whose `make signoff` builds release 2.0, checks it against its sums,
+applies the metal-only change and judges it.
+
+| Release | Commit | `make signoff` there builds |
+|---|---|---|
+| 4.1 | 51ffd66 | release 4.0's layout from the RTL, with both grades' sign-off runs (both PASS), own checks and the comparison with `runs/release_4.0.sha256` |
+| 4.0 | d859f7f | release 4.0 from the RTL, with both grades' sign-off runs (standard PASS, fast OPEN on its bench item), own checks and the comparison with `runs/release_4.0.sha256` |
+| 3.1 | a059c41 | release 3.1 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.1.sha256` |
+| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
+| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
+| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
+| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
+| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
+| 1.0 | f8e74f4 | release 1.0 |
+
+### Release 4.1
+
+The make targets that this section names are those of commit 51ffd66,
+from which release 4.1 is rebuilt.
 
 Release 4.1 signs off both speed grades on release 4.0's layout. The RTL,
 the constraints, the netlist and the final layout are release 4.0's, byte
@@ -57,7 +87,7 @@ caught once, is [runs/testbench_4.1.rst](runs/testbench_4.1.rst).
 Release 4.1 is commit 51ffd66. Release 4.0 is rebuilt from commit
 d859f7f (section Earlier releases).
 
-### Targets and results, release 4.1
+#### Targets and results, release 4.1
 
 "Standard run" and "fast run" are the sign-off runs `signoff run
 signoff/batiste_fst.toml --record` and `signoff run
@@ -94,7 +124,7 @@ tree after the record runs. Excerpts are in
 | DRC, LVS, antennas | clean | 0 markers, LVS match, 0 nets over | the same | runs |
 | Synchronizer MTBF | - | block 3.6e11 years at ss, 7.4e51 at tt | block 5.4e8 years at ss, 2.0e45 at tt | `scripts/mtbf.py` |
 
-### Fresh clone
+#### Fresh clone, release 4.1
 
 The first timed `make signoff` from a fresh clone of 51ffd66 with an
 empty `build/` link (21:42 to 23:22 UTC, 5,978 s) rebuilt the layout in
@@ -128,7 +158,7 @@ CI: `.ci/run` in a fresh clone of commit 51ffd66 with HOME unset passed 10
 of 10 steps in 923 s, while the fresh clone's `make signoff` shared the
 machine ([runs/testbench_4.1/ci.txt](runs/testbench_4.1/ci.txt)).
 
-### Closed and open, release 4.1
+#### Closed and open, release 4.1
 
 Closed: the lock holds the two limits files, both unchanged, and the
 testbench is the project's; every run applies its configuration's clocks,
@@ -168,28 +198,6 @@ Open in release 4.1:
   estimate), and the held word line, the 0 ns read data arc, a stop of
   rclk in its high phase, capture mode and metal density remain as in
   release 3.1.
-
-## Earlier releases
-
-Each release is rebuilt from its own commit with an empty `build/` link:
-`git checkout COMMIT` and then `make signoff`. A release rebuilt so is
-judged against the sign-off limits of its own commit, but its sign-off
-run's lock check compares them with the locked limits of the newest
-release, so that check fails there. From release 3.0 on, main's build
-applies no patch of `eco/eco2`; release 2.1 is rebuilt from commit 05d2661,
-whose `make signoff` builds release 2.0, checks it against its sums,
-applies the metal-only change and judges it.
-
-| Release | Commit | `make signoff` there builds |
-|---|---|---|
-| 4.0 | d859f7f | release 4.0 from the RTL, with both grades' sign-off runs (standard PASS, fast OPEN on its bench item), own checks and the comparison with `runs/release_4.0.sha256` |
-| 3.1 | a059c41 | release 3.1 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.1.sha256` |
-| 3.0 | 28fe559 | release 3.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_3.0.sha256` |
-| 2.1 | 05d2661 | release 2.0, checks it against `runs/release_2.0.sha256`, applies `eco/eco2` in metal only and signs off the 2.1 layout with `signoff/batiste_fst_eco2.toml` |
-| 2.0 | d9829e7 | release 2.0 from the RTL, with its sign-off run, own checks and the comparison with `runs/release_2.0.sha256` |
-| 1.2 | 21169d8 | release 1.1, checks its netlist and DEF against `eco/eco1/release.sha256`, applies the ECO and signs off the ECO layout with `signoff/batiste_fst_eco1.toml` |
-| 1.1 | 82eab8d | release 1.1 from the RTL of release 1.0, with its sign-off run and own checks |
-| 1.0 | f8e74f4 | release 1.0 |
 
 ### Release 4.0
 
