@@ -54,12 +54,11 @@ set_false_path -hold -from [get_clocks {dclk cfgclk}] -to [get_clocks rclk]
 
 # Fill count and record pointer crossings
 # A word's fill count reaches the reader through three flops on dclk, and at the fast grade the
-# 37.5 MHz zone leaves 7 x 11.544 - 3 x 26.667 = 0.81 ns of the latency bound for this crossing,
-# clock latencies, clock-to-output and setup included (specification, section Speed grades). The
-# dclk tree reaches the synchronizers about 0.7 ns after the rclk tree reaches the counts, so
-# bound the data path of the fill counts, and of the record pointer that must stay ahead of them,
-# to 1.6 ns, setup included, which keeps every delay cell off them. make latency-crossing
-# measures the whole crossing on the layout.
+# 37.5 MHz zone leaves 7 x 11.544 - 2.5 x 26.667 = 14.14 ns of the latency bound for this
+# crossing, clock latencies, clock-to-output and setup included (specification, section Speed
+# grades). Bound the data path of the fill counts, and of the record pointer that must stay ahead
+# of them, to 1.6 ns, setup included, which keeps every delay cell off them. make
+# latency-crossing measures the whole crossing on the layout.
 # The pattern stage?0? stands for stage[0], the first of the synchronizer's stages.
 set latency_crossings [get_pins -hierarchical {u_ingress/u_fill_sync/stage?0?*/D \
   u_ingress/u_record_fifo/u_write_to_read/stage?0?*/D}]

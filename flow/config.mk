@@ -141,11 +141,6 @@ export ECO_CLOCK_SPREAD = 0.25
 export ECO_CLOCK_PAD_LIMIT = 3.35
 export ECO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export ECO_PAD_BYPASS = sky130_fd_sc_hd__clkbuf_4
-# Each delay cell with its delay in ns at ss into a leaf of up to seven first stages. The
-# clkdlybuf4s15_1, listed at 0.45 ns, took one leaf to 3.58 ns in the clock report.
-export ECO_SYNC_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s15_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.30
-export ECO_SYNC_LIMIT = 3.45
-export ECO_SYNC_FANOUT = 3
 export ECO_REPEATER = sky130_fd_sc_hd__buf_4
 export ECO_FREE_WINDOW = 12
 

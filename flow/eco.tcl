@@ -200,64 +200,6 @@ if {[::clock_mux_mode]} {
   unset_case_analysis [get_ports test_mode]
 }
 
-# Clock the latency crossings' first synchronizer stages later
-# At the fast grade the fill count's crossing into its synchronizer may take 0.81 ns in all,
-# clock latencies included, and the rclk tree's tap of the counts can arrive within 0.5 ns of
-# the dclk tree's leaf of the synchronizer. One delay cell ahead of the first-stage flops on each
-# leaf, the longest of ECO_SYNC_DELAY_CELLS (cell and its delay in ns at ss) that fits, gives
-# the crossing that much more, and takes it from the 11 ns that the first stage has to resolve.
-# No first stage is taken past ECO_SYNC_LIMIT, inside the 3.5 ns insertion limit. make
-# latency-crossing judges the result.
-# Each delay cell drives at most ECO_SYNC_FANOUT first stages: a clkbuf_2 on seven of them gave
-# their clock pins a 156 ps edge at tt, over sign-off's 150 ps.
-set leaves [dict create]
-foreach pin [get_pins -hierarchical {u_ingress/u_fill_sync/stage?0?*/CLK u_ingress/u_record_fifo/u_write_to_read/stage?0?*/CLK}] {
-  set leaf [get_full_name [get_nets -of_objects $pin]]
-  set group 0
-  while {[dict exists $leaves $leaf/$group] && [llength [dict get $leaves $leaf/$group]] >= $::env(ECO_SYNC_FANOUT)} {
-    incr group
-  }
-  dict lappend leaves $leaf/$group $pin
-}
-if {[dict size $leaves] == 0} {
-  utl::error FLW 935 "no first synchronizer stage of the fill counts or the record pointer"
-}
-set delayed 0
-dict for {leaf pins} $leaves {
-  set arrivals [lmap pin $pins {::clock_arrival_at [get_full_name $pin] dclk}]
-  if {"" in $arrivals} {
-    utl::error FLW 936 "no dclk arrival at a first synchronizer stage on $leaf"
-  }
-  set arrival [tcl::mathfunc::max {*}$arrivals]
-
-  # Take the longest delay cell that keeps the leaf inside the limit
-  set cell ""
-  foreach {candidate delay} $::env(ECO_SYNC_DELAY_CELLS) {
-    if {$arrival + $delay <= $::env(ECO_SYNC_LIMIT)} {
-      set cell $candidate
-      break
-    }
-  }
-  if {$cell eq ""} {
-    puts [format "eco: leaf %s at %.3f ns left as it is, every delay cell would take it past %.2f ns" $leaf \
-      $arrival $::env(ECO_SYNC_LIMIT)]
-    continue
-  }
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set x_sum [expr {$x_sum + $x / $dbu}]
-    set y_sum [expr {$y_sum + $y / $dbu}]
-  }
-  set name eco_sync_delay_$delayed
-  insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name \
-    -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]]
-  incr delayed
-  puts [format "eco: leaf %s at %.3f ns, %d first stages behind %s (%s)" $leaf $arrival [llength $pins] $name \
-    [regsub {sky130_fd_sc_hd__} $cell {}]]
-}
-puts "eco: $delayed delay cells ahead of first synchronizer stages"
 ::eco_place_and_route $route_args
 ::eco_extract
 ::eco_branch_report "balanced"
