@@ -4,7 +4,7 @@
 
 interface fst_bench_pins;
   logic        rrst_n = 1, drst_n = 1, crst_n = 1;
-  logic        test_mode = 0;
+  logic        test_mode = 0, tclk = 0;
   logic        axi_awvalid = 0, axi_wvalid = 0, axi_bready = 0, axi_arvalid = 0, axi_rready = 0;
   logic [11:0] axi_awaddr = '0, axi_araddr = '0;
   logic [31:0] axi_wdata = '0;
@@ -84,6 +84,7 @@ module batiste_fst_tb;
     pins.drst_n = drst_n;
     pins.crst_n = crst_n;
     pins.test_mode = test_mode;
+    pins.tclk = tclk;
     pins.axi_awvalid = axi_awvalid;
     pins.axi_awaddr = axi_awaddr;
     pins.axi_wvalid = axi_wvalid;
@@ -102,7 +103,7 @@ module batiste_fst_tb;
     .drst_n          (pins.drst_n),
     .cfgclk          (cfgclk),
     .crst_n          (pins.crst_n),
-    .tclk            (tclk),
+    .tclk            (pins.tclk),
     .fe_valid        (fe_valid),
     .fe_data         (fe_data),
     .fe_first        (fe_first),
@@ -3956,6 +3957,69 @@ module batiste_fst_tb;
       -> drive_pins;
     endtask
 
+    // Write TIMEOUT and IRQ_ENABLE away from their reset values
+    task move_off_reset();
+      int timeout_value;
+      int enable_value;
+      timeout_value = random_range(1025, 65535);
+      enable_value = random_range(1, 15);
+      axi.write(TIMEOUT_ADDR, 32'(timeout_value));
+      axi.write(IRQ_ENABLE_ADDR, 32'(enable_value));
+      axi.expect_register(TIMEOUT_ADDR, 32'(timeout_value));
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'(enable_value));
+    endtask
+
+    task expect_reset_values();
+      axi.expect_register(TIMEOUT_ADDR, 32'd1024);
+      axi.expect_register(IRQ_ENABLE_ADDR, 32'h0);
+    endtask
+
+    // Pulse crst_n across rising edges of tclk in test_mode, with the stream idle
+    // The register slave resets synchronously, so the pin must reach it at a tclk edge. Two more
+    // edges after the release clear both stages of the slave's synchronizers, so that nothing is
+    // left to reset the registers once test_mode falls. Credits are withheld, since the dclk side
+    // runs on tclk as well.
+    task test_mode_clocked_reset(inout logic [15:0] sector);
+      realtime half;
+      $display("[%0t] crst_n over tclk edges in test_mode", $time);
+      credit_mode = CREDIT_WITHHOLD;
+      wait_dclk(8);
+      move_off_reset();
+
+      // Enter test_mode, then four tclk cycles with crst_n low and two after it
+      half = 25.0;
+      wait_clocks_low();
+      test_mode = 1;
+      -> drive_pins;
+      #0.1;
+      crst_n = 0;
+      -> drive_pins;
+      for (int edge_count = 0; edge_count < 6; edge_count++) begin
+        #(half);
+        tclk = 1;
+        -> drive_pins;
+        #(half);
+        tclk = 0;
+        -> drive_pins;
+        if (edge_count == 3) begin
+          #1.0;
+          crst_n = 1;
+          -> drive_pins;
+        end
+      end
+      wait_clocks_low();
+      test_mode = 0;
+      -> drive_pins;
+
+      // Check the registers once the slave accepts again, then the stream
+      expect_reset_values();
+      credit_mode = CREDIT_EVERY_CYCLE;
+      start_sector(sector);
+      short_sector(sector);
+      drain();
+      check_credits_held();
+    endtask
+
     task test_testmode();
       logic [15:0] sector;
       sector = 16'(random_range(0, 65535));
@@ -3968,6 +4032,10 @@ module batiste_fst_tb;
         which = round % 4;
         rclk_period = (round < 4) ? rclk_fast_period : 26.667;
         $display("[%0t] %s in test_mode", $time, reset_name(which));
+
+        // Move TIMEOUT and IRQ_ENABLE off their reset values ahead of a crst_n pulse
+        if (which >= 2)
+          move_off_reset();
 
         // A long fragment stalls on the credits while its words still arrive and are read. In odd
         // rounds it keeps flowing, so that the reset finds reads on their way to the joiner.
@@ -3996,7 +4064,15 @@ module batiste_fst_tb;
           input_queue.delete();
           restart_stream(sector);
         end
+
+        // Check that the pulse returned both registers to their reset values
+        if (which >= 2) begin
+          $display("[%0t] TIMEOUT and IRQ_ENABLE after %s in test_mode", $time, reset_name(which));
+          expect_reset_values();
+        end
       end
+
+      test_mode_clocked_reset(sector);
       check_irq_status(3'b000, 3'b000);
     endtask
 
