@@ -5197,6 +5197,144 @@ module batiste_fst_tb;
       check_irq_status(3'b000, 3'b001);
     endtask
 
+    // Fill the buffer with A while credits are withheld, then send V, a one-fragment sector whose
+    // first word finds its bank full, and C once credits flow again
+    // A and V are both with the reader when V's start record comes, so V is paired while A is
+    // still read. V keeps no word and leaves as one word of undefined samples with det_abort.
+    task cut_void_fragment(inout logic [15:0] sector);
+      int words;
+      int void_words;
+      int first_word;
+      int phase;
+      int gain;
+      int pair_words[2];
+      int pair_phase[2];
+      int pair_gain[2];
+      int pair_first[2];
+      int length;
+      int kept;
+      int void_end;
+      int guard;
+      words = random_range(2300, 2500);
+      void_words = random_range(1, 6);
+      $display("[%0t] %0d-word fragment and a %0d-word fragment behind it, no credit until both have arrived",
+               $time, words, void_words);
+      planner.random_plan(2, 2, 6, 8);
+      for (int f = 0; f < 2; f++) begin
+        pair_words[f] = plan_words[f];
+        pair_phase[f] = plan_phase[f];
+        pair_gain[f] = plan_gain[f];
+      end
+      phase = random_range(0, 1023);
+      gain = planner.random_gain();
+      front.push_split(phase, gain, sector, 0, 0);
+      front.push_split(random_range(0, 1023), planner.random_gain(), sector + 16'd1, 0, 0);
+      for (int f = 0; f < 2; f++)
+        front.push_split(pair_phase[f], pair_gain[f], sector + 16'd2, f, 0);
+
+      // Queue A and V back to back, and C well after them
+      observed_queue.delete();
+      observed_abort.delete();
+      observed_symmetric.delete();
+      observed_cycle.delete();
+      capture_output = 1;
+      credit_mode = CREDIT_WITHHOLD;
+      expect_enable = 0;
+      plan_words[0] = words;
+      plan_phase[0] = phase;
+      plan_gain[0] = gain;
+      planner.queue_sector(sector, 1, SPLIT_WITHHELD, 0, 0);
+      first_word = plan_first_word[0];
+      plan_words[0] = void_words;
+      planner.queue_sector(sector + 16'd1, 1, SPLIT_WITHHELD, 0, random_range(0, 2));
+      front.push_idle(300);
+      for (int f = 0; f < 2; f++) begin
+        plan_words[f] = pair_words[f];
+        plan_phase[f] = pair_phase[f];
+        plan_gain[f] = pair_gain[f];
+      end
+      planner.queue_sector(sector + 16'd2, 2, SPLIT_WITHHELD, 0, random_range(0, 2));
+      planner.discard_withheld();
+      expect_enable = 1;
+      for (int f = 0; f < 2; f++)
+        pair_first[f] = plan_first_word[f];
+
+      // Return credits 20 rclk cycles after V's last word
+      wait_word_sent(first_word + words + void_words - 1);
+      repeat (20) @(posedge rclk);
+      credit_mode = CREDIT_EVERY_CYCLE;
+      front.wait_inputs_sent();
+      guard = 0;
+      while (dclk_cycle - last_output_cycle < 200 && guard < 8000) begin
+        @(posedge dclk);
+        guard++;
+      end
+      capture_output = 0;
+
+      // Find the end of A's kept words and of V
+      length = observed_queue.size();
+      for (int i = 1; i < observed_queue.size(); i++)
+        if (observed_queue[i].frag_start) begin
+          length = i;
+          break;
+        end
+      void_end = observed_queue.size();
+      for (int i = length + 1; i < observed_queue.size(); i++)
+        if (observed_queue[i].frag_start) begin
+          void_end = i;
+          break;
+        end
+      kept = length / 8;
+      $display("[%0t] %0d words of A kept, %0d samples for V", $time, kept, void_end - length);
+      if (length % 8 != 0 || kept < 2048 || kept >= words)
+        fail($sformatf("cut fragment of %0d words left %0d samples", words, length));
+
+      // Check V's word: one fragment and one sector start, its sector, det_abort
+      // Its samples are undefined and stay unchecked.
+      if (void_end - length != 8)
+        fail($sformatf("fragment with no kept word left %0d samples, expected one word of 8", void_end - length));
+      else begin
+        if (!observed_queue[length].sector_start)
+          fail("fragment with no kept word does not start its sector");
+        for (int i = length; i < void_end; i++) begin
+          if (observed_cycle[i] != observed_cycle[length])
+            fail($sformatf("fragment with no kept word spans two output words (sample %0d)", i - length));
+          if (observed_queue[i].sector !== sector + 16'd1)
+            fail($sformatf("fragment with no kept word in sector 0x%04h, expected 0x%04h", observed_queue[i].sector,
+                           sector + 16'd1));
+          if (i > length && (observed_queue[i].frag_start || observed_queue[i].sector_start))
+            fail($sformatf("start flag in lane %0d of the fragment with no kept word", i - length));
+        end
+        if (observed_abort[void_end - 1] !== 1'b1)
+          fail("no det_abort on the word that ends the fragment with no kept word");
+        if (length > 0 && observed_cycle[length - 1] == observed_cycle[length])
+          fail("fragment with no kept word shares an output word with the cut fragment");
+        if (void_end < observed_queue.size() && observed_cycle[void_end] == observed_cycle[length])
+          fail("fragment with no kept word shares an output word with the next sector");
+      end
+
+      // Match A and C around V
+      for (int i = void_end - 1; i >= length; i--) begin
+        observed_queue.delete(i);
+        observed_abort.delete(i);
+        observed_symmetric.delete(i);
+        observed_cycle.delete(i);
+      end
+      model.expect_fragment(first_word, clamp(kept, 1, words), phase, gain, phase, gain, sector, 0, 1);
+      for (int f = 0; f < 2; f++)
+        model.expect_fragment(pair_first[f], pair_words[f], pair_phase[f], pair_gain[f], pair_phase[0], pair_gain[0],
+                              sector + 16'd2, f, 0);
+      check_captured("cut fragment and fragment with no kept word");
+      sector += 16'd3;
+      check_irq_status(3'b001, 3'b001);
+      axi.write(IRQ_STATUS_ADDR, 32'h1);
+
+      // Check that the stream goes on
+      short_sector(sector);
+      drain();
+      check_irq_status(3'b000, 3'b001);
+    endtask
+
     task test_cut();
       logic [15:0] sector;
       sector = 16'(random_range(0, 65535));
@@ -5207,6 +5345,7 @@ module batiste_fst_tb;
       axi.write(IRQ_ENABLE_ADDR, 32'h1);
       cut_late_split(sector);
       cut_withheld_credits(sector);
+      cut_void_fragment(sector);
       axi.write(TIMEOUT_ADDR, 32'd1024);
     endtask
 
