@@ -509,16 +509,16 @@ contents through shift.
 =======  ======  ============  ================================
 Chains   Clock   Flops         Longest shift
 =======  ======  ============  ================================
-0 to 2   rclk    379 or 380    380 cycles
-3 to 6   cfgclk  427 or 428    428 cycles
-7 to 15  dclk    564 or 565    565 cycles
+0 to 4   rclk    698 or 699    699 cycles
+5 to 7   cfgclk  570 or 571    571 cycles
+8 to 15  dclk    680 or 681    681 cycles
 =======  ======  ============  ================================
 
 To shift, hold ``test_mode``, ``scan_en``, rrst_n, drst_n and crst_n at 1,
 and clock tclk at no more than its rated frequency. The tester drives the
 inputs and strobes the outputs 10 ns from each tclk edge. The shift
-simulation of the release 3.1 netlist (``make scan-shift``) passed every chain
-with no wrong bit, and every register of the design (7,929 flops) is on a
+simulation of the release 4.2 netlist (``make scan-shift``) passed every chain
+with no wrong bit, and every register of the design (10,649 flops) is on a
 chain. The 64
 spare flops are on no chain.
 

@@ -81,24 +81,46 @@ existing bench lines (``partial,long``, ``table,cut``,
 Layout runs
 -----------
 
+Each run is ``make final`` from synthesis, at 8 threads; the slack figures
+are the routed repair stage's (on sign-off's extraction) and, where run,
+``signoff run ... --only slack`` of the fast grade.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Result
      - Cause and next step
-   * - first run of the mended RTL
-     - stopped at global placement: 19 scan chains needed for 700 flops each, 16 ports
+   * - 1
+     - 31abd6d before the split FIFO's cut
+     - stopped at global placement: 19 scan chains needed at 700 flops, 16 ports
      - the FIFO storage took the rclk domain to 4,912 flops. The split FIFO went from 64 to 32 entries and is written from the pins, and record entries lost a bit: 3,492 rclk flops, five chains.
-   * - second run
+   * - 2
+     - 31abd6d
      - stopped at global placement: a chain of the rclk domain held only first stages
-     - the stitcher counted every flop fed from an input pin as a synchronizer's first stage; now only reset pins count.
-   * - third run
-     - routed; setup -0.31 ns on ``crst_n`` to ``axi_arready`` in the flow's constraints, where ``test_mode`` is free
-     - the slave's reset chain follows the port copy, so in test mode the pin passed two bypass muxes. Each bypass now takes its pin. A test-mode reset pulse with stopped clocks also left the edge-asserted chains out of reset (the testmode run caught it), so the pin clears them in test mode.
-   * - fourth run
-     - routed; the repair stage's setup -0.181 ns at ss
-     - superseded by the fill count change below before it was analysed further.
-   * - fifth run (release layout)
-     - routed, repair stage -0.035 ns; sign-off slack of the fast grade +0.052 ns setup, +0.113 ns hold
-     - the fill counts publish on rclk's falling edge.
+     - the stitcher counted every flop fed from an input pin as a synchronizer's first stage; now only reset pins count (03b0b89).
+   * - 3
+     - 03b0b89
+     - routed; the flow's report -0.31 ns on ``crst_n`` to ``axi_arready``, where ``test_mode`` is free
+     - the slave's reset chain follows the port copy, so in test mode the pin passed two bypass muxes. Each bypass takes its pin now; a test-mode reset pulse with stopped clocks also left the edge-asserted chains out of reset, so the pin clears them in test mode (df356b4).
+   * - 4
+     - df356b4
+     - routed; repair stage -0.181 ns
+     - superseded by the fill count change before it was analysed further.
+   * - 5
+     - 7de3eef
+     - routed; repair stage -0.035 ns; fast-grade sign-off slack +0.052 ns setup, +0.113 ns hold; latency crossing 2.045 ns at ss against 14.141 ns
+     - the fill counts publish on rclk's falling edge. A whole fast-grade sign-off of this layout passed 29 checks and failed faults and record: the floorplan check failed its utilization (46.92% in the core fixed at RTL freeze against 45.0 +- 0.5), so two faults' commands failed on the clean copy, and the record file held release 4.1's figures. The standard run beside it was stopped by the machine's memory limit after 20 passed checks.
+   * - 6
+     - 7de3eef with 7f076c5's floorplan, in a build folder of its own
+     - routed; fast-grade sign-off slack -0.332 ns, from the record FIFO's read select through the head mux, the abort decode and a decrement into the reader's offset adder
+     - the core is sized for 45% inside the fixed die (7f076c5), and the decrement moved into capture (5a8b2b7).
+   * - 7
+     - 7f076c5
+     - routed; fast-grade sign-off slack +0.180 ns setup, +0.104 ns hold; floorplan check 44.95%. Record runs of both grades failed the clock check: a 281 ps clock edge at tt on six first synchronizer stages
+     - the repair stage put a delay cell ahead of the first stages of the fill counts and the record pointer to win crossing time, which the falling-edge publication makes unneeded. The step is gone (05ac1de), and the runs were stopped.
+   * - 8 (release layout)
+     - 05ac1de
+     - routed, no delay cell ahead of a synchronizer
+     - the record runs below judge it.

@@ -515,3 +515,57 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - not run
      - not recorded
+   * - release 4.2, layout runs 1 and 2 of the mended RTL (``release_4.2``)
+     - 31abd6d
+     - global placement: 19 scan chains needed at 700 flops, then a chain of only first stages
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+   * - release 4.2, layout run 3
+     - 03b0b89
+     - GDS; the flow's report -0.31 ns on ``crst_n`` to ``axi_arready`` in test mode
+     - -0.31 (flow report)
+     - not recorded
+     - not recorded
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.2, layout run 4
+     - df356b4
+     - GDS; superseded before analysis
+     - -0.181 (repair stage)
+     - not recorded
+     - +0.042 (repair stage)
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.2, layout run 5 and a trial sign-off of it (``release_4.2``)
+     - 7de3eef
+     - fast grade 29 checks passed, faults and record failed (floorplan utilization 46.92%, record file of release 4.1); the standard run stopped by the memory limit
+     - +0.052 (fast sign-off)
+     - 0
+     - +0.113
+     - route clean
+     - 0 (drc PASS)
+     - 739,340 (fast sign-off)
+   * - release 4.2, layout run 6, core sized inside the fixed die (own build folder)
+     - 7de3eef with 7f076c5's floorplan
+     - GDS; fast sign-off slack -0.332 ns on the record FIFO's head into the reader's offset adder
+     - -0.332 (fast sign-off)
+     - -1.199
+     - +0.119
+     - route clean
+     - not run
+     - not recorded
+   * - release 4.2, layout run 7 and record runs stopped at the clock check
+     - 7f076c5
+     - 22 (standard) and 23 (fast) checks passed, clocks failed in both: 281 ps clock edge at tt on six first synchronizer stages behind a delay cell; stopped to rebuild
+     - +0.180 (fast sign-off)
+     - 0
+     - +0.104
+     - route clean
+     - not run
+     - not recorded

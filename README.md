@@ -22,7 +22,89 @@ edge. Every pin stands where the abstracts of releases 2.1 to 4.0 have it.
 
 ## Release 4.2
 
-@@RELEASE42@@
+Release 4.2 mends five faults of the RTL that lost or corrupted data under
+input that the documents allow, in one new layout with the frozen die,
+every pin and the locked limits, signed off in both grades:
+
+- A fragment of exactly 2,048 words was taken as empty. Emptiness now comes
+  from the start record's abort flag.
+- A fragment cut by a full bank ran on into the next fragments. Capture now
+  closes it with an end record at the first dropped word, and its last
+  word only advances the expected key.
+- A detector stall of 400 rclk cycles with 8-word sectors lost fragments
+  and halted capture. The record FIFO holds 128 entries and the split FIFO
+  32, and a split state that finds the descriptor table full waits.
+- A `crst_n` could start a flush, and an `rrst_n` could send a torn word.
+  The dclk and cfgclk domains now take every reset on a clock edge, with
+  immediate copies only at `det_valid` and the AXI ready and valid
+  outputs.
+
+The latency crossing check now times the fill count's crossing as sign-off
+times setup, with the derates and dclk's setup uncertainty, and on release
+4.1's layout it showed the fast grade 0.616 ns over its budget at ss
+([runs/latency_crossing_4.1.rst](runs/latency_crossing_4.1.rst)). The fill
+counts are now published on rclk's falling edge, so two and a half rclk
+cycles precede the crossing: the worst latency is 19 dclk cycles in both
+grades (20 before) and the crossing keeps 11.925 ns of its budget at
+ss in the fast grade.
+
+The core is now sized for 45% utilization inside the die fixed at RTL
+freeze (417 rows where 399 were), since the stall's storage raised the
+cell area by a quarter. The documents state the new rules: the stall is
+bounded by 49 waiting fragments as well as by 2,048 rclk cycles, split
+states wait behind a full table, the words that leave after a flush, when
+each port accepts after a reset, and the throughput rule for negative
+shifts (specification; interface; integration notes, section Release 4.2).
+
+Each fault has a test that fails on the release 4.1 RTL and passes on
+this one: `long`, `cut` and `stall` in the bench runs `partial,long`,
+`table,cut` and `backlog,stall`, and `make reset-edges` for the two reset
+faults, which a zero-delay simulation cannot show. The record of the
+faults, the tests, their failures on release 4.1 and the layout runs is
+[runs/release_4.2.rst](runs/release_4.2.rst).
+
+Release 4.2 is commit @@COMMIT@@. Release 4.1 is rebuilt from commit
+51ffd66 (section Earlier releases).
+
+### Targets and results, release 4.2
+
+"Standard run" and "fast run" are the sign-off runs `signoff run
+signoff/batiste_fst.toml --record` and `signoff run
+signoff/batiste_fst_fast.toml --record` of the main tree on the release
+layout (folders `build/signoff/batiste_fst` and
+`build/signoff/batiste_fst_fast`). Both ended **SIGNOFF PASS**, 30 checks passed (frozen, rebuilt, levels and record not applicable; the record runs wrote `runs/signoff.csv`). The `make` targets are the
+project's own checks on the same layout, run in the main tree after the
+record runs. Excerpts are in
+[runs/release_4.2/](runs/release_4.2/signoff_main_tree.txt).
+
+| Target | Limit | Standard grade | Fast grade | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | standard and fast runs |
+| Setup at ss, 5% OCV, func, worst path | slack >= 0 | +0.134 ns (release 4.1: +0.048) | +0.134 ns (release 4.1: +0.048) | runs (slack) |
+| Hold at ss, tt and ff, both modes | slack >= 0 | +0.105 ns (release 4.1: +0.109) | +0.105 ns (release 4.1: +0.109) | runs (slack) |
+| Power on the workload run, 5 mW a macro included | at most 85 mW | 77.140 mW (release 4.1: 71.896) | 81.058 mW with rclk at 82.5 MHz (release 4.1: 75.010) | runs (power, goals) |
+| Latency | 20 dclk cycles | 19 at 37.5 MHz, 16 at 75 MHz (phase sweep) | 19 at 37.5 MHz, 16 at 82.5 MHz (phase sweep) | runs (bench, workload) |
+| Throughput | 8 samples a dclk cycle | 8.000 | 8.000 | runs (bench) |
+| Testbench on RTL and both netlists, each grade's clocks | every run passes | 12 of 12, gate-level 24 of 24 | 12 of 12, gate-level 24 of 24 | runs (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | runs (mutants) |
+| Coverage | 90% | 99.8% of lines, 98.6% of branches | 99.8% of lines, 98.6% of branches | runs (coverage) |
+| Equivalence, crossings, DRC, LVS, antennas | pass | equiv 6 of 6, rtl 7 of 7, crossings 11 of 11, 0 DRC markers, LVS match, 0 nets over | the same | runs |
+| Static IR drop | 3% | 0.070% on vccd1 | the same layout | runs (ir) |
+| Cells, standard-cell area | 74,000 cells | 51,286 cells (release 4.1: 46,029), 734,815 um2 | the same layout | runs (size) |
+| Layout equal to the release sums | the release sums | netlist and final DEF OK | the same | `make release-check` |
+| Latency crossing, fill count into its synchronizer, with the derates and dclk's setup uncertainty | 22.218 ns standard, 14.141 ns fast | 2.251 ns at ss, 1.330 at tt, 0.974 at ff | 2.216 ns at ss (+11.925 ns), 1.295 at tt, 0.939 at ff | `make latency-crossing` |
+| Record pointer ahead of the fill counts | lead >= 0 | +11.202 ns or more (ss) | +10.083 ns or more (ss) | `make latency-crossing` |
+| Read data hold (estimate, 0 ns arc) | slack >= 0 | +0.516 (ss), +0.242 (tt), +0.131 ns (ff); half-cycle read setup at ss +1.495 ns at the fast grade | the same | `make read-hold` |
+| Insertion per functional tree at ss, SRAM pins counted | 3.5 ns | rclk 3.250, dclk 3.151, cfgclk 3.241 ns | the same | `make clock-report` |
+| Skew per functional tree at ss | 0.6 ns | rclk 0.404, dclk 0.432, cfgclk 0.400 ns | the same | `make clock-report` |
+| Insertion, tclk in shift | 3.5 ns | **5.188 ns at ss** on the dclk tree (open; release 4.1: 4.899); 2.861 at tt, 1.929 at ff | the same | `make clock-report` |
+| Hold buffers | under 8% of cell area | 1.055% | the same | `make hold-buffers` |
+| Scan shift | every register on a chain | 10,649 flops on 16 chains of at most 699, 0 wrong bits | the same | `make scan-shift` |
+| Control outputs after reset | never unknown | 3,636 checks, 0 X or Z | the same | `make xcheck` |
+| Resets of the dclk and cfgclk domains | on a clock edge | 100 changes, 0 between edges (release 4.1 RTL: 42 of 95 between edges) | the same | `make reset-edges` |
+| Floorplan and spare cells | the plan | pass, 44.95% at the floorplan, 768 spares FIXED and tied | the same | `make floorplan-final` |
+| Detector stall with 8-word sectors, fastest zone | the specification's 49 waiting fragments | 418 to 423 rclk cycles pass over 25 seeds (the bench's stall run: 400 and 377) | the same | testbench, scratch runs |
+| Synchronizer MTBF | - | @@MTBF_STD@@ | @@MTBF_FAST@@ | `scripts/mtbf.py` |
 
 ## Earlier releases
 
@@ -949,9 +1031,9 @@ Verilator, KLayout and Python 3 (and ngspice and Magic for `scripts/mtbf.py`).
 | `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/`, all against the fast grade (`GRADE=fast`; about 5 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` (fast grade) and `build/handoff/standard/` (the standard grade's constraints and timing views), and their read-back |
 | `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml` and `signoff run signoff/batiste_fst_fast.toml`, the own checks, the read data hold check, the latency crossing check, the floorplan check and the comparison with the release sums |
-| `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout |
+| `make own-checks` | clock insertion and skew with the SRAM port gates, hold-buffer share, scan shift and four-state checks on the final layout, and the reset edge check on the RTL (`make reset-edges`) |
 | `make floorplan-final` | the floorplan check, spare cells included, on the final DEF |
-| `make release-check` | the rebuilt netlist and final DEF against [runs/release_4.0.sha256](runs/release_4.0.sha256) |
+| `make release-check` | the rebuilt netlist and final DEF against [runs/release_4.2.sha256](runs/release_4.2.sha256) |
 | `make latency-crossing` | the fill count's crossing into its synchronizer against each grade's latency limit at three corners, on a sign-off run's extraction, with the derates and each grade's uncertainty (`make latency-crossing-faults` runs it on four faults) |
 | `make read-hold` | the read registers' hold and half-cycle setup from the SRAM read ports at three corners, on a sign-off run's extraction |
 | `make gating-check`, `make gating-mutants` | the clock gating checker with the SRAM port rule on nine bench runs, and its eight mutants |
@@ -960,7 +1042,7 @@ Verilator, KLayout and Python 3 (and ngspice and Magic for `scripts/mtbf.py`).
 | `make release-compare-4.1` | the power tables of release 4.1 against release 4.0's record runs in both grades, and the fast grade's power by clock domain |
 | `make handoff-docs` | the generated tables of the integration notes and the analysis records |
 | `make spare-table`, `make spare-picture` | the table of spare groups in the integration notes and the picture with the groups marked |
-| `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic (in CI) and the nine of the FORMAT logic (outside CI) against the base RTL |
+| `make fullscale-mutants`, `make format-mutants` | the 23 hand mutants of the FULL_SCALE logic in `tests/mutants/fullscale` (in CI) and the nine of the FORMAT logic in `eco/eco1/mutants` (outside CI) against the base RTL |
 | `make model` | the protocol model of the fragment order and flush (outside CI) |
 
 Make `build/` a link to a folder on a large disk before the first run. A stage
