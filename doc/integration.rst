@@ -35,6 +35,17 @@ changes for integration:
 - A fragment of exactly 2,048 words, and a fragment cut by a full bank,
   leave with their kept words; the cut one carries ``det_abort`` on its
   last word.
+- Power. The block draws 77.140 mW at the standard grade and 81.058 mW at
+  the fast grade on the workload run, the 5 mW allowance for each SRAM
+  included (release 4.1: 71.896 and 75.010 mW). Budget the supply on
+  these figures.
+- Clocks. Stop dclk only after four rising edges in a reset (section
+  Operation below).
+
+Use the release 4.2 netlist, timing views, LEF and GDS. Every signal pin
+stands where release 4.1 has it, on the same layers. The supply pins are
+the same strap ends on the north and south edges; inside the die the
+straps follow the taller core.
 
 Release 4.1
 -----------

@@ -645,7 +645,7 @@ Budget
 The limit applies to each tree in both modes. In function each tree is
 timed from its own pin, and in shift all three from the tclk pin. The table
 gives the parts of the latest path of each tree in each mode at
-ss_100C_1v60 in the release layout (build ``flow``), without derate. The
+ss_100C_1v60 in the release 4.0 layout, without derate. The
 limit is 3.5 ns in every column.
 
 =================================  ======  ======  ======  =======  =======  =======
@@ -696,7 +696,7 @@ layout tool's repair stopped on the first net with two drivers at global
 routing. In the runs with single-inverter spines routing added 0.55 to
 0.66 ns to that estimate,
 so this plan would also end near 4.4 ns. tclk therefore misses the limit
-at ss_100C_1v60 (4.865 ns in the release layout) and meets it at
+at ss_100C_1v60 (5.188 ns on the dclk tree of the release 4.2 layout) and meets it at
 tt_025C_1v80 and ff_n40C_1v95, and the miss is listed as open.
 
 Speed grades
@@ -902,15 +902,13 @@ Power
 
 Sign-off measures power on the workload run at each configuration's own
 clocks, rclk at 75 MHz in the standard configuration and at 82.5 MHz in the
-fast one, up to the start of the run's latency sweep. On the release 4.0
-layout the standard grade draws 71.896 mW and the fast grade 75.010 mW,
-the 5 mW allowance for each SRAM included, against a goal of 85 mW. The
-fast grade's figure measured with rclk at 75 MHz was 73.648 mW, and the
-estimate that scaled only the rclk domain to 82.5 MHz (74.130 mW) fell
-0.880 mW short. ``scripts/power_domains.py`` puts 0.456 mW of the rise in
-the rclk domain, close to the estimate's 0.481 mW, and 0.905 mW in the
-dclk domain, which the estimate left unchanged. The cause of the dclk
-domain's rise was not analysed.
+fast one, up to the start of the run's latency sweep. On the release 4.2
+layout the standard grade draws 77.140 mW and the fast grade 81.058 mW,
+the 5 mW allowance for each SRAM included, against a goal of 85 mW
+(release 4.1 drew 71.896 and 75.010 mW on release 4.0's layout). Release
+4.2 has 10,649 flops against 8,109 and 51,286 cells against 46,029, most
+of the new ones in the record and split FIFOs. The rise of 5.2 and
+6.0 mW was not split by unit or clock domain.
 
 Floorplan
 ---------
