@@ -41,7 +41,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
