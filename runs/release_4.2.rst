@@ -124,3 +124,41 @@ are the routed repair stage's (on sign-off's extraction) and, where run,
      - 05ac1de
      - routed, no delay cell ahead of a synchronizer
      - the record runs below judge it.
+
+Sign-off and own checks
+-----------------------
+
+The record runs judged layout 8 at commit 575ed6c (standard) and 2ac5989
+(fast), which differ only in ``signoff/pending``'s text. Both ended
+SIGNOFF PASS with 30 checks; the excerpt is
+``release_4.2/signoff_main_tree.txt``. Two such runs side by side took the
+machine past its memory during DRC: the fast run of layout 7 was stopped
+there, and the fast record run of layout 8 ran after the standard one.
+
+==========================================  ==========================  ==========================
+Figure                                      Release 4.1                 Release 4.2
+==========================================  ==========================  ==========================
+setup at ss, both grades                    +0.048 ns                   +0.134 ns
+hold, worst corner                          +0.109 ns                   +0.105 ns
+power, standard / fast                      71.896 / 75.010 mW          77.140 / 81.058 mW
+latency, both grades                        20 dclk cycles              19 dclk cycles
+cells at synthesis                          46,029                      51,286
+scan flops, chains                          8,109 on 16                 10,649 on 16, at most 699
+utilization at the floorplan                45.46% (core 1,085.28 um)   44.95% (core 1,134.24 um)
+fill count crossing at ss, fast grade       1.423 ns of 0.807           2.216 ns of 14.141
+mutants                                     28 of 30, 18 of 20          27 of 30, 16 of 20
+tclk insertion at ss                        4.899 ns                    5.188 ns (listed miss)
+==========================================  ==========================  ==========================
+
+The mutation test left seven survivors in each grade. Two showed gaps of
+the bench, and tests were added for them after the record runs: a
+fragment whose first word finds its bank full while the reader still
+follows a cut fragment (survivor 109, ``b_void`` lost when the reader's
+second fragment moves up), and a ``crst_n`` pulse in test mode over tclk
+edges (survivor 6, the slave's bypass tied off). Each was seen to catch
+its planted fault. The other five stay and were not analysed further:
+the reader's stage count never reset and two constant bits of its clear
+(29, 25, 90), the control's ``d_arm`` with ``state == IDLE`` stuck (98),
+and the test-mode clear of the slave's reset chain (96), whose effect,
+the slave leaving reset two edges earlier after test mode, the documents
+do not state.

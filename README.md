@@ -74,7 +74,10 @@ signoff/batiste_fst_fast.toml --record` of the main tree on the release
 layout (folders `build/signoff/batiste_fst` and
 `build/signoff/batiste_fst_fast`). Both ended **SIGNOFF PASS**, 30 checks passed (frozen, rebuilt, levels and record not applicable; the record runs wrote `runs/signoff.csv`). The `make` targets are the
 project's own checks on the same layout, run in the main tree after the
-record runs. Excerpts are in
+record runs. The tests of two mutation survivors came after the record
+runs (commits fd1704f and 13cc639), so "function runs" are `signoff run
+... --only design,bench,coverage,mutants,gatesim --record` of each grade
+at commit a8d7c6b, which renewed the same four figures. Excerpts are in
 [runs/release_4.2/](runs/release_4.2/signoff_main_tree.txt).
 
 | Target | Limit | Standard grade | Fast grade | Run |
@@ -86,8 +89,8 @@ record runs. Excerpts are in
 | Latency | 20 dclk cycles | 19 at 37.5 MHz, 16 at 75 MHz (phase sweep) | 19 at 37.5 MHz, 16 at 82.5 MHz (phase sweep) | runs (bench, workload) |
 | Throughput | 8 samples a dclk cycle | 8.000 | 8.000 | runs (bench) |
 | Testbench on RTL and both netlists, each grade's clocks | every run passes | 12 of 12, gate-level 24 of 24 | 12 of 12, gate-level 24 of 24 | runs (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | runs (mutants) |
-| Coverage | 90% | 99.8% of lines, 98.6% of branches | 99.8% of lines, 98.6% of branches | runs (coverage) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (record run: 27 and 16) | 28 of 30, 17 of 20 (record run: 27 and 16) | function runs (mutants) |
+| Coverage | 90% | 99.8% of lines, 99.8% of branches (record run: 98.6%) | 99.8% of lines, 99.8% of branches (record run: 98.6%) | function runs (coverage) |
 | Equivalence, crossings, DRC, LVS, antennas | pass | equiv 6 of 6, rtl 7 of 7, crossings 11 of 11, 0 DRC markers, LVS match, 0 nets over | the same | runs |
 | Static IR drop | 3% | 0.070% on vccd1 | the same layout | runs (ir) |
 | Cells, standard-cell area | 74,000 cells | 51,286 cells (release 4.1: 46,029), 734,815 um2 | the same layout | runs (size) |
@@ -105,6 +108,44 @@ record runs. Excerpts are in
 | Floorplan and spare cells | the plan | pass, 44.95% at the floorplan, 768 spares FIXED and tied | the same | `make floorplan-final` |
 | Detector stall with 8-word sectors, fastest zone | the specification's 49 waiting fragments | 418 to 423 rclk cycles pass over 25 seeds (the bench's stall run: 400 and 377) | the same | testbench, scratch runs |
 | Synchronizer MTBF | - | @@MTBF_STD@@ | @@MTBF_FAST@@ | `scripts/mtbf.py` |
+
+### Fresh clone and CI
+
+@@FRESH@@
+
+### Closed and open, release 4.2
+
+Closed: the five faults, each with a test that fails on the release 4.1
+RTL; the latency crossing check timed as sign-off times setup, which the
+fast grade now meets with 11.925 ns in hand; the core sized for 45%
+inside the fixed die; the documents' false statements and gaps on
+throughput, flushes, resets, ports after a reset, split state order, cut
+fragments and status during a flush.
+
+Open in release 4.2:
+
+- tclk insertion at ss, 5.188 ns against 3.5 ns on the dclk tree, the
+  listed miss in [signoff/pending](signoff/pending), not reopened.
+- The stall that the documents allow, 2,048 rclk cycles, holds only up to
+  49 waiting fragments whose split states came first (about 420 rclk
+  cycles of 8-word sectors in the fastest zone). With the shortest
+  fragments that the format rule allows a whole stall brings about 500
+  fragments, whose records and split states would take about 34,500 flops
+  beside the block's 10,649, and the 16 fixed scan ports hold 11,200 at
+  700 a chain, so no mend fits the frozen pins. The specification states
+  both bounds.
+- Five mutation survivors of the record runs (numbers 25, 29, 90, 96 and
+  98) have no test yet ([runs/release_4.2.rst](runs/release_4.2.rst)).
+- The protocol model leaves out the cut record, the three-entry room rule
+  and the wait behind a full table (doc/protocol_model.rst).
+- The phase sweep fails above 20 cycles and below the formula, so one
+  more cycle than the formula in either zone would pass; `make
+  latency-crossing` covers the crossing's timing.
+- @@MTBF_OPEN@@
+- The power rise of 5.2 and 6.0 mW was not split by unit, and the context
+  store's entries are not clock gated; the held word line, the 0 ns read
+  data arc, a stop of rclk in its high phase, capture mode and metal
+  density remain as in release 3.1.
 
 ## Earlier releases
 
