@@ -168,13 +168,15 @@ Latency crossing
 ``u_ingress/u_capture/fill_gray`` into the first stage of
 ``u_ingress/u_fill_sync`` on the layout and extraction of a sign-off run
 (``LATENCY_RUN``, by default ``READ_HOLD_RUN``), at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95. The crossing counts from rclk's edge at
-its pin to the dclk edge at which the first stage's setup is met.
+tt_025C_1v80 and ff_n40C_1v95. The crossing counts from the edge of rclk
+that launches the count (the falling one) at its pin to the dclk edge at
+which the first stage's setup is met.
 
 ``scripts/latency_crossing.tcl`` times it as sign-off times setup. It
 gives rclk and dclk one period and waveform, so that each path's setup
-check runs from rclk's edge at 0 to dclk's edge one period later, and the
-period less the slack is the crossing. The clocks are propagated, the
+check runs from rclk's edge to dclk's next rising edge, and that
+interval less the slack is the crossing. A flop with a ``CLK_N`` pin
+launches on the falling edge, half a period in. The clocks are propagated, the
 derates of ``common.sdc`` apply (late on the rclk tree and the data path,
 early on the dclk tree), and dclk takes each grade's setup uncertainty
 from ``grade.sdc``. For the worst bit of each grade the check prints these
@@ -193,9 +195,11 @@ crossing     launch + data - capture + setup + uncertainty
 
 A grade passes when two conditions hold:
 
-- the worst bit is within seven dclk periods less three periods of the
-  37.5 MHz zone (8.885 ns standard, 0.807 ns fast; specification, section
-  Speed grades),
+- the worst bit is within seven dclk periods less the rclk cycles ahead of
+  the crossing in the 37.5 MHz zone, two and a half for counts on the
+  falling edge and three for counts on the rising one (22.218 ns standard
+  and 14.141 ns fast with the falling edge; specification, section Speed
+  grades),
 - the record pointer's latest crossing into
   ``u_ingress/u_record_fifo/u_write_to_read`` is no later than the
   earliest fill count bit's plus one dclk period, so that records lead
@@ -209,10 +213,12 @@ bit's new value.
 Each corner writes every bit's figures and the verdict lines to
 ``build/own/latency_crossing/<corner>.txt``, and the target fails when a
 grade misses. The script stops with an error on a missing input, on other
-than 40 fill count or 6 record pointer bits, on a bit without a timed path,
+than 40 fill count or 8 record pointer bits, on fill count bits that launch
+on both edges, on a bit without a timed path,
 on a net of a path or of its clock paths without parasitics, on a figure
 that is not a number, and on a path whose uncertainty is not the grade's.
-The release 4.1 figures are in ``runs/latency_crossing_4.1.rst``.
+The release 4.1 figures are in ``runs/latency_crossing_4.1.rst`` and the
+release 4.2 figures in ``runs/release_4.2/signoff_main_tree.txt``.
 
 ``make latency-crossing-faults`` runs ``tests/latency_crossing_faults.sh``
 on the same sign-off run at ss_100C_1v60, with four faults that must each
@@ -221,7 +227,7 @@ fail:
 ====================  ==========================================================
 Fault                 Input
 ====================  ==========================================================
-``budget_cut``        ``LATENCY_BUDGET_CUT_NS=8.0`` takes 8 ns off both budgets
+``budget_cut``        ``LATENCY_BUDGET_CUT_NS=24.0`` takes 24 ns off both budgets, past the standard grade's margin
 ``unparsed_cut``      ``LATENCY_BUDGET_CUT_NS=8,0``, which is not a number
 ``no_extraction``     a run folder without the extraction
 ``short_extraction``  an extraction that holds its first net only
