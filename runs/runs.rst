@@ -569,3 +569,30 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - not run
      - not recorded
+   * - release 4.2, layout run 8, record run, standard grade (``release_4.2``)
+     - 575ed6c
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 77.140 mW; latency 19
+     - +0.134
+     - 0
+     - +0.105
+     - route clean
+     - 0 (drc PASS)
+     - 734,815
+   * - release 4.2, layout run 8, record run, fast grade (``release_4.2``)
+     - 2ac5989
+     - whole sign-off: SIGNOFF PASS, 30 checks; power 81.058 mW with rclk at 82.5 MHz; latency 19
+     - +0.134
+     - 0
+     - +0.105
+     - route clean
+     - 0 (drc PASS)
+     - 734,815
+   * - release 4.2, function runs after two survivor tests, both grades
+     - a8d7c6b
+     - design, bench, coverage, mutants, gatesim: PASS in both; mutants 28 of 30 and 17 of 20, coverage 99.8% and 99.8%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
