@@ -424,9 +424,9 @@ module fst_gating_bench;
 
   task automatic tclk_cycle();
     #(TCLK_PERIOD / 2 - 5.0);
-    force bench.tclk = 1'b1;
+    force bench.pins.tclk = 1'b1;
     #(TCLK_PERIOD / 2);
-    force bench.tclk = 1'b0;
+    force bench.pins.tclk = 1'b0;
     #5.0;
   endtask
 
@@ -479,7 +479,7 @@ module fst_gating_bench;
     $display("[%0t] SCENARIO scan shift: clocks held, %0d macro words known, test_mode and scan_en rise", $time, known);
 
     // Enter test mode, then shift
-    force bench.tclk = 1'b0;
+    force bench.pins.tclk = 1'b0;
     force bench.pins.test_mode = 1'b1;
     #5.0;
     force bench.scan_en = 1'b1;
@@ -535,7 +535,7 @@ module fst_gating_bench;
     #5.0;
     release bench.pins.test_mode;
     release bench.scan_en;
-    release bench.tclk;
+    release bench.pins.tclk;
     changed = 0;
     for (int m = 0; m < MACROS; m++)
       for (int row = 0; row < 512; row++)

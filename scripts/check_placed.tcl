@@ -85,26 +85,69 @@ foreach line $unmatched {
 result unmatched_names [llength $unmatched] "[llength $unmatched] names in [llength $sdc_files] SDC files match nothing"
 
 # Count unconstrained endpoints
+# The reset synchronizers that assert on a clock edge take their reset pin as data. The pin has no
+# clock, so the timer lists their first stage as unconstrained although set_max_delay bounds the
+# path from the pin. Such an endpoint counts only if its fanin holds anything but a reset pin.
+set reset_ports {rrst_n drst_n crst_n}
+
+# Name the reset port that drives a pin through buffers alone, or nothing
+proc reset_port_behind {pin_name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    return ""
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[lsearch -exact $::reset_ports [$bterm getName]] >= 0} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+          return ""
+        }
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
 set setup_log ""
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
 set endpoints 0
+set reset_stages 0
 set listing 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {Warning: There (are|is) (\d+) unconstrained endpoint} $line -> verb count]} {
-    incr endpoints $count
     set listing 1
   } elseif {$listing && [string trim $line] ne ""} {
-    if {$listing <= 20} {
-      puts "  [string trim $line]"
+    set name [string trim $line]
+    if {[::reset_port_behind $name] ne ""} {
+      incr reset_stages
+    } else {
+      incr endpoints
+      if {$endpoints <= 20} {
+        puts "  $name"
+      }
     }
     incr listing
   }
 }
-if {$endpoints == 0 && [string trim $setup_log] ne ""} {
+if {$listing == 0 && [string trim $setup_log] ne ""} {
   puts $setup_log
   result unconstrained_endpoints 1 "check_setup printed a message this script cannot read"
 } else {
-  result unconstrained_endpoints $endpoints "$endpoints unconstrained endpoints"
+  result unconstrained_endpoints $endpoints \
+    "$endpoints unconstrained endpoints ($reset_stages reset synchronizer stages that sample a reset pin, bounded by set_max_delay)"
 }
 
 # Check cell placement
