@@ -23,7 +23,7 @@ First review
    * - R1
      - The detector withholds credits at 75 MHz. After 2,048 words the writer overwrites word 0, after 4,096 the pointers are equal again and the reader emits wrong samples with no error.
      - serious
-     - Read counts return to rclk as Gray codes. A word that finds its bank full is dropped with the rest of its fragment, the end record carries the abort flag, OVERFLOW raises ``irq`` and the output carries ``det_abort``. 27.3 us is the longest allowed stall.
+     - Read counts return to rclk as Gray codes. A word that finds its bank full is dropped with the rest of its fragment, the end record carries the abort flag, OVERFLOW raises ``irq`` and the output carries ``det_abort``. 27.3 us is the longest allowed stall, while at most 49 fragments whose split states came first wait (specification, section Buffer and fill pointers).
      - ``credits``
    * - R2
      - ``rrst_n`` alone clears a published Gray pointer while dclk samples it, so the reader sees 728 words in a 512-word bank and the split FIFO shows phantom entries.
