@@ -1068,7 +1068,7 @@ Verilator, KLayout and Python 3 (and ngspice and Magic for `scripts/mtbf.py`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (10 steps, 923 s in a fresh clone of commit 51ffd66 with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants in the standard configuration and of lock, design and bench in the fast one, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off of both configurations and the floorplan check with the spare cells |
+| `make ci` | the test command (10 steps, 819 s in a fresh clone of commit b10340e with HOME unset): model self-test, sign-off of lock, design, bench, coverage and mutants in the standard configuration and of lock, design and bench in the fast one, the FULL_SCALE hand mutants, the clock gating checks and their mutants, the flow to placement with its checks, equivalence of the placed netlist, early sign-off of both configurations and the floorplan check with the spare cells |
 | `make final` | synthesis, floorplan, placement with the spare cells, clock trees, routing, the routed repair stage, the antenna stage, fill and GDS into `build/flow/final/`, all against the fast grade (`GRADE=fast`; about 5 minutes at 8 threads) |
 | `make views` | the hand-off views into `build/handoff/` (fast grade) and `build/handoff/standard/` (the standard grade's constraints and timing views), and their read-back |
 | `make signoff` | the layout from a clean checkout to GDS, views and pictures, `signoff run signoff/batiste_fst.toml` and `signoff run signoff/batiste_fst_fast.toml`, the own checks, the read data hold check, the latency crossing check, the floorplan check and the comparison with the release sums |
