@@ -13,12 +13,13 @@ start of the next. The register FORMAT selects the detector's symmetric range
 (-127 .. 127, the reset state) or -128 .. 127, and IRQ_STATUS bit 3,
 FULL_SCALE, flags a word that reaches a limit of its range.
 
-![Routed layout of releases 4.0 and 4.1](runs/fast_grade/layout_small.png)
+![Routed layout of release 4.2](runs/release_4.2/layout_small.png)
 
 The layout is 5,779.90 x 1,156.00 um, the outline fixed at RTL freeze, with
 the macro row across the middle, the front end's pins on the south edge, the
 detector's on the north edge and the register bus and test pins on the west
-edge. Every pin stands where the abstracts of releases 2.1 to 4.0 have it.
+edge. Every signal pin stands where the abstracts of releases 2.1 to 4.1
+have it.
 
 ## Release 4.2
 
@@ -50,7 +51,8 @@ ss in the fast grade.
 
 The core is now sized for 45% utilization inside the die fixed at RTL
 freeze (417 rows where 399 were), since the stall's storage raised the
-cell area by a quarter. The documents state the new rules: the stall is
+cell area at the floorplan from 490,987 to 580,584 um2; the signal pins
+and the die are unchanged. The documents state the new rules: the stall is
 bounded by 49 waiting fragments as well as by 2,048 rclk cycles, split
 states wait behind a full table, the words that leave after a flush, when
 each port accepts after a reset, and the throughput rule for negative
