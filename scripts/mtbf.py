@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Synchronizer MTBF at both speed grades.
 
-Decks, ngspice logs and results.json go to build/mtbf/extracted/ (or kit/ with --no-parasitics),
-and the tables to standard output.
+Decks, ngspice logs and results.json go to extracted/ (or kit/ with --no-parasitics) under
+--output, build/mtbf by default, and the tables to standard output.
 """
 
 import argparse
@@ -35,7 +35,11 @@ CORNERS = {
 }
 
 # Synchronizer instances, their sources and receiving clocks
-# A source of None is a reset pin, which is counted per release and not per second.
+# A source of None is a reset, which is counted per reset and not per second. Its chance is summed
+# over the asynchronous edges that reach the first stage. A chain that the pin clears at once sees
+# only the release, on RESET_B. A chain whose first stage samples the pin on D sees both the
+# assertion and the release. u_reset_sync_c samples c_port_rst_n, which falls at once with crst_n
+# but rises on a cfgclk edge, so only its assertion is asynchronous.
 SYNCHRONIZERS = [
     ("u_ingress/u_record_fifo/u_write_to_read", "record FIFO write pointer", "rclk", "dclk", 2),
     ("u_ingress/u_record_fifo/u_read_to_write", "record FIFO read pointer", "dclk", "rclk", 2),
@@ -43,13 +47,24 @@ SYNCHRONIZERS = [
     ("u_ingress/u_split_fifo/u_read_to_write", "split FIFO read pointer", "dclk", "rclk", 2),
     ("u_ingress/u_fill_sync", "fill counts", "rclk", "dclk", 3),
     ("u_ingress/u_capture/u_read_sync", "read counts", "dclk", "rclk", 2),
-    ("u_ingress/u_event_sync", "flush acknowledge, overflow toggle", "rclk", "dclk", 2),
+    ("u_ingress/u_event_sync", "overflow and lost split state toggles", "rclk", "dclk", 3),
+    ("u_ingress/u_ack_sync", "flush acknowledge", "rclk", "dclk", 2),
     ("u_ingress/u_capture/u_control_sync", "flush request, arm", "dclk", "rclk", 2),
-    ("u_reset_sync_r", "rrst_n and drst_n release", None, "rclk", 2),
-    ("u_reset_sync_stream", "rrst_n and drst_n release", None, "dclk", 2),
-    ("u_reset_sync_d", "drst_n release", None, "dclk", 2),
-    ("u_reset_sync_c", "crst_n release", None, "cfgclk", 2),
+    ("u_reset_sync_r", "rrst_n and drst_n, cleared at once", None, "rclk", 2),
+    ("u_reset_sync_front", "rrst_n, sampled", None, "dclk", 2),
+    ("u_reset_sync_d", "drst_n, sampled", None, "dclk", 2),
+    ("u_reset_sync_d_port", "drst_n, cleared at once", None, "dclk", 2),
+    ("u_reset_sync_c_port", "crst_n, cleared at once", None, "cfgclk", 2),
+    ("u_reset_sync_c", "c_port_rst_n, sampled", None, "cfgclk", 2),
 ]
+RESET_EVENTS = {
+    "u_reset_sync_r": ("reset_release",),
+    "u_reset_sync_front": ("data_fall", "data_rise"),
+    "u_reset_sync_d": ("data_fall", "data_rise"),
+    "u_reset_sync_d_port": ("reset_release",),
+    "u_reset_sync_c_port": ("reset_release",),
+    "u_reset_sync_c": ("data_fall",),
+}
 # Clock nets by name; eco_sync_delay nets are the routed repair's delay cells on dclk leaves
 CLOCK_ROOTS = {"clk_r": "rclk", "clk_d": "dclk", "clk_c": "cfgclk", "eco_sync_delay": "dclk"}
 
@@ -219,7 +234,7 @@ def timing_check(liberty, cell, pin, clock_slew, data_slew, kind="setup_rising")
 
 INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-STAGE = re.compile(r"^(?P<base>.+)/stage(?:\[(?P<index>\d+)\]\[(?P<bit>\d+)\]|(?P<number>[12]))\$")
+STAGE = re.compile(r"^(?P<base>.+)/stage(?:\[(?P<index>\d+)\](?:\[(?P<bit>\d+)\])?|(?P<number>[12]))\$")
 
 
 def plain(name):
@@ -247,12 +262,15 @@ def find_synchronizers(instances):
         if match["number"]:
             stage, bit = int(match["number"]) - 1, 0
         else:
-            stage, bit = int(match["index"]), int(match["bit"])
+            stage, bit = int(match["index"]), int(match["bit"] or 0)
         found.setdefault(base, {}).setdefault(stage, {})[bit] = instance
 
     missing = sorted(set(expected) - set(found))
     if missing:
         raise Failure(f"netlist: no flops for {', '.join(missing)}")
+    resets = {base for base, _, source, _, _ in SYNCHRONIZERS if source is None}
+    if resets != set(RESET_EVENTS):
+        raise Failure(f"crossing table: reset events given for {sorted(RESET_EVENTS)}, resets {sorted(resets)}")
 
     synchronizers = []
     for base, what, source, clock, stages in SYNCHRONIZERS:
@@ -268,7 +286,8 @@ def find_synchronizers(instances):
                 if [CLOCK_ROOTS[root] for root in roots] != [clock]:
                     raise Failure(f"netlist: {flop['name']} is clocked by {flop['pins']['CLK']}, expected {clock}")
         synchronizers.append({"base": base, "what": what, "source": source, "clock": clock,
-                              "stages": stages, "bits": widths.pop(), "flops": flops})
+                              "stages": stages, "bits": widths.pop(), "flops": flops,
+                              "events": RESET_EVENTS.get(base, ())})
     return synchronizers
 
 
@@ -640,6 +659,8 @@ def main():
     parser.add_argument("--spef", default=SPEF, type=Path)
     parser.add_argument("--signoff", default=SIGNOFF, type=Path,
                         help="standard grade sign-off run whose stage-to-stage slack gives the wire and skew")
+    parser.add_argument("--output", default=BUILD, type=Path,
+                        help="folder for the decks, the simulator's logs and results.json")
     parser.add_argument("--jobs", default=4, type=int, choices=range(1, 5))
     parser.add_argument("--parasitics", default=True, action=argparse.BooleanOptionalAction,
                         help="extract the flop from its layout with magic (default), or use the kit's netlist")
@@ -650,7 +671,7 @@ def main():
     if not os.environ.get("PDK_ROOT"):
         raise Failure("PDK_ROOT is not set")
     require(PDK / "libs.tech/combined/sky130.lib.spice")
-    BUILD.mkdir(parents=True, exist_ok=True)
+    arguments.output.mkdir(parents=True, exist_ok=True)
 
     # Find the synchronizers and their stage loads
     say(f"reading {arguments.netlist}")
@@ -681,7 +702,7 @@ def main():
         raise Failure(f"first stages are not all sdfrtp: {sorted(designs)}")
     cell = "sky130_fd_sc_hd__sdfrtp_1"
     variant = "extracted" if arguments.parasitics else "kit"
-    folder = BUILD / variant
+    folder = arguments.output.resolve() / variant
     folder.mkdir(exist_ok=True)
     say(f"{cell}: {'extracting from the layout' if arguments.parasitics else 'taking the kit netlist'}")
     netlist = extracted_netlist(cell, folder) if arguments.parasitics else kit_netlist(cell, folder)
@@ -722,7 +743,7 @@ def main():
             times = resolution_times(synchronizer, corner, liberty, timing, loads)
             row = {"base": synchronizer["base"], "what": synchronizer["what"], "bits": synchronizer["bits"],
                    "source": synchronizer["source"], "clock": synchronizer["clock"],
-                   "stages": synchronizer["stages"], "grades": {}}
+                   "stages": synchronizer["stages"], "events": list(synchronizer["events"]), "grades": {}}
             for grade, periods in GRADES.items():
                 resolution = min(times[grade].values())
                 clock_rate = 1 / periods[synchronizer["clock"]]
@@ -734,9 +755,12 @@ def main():
                     row["grades"][grade] = dict(times[grade], resolution=resolution, data_rate=data_rate,
                                                 log10_rate=log_rate, log10_mtbf_years=mtbf)
                 else:
-                    chance = log10_rate([fits["reset_release"]], resolution, clock_rate, 1.0)
+                    # Sum the chances of the reset's asynchronous edges
+                    events = synchronizer["events"]
+                    chance = (log10_rate([fits[event] for event in events], resolution, clock_rate, 1.0)
+                              + math.log10(len(events)))
                     row["grades"][grade] = dict(times[grade], resolution=resolution,
-                                                log10_release_failure=chance)
+                                                log10_reset_failure=chance)
             rows.append(row)
         block = {grade: -combine([row["grades"][grade]["log10_rate"] for row in rows if row["source"]])
                  - math.log10(SECONDS_PER_YEAR) for grade in GRADES}
@@ -758,13 +782,13 @@ def main():
                 f"{fit['window']:10.3e} {fit['balance'] * 1e12:11.2f} {fit['constraint'] * 1e12:10.1f}")
     for corner, data in results["corners"].items():
         say("")
-        say(f"{corner}: resolution time (ns, Liberty / sign-off) and MTBF (years) or failure per release")
+        say(f"{corner}: resolution time (ns, Liberty / sign-off) and MTBF (years) or failure per reset")
         for row in data["synchronizers"]:
             cells_text = []
             for grade in GRADES:
                 figures = row["grades"][grade]
                 outcome = (f"MTBF {scientific(figures['log10_mtbf_years'])}" if row["source"]
-                           else f"P {scientific(figures['log10_release_failure'])}")
+                           else f"P {scientific(figures['log10_reset_failure'])}")
                 cells_text.append(f"{grade} {figures['library'] * 1e9:6.2f}/{figures['timing'] * 1e9:6.2f} {outcome}")
             say(f"  {row['base']:42} {row['bits']:>3} x{row['stages']}  " + "  ".join(cells_text))
         say("  block: " + "  ".join(f"{grade} MTBF {scientific(value)} years"

@@ -193,7 +193,7 @@ def find_flops(layout):
         if match["number"]:
             stage, bit = int(match["number"]) - 1, 0
         else:
-            stage, bit = int(match["index"]), int(match["bit"])
+            stage, bit = int(match["index"]), int(match["bit"] or 0)
         found.setdefault(base, {}).setdefault(stage, {})[bit] = name
     for base, stages in expected.items():
         if base not in found:
