@@ -227,12 +227,13 @@ def measure(layout, flops):
     for bit, flop in first.items():
         driver, cells, _ = layout.trace(flop, "D")
         sources[bit] = (driver, cells)
-    if all(driver and "CLK" in layout.signal_inputs(driver) for driver, _ in sources.values()):
+    # Count a falling-edge flop (CLK_N) as a source, as the fill counts have one
+    if all(driver and {"CLK", "CLK_N"} & set(layout.signal_inputs(driver)) for driver, _ in sources.values()):
         hops.append({"hop": "source to 1", "pairs": {bit: (driver, first[bit], cells)
                                                      for bit, (driver, cells) in sources.items()}})
     else:
         kinds = {layout.components[driver]["cell"] if driver else None for driver, _ in sources.values()}
-        names = sorted(kind.replace("sky130_fd_sc_hd__", "") if kind else "no driver" for kind in kinds)
+        names = sorted(kind.replace("sky130_fd_sc_hd__", "") if kind else "a port" for kind in kinds)
         hops.append({"hop": "source to 1", "note": f"no source flop, D from {', '.join(names)}"})
 
     # Check that each stage takes the one before it
