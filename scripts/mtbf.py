@@ -84,13 +84,20 @@ TEST_EDGE = 3.5e-9
 WINDOW = 8.0e-9
 GRID = [-1.0e-9 + 0.25e-9 * step for step in range(13)]
 FIT_LARGEST = 1.5e-14
+
+# Fit the points from 1e-18 s out, with the bound between two sweep points. Nearer the balance
+# point the solver's tolerance (reltol 1e-6, about 1 uV on the latch nodes) can put a single deck
+# 30 to 50 ps off the exponential while its neighbours stay on it, as at +3.2e-19 s in the tt
+# reset release deck. Tighter tolerances remove that but scatter the ss decks below 2e-19 s.
+FIT_SMALLEST = 0.5e-18
 SWEEP_EXPONENTS = [12 + 0.5 * step for step in range(16)]
 
-# Keep the simulator's step at 0.5 ps. At 1 ps, where the data edge fell on the time grid
-# moved the latch's start by up to 1e-17 s from one offset to the next, which bent the fit.
-# The decks set minbreak, because at 0.5 ps a time point can miss a clock corner by 1e-24 s and
-# the run then stops with a timestep too small.
-TIME_STEP = 0.5e-12
+# Keep the simulator's step at 0.25 ps. Where the data edge falls on the time grid moves the
+# latch's start from one offset to the next, by up to 1e-17 s at 1 ps. At 0.5 ps the ss data
+# fall deck with a 137 ps clock edge still has a point 8 ps off at +1.8e-18 s.
+# The decks set minbreak, because at these steps a time point can miss a clock corner by 1e-24 s
+# and the run then stops with a timestep too small.
+TIME_STEP = 0.25e-12
 
 
 class Failure(Exception):
@@ -530,7 +537,8 @@ def characterize(pool, setting, liberty, event, rising=None):
         raise Failure(f"{label}: outcome on the wrong side of the balance point at {wrong[0]:+.1e} s")
 
     # Fit the master latch on both sides
-    deep = [point for point in points if abs(point["distance"]) <= setting["fit_largest"]]
+    deep = [point for point in points
+            if setting["fit_smallest"] <= abs(point["distance"]) <= setting["fit_largest"]]
     capture = [point for point in deep if point["distance"] > 0 and "captured" in point]
     miss = [point for point in deep if point["distance"] < 0 and "missed" in point]
     for name, group in (("capture", capture), ("miss", miss)):
@@ -664,6 +672,8 @@ def main():
     parser.add_argument("--jobs", default=4, type=int, choices=range(1, 5))
     parser.add_argument("--parasitics", default=True, action=argparse.BooleanOptionalAction,
                         help="extract the flop from its layout with magic (default), or use the kit's netlist")
+    parser.add_argument("--fit-smallest", default=FIT_SMALLEST, type=float,
+                        help="smallest distance from the balance point, in seconds, that the fit takes")
     parser.add_argument("--fit-largest", default=FIT_LARGEST, type=float,
                         help="largest distance from the balance point, in seconds, that the fit takes")
     arguments = parser.parse_args()
@@ -729,7 +739,8 @@ def main():
                       for bits in synchronizer["flops"].values() for flop in bits.values()]
         heaviest = max(own_nets, key=loads.get)
         setting = dict(conditions, corner=corner, cell=cell, netlist=netlist, digest=digest(netlist),
-                       folder=folder, step=TIME_STEP, fit_largest=arguments.fit_largest,
+                       folder=folder, step=TIME_STEP, fit_smallest=arguments.fit_smallest,
+                       fit_largest=arguments.fit_largest,
                        slew=max(timing["clock_slew"][name + "/CLK"] for name in flop_names),
                        load=loads[heaviest])
         say(f"{corner}: deck slew {setting['slew'] * 1e12:.0f} ps, load {setting['load'] * 1e15:.1f} fF "
