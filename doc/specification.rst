@@ -793,56 +793,64 @@ Synchronizers
 ~~~~~~~~~~~~~
 
 Each signal that crosses between rclk and dclk passes two ``sdfrtp``
-flops on its receiving clock (three for the fill counts), and each reset
-is released through two flops on every clock that it clears. A circuit
-simulation of the flop's layout with its parasitic capacitance gives the
-master latch a resolution time constant of 184 ps at ss_100C_1v60 and
-77 ps at tt_025C_1v80 (``scripts/mtbf.py``). The resolution time of a bit
-is the receiving clock's period for each flop after the first, less the
-flops' delay and setup and the wire between them, taken from sign-off's
-stage-to-stage slack where that is smaller. Each synchronized bit is taken
-to change on every edge of its source clock, which overstates the rate of
-every bit. A reset synchronizer's figure is its chance to fail at one
-release. On the release 4.0 layout:
+flops on its receiving clock, and three for the fill counts and for the
+overflow and lost split state toggles. Each reset enters its clock through
+two flops (section Resets). A circuit simulation of the flop's layout with
+its parasitic capacitance gives the master latch a resolution time
+constant of 184 ps at ss_100C_1v60 and 77 ps at tt_025C_1v80
+(``scripts/mtbf.py``). The resolution time of a bit is the receiving
+clock's period for each flop after the first, less the flops' delay and
+setup and the wire between them, taken from sign-off's stage-to-stage
+slack where that is smaller. The fast grade's resolution times are the
+standard sign-off's less the period difference for each stage after the
+first. Each synchronized bit is taken to change on every edge of its
+source clock, which overstates the rate of every bit.
 
-============================================  ======  ==============  ==============  ==============  ==============
-Synchronizer                                  Bits    Standard, ss    Fast, ss        Standard, tt    Fast, tt
-============================================  ======  ==============  ==============  ==============  ==============
-record FIFO write pointer (to dclk)           6 x 2   4.5e11 years    6.9e8 years     9.0e51 years    2.4e45 years
-record FIFO read pointer (to rclk)            6 x 2   8.5e13 years    9.5e10 years    4.0e56 years    5.1e49 years
-split FIFO write pointer (to dclk)            4 x 2   3.0e12 years    4.6e9 years     4.4e52 years    1.2e46 years
-split FIFO read pointer (to rclk)             4 x 2   5.7e14 years    6.4e11 years    2.9e57 years    3.7e50 years
-fill counts (to dclk)                         40 x 3  2.4e34 years    6.8e28 years    1.0e115 years   8.7e101 years
-read counts (to rclk)                         40 x 2  5.6e12 years    6.3e9 years     1.9e55 years    2.4e48 years
-flush acknowledge, overflow toggle (to dclk)  2 x 2   4.2e13 years    6.4e10 years    2.0e54 years    5.3e47 years
-flush request, arm (to rclk)                  2 x 2   9.8e14 years    1.1e12 years    4.4e57 years    5.6e50 years
-``rrst_n`` and ``drst_n`` release, rclk       1 x 2   1.3e-30         1.1e-27         4.4e-73         3.3e-66
-``rrst_n`` and ``drst_n`` release, dclk       1 x 2   5.6e-29         3.3e-26         2.6e-69         8.9e-63
-``drst_n`` release                            1 x 2   9.3e-29         5.4e-26         5.2e-69         1.8e-62
-``crst_n`` release                            1 x 2   4.3e-59         1.3e-53         6.2e-141        6.8e-128
-block, 104 bits                               -       3.6e11 years    5.4e8 years     7.4e51 years    2.0e45 years
-============================================  ======  ==============  ==============  ==============  ==============
+A reset synchronizer's figure is its chance to fail at one reset, summed
+over the asynchronous edges that reach its first stage. A chain that the
+pin clears at once sees only the release. A chain whose first stage
+samples the pin sees the assertion and the release. The cfgclk chain
+behind the port copy sees only the copy's assertion, because the copy
+rises on a cfgclk edge. On the release 4.2 layout:
 
-The fast grade's resolution times are the standard sign-off's less the
-period difference for each stage after the first. The worst synchronizer
-is the record FIFO's write pointer, with 9.48 ns at the fast grade at ss:
-its first stages are clocked through the routed repair's delay cells, and
-the two stages of one bit stand 157 um apart. The flush acknowledge and
-overflow toggle, whose two stages stood 600 um apart on release 3.1, now
-has them 9 um apart.
+=================================================  ======  ==============  ==============  ==============  ==============
+Synchronizer                                       Bits    Standard, ss    Fast, ss        Standard, tt    Fast, tt
+=================================================  ======  ==============  ==============  ==============  ==============
+record FIFO write pointer (to dclk)                8 x 2   1.3e12 years    2.0e9 years     3.4e52 years    9.2e45 years
+record FIFO read pointer (to rclk)                 8 x 2   4.8e13 years    5.4e10 years    1.7e56 years    2.1e49 years
+split FIFO write pointer (to dclk)                 6 x 2   1.2e13 years    1.8e10 years    5.1e53 years    1.4e47 years
+split FIFO read pointer (to rclk)                  6 x 2   4.0e14 years    4.5e11 years    2.0e57 years    2.6e50 years
+fill counts (to dclk)                              40 x 3  1.1e38 years    3.2e32 years    2.8e119 years   2.4e106 years
+read counts (to rclk)                              40 x 2  6.7e11 years    7.5e8 years     1.6e54 years    2.0e47 years
+overflow and lost split state toggles (to dclk)    2 x 3   1.3e33 years    3.6e27 years    6.1e112 years   5.3e99 years
+flush acknowledge (to dclk)                        1 x 2   2.6e9 years     4.0e6 years     7.5e48 years    2.0e42 years
+flush request, arm (to rclk)                       2 x 2   2.1e13 years    2.4e10 years    1.8e55 years    2.3e48 years
+``rrst_n`` and ``drst_n`` on rclk, at once         1 x 2   1.8e-29         1.5e-26         4.2e-71         3.0e-64
+``rrst_n`` on dclk, sampled                        1 x 2   1.7e-28         1.0e-25         8.8e-69         3.0e-62
+``drst_n`` on dclk, sampled                        1 x 2   7.6e-30         4.5e-27         1.6e-70         5.4e-64
+``drst_n`` on dclk, at once (``det_valid``)        1 x 2   8.0e-29         4.7e-26         4.4e-69         1.5e-62
+``crst_n`` on cfgclk, at once (AXI outputs)        1 x 2   3.9e-59         1.2e-53         1.2e-140        1.3e-127
+``crst_n`` on cfgclk, behind the port copy         1 x 2   2.0e-60         6.3e-55         6.9e-143        7.6e-130
+block, 113 bits                                    -       2.6e9 years     4.0e6 years     7.5e48 years    2.0e42 years
+=================================================  ======  ==============  ==============  ==============  ==============
+
+The flush acknowledge is the worst synchronizer and sets the block's
+figure. Its resolution time at the fast grade at ss is 8.22 ns, because
+its two stages stand 1,221 um apart with three cells between them.
 
 ``scripts/sync_distance.py`` measures the distance between the stages of
-every synchronizer on the final layout (``runs/mtbf_4.1.rst``). Five have
-stages over 50 um apart: the record FIFO's write pointer (157 um) and read
-pointer (72 um), the split FIFO's write pointer (62 um), the fill counts
-(132 um between the first two stages and 234 um between the last two)
-and the read counts (95 um). The next layout release must hold them
-together with a placement region per synchronizer, made before global
-placement as the regions beside the macro row are: one for each pointer
-(about 28 um square for a record pointer, 22 um for the split pointer)
-and one for each bit of the fill and read counts (about 14 and 11 um),
-since one region for all 40 bits would still let a bit's stages stand
-140 to 170 um apart.
+every synchronizer on the final layout (``runs/mtbf_4.2.rst``). Seven have
+stages over 50 um apart: the flush acknowledge (1,221 um), the overflow
+and lost split state toggles (728 and 794 um), the flush request and arm
+(531 um), the read counts (163 um), both record FIFO pointers (119 um)
+and the fill counts (64 um between the first two stages). The next layout
+release must hold them together with a placement region per synchronizer,
+made before global placement as the regions beside the macro row are. At
+the placement density of 0.5 a region is about 32 um square for a record
+pointer, 19 um for the toggles, 16 um for the request and arm and 11 um
+for the acknowledge. The fill and read counts need one region per bit
+(about 14 and 11 um), since one region for all 40 bits would still let a
+bit's stages stand 140 to 170 um apart.
 
 SRAM clocks
 ~~~~~~~~~~~
