@@ -241,14 +241,16 @@ Synchronizer MTBF and stage distances
 ``python3 scripts/mtbf.py --jobs 4`` extracts the synchronizer flop's
 layout, sweeps the data edge against the clock edge in circuit
 simulation at ss and tt, fits the master latch's time constant and prints
-each synchronizer's resolution time and MTBF at both grades (about 37
-minutes on four cores; outside CI). A fit whose largest residual is over
-5% of the time constant stops the run, as does a failed simulation or a
-missing file. ``python3 scripts/sync_distance.py`` reads the final DEF and
+each synchronizer's resolution time and MTBF at both grades (about 35
+minutes on four cores; outside CI). The simulator's step is 0.25 ps, and
+the fit takes the points from 1e-18 s out from the balance point
+(``--fit-smallest``). A fit whose largest residual is over 5% of the time
+constant stops the run, as does a failed simulation or a missing file. ``python3 scripts/sync_distance.py`` reads the final DEF and
 prints, for every synchronizer, the largest and typical distance between
 its stages and the cells on each hop, and stops on a missing file or a
 stage flop that it cannot find. Release 4.1's figures and the runs that
-showed each check failing are in ``runs/mtbf_4.1.rst``.
+showed each check failing are in ``runs/mtbf_4.1.rst``, and release 4.2's
+in ``runs/mtbf_4.2.rst``.
 
 Floorplan and spare cells
 -------------------------

@@ -596,3 +596,12 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - not routed
      - not run
      - not recorded
+   * - release 4.2, synchronizer MTBF and stage distances (``mtbf_4.2``)
+     - 535b297
+     - ``scripts/mtbf.py`` on the release layout and the standard record run: block 2.6e9 years (standard) and 4.0e6 years (fast) at ss, set by the flush acknowledge's stages 1,221 um apart
+     - +0.134
+     - 0
+     - +0.105
+     - route clean
+     - not run
+     - not recorded

@@ -109,7 +109,7 @@ at commit a8d7c6b, which renewed the same four figures. Excerpts are in
 | Resets of the dclk and cfgclk domains | on a clock edge | 100 changes, 0 between edges (release 4.1 RTL: 42 of 95 between edges) | the same | `make reset-edges` |
 | Floorplan and spare cells | the plan | pass, 44.95% at the floorplan, 768 spares FIXED and tied | the same | `make floorplan-final` |
 | Detector stall with 8-word sectors, fastest zone | the specification's 49 waiting fragments | 418 to 423 rclk cycles pass over 25 seeds (the bench's stall run: 400 and 377) | the same | testbench, scratch runs |
-| Synchronizer MTBF | - | @@MTBF_STD@@ | @@MTBF_FAST@@ | `scripts/mtbf.py` |
+| Synchronizer MTBF | - | block 2.6e9 years at ss, 7.5e48 at tt ([runs/mtbf_4.2.rst](runs/mtbf_4.2.rst)) | block 4.0e6 years at ss, 2.0e42 at tt | `scripts/mtbf.py` |
 
 ### Fresh clone and CI
 
@@ -143,7 +143,13 @@ Open in release 4.2:
 - The phase sweep fails above 20 cycles and below the formula, so one
   more cycle than the formula in either zone would pass; `make
   latency-crossing` covers the crossing's timing.
-- @@MTBF_OPEN@@
+- The MTBF fell to 4.0e6 years at the fast grade at ss (release 4.1:
+  5.4e8), set by the flush acknowledge's synchronizer, whose two stages
+  stand 1,221 um apart; seven synchronizers have stages over 50 um apart.
+  The placement regions that would hold them together are not made. The
+  MTBF still takes every bit as changing on every source edge, and the fast
+  grade's resolution times from the standard run less the period
+  difference ([runs/mtbf_4.2.rst](runs/mtbf_4.2.rst)).
 - The power rise of 5.2 and 6.0 mW was not split by unit, and the context
   store's entries are not clock gated; the held word line, the 0 ns read
   data arc, a stop of rclk in its high phase, capture mode and metal
