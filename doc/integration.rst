@@ -41,6 +41,10 @@ changes for integration:
   these figures.
 - Clocks. Stop dclk only after four rising edges in a reset (section
   Operation below).
+- The synchronizers' MTBF on the release layout at ss is 2.6e9 years at
+  the standard grade and 4.0e6 years at the fast grade, with every bit
+  taken to change on every edge of its source clock (specification,
+  section Speed grades).
 
 Use the release 4.2 netlist, timing views, LEF and GDS. Every signal pin
 stands where release 4.1 has it, on the same layers. The supply pins are
