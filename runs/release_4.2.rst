@@ -162,3 +162,15 @@ the reader's stage count never reset and two constant bits of its clear
 and the test-mode clear of the slave's reset chain (96), whose effect,
 the slave leaving reset two edges earlier after test mode, the documents
 do not state.
+
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of a8d7c6b with an empty ``build/``
+link rebuilt the layout equal to ``runs/release_4.2.sha256`` and ran
+both sign-off runs to SIGNOFF PASS, 30 checks each, with figures equal
+to the record runs' item for item; the project's checks gave the main
+tree's results, the clock report failing only its three tclk rows at ss,
+and make exited 2 after 5,781 s (``release_4.2/signoff_fresh_clone.txt``).
+``.ci/run`` in a fresh clone of b10340e with HOME unset passed 10 of 10
+steps in 819 s (``release_4.2/ci.txt``).

@@ -605,3 +605,21 @@ from ``shift_hold_and_new_reader`` on is of the frozen RTL.
      - route clean
      - not run
      - not recorded
+   * - release 4.2, fresh-clone CI
+     - b10340e
+     - ``.ci/run``, HOME unset, 10 of 10 steps, 819 s
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+   * - release 4.2, fresh-clone ``make signoff`` (``release_4.2/signoff_fresh_clone.txt``)
+     - a8d7c6b
+     - layout rebuilt equal to the release sums; both sign-off runs SIGNOFF PASS, 30 checks, figures equal to the record runs'; own checks fail only the three tclk rows; make exit 2 after 5,781 s
+     - +0.134
+     - 0
+     - +0.105
+     - route clean
+     - 0 (drc PASS)
+     - 734,815

@@ -113,7 +113,28 @@ at commit a8d7c6b, which renewed the same four figures. Excerpts are in
 
 ### Fresh clone and CI
 
-@@FRESH@@
+`make signoff` from a fresh clone of a8d7c6b with an empty `build/` link
+ran to its end (11:45 to 13:22 UTC, 5,781 s): layout from synthesis to
+GDS 6 minutes, views and pictures 5, standard-grade sign-off 40 minutes,
+fast-grade sign-off 40, own checks 1, read hold 2, latency crossing 1.5,
+floorplan and release sums under 1. Both sign-off runs ended **SIGNOFF
+PASS**, 30 checks each, every check with the main tree's verdict and the
+same figures (power 77.140 and 81.058 mW, setup +0.134 ns, hold +0.105 ns,
+latency 19, 51,286 cells; record 19 of 19 within bounds; lock not
+applicable in a clone). The own checks gave the main tree's results: the
+clock report fails only its three tclk rows at ss (the listed miss), and
+hold buffers, scan shift, four-state, reset edges, read hold, latency
+crossing and floorplan pass; the netlist and final DEF matched
+`runs/release_4.2.sha256`. make exited 2, on the clock report's tclk rows
+alone ([runs/release_4.2/signoff_fresh_clone.txt](runs/release_4.2/signoff_fresh_clone.txt)).
+One line of that log, among the synthesis messages, reports
+`scripts/antenna_nets.tcl` unable to open its report; the antenna stage
+itself ran the script five minutes later and passed, and the line's
+source was not traced.
+
+CI: `.ci/run` in a fresh clone of commit b10340e with HOME unset passed 10
+of 10 steps in 819 s, while the fresh clone's `make signoff` shared the
+machine ([runs/release_4.2/ci.txt](runs/release_4.2/ci.txt)).
 
 ### Closed and open, release 4.2
 
