@@ -65,7 +65,10 @@ faults, which a zero-delay simulation cannot show. The record of the
 faults, the tests, their failures on release 4.1 and the layout runs is
 [runs/release_4.2.rst](runs/release_4.2.rst).
 
-Release 4.2 is commit @@COMMIT@@. Release 4.1 is rebuilt from commit
+Release 4.2 is commit 935b151. Its fresh-clone `make signoff` ran at
+a8d7c6b and its CI at b10340e; the commits between change documents,
+records, the MTBF and stage-distance scripts and two CI checks, none of
+which `make signoff` reads. Release 4.1 is rebuilt from commit
 51ffd66 (section Earlier releases).
 
 ### Targets and results, release 4.2
