@@ -156,12 +156,35 @@ fragment whose first word finds its bank full while the reader still
 follows a cut fragment (survivor 109, ``b_void`` lost when the reader's
 second fragment moves up), and a ``crst_n`` pulse in test mode over tclk
 edges (survivor 6, the slave's bypass tied off). Each was seen to catch
-its planted fault. The other five stay and were not analysed further:
-the reader's stage count never reset and two constant bits of its clear
-(29, 25, 90), the control's ``d_arm`` with ``state == IDLE`` stuck (98),
-and the test-mode clear of the slave's reset chain (96), whose effect,
-the slave leaving reset two edges earlier after test mode, the documents
-do not state.
+its planted fault. The other five stay without a test. What each
+changes, from a reading of the RTL (no proof was run, and the mutation
+check's own proof did not decide them):
+
+- 25 and 90: constants of the reader's ``clear`` branch, bit 25 of the
+  read counts (bank 2 reads 32) and bit 4 of the timeout count (16). Both
+  registers take their next value from the running logic in the first
+  cycle after the flush ends: the read count copies the row pointer, which
+  the flush clears, and the timeout count falls to zero while the reader
+  is not waiting, which it cannot be until a record has crossed from rclk.
+  The read count's pulse can hold capture's flush a few rclk cycles
+  longer, inside the flush's documented bounds.
+- 29: the reader's stage count loses its reset. After a reset met in
+  mid-read, up to two stale counts reach the joiner as words outside any
+  fragment; the stream is then disarmed, and the START_SECTOR flush that
+  must follow clears the joiner before a fragment can open.
+- 98: ``d_arm`` with ``state == IDLE`` stuck at 1 clears the arm level as
+  soon as a second flush command is pending, not when the first flush
+  ends. Capture samples the level once per flush, STATUS shows ARMED only
+  while FLUSHING reads 0, and the second flush sets the level again, so
+  only a second command that comes within about four rclk cycles after
+  the first flush clears the joiner changes whether capture is armed
+  between the two flushes; the second flush clears whatever it took.
+- 96: the test-mode clear of the slave's reset chain stuck off. After a
+  ``crst_n`` pulse in test mode with no tclk edge inside it, and test mode
+  ending within two tclk edges after it, the cfgclk domain leaves reset
+  two edges earlier when test mode ends, which the documents do not
+  state; with more tclk edges the chain takes the pulse from the port
+  copy and both agree.
 
 Fresh clone
 -----------

@@ -161,7 +161,11 @@ Open in release 4.2:
   700 a chain, so no mend fits the frozen pins. The specification states
   both bounds.
 - Five mutation survivors of the record runs (numbers 25, 29, 90, 96 and
-  98) have no test yet ([runs/release_4.2.rst](runs/release_4.2.rst)).
+  98) have no test. From a reading of the RTL, not a proof, none changes
+  an output that the documents fix: two clear constants that the next
+  cycle overwrites, a lost reset whose stale counts the next flush
+  clears, an arm level that the next flush sets again, and a test-mode
+  reset timing the documents leave open ([runs/release_4.2.rst](runs/release_4.2.rst)).
 - The protocol model leaves out the cut record, the three-entry room rule
   and the wait behind a full table (doc/protocol_model.rst).
 - The phase sweep fails above 20 cycles and below the formula, so one
