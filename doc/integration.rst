@@ -16,14 +16,14 @@ Release 4.2 mends five faults of the RTL that lost or corrupted data, in a
 new layout with release 4.1's outline, pins, supplies and views. What
 changes for integration:
 
-- Resets. Inside the block, the dclk and cfgclk domains now take
-  ``drst_n``, ``rrst_n`` and ``crst_n`` on the second or third rising edge
-  of their clock. ``det_valid`` and the AXI ready and valid outputs still
-  drop when the pin falls. The AXI ports accept from the fifth rising
-  cfgclk edge after ``crst_n`` rises (the third before), and FORMAT and
-  the coefficient rows take their reset values two cfgclk edges later than
-  before (Batiste-FST interface, sections Output format and Full-scale
-  status).
+- Resets. Inside the block, the dclk and cfgclk domains now take ``drst_n``,
+  ``rrst_n`` and ``crst_n`` on the second or third rising edge of their
+  clock. ``det_valid`` still drops when ``drst_n`` falls, and the AXI ready
+  and valid outputs when ``crst_n`` falls. The AXI ports accept from the
+  fifth rising cfgclk edge after ``crst_n`` rises (the third before), and
+  FORMAT and the coefficient rows take their reset values two cfgclk edges
+  later than before (Batiste-FST interface, sections Output format and
+  Full-scale status).
 - Latency. Each bank's fill count is published on rclk's falling edge, so
   the latency is at most 19 dclk cycles in both grades (20 before), 16 in
   the fastest zone.
@@ -149,9 +149,11 @@ follows:
 
 - rclk: only in its low phase, and only after the two rising edges that
   follow the edge that registers the last valid word on ``fe_*`` (the write
-  edge and the trailing edge). If rclk stopped in its high phase after a
-  write edge, the word's fill count would be published before the word is
-  written, and the detector could receive the row's old contents.
+  edge and the trailing edge). A word's fill count is published on the
+  falling edge before the rclk edge that takes its address, and the word is
+  written on the falling edge after it. If rclk stopped in its high phase
+  after that edge, the word would never be written and the reader could
+  read the row's old contents.
 - dclk: only while ``drst_n`` or ``rrst_n`` is asserted, and after at least
   four rising edges of dclk in the reset (one before release 4.2, whose
   dclk side takes the reset on its second or third edge).
@@ -448,9 +450,12 @@ balance tclk against the chip's own test logic.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on two flops of its own
-clock. Hold it low for the minimum length given in Batiste-FST interface,
-section Clocks and resets.
+The reset pins are asserted asynchronously. The rclk domain takes a stream
+reset at once, and the dclk and cfgclk domains take each reset on the
+second or third rising edge of their clock. Each release is synchronized on
+its own clock, so you may release the resets in any order. Hold each reset
+low for the minimum length given in Batiste-FST interface, section Clocks
+and resets.
 
 =======  ===============================================================================
 Reset    Effect of a reset of this domain alone
@@ -461,10 +466,6 @@ drst_n   Clears the whole dclk domain, credits included, and the rclk side of th
          Capture is disarmed.
 crst_n   Returns every register to its reset value. The stream goes on.
 =======  ===============================================================================
-
-You may release the resets in any order, because each domain's release is
-synchronized on its own clock and the crossings are cleared while both
-sides are stopped.
 
 Power
 -----

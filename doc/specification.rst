@@ -359,14 +359,16 @@ of ``crst_n`` through its two flops, so that its flops never leave reset
 before the ready outputs rise.
 
 While a domain is in reset its ports accept nothing: ``det_valid`` is 0,
-``det_credit`` is ignored, ``fe_valid`` and ``ts_valid`` are ignored, and the
-AXI ready signals are 0. The front-end and detector ports accept transfers
-from the third rising edge of their clock after the last reset that reaches
-them rises, and the AXI ports from the fifth, one edge later where the
-release meets an edge. Return the credit pool after that. The first AXI
-access after ``crst_n`` is released completes normally. A ``crst_n`` that
-meets the flush of a START_SECTOR write may end it disarmed with the key
-(0, 0); write START_SECTOR again after it.
+``det_credit`` is ignored, ``fe_valid`` and ``ts_valid`` are ignored, and
+the AXI ready signals are 0. After ``rrst_n`` alone falls, words already in
+the joiner may still leave on ``det_*`` at the next three rising dclk edges;
+``det_valid`` drops at once only when ``drst_n`` falls. The front-end and
+detector ports accept transfers from the third rising edge of their clock
+after the last reset that reaches them rises, and the AXI ports from the
+fifth, one edge later where the release meets an edge. Return the credit
+pool after that. The first AXI access after ``crst_n`` is released completes
+normally. A ``crst_n`` that meets the flush of a START_SECTOR write may end
+it disarmed with the key (0, 0); write START_SECTOR again after it.
 
 Latency
 -------
@@ -537,24 +539,27 @@ rules for stopping the block's clocks:
 
 - rclk may stop only in its low phase, and only after the two rising edges
   that follow the edge that registers the last valid word (the write edge
-  and the trailing edge). A word is written at the falling edge after the
-  rclk edge that registers its address, and its fill count is published on
-  that rising edge. If rclk stopped in its high phase after a write edge,
-  the reader could read the row before the word is written. If it stopped
-  low before the trailing edge, the word would be written, but the write
-  port would hold the row line on until rclk's next rising edge while the
-  read port reads through bit lines of its own. No circuit simulation of
-  that state is kept, so the design does not rely on it.
-- dclk may stop only while ``drst_n`` or ``rrst_n`` is asserted, and after at
-  least one rising edge of dclk in the reset. That edge is the read ports'
+  and the trailing edge). A word's fill count is published on the falling
+  edge before the rclk edge that takes its address, and the word is written
+  on the falling edge after it. If rclk stopped in its high phase after that
+  edge, the word would never be written and the reader could read the row's
+  old contents. If it stopped low before the trailing edge, the word would
+  be written, but the write port would hold the row line on until rclk's
+  next rising edge while the read port reads through bit lines of its own.
+  No circuit simulation of that state is kept, so the design does not rely
+  on it.
+- dclk may stop only while ``drst_n`` or ``rrst_n`` is asserted, and after
+  at least four rising edges of dclk in the reset. The dclk side takes the
+  reset on the second or third of them, a later one is the read ports'
   trailing edge, and the reset holds capture, so no write can reach a row
   whose read word line is held. A read port left by a dclk that stopped
   after a selected read edge would keep its word line on while capture went
   on writing, which is the hazard that the rule exists to remove.
-- To park a channel, assert its stream resets, give each clock at least one
-  rising edge, and stop the clocks. A held reset opens all 16 port gates, so
-  a channel kept in reset with running clocks draws the SRAM clock power of
-  ungated ports (integration notes, section Release 3.1).
+- To park a channel, assert its stream resets, give rclk at least one rising
+  edge and dclk at least four, and stop the clocks. A held reset opens all
+  16 port gates, so a channel kept in reset with running clocks draws the
+  SRAM clock power of ungated ports (integration notes, section Release
+  3.1).
 
 Read data
 ^^^^^^^^^
